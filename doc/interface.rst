@@ -1,0 +1,305 @@
+Interface
+=========
+
+The block takes one beam-current sample per core cycle from four deserializer lanes, sums four samples into a 30 ns slice, filters the slices with the inverse cavity impulse response of two cavity channels, and subtracts each channel's filtered result of one turn earlier from that channel's drive. This document states what is seen at the ports and through the register port. Every rule that the testbench and the reference model check is given here.
+
+Cycles are counted in core clock edges. An event "at edge E" is sampled or takes effect at the rising ``core_clk`` edge E. The parameter ``TAPS`` is the number of taps per channel (24 in this design) and ``GROUPS`` is ``TAPS / 4``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``rx_clk0`` .. ``rx_clk3``
+     - in
+     -
+     - recovered lane clocks, 66.5 MHz, frequency-locked to ``core_clk / 2`` with unknown phase
+   * - ``rx_rst0_n`` .. ``rx_rst3_n``
+     - in
+     - async
+     - lane reset (link restart), active low
+   * - ``rx_data0[7:0]`` .. ``rx_data3[7:0]``
+     - in
+     - ``rx_clkN``
+     - decoded octet of lane N
+   * - ``rx_ctrl0`` .. ``rx_ctrl3``
+     - in
+     - ``rx_clkN``
+     - high when the octet is a control character
+   * - ``drive0_in[15:0]``, ``drive1_in[15:0]``
+     - in
+     - ``core_clk``
+     - drive sample of channel 0 and 1, two's complement
+   * - ``dac0_out[15:0]``, ``dac1_out[15:0]``
+     - out
+     - ``core_clk``
+     - corrected drive to the DAC interface, two's complement
+   * - ``tm_frame``
+     - in
+     - ``core_clk``
+     - frame strobe, one cycle high at the start of each multiframe
+   * - ``tm_rev``
+     - in
+     - ``core_clk``
+     - revolution marker, one cycle high about 500 ns before the turn boundary
+   * - ``tm_ramp[11:0]``
+     - in
+     - ``core_clk``
+     - ramp point (bits 11 to 5) and blend fraction (bits 4 to 0), sampled with ``tm_rev``
+   * - ``cfg_clk``
+     - in
+     -
+     - register port clock, 25 MHz, asynchronous
+   * - ``cfg_rst_n``
+     - in
+     - async
+     - register port reset, active low
+   * - ``reg_req``, ``reg_we``
+     - in
+     - ``cfg_clk``
+     - access request and write select
+   * - ``reg_addr[15:0]``, ``reg_wdata[15:0]``
+     - in
+     - ``cfg_clk``
+     - address and write data
+   * - ``reg_ack``
+     - out
+     - ``cfg_clk``
+     - access acknowledge
+   * - ``reg_rdata[15:0]``
+     - out
+     - ``cfg_clk``
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``core_clk``
+     - in
+     -
+     - core clock, 133 MHz (7.518 ns)
+   * - ``core_rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``mon_in[127:0]``
+     - in
+     - ``core_clk``
+     - phase detector monitor bus
+   * - ``mon_out[127:0]``
+     - out
+     - ``core_clk``
+     - monitor bus to the waveform recorder
+   * - ``test_clk``
+     - in
+     -
+     - scan shift clock, 25 MHz
+   * - ``test_mode``
+     - in
+     - static
+     - selects ``test_clk`` on every clock input and holds every reset synchronizer inactive
+   * - ``scan_en``
+     - in
+     - ``test_clk``
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in[7:0]``
+     - in
+     - ``test_clk``
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - ``test_clk``
+     - scan chain outputs, low in the RTL until the chains are stitched
+
+In functional operation ``test_mode`` and ``scan_en`` are low.
+
+Lanes
+-----
+
+Each lane carries one octet per ``rx_clk`` period. A frame is one octet on each of the four lanes and carries two samples. Lanes 0 and 1 carry the even sample (high and low octet), and lanes 2 and 3 the odd one. A sample is the 16-bit word {high octet, low octet} with its two least significant bits dropped, so it is a 14-bit two's complement number.
+
+A multiframe is 32 frames (64 samples, 16 slices). The first octet of every multiframe on every lane is replaced by the transmitter with the multiframe marker, the control character K28.3 (``rx_ctrl`` high, ``rx_data`` 0x7C). The block restores the replaced octet as a copy of the same lane's previous octet (zero for the first octet after a lane reset), so the first sample pair of each multiframe repeats the last pair of the multiframe before. An octet with ``rx_ctrl`` high and any other value is taken as a data octet of that value.
+
+Octets are launched on the rising ``rx_clk`` edge and are valid at the pins from 1.0 ns to 7.5 ns after it. The timing block's frame strobe fixes the multiframe. Let F be the edge at which ``tm_frame`` is sampled high. The ``rx_clk`` edge that launches the marker frame of that multiframe lies at or after edge F and less than four core cycles after it (up to one ``rx_clk`` period of recovered-clock phase and up to one period of lane-to-lane skew). The strobe repeats every 64 core cycles. If a strobe is missing, the block keeps the multiframe count going.
+
+Release and lane latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane writes its octets into an 8-entry elastic buffer. The core side of each lane discards octets until it holds a marker, and then keeps the marker at the head of the buffer until the release slot. The release slot of a multiframe is edge F + ``RELEASE``. At the release slot every lane that holds its marker is released together and becomes aligned. An aligned lane gives one octet every two core cycles from then on, starting with the marker's restored octet.
+
+The first slice of the multiframe (samples 0 to 3) is registered at the FIR input at edge F + ``RELEASE`` + 8, and each further slice four edges later. The lane latency is counted from edge F, the earliest instant at which a marker can be valid at the lane inputs, to that edge, so it is ``RELEASE`` + 8 cycles. With the reset value of 13 it is 21 cycles. ``RELEASE`` must be at least 13 for markers launched anywhere in the window above, and at most 20 to keep the lane latency within 28 cycles. The latency is the same after every link restart, because a lane only ever joins at a release slot.
+
+An aligned lane is checked at every read. If the octet read at a release slot is not a marker, if an octet read at any other slot is a marker, or if its buffer is empty at a read, the lane's misalignment flag is set and the lane returns to searching. A lane that is not aligned gives zero octets, and a sample that needs such a lane is zero. A restarted lane rejoins at the first release slot at which it holds a marker, while the other lanes keep running. A lane whose marker reaches the core side after the release slot does not join in that multiframe. The overflow flag of a lane is set when its writer finds all eight entries occupied.
+
+Samples and slices
+~~~~~~~~~~~~~~~~~~
+
+Sample i of a multiframe (i from 0 to 63) comes from frame i / 2 (lanes 0 and 1 for even i, lanes 2 and 3 for odd i). Slice j of a multiframe is the sum of samples 4j to 4j + 3, a 16-bit two's complement number (x). Slices are numbered continuously across multiframes (x[k]), and the slice grid is fixed by the frame strobe whether or not the lanes are aligned. Slices before the first one after a core reset are zero.
+
+Filter
+------
+
+Each channel c (0 or 1) has TAPS active taps h_c[i], 12-bit two's complement. The filter result of slice k is
+
+    y_c[k] = sat16(floor(sum over i of h_c[i] * x[k - i] / 2048))
+
+where sat16 limits to -32768 and 32767 and floor rounds towards minus infinity. All taps are zero after a core reset.
+
+Tap sets and the swap
+---------------------
+
+The tap table holds, for each channel and each of 128 ramp points r, TAPS taps a_c,r[i] (12-bit two's complement). Let M be the edge at which ``tm_rev`` is sampled high, with r = ``tm_ramp[11:5]`` and the fraction f = ``tm_ramp[4:0]`` sampled at the same edge. The blended set is
+
+    b_c[i] = floor((a_c,r[i] * (32 - f) + a_c,r1[i] * f) / 32),  with r1 = min(r + 1, 127)
+
+The turn boundary is B = M + lead, where lead is the ``LEAD`` setting limited to the range 32 to 64. The slice that holds the boundary is the slice k_B whose FIR input edge e satisfies e <= B < e + 4, and the turn's offset is p = B - e (0 to 3). The blended set is re-timed by that offset:
+
+    h_c[i] = floor(((4 - p) * b_c[i] + p * b_c[i - 1]) / 4),  with b_c[-1] = 0
+
+Slice k_B is the first slice filtered with the new set, and the active taps are loaded at its FIR input edge e (the swap). The swap therefore comes lead - p cycles after the marker, never later than the lead. The shadow set is complete at edge M + 28 at the latest, and the earliest swap at the minimum lead is edge M + 29, for a boundary in the last cycle of a slice.
+
+The ``SWAP_HOLD`` setting is sampled at edge M. If it is set, that marker's swap is suppressed and the active set is kept for the next turn, even if the setting is cleared before the boundary. The turn boundary itself still takes place for the correction. A marker sampled before the boundary of the previous marker is ignored. Supported turns are 20 to 256 slices, so this only happens with a faulty timing block.
+
+Correction
+----------
+
+The boundaries divide the slices into turns. Turn n starts with slice k_n (the slice that holds boundary B_n) and its length is L_n = k_(n+1) - k_n slices. Its filter results y_c[k_n + j] are written to the delay memory as word j. A turn is valid when it started after the last core reset and ended at a boundary within 256 slices. If slice k_n + 256 arrives before the next boundary, the turn is invalid and writing stops until the next boundary. Word addresses are j mod 256.
+
+The read pass of turn n + 1 starts at edge R = B_(n+1) - advance, where advance is the ``ADVANCE`` setting limited to lead - 12. The correction applied to the drive sample sampled at edge t, for R <= t and before the next read pass starts, is
+
+    tau = t - R,  j = floor(tau / 4),  u = tau mod 4
+    corr_c(t) = floor(((4 - u) * v_c(j) + u * v_c(j + 1)) / 4)
+
+where v_c(j) = y_c[k_n + j] if turn n is valid and j <= L_n, and zero otherwise. Note that v_c(L_n) is the first word of turn n + 1, which by then is written, so a turn one slice longer than the one before is corrected in full. Before the first read pass after a core reset, corr_c(t) is zero.
+
+The output is
+
+    dac_c = sat16(drive_c(t) - corr_c(t))   if CORR_EN is set
+    dac_c = drive_c(t)                      otherwise
+
+and the DAC output port holds it from edge t + 2 until edge t + 3, so a drive sample reaches the DAC port two cycles after it is sampled. ``dac0_out`` and ``dac1_out`` are zero while the core is in reset. ``ADVANCE`` is set to the block's own latency from lane input to DAC output plus the latencies outside the block, so that each correction reaches the same bunch one turn later.
+
+Monitor bus
+-----------
+
+``mon_out`` at edge t + 2 equals ``mon_in`` sampled at edge t. The two stages have no reset, so the bus passes through during a core reset.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``cfg_clk``. The master sets ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req``, holding all four until it sees ``reg_ack`` high. The block raises ``reg_ack`` once the access is done, with ``reg_rdata`` valid for a read. The master then lowers ``reg_req``, and the block lowers ``reg_ack``. The master raises ``reg_req`` again only after ``reg_ack`` is low. The request and acknowledge are synchronized between ``cfg_clk`` and ``core_clk``, so an access takes about ten ``cfg_clk`` cycles.
+
+Registers
+~~~~~~~~~
+
+Settings and status are 16 bits wide. Unused bits read as zero. Writes to read-only registers and to unused addresses are acknowledged and ignored, and reads of unused addresses return zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 10 54
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0xB1FF
+     - block identifier
+   * - 0x0001
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``CORR_EN`` (correction enable), bit 1 ``SWAP_HOLD``
+   * - 0x0002
+     - ``LEAD``
+     - RW
+     - 64
+     - bits 6 to 0, cycles from marker to turn boundary, used limited to 32 to 64
+   * - 0x0003
+     - ``ADVANCE``
+     - RW
+     - 0
+     - bits 6 to 0, cycles from read-pass start to boundary, used limited to lead - 12
+   * - 0x0004
+     - ``RELEASE``
+     - RW
+     - 13
+     - bits 5 to 0, release slot after the frame strobe
+   * - 0x0005
+     - ``STATUS``
+     - RO
+     - 0
+     - bits 3 to 0 lane N aligned, bit 4 the last turn is valid
+   * - 0x0006
+     - ``FLAGS``
+     - W1C
+     - 0
+     - bits 3 to 0 lane N overflow, bits 7 to 4 lane N misalignment. Writing one clears a bit.
+   * - 0x0007
+     - ``LANE_LATENCY``
+     - RO
+     - 0
+     - bits 7 to 0, edges from F to the FIR input edge of slice 0 for the latest multiframe released with all four lanes aligned
+   * - 0x0008
+     - ``SWAP_LATENCY``
+     - RO
+     - 0
+     - bits 7 to 0, edges from M to the swap (lead - p) for the latest swap
+   * - 0x0009
+     - ``TURN_LENGTH``
+     - RO
+     - 0
+     - bits 8 to 0, L of the latest valid turn
+   * - 0x000A
+     - ``TURN_OFFSET``
+     - RO
+     - 0
+     - bits 1 to 0, p of the latest boundary
+   * - 0x000B
+     - ``TAP_COUNT``
+     - RO
+     - TAPS
+     - taps per channel
+   * - 0x2000 to 0x3FFF
+     - tap table
+     - RW
+     -
+     - address bit 12 channel c, bits 11 to 5 ramp point r, bits 4 to 0 tap i. Bits 11 to 0 hold a_c,r[i], and reads return it sign-extended. Taps i of TAPS and above read zero and ignore writes.
+   * - 0x4000 to 0x41FF
+     - delay memory
+     - RW
+     -
+     - address bit 8 channel c, bits 7 to 0 word j. Holds y_c of word j.
+
+The tables are held in SRAM, so they keep their contents through every reset and start with unknown contents at power-up. A table access waits for a cycle in which the memory is free of the datapath, which always has priority.
+
+Requests on one resource
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Tap table write against the interpolator's reads: the interpolator reads each word in the few cycles after a marker. A table write that lands in that time is taken before or after the read of its word, and the order is free. Each field is written alone, so every blended tap comes from a wholly old or wholly new field.
+- Write to a tap set in use: a ramp point that is rewritten field by field is blended from a mix of old and new fields for every marker that comes during the rewrite. To avoid that, software sets ``SWAP_HOLD`` before the rewrite and clears it afterwards. A marker sampled while the hold is set is not swapped, whenever the hold is cleared.
+- Delay memory: software reads and writes take free cycles between the datapath's reads and writes. A word written by software is overwritten when the datapath next writes that word, and a read returns the word as it stands. The order against the datapath's own access is free.
+- Settings: a write to ``LEAD``, ``ADVANCE`` or ``SWAP_HOLD`` takes effect at the next marker, and a write to ``RELEASE`` at the next release slot. A change of ``CORR_EN`` takes effect within four cycles.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through a reset synchronizer in every domain that uses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - Every core-domain register returns to its reset value: settings, status and flags, active and shadow taps, the slice delay line, the turn state (no valid turn) and the read side of every lane (searching). ``dac0_out`` and ``dac1_out`` are zero. The write side of every lane holds its pointer at zero until the core reset has been released in that lane's clock. The tables keep their contents. A register access is not taken while the core is in reset. An access that the core had started when the reset came is carried out again once the reset ends.
+   * - ``rx_rstN_n``
+     - Lane N restarts. Its write side and its read side in the core both return to their reset state, and its samples are zero until it rejoins at a release slot. The other lanes and the core keep running. The lane's flags can be set by the restart.
+   * - ``cfg_rst_n``
+     - The handshake returns to idle and ``reg_ack`` is low. The held address, write data and read data have no reset. An access that the core had already taken is completed in the core with the held address and data, and no new access is taken until the core has finished it. A request that is high when the reset ends is taken as a new access.

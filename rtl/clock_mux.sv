@@ -1,0 +1,16 @@
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  // kit cell, so the clock tree and the constraints find it by name
+  sg13g2_mux2_1 u_mux (
+    .A0 (clk_func),
+    .A1 (clk_test),
+    .S  (test_mode),
+    .X  (clk_out)
+  );
+
+endmodule
