@@ -129,7 +129,7 @@ Release and lane latency
 
 Each lane writes its octets into an 8-entry elastic buffer. The core side of each lane discards octets until it holds a marker, and then keeps the marker at the head of the buffer until the release slot. The release slot of a multiframe is edge F + ``RELEASE``. At the release slot every lane that holds its marker is released together and becomes aligned. An aligned lane gives one octet every two core cycles from then on, starting with the marker's restored octet.
 
-The first slice of the multiframe (samples 0 to 3) is registered at the FIR input at edge F + ``RELEASE`` + 8, and each further slice four edges later. The lane latency is counted from edge F, the earliest instant at which a marker can be valid at the lane inputs, to that edge, so it is ``RELEASE`` + 8 cycles. With the reset value of 13 it is 21 cycles. ``RELEASE`` must be at least 13 for markers launched anywhere in the window above, and at most 20 to keep the lane latency within 28 cycles. The latency is the same after every link restart, because a lane only ever joins at a release slot.
+The first slice of the multiframe (samples 0 to 3) is registered at the FIR input at edge F + ``RELEASE`` + 8, and each further slice four edges later. The lane latency is counted from edge F, the earliest instant at which a marker can be valid at the lane inputs, to that edge, so it is ``RELEASE`` + 8 cycles. With the reset value of 13 it is 21 cycles. ``RELEASE`` must be at least 13 for markers launched anywhere in the window above, and at most 15, because a later slot keeps the earliest lane's marker in the buffer for longer than its writer, which sees the read pointer two to three entries late, can count as free. Values up to 20 keep the lane latency within 28 cycles and deliver correct samples, but set the overflow flag of early lanes. The latency is the same after every link restart, because a lane only ever joins at a release slot.
 
 An aligned lane is checked at every read. If the octet read at a release slot is not a marker, if an octet read at any other slot is a marker, or if its buffer is empty at a read, the lane's misalignment flag is set and the lane returns to searching. A lane that is not aligned gives zero octets, and a sample that needs such a lane is zero. A restarted lane rejoins at the first release slot at which it holds a marker, while the other lanes keep running. A lane whose marker reaches the core side after the release slot does not join in that multiframe. The overflow flag of a lane is set when its writer finds all eight entries occupied.
 
@@ -284,7 +284,7 @@ Requests on one resource
 - Tap table write against the interpolator's reads: the interpolator reads each word in the few cycles after a marker. A table write that lands in that time is taken before or after the read of its word, and the order is free. Each field is written alone, so every blended tap comes from a wholly old or wholly new field.
 - Write to a tap set in use: a ramp point that is rewritten field by field is blended from a mix of old and new fields for every marker that comes during the rewrite. To avoid that, software sets ``SWAP_HOLD`` before the rewrite and clears it afterwards. A marker sampled while the hold is set is not swapped, whenever the hold is cleared.
 - Delay memory: software reads and writes take free cycles between the datapath's reads and writes. A word written by software is overwritten when the datapath next writes that word, and a read returns the word as it stands. The order against the datapath's own access is free.
-- Settings: a write to ``LEAD``, ``ADVANCE`` or ``SWAP_HOLD`` takes effect at the next marker, and a write to ``RELEASE`` at the next release slot. A change of ``CORR_EN`` takes effect within four cycles.
+- Settings: a write to ``LEAD``, ``ADVANCE`` or ``SWAP_HOLD`` takes effect at the next marker. A write to ``RELEASE`` moves the release slot and the slice grid at once, so aligned lanes find their marker away from the slot, flag misalignment once and rejoin at the new slot. A change of ``CORR_EN`` takes effect within four cycles.
 
 Resets
 ------

@@ -1,0 +1,140 @@
+module fir_group (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        slice_load,
+  input  logic [15:0] slice_in,
+  output logic [15:0] slice_out,
+  input  logic        shadow_write,
+  input  logic [11:0] shadow_data,
+  input  logic        swap,
+  output logic [29:0] partial0,
+  output logic [29:0] partial1
+);
+
+  logic delay_clk;
+  logic shadow_clk;
+  logic active_clk;
+
+  clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (slice_load),
+    .test_enable (scan_en),
+    .clk_gated   (delay_clk)
+  );
+
+  clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (shadow_write),
+    .test_enable (scan_en),
+    .clk_gated   (shadow_clk)
+  );
+
+  clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (swap),
+    .test_enable (scan_en),
+    .clk_gated   (active_clk)
+  );
+
+  // slice delay line
+  logic [3:0][15:0] delay_q;
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_q <= '0;
+    end else begin
+      delay_q <= {delay_q[2:0], slice_in};
+    end
+  end
+
+  assign slice_out = delay_q[3];
+
+  // taps
+  // the shadow taps are a shift register written eight times a marker, tap 3
+  // down to tap 0 of channel 1 and then of channel 0, so that element 4c + t
+  // holds tap t of channel c after the last write.
+  logic [7:0][11:0] shadow_q;
+  logic [7:0][11:0] active_q;
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_q <= '0;
+    end else begin
+      shadow_q <= {shadow_q[6:0], shadow_data};
+    end
+  end
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q <= '0;
+    end else begin
+      active_q <= shadow_q;
+    end
+  end
+
+  // cycle within the slice
+  logic [3:0] cycle_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_q <= '0;
+    end else begin
+      cycle_q <= {cycle_q[2:0], slice_load};
+    end
+  end
+
+  // operand select
+  logic [15:0]      sample;
+  logic [1:0][11:0] tap;
+
+  always_comb begin
+    sample = '0;
+    tap = '0;
+    for (int j = 0; j < 4; j++) begin
+      sample = sample | (delay_q[j] & {16{cycle_q[j]}});
+      for (int c = 0; c < 2; c++) begin
+        tap[c] = tap[c] | (active_q[4*c+j] & {12{cycle_q[j]}});
+      end
+    end
+  end
+
+  // multiply and accumulate
+  logic signed [27:0] product0;
+  logic signed [27:0] product1;
+  logic signed [27:0] product0_q;
+  logic signed [27:0] product1_q;
+  logic signed [29:0] sum0_q;
+  logic signed [29:0] sum1_q;
+
+  assign product0 = $signed(tap[0]) * $signed(sample);
+  assign product1 = $signed(tap[1]) * $signed(sample);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product0_q <= '0;
+      product1_q <= '0;
+    end else begin
+      product0_q <= product0;
+      product1_q <= product1;
+    end
+  end
+
+  // the product of cycle 0 starts the sum of a slice
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum0_q <= '0;
+      sum1_q <= '0;
+    end else if (cycle_q[1]) begin
+      sum0_q <= 30'(product0_q);
+      sum1_q <= 30'(product1_q);
+    end else begin
+      sum0_q <= sum0_q + 30'(product0_q);
+      sum1_q <= sum1_q + 30'(product1_q);
+    end
+  end
+
+  assign partial0 = sum0_q;
+  assign partial1 = sum1_q;
+
+endmodule

@@ -1,0 +1,93 @@
+module lane_rx #(
+  parameter int STORED_BITS = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [7:0]             rx_data,
+  input  logic                   rx_ctrl,
+  input  logic [3:0]             read_pointer,
+  input  logic [2:0]             read_address,
+  output logic [3:0]             write_pointer,
+  output logic                   overflow,
+  output logic                   read_marker,
+  output logic [STORED_BITS-1:0] read_data
+);
+
+  logic [7:0]             data_q;
+  logic                   ctrl_q;
+  logic [STORED_BITS-1:0] previous_q;
+  logic [3:0]             write_binary_q;
+  logic [2:0]             write_gray_q;
+  logic                   overflow_q;
+  logic [STORED_BITS:0]   entry_q [8];
+
+  logic                   marker;
+  logic [STORED_BITS-1:0] octet;
+  logic [3:0]             write_binary_next;
+  logic [3:0]             read_sync;
+  logic [3:0]             read_binary_sync;
+  logic                   full;
+
+  // input register at the pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_q <= '0;
+      ctrl_q <= 1'b0;
+    end else begin
+      data_q <= rx_data;
+      ctrl_q <= rx_ctrl;
+    end
+  end
+
+  // marker detection and octet restore, keeping the top STORED_BITS bits
+  always_comb begin
+    marker = ctrl_q && data_q == 8'h7C;
+    octet = marker ? previous_q : data_q[7 -: STORED_BITS];
+  end
+
+  // write side
+  sync_bits #(
+    .WIDTH (4)
+  ) u_read_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (read_pointer),
+    .q     (read_sync)
+  );
+
+  // The read pointer arrives late, so the writer can see more than eight entries
+  // occupied. Any count of eight or more is taken as full.
+  always_comb begin
+    write_binary_next = write_binary_q + 4'd1;
+    read_binary_sync = {read_sync[3], ^read_sync[3:2], ^read_sync[3:1], ^read_sync};
+    full = (write_binary_q - read_binary_sync) >= 4'd8;
+  end
+
+  // writes never stall, and the read side recovers from an overrun
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_q <= '0;
+      write_binary_q <= '0;
+      write_gray_q <= '0;
+      overflow_q <= 1'b0;
+    end else begin
+      previous_q <= octet;
+      write_binary_q <= write_binary_next;
+      write_gray_q <= write_binary_next[3:1] ^ write_binary_next[2:0];
+      overflow_q <= full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_q[write_binary_q[2:0]] <= {marker, octet};
+  end
+
+  // the Gray and binary pointers share their top bit
+  assign write_pointer = {write_binary_q[3], write_gray_q};
+  assign overflow = overflow_q;
+
+  // The core clock domain reads an entry only after the synchronized write pointer has
+  // passed it, so the entry has been stable for at least two core cycles.
+  assign {read_marker, read_data} = entry_q[read_address];
+
+endmodule

@@ -1,0 +1,326 @@
+module tap_interp #(
+  parameter int TAPS = 24
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    tm_rev,
+  input  logic [11:0]             tm_ramp,
+  input  logic                    slice_load,
+  input  logic [6:0]              lead,
+  input  logic                    swap_hold,
+  input  logic                    tap_req,
+  input  logic                    tap_we,
+  input  logic [12:0]             tap_addr,
+  input  logic [11:0]             tap_wdata,
+  output logic                    tap_ack,
+  output logic [11:0]             tap_rdata,
+  output logic                    rev_accept,
+  output logic [6:0]              lead_used,
+  output logic [1:0]              turn_offset,
+  output logic                    swap_done,
+  output logic                    turn_start,
+  output logic                    shadow_write,
+  output logic [TAPS/4-1:0][11:0] shadow_data
+);
+
+  localparam int GROUPS = TAPS / 4;
+
+  // timing block inputs
+  logic        rev_q;
+  logic [11:0] ramp_q;
+  logic        hold_sample_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rev_q <= 1'b0;
+      ramp_q <= '0;
+      hold_sample_q <= 1'b0;
+    end else begin
+      rev_q <= tm_rev;
+      ramp_q <= tm_ramp;
+      hold_sample_q <= swap_hold;
+    end
+  end
+
+  // slice phase
+  logic [1:0] phase_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_q <= '0;
+    end else if (slice_load) begin
+      phase_q <= '0;
+    end else begin
+      phase_q <= phase_q + 2'd1;
+    end
+  end
+
+  // marker
+  logic       pending_q;
+  logic [6:0] count_q;
+  logic [1:0] offset_q;
+  logic       hold_q;
+  logic [6:0] point_q;
+  logic [4:0] fraction_q;
+
+  assign rev_accept = rev_q & ~pending_q;
+
+  always_comb begin
+    if (lead < 7'd32) begin
+      lead_used = 7'd32;
+    end else if (lead > 7'd64) begin
+      lead_used = 7'd64;
+    end else begin
+      lead_used = lead;
+    end
+  end
+
+  assign turn_offset = phase_q + lead_used[1:0];
+
+  // count_q runs down to 0 in the cycle that ends with the boundary edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_q <= 1'b0;
+      count_q <= '0;
+      offset_q <= '0;
+      hold_q <= 1'b0;
+      point_q <= '0;
+      fraction_q <= '0;
+    end else if (rev_accept) begin
+      pending_q <= 1'b1;
+      count_q <= lead_used - 7'd2;
+      offset_q <= turn_offset;
+      hold_q <= hold_sample_q;
+      point_q <= ramp_q[11:5];
+      fraction_q <= ramp_q[4:0];
+    end else if (pending_q) begin
+      count_q <= count_q - 7'd1;
+      if (count_q == 7'd0) begin
+        pending_q <= 1'b0;
+      end
+    end
+  end
+
+  assign turn_start = pending_q & (count_q == {5'd0, offset_q});
+  assign swap_done = turn_start & ~hold_q;
+
+  // sequence
+  // channel 1 is handled in steps 1 to 10 and channel 0 in steps 6 to 15.
+  // each pass reads point r once and r1 four times, and blends and re-times
+  // one field a cycle, from tap 3 of each group down to tap 0. the controls
+  // are decoded a step ahead, so that every lane control leaves a flop.
+  logic [3:0] step_q;
+  logic [3:0] step_next;
+
+  assign step_next = rev_accept ? 4'd1 : (step_q != 4'd0) ? step_q + 4'd1 : 4'd0;
+
+  logic       reading;
+  logic       read_channel;
+  logic       read_next;
+  logic       load_previous;
+  logic [3:0] blend_field;
+  logic       load_first;
+  logic       use_neighbour;
+  logic       write_shadow;
+
+  always_comb begin
+    reading = step_next inside {[4'd1:4'd10]};
+    read_channel = step_next inside {[4'd1:4'd5]};
+    read_next = reading && !(step_next inside {4'd1, 4'd6});
+    load_previous = step_next inside {4'd3, 4'd8};
+    load_first = step_next inside {4'd6, 4'd11};
+    use_neighbour = step_next inside {4'd10, 4'd15};
+    write_shadow = step_next inside {[4'd7:4'd10], [4'd12:4'd15]};
+    case (step_next)
+      4'd4, 4'd9: blend_field = 4'b1000;
+      4'd5, 4'd10: blend_field = 4'b0100;
+      4'd6, 4'd11: blend_field = 4'b0010;
+      4'd7, 4'd12: blend_field = 4'b0001;
+      default: blend_field = 4'b0000;
+    endcase
+  end
+
+  logic       reading_q;
+  logic       read_channel_q;
+  logic       read_next_q;
+  logic       load_previous_q;
+  logic [3:0] field_select_q;
+  logic       load_first_q;
+  logic       use_neighbour_q;
+  logic       shadow_write_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_q <= '0;
+      reading_q <= 1'b0;
+      read_channel_q <= 1'b0;
+      read_next_q <= 1'b0;
+      load_previous_q <= 1'b0;
+      field_select_q <= '0;
+      load_first_q <= 1'b0;
+      use_neighbour_q <= 1'b0;
+      shadow_write_q <= 1'b0;
+    end else begin
+      step_q <= step_next;
+      reading_q <= reading;
+      read_channel_q <= read_channel;
+      read_next_q <= read_next;
+      load_previous_q <= load_previous;
+      // table reads share the field select. their data reaches memory_q two
+      // cycles after the issue, which never falls in a blend step.
+      field_select_q <= (blend_field != 4'd0) ? blend_field : 4'b0001 << tap_addr[1:0];
+      load_first_q <= load_first;
+      use_neighbour_q <= use_neighbour;
+      shadow_write_q <= write_shadow;
+    end
+  end
+
+  assign shadow_write = shadow_write_q;
+
+  // read address, r1 held at 127
+  logic [6:0] next_point;
+  logic [7:0] read_addr;
+
+  assign next_point = (point_q == 7'd127) ? 7'd127 : point_q + 7'd1;
+  assign read_addr = {read_channel_q, read_next_q ? next_point : point_q};
+
+  // tap table port
+  logic        table_wait_q;
+  logic [1:0]  table_read_q;
+  logic        tap_ack_q;
+  logic [11:0] tap_rdata_q;
+  logic        table_issue;
+  logic [11:0] table_field;
+
+  assign table_issue = tap_req & ~table_wait_q & ~reading_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_wait_q <= 1'b0;
+      table_read_q <= '0;
+      tap_ack_q <= 1'b0;
+      tap_rdata_q <= '0;
+    end else begin
+      if (table_issue) begin
+        table_wait_q <= 1'b1;
+      end else if (!tap_req) begin
+        table_wait_q <= 1'b0;
+      end
+      table_read_q <= {table_read_q[0], table_issue & ~tap_we};
+      tap_ack_q <= (table_issue & tap_we) | table_read_q[1];
+      tap_rdata_q <= table_field & {12{table_read_q[1]}};
+    end
+  end
+
+  assign tap_ack = tap_ack_q;
+  assign tap_rdata = tap_rdata_q;
+
+  // tap memories
+  // taps at TAPS and above fall in groups that have no memory, so they read
+  // zero and their writes are acknowledged and lost.
+  logic [GROUPS-1:0][47:0] memory_q;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_memory
+    logic enable;
+
+    assign enable = reading_q | (table_issue & (int'(tap_addr[4:2]) == g));
+
+    tap_mem u_tap_mem (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (enable),
+      .write   (tap_we & ~reading_q),
+      .addr    (reading_q ? read_addr : tap_addr[12:5]),
+      .wdata   ({4{tap_wdata}}),
+      .wmask   (48'hfff << (12 * tap_addr[1:0])),
+      .rdata_q (memory_q[g])
+    );
+  end
+
+  // field select
+  logic [GROUPS-1:0][11:0] field;
+
+  always_comb begin
+    field = '0;
+    table_field = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int t = 0; t < 4; t++) begin
+        field[g] = field[g] | (memory_q[g][12*t +: 12] & {12{field_select_q[t]}});
+      end
+      if (int'(tap_addr[4:2]) == g) begin
+        table_field = field[g];
+      end
+    end
+  end
+
+  // blend, b = floor((a_r * (32 - f) + a_r1 * f) / 32)
+  logic [GROUPS-1:0][47:0] previous_q;
+  logic [GROUPS-1:0][11:0] low_q;
+  logic [GROUPS-1:0][12:0] difference_q;
+  logic [GROUPS-1:0][11:0] blend;
+  logic [GROUPS-1:0][11:0] blend_q;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_blend
+    logic signed [17:0] scaled;
+
+    assign scaled = $signed({low_q[g], 5'd0}) + $signed(difference_q[g]) * $signed({1'b0, fraction_q});
+    assign blend[g] = 12'(scaled >>> 5);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_q <= '0;
+      low_q <= '0;
+      difference_q <= '0;
+      blend_q <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (load_previous_q) begin
+          previous_q[g] <= memory_q[g];
+        end else begin
+          previous_q[g] <= {previous_q[g][35:0], 12'd0};
+        end
+        low_q[g] <= previous_q[g][47:36];
+        difference_q[g] <= 13'($signed(field[g])) - 13'($signed(previous_q[g][47:36]));
+        blend_q[g] <= blend[g];
+      end
+    end
+  end
+
+  // re-time, h = floor(((4 - p) * b[i] + p * b[i - 1]) / 4)
+  // the neighbour of tap 0 is tap 3 of the group before, kept in first_q
+  // from the start of the pass. group 0 takes zero.
+  logic [GROUPS-1:0][11:0] last_q;
+  logic [GROUPS-2:0][11:0] first_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_q <= '0;
+      first_q <= '0;
+    end else begin
+      last_q <= blend_q;
+      if (load_first_q) begin
+        first_q <= blend_q[GROUPS-2:0];
+      end
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_retime
+    logic signed [11:0] current;
+    logic signed [11:0] neighbour;
+    logic signed [13:0] weighted;
+
+    assign current = last_q[g];
+    if (g > 0) begin : g_inner
+      assign neighbour = use_neighbour_q ? first_q[g-1] : blend_q[g];
+    end else begin : g_first
+      assign neighbour = use_neighbour_q ? 12'd0 : blend_q[g];
+    end
+
+    assign weighted = 14'(offset_q[1] ? neighbour : current) * 14'sd2
+                    + 14'(offset_q[0] ? neighbour : current)
+                    + 14'(current);
+    assign shadow_data[g] = 12'(weighted >>> 2);
+  end
+
+endmodule
