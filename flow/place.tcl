@@ -1,0 +1,51 @@
+source flow/settings.tcl
+load_stage scan_stitch
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement $DETAIL_PLACEMENT_DISPLACEMENT
+
+# setup repair at the slow corner, ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -max_buffer_percent $MAX_REPAIR_BUFFER_PERCENT
+detailed_placement -max_displacement $DETAIL_PLACEMENT_DISPLACEMENT
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+set reports $RESULTS_DIR/place
+file mkdir $reports
+report_checks -path_delay max -group_path_count $REPORT_PATH_COUNT -endpoint_path_count 1 \
+    -fields {slew cap input_pins fanout} -format full_clock_expanded > $reports/$DESIGN_NAME.paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$DESIGN_NAME.electrical.txt
+report_design_area > $reports/$DESIGN_NAME.area.txt
+
+# worst and total negative slack of each path group, one line each
+set channel [open $reports/$DESIGN_NAME.slack.txt w]
+puts $channel [format "%-16s %10s %12s %8s" group wns_ns tns_ns failing]
+foreach group [sta::path_group_names] {
+    if {$group eq "unconstrained"} {
+        continue
+    }
+    set worst [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1 -sort_by_slack]
+    if {![llength $worst]} {
+        continue
+    }
+    set failing [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 0]
+    set tns 0.0
+    foreach path $failing {
+        set tns [expr {$tns + [get_property $path slack]}]
+    }
+    set line [format "%-16s %10.3f %12.3f %8d" [string map {" " _} $group] \
+        [get_property [lindex $worst 0] slack] $tns [llength $failing]]
+    puts $channel $line
+    puts "place $line"
+}
+close $channel
+
+save_stage place
+write_def $reports/$DESIGN_NAME.def
