@@ -1,0 +1,13 @@
+# synthesis, place and route, and the picture
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= laypnr
+IMAGE_EXE ?= openroad
+
+SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl $(BUILD)/synth
+SYNTH_SCRIPTS = tools/synth.tcl $(wildcard tools/design.tcl)
+PNR_CMD = $(PNR_EXE) -exit -no_splash -no_init -threads $(THREADS)
+IMAGE_CMD = QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit -no_splash -no_init -threads $(THREADS)
+
+# the equivalence check takes the scan-stitched netlist of the CI flow
+EQCHECK_NETLIST = $(BUILD)/scan_stitch/$(DESIGN).v
