@@ -27,7 +27,7 @@
     {"port": "rx_clk2", "period_ns": 15.036, "target_ns": 15.036},
     {"port": "rx_clk3", "period_ns": 15.036, "target_ns": 15.036},
     {"port": "cfg_clk", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "test_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "test_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
