@@ -8,6 +8,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/flow.mk
 -include tools/eqcheck.mk
+include ci.mk
+-include checks/checks.mk
+.DEFAULT_GOAL := all
 
 SETTINGS = flow/settings.tcl
 SDC = constraints/blff_func.sdc

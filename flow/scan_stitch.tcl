@@ -299,12 +299,12 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
             set y [expr {($y1 + $y2) / 2}]
             set latch [new_inst $LOCKUP_LATCH "scan_lockup_${chain}_$chain_lockups" $x $y]
             set tie [new_inst $tie_master "scan_lockup_tie_${chain}_$chain_lockups" $x $y]
-            set tie_net [new_net "scan_lockup_tie_${chain}_$chain_lockups"]
+            set tie_net [new_net "scan_lockup_tie_net_${chain}_$chain_lockups"]
             [$tie findITerm $tie_pin] connect $tie_net
             [$latch findITerm $latch_reset] connect $tie_net
             [$latch findITerm $latch_gate] connect [[$source findITerm $FLOP_CLOCK_PIN] getNet]
             [$latch findITerm $latch_data] connect $net
-            set net [new_net "scan_lockup_${chain}_$chain_lockups"]
+            set net [new_net "scan_lockup_net_${chain}_$chain_lockups"]
             [$latch findITerm $latch_output] connect $net
             incr chain_lockups
         }

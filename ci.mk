@@ -1,0 +1,27 @@
+# checks run on every landing
+
+CI_STEPS = ci-signoff ci-flow ci-eqcheck ci-early
+CI_OUT = $(BUILD)/ci
+
+.PHONY: ci $(CI_STEPS)
+
+# The steps run one after another, and each one's verdict is counted, so that a failure early on
+# does not hide the state of the others.
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "$$step: passed"; \
+		else failed=$$((failed + 1)); echo "$$step: FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+ci-eqcheck: ci-flow
+	$(MAKE) --no-print-directory eqcheck
+
+ci-early: ci-flow
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/early

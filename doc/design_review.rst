@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by reading concrete cases through it: budgets, the floorplan, clocking, resets and the design's own hazards. Every finding below was shown with a failing case and fixed in the plan. A second reading of the plan, made later, added S1 to S5, which are also fixed in the specification. The last column names the bench run (``+test=NAME`` of ``blff_tb``) or the flow step that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - The lane latency items added to 32 cycles against 28. With an 8-cycle release window the earliest lane held its marker for 15 cycles, so the buffer was full at release and the writer, which sees the read pointer late, flagged overflow on every write.
+     - Skew tolerance of one ``rx_clk`` period, release window of 5 cycles, 21 cycles in all. Misalignment is checked on the read side at the release slot.
+     - ``restarts`` (worst skew, both phase extremes, no overflow flag, latency figure)
+   * - R2
+     - serious
+     - A reset of one lane cleared its write pointer while the core kept reading, so the lane came back two entries off and the latency depended on the restart length.
+     - Each lane reset clears that lane's read side in the core, and the core reset holds every write pointer. A restarted lane rejoins at a release slot.
+     - ``restarts``, ``resets``
+   * - R3
+     - serious
+     - With a turn of 401 samples the boundary fell 0 to 3 samples into its slice, and a word written in one turn landed up to 3 samples late in the next.
+     - The read pass of each turn starts at its own boundary less the advance, so its interpolation phase follows the boundary.
+     - ``turns`` (non-integer turn length)
+   * - R4
+     - serious
+     - Reading a word one turn after writing it added the block's own 28 to 41 cycles, so the correction reached a later bunch.
+     - Separate write and read counters. The read pass starts ``ADVANCE`` cycles before the boundary.
+     - ``turns`` (single-slice pulse lands on the same bunch one turn later)
+   * - R5
+     - serious
+     - After a core reset the first turn subtracted power-up memory contents, and a missed marker let the address wrap.
+     - Zero correction until a complete valid turn exists, beyond the last turn's length, and after a turn of more than 256 slices. ``CORR_EN`` is cleared by reset.
+     - ``resets``, ``turns`` (alternating 25 and 26 slices, missing marker)
+   * - R6
+     - serious
+     - Shifting a zero into a reset synchronizer's second stage reset a domain in the middle of a scan shift.
+     - Reset synchronizer outputs are held inactive in ``test_mode``, and shift mode holds every reset pin inactive.
+     - scan shift simulation through every chain
+   * - R7
+     - serious
+     - A register port reset 2 ns before the core captured a write cleared the held address and data, and the core wrote a wrong value.
+     - Held address, write data and read data have no reset. A taken transfer completes, and none is taken while either side is in reset.
+     - ``resets`` (cfg reset and core reset alone in a write and a read, access in the first cycle after each)
+   * - R8
+     - serious
+     - Rounding the swap up to the next slice put it past 64 cycles, or forced a lead so short that the swap came a slice early.
+     - The swap comes at the start of the slice that holds the boundary, never later than the lead of at most 64.
+     - ``swap`` (shortest turn, lead 64 and minimum, swap latency figure)
+   * - R9
+     - minor
+     - At the estimated area three memories, an 80 um corridor and halos left 8 um per halo.
+     - Outer memories flush with the core edges, one 10 um halo, a corridor of at least 60 um, and a fallback below 520,000 um2 of cells.
+     - floorplan stage report and the placed-design check (corridor 81 um)
+   * - R10
+     - minor
+     - A monitor output pin at the south-west corner stood 1,400 um from its stage, 0.45 ns over budget.
+     - Monitor pins stand in the corridors beside their stages.
+     - port budgets in sign-off timing
+   * - R11
+     - minor
+     - With a lead of 20 the swap came while later groups still wrote shadow taps.
+     - The lead has a minimum, and the shadow set is complete before the earliest swap.
+     - ``swap`` (minimum lead at all four marker phases)
+   * - R12
+     - minor
+     - At ramp point 127 with a nonzero fraction, r + 1 addressed channel 1's first set.
+     - r + 1 is held at 127.
+     - ``ramp127``
+   * - R13
+     - minor
+     - Rewriting the taps of a ramp point in use took about ten turns, each blending old and new fields.
+     - ``SWAP_HOLD`` holds the swap while tables are rewritten. The interface document states the outcome of a write to a set in use.
+     - ``registers`` (rewrite with and without the hold)
+   * - S1
+     - serious
+     - A constant turn of 81 cycles spans 20, 20, 20 and 21 slices, and the last slice of the 21-slice turn read beyond the stored length and got no correction.
+     - The word at the stored length is the next turn's first word, which is written by then. Zero only beyond it.
+     - ``turns`` (81-cycle turn), unit test of ``turn_corr``
+   * - S2
+     - serious
+     - The multiframe marker takes a sample octet, and nothing said what sample replaces it, so the slice sums depended on a convention.
+     - The marker is K28.3 in place of the first octet of each multiframe, and the receiver restores the lane's previous octet.
+     - ``workload`` and every run compared with the reference model, unit test of the lane front end
+   * - S3
+     - serious
+     - With an advance that is not a multiple of four, the correction was interpolated at the boundary's phase instead of the read point's, and jumped by up to three cycles between turns.
+     - The read pass starts at the boundary less the advance, on its own four-cycle grid, and holds that phase for the pass.
+     - ``advance`` (29, 30, 31 and 48 cycles)
+   * - S4
+     - minor
+     - Clearing ``SWAP_HOLD`` after the marker's table reads but before the boundary swapped in a set blended from a half-written table.
+     - The hold is sampled with the marker, and a marker taken while it was set is never swapped.
+     - ``registers`` (hold cleared between marker and boundary)
+   * - S5
+     - minor
+     - A lead equal to the shadow-write latency let a boundary in the last cycle of a slice come up to three cycles before the shadow set was complete.
+     - The minimum lead is 32, which covers the latest shadow write (28 cycles) for every marker phase. The read advance is limited to the lead less 12 cycles.
+     - ``swap`` (minimum lead at all four marker phases), ``advance`` (advance above the limit)
