@@ -156,7 +156,9 @@ The tap table holds, for each channel and each of 128 ramp points r, TAPS taps a
 
 The turn boundary is B = M + lead, where lead is the ``LEAD`` setting limited to the range 32 to 64. The slice that holds the boundary is the slice k_B whose FIR input edge e satisfies e <= B < e + 4, and the turn's offset is p = B - e (0 to 3). The blended set is re-timed by that offset:
 
-    h_c[i] = floor(((4 - p) * b_c[i] + p * b_c[i - 1]) / 4),  with b_c[-1] = 0
+    h_c[i] = floor((p * b_c[i] + (4 - p) * b_c[i - 1]) / 4),  with b_c[-1] = 0
+
+The slice that holds the boundary starts p cycles before it, so the filter results of a turn would otherwise stand p cycles early against the boundary. The re-timing delays the set by 1 - p/4 slice, which puts the results of every turn exactly one slice after its boundary, whatever the offset. That slice is part of the block's own latency, which ``ADVANCE`` includes. The last tap of a blended set enters the filter with weight p/4 only (not at all at p = 0), so a table must let the response die out within TAPS - 1 slices.
 
 Slice k_B is the first slice filtered with the new set, and the active taps are loaded at its FIR input edge e (the swap). The swap therefore comes lead - p cycles after the marker, never later than the lead. The shadow set is complete at edge M + 28 at the latest, and the earliest swap at the minimum lead is edge M + 29, for a boundary in the last cycle of a slice.
 

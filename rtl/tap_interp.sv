@@ -287,7 +287,7 @@ module tap_interp #(
     end
   end
 
-  // re-time, h = floor(((4 - p) * b[i] + p * b[i - 1]) / 4)
+  // re-time, h = floor((p * b[i] + (4 - p) * b[i - 1]) / 4)
   // the neighbour of tap 0 is tap 3 of the group before, kept in first_q
   // from the start of the pass. group 0 takes zero.
   logic [GROUPS-1:0][11:0] last_q;
@@ -317,9 +317,9 @@ module tap_interp #(
       assign neighbour = use_neighbour_q ? 12'd0 : blend_q[g];
     end
 
-    assign weighted = 14'(offset_q[1] ? neighbour : current) * 14'sd2
-                    + 14'(offset_q[0] ? neighbour : current)
-                    + 14'(current);
+    assign weighted = 14'(offset_q[1] ? current : neighbour) * 14'sd2
+                    + 14'(offset_q[0] ? current : neighbour)
+                    + 14'(neighbour);
     assign shadow_data[g] = 12'(weighted >>> 2);
   end
 

@@ -192,7 +192,7 @@ module tap_interp_tb;
       end
       for (int i = 0; i < TAPS; i++) begin
         earlier = (i == 0) ? 0 : blend[i-1];
-        taps[c][i] = ((4 - offset) * blend[i] + offset * earlier) >>> 2;
+        taps[c][i] = (offset * blend[i] + (4 - offset) * earlier) >>> 2;
       end
     end
   endfunction
