@@ -1,9 +1,9 @@
 # checks run on every landing
 
-CI_STEPS = ci-signoff ci-flow ci-eqcheck ci-early
+CI_STEPS = ci-cases ci-signoff ci-flow ci-eqcheck ci-early
 CI_OUT = $(BUILD)/ci
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci cases $(CI_STEPS)
 
 # The steps run one after another, and each one's verdict is counted, so that a failure early on
 # does not hide the state of the others.
@@ -25,3 +25,12 @@ ci-eqcheck: ci-flow
 
 ci-early: ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/early
+
+# reference model and the generated test cases
+cases:
+	python3 model/test_model.py
+	python3 tests/cases/gen_cases.py
+
+# The committed cases must be what the generator writes from the committed model.
+ci-cases: cases
+	git diff --exit-code --stat -- tests/cases
