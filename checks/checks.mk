@@ -1,0 +1,136 @@
+# own checks beside sign-off, reports in build/checks
+
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+CHECKS_DIR = $(BUILD)/checks
+CHECK_CORNERS = slow fast
+CHECK_SCAN_CHAINS = 8
+
+# The checks read the final design. An input given on make's command line is taken as it is,
+# otherwise the flow first brings it up to date.
+CHECK_DEF ?= $(BUILD)/final/$(DESIGN).def
+CHECK_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+CHECK_FLOORPLAN_DB ?= $(BUILD)/floorplan/$(DESIGN).odb
+CHECK_CHAINS ?= $(BUILD)/scan_stitch/$(DESIGN).chains.txt
+CHECK_SPEF_DIRS ?= $(BUILD)/signoff/full/parasitics $(BUILD)/signoff/quick/parasitics
+check_input = $(if $(filter command line,$(origin $(1))),,$($(1)))
+
+# The timing checks keep to OpenROAD's commands and read the DEF, so that OpenROAD itself can
+# also run them (TIMING_CMD="openroad -exit -no_splash -no_init").
+TIMING_CMD ?= $(PNR_CMD)
+
+# simulation models
+CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_MEMORIES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+CHECK_MODELS = +define+FUNCTIONAL \
+	$(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(patsubst %,$(CHECK_KIT)/sg13g2_sram/verilog/%.v,$(CHECK_MEMORIES) RM_IHPSG13_1P_core_behavioral_bm_bist)
+
+# The simulator's command line stands in tools/, as $(call SIM_RUN,TOP,FILE_LIST).
+define require_simulator
+	@$(if $(value SIM_RUN),true,echo "$@: SIM_RUN, the simulator's command line, is not set" >&2; exit 1)
+endef
+
+# $(call finish_report,PART,REPORT) adds a part's report to the whole, or says why it has none
+define finish_report
+	if ! grep -qE '^[A-Z][A-Z ]+ (PASS|FAIL)' $(1).rpt 2>/dev/null; then \
+		{ echo "$(notdir $(1)) did not finish:"; grep -m 1 -E '^(Error|ERROR|FATAL)' $(1).log || tail -n 5 $(1).log; } >> $(1).rpt; \
+	fi; \
+	grep -qE '^[A-Z][A-Z ]+ PASS' $(1).rpt || status=1; \
+	cat $(1).rpt >> $(2); \
+	echo >> $(2)
+endef
+
+# $(call timing_check,NAME) runs checks/NAME.tcl in one session a corner
+define timing_check
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/$(1).*
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+		echo "$(1): $$corner corner, log in $(CHECKS_DIR)/$(1).$$corner.log"; \
+		CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=$$corner CHECK_REPORT=$(CHECKS_DIR)/$(1).$$corner.rpt \
+			CHECK_SPEF_DIRS="$(CHECK_SPEF_DIRS)" $(TIMING_CMD) checks/$(1).tcl \
+			> $(CHECKS_DIR)/$(1).$$corner.log 2>&1 || status=1; \
+		$(call finish_report,$(CHECKS_DIR)/$(1).$$corner,$(CHECKS_DIR)/$(1).rpt); \
+	done; \
+	grep -E '(PASS|FAIL|NO LIMIT|did not finish|^Error)' $(CHECKS_DIR)/$(1).rpt; \
+	echo "report in $(CHECKS_DIR)/$(1).rpt"; \
+	exit $$status
+endef
+
+# $(call bench,PART,TOP,REPORT) runs a testbench from PART.f and adds its lines to REPORT
+define bench
+	echo "$(notdir $(1)): log in $(1).log"; \
+	$(call SIM_RUN,$(2),$(1).f) > $(1).log 2>&1 || status=1; \
+	grep -E '^(reset released|unknown|shifted|chain [0-9]|[A-Z][A-Z ]+ (PASS|FAIL))' $(1).log > $(1).rpt; \
+	$(call finish_report,$(1),$(3))
+endef
+
+.PHONY: check-clock-tree check-gray check-outline check-reset-x check-scan-shift own-checks
+
+check-clock-tree: $(call check_input,CHECK_DEF)
+	$(call timing_check,clock_tree)
+
+check-gray: $(call check_input,CHECK_DEF)
+	$(call timing_check,gray_buses)
+
+check-outline: $(call check_input,CHECK_FLOORPLAN_DB)
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/outline.*
+	@status=0; \
+	CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_REPORT=$(CHECKS_DIR)/outline.floorplan.rpt \
+		$(PNR_CMD) checks/outline.tcl > $(CHECKS_DIR)/outline.floorplan.log 2>&1 || status=1; \
+	$(call finish_report,$(CHECKS_DIR)/outline.floorplan,$(CHECKS_DIR)/outline.rpt); \
+	cat $(CHECKS_DIR)/outline.rpt; \
+	exit $$status
+
+# With CHECK_NETLIST= empty on the command line, only the RTL is simulated.
+check-reset-x: $(call check_input,CHECK_NETLIST)
+	$(require_simulator)
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/reset_x*
+	@test -n "$(CHECK_RTL)" || { echo "$@: design.json lists no RTL files" >&2; exit 1; }
+	@printf '%s\n' $(CHECK_MODELS) $(CHECK_RTL) checks/reset_x_tb.sv > $(CHECKS_DIR)/reset_x_rtl.f
+	@$(if $(CHECK_NETLIST),printf '%s\n' $(CHECK_MODELS) $(CHECK_NETLIST) checks/reset_x_tb.sv > $(CHECKS_DIR)/reset_x_netlist.f)
+	@status=0; \
+	echo "RTL: $(CHECK_RTL)" > $(CHECKS_DIR)/reset_x.rpt; \
+	$(call bench,$(CHECKS_DIR)/reset_x_rtl,reset_x_tb,$(CHECKS_DIR)/reset_x.rpt); \
+	if [ -n "$(CHECK_NETLIST)" ]; then \
+		echo "netlist: $(CHECK_NETLIST)" >> $(CHECKS_DIR)/reset_x.rpt; \
+		$(call bench,$(CHECKS_DIR)/reset_x_netlist,reset_x_tb,$(CHECKS_DIR)/reset_x.rpt); \
+	else \
+		echo "netlist: not simulated, CHECK_NETLIST is empty" >> $(CHECKS_DIR)/reset_x.rpt; \
+	fi; \
+	cat $(CHECKS_DIR)/reset_x.rpt; \
+	exit $$status
+
+check-scan-shift: $(call check_input,CHECK_NETLIST) $(call check_input,CHECK_CHAINS)
+	$(require_simulator)
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/scan_shift*
+	@test -n "$(CHECK_NETLIST)" || { echo "$@: CHECK_NETLIST is empty" >&2; exit 1; }
+	@tclsh checks/scan_chains.tcl $(CHECK_CHAINS) $(CHECK_SCAN_CHAINS) $(CHECKS_DIR)/scan_shift.plusargs
+	@printf '%s\n' $(CHECK_MODELS) $(CHECK_NETLIST) checks/scan_shift_tb.sv > $(CHECKS_DIR)/scan_shift_netlist.f
+	@cat $(CHECKS_DIR)/scan_shift.plusargs >> $(CHECKS_DIR)/scan_shift_netlist.f
+	@status=0; \
+	echo "netlist: $(CHECK_NETLIST), chains from $(CHECK_CHAINS)" > $(CHECKS_DIR)/scan_shift.rpt; \
+	$(call bench,$(CHECKS_DIR)/scan_shift_netlist,scan_shift_tb,$(CHECKS_DIR)/scan_shift.rpt); \
+	cat $(CHECKS_DIR)/scan_shift.rpt; \
+	exit $$status
+
+# Every check runs, also after one has failed, and the summary names those that failed.
+OWN_CHECKS = check-outline check-clock-tree check-gray check-reset-x check-scan-shift
+
+own-checks:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -z "$$failed" ]; then \
+		echo "OWN CHECKS PASS" | tee $(CHECKS_DIR)/own_checks.txt; \
+	else \
+		echo "OWN CHECKS FAIL:$$failed" | tee $(CHECKS_DIR)/own_checks.txt; \
+		exit 1; \
+	fi
