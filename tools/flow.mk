@@ -11,3 +11,7 @@ IMAGE_CMD = QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit -no_splash -no_init -th
 
 # the equivalence check takes the scan-stitched netlist of the CI flow
 EQCHECK_NETLIST = $(BUILD)/scan_stitch/$(DESIGN).v
+
+# the simulator, for the own checks
+SIM_EXE ?= poppy
+SIM_RUN = $(SIM_EXE) sim --seed 1 --threads 4 -nospecify --top $(1) -f $(2)
