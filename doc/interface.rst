@@ -162,7 +162,7 @@ The slice that holds the boundary starts p cycles before it, so the filter resul
 
 Slice k_B is the first slice filtered with the new set, and the active taps are loaded at its FIR input edge e (the swap). The swap therefore comes lead - p cycles after the marker, never later than the lead. The shadow set is complete at edge M + 28 at the latest, and the earliest swap at the minimum lead is edge M + 29, for a boundary in the last cycle of a slice.
 
-The ``SWAP_HOLD`` setting is sampled at edge M. If it is set, that marker's swap is suppressed and the active set is kept for the next turn, even if the setting is cleared before the boundary. The turn boundary itself still takes place for the correction. A marker sampled before the boundary of the previous marker is ignored. Supported turns are 20 to 256 slices, so this only happens with a faulty timing block.
+The ``SWAP_HOLD`` setting is sampled at edge M. If it is set, that marker's swap is suppressed and the active set is kept for the next turn, even if the setting is cleared before the boundary. The turn boundary itself still takes place for the correction. A marker sampled before the boundary of the previous marker is ignored. Supported turns are 20 to 256 slices, so this only happens with a faulty timing block. After a core reset, a marker sampled before edge F + 7 of the first frame strobe is ignored too, because the slice grid that places its boundary is set by that strobe.
 
 Correction
 ----------

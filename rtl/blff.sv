@@ -296,6 +296,7 @@ module blff #(
     .tm_rev       (tm_rev),
     .tm_ramp      (tm_ramp),
     .slice_load   (slice_load),
+    .frame_seen   (frame_seen),
     .lead         (lead),
     .swap_hold    (swap_hold),
     .tap_req      (tap_req),

@@ -6,6 +6,7 @@ module tap_interp #(
   input  logic                    tm_rev,
   input  logic [11:0]             tm_ramp,
   input  logic                    slice_load,
+  input  logic                    frame_seen,
   input  logic [6:0]              lead,
   input  logic                    swap_hold,
   input  logic                    tap_req,
@@ -55,6 +56,24 @@ module tap_interp #(
     end
   end
 
+  // The slice grid is set by the first frame strobe after a reset and reaches slice_load a few
+  // cycles later. A marker taken before that would place its boundary on the old grid, so markers
+  // are taken only from seven cycles after that strobe on.
+  logic       grid_ready_q;
+  logic [2:0] grid_count_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grid_ready_q <= 1'b0;
+      grid_count_q <= '0;
+    end else if (!grid_ready_q && (frame_seen || grid_count_q != 3'd0)) begin
+      grid_count_q <= grid_count_q + 3'd1;
+      if (grid_count_q == 3'd6) begin
+        grid_ready_q <= 1'b1;
+      end
+    end
+  end
+
   // marker
   logic       pending_q;
   logic [6:0] count_q;
@@ -63,7 +82,7 @@ module tap_interp #(
   logic [6:0] point_q;
   logic [4:0] fraction_q;
 
-  assign rev_accept = rev_q & ~pending_q;
+  assign rev_accept = rev_q & ~pending_q & grid_ready_q;
 
   always_comb begin
     if (lead < 7'd32) begin

@@ -17,6 +17,7 @@ module tap_interp_tb;
   logic        tm_rev = 1'b0;
   logic [11:0] tm_ramp = '0;
   logic        slice_load = 1'b0;
+  logic        frame_seen = 1'b0;
   logic [15:0] slice_data = '0;
   logic [6:0]  lead = 7'd64;
   logic        swap_hold = 1'b0;
@@ -53,6 +54,7 @@ module tap_interp_tb;
     .tm_rev       (tm_rev),
     .tm_ramp      (tm_ramp),
     .slice_load   (slice_load),
+    .frame_seen   (frame_seen),
     .lead         (lead),
     .swap_hold    (swap_hold),
     .tap_req      (tap_req),
@@ -425,6 +427,13 @@ module tap_interp_tb;
     rst_n = 1'b0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+
+    // the first strobe sets the slice grid, and markers count from then on
+    @(negedge clk);
+    frame_seen = 1'b1;
+    @(negedge clk);
+    frame_seen = 1'b0;
+    repeat (8) @(negedge clk);
 
     // table contents
     foreach (points[n]) begin
