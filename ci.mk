@@ -18,7 +18,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 ci-eqcheck: ci-flow
 	$(MAKE) --no-print-directory eqcheck

@@ -35,7 +35,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 | command | does |
 |---|---|
-| `make ci` | the checks of every landing: sign-off's lock, design, bench and mutants; the flow through scan stitching with the floorplan and scan check; equivalence of that netlist with the RTL; the early sign-off run on its DEF |
+| `make ci` | the checks of every landing: the generated cases against a fresh generation; sign-off's lock, design, bench, coverage and mutants; the flow through scan stitching with the floorplan and scan check; equivalence of that netlist with the RTL; the early sign-off run on its DEF |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement, scan stitching and placement |
 | `make picture` | the layout picture of the placed design |
 | `make eqcheck` | the equivalence check of the stitched netlist |
