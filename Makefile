@@ -16,10 +16,11 @@ SETTINGS = flow/settings.tcl
 SDC = constraints/blff_func.sdc
 RTL_SOURCES = $(sort $(wildcard rtl/*) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("files", [])))' 2>/dev/null))
 
-.PHONY: all synth floorplan scan_swap pdn place_global scan_stitch place picture check_placed ci-flow clean FORCE
+.PHONY: all signoff-full synth floorplan scan_swap pdn place_global scan_stitch place picture check_placed ci-flow clean FORCE \
+	cts route_global route final gds picture_routed feed_points signoff signoff-quick
 .DELETE_ON_ERROR:
 
-all: place picture
+all: place picture gds picture_routed
 
 # Each stage keeps a hash of its inputs in inputs.sha256, rewritten only when the hash changes, so
 # a stage reruns when the content of its inputs changes and not when their dates do. A later stage
@@ -68,19 +69,94 @@ $(BUILD)/place/inputs.sha256: $(BUILD)/scan_stitch/inputs.sha256 flow/place.tcl 
 $(BUILD)/%/$(DESIGN).odb: $(BUILD)/%/inputs.sha256
 	$(call run_stage,$*,$(PNR_CMD) flow/$*.tcl)
 
+# clock trees, global route, detailed route and the final database
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/inputs.sha256 flow/cts.tcl $(SETTINGS) FORCE | $(BUILD)/place/$(DESIGN).odb
+	$(hash_inputs)
+
+$(BUILD)/route_global/inputs.sha256: $(BUILD)/cts/inputs.sha256 flow/route_global.tcl $(SETTINGS) FORCE | $(BUILD)/cts/$(DESIGN).odb
+	$(hash_inputs)
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/route_global/inputs.sha256 flow/route.tcl $(SETTINGS) FORCE | $(BUILD)/route_global/$(DESIGN).odb
+	$(hash_inputs)
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/inputs.sha256 flow/finish.tcl $(SETTINGS) FORCE | $(BUILD)/route/$(DESIGN).odb
+	$(hash_inputs)
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
+	$(call run_stage,final,$(PNR_CMD) flow/finish.tcl)
+
 $(BUILD)/scan_stitch/$(DESIGN).v $(BUILD)/scan_stitch/$(DESIGN).def: $(BUILD)/scan_stitch/$(DESIGN).odb
 $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/$(DESIGN).odb
+$(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).odb
 
-floorplan scan_swap pdn place_global scan_stitch place: %: $(BUILD)/%/$(DESIGN).odb
+floorplan scan_swap pdn place_global scan_stitch place cts route_global route final: %: $(BUILD)/%/$(DESIGN).odb
 
-# picture of the placed design
+# GDS, merged with the cell and memory layouts
+GDS_CMD = klayout -zz -r flow/gds.py
+$(BUILD)/gds/inputs.sha256: $(BUILD)/final/inputs.sha256 flow/gds.py FORCE | $(BUILD)/final/$(DESIGN).odb
+	$(hash_inputs)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/gds/inputs.sha256
+	$(call run_stage,gds,$(GDS_CMD) -rd def_file=$(BUILD)/final/$(DESIGN).def -rd gds_file=$@ \
+		-rd inputs=$(BUILD)/final/$(DESIGN).stream.txt)
+
+gds: $(BUILD)/final/$(DESIGN).gds
+
+# pictures of the placed and the routed design
 $(BUILD)/picture/inputs.sha256: $(BUILD)/place/inputs.sha256 flow/picture.tcl $(SETTINGS) FORCE | $(BUILD)/place/$(DESIGN).odb
 	$(hash_inputs)
 
 $(BUILD)/place/$(DESIGN)_placed.png: $(BUILD)/picture/inputs.sha256
-	$(call run_stage,picture,$(IMAGE_CMD) flow/picture.tcl)
+	$(call run_stage,picture,PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_FILE=$@ $(IMAGE_CMD) flow/picture.tcl)
 
 picture: $(BUILD)/place/$(DESIGN)_placed.png
+
+$(BUILD)/picture_routed/inputs.sha256: $(BUILD)/final/inputs.sha256 flow/picture.tcl $(SETTINGS) FORCE | $(BUILD)/final/$(DESIGN).odb
+	$(hash_inputs)
+
+$(BUILD)/final/$(DESIGN)_routed.png: $(BUILD)/picture_routed/inputs.sha256
+	$(call run_stage,picture_routed,PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_FILE=$@ $(IMAGE_CMD) flow/picture.tcl)
+
+picture_routed: $(BUILD)/final/$(DESIGN)_routed.png
+
+# Supply feed points for the drop analysis, from the final layout. The file is committed because
+# sign-off reads it in every run, also where no layout has been built.
+feed_points: $(BUILD)/final/$(DESIGN).odb
+	$(PNR_CMD) flow/feed_points.tcl > $(BUILD)/final/feed_points.log 2>&1 || { tail -n 20 $(BUILD)/final/feed_points.log; exit 1; }
+	@grep '^feed_points' $(BUILD)/final/feed_points.log
+
+# sign-off
+# A whole run takes about an hour, so it reads no terminal, logs to a file and refuses to start
+# beside another one. Start it with nohup make signoff &.
+SIGNOFF_CONFIG = signoff/blff.toml
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LOCK = $(BUILD)/signoff/run.lock
+
+define run_signoff
+	@mkdir -p $(BUILD)/signoff
+	@echo "signoff $(1): running, log in $(BUILD)/signoff/$(1).log"
+	@start=$$(date +%s); \
+	flock -n -E 99 $(SIGNOFF_LOCK) sh -c 'exec signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/$(1) $(2) < /dev/null > $(BUILD)/signoff/$(1).log 2>&1'; status=$$?; \
+	if [ $$status = 99 ]; then echo "signoff $(1): another run holds $(SIGNOFF_LOCK)"; exit 1; fi; \
+	echo "signoff $(1) $$(( $$(date +%s) - start )) s: $$(tail -n 1 $(BUILD)/signoff/$(1).log)"; exit $$status
+endef
+
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check compares with.
+SIGNOFF_ARGS ?=
+# The project's own checks follow on the same layout, also when sign-off has failed.
+signoff: gds picture_routed feed_points
+	@$(MAKE) --no-print-directory signoff-full; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-full:
+	$(call run_signoff,full,$(SIGNOFF_ARGS))
+
+signoff-quick: gds feed_points
+	$(call run_signoff,quick,--only slack$(COMMA)electrical)
+
+COMMA = ,
 
 # floorplan and scan targets on the scan-stitched design, or on CHECK_DB
 CHECK_DB ?= $(BUILD)/scan_stitch/$(DESIGN).odb
@@ -92,4 +168,5 @@ ci-flow: scan_stitch check_placed
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn $(BUILD)/place_global \
-		$(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/picture $(BUILD)/check
+		$(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/picture $(BUILD)/check $(BUILD)/cts \
+		$(BUILD)/route_global $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/picture_routed

@@ -1,6 +1,19 @@
 source flow/settings.tcl
 load_stage scan_stitch
 
+# port buffers
+# The inputs held by case analysis in functional mode switch in shift mode, so they get their
+# buffers one by one, because buffer_ports leaves them out.
+buffer_ports -buffer_cell $PORT_BUFFER
+foreach port [get_ports $CASE_INPUTS] {
+    set name [string map {[ _ ] {}} [get_full_name $port]]
+    insert_buffer -buffer_cell $PORT_BUFFER -net [get_nets -of_objects $port] \
+        -buffer_name port_buffer_$name -net_name port_net_$name
+}
+# Repair takes out a buffer behind a constant input, so these are held.
+set_dont_touch [get_cells port_buffer_*]
+detailed_placement -max_displacement $DETAIL_PLACEMENT_DISPLACEMENT
+
 # electrical repair
 estimate_parasitics -placement
 repair_design

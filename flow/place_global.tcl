@@ -46,6 +46,8 @@ proc buffered_driver {net} {
 }
 
 set core [$block getCoreArea]
+set halo [expr {round($MACRO_PLACE_HALO * $dbu)}]
+set setback [expr {round($PIN_REGISTER_FENCE_SETBACK * $dbu)}]
 foreach port $PIN_REGISTER_FENCES {
     set registers {}
     set xs {}
@@ -81,14 +83,32 @@ foreach port $PIN_REGISTER_FENCES {
         set master [$inst getMaster]
         set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
     }
-    set x0 [tcl::mathfunc::min {*}$xs]
-    set x1 [tcl::mathfunc::max {*}$xs]
+    # The fence stands inside the memory row, centred on the pins and wider than the corridor, so
+    # that the corridor carries only the wires from the pins and not those of the next stage. It is
+    # set back from the corridor's mouth, where the wires from the pins fan out.
+    set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set half [expr {$PIN_REGISTER_FENCE_SPREAD * ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 2}]
+    set x0 [expr {max([$core xMin], round($middle - $half))}]
+    set x1 [expr {min([$core xMax], round($middle + $half))}]
     set depth [expr {round($area / ($x1 - $x0) / $PIN_REGISTER_FENCE_DENSITY)}]
-    if {[tcl::mathfunc::max {*}$ys] >= [$core yMax]} {
-        set y1 [$core yMax]
+    set north [expr {[tcl::mathfunc::max {*}$ys] >= [$core yMax]}]
+    set edge [expr {$north ? [$core yMax] : [$core yMin]}]
+    foreach macro [$block getInsts] {
+        set box [$macro getBBox]
+        if {![[$macro getMaster] isBlock] || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+            continue
+        }
+        if {$north && [$box yMax] == [$core yMax]} {
+            set edge [expr {min($edge, [$box yMin] - $halo - $setback)}]
+        } elseif {!$north && [$box yMin] == [$core yMin]} {
+            set edge [expr {max($edge, [$box yMax] + $halo + $setback)}]
+        }
+    }
+    if {$north} {
+        set y1 $edge
         set y0 [expr {$y1 - $depth}]
     } else {
-        set y0 [$core yMin]
+        set y0 $edge
         set y1 [expr {$y0 + $depth}]
     }
     set region [odb::dbRegion_create $block "fence_$port"]

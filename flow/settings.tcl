@@ -11,14 +11,27 @@ set SC_LEF $PLATFORM_DIR/lef/sg13g2_stdcell.lef
 set MEMORY_MASTERS {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set ADDITIONAL_LEFS {}
 set SLOW_LIB_FILES [list $KIT_DIR/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set FAST_LIB_FILES [list $KIT_DIR/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set ADDITIONAL_GDS {}
 foreach memory $MEMORY_MASTERS {
     set lef $PLATFORM_DIR/lef/$memory.lef
     if {![file exists $lef]} {
         set lef $KIT_DIR/sg13g2_sram/lef/$memory.lef
     }
     lappend ADDITIONAL_LEFS $lef
+    set gds $PLATFORM_DIR/gds/$memory.gds
+    if {![file exists $gds]} {
+        set gds $KIT_DIR/sg13g2_sram/gds/$memory.gds
+    }
+    lappend ADDITIONAL_GDS $gds
     lappend SLOW_LIB_FILES $KIT_DIR/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
+    # The kit characterizes its memories at -55 C for the fast corner, the cells at -40 C.
+    lappend FAST_LIB_FILES $KIT_DIR/sg13g2_sram/lib/${memory}_fast_1p32V_m55C.lib
 }
+set SC_GDS $PLATFORM_DIR/gds/sg13g2_stdcell.gds
+set RCX_RULES $PLATFORM_DIR/IHP_rcx_patterns.rules
+set KLAYOUT_TECH_FILE $PLATFORM_DIR/sg13g2.lyt
+set KLAYOUT_LAYER_MAP $PLATFORM_DIR/sg13g2.map
 set SETRC_FILE $PLATFORM_DIR/setRC.tcl
 set PLACE_SITE CoreSite
 set TIEHI_CELL_AND_PORT {sg13g2_tiehi L_HI}
@@ -27,6 +40,8 @@ set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # inputs and results
 set NETLIST build/synth/blff.v
 set SDC_FILE constraints/blff_func.sdc
+# From the clock tree on, shift mode is timed and repaired beside the functional mode.
+set MODES {func constraints/blff_func.sdc shift constraints/blff_shift.sdc}
 set RESULTS_DIR build
 
 # floorplan
@@ -99,29 +114,103 @@ set SCAN_BAND_HEIGHT 20
 set PLACE_DENSITY 0.60
 set PIN_REGISTER_FENCES {mon_in mon_out}
 set PIN_REGISTER_FENCE_DENSITY 0.4
+set PIN_REGISTER_FENCE_SPREAD 3
+set PIN_REGISTER_FENCE_SETBACK 20
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 1
 set SETUP_SLACK_MARGIN 0.0
 set MAX_REPAIR_BUFFER_PERCENT 20
 set DETAIL_PLACEMENT_DISPLACEMENT 0
 set REPORT_PATH_COUNT 20
+set PORT_BUFFER sg13g2_buf_2
+set CASE_INPUTS {test_mode scan_en scan_in*}
 
-proc read_libraries {} {
+# clock tree
+# Stages from the clock tree on are timed and repaired at both corners.
+set CORNERS {slow fast}
+set MEMORY_CLOCK_PIN A_CLK
+set MEMORY_OUTPUT_PATTERN A_DOUT*
+set CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CTS_ROOT_BUFFER sg13g2_buf_16
+set CTS_CLUSTER_SIZE 8
+set CTS_CLUSTER_DIAMETER 60
+set CTS_MAX_SKEW 0.25
+set CLOCK_FANOUT 8
+set SETUP_SLACK_MARGIN_CTS 0.1
+# Routing takes up to 30 ps of hold back, most of it on paths into the memories, so repair keeps
+# this much in hand.
+set HOLD_SLACK_MARGIN 0.1
+set MAX_HOLD_BUFFER_PERCENT 30
+
+# global route
+# Metal2 is kept sparse because crowding it slows detailed routing most.
+set GRT_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set GRT_CONGESTION_ITERATIONS 50
+# Five percent of the core clock period, the placed miss that the plan allows before routing.
+set ROUTE_START_SETUP_MISS 0.376
+set DIODE_CELL sg13g2_antennanp
+set ANTENNA_RATIO_MARGIN 10
+
+# detailed route
+set DRT_END_ITERATION 64
+set DRT_VIA_IN_PIN_BOTTOM Metal1
+set DRT_VIA_IN_PIN_TOP Metal1
+
+# finish
+# Decap cells break rule M1.b beside some cells, so only plain fill is used.
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# supply feed points
+# The chip's TopMetal2 straps of each supply run east to west at this pitch, those of the two nets
+# half a pitch apart. The offset places the first VDD strap above the block's south edge.
+set FEED_LAYER TopMetal1
+set FEED_PITCH 150.0
+set FEED_OFFSET 75.0
+set FEED_FILE signoff/blff.power.toml
+
+proc read_libraries {{corners slow}} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
     foreach lef [list $::TECH_LEF $::SC_LEF {*}$::ADDITIONAL_LEFS] {
         read_lef $lef
     }
-    foreach lib $::SLOW_LIB_FILES {
-        read_liberty $lib
+    foreach corner $corners {
+        foreach lib [set ::[string toupper $corner]_LIB_FILES] {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
     }
 }
 
-# A constraint that matches nothing only warns in the timer, so the flow stops on it here.
-proc read_constraints {} {
-    tee -variable sdc_log -quiet [list read_sdc $::SDC_FILE]
-    set misses [regexp -all -line -inline {^.*(?:not found|matched no|no objects|ignored).*$} $sdc_log]
-    if {[llength $misses]} {
-        error "constraints match nothing: [join $misses {; }]"
+# A constraint that matches nothing only warns in the timer, so the flow stops on it here. Modes
+# after the first get a scene at every corner, so that repair sees their paths too. The scenes
+# must stand before the mode's constraints are read, because its port budgets count from the mean
+# clock arrival in them.
+proc read_constraints {{modes {}}} {
+    if {![llength $modes]} {
+        set modes [list func $::SDC_FILE]
     }
+    set scenes [lmap scene [sta::scenes] {$scene name}]
+    foreach {mode file} $modes {
+        set_mode $mode
+        if {$mode ne [lindex $modes 0]} {
+            foreach corner $::CORNERS {
+                if {"${corner}_$mode" ni $scenes} {
+                    define_scene ${corner}_$mode -mode $mode -liberty [set ::[string toupper $corner]_LIB_FILES]
+                }
+            }
+        }
+        tee -variable sdc_log -quiet [list read_sdc $file]
+        set misses [regexp -all -line -inline {^.*(?:not found|matched no|no objects|ignored).*$} $sdc_log]
+        if {[llength $misses]} {
+            error "constraints of $mode match nothing: [join $misses {; }]"
+        }
+    }
+    set_mode [lindex $modes 0]
     source $::SETRC_FILE
     set_dont_use $::DONT_USE_CELLS
 }
@@ -131,14 +220,74 @@ proc set_layers {} {
         -clock $::MIN_ROUTING_LAYER-$::MAX_ROUTING_LAYER
 }
 
-proc load_stage {stage} {
-    read_libraries
+proc load_stage {stage {corners slow} {modes {}}} {
+    read_libraries $corners
     read_db $::RESULTS_DIR/$stage/$::DESIGN_NAME.odb
-    read_constraints
+    read_constraints $modes
     set_layers
 }
 
 proc save_stage {stage} {
     file mkdir $::RESULTS_DIR/$stage
     write_db $::RESULTS_DIR/$stage/$::DESIGN_NAME.odb
+}
+
+# Stage reports: latest paths at the slow corner, earliest at the fast one, a slack table for both,
+# limits, area and clock latency.
+proc report_stage {stage} {
+    set reports $::RESULTS_DIR/$stage
+    file mkdir $reports
+    set scenes [lmap scene [sta::scenes] {$scene name}]
+    set slow [lindex $::CORNERS 0]
+    set fast [lindex $::CORNERS end]
+    report_checks -path_delay max -scenes $slow -group_path_count $::REPORT_PATH_COUNT -endpoint_path_count 1 \
+        -fields {slew cap input_pins fanout} -format full_clock_expanded > $reports/$::DESIGN_NAME.paths.txt
+    report_checks -path_delay min -scenes $fast -group_path_count $::REPORT_PATH_COUNT -endpoint_path_count 1 \
+        -fields {slew cap input_pins fanout} -format full_clock_expanded > $reports/$::DESIGN_NAME.hold_paths.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$::DESIGN_NAME.electrical.txt
+    report_design_area > $reports/$::DESIGN_NAME.area.txt
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+            incr cells
+        }
+    }
+    set channel [open $reports/$::DESIGN_NAME.area.txt a]
+    puts $channel "Cells without fill: $cells"
+    close $channel
+    file delete $reports/$::DESIGN_NAME.clocks.txt
+    foreach scene $scenes {
+        report_clock_latency -scenes $scene >> $reports/$::DESIGN_NAME.clocks.txt
+        report_clock_skew -scenes $scene >> $reports/$::DESIGN_NAME.clocks.txt
+    }
+
+    set channel [open $reports/$::DESIGN_NAME.slack.txt w]
+    puts $channel [format "%-11s %-6s %-16s %10s %12s %8s" scene check group wns_ns tns_ns failing]
+    foreach scene $scenes {
+        set_scene $scene
+        foreach {check delay} {setup max hold min} {
+            foreach group [sta::path_group_names] {
+                if {$group eq "unconstrained"} {
+                    continue
+                }
+                set worst [find_timing_paths -path_delay $delay -scenes $scene -path_group [list $group] \
+                    -group_path_count 1 -sort_by_slack]
+                if {![llength $worst]} {
+                    continue
+                }
+                set failing [find_timing_paths -path_delay $delay -scenes $scene -path_group [list $group] \
+                    -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+                set tns 0.0
+                foreach path $failing {
+                    set tns [expr {$tns + [get_property $path slack]}]
+                }
+                set line [format "%-11s %-6s %-16s %10.3f %12.3f %8d" $scene $check [string map {" " _} $group] \
+                    [get_property [lindex $worst 0] slack] $tns [llength $failing]]
+                puts $channel $line
+                puts "$stage $line"
+            }
+        }
+    }
+    close $channel
+    set_scene $slow
 }

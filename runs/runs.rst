@@ -49,3 +49,39 @@ Runs
      -
      -
      -
+   * - 10 clock trees from the test muxes
+     - uncommitted
+     - clock tree
+     - +0.920
+     - 0
+     - +0.100 (fast)
+     -
+     -
+     -
+   * - 11 global route through the corridors
+     - uncommitted
+     - global route
+     - +0.899
+     - 0
+     - +0.100 (fast)
+     - 1,522 tracks, then 0
+     -
+     - 1,075,064 design, 48.6%
+   * - 12 shift-mode hold and port buffers
+     - uncommitted
+     - routed, quick sign-off
+     - +0.888 (sign-off)
+     - 0
+     - -1.245 (shift), then +0.078
+     - 0
+     - 0 (router)
+     -
+   * - 13 first full sign-off
+     - uncommitted
+     - GDS, full sign-off (fails the run record only)
+     - +1.029 (sign-off)
+     - 0
+     - +0.082 (sign-off, fast)
+     - 0
+     - 0
+     - 600,514 cells, 474,588 macros, 48.6%

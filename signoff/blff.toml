@@ -1,4 +1,4 @@
-include = "signoff/blff.limits.toml"
+include = ["signoff/blff.limits.toml", "signoff/blff.power.toml"]
 design = "design.json"
 
 [files]

@@ -1,0 +1,86 @@
+source flow/settings.tcl
+load_stage place $CORNERS
+
+set block [ord::get_db_block]
+
+# memory clock pins
+# The tree builder gives macros a branch of their own and clocks them well ahead of the registers
+# that take their outputs. Their clock pins are taken off the clock net while the tree is built and
+# join the leaf net of those registers afterwards.
+set memories {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend memories $inst
+        [$inst findITerm $MEMORY_CLOCK_PIN] disconnect
+    }
+}
+
+# trees
+# The test muxes are not copied, so that each clock keeps one mux beside its pin and test_clk
+# reaches six loads only.
+clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
+    -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
+    -max_skew $CTS_MAX_SKEW -no_gate_clones
+
+# memory clock pins onto their registers' leaves
+# A memory takes the leaf with the fewest loads among those of its output registers, so that its
+# clock pin and the registers that take its outputs see the same arrival.
+proc output_register_leaves {memory} {
+    set leaves {}
+    foreach iterm [$memory getITerms] {
+        if {![string match $::MEMORY_OUTPUT_PATTERN [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[$load getMTerm] getName] ne $::FLOP_DATA_PIN} {
+                continue
+            }
+            set clock [[[$load getInst] findITerm $::FLOP_CLOCK_PIN] getNet]
+            if {$clock ne "NULL"} {
+                lappend leaves $clock
+            }
+        }
+    }
+    return [lsort -unique $leaves]
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+foreach memory $memories {
+    set leaves [output_register_leaves $memory]
+    if {![llength $leaves]} {
+        error "no output registers found for [$memory getName]"
+    }
+    set best [lindex [lsort -command {apply {{a b} {expr {[load_count $a] - [load_count $b]}}}} $leaves] 0]
+    if {[load_count $best] >= $CLOCK_FANOUT} {
+        error "every leaf of the output registers of [$memory getName] has $CLOCK_FANOUT loads"
+    }
+    [$memory findITerm $MEMORY_CLOCK_PIN] connect $best
+    puts "cts memory clock [$memory getName] [$best getName] [load_count $best]"
+}
+global_connect
+
+# timing with the trees
+# The constraints are read again so that the port budgets count from the mean arrival at the registers.
+set clock_tree_built 1
+read_constraints $MODES
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN_CTS -max_buffer_percent $MAX_REPAIR_BUFFER_PERCENT
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -max_buffer_percent $MAX_HOLD_BUFFER_PERCENT
+detailed_placement -max_displacement $DETAIL_PLACEMENT_DISPLACEMENT
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage cts
+save_stage cts
