@@ -286,4 +286,6 @@ Full scan uses eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``). Flops are s
 Size
 ----
 
-``TAPS`` sets the number of filter groups and of tap memories (TAPS/4). It is a multiple of 4 from 16 to 32, planned at 24. The planned 32,000 cells are twelve 12 x 16 multipliers near 12,000, accumulators and sum tree near 4,000, the interpolator near 5,000, about 4,500 flops, and lanes, deskew, correction and registers near 6,000. More than 24 taps would need more than three tap memories to a row, which the outline cannot take, so a tap count that falls short of the estimate is recorded and the estimate corrected, never padded.
+``TAPS`` sets the number of filter groups and of tap memories (TAPS/4). It is a multiple of 4 from 16 to 32, and is 24. The plan's estimate was 32,000 cells: twelve 12 x 16 multipliers near 12,000, accumulators and sum tree near 4,000, the interpolator near 5,000, about 4,500 flops, and lanes, deskew, correction and registers near 6,000.
+
+The first synthesis gave 27,507 cells with 5,181 flops, 14% below the estimate. The filter array, its sum and the interpolator take about 21,900 cells, the lanes and deskew 1,840, the correction unit 2,040, and the register port, register file and monitor pipe about 920. The interpolator stays near 5,000 cells because it blends one field per cycle, one unit per memory, and still completes the shadow set 16 cycles after the marker. More than 24 taps would need more than three tap memories to a row, which the outline cannot take, so the tap count stays at 24 and the size is taken as about 27,500 cells before scan and repair (33,700 placed, with the clock trees, repair buffers and scan).

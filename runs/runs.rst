@@ -50,7 +50,7 @@ Runs
      -
      -
    * - 10 clock trees from the test muxes
-     - uncommitted
+     - 97fd240
      - clock tree
      - +0.920
      - 0
@@ -59,7 +59,7 @@ Runs
      -
      -
    * - 11 global route through the corridors
-     - uncommitted
+     - 97fd240
      - global route
      - +0.899
      - 0
@@ -68,7 +68,7 @@ Runs
      -
      - 1,075,064 design, 48.6%
    * - 12 shift-mode hold and port buffers
-     - uncommitted
+     - 97fd240
      - routed, quick sign-off
      - +0.888 (sign-off)
      - 0
@@ -77,7 +77,7 @@ Runs
      - 0 (router)
      -
    * - 13 first full sign-off
-     - uncommitted
+     - 97fd240
      - GDS, full sign-off (fails the run record only)
      - +1.029 (sign-off)
      - 0
@@ -85,3 +85,12 @@ Runs
      - 0
      - 0
      - 600,514 cells, 474,588 macros, 48.6%
+   * - 14 RTL freeze
+     - ae3f73e
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
