@@ -10,6 +10,7 @@ include tools/flow.mk
 -include tools/eqcheck.mk
 include ci.mk
 -include checks/checks.mk
+include views.mk
 .DEFAULT_GOAL := all
 
 SETTINGS = flow/settings.tcl
@@ -169,4 +170,4 @@ ci-flow: scan_stitch check_placed
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn $(BUILD)/place_global \
 		$(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/picture $(BUILD)/check $(BUILD)/cts \
-		$(BUILD)/route_global $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/picture_routed
+		$(BUILD)/route_global $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/picture_routed $(BUILD)/views

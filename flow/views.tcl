@@ -1,0 +1,95 @@
+source flow/settings.tcl
+read_libraries
+read_db $RESULTS_DIR/final/$DESIGN_NAME.odb
+
+set views $RESULTS_DIR/views
+file mkdir $views
+
+# abstract
+# Each layer that the block uses is blocked over the whole outline, TopMetal1 with its straps too,
+# so the chip reaches the block only at its pins and crosses it on TopMetal2.
+write_abstract_lef -bloat_occupied_layers $views/$DESIGN_NAME.lef
+
+# via resistance
+# The database keeps the via resistance that the platform's RC settings give the timing estimate
+# (2 ohm for Via1, against 20 in the technology LEF). Each cut layer gets the LEF's value back,
+# which sign-off also extracts with.
+set channel [open $TECH_LEF]
+set layer ""
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+        set layer $name
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+        set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([-+.0-9eE]+)\s*;} $line -> ohms]} {
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        if {[$tech_layer getType] eq "CUT"} {
+            $tech_layer setResistance $ohms
+        }
+    }
+}
+close $channel
+
+# parasitics at max and min RC
+# The platform's rules are nominal only. Sign-off takes max and min RC as the nominal capacitance
+# times 1.12 and 0.88, so each corner's file carries that factor in its capacitance unit.
+extract_parasitics -ext_model_file $RCX_RULES
+set nominal $views/$DESIGN_NAME.nominal.spef
+write_spef $nominal
+set channel [open $nominal]
+set parasitics [read $channel]
+close $channel
+file delete $nominal
+
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $parasitics "*C_UNIT $scale PF" scaled]} {
+        error "the extracted SPEF has no capacitance unit of 1 PF to scale"
+    }
+    set channel [open $views/${DESIGN_NAME}_$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+}
+unset parasitics scaled
+
+# pin order
+# West and east pins are counted from the south end, north and south pins from the west end. The
+# supply straps on TopMetal1 are listed as side top, by their x.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set pins {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set direction [string tolower [$bterm getIoType]]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                lappend pins [list top $x $name $direction [[$box getTechLayer] getName]]
+            } elseif {[$box xMin] == [$die xMin]} {
+                lappend pins [list west $y $name $direction [[$box getTechLayer] getName]]
+            } elseif {[$box xMax] == [$die xMax]} {
+                lappend pins [list east $y $name $direction [[$box getTechLayer] getName]]
+            } elseif {[$box yMax] == [$die yMax]} {
+                lappend pins [list north $x $name $direction [[$box getTechLayer] getName]]
+            } elseif {[$box yMin] == [$die yMin]} {
+                lappend pins [list south $x $name $direction [[$box getTechLayer] getName]]
+            } else {
+                error "pin $name does not touch the die edge"
+            }
+        }
+    }
+}
+
+set channel [open $views/${DESIGN_NAME}_pins.txt w]
+puts $channel [format "%-16s %-9s %-6s %-10s %12s %6s" pin direction side layer position_um order]
+foreach side {west north east south top} {
+    set order 0
+    foreach pin [lsort -real -index 1 [lsearch -all -inline -index 0 $pins $side]] {
+        lassign $pin side position name direction layer
+        puts $channel [format "%-16s %-9s %-6s %-10s %12.3f %6d" $name $direction $side $layer $position [incr order]]
+    }
+}
+close $channel
+puts "views: [llength $pins] pin shapes, [llength [$block getBTerms]] pins"
