@@ -94,3 +94,12 @@ Runs
      -
      -
      -
+   * - 15 sign-off pass
+     - 7903ebc
+     - GDS, full sign-off and own checks, SIGNOFF PASS
+     - +0.965 (slow)
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - 596,283 cells, 474,588 macros, 48.4%
