@@ -22,6 +22,7 @@ puts $channel "cell_gds [list $SC_GDS {*}$ADDITIONAL_GDS]"
 close $channel
 
 # parasitics and final timing
+set_tech_via_resistance
 extract_parasitics -ext_model_file $RCX_RULES
 write_spef $final/$DESIGN_NAME.spef
 extract_parasitics -for_timing -ext_model_file $RCX_RULES

@@ -215,6 +215,27 @@ proc read_constraints {{modes {}}} {
     set_dont_use $::DONT_USE_CELLS
 }
 
+# The database keeps the via resistance that the platform's RC settings give the timing estimate
+# (2 ohm for Via1, against 20 in the technology LEF). Each cut layer gets the LEF's value back
+# before extraction, which is what sign-off extracts with.
+proc set_tech_via_resistance {} {
+    set channel [open $::TECH_LEF]
+    set layer ""
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([-+.0-9eE]+)\s*;} $line -> ohms]} {
+            set tech_layer [[ord::get_db_tech] findLayer $layer]
+            if {[$tech_layer getType] eq "CUT"} {
+                $tech_layer setResistance $ohms
+            }
+        }
+    }
+    close $channel
+}
+
 proc set_layers {} {
     set_routing_layers -signal $::MIN_ROUTING_LAYER-$::MAX_ROUTING_LAYER \
         -clock $::MIN_ROUTING_LAYER-$::MAX_ROUTING_LAYER

@@ -10,25 +10,8 @@ file mkdir $views
 # so the chip reaches the block only at its pins and crosses it on TopMetal2.
 write_abstract_lef -bloat_occupied_layers $views/$DESIGN_NAME.lef
 
-# via resistance
-# The database keeps the via resistance that the platform's RC settings give the timing estimate
-# (2 ohm for Via1, against 20 in the technology LEF). Each cut layer gets the LEF's value back,
-# which sign-off also extracts with.
-set channel [open $TECH_LEF]
-set layer ""
-foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-        set layer $name
-    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-        set layer ""
-    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([-+.0-9eE]+)\s*;} $line -> ohms]} {
-        set tech_layer [[ord::get_db_tech] findLayer $layer]
-        if {[$tech_layer getType] eq "CUT"} {
-            $tech_layer setResistance $ohms
-        }
-    }
-}
-close $channel
+# via resistance, as sign-off extracts with
+set_tech_via_resistance
 
 # parasitics at max and min RC
 # The platform's rules are nominal only. Sign-off takes max and min RC as the nominal capacitance

@@ -145,4 +145,4 @@ Layout
    * - static drop, worst rail
      - 0.19% (2.3 mV)
 
-Left out or estimated: the drop is taken with the chip's TopMetal2 straps assumed 75 um above the south edge (VDD) and half a pitch above that (VSS), since their real offset is not known. The flow's own final extraction keeps the platform's low via resistance (2 ohm for Via1 against 20 in the technology LEF), so its slack reads better than sign-off's. Sign-off's figures are the ones that count.
+Left out or estimated: the drop is taken with the chip's TopMetal2 straps assumed 75 um above the south edge (VDD) and half a pitch above that (VSS), since their real offset is not known. The flow's own final extraction kept the platform's low via resistance (2 ohm for Via1 against 20 in the technology LEF), so its parasitics held 1.31 Mohm of resistance against sign-off's 5.92. It now restores the technology's values before extraction and reads 5.89 Mohm, while the layout is unchanged (the rebuilt DEF and netlist are identical to this run's). Sign-off's figures are the ones that count.

@@ -15,7 +15,6 @@ Open items, none of which fails a check:
 - The chip's TopMetal2 straps are taken to lie 75 um above the block's south edge (VDD) and half a pitch above that (VSS), at the 150 um pitch of the integration notes. Their real offset is not known, so the drop figure rests on that placement.
 - The hand-off views (`make views`) are checked against each other, but the LEF has not been used in a chip route and the timing models have not been compared with flat timing at the chip.
 - Four mutants survive within the bars. The specification leaves open the hold window of a searching lane, and three others change nothing that a port shows (run 03).
-- The flow's own final extraction keeps the platform's low via resistance, so its slack reads better than sign-off's.
 
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
