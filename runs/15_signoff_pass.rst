@@ -59,6 +59,26 @@ Timing
      -
      - 0.081
 
+Worst path at placement
+-----------------------
+
+The worst ``core_clk`` path after placement, with ideal clocks, is the operand select and multiply of a filter group, which the plan gives a full cycle:
+
+.. code-block:: text
+
+   Startpoint: g_fir[5].u_fir_group.cycle_q[1]$_DFF_PP0_
+   Endpoint: g_fir[5].u_fir_group.product1_q[22]$_DFF_PP0_
+      0.34 v g_fir[5].u_fir_group.cycle_q[1]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+      1.87 ^ fanout4544/X (sg13g2_buf_1)
+      4.03 ^ _35116_/Y (sg13g2_xnor2_1)
+      5.92 v g_fir[5].u_fir_group.product1_q[22]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
+     -0.23    clock uncertainty
+     -0.37    library setup time
+      6.92    data required time
+      1.01    slack (MET)
+
+After the clock trees and routing the slow-corner setup slack is 0.965 ns in sign-off.
+
 Clock trees
 -----------
 

@@ -103,3 +103,12 @@ Runs
      - 0
      - 0
      - 596,283 cells, 474,588 macros, 48.4%
+   * - 16 own checks seen to fail
+     - 824ff43
+     - checks
+     -
+     -
+     -
+     -
+     -
+     -
