@@ -52,3 +52,14 @@ Directed tests were then added: inputs that change a quarter period after the ri
          note: survivor 106 (control): rtl/lane_deskew.sv:200: u_lane_deskew.sample_start_q is never reset
 
 The four survivors stand as known weaknesses of the bench: it has no lane that laps its reader, no marker at the edge of the hold window, no master that changes its address during a register port reset, and it does not look at the slices before the first frame strobe after a core reset.
+
+Later tests (commits 7654740 and 955cfae) lap a lane's reader, stall a lane clock, restart lanes close to a release slot, drive a stray marker into the hold window of a searching lane, drive another address and data through a register port reset, and guard table and delay words against stray writes. On commit 955cfae, from a fresh clone through the CI script, 29 of 30 and 18 of 20 are caught:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 88 s
+         note: survivor 19 (all): rtl/tap_interp.sv:100: u_tap_interp.offset_q is never reset
+         note: survivor 104 (control): rtl/reg_port.sv:62: u_reg_port.take stuck at 1
+         note: survivor 106 (control): rtl/lane_deskew.sv:200: u_lane_deskew.sample_start_q is never reset
+
+None of the three changes what a port shows. ``offset_q`` is loaded with every accepted marker before it is used. ``sample_start_q`` reloads on the first core edge after every reset, which the reset synchronizer guarantees. The held address is copied by the core within three core cycles of the take, before the next ``cfg_clk`` edge, so a master that keeps to the handshake never changes it in time to matter. The first was set aside by the sign-off command in earlier draws and is a survivor here only because its proof ran out of time.

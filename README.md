@@ -8,13 +8,13 @@ The routed layout of run 15 (commit 7903ebc): six tap memories in a U along the 
 
 ## Status
 
-The design is signed off: the full sign-off run on commit 7903ebc gave SIGNOFF PASS, and the project's own checks passed on the same layout (run 15). The RTL is frozen at commit ae3f73e (run 14). CI runs the function checks, the flow through scan stitching, the equivalence check and the early sign-off run from a clean checkout in about eight minutes.
+The design is signed off: the full sign-off run on commit 7903ebc gave SIGNOFF PASS, and the project's own checks passed on the same layout (run 15). The RTL is frozen at commit ae3f73e (run 14). CI runs the function checks, the flow through scan stitching, the equivalence check and the early sign-off run from a clean checkout in about seven minutes.
 
 Open items, none of which fails a check:
 
 - The chip's TopMetal2 straps are taken to lie 75 um above the block's south edge (VDD) and half a pitch above that (VSS), at the 150 um pitch of the integration notes. Their real offset is not known, so the drop figure rests on that placement.
 - The hand-off views (`make views`) are checked against each other, but the LEF has not been used in a chip route and the timing models have not been compared with flat timing at the chip.
-- Four mutants survive within the bars. The specification leaves open the hold window of a searching lane, and three others change nothing that a port shows (run 03).
+- Three mutants survive within the bars. None changes what a port shows (run 03).
 
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
@@ -39,7 +39,7 @@ Open items, none of which fails a check:
 | revolution marker to tap swap | at most 64 cycles | 64 | 7903ebc | 15 |
 | correction of one slice, one turn later, at offsets 0 and 2 | the same bunch | within 0.07 cycles | 885a223 | 04 |
 | line and branch coverage | 90% | 99.7% and 99.6% | 7903ebc | 15 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 7903ebc | 15 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 955cfae | 03 |
 | scan chains | 8 | 8 of 648 to 649 flops, all flushed | 7903ebc | 15 |
 
 ## Use
