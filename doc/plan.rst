@@ -72,7 +72,7 @@ Memories
 
 Every memory is single-port. Its output is registered at the macro pins with nothing in front of the register, so a read takes two edges. The macros' clock-to-output of 5.3 ns at the slow corner (5.6 ns with derate) leaves about 1.6 ns for the wire to that register, which sets the core clock at 133 MHz. ``A_DLY`` is tied high and the BIST inputs are tied inactive.
 
-The interpolator reads four words from every tap memory after each marker (both ramp points of both channels), so the tap memories are busy for about six cycles a turn and table writes find free cycles at once. The delay memory is read once and written once per slice, which leaves two free cycles in four for table access. A write that meets the read waits one cycle in a holding register.
+The interpolator reads four words from every tap memory after each marker (both ramp points of both channels), so the tap memories are busy for ten cycles a turn and table accesses find free cycles at once. The delay memory is read once and written once per slice, which leaves two free cycles in four for table access. A write that meets the read waits one cycle in a holding register.
 
 Clocks
 ------
@@ -193,9 +193,9 @@ Fixed latencies
      - exactly 2 cycles
      - two stages, one by the north pins and one by the south pins
 
-The lane latency budget is 16 cycles of fixed pipeline (input register 2, buffer write 2, pointer synchronizer 3, read 1, assembly 2, slice sum 5, FIR input register 1) and a release window of 5 cycles (recovered-clock phase 2, lane-to-lane skew up to one ``rx_clk`` period 2, synchronizer 1), so 21 cycles with 7 to spare. The release slot is set by ``RELEASE``, so the margin can be spent on a later slot if a lane's skew is larger than planned.
+The lane latency budget is 16 cycles of fixed pipeline (input register 2, buffer write 2, pointer synchronizer 3, read 1, assembly 2, slice sum 5, FIR input register 1) and a release window of 5 cycles (recovered-clock phase 2, lane-to-lane skew up to one ``rx_clk`` period 2, synchronizer 1), so 21 cycles with 7 to spare. The release slot is set by ``RELEASE``. A slot later than 15 cycles after the strobe keeps the earliest lane's marker in the buffer for longer than its writer, which sees the read pointer two to three entries late, can count as free, so the margin cannot be spent on a later slot without overflow flags.
 
-The turn boundary lies a programmed lead after the marker. The swap comes at the FIR input edge of the slice that holds the boundary, so it is never later than the lead, and the remainder p is the re-timing offset. The interpolator finishes the shadow set 28 cycles after the marker at the latest, so a lead of 32 covers the latest case (a boundary in the last cycle of its slice). The requirements place the marker about 500 ns (66.5 cycles) ahead of the beam's turn boundary, so the lead of at most 64 cycles is set by the integrator to place the block's boundary on the beam's. The read pass of the delay memory starts ``ADVANCE`` cycles before the boundary, limited to the lead less 12 cycles, so that the first two words of the pass can be read after the marker is known.
+The turn boundary lies a programmed lead after the marker. The swap comes at the FIR input edge of the slice that holds the boundary, so it is never later than the lead, and the remainder p is the re-timing offset. The interface allows the interpolator until 28 cycles after the marker to finish the shadow set (it takes 16), so a lead of 32 covers the latest case, a boundary in the last cycle of its slice. The set is re-timed by 1 - p/4 slice, which puts the filter results of every turn one slice after its boundary whatever its offset. The requirements place the marker about 500 ns (66.5 cycles) ahead of the beam's turn boundary, so the lead of at most 64 cycles is set by the integrator to place the block's boundary on the beam's. The read pass of the delay memory starts ``ADVANCE`` cycles before the boundary, limited to the lead less 12 cycles, so that the first two words of the pass can be read after the marker is known.
 
 Supported turns are 20 to 256 slices (0.6 to 7.68 us). The next marker therefore never arrives before the current swap, and the delay memory's 256 words hold the longest turn.
 
