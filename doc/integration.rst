@@ -41,7 +41,7 @@ Clocks and timing block
 
 The timing block drives ``tm_frame`` once every 64 core cycles. The ADC's link must be set up so that the marker frame of a multiframe is launched no earlier than the core edge that samples ``tm_frame`` and less than four core cycles after it. With ``RELEASE`` at its reset value of 13, the lane latency is 21 cycles.
 
-``tm_rev`` arrives about 500 ns (66.5 cycles) before the beam's turn boundary. ``LEAD`` places the block's boundary on the beam's and must lie between 32 and 64 cycles. ``ADVANCE`` is the sum of the block's own latency from lane input to DAC output and the latencies of the ADC and DAC paths outside the block, and is limited by the block to ``LEAD`` less 12 cycles. Turns of 20 to 256 slices (0.6 to 7.68 us) are supported.
+``tm_rev`` arrives about 500 ns (66.5 cycles) before the beam's turn boundary. ``LEAD`` places the block's boundary on the beam's and must lie between 32 and 64 cycles. ``ADVANCE`` is the sum of the block's own latency from lane input to DAC output (27 cycles with ``RELEASE`` at 13) and the latencies of the ADC and DAC paths outside the block, and is limited by the block to ``LEAD`` less 12 cycles. Turns of 20 to 256 slices (0.6 to 7.68 us) are supported.
 
 Register programming
 --------------------

@@ -181,7 +181,7 @@ The output is
     dac_c = sat16(drive_c(t) - corr_c(t))   if CORR_EN is set
     dac_c = drive_c(t)                      otherwise
 
-and the DAC output port holds it from edge t + 2 until edge t + 3, so a drive sample reaches the DAC port two cycles after it is sampled. ``dac0_out`` and ``dac1_out`` are zero while the core is in reset. ``ADVANCE`` is set to the block's own latency from lane input to DAC output plus the latencies outside the block, so that each correction reaches the same bunch one turn later.
+and the DAC output port holds it from edge t + 2 until edge t + 3, so a drive sample reaches the DAC port two cycles after it is sampled. ``dac0_out`` and ``dac1_out`` are zero while the core is in reset. ``ADVANCE`` is set to the block's own latency from lane input to DAC output plus the latencies outside the block, so that each correction reaches the same bunch one turn later. The block's own part is ``RELEASE`` + 14 cycles (27 at the reset value): the lane latency, the slice of re-timing and the two cycles from drive to DAC.
 
 Monitor bus
 -----------
