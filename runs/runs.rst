@@ -112,3 +112,12 @@ Runs
      -
      -
      -
+   * - 17 sign-off from a clean checkout
+     - e67f88b
+     - GDS, full sign-off with record and own checks, SIGNOFF PASS
+     - +0.965 (slow)
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - 596,283 cells, 474,588 macros, 48.4%

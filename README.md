@@ -8,7 +8,7 @@ The routed layout of run 15 (commit 7903ebc): six tap memories in a U along the 
 
 ## Status
 
-The design is signed off: the full sign-off run on commit 7903ebc gave SIGNOFF PASS, and the project's own checks passed on the same layout (run 15). The RTL is frozen at commit ae3f73e (run 14). CI runs the function checks, the flow through scan stitching, the equivalence check and the early sign-off run from a clean checkout in about seven minutes.
+The design is signed off: the full sign-off run on commit 7903ebc gave SIGNOFF PASS, and the project's own checks passed on the same layout (run 15). `make signoff` in a fresh clone of commit e67f88b rebuilt the same layout byte for byte and passed again, with the run record held to runs/signoff.csv (run 17). The RTL is frozen at commit ae3f73e (run 14). CI runs the function checks, the flow through scan stitching, the equivalence check and the early sign-off run from a clean checkout in about seven minutes.
 
 Open items, none of which fails a check:
 
