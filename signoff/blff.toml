@@ -30,8 +30,8 @@ reason = "each reset is asserted asynchronously and released through a reset syn
 # two-flop synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_rx*.write_gray_q", "u_lane_rx*.write_binary_q", "u_lane_deskew.g_lane[*].read_gray_q", "u_lane_deskew.g_lane[*].read_binary_q"]
-reason = "Gray write and read pointers of the lane buffers, each bit straight from a flop. The top Gray bit equals the top bit of the binary count, and synthesis keeps one flop for both"
+from = ["u_lane_rx*.write_gray_q", "u_lane_rx*.write_binary_q[3]", "u_lane_deskew.g_lane[*].read_gray_q", "u_lane_deskew.g_lane[*].read_binary_q[3]"]
+reason = "Gray write and read pointers of the lane buffers, each bit straight from a flop. The top Gray bit equals bit 3 of the binary count, which synthesis keeps as one flop for both, so bit 3 alone is named and the lower binary bits must not cross"
 
 [[crossing]]
 scheme = "synchroniser"
