@@ -170,4 +170,4 @@ ci-flow: scan_stitch check_placed
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn $(BUILD)/place_global \
 		$(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/picture $(BUILD)/check $(BUILD)/cts \
-		$(BUILD)/route_global $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/picture_routed $(BUILD)/views
+		$(BUILD)/route_global $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/picture_routed $(BUILD)/views $(BUILD)/views_work

@@ -202,6 +202,124 @@ proc arcs_of {arcs pin related type} {
     return [lsearch -all -inline -exact -index 1 [lsearch -all -inline -exact -index 0 [dict get $arcs $pin] $related] $type]
 }
 
+# {instance {cell pins}} of the top module
+proc netlist_instances {path design} {
+    set instances {}
+    set inside 0
+    set current ""
+    foreach line [split [read_text $path] "\n"] {
+        if {[regexp "^module $design\\M" $line]} {
+            set inside 1
+            continue
+        }
+        if {!$inside} {
+            continue
+        }
+        if {[regexp {^endmodule} $line]} {
+            break
+        }
+        if {[regexp {^\s*(\w+)\s+\\?(\S+)\s+\(} $line -> cell name] && $cell ni {input output inout wire}} {
+            set current $name
+            dict set instances $name [list $cell {}]
+        }
+        if {$current ne ""} {
+            foreach {match pin} [regexp -all -inline {\.(\w+)\(} $line] {
+                dict set instances $current [list [lindex [dict get $instances $current] 0] \
+                    [concat [lindex [dict get $instances $current] 1] $pin]]
+            }
+        }
+        if {[regexp {\);\s*$} $line]} {
+            set current ""
+        }
+    }
+    return $instances
+}
+
+# names that a pattern matches, exactly or with * as the wildcard
+proc matching {pattern names} {
+    if {$pattern in $names} {
+        return [list $pattern]
+    }
+    set glob [string map {\[ \\\[ \] \\\] ? \\?} $pattern]
+    return [lsearch -all -inline -glob $names $glob]
+}
+
+# Each view SDC is run in a safe interpreter that knows only the SDC commands below and Tcl's own
+# safe commands, so a source, a file access or a procedure of any tool stops it.
+proc sdc_view {path ports instances} {
+    set text [read_text $path]
+    foreach {line} [split $text "\n"] {
+        if {[regexp {(?:^|[\s\{\["'])(?:/|~|\.\.?/)\S*} $line word] || [string first "::" $line] >= 0
+                || [regexp -nocase {\S+\.(?:tcl|sdc|lib|lef|db|v|spef)\M} $line word]} {
+            fail "[file tail $path] names something outside the views: [string trim $line]"
+        }
+    }
+    set cells [lsort -unique [lmap {name instance} $instances {lindex $instance 0}]]
+    set pins {}
+    dict for {name instance} $instances {
+        foreach pin [lindex $instance 1] {
+            lappend pins $name/$pin
+        }
+    }
+    set ::sdc_objects [dict create port [dict keys $ports] pin $pins clock {} cell $cells]
+    set ::sdc_file [file tail $path]
+    set ::sdc_count 0
+    set safe [interp create -safe]
+    foreach command {get_ports get_pins get_clocks get_lib_cells} {
+        interp alias $safe $command {} sdc_get [lindex {port pin clock cell} \
+            [lsearch {get_ports get_pins get_clocks get_lib_cells} $command]]
+    }
+    foreach command {all_inputs all_outputs all_clocks} {
+        interp alias $safe $command {} sdc_all $command
+    }
+    foreach command {create_clock create_generated_clock set_clock_uncertainty set_clock_latency
+            set_clock_transition set_propagated_clock set_clock_groups set_case_analysis set_timing_derate
+            set_driving_cell set_load set_input_transition set_input_delay set_output_delay set_max_delay
+            set_min_delay set_false_path set_multicycle_path set_max_transition set_max_fanout
+            set_max_capacitance current_design set_units} {
+        interp alias $safe $command {} sdc_command $command
+    }
+    if {[catch {$safe eval $text} message]} {
+        fail "[file tail $path] does not read as plain SDC: $message"
+    }
+    interp delete $safe
+    return $::sdc_count
+}
+
+proc sdc_get {kind args} {
+    set names [lsearch -all -inline -not -glob $args -*]
+    set found {}
+    foreach pattern [concat {*}$names] {
+        set matched [matching $pattern [dict get $::sdc_objects $kind]]
+        if {![llength $matched]} {
+            fail "$::sdc_file names the $kind $pattern, which is not in the views"
+        }
+        lappend found {*}[lmap name $matched {list $kind $name}]
+    }
+    return $found
+}
+
+proc sdc_all {command args} {
+    return [list [list $command]]
+}
+
+proc sdc_command {command args} {
+    incr ::sdc_count
+    foreach option {-lib_cell -name} {
+        set at [lsearch -exact $args $option]
+        if {$at < 0} {
+            continue
+        }
+        set value [lindex $args $at+1]
+        if {$option eq "-lib_cell"} {
+            sdc_get cell $value
+        } elseif {$command eq "create_clock"} {
+            dict lappend ::sdc_objects clock $value
+        }
+    }
+    return ""
+}
+
 if {[catch {
     set ports [netlist_ports $folder/$design.v $design]
     set dac_pins [lsort -dictionary [lsearch -all -inline -glob [dict keys $ports] {dac*_out*}]]
@@ -291,6 +409,13 @@ if {[catch {
                     >= [tcl::mathfunc::min {*}[dict get $clock_to_output(slow) $pin]]} {
             fail "the fast model's clock to $pin is no faster than the slow model's"
         }
+    }
+
+    # constraints
+    set instances [netlist_instances $folder/$design.v $design]
+    foreach mode {func shift} {
+        set commands [sdc_view $folder/${design}_$mode.sdc $ports $instances]
+        lappend notes "SDC $mode: $commands commands, read with plain SDC alone"
     }
 
     # pin order

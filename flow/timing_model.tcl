@@ -7,7 +7,7 @@ set views $RESULTS_DIR/views
 set clock_tree_built 1
 read_libraries $corner
 read_db $RESULTS_DIR/final/$DESIGN_NAME.odb
-read_constraints [list func $views/${DESIGN_NAME}_func_model.sdc]
+read_constraints [list func $RESULTS_DIR/views_work/${DESIGN_NAME}_func_model.sdc]
 read_spef $views/${DESIGN_NAME}_$corner.spef
 
 report_worst_slack -max

@@ -13,26 +13,12 @@ write_abstract_lef -bloat_occupied_layers $views/$DESIGN_NAME.lef
 # via resistance, as sign-off extracts with
 set_tech_via_resistance
 
-# parasitics at max and min RC
+# nominal parasitics
 # The platform's rules are nominal only. Sign-off takes max and min RC as the nominal capacitance
-# times 1.12 and 0.88, so each corner's file carries that factor in its capacitance unit.
+# times 1.12 and 0.88, and the corner files are scaled from this one in the same way.
 extract_parasitics -ext_model_file $RCX_RULES
-set nominal $views/$DESIGN_NAME.nominal.spef
-write_spef $nominal
-set channel [open $nominal]
-set parasitics [read $channel]
-close $channel
-file delete $nominal
-
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    if {![regsub -line {^\*C_UNIT 1 PF$} $parasitics "*C_UNIT $scale PF" scaled]} {
-        error "the extracted SPEF has no capacitance unit of 1 PF to scale"
-    }
-    set channel [open $views/${DESIGN_NAME}_$corner.spef w]
-    puts -nonewline $channel $scaled
-    close $channel
-}
-unset parasitics scaled
+file mkdir $RESULTS_DIR/views_work
+write_spef $RESULTS_DIR/views_work/${DESIGN_NAME}_nominal.spef
 
 # pin order
 # West and east pins are counted from the south end, north and south pins from the west end. The
