@@ -12,15 +12,20 @@ VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v 
 
 .PHONY: views
 
-# The views are checked against the netlist and the die on every call, and the corner parasitics
-# against the nominal extraction.
+# The views are checked against the netlist and the die on every call, the corner parasitics
+# against the nominal extraction and the timing models against flat timing. Every check runs, and
+# any failure fails the target.
 views: $(VIEW_FILES) $(BUILD)/final/$(DESIGN).def
 	@mkdir -p $(VIEWS)/log
-	@tclsh flow/check_views.tcl $(DESIGN) $(VIEWS) $(BUILD)/final/$(DESIGN).def | tee $(VIEWS)/log/check_views.rpt; \
-		exit $${PIPESTATUS[0]}
-	@python3 flow/spef_corners.py check $(VIEW_WORK)/$(DESIGN)_nominal.spef \
+	@status=0; \
+	tclsh flow/check_views.tcl $(DESIGN) $(VIEWS) $(BUILD)/final/$(DESIGN).def > $(VIEWS)/log/check_views.rpt || status=1; \
+	cat $(VIEWS)/log/check_views.rpt; \
+	python3 flow/spef_corners.py check $(VIEW_WORK)/$(DESIGN)_nominal.spef \
 		$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEW_SCALE_$(corner))) \
-		| tee $(VIEWS)/log/check_spef.rpt; exit $${PIPESTATUS[0]}
+		> $(VIEWS)/log/check_spef.rpt || status=1; \
+	cat $(VIEWS)/log/check_spef.rpt; \
+	$(MAKE) --no-print-directory models || status=1; \
+	exit $$status
 
 # $(call view_step,NAME,COMMAND) runs one session, logged in $(VIEWS)/log
 define view_step
@@ -67,3 +72,39 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# timing models against flat timing
+# Each corner is timed flat from the netlist and its SPEF, and on the model cell, with the same
+# port constraints: once with the view constraints and once as the models were written, without
+# input drivers. Point MODEL_VIEWS elsewhere to compare other views.
+MODEL_VIEWS ?= $(VIEWS)
+MODEL_LOG = $(VIEWS)/log
+MODEL_SDC_view = $(MODEL_VIEWS)/$(DESIGN)_func.sdc
+MODEL_SDC_written = $(VIEW_WORK)/$(DESIGN)_func_model.sdc
+# The model gives each port's wire as a lumped pin capacitance, so an input driver sees no shielding
+# behind it. The register port pins have up to 0.13 pF of wire ahead of their first cell, and
+# their arcs differ by up to 25 ps under the view constraints for that reason alone.
+MODEL_ALLOW_view = --allow 'reg_*=30' --allow 'cfg_clk=30'
+MODEL_ALLOW_written =
+MODEL_RUNS = $(foreach corner,$(VIEW_CORNERS),$(foreach sdc,view written,$(corner)_$(sdc)))
+
+.PHONY: models
+
+models: $(foreach run,$(MODEL_RUNS),$(MODEL_LOG)/models_flat_$(run).txt $(MODEL_LOG)/models_model_$(run).txt)
+	@status=0; \
+	for run in $(MODEL_RUNS); do \
+		corner=$${run%_*}; sdc=$${run#*_}; \
+		allow="$(MODEL_ALLOW_view)"; [ $$sdc = written ] && allow="$(MODEL_ALLOW_written)"; \
+		eval python3 flow/compare_models.py $$allow $$corner $(MODEL_LOG)/models_flat_$$run.txt \
+			$(MODEL_LOG)/models_model_$$run.txt > $(MODEL_LOG)/models_$$run.rpt || status=1; \
+		echo "$$sdc constraints: $$(tail -n 1 $(MODEL_LOG)/models_$$run.rpt)"; \
+	done; \
+	exit $$status
+
+# $(call model_rule,SIDE,SDC) times one side for each corner with one set of constraints
+define model_rule
+$(MODEL_LOG)/models_$(1)_%_$(2).txt: $(MODEL_VIEWS)/$(DESIGN).v $(MODEL_VIEWS)/$(DESIGN)_%.spef \
+		$(MODEL_VIEWS)/$(DESIGN)_%.lib $(MODEL_SDC_$(2)) flow/compare_models.tcl flow/settings.tcl
+	$$(call view_step,models_$(1)_$$*_$(2),MODEL_SIDE=$(1) MODEL_CORNER=$$* MODEL_VIEWS=$(MODEL_VIEWS) \
+		MODEL_SDC=$(MODEL_SDC_$(2)) MODEL_OUTPUT=$$@ $(PNR_CMD) flow/compare_models.tcl)
+endef
+$(foreach side,flat model,$(foreach sdc,view written,$(eval $(call model_rule,$(side),$(sdc)))))
