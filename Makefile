@@ -18,7 +18,7 @@ SDC = constraints/blff_func.sdc
 RTL_SOURCES = $(sort $(wildcard rtl/*) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("files", [])))' 2>/dev/null))
 
 .PHONY: all signoff-full synth floorplan scan_swap pdn place_global scan_stitch place picture check_placed ci-flow clean FORCE \
-	cts route_global route final gds picture_routed feed_points signoff signoff-quick
+	cts route_global route final gds picture_routed feed_points signoff signoff-quick release
 .DELETE_ON_ERROR:
 
 all: place picture gds picture_routed
@@ -153,6 +153,14 @@ signoff: gds picture_routed feed_points
 
 signoff-full:
 	$(call run_signoff,full,$(SIGNOFF_ARGS))
+
+# A release is the full sign-off with the release bars, the own checks and the views with their
+# checks, from a clean checkout.
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
 
 signoff-quick: gds feed_points
 	$(call run_signoff,quick,--only slack$(COMMA)electrical)

@@ -102,3 +102,48 @@ The plan was reviewed against the requirements before design work started, by re
      - A lead equal to the shadow-write latency let a boundary in the last cycle of a slice come up to three cycles before the shadow set was complete.
      - The minimum lead is 32, which covers the latest shadow write (28 cycles) for every marker phase. The read advance is limited to the lead less 12 cycles.
      - ``swap`` (minimum lead at all four marker phases), ``advance`` (advance above the limit)
+
+Hand-off review
+---------------
+
+The signed-off block and its hand-off views were read once more before release 1.0. The findings below were each fixed or answered, and the last column names the check or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - finding
+     - fix
+     - covered by
+   * - H1
+     - serious
+     - The view SDC files were copies of the constraints, which source sign-off's procedures for the port budgets, so a chip tool could not read them alone.
+     - The view SDC files are written with each budget resolved to a register clock pin near the mean clock arrival, the latency stated in the file and the integration notes, and no ``source`` or procedure of any tool.
+     - ``make views`` runs each view SDC in an interpreter that knows only SDC, and it failed on the old copies (run 18)
+   * - H2
+     - minor
+     - The slow and fast SPEF files differed from the nominal extraction only in a capacitance unit of 1.12 and 0.88 pF, which a tool that rewrites units loses.
+     - Every capacitance is scaled and written in a unit of 1 fF.
+     - ``make views`` reads both files back against the nominal extraction, 0.0000% off (run 18)
+   * - H3
+     - minor
+     - The timing models had not been compared with flat timing.
+     - Every arc is compared at both corners. The register port differs by up to 24.4 ps under the view constraints, from the input driver on the model's lumped pin capacitance, and the integration notes give the reason and a hold margin for the chip.
+     - ``make views``, 1,690 arcs a corner (run 18)
+   * - H4
+     - minor
+     - The crossing list named every bit of the binary pointers as synchronizer sources, so a lower bit taken across would have passed.
+     - Bit 3 alone is named. The crossing check takes the bit select, and failed when bit 2 was named instead.
+     - crossings (run 18)
+   * - H5
+     - minor
+     - The integration notes gave the chip no share of the 3% drop.
+     - The block keeps 0.5% of each rail's 3% and the chip may use 2.5%.
+     - drop at three offsets of the chip's straps, 0.18% to 0.19% (runs 15 and 18)
+   * - H6
+     - minor
+     - The notes did not give the latency budget left for the ADC and DAC paths outside the block.
+     - ``LEAD`` less 39 cycles, 25 cycles or 188 ns at the largest ``LEAD`` and the reset ``RELEASE``.
+     - ``advance`` run (advance above the limit), integration notes

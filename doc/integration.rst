@@ -24,10 +24,10 @@ Views
      - timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, each written from a session with that corner alone
    * - netlist and SPEF
      - ``blff.v``, ``blff_slow.spef``, ``blff_fast.spef``
-     - the routed netlist and its parasitics at max and min RC, for flat timing at the chip
+     - the routed netlist and its parasitics at max and min RC in a unit of 1 fF, for flat timing at the chip
    * - SDC
      - ``blff_func.sdc``, ``blff_shift.sdc``
-     - ``func`` and ``shift`` constraints of the block
+     - ``func`` and ``shift`` constraints in plain SDC, with the port budgets resolved on the layout
    * - pin order
      - ``blff_pins.txt``
      - pins by side and offset
@@ -43,6 +43,8 @@ The timing block drives ``tm_frame`` once every 64 core cycles. The ADC's link m
 
 ``tm_rev`` arrives about 500 ns (66.5 cycles) before the beam's turn boundary. ``LEAD`` places the block's boundary on the beam's and must lie between 32 and 64 cycles. ``ADVANCE`` is the sum of the block's own latency from lane input to DAC output (27 cycles with ``RELEASE`` at 13) and the latencies of the ADC and DAC paths outside the block, and is limited by the block to ``LEAD`` less 12 cycles. Turns of 20 to 256 slices (0.6 to 7.68 us) are supported.
 
+The ADC and DAC paths outside the block therefore share a budget of ``LEAD`` less 39 cycles. At the largest ``LEAD`` of 64 and the reset ``RELEASE`` of 13 this is 25 cycles, or 188 ns at 7.518 ns a cycle. It covers the path from the beam's passage at the pickup to the sample's arrival at the lane inputs and the path from the DAC output port to the field at the cavity. ``RELEASE`` cannot be set below 13, so no setting widens the budget, and each step of ``RELEASE`` above 13 narrows it by one cycle.
+
 Register programming
 --------------------
 
@@ -51,7 +53,26 @@ The tables keep their contents through every reset but not through power-down. A
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps. The chip's TopMetal2 straps cross them at a pitch of 150 um, and the block's static IR drop of at most 3% per rail is measured with feed points at those crossings. The chip's own share of the drop comes on top, so the chip's budget must allow for the block's.
+The block's supply pins are its TopMetal1 straps. The chip's TopMetal2 straps cross them at a pitch of 150 um, and the block's static IR drop is measured with feed points at those crossings. The drops of block and chip add, and together they must stay within 3% of the supply on each rail. The block keeps 0.5% of it, and the chip may drop 2.5% from its supply pads to the TopMetal2 straps above the block.
+
+The block's share is more than twice its measured drop at any offset of the chip's straps. The offset is not yet fixed, so the drop was measured with the first VDD strap at three heights above the south edge, with the VSS straps half a pitch above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - first VDD strap above the south edge
+     - feed points, VDD and VSS
+     - drop, worst rail
+   * - 75 um
+     - 200 and 200
+     - 0.19% (run 15)
+   * - 37.5 um
+     - 200 and 200
+     - 0.18% (run 18)
+   * - 10 um, first strap below the core
+     - 175 and 200
+     - 0.19% (run 18)
 
 Test
 ----
@@ -61,15 +82,36 @@ In ``test_mode`` every clock input takes ``test_clk`` and every reset synchroniz
 Building the views
 ------------------
 
-``make views`` writes every file of the views table from the final database, ``build/final/blff.odb``, and first runs the flow and the GDS stream where they are out of date. On a routed database it takes about 30 seconds, half of it for the GDS. The logs are kept in ``build/views/log``.
+``make views`` writes every file of the views table from the final database, ``build/final/blff.odb``, and first runs the flow and the GDS stream where they are out of date. On a routed database it takes about a minute, a third of it for the GDS. The logs are kept in ``build/views/log``.
 
 The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole outline, so the chip reaches the block only at its pins and crosses it on TopMetal2. The signal pins carry their antenna areas.
 
-The parasitics are extracted with the platform's rules and with the via resistance of the technology LEF. The rules are nominal only, so the slow file scales their capacitance by 1.12 and the fast file by 0.88, in its capacitance unit, as sign-off does.
+The parasitics are extracted with the platform's rules and with the via resistance of the technology LEF. The rules are nominal only, so every capacitance of the slow file is the nominal value times 1.12 and every one of the fast file the nominal value times 0.88, as sign-off takes them. Both files give capacitance in a unit of 1 fF, with no factor in the unit, so a tool that rewrites or merges units keeps the scaling.
 
-The timing models describe the functional mode. They are written from a copy of ``blff_func.sdc`` without its ``set_driving_cell`` line (``blff_func_model.sdc``), because a driving cell on a clock port would be counted into every arc. Each model comes from a session that holds its own corner and SPEF alone. ``test_clk``, ``test_mode``, ``scan_en`` and ``scan_in`` have no arcs, since the functional mode holds them, so the chip must time the shift mode flat from the netlist, the SPEF and ``blff_shift.sdc``. Both SDC files take their port budgets from sign-off's helper ``/opt/signoff/sdc.tcl``, which must be readable where the chip reads them.
+The view constraints are the block's own constraints as sign-off reads them, with the port budgets resolved so that a chip tool can read them alone. Each port budget of ``core_clk``, ``cfg_clk`` and ``test_clk`` counts from the clock pin of one register (``-reference_pin``), the one whose clock arrival lies nearest the mean arrival of the clock's registers at both corners. A chip that times the block from its Liberty views, where that pin does not exist, adds the mean arrival to each input budget and takes it from each output budget:
 
-Model figures of the current layout, at the least input slew and output load:
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - mean clock arrival after the pin
+     - slow
+     - fast
+   * - ``core_clk``
+     - 1.541 ns
+     - 0.653 ns
+   * - ``cfg_clk``
+     - 1.088 ns
+     - 0.445 ns
+   * - ``test_clk``
+     - 2.317 ns
+     - 0.894 ns
+
+The constraints use the SDC commands and Tcl's ``set``, ``list`` and ``foreach`` only.
+
+The timing models describe the functional mode. They are written from a copy of ``blff_func.sdc`` without its ``set_driving_cell`` line (``build/views_work/blff_func_model.sdc``), because a driving cell on a clock port would be counted into every arc. Each model comes from a session that holds its own corner and SPEF alone. ``test_clk``, ``test_mode``, ``scan_en`` and ``scan_in`` have no arcs, since the functional mode holds them, so the chip must time the shift mode flat from the netlist, the SPEF and ``blff_shift.sdc``.
+
+Model figures of the release layout (run 18), at the least input slew and output load:
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +137,60 @@ Model figures of the current layout, at the least input slew and output load:
      - 2.94 ns
 
 Note that the inputs need hold after the clock edge at the pin, because the block's tree delays the clock to its registers.
+
+The setup and hold arcs and the minimum periods already contain the block's 5% derates, and the minimum periods its setup uncertainty as well. The clock-to-output arcs contain no derate, so the chip's own derate applies to them once. The chip must not derate the model's timing checks again (``-cell_check``), and a chip that uses other derates gets the block's inside the checks regardless. Clock uncertainty is in no arc, so the chip's counts once.
+
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` compares every arc of each model with flat timing. At each corner the routed netlist is timed with that corner's SPEF, and the model in a wrapper with the same ports, both from the same constraints and each corner in a session of its own. Port delays count from the clock port on both sides, because the reference register does not exist in the model. Outputs are compared by arrival, inputs by the slack of the worst path from the port and clocks by the minimum period, rise and fall, late and early, 1,690 figures a corner. The tables below give the largest difference, model less flat, for the view constraints (``build/views/log/models_CORNER_view.rpt``) and for the constraints that the models were written from, without input drivers (``models_CORNER_written.rpt``). They come from run 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - arcs
+     - view, slow
+     - view, fast
+     - written, slow
+     - written, fast
+   * - clock to ``dac*_out`` and ``mon_out``
+     - +6.1 ps
+     - +4.1 ps
+     - -1.8 ps
+     - +1.1 ps
+   * - clock to ``reg_ack`` and ``reg_rdata``
+     - +12.4 ps
+     - +8.5 ps
+     - +2.9 ps
+     - +1.8 ps
+   * - setup of ``drive*_in``, ``tm_*``, ``mon_in``, ``rx_data*``, ``rx_ctrl*``
+     - +3.9 ps
+     - +2.4 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - hold of the same
+     - -4.8 ps
+     - -3.2 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - setup of ``reg_addr``, ``reg_wdata``, ``reg_req``, ``reg_we``
+     - -24.4 ps
+     - -15.2 ps
+     - -1.3 ps
+     - -1.4 ps
+   * - hold of the same
+     - +19.8 ps
+     - +11.7 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - minimum period of each clock
+     - +0.3 ps
+     - +1.2 ps
+     - +0.3 ps
+     - +1.2 ps
+
+As written, every arc agrees within 2.9 ps. Under the view constraints every arc outside the register port agrees within 6.1 ps, and those of ``reg_*`` and ``cfg_clk`` differ by up to 24.4 ps. The model gives each port's internal wire as a lumped pin capacitance, so the input driver of the constraints sees the whole wire capacitance without the shielding of its resistance. The register port pins have 0.05 to 0.13 pF of wire ahead of their first cell, the most of any inputs, and on ``reg_addr[14]`` the driver's delay is 146 ps on the model against 115 ps flat. The effect is pessimistic for setup and for the late clock-to-output, and optimistic by up to 20 ps for hold on ``reg_addr``. The check allows 30 ps on those pins and 10 ps on every other. A chip that times the register port from the models should keep 25 ps of hold margin on ``reg_addr``, or time the port flat. The register port runs on the 40 ns ``cfg_clk`` with 16 ns budgets at both ends, so its timing is not close at the chip. Apart from the driver, the model's setup tables on ``reg_addr`` follow the input slew less closely than flat timing does. With ideal input ramps and no driver, the model's setup slack on ``reg_addr[14]`` at the slow corner was 12 ps better than flat at 0.1 ns of slew and 16 to 18 ps better at 0.17 to 0.64 ns, while its hold tables matched. This comes from the model writer and was measured on that pin and ``drive0_in[3]`` only.
 
 Pin order
 ~~~~~~~~~
@@ -137,5 +233,9 @@ The last step of ``make views`` compares the views with the netlist's ports and 
      - every port bit as a pin with the netlist's direction, supply pins VDD and VSS, an arc from ``core_clk`` to every ``dac*_out`` bit, setup and hold arcs against ``core_clk`` on every ``drive*_in`` bit
    * - Liberty, both corners
      - a clock-to-output at the fast corner below the slow one on every ``dac*_out`` bit, which a fast model written with the slow corner loaded would not have
+   * - SDC, each mode
+     - read in a Tcl interpreter that holds only the SDC commands and Tcl's safe commands, so that a ``source``, a file access or a procedure of any tool fails, and no name of a file or path in the text; every port, pin, clock and library cell that it names is in the netlist or defined before use
+   * - SPEF, each corner
+     - capacitance unit without a factor, the same nets as the nominal extraction, and the total capacitance of the nets and of the elements within 0.1% of the nominal total times 1.12 (slow) or 0.88 (fast), in ``build/views/log/check_spef.rpt``
    * - pin order
      - every port bit once, on the LEF's layer
