@@ -15,3 +15,12 @@ EQCHECK_NETLIST = $(BUILD)/scan_stitch/$(DESIGN).v
 # the simulator, for the own checks
 SIM_EXE ?= poppy
 SIM_RUN = $(SIM_EXE) sim --seed 1 --threads 4 -nospecify --top $(1) -f $(2)
+
+# tools that the flow and the checks call, for the test command to look for
+.PHONY: tools-present
+tools-present:
+	@missing=0; \
+	for tool in signoff $(SYNTH_EXE) $(PNR_EXE) $(IMAGE_EXE) $(SIM_EXE) eqcheck verilator; do \
+		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; missing=1; }; \
+	done; \
+	exit $$missing

@@ -35,8 +35,8 @@ export EQCHECK_JOB
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the
 # real build folder with every input one folder below. Any exit but 0 fails, "no answer" included.
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQCHECK_NETLIST)
 	test -d $(EQCHECK_STAGES)
 	rm -rf build/eqcheck
 	gatesyn tools/reference.tcl build/eqcheck/ref.v
