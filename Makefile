@@ -7,7 +7,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/flow.mk
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 include ci.mk
 -include checks/checks.mk
 include views.mk

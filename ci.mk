@@ -1,6 +1,6 @@
 # checks run on every landing
 
-CI_STEPS = ci-cases ci-signoff ci-flow ci-eqcheck ci-early
+CI_STEPS = ci-cases ci-signoff ci-flow ci-equivalence ci-early
 CI_OUT = $(BUILD)/ci
 
 .PHONY: ci cases $(CI_STEPS)
@@ -20,8 +20,8 @@ ci:
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-ci-eqcheck: ci-flow
-	$(MAKE) --no-print-directory eqcheck
+ci-equivalence: ci-flow
+	$(MAKE) --no-print-directory equivalence
 
 ci-early: ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/early
