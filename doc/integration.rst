@@ -65,7 +65,7 @@ The block's share is more than twice its measured drop at any offset of the chip
      - feed points, VDD and VSS
      - drop, worst rail
    * - 75 um
-     - 200 and 200
+     - 200 and 175
      - 0.19% (run 15)
    * - 37.5 um
      - 200 and 200

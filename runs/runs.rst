@@ -121,3 +121,12 @@ Runs
      - 0
      - 0
      - 596,283 cells, 474,588 macros, 48.4%
+   * - 18 release 1.0
+     - 77cb95e
+     - GDS, sign-off with the release bars, own checks and views, SIGNOFF PASS
+     - +0.965 (slow)
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - 596,283 cells, 474,588 macros, 48.4%
