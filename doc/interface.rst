@@ -147,6 +147,8 @@ Each channel c (0 or 1) has TAPS active taps h_c[i], 12-bit two's complement. Th
 
 where sat16 limits to -32768 and 32767 and floor rounds towards minus infinity. All taps are zero after a core reset.
 
+A slice whose sum before sat16 lies outside that range sets bit 10 + c of ``FLAGS``. Only the finished sum of a slice counts. The filter adds a slice's products over four cycles, and a partial sum on the way that lies outside the range sets nothing.
+
 Tap sets and the swap
 ---------------------
 
@@ -183,6 +185,8 @@ The output is
 
 and the DAC output port holds it from edge t + 2 until edge t + 3, so a drive sample reaches the DAC port two cycles after it is sampled. ``dac0_out`` and ``dac1_out`` are zero while the core is in reset. ``ADVANCE`` is set to the block's own latency from lane input to DAC output plus the latencies outside the block, so that each correction reaches the same bunch one turn later. The block's own part is ``RELEASE`` + 14 cycles (27 at the reset value): the lane latency, the slice of re-timing and the two cycles from drive to DAC.
 
+A sample whose difference lies outside the 16-bit range, so that sat16 limits it, sets bit 8 + c of ``FLAGS`` at edge t + 2, as the clipped sample reaches the DAC port. With ``CORR_EN`` clear the difference is the drive itself, which never clips.
+
 Monitor bus
 -----------
 
@@ -196,7 +200,7 @@ An access is a four-phase handshake on ``cfg_clk``. The master sets ``reg_addr``
 Registers
 ~~~~~~~~~
 
-Settings and status are 16 bits wide. Unused bits read as zero. Writes to read-only registers and to unused addresses are acknowledged and ignored, and reads of unused addresses return zero.
+Settings and status are 16 bits wide. Unused bits read as zero. The bits of ``FLAGS`` are sticky. Each is set by its event, cleared by a write of one to it and by the core reset, and an event in the cycle of a clear sets it. Bits 11 to 8 of ``FLAGS`` are present from release 1.1. Writes to read-only registers and to unused addresses are acknowledged and ignored, and reads of unused addresses return zero.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +245,7 @@ Settings and status are 16 bits wide. Unused bits read as zero. Writes to read-o
      - ``FLAGS``
      - W1C
      - 0
-     - bits 3 to 0 lane N overflow, bits 7 to 4 lane N misalignment. Writing one clears a bit.
+     - bits 3 to 0 lane N overflow, bits 7 to 4 lane N misalignment, bits 9 and 8 channel c output clipped, bits 11 and 10 channel c filter output saturated. Writing one clears a bit.
    * - 0x0007
      - ``LANE_LATENCY``
      - RO

@@ -31,13 +31,13 @@ Data flows from west to east. The lane receivers stand at the west edge, the fil
      - Taps 4g to 4g + 3 of both channels, active and shadow, one 16 x 12 multiplier per channel serving four taps in the four cycles of a slice, and four stages of the slice delay line.
    * - ``fir_sum``
      - ``core_clk``
-     - Adds the group partial sums of each channel, scales and saturates to 16 bits.
+     - Adds the group partial sums of each channel, scales and saturates to 16 bits. Registers a saturation event for each finished slice.
    * - ``tap_interp``
      - ``core_clk``
      - Marker and ramp input registers, tap memory reads, blend, re-timing by the turn's offset, shadow write and swap. Arbitrates the tap memories.
    * - ``turn_corr``
      - ``core_clk``
-     - Writes each turn into the delay memory and reads the turn before, interpolates to the sample rate, subtracts from the drive and saturates.
+     - Writes each turn into the delay memory and reads the turn before, interpolates to the sample rate, subtracts from the drive and saturates. Registers a clip event for each sample.
    * - ``reg_port``
      - ``cfg_clk``
      - Four-phase register port with held address and data and a synchronized handshake to the core.
@@ -289,3 +289,13 @@ Size
 ``TAPS`` sets the number of filter groups and of tap memories (TAPS/4). It is a multiple of 4 from 16 to 32, and is 24. The plan's estimate was 32,000 cells: twelve 12 x 16 multipliers near 12,000, accumulators and sum tree near 4,000, the interpolator near 5,000, about 4,500 flops, and lanes, deskew, correction and registers near 6,000.
 
 The first synthesis gave 27,507 cells with 5,181 flops, 14% below the estimate. The filter array, its sum and the interpolator take about 21,900 cells, the lanes and deskew 1,840, the correction unit 2,040, and the register port, register file and monitor pipe about 920. The interpolator stays near 5,000 cells because it blends one field per cycle, one unit per memory, and still completes the shadow set 16 cycles after the marker. More than 24 taps would need more than three tap memories to a row, which the outline cannot take, so the tap count stays at 24 and the size is taken as about 27,500 cells before scan and repair (33,700 placed, with the clock trees, repair buffers and scan).
+
+Release 1.1
+-----------
+
+Release 1.1 adds four sticky bits to ``FLAGS``: bits 9 and 8 for a clipped output sample of channel c, and bits 11 and 10 for a saturated filter result of channel c. Without them a clipped drive looks like a correct one at the register port, and a tap table that overflows the filter output is not seen at all.
+
+Each event is registered where it arises. ``turn_corr`` registers a clip event in the cycle in which it registers a saturated ``result_q``. ``fir_sum`` registers a saturation event only in the cycle that its slice-valid flag marks, because the three cycles between hold partial sums that may saturate while the finished sum does not. The event flops sit beside their sources and the sticky flops beside the register file, so the path between them has a full ``core_clk`` cycle and no new crossing is made.
+
+The change is made on the routed layout of release 1.0 by a scripted ECO, so that the rest of the signed-off layout stays as it was. It adds about 30 cells: four event flops, four sticky flops with their set and clear logic, and one term each on the existing next-state logic of the read data bits 11 to 8. The new flops are scan flops, spliced into chains between two ``core_clk`` flops that are not the two stages of a synchronizer, and clocked from leaves of the ungated ``core_clk`` tree with spare fanout.
+
