@@ -53,7 +53,8 @@
       "+test=advance",
       "+test=monitor",
       "+test=saturation",
-      "+test=ramp127"
+      "+test=ramp127",
+      "+test=flags"
     ]
   },
   "spec": "doc/interface.rst",
