@@ -341,6 +341,7 @@ module blff #(
   logic [15:0] y1;
   logic        y_valid;
   logic        y_turn_start;
+  logic [1:0]  fir_saturated;
 
   fir_sum #(
     .TAPS (TAPS)
@@ -354,7 +355,8 @@ module blff #(
     .y0           (y0),
     .y1           (y1),
     .y_valid      (y_valid),
-    .y_turn_start (y_turn_start)
+    .y_turn_start (y_turn_start),
+    .saturated    (fir_saturated)
   );
 
   // correction
@@ -366,6 +368,7 @@ module blff #(
   logic [15:0] delay_rdata;
   logic [8:0]  turn_length;
   logic        turn_valid;
+  logic [1:0]  output_clipped;
 
   turn_corr u_turn_corr (
     .clk          (core_clock),
@@ -374,6 +377,7 @@ module blff #(
     .drive1_in    (drive1_in),
     .dac0_out     (dac0_out),
     .dac1_out     (dac1_out),
+    .clipped      (output_clipped),
     .y0           (y0),
     .y1           (y1),
     .y_valid      (y_valid),
@@ -441,7 +445,9 @@ module blff #(
     .slice_first   (slice_first),
     .lane_aligned  (lane_aligned),
     .lane_misalign (lane_misalign),
-    .lane_overflow (lane_overflow),
+    .lane_overflow  (lane_overflow),
+    .output_clipped (output_clipped),
+    .fir_saturated  (fir_saturated),
     .rev_accept    (rev_accept),
     .turn_offset   (turn_offset),
     .swap_done     (swap_done),

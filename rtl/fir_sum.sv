@@ -10,7 +10,8 @@ module fir_sum #(
   output logic [15:0]               y0,
   output logic [15:0]               y1,
   output logic                      y_valid,
-  output logic                      y_turn_start
+  output logic                      y_turn_start,
+  output logic [1:0]                saturated
 );
 
   localparam int GROUPS = TAPS / 4;
@@ -55,6 +56,7 @@ module fir_sum #(
 
   // scale and saturate
   logic [1:0][WIDTH-1:0] total;
+  logic [1:0]            overflow;
   logic [1:0][15:0]      result;
   logic [1:0][15:0]      y_q;
 
@@ -62,7 +64,8 @@ module fir_sum #(
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      if (total[c][WIDTH-1:26] == {(WIDTH - 26){total[c][WIDTH-1]}}) begin
+      overflow[c] = total[c][WIDTH-1:26] != {(WIDTH - 26){total[c][WIDTH-1]}};
+      if (!overflow[c]) begin
         result[c] = total[c][26:11];
       end else if (total[c][WIDTH-1]) begin
         result[c] = 16'h8000;
@@ -99,5 +102,19 @@ module fir_sum #(
 
   assign y_valid = valid_q[LATENCY-1];
   assign y_turn_start = turn_q[LATENCY-1];
+
+  // saturation event, counted only in the cycle that holds a finished slice, since the
+  // partial sums of the three cycles between may saturate while the finished sum does not
+  logic [1:0] saturated_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated_q <= '0;
+    end else begin
+      saturated_q <= valid_q[LATENCY-2] ? overflow : 2'b00;
+    end
+  end
+
+  assign saturated = saturated_q;
 
 endmodule

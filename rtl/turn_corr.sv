@@ -6,6 +6,7 @@ module turn_corr (
   input  logic [15:0] drive1_in,
   output logic [15:0] dac0_out,
   output logic [15:0] dac1_out,
+  output logic [1:0]  clipped,
 
   input  logic [15:0] y0,
   input  logic [15:0] y1,
@@ -344,6 +345,8 @@ module turn_corr (
     logic signed [18:0] step;
     logic signed [15:0] corr;
     logic signed [16:0] difference;
+    logic               clip;
+    logic               clip_q;
 
     assign current = current_q[16*c +: 16];
     assign next    = next_q[16*c +: 16];
@@ -352,6 +355,7 @@ module turn_corr (
     assign step       = (phase_a_q[0] ? 19'(slope_q) : 19'sd0) + (phase_a_q[1] ? 19'(slope_q) <<< 1 : 19'sd0);
     assign corr       = base_b_q + 16'(step_q >>> 2);
     assign difference = 17'(drive_q) - 17'(corr_q);
+    assign clip       = difference[16] != difference[15];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -373,10 +377,12 @@ module turn_corr (
       if (!rst_n) begin
         drive_q  <= '0;
         result_q <= '0;
+        clip_q   <= 1'b0;
         dac_q    <= '0;
       end else begin
         drive_q <= drive_in[16*c +: 16];
-        if (difference[16] != difference[15]) begin
+        clip_q  <= clip;
+        if (clip) begin
           result_q <= difference[16] ? 16'sh8000 : 16'sh7fff;
         end else begin
           result_q <= difference[15:0];
@@ -386,6 +392,7 @@ module turn_corr (
     end
 
     assign dac_out[16*c +: 16] = dac_q;
+    assign clipped[c]          = clip_q;
   end
 
   assign dac0_out = dac_out[15:0];

@@ -52,6 +52,8 @@ module reg_core_tb;
   logic [3:0]  lane_aligned;
   logic [3:0]  lane_misalign;
   logic [3:0]  lane_overflow;
+  logic [1:0]  output_clipped;
+  logic [1:0]  fir_saturated;
   logic        rev_accept;
   logic [1:0]  turn_offset;
   logic        swap_done;
@@ -141,6 +143,8 @@ module reg_core_tb;
     .lane_aligned  (lane_aligned),
     .lane_misalign (lane_misalign),
     .lane_overflow (lane_overflow),
+    .output_clipped (output_clipped),
+    .fir_saturated (fir_saturated),
     .rev_accept    (rev_accept),
     .turn_offset   (turn_offset),
     .swap_done     (swap_done),
@@ -391,6 +395,8 @@ module reg_core_tb;
     lane_aligned = '0;
     lane_misalign = '0;
     lane_overflow = '0;
+    output_clipped = '0;
+    fir_saturated = '0;
     rev_accept = 1'b0;
     turn_offset = '0;
     swap_done = 1'b0;
@@ -480,6 +486,67 @@ module reg_core_tb;
     expect_register(FLAGS, 'h0080, "flag set in the cycle of its clear");
     write_register(FLAGS, 'h0080);
     expect_register(FLAGS, 'h0000, "flags cleared");
+
+    // clip and saturation flags, each on its own
+    for (int bit_index = 8; bit_index < 12; bit_index++) begin
+      int flag;
+      flag = 1 << bit_index;
+      @(negedge core_clk);
+      {fir_saturated, output_clipped} = 4'(flag >> 8);
+      @(negedge core_clk);
+      {fir_saturated, output_clipped} = 4'b0000;
+      core_cycles(3);
+      expect_register(FLAGS, flag, $sformatf("flag %0d after one event", bit_index));
+      write_register(FLAGS, 'hffff & ~flag);
+      expect_register(FLAGS, flag, $sformatf("flag %0d after a write to the others", bit_index));
+      write_register(FLAGS, flag);
+      expect_register(FLAGS, 'h0000, $sformatf("flag %0d cleared", bit_index));
+
+      // an event held through the clear keeps the bit
+      {fir_saturated, output_clipped} = 4'(flag >> 8);
+      write_register(FLAGS, flag);
+      expect_register(FLAGS, flag, $sformatf("flag %0d with its event held", bit_index));
+      {fir_saturated, output_clipped} = 4'b0000;
+      write_register(FLAGS, flag);
+      expect_register(FLAGS, 'h0000, $sformatf("flag %0d cleared after its event", bit_index));
+
+      // an event in the very cycle of the clear is kept
+      fork
+        write_register(FLAGS, flag);
+        begin
+          @(negedge core_clk iff u_reg_core.flags_clear != '0);
+          {fir_saturated, output_clipped} = 4'(flag >> 8);
+          @(negedge core_clk);
+          {fir_saturated, output_clipped} = 4'b0000;
+        end
+      join
+      expect_register(FLAGS, flag, $sformatf("flag %0d set in the cycle of its clear", bit_index));
+
+      // and one that ends in the cycle before the clear is not
+      {fir_saturated, output_clipped} = 4'(flag >> 8);
+      fork
+        write_register(FLAGS, flag);
+        begin
+          @(negedge core_clk iff u_reg_core.flags_clear != '0);
+          {fir_saturated, output_clipped} = 4'b0000;
+        end
+      join
+      expect_register(FLAGS, 'h0000, $sformatf("flag %0d with its event ending before the clear", bit_index));
+    end
+
+    // all four set, the unused bits written, then a core reset
+    @(negedge core_clk);
+    {fir_saturated, output_clipped} = 4'b1111;
+    @(negedge core_clk);
+    {fir_saturated, output_clipped} = 4'b0000;
+    core_cycles(3);
+    write_register(FLAGS, 'hf000);
+    expect_register(FLAGS, 'h0f00, "clip and saturation flags");
+    pulse_core_reset(200, release_time);
+    settings_reset();
+    core_cycles(8);
+    expect_register(FLAGS, 'h0000, "flags after a core reset");
+    expect_settings("after a core reset");
 
     // lane latency: frame_seen in the cycle after F, slice_first in the cycle ending with e
     for (int i = 0; i < 4; i++) begin

@@ -14,6 +14,7 @@ module turn_corr_tb;
   logic [15:0] drive1_in;
   logic [15:0] dac0_out;
   logic [15:0] dac1_out;
+  logic [1:0]  clipped;
   logic [15:0] y0;
   logic [15:0] y1;
   logic        y_valid;
@@ -298,21 +299,32 @@ module turn_corr_tb;
   // outputs
   int checked_edges;
   int corrected_edges;
+  int clip_edges[2][2];
+  int unclipped_edges;
+
+  function automatic bit enable_stable(input int t);
+    for (int i = t - 4; i <= t; i++) begin
+      if (i >= 0 && corr_en_at[i] != corr_en_at[t]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit in_epoch(input int t);
+    return t >= 0 && t < EDGES && epoch_at[t] >= 0 && epoch_at[t] == epoch_at[edge_count];
+  endfunction
 
   always @(negedge clk) begin
     int t;
     int expected;
+    int difference;
     int seen;
-    bit stable;
+    bit clip;
     t = edge_count - 2;
     if (edge_count <= 3 || (edge_count < EDGES && reset_at[edge_count])) begin
       check(dac0_out == 16'h0 && dac1_out == 16'h0, "dac not zero in reset");
-    end else if (t >= 0 && t < EDGES && epoch_at[t] >= 0 && epoch_at[t] == epoch_at[edge_count]) begin
-      stable = 1'b1;
-      for (int i = t - 4; i <= t; i++) begin
-        if (i >= 0 && corr_en_at[i] != corr_en_at[t]) stable = 1'b0;
-      end
-      if (stable) begin
+      check(clipped == 2'b00, "clip event in reset");
+    end else begin
+      if (in_epoch(t) && enable_stable(t)) begin
         for (int c = 0; c < 2; c++) begin
           expected = corr_en_at[t] ? saturate(drive_at[c][t] - correction(c, t)) : drive_at[c][t];
           if (c == 0 && corr_en_at[t] && correction(c, t) != 0) corrected_edges++;
@@ -320,6 +332,21 @@ module turn_corr_tb;
           check(seen == expected, $sformatf("dac%0d of drive at %0d is %0d, expected %0d", c, t, seen, expected));
         end
         checked_edges++;
+      end
+
+      // The flag is set at edge t + 2 and its event flop stands one cycle
+      // before it, so the event of the drive at t is registered at t + 1.
+      t = edge_count - 1;
+      if (in_epoch(t) && enable_stable(t)) begin
+        for (int c = 0; c < 2; c++) begin
+          difference = drive_at[c][t] - correction(c, t);
+          clip = corr_en_at[t] && saturate(difference) != difference;
+          check(clipped[c] == clip, $sformatf("clipped[%0d] is %0d for drive %0d at %0d less %0d (correction %s)",
+                                              c, clipped[c], drive_at[c][t], t, correction(c, t),
+                                              corr_en_at[t] ? "on" : "off"));
+          if (clip) clip_edges[c][difference > 0]++;
+          if (!corr_en_at[t] && saturate(difference) != difference) unclipped_edges++;
+        end
       end
     end
   end
@@ -414,6 +441,8 @@ module turn_corr_tb;
     failed = 0;
     checked_edges = 0;
     corrected_edges = 0;
+    clip_edges = '{'{0, 0}, '{0, 0}};
+    unclipped_edges = 0;
     delay_req   = 1'b0;
     delay_we    = 1'b0;
     delay_addr  = '0;
@@ -470,7 +499,14 @@ module turn_corr_tb;
     wait_edge(EDGES - 4);
     check(checked_edges > EDGES / 2, $sformatf("only %0d edges compared", checked_edges));
     check(corrected_edges > checked_edges / 3, $sformatf("only %0d edges corrected", corrected_edges));
+    for (int c = 0; c < 2; c++) begin
+      check(clip_edges[c][0] > 20 && clip_edges[c][1] > 20,
+            $sformatf("channel %0d clipped %0d times low and %0d high", c, clip_edges[c][0], clip_edges[c][1]));
+    end
+    check(unclipped_edges > 20, $sformatf("only %0d edges would clip with the correction off", unclipped_edges));
     $display("turn_corr_tb: %0d edges compared, %0d with a correction, %0d boundaries", checked_edges, corrected_edges, bound_count);
+    $display("turn_corr_tb: clipped low and high %0d %0d on channel 0, %0d %0d on channel 1, %0d not clipped with the correction off",
+             clip_edges[0][0], clip_edges[0][1], clip_edges[1][0], clip_edges[1][1], unclipped_edges);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
