@@ -3,6 +3,8 @@
 EQCHECK_NETLIST ?= build/scan_stitch/blff.v
 EQCHECK_STAGES ?= build/synth/stages
 EQCHECK_WALL_S ?= 1800
+# folder of the run below build/, one for each netlist that is checked
+EQCHECK_DIR ?= eqcheck
 EQCHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQCHECK_LIBS = $(EQCHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(EQCHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
@@ -14,8 +16,8 @@ EQCHECK_LIB_LIST = $(subst ' ','$(EQCHECK_COMMA) ',$(patsubst %,'%',$(strip $(EQ
 # The scan enable is held low, which compares the scan flops in functional mode.
 define EQCHECK_JOB
 input_paths:
-  - ['eqcheck/ref.v', 'eqcheck/ref.v.boxes']
-  - ['eqcheck/net.v', 'eqcheck/ref.v.boxes']
+  - ['$(EQCHECK_DIR)/ref.v', '$(EQCHECK_DIR)/ref.v.boxes']
+  - ['$(EQCHECK_DIR)/net.v', '$(EQCHECK_DIR)/ref.v.boxes']
 verilog_design1_top: 'blff'
 verilog_design2_top: 'blff'
 liberty_files: [$(EQCHECK_LIB_LIST)]
@@ -28,8 +30,8 @@ constants: {scan_en: 0}
 hints: ['$(patsubst build/%,%,$(EQCHECK_STAGES))']
 threads: 4
 budget_wall_s: $(EQCHECK_WALL_S)
-report_json: eqcheck/report.json
-log_file: eqcheck/eqcheck.log
+report_json: $(EQCHECK_DIR)/report.json
+log_file: $(EQCHECK_DIR)/eqcheck.log
 endef
 export EQCHECK_JOB
 
@@ -38,8 +40,13 @@ export EQCHECK_JOB
 .PHONY: equivalence
 equivalence: $(EQCHECK_NETLIST)
 	test -d $(EQCHECK_STAGES)
-	rm -rf build/eqcheck
-	gatesyn tools/reference.tcl build/eqcheck/ref.v
-	tclsh tools/drop_output.tcl $(EQCHECK_NETLIST) scan_out build/eqcheck/net.v
-	printf '%s\n' "$$EQCHECK_JOB" > build/eqcheck/job.yaml
-	cd $$(realpath build) && eqcheck --config eqcheck/job.yaml
+	rm -rf build/$(EQCHECK_DIR)
+	gatesyn tools/reference.tcl build/$(EQCHECK_DIR)/ref.v
+	tclsh tools/drop_output.tcl $(EQCHECK_NETLIST) scan_out build/$(EQCHECK_DIR)/net.v
+	printf '%s\n' "$$EQCHECK_JOB" > build/$(EQCHECK_DIR)/job.yaml
+	cd $$(realpath build) && eqcheck --config $(EQCHECK_DIR)/job.yaml
+
+# the same check on the netlist of release 1.1, the ECO on the layout of release 1.0
+.PHONY: equivalence-eco
+equivalence-eco:
+	$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=build/eco/final/blff.v EQCHECK_DIR=eqcheck_eco
