@@ -1,10 +1,12 @@
-include = ["signoff/blff.limits.toml", "signoff/blff.power.toml"]
+include = ["signoff/blff.limits.toml", "signoff/blff.power.toml", "signoff/blff.frozen.toml"]
 design = "design.json"
 
+# Release 1.1 is the layout of release 1.0 with the saturation-flag ECO. Its netlist is compared
+# with the synthesis of the RTL that has the flags.
 [files]
 synth = "build/synth/blff.v"
-def = "build/final/blff.def"
-gds = "build/final/blff.gds"
+def = "build/eco/final/blff.def"
+gds = "build/eco/final/blff.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
