@@ -1,8 +1,10 @@
 # hand-off views from the final database
 
-VIEWS = $(BUILD)/views
-VIEW_WORK = $(BUILD)/views_work
-VIEW_DB = $(BUILD)/final/$(DESIGN).odb
+# Release 1.1 is the ECO database. VIEW_RESULTS=$(BUILD) takes the layout of the full flow instead.
+VIEW_RESULTS ?= $(BUILD)/eco
+VIEWS = $(VIEW_RESULTS)/views
+VIEW_WORK = $(VIEW_RESULTS)/views_work
+VIEW_DB = $(VIEW_RESULTS)/final/$(DESIGN).odb
 VIEW_CORNERS = slow fast
 VIEW_SCALE_slow = 1.12
 VIEW_SCALE_fast = 0.88
@@ -10,22 +12,32 @@ VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v 
 	$(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
 
-.PHONY: views
+.PHONY: views lef-check
 
 # The views are checked against the netlist and the die on every call, the corner parasitics
 # against the nominal extraction and the timing models against flat timing. Every check runs, and
 # any failure fails the target.
-views: $(VIEW_FILES) $(BUILD)/final/$(DESIGN).def
+views: $(VIEW_FILES) $(VIEW_RESULTS)/final/$(DESIGN).def
 	@mkdir -p $(VIEWS)/log
 	@status=0; \
-	tclsh flow/check_views.tcl $(DESIGN) $(VIEWS) $(BUILD)/final/$(DESIGN).def > $(VIEWS)/log/check_views.rpt || status=1; \
+	tclsh flow/check_views.tcl $(DESIGN) $(VIEWS) $(VIEW_RESULTS)/final/$(DESIGN).def > $(VIEWS)/log/check_views.rpt || status=1; \
 	cat $(VIEWS)/log/check_views.rpt; \
 	python3 flow/spef_corners.py check $(VIEW_WORK)/$(DESIGN)_nominal.spef \
 		$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEW_SCALE_$(corner))) \
 		> $(VIEWS)/log/check_spef.rpt || status=1; \
 	cat $(VIEWS)/log/check_spef.rpt; \
 	$(MAKE) --no-print-directory models || status=1; \
+	$(if $(filter $(ECO),$(VIEW_RESULTS)),$(MAKE) --no-print-directory lef-check || status=1;) \
 	exit $$status
+
+# The ECO moves no pin, so the LEF of release 1.1 must be that of release 1.0.
+lef-check: $(VIEWS)/$(DESIGN).lef
+	@$(MAKE) --no-print-directory VIEW_RESULTS=$(START_BUILD) $(START_BUILD)/views/$(DESIGN).lef
+	@if diff $(START_BUILD)/views/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef > $(VIEWS)/log/lef_release_1_0.diff; then \
+		echo "LEF PASS: equal to that of release 1.0 ($$(md5sum < $(VIEWS)/$(DESIGN).lef | cut -c 1-8))"; \
+	else \
+		echo "LEF FAIL: differs from that of release 1.0, see $(VIEWS)/log/lef_release_1_0.diff"; exit 1; \
+	fi
 
 # $(call view_step,NAME,COMMAND) runs one session, logged in $(VIEWS)/log
 define view_step
@@ -39,7 +51,7 @@ endef
 # abstract, nominal parasitics and pin order
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt $(VIEW_WORK)/$(DESIGN)_nominal.spef &: \
 		$(VIEW_DB) flow/views.tcl flow/settings.tcl
-	$(call view_step,views,$(PNR_CMD) flow/views.tcl)
+	$(call view_step,views,VIEW_RESULTS=$(VIEW_RESULTS) $(PNR_CMD) flow/views.tcl)
 
 # corner parasitics, scaled in a standard unit
 $(VIEWS)/$(DESIGN)_%.spef: $(VIEW_WORK)/$(DESIGN)_nominal.spef flow/spef_corners.py
@@ -50,7 +62,7 @@ $(VIEWS)/$(DESIGN)_%.spef: $(VIEW_WORK)/$(DESIGN)_nominal.spef flow/spef_corners
 # constraints without sign-off's procedures.
 $(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc flow/view_sdc.tcl flow/settings.tcl $(VIEW_DB) \
 		$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
-	$(call view_step,view_sdc_$*,VIEW_MODE=$* $(PNR_CMD) flow/view_sdc.tcl)
+	$(call view_step,view_sdc_$*,VIEW_RESULTS=$(VIEW_RESULTS) VIEW_MODE=$* $(PNR_CMD) flow/view_sdc.tcl)
 
 # timing models
 # The models are written from a copy of the functional view constraints without the input drivers,
@@ -61,14 +73,14 @@ $(VIEW_WORK)/$(DESIGN)_func_model.sdc: $(VIEWS)/$(DESIGN)_func.sdc
 
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEW_WORK)/$(DESIGN)_func_model.sdc $(VIEW_DB) \
 		flow/timing_model.tcl flow/settings.tcl
-	$(call view_step,timing_model_$*,VIEW_CORNER=$* $(PNR_CMD) flow/timing_model.tcl)
+	$(call view_step,timing_model_$*,VIEW_RESULTS=$(VIEW_RESULTS) VIEW_CORNER=$* $(PNR_CMD) flow/timing_model.tcl)
 
 # copies
-$(VIEWS)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).v
+$(VIEWS)/$(DESIGN).v: $(VIEW_RESULTS)/final/$(DESIGN).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
+$(VIEWS)/$(DESIGN).gds: $(VIEW_RESULTS)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
 

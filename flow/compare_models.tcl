@@ -162,3 +162,19 @@ foreach clock [all_clocks] {
     puts $channel "min_period $clock_name $clock_name $value"
 }
 close $channel
+
+# The timer takes a minimum period for a guess where the clock opens a latch. The only latches are
+# the scan lockup latches, so the log gives each clock's figure again with timing through them
+# turned off, to show that no latch sets it.
+if {$side eq "flat"} {
+    set latches [get_cells -quiet -filter "ref_name == $LOCKUP_LATCH" *]
+    foreach latch $latches {
+        set gate [get_pins [get_full_name $latch]/[lindex $LOCKUP_PINS 1]]
+        puts "lockup latch [get_full_name $latch] opens on [lmap clock [get_property $gate clocks] {get_name $clock}]"
+    }
+    set_disable_timing $latches
+    foreach clock [all_clocks] {
+        set period [sta::find_clk_min_period $clock 0]
+        puts [format "min_period %s without latches %.6f" [get_name $clock] [sta::time_sta_ui $period]]
+    }
+}

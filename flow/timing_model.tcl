@@ -1,4 +1,6 @@
 source flow/settings.tcl
+# the layout whose views are written, the release's ECO database by default
+set RESULTS_DIR $::env(VIEW_RESULTS)
 set corner $::env(VIEW_CORNER)
 set views $RESULTS_DIR/views
 

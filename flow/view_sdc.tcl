@@ -1,4 +1,6 @@
 source flow/settings.tcl
+# the layout whose views are written, the release's ECO database by default
+set RESULTS_DIR $::env(VIEW_RESULTS)
 set mode $::env(VIEW_MODE)
 set views $RESULTS_DIR/views
 set constraints constraints/${DESIGN_NAME}_$mode.sdc

@@ -1,4 +1,6 @@
 source flow/settings.tcl
+# the layout whose views are written, the release's ECO database by default
+set RESULTS_DIR $::env(VIEW_RESULTS)
 read_libraries
 read_db $RESULTS_DIR/final/$DESIGN_NAME.odb
 
