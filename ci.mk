@@ -1,6 +1,6 @@
 # checks run on every landing
 
-CI_STEPS = ci-cases ci-signoff ci-flow ci-equivalence ci-early
+CI_STEPS = ci-cases ci-signoff ci-flow ci-equivalence ci-early ci-eco
 CI_OUT = $(BUILD)/ci
 
 .PHONY: ci cases $(CI_STEPS)
@@ -25,6 +25,12 @@ ci-equivalence: ci-flow
 
 ci-early: ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/early
+
+# Release 1.1: release 1.0 rebuilt from the committed files, the ECO on its routed layout, the
+# committed [frozen] list against the ECO's, and the ECO's netlist proved equal to the RTL.
+ci-eco: synth
+	$(MAKE) --no-print-directory eco frozen-check
+	$(MAKE) --no-print-directory equivalence-eco
 
 # reference model and the generated test cases
 cases:
