@@ -39,6 +39,20 @@ proc place_added {} {
     }
 }
 
+# Every other signal net is held, so that neither the antenna repair nor the router changes it.
+set touched [dict create]
+foreach name [dict get $eco touched_nets] {
+    dict set touched $name 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+        lappend held_nets [string map {\\ {}} [$net getName]]
+    }
+}
+set held_nets [get_nets $held_nets]
+set_dont_touch $held_nets
+
 # global route of the touched nets
 # Their wires are taken out, so that the router draws them anew from their pins.
 global_route -start_incremental
@@ -52,7 +66,7 @@ global_route -end_incremental -congestion_report_file $reports/$DESIGN_NAME.cong
 
 # antennas of the new nets
 global_route -start_incremental
-repair_antennas $DIODE_CELL -ratio_margin $ANTENNA_RATIO_MARGIN
+repair_antennas $DIODE_CELL -ratio_margin $ANTENNA_RATIO_MARGIN -spare_given
 place_added
 global_route -end_incremental -congestion_report_file $reports/$DESIGN_NAME.congestion.rpt
 global_connect
@@ -86,6 +100,7 @@ if {[llength [$block getInsts]] != $before} {
     global_connect
     route_detail
 }
+unset_dont_touch $held_nets
 check_placement -verbose
 tee -variable antenna_log -quiet [list check_antennas -report_file $reports/$DESIGN_NAME.antenna.txt]
 
@@ -131,6 +146,17 @@ report_checks -path_delay max -through $outputs -group_path_count 20 -endpoint_p
     -fields {slew cap fanout} -format full_clock_expanded >> $reports/$DESIGN_NAME.eco_paths.txt
 report_checks -path_delay min -scenes [lindex $CORNERS end] -through $outputs -group_path_count 20 \
     -endpoint_path_count 1 -fields {slew cap fanout} -format full_clock_expanded >> $reports/$DESIGN_NAME.eco_paths.txt
+
+# the paths from the event flops across the die to the sticky flops
+set flop_names {}
+foreach name $new_cells {
+    if {[string match {*$_DFF*} $name]} {
+        lappend flop_names $name
+    }
+}
+set flops [get_cells $flop_names]
+report_checks -path_delay max -from $flops -to $flops -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -format full_clock_expanded >> $reports/$DESIGN_NAME.eco_paths.txt
 
 set channel [open $reports/$DESIGN_NAME.eco.txt w]
 puts $channel "added_by_repair [expr {[dict exists $eco added] ? [dict get $eco added] : {}}]"
