@@ -12,7 +12,7 @@ VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v 
 	$(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
 
-.PHONY: views lef-check
+.PHONY: views lef-check model-changes
 
 # The views are checked against the netlist and the die on every call, the corner parasitics
 # against the nominal extraction and the timing models against flat timing. Every check runs, and
@@ -27,8 +27,18 @@ views: $(VIEW_FILES) $(VIEW_RESULTS)/final/$(DESIGN).def
 		> $(VIEWS)/log/check_spef.rpt || status=1; \
 	cat $(VIEWS)/log/check_spef.rpt; \
 	$(MAKE) --no-print-directory models || status=1; \
-	$(if $(filter $(ECO),$(VIEW_RESULTS)),$(MAKE) --no-print-directory lef-check || status=1;) \
+	$(if $(filter $(ECO),$(VIEW_RESULTS)),$(MAKE) --no-print-directory lef-check model-changes || status=1;) \
 	exit $$status
+
+# The arcs of the release 1.1 models that moved against those of release 1.0, written from the
+# start layout in the same way, with the view constraints of each.
+model-changes: models
+	@$(MAKE) --no-print-directory VIEW_RESULTS=$(START_BUILD) models > $(VIEWS)/log/models_release_1_0.log
+	@for corner in $(VIEW_CORNERS); do \
+		python3 flow/model_changes.py $$corner $(START_BUILD)/views/log/models_model_$${corner}_view.txt \
+			$(VIEWS)/log/models_model_$${corner}_view.txt > $(VIEWS)/log/model_changes_$$corner.rpt || exit 1; \
+		tail -n 1 $(VIEWS)/log/model_changes_$$corner.rpt; \
+	done
 
 # The ECO moves no pin, so the LEF of release 1.1 must be that of release 1.0.
 lef-check: $(VIEWS)/$(DESIGN).lef
