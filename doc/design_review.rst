@@ -147,3 +147,48 @@ The signed-off block and its hand-off views were read once more before release 1
      - The notes did not give the latency budget left for the ADC and DAC paths outside the block.
      - ``LEAD`` less 39 cycles, 25 cycles or 188 ns at the largest ``LEAD`` and the reset ``RELEASE``.
      - ``advance`` run (advance above the limit), integration notes
+
+Release 1.1 review
+------------------
+
+The plan for the saturation flags of release 1.1 and its ECO on the routed layout of release 1.0 was read against the released RTL, flow and checks before the work began. Each finding changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - ``fir_sum`` registers a result every cycle, and only the slice-valid cycle holds a finished slice. With taps +2047, +2047, -2047, -2047 and every sample at full scale the finished slice is 0, but a cycle with two products saturates and would have set the flag.
+     - A saturation counts only in the cycle that holds a finished slice.
+     - ``flags`` run (partial sums that saturate, finished sums of 0, no flag), run 19
+   * - E2
+     - serious
+     - A copy of the resynthesized next-state logic of the read data bits 11 to 8 reaches back through the address decode and the delay memory read mux, copies logic across the die and leaves old gates without loads.
+     - One new term on each bit's existing next state, the event flops on the existing saturation selects, and a stop in the ECO if a start cell is left without loads. None was, so no cell is removed.
+     - frozen, equiv and rtl in sign-off, equivalence in CI (runs 19 and 20)
+   * - E3
+     - serious
+     - The chains run one clock domain at a time with lockup latches at the joins. A new ``core_clk`` flop spliced into a ``cfg_clk`` run misses shift hold, and one spliced after a synchronizer's first stage fails the crossing check.
+     - Each new flop is spliced between two ungated ``core_clk`` flops of one run that are no synchronizer stages, and joins the clock leaf of one of them. The chain list is written again, hold is repaired in both modes, and every touched net keeps the fanout limit of 8.
+     - shift-mode hold at the fast corner, crossings, scan shift over the new chain lengths (runs 19 and 20)
+   * - E4
+     - minor
+     - The scan shift check read the chain list of release 1.0, so a longer chain would have read one flop more than listed, and the four-state reset run was missing from the plan's checks.
+     - The ECO walks every chain in its netlist and writes the list again, and every own check runs on the ECO layout.
+     - own checks (runs 19 and 20)
+   * - E5
+     - minor
+     - The new nets cross the die and the router also moves neighbours, so neither "touched nets only" nor "no antenna repair" is what happens, and the clock branch was named as a gated one although the new flops are ungated.
+     - Antenna repair and check on the new nets, the rerouted nets counted as a figure, and ungated ``core_clk`` leaves only.
+     - antenna and routing in sign-off, ``nets_rerouted`` of the frozen check (run 19)
+   * - E6
+     - minor
+     - The reference model expected bits 15 to 8 of ``FLAGS`` to read zero, and the ``registers`` and ``saturation`` runs read ``FLAGS`` with full-range drive, so they would have failed on the new RTL.
+     - The model predicts the new bits and the generated cases expect them.
+     - the bench runs and the model's own tests (run 19)

@@ -130,3 +130,12 @@ Runs
      - 0
      - 0
      - 596,283 cells, 474,588 macros, 48.4%
+   * - 19 saturation flags by ECO, full sign-off
+     - 3722462
+     - release 1.0 rebuilt, ECO to GDS, full sign-off with record and own checks, SIGNOFF PASS
+     - +0.965 (slow)
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - 596,974 cells, 474,588 macros, 48.5%

@@ -3,7 +3,7 @@ blff,bench_lane_latency_cycles,21
 blff,bench_lane_latency_spread_cycles,0
 blff,bench_samples_per_cycle,1
 blff,bench_swap_latency_cycles,64
-blff,cell_area_um2,596283
+blff,cell_area_um2,596974
 blff,core_area_um2,2.21084e+06
 blff,die_area_um2,2.34538e+06
 blff,excepted_endpoints,376
@@ -12,8 +12,8 @@ blff,hold_slack_ns,0.081209
 blff,lane_latency_range_cycles,0
 blff,max_delays_ns,6
 blff,period_ns,7.518
-blff,power_mw,42.3649
-blff,setup_slack_ns,0.964838
-blff,synth_cells,27343
-blff,timed_endpoints,27180
-blff,wire_length_um,1.83926e+06
+blff,power_mw,42.422
+blff,setup_slack_ns,0.964812
+blff,synth_cells,27406
+blff,timed_endpoints,27220
+blff,wire_length_um,1.84693e+06
