@@ -43,6 +43,13 @@ Hold repair in both modes on the extracted routes found nothing to repair, and t
 
 The longest new wire, from ``u_turn_corr.g_channel[0].clip_q`` at the east edge to ``u_reg_core.flags_q[8]``, carries 0.10 pF with a slew of 0.62 ns, and that path has 5.72 ns of setup slack at the slow corner.
 
+Mutants
+-------
+
+The mutants of this run's sign-off drew one change in the new logic, the clip condition of channel 1, which the ``monitor`` run caught. Six more draws with other seeds (``signoff run --only bench,coverage,mutants --seed N``, N from 1 to 6, in ``build/signoff/verif_mut_seedN``) drew one more, ``u_turn_corr.g_channel[0].clip_q`` without its reset, which survived. It cannot show at a port: the clock runs in a core reset, and the event flop reloads from the subtraction, which the reset has cleared, at the first edge, while the sticky flop is still held. The unit bench ``turn_corr_reset_tb`` catches it at the unit's ports, outside sign-off. No draw took the sticky flops or the filter's saturation event.
+
+The same draws left survivors in the logic of release 1.0 too, and two of them stayed under the bar of 85% for all mutants (25 and 24 of 30): the test-mode clock muxes, reset synchronizer stages, flops without reset, the register port's acknowledge, ``aborted_q`` and others. Release 1.0 passed its bars with the default draw, and these survivors have no better tests yet.
+
 What failed on the way
 ----------------------
 

@@ -139,3 +139,12 @@ Runs
      - 0
      - 0
      - 596,974 cells, 474,588 macros, 48.5%
+   * - 20 release 1.1
+     - 745114f
+     - release 1.0 rebuilt, ECO to GDS, sign-off with the release bars, own checks and views, SIGNOFF PASS
+     - +0.965 (slow)
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - 596,974 cells, 474,588 macros, 48.5%
