@@ -68,7 +68,7 @@ define bench
 	$(call finish_report,$(1),$(3))
 endef
 
-.PHONY: check-clock-tree check-gray check-outline check-reset-x check-scan-shift own-checks
+.PHONY: check-clock-tree check-gray check-outline check-reset-x check-scan-shift own-checks power-breakdown
 
 check-clock-tree: $(call check_input,CHECK_DEF)
 	$(call timing_check,clock_tree)
@@ -135,3 +135,14 @@ own-checks:
 		echo "OWN CHECKS FAIL:$$failed" | tee $(CHECKS_DIR)/own_checks.txt; \
 		exit 1; \
 	fi
+
+# power of a sign-off run by kind, class and unit, from its power check's table and netlist
+POWER_RUN ?= $(BUILD)/signoff/full
+
+power-breakdown:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 checks/power_breakdown.py $(POWER_RUN) > $(CHECKS_DIR)/power_breakdown.txt; \
+	status=$$?; \
+	cat $(CHECKS_DIR)/power_breakdown.txt; \
+	echo "report in $(CHECKS_DIR)/power_breakdown.txt"; \
+	exit $$status
