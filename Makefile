@@ -245,10 +245,12 @@ endef
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check compares with.
 SIGNOFF_ARGS ?=
-# The project's own checks follow on the same layout, also when sign-off has failed.
+# The project's own checks and the power breakdown follow on the same layout, also when sign-off
+# has failed.
 signoff: synth eco frozen-check
 	@$(MAKE) --no-print-directory signoff-full; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	exit $$status
 
 signoff-full:
