@@ -54,7 +54,8 @@
       "+test=monitor",
       "+test=saturation",
       "+test=ramp127",
-      "+test=flags"
+      "+test=flags",
+      "+test=testmode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -95,7 +95,7 @@ Ports
    * - ``test_clk``
      - in
      -
-     - scan shift clock, 25 MHz
+     - scan shift clock, 25 MHz, can be stopped in functional operation
    * - ``test_mode``
      - in
      - static
@@ -195,7 +195,24 @@ Monitor bus
 Register port
 -------------
 
-An access is a four-phase handshake on ``cfg_clk``. The master sets ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req``, holding all four until it sees ``reg_ack`` high. The block raises ``reg_ack`` once the access is done, with ``reg_rdata`` valid for a read. The master then lowers ``reg_req``, and the block lowers ``reg_ack``. The master raises ``reg_req`` again only after ``reg_ack`` is low. The request and acknowledge are synchronized between ``cfg_clk`` and ``core_clk``, so an access takes about ten ``cfg_clk`` cycles.
+An access is a four-phase handshake on ``cfg_clk``. The master sets ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req``. The block raises ``reg_ack`` once the access is done, with ``reg_rdata`` valid for a read. The master then lowers ``reg_req``, and the block lowers ``reg_ack``. The master raises ``reg_req`` again only after ``reg_ack`` is low. The request and acknowledge are synchronized between ``cfg_clk`` and ``core_clk``, so an access takes about ten ``cfg_clk`` cycles.
+
+Each phase is fixed to a ``cfg_clk`` edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - phase
+     - edge
+   * - request accepted
+     - the first edge at which ``reg_req`` is sampled high while the port is ready. The port takes ``reg_we``, ``reg_addr`` and ``reg_wdata`` at that edge, and a later change of them does not alter the access.
+   * - port ready
+     - from the edge after the one at which ``reg_ack`` falls, and no earlier than the third edge after the one at which it rose. After a reset, from the third edge after ``cfg_rst_n`` or ``core_rst_n`` rises.
+   * - acknowledge
+     - ``reg_ack`` rises at the edge at which the port sees the core's acknowledge. ``reg_rdata`` changes at that edge only, and keeps its value through a register port reset.
+   * - release
+     - ``reg_ack`` stays high for as long as ``reg_req`` is sampled high, and falls at the first edge at which ``reg_req`` is sampled low.
 
 Registers
 ~~~~~~~~~
@@ -304,8 +321,15 @@ Each domain has its own active-low reset, asserted asynchronously and released t
    * - reset
      - effect
    * - ``core_rst_n``
-     - Every core-domain register returns to its reset value: settings, status and flags, active and shadow taps, the slice delay line, the turn state (no valid turn) and the read side of every lane (searching). ``dac0_out`` and ``dac1_out`` are zero. The write side of every lane holds its pointer at zero until the core reset has been released in that lane's clock. The tables keep their contents. A register access is not taken while the core is in reset. An access that the core had started when the reset came is carried out again once the reset ends.
+     - Every core-domain register returns to its reset value: settings, status and flags, active and shadow taps, the slice delay line, the turn state (no valid turn) and the read side of every lane (searching). ``dac0_out`` and ``dac1_out`` are zero. Let R be the first ``core_clk`` edge after ``core_rst_n`` rises. The first drive sample after the reset is the one sampled at edge R + 2, so the DAC outputs stay zero up to edge R + 4 and carry that sample from edge R + 4. The write side of every lane holds its pointer at zero until the core reset has been released in that lane's clock. The tables keep their contents. A register access is not taken while the core is in reset. An access that the core had started when the reset came is carried out again once the reset ends.
    * - ``rx_rstN_n``
-     - Lane N restarts. Its write side and its read side in the core both return to their reset state, and its samples are zero until it rejoins at a release slot. The other lanes and the core keep running. The lane's flags can be set by the restart.
+     - Lane N restarts. Its write side and its read side in the core both return to their reset state, and its samples are zero until it rejoins at a release slot. The other lanes and the core keep running. The lane's bit in ``STATUS`` is clear from the first ``core_clk`` edge after ``rx_rstN_n`` falls until the lane rejoins, and the restart sets none of the lane's flags, at its start or at its end.
    * - ``cfg_rst_n``
-     - The handshake returns to idle and ``reg_ack`` is low. The held address, write data and read data have no reset. An access that the core had already taken is completed in the core with the held address and data, and no new access is taken until the core has finished it. A request that is high when the reset ends is taken as a new access.
+     - The handshake returns to idle and ``reg_ack`` is low. The held address, write data and read data have no reset. An access that the core had already taken is completed in the core with the held address and data, and no new access is taken until the core has finished it. That access is never acknowledged, so a request accepted after the reset receives neither its acknowledge nor its read data, even when it reaches the core before the access completes. A request that is high when the reset ends is taken as a new access. The reset can be shorter than a ``cfg_clk`` period.
+
+Test mode
+---------
+
+With ``test_mode`` high and ``scan_en`` low, every clock input takes ``test_clk`` and the reset inputs have no effect, because every reset synchronizer is held inactive. The block then runs from ``test_clk`` as it does in functional operation, with every cycle counted in ``test_clk`` edges. A drive sample sampled at edge t reaches the DAC port at edge t + 2, and ``mon_out`` at edge t + 2 equals ``mon_in`` sampled at edge t. The register port keeps the phases of its handshake, except that it is ready for the next request from the sixth edge after the edge at which ``reg_ack`` rose, and the core copies the address and data of an access at the third edge after the edge at which the port accepts it. The lanes write at the core's rate but are read at half of it, so their samples and flags carry no meaning in test mode.
+
+``test_mode`` is changed only while ``test_clk`` and the functional clocks are low, and the functional clocks can be stopped while it is high.
