@@ -197,6 +197,10 @@ Register port
 
 An access is a four-phase handshake on ``cfg_clk``. The master sets ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req``, holding all four until it sees ``reg_ack`` high. The block raises ``reg_ack`` once the access is done, with ``reg_rdata`` valid for a read. The master then lowers ``reg_req``, and the block lowers ``reg_ack``. The master raises ``reg_req`` again only after ``reg_ack`` is low. The request and acknowledge are synchronized between ``cfg_clk`` and ``core_clk``, so an access takes about ten ``cfg_clk`` cycles.
 
+With the port idle and the core out of reset, the core takes an access at the third ``core_clk`` edge after the ``cfg_clk`` edge that first samples ``reg_req`` high, which is within 64 ns of ``reg_req`` rising at the clock rates above. A read returns the register as it stands in the cycle after that edge.
+
+A write returns no read data, and ``reg_rdata`` after it is not defined, except for a write to the delay memory. Because the memory does not read during a write, ``reg_rdata`` then holds the written channel's half of the last word that the memory gave to a read, by the datapath or through the register port.
+
 Registers
 ~~~~~~~~~
 
