@@ -10,6 +10,7 @@ include tools/flow.mk
 -include tools/equivalence.mk
 include ci.mk
 -include checks/checks.mk
+-include checks/mutant_proofs.mk
 include views.mk
 .DEFAULT_GOAL := all
 
