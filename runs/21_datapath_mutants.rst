@@ -61,7 +61,7 @@ The proofs rest on these assumptions:
 
 - Each SRAM behaves as the kit's model with its BIST pins tied off: a read loads ``A_DOUT``, a write with ``A_REN`` high writes through, and ``A_DOUT`` holds otherwise. The stored word is a free value shared by both copies, which the harness checks that both copies write alike and address alike, and ``A_DOUT`` before the first read is a free constant, also shared.
 - Every flop with a reset starts at zero, because the reset in the first cycle hides its start value. The flop whose reset is removed starts free.
-- The shadow taps of ``tap_interp`` are compared only with ``shadow_write``, and the delay memory read data of ``turn_corr`` only with ``delay_ack``, because their only readers load them under those conditions.
+- The shadow taps of ``tap_interp`` are compared only with ``shadow_write``, and the delay memory read data of ``turn_corr`` only with ``delay_ack``, because their only readers load them under those conditions. For the shadow taps this holds with ``scan_en`` low, as in functional operation, since their clock gate is open in every cycle otherwise.
 - For a flop without reset, the outputs are compared only with the reset released, because every flop that reads them is held by the same reset. The reset synchronizer keeps the unit's reset asserted over at least one clock edge, which the cycle model gives as well.
 
 .. list-table::
