@@ -310,6 +310,6 @@ Each domain has its own active-low reset, asserted asynchronously and released t
    * - ``core_rst_n``
      - Every core-domain register returns to its reset value: settings, status and flags, active and shadow taps, the slice delay line, the turn state (no valid turn) and the read side of every lane (searching). ``dac0_out`` and ``dac1_out`` are zero. The write side of every lane holds its pointer at zero until the core reset has been released in that lane's clock. The tables keep their contents. A register access is not taken while the core is in reset. An access that the core had started when the reset came is carried out again once the reset ends. Such an access, and one requested during the reset, is taken within 32 core cycles after ``core_rst_n`` rises.
    * - ``rx_rstN_n``
-     - Lane N restarts. Its write side and its read side in the core both return to their reset state, and its samples are zero until it rejoins at a release slot. The other lanes and the core keep running. The lane's flags can be set by the restart.
+     - Lane N restarts. Its write side and its read side in the core both return to their reset state, and its samples are zero until it rejoins at a release slot. No octet that the lane wrote before the restart is read after it. The other lanes and the core keep running. The lane's flags can be set by the restart.
    * - ``cfg_rst_n``
      - The handshake returns to idle and ``reg_ack`` is low. The held address, write data and read data have no reset. An access that the core had already taken is completed in the core with the held address and data, and no new access is taken until the core has finished it. A request that is high when the reset ends is taken as a new access.
