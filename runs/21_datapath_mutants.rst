@@ -1,19 +1,20 @@
 Mutant survivors in the lanes, filter, correction and interpolator
 ==================================================================
 
-Seven draws of the head's RTL, the sign-off seed and ``--seed 1`` to ``6``, left sixteen survivors in the lane deskew, the slice sum, the filter, the interpolator and the correction. Each survivor was run from its draw's mutant netlist against the testbench and cases as they were changed. Seven are now caught by a bench run, six are proved to change nothing that a reader of the unit's outputs takes, and three stay, with the reasons below.
+Seven draws of the head's RTL, the sign-off seed and ``--seed 1`` to ``6``, left sixteen survivors in the lane deskew, the slice sum, the filter, the interpolator and the correction. Each survivor was run from its draw's mutant netlist against the testbench and cases as they were changed. Eight are now caught by a bench run, six are proved to change nothing that a reader of the unit's outputs takes, and two stay, with the reasons below.
 
 New checks
 ----------
 
-The specification gained three rules in its register port and reset sections: the core takes an access at the third ``core_clk`` edge after the ``cfg_clk`` edge that first samples ``reg_req``, an access held over a core reset is taken within 32 cycles of its end, and a write to the delay memory leaves on ``reg_rdata`` the written channel's half of the last word that the memory gave to a read. The bench has a new event that checks ``reg_rdata`` after a write. The cases gained:
+The specification gained four rules in its register port and reset sections: the core takes an access at the third ``core_clk`` edge after the ``cfg_clk`` edge that first samples ``reg_req``, an access held over a core reset is taken within 32 cycles of its end, a write to the delay memory leaves on ``reg_rdata`` the written channel's half of the last word that the memory gave to a read, and no octet that a lane wrote before a restart is read after it. The bench has a new event that checks ``reg_rdata`` after a write. The cases gained:
 
 - ``registers``: two delay memory writes at the end of the prologue, with the datapath idle, each checked against the half of the word read just before.
 - ``turns``: a read of ``TURN_LENGTH`` five cycles after each marker of the alternating 25 and 26 slice turns. The model is given the window in which the core takes it, 16 cycles from the start of the access, where it still shows the turn before the boundary.
 - ``registers``: a restart of all lanes with lanes 0 and 3 at the earliest launch phase and ``RELEASE`` moved to 20, the longest time that a lane holds its marker, then three ``STATUS`` reads that expect all four lanes aligned. The run is 8200 cycles long.
 - ``advance``: a core reset with a write of ``LEAD`` = 32 held over it, the earliest marker that the write allows, a set with its weight in taps 16 to 23, and the turn's first four delay memory words read back. The delay line's slices from before the reset would reach those words. The run is 3200 cycles long.
+- ``restarts``: four pairs of lane 0 restarts. The first leaves the lane's next marker in the last entry of its buffer, the second comes just after that marker and is released 8 to 5 cycles before a strobe, so that the read side, coming out of reset, passes the old marker inside the hold window. The model takes the release as a race, with the lane joining at that strobe or the next. The run is 11000 cycles long, with 12 more markers.
 
-All eleven runs pass, in 1.9 s of Verilator time together. Coverage is 99.7% of lines and 99.6% of branches, as before.
+All eleven runs pass, in 1.85 s of Verilator time together. Coverage is 99.7% of lines and 99.6% of branches, as before.
 
 .. list-table:: Survivors now caught, each failing on its check from rand-reset 0, 1 and 2 with seeds 1, 7 and 123, except the registers run from rand-reset 2 with seed 7, which fails before it (below)
    :header-rows: 1
@@ -47,6 +48,10 @@ All eleven runs pass, in 1.9 s of Verilator time together. Coverage is 99.7% of 
      - ``lane_deskew``: ``g_lane[3].available`` stuck at 1
      - registers
      - read of 0005 at cycle 7879 gave 0017, expected 000f (mask ffef)
+   * - 4: 104
+     - ``lane_deskew``: lane 0's read pointer restarts at 8 instead of 0
+     - restarts
+     - cycle 10268: dac0_out is 15414, expected 15391 (correction on), drive 15530
    * - 4: 23
      - ``fir_group``: ``g_fir[1]`` ``delay_q`` never reset
      - advance
@@ -115,12 +120,7 @@ Survivors that stay
      - ``u_turn_corr.accept2_q`` inverted at its reader
      - nothing while markers come a lead apart
      - ``length_next_q`` and ``valid_next_q`` then follow the span in every cycle but one, and differ from the original only in the two cycles after a marker is taken and between a core reset and the first marker. Their readers act at a marker age of ``lead_q`` (at least 32), or at ``start_at_q`` + 1 to + 3 (at least 6 and at most ``lead_q`` - 4), and ``tap_interp`` takes the next marker only at an age of ``lead_q`` or more.
-     - reasoning. The unit over all inputs is not equivalent (markers 5 and 32 cycles apart give counterexamples). With the two input rules of ``checks/mutant_proofs/unproved`` the proof was undecided after 300 s.
-   * - 4: 104
-     - lane 0's read pointer restarts at 8 instead of 0
-     - a lane joined on a marker left in its buffer from before the restart
-     - the eight entries from before the restart look unread and are discarded within eight cycles, as a searching lane discards octets. Only a marker among them that is scanned inside the hold window could be held, and that needs the lane released within the race window before a strobe, where the specification leaves open whether it joins.
-     - reasoning. Eight restarts of lane 0 just after its marker, released 12 to 5 cycles before a strobe, were tried and did not catch it, so they were not kept.
+     - reasoning. The unit over all inputs is not equivalent (markers 5, and 32 with a lead of 64, cycles apart give counterexamples). With the two input rules of ``checks/mutant_proofs/unproved`` the proof was undecided after 300 s.
    * - 5: 28
      - lane 0's fill bit 0 stuck at 1
      - a skip at exactly eight entries
@@ -130,7 +130,7 @@ Survivors that stay
 Mutant draws
 ------------
 
-``signoff run signoff/blff.toml --only bench,coverage,mutants`` with each seed, before on the head and after on commit f12957c:
+``signoff run signoff/blff.toml --only bench,coverage,mutants`` with each seed, before on the head and after on commit f12957c, and for seed 4 on commit 05dbdf8, which added the lane 0 restarts:
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,7 @@ Mutant draws
      - 28 of 30, 19 of 20
    * - 4
      - 25 of 30, 18 of 20
-     - 26 of 30, 18 of 20
+     - 26 of 30, 19 of 20
    * - 5
      - 24 of 30, 19 of 20
      - 26 of 30, 20 of 20
