@@ -130,7 +130,7 @@ Survivors that stay
 Mutant draws
 ------------
 
-``signoff run signoff/blff.toml --only bench,coverage,mutants`` with each seed, before on the head and after on commit f12957c, and for seed 4 on commit 05dbdf8, which added the lane 0 restarts:
+``signoff run signoff/blff.toml --only bench,coverage,mutants`` with each seed, before on the head and after on commit 05dbdf8:
 
 .. list-table::
    :header-rows: 1
