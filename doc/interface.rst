@@ -214,6 +214,10 @@ Each phase is fixed to a ``cfg_clk`` edge:
    * - release
      - ``reg_ack`` stays high for as long as ``reg_req`` is sampled high, and falls at the first edge at which ``reg_req`` is sampled low.
 
+In functional operation the core takes an access at the third ``core_clk`` edge after the ``cfg_clk`` edge that accepts it, which is within 64 ns of ``reg_req`` rising at the clock rates above. A read returns the register as it stands in the cycle after that edge.
+
+A write returns no read data, and ``reg_rdata`` after it is not defined, except for a write to the delay memory. Because the memory does not read during a write, ``reg_rdata`` then holds the written channel's half of the last word that the memory gave to a read, by the datapath or through the register port.
+
 Registers
 ~~~~~~~~~
 
@@ -321,9 +325,9 @@ Each domain has its own active-low reset, asserted asynchronously and released t
    * - reset
      - effect
    * - ``core_rst_n``
-     - Every core-domain register returns to its reset value: settings, status and flags, active and shadow taps, the slice delay line, the turn state (no valid turn) and the read side of every lane (searching). ``dac0_out`` and ``dac1_out`` are zero. Let R be the first ``core_clk`` edge after ``core_rst_n`` rises. The first drive sample after the reset is the one sampled at edge R + 2, so the DAC outputs stay zero up to edge R + 4 and carry that sample from edge R + 4. The write side of every lane holds its pointer at zero until the core reset has been released in that lane's clock. The tables keep their contents. A register access is not taken while the core is in reset. An access that the core had started when the reset came is carried out again once the reset ends.
+     - Every core-domain register returns to its reset value: settings, status and flags, active and shadow taps, the slice delay line, the turn state (no valid turn) and the read side of every lane (searching). ``dac0_out`` and ``dac1_out`` are zero. Let R be the first ``core_clk`` edge after ``core_rst_n`` rises. The first drive sample after the reset is the one sampled at edge R + 2, so the DAC outputs stay zero up to edge R + 4 and carry that sample from edge R + 4. The write side of every lane holds its pointer at zero until the core reset has been released in that lane's clock. The tables keep their contents. A register access is not taken while the core is in reset. An access that the core had started when the reset came is carried out again once the reset ends. Such an access, and one requested during the reset, is taken within 32 core cycles after ``core_rst_n`` rises.
    * - ``rx_rstN_n``
-     - Lane N restarts. Its write side and its read side in the core both return to their reset state, and its samples are zero until it rejoins at a release slot. The other lanes and the core keep running. The lane's bit in ``STATUS`` is clear from the first ``core_clk`` edge after ``rx_rstN_n`` falls until the lane rejoins, and the restart sets none of the lane's flags, at its start or at its end.
+     - Lane N restarts. Its write side and its read side in the core both return to their reset state, and its samples are zero until it rejoins at a release slot. No octet that the lane wrote before the restart is read after it. The other lanes and the core keep running. The lane's bit in ``STATUS`` is clear from the first ``core_clk`` edge after ``rx_rstN_n`` falls until the lane rejoins, and the restart sets none of the lane's flags, at its start or at its end.
    * - ``cfg_rst_n``
      - The handshake returns to idle and ``reg_ack`` is low. The held address, write data and read data have no reset. An access that the core had already taken is completed in the core with the held address and data, and no new access is taken until the core has finished it. That access is never acknowledged, so a request accepted after the reset receives neither its acknowledge nor its read data, even when it reaches the core before the access completes. A request that is high when the reset ends is taken as a new access. The reset can be shorter than a ``cfg_clk`` period.
 
