@@ -1,6 +1,6 @@
 # checks run on every landing
 
-CI_STEPS = ci-cases ci-signoff ci-flow ci-equivalence ci-early ci-eco
+CI_STEPS = ci-cases ci-signoff ci-mutant-proofs ci-flow ci-equivalence ci-early ci-eco
 CI_OUT = $(BUILD)/ci
 
 .PHONY: ci cases $(CI_STEPS)
@@ -19,6 +19,10 @@ ci:
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+# the flops without reset that no bench run can show, proved equal to the RTL as written
+ci-mutant-proofs:
+	$(MAKE) --no-print-directory mutant-proofs
 
 ci-equivalence: ci-flow
 	$(MAKE) --no-print-directory equivalence
