@@ -1,14 +1,15 @@
 diff --git a/design.json b/design.json
-index b6b6e22..6bb2c1b 100644
+index b6b6e22..821aff3 100644
 --- a/design.json
 +++ b/design.json
-@@ -53,7 +53,8 @@
+@@ -53,7 +53,9 @@
        "+test=advance",
        "+test=monitor",
        "+test=saturation",
 -      "+test=ramp127"
 +      "+test=ramp127",
-+      "+test=flags"
++      "+test=flags",
++      "+test=testmode"
      ]
    },
    "spec": "doc/interface.rst",
