@@ -192,3 +192,38 @@ The plan for the saturation flags of release 1.1 and its ECO on the routed layou
      - The reference model expected bits 15 to 8 of ``FLAGS`` to read zero, and the ``registers`` and ``saturation`` runs read ``FLAGS`` with full-range drive, so they would have failed on the new RTL.
      - The model predicts the new bits and the generated cases expect them.
      - the bench runs and the model's own tests (run 19)
+
+Testbench review of release 1.1
+-------------------------------
+
+The signed-off release 1.1 was read once more for what its testbench does not show, before the power recovery of the next implementation, which takes the bench, cases and model as its reference. Each finding below got a test or a proof, and the last column names it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - finding
+     - fix
+     - covered by
+   * - T1
+     - serious
+     - Six mutant draws with other seeds left survivors without better tests, among them the test-mode clock muxes, reset synchronizer stages, flops without reset, the register port's acknowledge and ``aborted_q``, and two draws fell under the bar of 85% (25 and 24 of 30).
+     - New rules in the interface specification (a stoppable ``test_clk``, the handshake phase by phase, exact edges after each reset, a lost access never acknowledged, test mode), a ``testmode`` run and new sequences in four runs. 21 of the 30 survivors are caught, and every draw meets both bars.
+     - seven draws before and after (run 22)
+   * - T2
+     - minor
+     - Mutant 20 of the sign-off seed (``offset_q`` without reset) was set aside in one run and survived in the next. The record of that run gave the start state as the cause, but the verdict follows whether sign-off's own analysis finishes in its time.
+     - The change is proved equivalent at the unit's outputs by the project's own proof, and run 20's record is corrected.
+     - ``make mutant-proofs`` in CI (run 22)
+   * - T3
+     - minor
+     - Survivors that no port can show were argued in prose, without saying whether a proof stood behind the claim.
+     - Six flops without reset are proved by unit equivalence, the proof check fails on four changes that a port does show, and three survivors stay on reasoning, each with its reason.
+     - ``make mutant-proofs``, survivor table (run 22)
+   * - T4
+     - minor
+     - From a two-state start in which the core's internal reset starts low, the active taps behind their closed clock gate keep their start values through the reset, and the ``registers`` run reads filter saturation flags. The hardware resets by level and the four-state reset check passes.
+     - Listed as a weakness of two-state runs. The bench cannot reach inside the block and the RTL is not changed in this work. Opening the filter groups' gates in reset, as the settings gate does, would mend it in the next implementation.
+     - run 22

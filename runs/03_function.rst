@@ -63,3 +63,5 @@ Later tests (commits 7654740 and 955cfae) lap a lane's reader, stall a lane cloc
          note: survivor 106 (control): rtl/lane_deskew.sv:200: u_lane_deskew.sample_start_q is never reset
 
 None of the three changes what a port shows. ``offset_q`` is loaded with every accepted marker before it is used. ``sample_start_q`` reloads on the first core edge after every reset, which the reset synchronizer guarantees. The held address is copied by the core within three core cycles of the take, before the next ``cfg_clk`` edge, so a master that keeps to the handshake never changes it in time to matter. The first was set aside by the sign-off command in earlier draws and is a survivor here only because its proof ran out of time.
+
+These three claims rested on reasoning when this record was written. Run 22 later proved the first two by equivalence of their units (``make mutant-proofs``), and showed the third at the ports of the ``testmode`` run, where the core takes an access after the port's next edge and a changed address after the accepting edge fails it.

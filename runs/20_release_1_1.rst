@@ -70,7 +70,7 @@ The final DEF of the ECO is the one of run 19 (MD5 20dc74dc), and every figure o
      - 648 to 649 flops
      - 648 to 651 flops, all flushed
 
-The mutants that survive are those of release 1.0. Mutant 20, ``u_tap_interp.offset_q`` without its reset, was caught in run 19 and survived here. It is a flop without reset, whose verdict turns on the start state that each run draws.
+The mutants that survive are those of release 1.0. Mutant 20, ``u_tap_interp.offset_q`` without its reset, was set aside by sign-off's own rule in run 19 and survived here. Its verdict turns on whether sign-off's analysis of it finishes in its time, not on the start state, which the first version of this record gave as the cause (run 22). It is proved equivalent in run 22.
 
 The start needs no history. A clone of the head with one commit only (``git clone --depth 1``) ran ``make start`` with 4 threads in 133 s and reached the same DEF, MD5 7f92d55b: the stage copies the committed files and takes the RTL change back out with ``eco/saturation_flags.patch``. CI (``bash .ci/run``) passed from a clean clone of db82a00 in 5.4 minutes, 6 steps passed and none failed, the ECO and the equivalence of its netlist among them.
 

@@ -148,3 +148,30 @@ Runs
      - 0
      - 0
      - 596,974 cells, 474,588 macros, 48.5%
+   * - 21 power breakdown of release 1.1
+     - 819a7eb
+     - sign-off power check on the layout of release 1.1, by kind, class and unit
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 22 mutant survivors over seven draws
+     - 25d055b
+     - RTL, bench, coverage and mutants with seven seeds, unit proofs
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 23 sign-off with the completed bench
+     - bc5cac7
+     - release 1.0 rebuilt, ECO to GDS, full sign-off, own checks and power breakdown, SIGNOFF PASS
+     - +0.965 (slow)
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - 596,974 cells, 474,588 macros, 48.5%

@@ -8,7 +8,9 @@ The routed layout of release 1.0 (run 15, commit 7903ebc, rebuilt byte for byte 
 
 ## Status
 
-Release 1.1 is commit 745114f, the layout of release 1.0 with bits 11 to 8 of `FLAGS` added by a functional ECO on the routed database. `make release` in a fresh clone of it, with an empty build folder, rebuilt release 1.0 byte for byte from the committed files, ran the ECO, gave SIGNOFF PASS with the release bars, passed the own checks and wrote the hand-off views, which passed their checks with the LEF equal to that of release 1.0 (run 20). The full rule set, the kit's extra DRC rules included, passed on the same layout in run 19. Release 1.0 is commit 77cb95e (run 18) and stays buildable from that commit. CI runs the function checks, the flow through scan stitching, the equivalence check, the early sign-off run and the ECO with the equivalence of its netlist from a clean checkout in about six minutes.
+Release 1.1 is commit 745114f, the layout of release 1.0 with bits 11 to 8 of `FLAGS` added by a functional ECO on the routed database. `make release` in a fresh clone of it, with an empty build folder, rebuilt release 1.0 byte for byte from the committed files, ran the ECO, gave SIGNOFF PASS with the release bars, passed the own checks and wrote the hand-off views, which passed their checks with the LEF equal to that of release 1.0 (run 20). The full rule set, the kit's extra DRC rules included, passed on the same layout in run 19. Release 1.0 is commit 77cb95e (run 18) and stays buildable from that commit. CI runs the function checks, the proofs of the flops without reset that no bench run shows, the flow through scan stitching, the equivalence check, the early sign-off run and the ECO with the equivalence of its netlist from a clean checkout in about eight minutes.
+
+After release 1.1 the layout stayed as it is, and the testbench and the figures behind the next implementation were completed. A twelfth bench run in test mode and new rules and sequences in four runs catch 21 of the 30 mutants that seven draws left, six flops without reset are proved equivalent at their units, and every draw meets both bars (run 22). The power of release 1.1 is broken down by kind, class and unit and set against steady operation, with five ranked recoveries (run 21). `make signoff` on commit bc5cac7 from a clean checkout gave SIGNOFF PASS and passed the own checks (run 23).
 
 ### Release 1.1
 
@@ -32,8 +34,11 @@ Open at release 1.1, none of which fails a check:
 
 - The chip's TopMetal2 straps are not yet placed. The drop was measured with their first VDD strap at 75, 37.5 and 10 um above the block's south edge in release 1.0 (0.18% to 0.19%), and the block keeps 0.5% of the 3% per rail (integration notes).
 - The LEF has not been used in a chip route, and the Liberty models have not been read by a chip's own timing tool. The models agree with flat timing within 2.9 ps as written, and within 6.1 ps under the view constraints except on the register port, where the input driver on the model's lumped pin capacitance gives up to 24.4 ps (integration notes).
-- Three mutants survive within the bars, those of release 1.0 (runs 03 and 20). Of the new logic, the sign-off draw took only the clip condition, which was caught. Six draws with other seeds took one more, the clip event flop without reset, which survived because no port can show it; a unit test catches it. Those draws also left survivors in the logic of release 1.0, two of them under the bar of 85% for all mutants, which have no better tests yet (run 19).
+- Seven mutant draws leave seven survivors, all within the bars (run 22). Four are flops without reset that the project's own proofs show equivalent at their units, which sign-off's analysis does not finish (`sample_start_q`, `slice_load_q`, a write pointer synchronizer stage and a clip event flop). Three stand on reasoning alone: the register file's write data loading in every cycle but the take, `accept2_q` inverted, which differs only for markers closer than their lead, and lane 0's fill bit 0 stuck at 1, which differs only at eight entries, beyond specified lane clocks.
+- From a two-state start in which the core's internal reset starts low, the filter groups' active taps keep their start values through the reset, because a two-state simulator applies an asynchronous reset at its edge only, and the `registers` run reads saturation flags (3 of 180 starts tried). The hardware resets by level and the four-state reset check passes (run 22).
+- Some rules of the register port are checked with slack: readiness at the third edge after a reset in functional operation, and at the sixth edge in test mode (run 22).
 - The rule that an event wins over a clear in the same cycle is checked by a unit test of the register file only, since no port shows the cycle of a clear (run 19).
+- The power figure is taken over the whole workload run, of which the first half loads tables with correction off, so it lies about 10 mW under steady operation at that turn length. The steady-window figures are estimates from a separate power calculation (run 21).
 - The [frozen] table of sign-off names the eight new flops and nothing else, because sign-off refuses an entry that matches no change, and the other new cells and the removed filler change no kept item (run 19).
 - At a release of this size, sign-off leaves out the kit's extra DRC rules. They passed on the ECO layout in run 19, and on release 1.0 in runs 15 and 17.
 
@@ -63,15 +68,16 @@ Open at release 1.1, none of which fails a check:
 | Gray bus latest arrival, slow / fast | 6.0 ns | 1.897 / 0.788 ns | 745114f | 20 |
 | Gray bus spread, slow / fast | 1.5 ns | 0.391 / 0.148 ns | 745114f | 20 |
 | static drop, worst rail | 3% | 0.19% (2.3 mV) | 745114f | 20 |
-| power, workload | | 42.4 mW | 745114f | 20 |
+| power, workload | | 42.4 mW, of which 8.1 mW clock tree and gates, 23.9 mW flops and 2.9 mW SRAMs; about 52.7 mW in steady operation at the workload's turn length (estimate) | 745114f, 819a7eb | 20, 21 |
 | DRC, LVS, router markers | none | clean (the kit's extra DRC rules in run 19) | 745114f | 20 |
 | corrected samples per channel per cycle | at least 1 | 1 | 745114f | 20 |
 | lane input to FIR input | at most 28 cycles | 21 | 745114f | 20 |
 | spread of that latency over 20 restarts | 0 | 0 | 745114f | 20 |
 | revolution marker to tap swap | at most 64 cycles | 64 | 745114f | 20 |
 | correction of one slice, one turn later, at offsets 0 and 2 | the same bunch | within 0.07 cycles | 885a223 | 04 |
-| line and branch coverage | 90% | 99.7% and 99.6% | 745114f | 20 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 745114f | 20 |
+| line and branch coverage | 90% | 99.7% and 99.6% | bc5cac7 | 23 |
+| mutants caught, sign-off seed | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; both survivors (`offset_q` and `sample_start_q` without reset) are proved equivalent | bc5cac7 | 23 |
+| mutants caught, seeds 1 to 6 | 26 of 30, 14 of 20 in control | 28 to 30 of 30, 19 to 20 of 20 (24 and 25 of 30 fell under the bar before) | 25d055b | 22 |
 | scan chains | 8 | 8 of 648 to 651 flops, all flushed | 745114f | 20 |
 
 ## Use
@@ -82,9 +88,11 @@ Two layouts are built. Release 1.1, which is signed off, is release 1.0's layout
 
 | command | does |
 |---|---|
-| `make ci` | the checks of every landing: the generated cases against a fresh generation; sign-off's lock, design, bench, coverage and mutants; the flow through scan stitching with the floorplan and scan check; equivalence of that netlist with the RTL; the early sign-off run on its DEF; release 1.0 rebuilt, the ECO, its [frozen] list and the equivalence of its netlist with the RTL |
-| `make signoff` | release 1.1 from a clean checkout: release 1.0 rebuilt and checked against its DEF, the ECO, the synthesis of the new RTL, the full sign-off run (about 45 minutes) and the own checks |
+| `make ci` | the checks of every landing: the generated cases against a fresh generation; sign-off's lock, design, bench, coverage and mutants; the mutant proofs; the flow through scan stitching with the floorplan and scan check; equivalence of that netlist with the RTL; the early sign-off run on its DEF; release 1.0 rebuilt, the ECO, its [frozen] list and the equivalence of its netlist with the RTL |
+| `make signoff` | release 1.1 from a clean checkout: release 1.0 rebuilt and checked against its DEF, the ECO, the synthesis of the new RTL, the full sign-off run (about 45 minutes), the own checks and the power breakdown |
 | `make own-checks` | the own checks alone on the ECO layout: clock trees, Gray buses, outline, four-state reset, scan shift |
+| `make power-breakdown` | the power of a sign-off run (`POWER_RUN`, by default that of `make signoff`) by kind, class and unit |
+| `make mutant-proofs` | equivalence proofs, by unit, of the changes in `checks/mutant_proofs/changes` that no bench run shows |
 | `make views` | the hand-off views of release 1.1 in `build/eco/views`: GDS, LEF, Liberty at the slow and fast corners, SPEF, netlist, SDC for both modes and the pin order, with their checks, the comparison of the models with flat timing, and the LEF and models against release 1.0's |
 | `make release` | `make signoff` with sign-off's release bars, then `make views` (about 20 minutes from a clean checkout) |
 | `make start`, `make eco` | release 1.0 in `build/start/tree/build`, or the ECO on it in `build/eco` |
