@@ -244,7 +244,7 @@ Mutant 20 of the sign-off seed (``u_tap_interp.offset_q`` without its reset) was
 What failed or was not checked
 ------------------------------
 
-- The ``registers`` run fails from the two-state starts ``+verilator+rand+reset+2`` with ``+verilator+seed+1`` (on the RTL) and ``+verilator+seed+7`` (on the mutant netlists), with no mutant on and with the bench as it was before this work: ``read of 0006 at cycle 3950 gave 0c00, expected 0000``. From that start the core's internal reset, the output of its reset synchronizer, starts low and never falls, and a two-state simulator applies an asynchronous reset only at its edge. The active taps behind their closed clock gate then keep their start values through the reset (``47b292b0e3926d3913acb2ab`` in group 0), and the filter saturates. The register file's settings gate opens in reset for this reason, and the filter groups' gates do not. In the hardware the reset acts by level, the four-state reset check passes, and sign-off's bench and gate runs do not draw such a start, so this is a weakness of the two-state runs, listed here. A bench cannot mend it without reaching inside the block, which the bench rules forbid, and the RTL is not changed in this work. It was seen in 3 of 180 starts of the twelve runs.
+- The ``registers`` run fails from the two-state starts ``+verilator+rand+reset+2`` with ``+verilator+seed+1`` (on the RTL) and ``+verilator+seed+7`` (on the mutant netlists), with no mutant on and with the bench as it was before this work: ``read of 0006 at cycle 3950 gave 0c00, expected 0000``. From that start the core's internal reset, the output of its reset synchronizer, starts low and never falls, and a two-state simulator applies an asynchronous reset only at its edge. The active taps behind their closed clock gate then keep their start values through the reset (``47b292b0e3926d3913acb2ab`` in group 0), and the filter saturates. The register file's settings gate opens in reset for this reason, and the filter groups' gates do not. In the hardware the reset acts by level, the four-state reset check passes, and sign-off's bench and gate runs do not draw such a start, so this is a weakness of the two-state runs, listed here. A bench cannot mend it without reaching inside the block, which the bench rules forbid, and the RTL is not changed in this work. It was seen from 1 of 180 starts of the RTL bench (twelve runs, three start modes, five seeds each) and from one start of the mutant netlists.
 - Three phase rules are checked only in part: the port's readiness at the third edge after a reset in functional operation cannot be told apart at the ports, the test-mode readiness at the sixth edge is checked with two edges to spare, and the clearing of ``STATUS`` at a restart is checked within the model's slack.
 - The first version of the held request also ran in the register prologue, which moved the timing of an earlier catch (draw 3: 0, ``pass_valid_q`` without reset) and lost it. The hold is now limited to the timeline, and that mutant is caught again.
 - The lost-access probe rests on zero-delay timing in the simulator. It catches the three ``aborted_q`` mutants from every start tried, and the original is correct at every phase of the sweep, but the window is 0.29 ns wide.

@@ -34,8 +34,8 @@ Open at release 1.1, none of which fails a check:
 
 - The chip's TopMetal2 straps are not yet placed. The drop was measured with their first VDD strap at 75, 37.5 and 10 um above the block's south edge in release 1.0 (0.18% to 0.19%), and the block keeps 0.5% of the 3% per rail (integration notes).
 - The LEF has not been used in a chip route, and the Liberty models have not been read by a chip's own timing tool. The models agree with flat timing within 2.9 ps as written, and within 6.1 ps under the view constraints except on the register port, where the input driver on the model's lumped pin capacitance gives up to 24.4 ps (integration notes).
-- Seven mutant draws leave seven survivors, all within the bars (run 22). Four are flops without reset that the project's own proofs show equivalent at their units, which sign-off's analysis does not finish (`sample_start_q`, `slice_load_q`, a write pointer synchronizer stage and a clip event flop). Three stand on reasoning alone: the register file's write data loading in every cycle but the take, `accept2_q` inverted, which differs only for markers closer than their lead, and lane 0's fill bit 0 stuck at 1, which differs only at eight entries, beyond specified lane clocks.
-- From a two-state start in which the core's internal reset starts low, the filter groups' active taps keep their start values through the reset, because a two-state simulator applies an asynchronous reset at its edge only, and the `registers` run reads saturation flags (3 of 180 starts tried). The hardware resets by level and the four-state reset check passes (run 22).
+- Seven mutant draws leave seven survivors, all within the bars (run 22). Four are flops without reset that the project's own proofs show equivalent at their units, which sign-off's analysis does not finish (`sample_start_q`, `slice_load_q`, a write pointer synchronizer stage and a clip event flop). `offset_q` without reset, also proved, is set aside by sign-off when its analysis finishes in time and survives when it does not (runs 22 and 23). Three stand on reasoning alone: the register file's write data loading in every cycle but the take, `accept2_q` inverted, which differs only for markers closer than their lead, and lane 0's fill bit 0 stuck at 1, which differs only at eight entries, beyond specified lane clocks.
+- From a two-state start in which the core's internal reset starts low, the filter groups' active taps keep their start values through the reset, because a two-state simulator applies an asynchronous reset at its edge only, and the `registers` run reads saturation flags (1 of 180 starts of the twelve runs on the RTL, and one start on the mutant netlists). The hardware resets by level and the four-state reset check passes (run 22).
 - Some rules of the register port are checked with slack: readiness at the third edge after a reset in functional operation, and at the sixth edge in test mode (run 22).
 - The rule that an event wins over a clear in the same cycle is checked by a unit test of the register file only, since no port shows the cycle of a clear (run 19).
 - The power figure is taken over the whole workload run, of which the first half loads tables with correction off, so it lies about 10 mW under steady operation at that turn length. The steady-window figures are estimates from a separate power calculation (run 21).
