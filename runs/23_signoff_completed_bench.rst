@@ -56,4 +56,4 @@ The ECO's DEF is that of runs 19 and 20 (MD5 20dc74dc), and every figure of the 
      - 648 to 651 flops, all flushed
      - 648 to 651 flops, all flushed
 
-Mutant 20 survived here, with sign-off's analysis not finished in its time, as in run 20 and in CI, and was set aside in the draws of run 22. Both survivors are proved equivalent by ``make mutant-proofs``. CI (``bash .ci/run``) passed from a clean clone of commit 275a99c in 8.4 minutes, with 7 steps passed and none failed, the mutant proofs among them.
+Mutant 20 survived here, with sign-off's analysis not finished in its time, as in run 20 and in CI, and was set aside in the draws of run 22. Both survivors are proved equivalent by ``make mutant-proofs``. CI (``bash .ci/run``) passed from clean clones of commits 275a99c and 006e124 in 8.4 and 8.1 minutes, with 7 steps passed and none failed each time, the mutant proofs among them.
