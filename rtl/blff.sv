@@ -167,6 +167,7 @@ module blff #(
   ) u_lane_rx0 (
     .clk           (rx_clock[0]),
     .rst_n         (rx_reset_n[0]),
+    .scan_en       (scan_en),
     .rx_data       (rx_data0),
     .rx_ctrl       (rx_ctrl0),
     .read_pointer  (lane_read_pointer[3:0]),
@@ -183,6 +184,7 @@ module blff #(
   ) u_lane_rx1 (
     .clk           (rx_clock[1]),
     .rst_n         (rx_reset_n[1]),
+    .scan_en       (scan_en),
     .rx_data       (rx_data1),
     .rx_ctrl       (rx_ctrl1),
     .read_pointer  (lane_read_pointer[7:4]),
@@ -198,6 +200,7 @@ module blff #(
   ) u_lane_rx2 (
     .clk           (rx_clock[2]),
     .rst_n         (rx_reset_n[2]),
+    .scan_en       (scan_en),
     .rx_data       (rx_data2),
     .rx_ctrl       (rx_ctrl2),
     .read_pointer  (lane_read_pointer[11:8]),
@@ -213,6 +216,7 @@ module blff #(
   ) u_lane_rx3 (
     .clk           (rx_clock[3]),
     .rst_n         (rx_reset_n[3]),
+    .scan_en       (scan_en),
     .rx_data       (rx_data3),
     .rx_ctrl       (rx_ctrl3),
     .read_pointer  (lane_read_pointer[15:12]),
@@ -293,6 +297,7 @@ module blff #(
   ) u_tap_interp (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .tm_rev       (tm_rev),
     .tm_ramp      (tm_ramp),
     .slice_load   (slice_load),
@@ -348,6 +353,7 @@ module blff #(
   ) u_fir_sum (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .slice_load   (slice_load),
     .turn_start   (turn_start),
     .partial0     (partial0),
@@ -373,6 +379,7 @@ module blff #(
   turn_corr u_turn_corr (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .drive0_in    (drive0_in),
     .drive1_in    (drive1_in),
     .dac0_out     (dac0_out),

@@ -3,6 +3,7 @@ module fir_sum #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      slice_load,
   input  logic                      turn_start,
   input  logic [TAPS/4-1:0][29:0]   partial0,

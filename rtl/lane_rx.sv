@@ -3,6 +3,7 @@ module lane_rx #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [7:0]             rx_data,
   input  logic                   rx_ctrl,
   input  logic [3:0]             read_pointer,

@@ -3,6 +3,7 @@ module tap_interp #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    tm_rev,
   input  logic [11:0]             tm_ramp,
   input  logic                    slice_load,

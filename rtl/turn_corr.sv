@@ -1,6 +1,7 @@
 module turn_corr (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [15:0] drive0_in,
   input  logic [15:0] drive1_in,
