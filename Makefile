@@ -11,6 +11,7 @@ include tools/flow.mk
 include ci.mk
 -include checks/checks.mk
 -include checks/mutant_proofs.mk
+-include $(wildcard tools/compare/*.mk checks/unit/*.mk)
 include views.mk
 .DEFAULT_GOAL := all
 
@@ -18,7 +19,7 @@ SETTINGS = flow/settings.tcl
 SDC = constraints/blff_func.sdc
 RTL_SOURCES = $(sort $(wildcard rtl/*) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("files", [])))' 2>/dev/null))
 
-.PHONY: start eco eco-patch eco-list frozen-list frozen-check all signoff-full synth floorplan scan_swap pdn place_global scan_stitch place picture check_placed ci-flow clean FORCE \
+.PHONY: all signoff-full synth floorplan scan_swap pdn place_global scan_stitch place picture check_placed ci-flow clean FORCE \
 	cts route_global route final gds picture_routed feed_points signoff signoff-quick release
 .DELETE_ON_ERROR:
 
@@ -121,106 +122,6 @@ $(BUILD)/final/$(DESIGN)_routed.png: $(BUILD)/picture_routed/inputs.sha256
 
 picture_routed: $(BUILD)/final/$(DESIGN)_routed.png
 
-# Release 1.0, the start of the ECO
-# Release 1.0 is rebuilt in a folder of its own from the committed files, with the RTL change of
-# eco/saturation_flags.patch taken back out. The files that its layout stages read must then equal
-# those of release 1.0 in eco/release_1_0.sha256, and its final DEF must be the released one.
-RELEASE_1_0 = 77cb95e
-START = $(BUILD)/start
-START_BUILD = $(START)/tree/build
-START_DEF_MD5 = 7f92d55bc6c3cbc7d8fc098e96b8059b
-
-$(START)/inputs.sha256: eco/saturation_flags.patch eco/release_1_0.sha256 $(RTL_SOURCES) design.json FORCE
-	$(hash_inputs)
-
-$(START_BUILD)/final/$(DESIGN).def $(START_BUILD)/final/$(DESIGN).odb &: $(START)/inputs.sha256
-	@echo "start: release 1.0 from the committed files, log in $(START)/start.log"
-	@rm -rf $(START)/tree && mkdir -p $(START)/tree
-	@git ls-files -z --cached --others --exclude-standard | tar --null -T - -cf - | tar -xf - -C $(START)/tree
-	@cd $(START)/tree && patch -s -R -p1 < eco/saturation_flags.patch && sha256sum --quiet -c eco/release_1_0.sha256
-	@start=$$(date +%s); \
-	$(MAKE) -C $(START)/tree --no-print-directory final gds THREADS=$(THREADS) > $(START)/start.log 2>&1 \
-		|| { tail -n 20 $(START)/start.log; echo "start: failed"; exit 1; }; \
-	echo "start $$(( $$(date +%s) - start )) s"
-	@echo "$(START_DEF_MD5)  $(START_BUILD)/final/$(DESIGN).def" | md5sum --quiet -c \
-		|| { echo "start: the DEF is not that of release 1.0"; exit 1; }
-	@echo "start: DEF of release 1.0, MD5 $(START_DEF_MD5)"
-
-start: $(START_BUILD)/final/$(DESIGN).def
-
-# The patch and the list are written from the history, which a clone without it cannot do.
-eco-patch:
-	git diff $(RELEASE_1_0) -- rtl design.json > eco/saturation_flags.patch
-
-START_LISTED = rtl design.json constraints tools/synth.tcl tools/design.tcl tools/flow.mk flow/gds.py \
-	$(foreach stage,settings floorplan scan_swap pdn place_global scan_stitch place cts route_global route finish,flow/$(stage).tcl)
-eco-list:
-	rm -rf $(START)/listed && mkdir -p $(START)/listed
-	git archive $(RELEASE_1_0) $(START_LISTED) | tar -xf - -C $(START)/listed
-	cd $(START)/listed && find . -type f | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum > $(CURDIR)/eco/release_1_0.sha256
-
-# ECO stages on the release 1.0 layout
-# Each stage saves its database in $(ECO)/STAGE. The edit places the change, splices the new flops
-# into the scan chains and writes the chain list, the route stage routes, repairs hold and antennas
-# and times the change, and the finish writes the DEF, netlist and parasitics.
-ECO = $(BUILD)/eco
-ECO_CHANGE = eco/saturation_flags.tcl
-# Hold is repaired where it fails. A margin just under zero keeps the router's repair from padding
-# start paths that meet hold narrowly.
-ECO_HOLD_MARGIN = -0.001
-ECO_ENV = ECO_RESULTS=$(ECO) ECO_START_DB=$(START_BUILD)/final/$(DESIGN).odb ECO_CHANGE=$(ECO_CHANGE) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-
-$(ECO)/edit/inputs.sha256: $(START_BUILD)/final/$(DESIGN).def flow/eco_edit.tcl flow/eco_lib.tcl $(ECO_CHANGE) \
-		$(SETTINGS) $(SDC) constraints/blff_shift.sdc tools/flow.mk FORCE
-	$(hash_inputs)
-
-$(ECO)/route/inputs.sha256: $(ECO)/edit/inputs.sha256 flow/eco_route.tcl flow/eco_lib.tcl FORCE | $(ECO)/edit/$(DESIGN).odb
-	$(hash_inputs)
-
-$(ECO)/final/inputs.sha256: $(ECO)/route/inputs.sha256 flow/eco_final.tcl FORCE | $(ECO)/route/$(DESIGN).odb
-	$(hash_inputs)
-
-$(ECO)/%/$(DESIGN).odb: $(ECO)/%/inputs.sha256
-	@echo "eco $*: running, log in $(ECO)/$*/$*.log"
-	@start=$$(date +%s); \
-	$(ECO_ENV) $(PNR_CMD) flow/eco_$*.tcl > $(ECO)/$*/$*.log 2>&1 \
-		|| { tail -n 20 $(ECO)/$*/$*.log; echo "eco $*: failed"; exit 1; }; \
-	echo "eco $* $$(( $$(date +%s) - start )) s" | tee $(ECO)/$*/elapsed.txt
-
-$(ECO)/edit/$(DESIGN).chains.txt: $(ECO)/edit/$(DESIGN).odb
-$(ECO)/final/$(DESIGN).def $(ECO)/final/$(DESIGN).v $(ECO)/final/$(DESIGN).spef: $(ECO)/final/$(DESIGN).odb
-
-$(ECO)/gds/inputs.sha256: $(ECO)/final/inputs.sha256 flow/gds.py FORCE | $(ECO)/final/$(DESIGN).odb
-	$(hash_inputs)
-
-$(ECO)/final/$(DESIGN).gds: $(ECO)/gds/inputs.sha256
-	@echo "eco gds: running, log in $(ECO)/gds/gds.log"
-	@$(GDS_CMD) -rd def_file=$(ECO)/final/$(DESIGN).def -rd gds_file=$@ \
-		-rd inputs=$(ECO)/final/$(DESIGN).stream.txt > $(ECO)/gds/gds.log 2>&1 \
-		|| { tail -n 20 $(ECO)/gds/gds.log; echo "eco gds: failed"; exit 1; }
-
-$(ECO)/picture/inputs.sha256: $(ECO)/final/inputs.sha256 flow/picture_eco.py FORCE | $(ECO)/final/$(DESIGN).odb
-	$(hash_inputs)
-
-$(ECO)/final/$(DESIGN)_eco.png: $(ECO)/picture/inputs.sha256
-	@klayout -zz -r flow/picture_eco.py -rd def_file=$(ECO)/final/$(DESIGN).def -rd png=$@ \
-		-rd inputs=$(ECO)/final/$(DESIGN).stream.txt -rd marks=$(ECO)/edit/$(DESIGN).eco.txt > $(ECO)/picture/picture.log 2>&1 \
-		|| { tail -n 20 $(ECO)/picture/picture.log; echo "eco picture: failed"; exit 1; }
-
-eco: $(ECO)/final/$(DESIGN).gds $(ECO)/final/$(DESIGN)_eco.png
-
-# The [frozen] table of sign-off names the cells that the ECO added and the filler that it removed.
-# It is committed, and must be what the ECO stages list.
-FROZEN_LIST = python3 flow/frozen_list.py $(ECO)/edit/$(DESIGN).eco.txt $(ECO)/route/$(DESIGN).eco.txt
-frozen-list: $(ECO)/route/$(DESIGN).odb
-	$(FROZEN_LIST) signoff/blff.frozen.toml
-
-frozen-check: $(ECO)/route/$(DESIGN).odb
-	@$(FROZEN_LIST) $(ECO)/frozen.toml
-	@cmp -s $(ECO)/frozen.toml signoff/blff.frozen.toml \
-		|| { diff $(ECO)/frozen.toml signoff/blff.frozen.toml | head; echo "frozen-check: signoff/blff.frozen.toml is not what the ECO lists"; exit 1; }
-
 # Supply feed points for the drop analysis, from the final layout. The file is committed because
 # sign-off reads it in every run, also where no layout has been built.
 feed_points: $(BUILD)/final/$(DESIGN).odb
@@ -248,7 +149,7 @@ endef
 SIGNOFF_ARGS ?=
 # The project's own checks and the power breakdown follow on the same layout, also when sign-off
 # has failed.
-signoff: synth eco frozen-check
+signoff: synth final gds
 	@$(MAKE) --no-print-directory signoff-full; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
@@ -265,7 +166,7 @@ release:
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
-signoff-quick: synth eco frozen-check
+signoff-quick: synth final gds
 	$(call run_signoff,quick,--only slack$(COMMA)electrical)
 
 COMMA = ,
@@ -281,5 +182,4 @@ ci-flow: scan_stitch check_placed
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn $(BUILD)/place_global \
 		$(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/picture $(BUILD)/check $(BUILD)/cts \
-		$(BUILD)/route_global $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/picture_routed $(BUILD)/views $(BUILD)/views_work \
-		$(BUILD)/start $(BUILD)/eco
+		$(BUILD)/route_global $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/picture_routed $(BUILD)/views $(BUILD)/views_work

@@ -1,6 +1,6 @@
 # checks run on every landing
 
-CI_STEPS = ci-cases ci-signoff ci-mutant-proofs ci-flow ci-equivalence ci-early ci-eco
+CI_STEPS = ci-cases ci-signoff ci-mutant-proofs ci-units ci-flow ci-equivalence ci-early
 CI_OUT = $(BUILD)/ci
 
 .PHONY: ci cases $(CI_STEPS)
@@ -30,11 +30,18 @@ ci-equivalence: ci-flow
 ci-early: ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/early
 
-# Release 1.1: release 1.0 rebuilt from the committed files, the ECO on its routed layout, the
-# committed [frozen] list against the ECO's, and the ECO's netlist proved equal to the RTL.
-ci-eco: synth
-	$(MAKE) --no-print-directory eco frozen-check
-	$(MAKE) --no-print-directory equivalence-eco
+# unit tests of the clock gates' windows, and the changed units compared with those of release 1.1
+UNIT_TESTS = $(patsubst checks/unit/%.mk,unit-%,$(wildcard checks/unit/*.mk))
+UNIT_COMPARES = $(patsubst tools/compare/%.mk,compare-%,$(wildcard tools/compare/*.mk))
+
+ci-units:
+	@test -n "$(UNIT_TESTS)" && test -n "$(UNIT_COMPARES)" || { echo "ci-units: no unit tests or comparisons found"; exit 1; }
+	@status=0; \
+	for target in $(UNIT_TESTS) $(UNIT_COMPARES); do \
+		$(MAKE) --no-print-directory $$target > $(CI_OUT)/$$target.log 2>&1 \
+			&& echo "$$target: passed" || { echo "$$target: FAILED, log in $(CI_OUT)/$$target.log"; status=1; }; \
+	done; \
+	exit $$status
 
 # reference model and the generated test cases
 cases:

@@ -1,7 +1,6 @@
 # hand-off views from the final database
 
-# Release 1.1 is the ECO database. VIEW_RESULTS=$(BUILD) takes the layout of the full flow instead.
-VIEW_RESULTS ?= $(BUILD)/eco
+VIEW_RESULTS ?= $(BUILD)
 VIEWS = $(VIEW_RESULTS)/views
 VIEW_WORK = $(VIEW_RESULTS)/views_work
 VIEW_DB = $(VIEW_RESULTS)/final/$(DESIGN).odb
@@ -12,7 +11,7 @@ VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v 
 	$(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
 
-.PHONY: views lef-check model-changes
+.PHONY: views lef-check model-changes release-1-1-reference
 
 # The views are checked against the netlist and the die on every call, the corner parasitics
 # against the nominal extraction and the timing models against flat timing. Every check runs, and
@@ -27,27 +26,51 @@ views: $(VIEW_FILES) $(VIEW_RESULTS)/final/$(DESIGN).def
 		> $(VIEWS)/log/check_spef.rpt || status=1; \
 	cat $(VIEWS)/log/check_spef.rpt; \
 	$(MAKE) --no-print-directory models || status=1; \
-	$(if $(filter $(ECO),$(VIEW_RESULTS)),$(MAKE) --no-print-directory lef-check model-changes || status=1;) \
+	$(MAKE) --no-print-directory lef-check model-changes || status=1; \
 	exit $$status
 
-# The arcs of the release 1.1 models that moved against those of release 1.0, written from the
-# start layout in the same way, with the view constraints of each.
+# Release 1.2 keeps the outline, pins and pin order of release 1.1, and its timing models are set
+# against release 1.1's. The references in reference/release_1_1 are written by
+# `make release-1-1-reference` from the views of release 1.1, built at commit bc5cac7.
+REFERENCE = reference/release_1_1
+RELEASE_1_1 = bc5cac7
+REFERENCE_BUILD = $(BUILD)/release_1_1
+
+# the arcs of the models that moved against release 1.1's, with the same view constraints
 model-changes: models
-	@$(MAKE) --no-print-directory VIEW_RESULTS=$(START_BUILD) models > $(VIEWS)/log/models_release_1_0.log
 	@for corner in $(VIEW_CORNERS); do \
-		python3 flow/model_changes.py $$corner $(START_BUILD)/views/log/models_model_$${corner}_view.txt \
+		python3 flow/model_changes.py $$corner $(REFERENCE)/models_$${corner}.txt \
 			$(VIEWS)/log/models_model_$${corner}_view.txt > $(VIEWS)/log/model_changes_$$corner.rpt || exit 1; \
 		tail -n 1 $(VIEWS)/log/model_changes_$$corner.rpt; \
 	done
 
-# The ECO moves no pin, so the LEF of release 1.1 must be that of release 1.0.
-lef-check: $(VIEWS)/$(DESIGN).lef
-	@$(MAKE) --no-print-directory VIEW_RESULTS=$(START_BUILD) $(START_BUILD)/views/$(DESIGN).lef
-	@if diff $(START_BUILD)/views/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef > $(VIEWS)/log/lef_release_1_0.diff; then \
-		echo "LEF PASS: equal to that of release 1.0 ($$(md5sum < $(VIEWS)/$(DESIGN).lef | cut -c 1-8))"; \
+lef-check: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt
+	@mkdir -p $(VIEWS)/log
+	@python3 flow/lef_pins.py $(VIEWS)/$(DESIGN).lef > $(VIEWS)/log/lef_pins.txt
+	@status=0; \
+	if diff $(REFERENCE)/lef_pins.txt $(VIEWS)/log/lef_pins.txt > $(VIEWS)/log/lef_pins.diff; then \
+		echo "LEF PASS: outline and pins equal to those of release 1.1"; \
 	else \
-		echo "LEF FAIL: differs from that of release 1.0, see $(VIEWS)/log/lef_release_1_0.diff"; exit 1; \
-	fi
+		echo "LEF FAIL: outline or pins differ from those of release 1.1, see $(VIEWS)/log/lef_pins.diff"; status=1; \
+	fi; \
+	if diff $(REFERENCE)/pins.txt $(VIEWS)/$(DESIGN)_pins.txt > $(VIEWS)/log/pins.diff; then \
+		echo "PIN ORDER PASS: equal to that of release 1.1"; \
+	else \
+		echo "PIN ORDER FAIL: differs from that of release 1.1, see $(VIEWS)/log/pins.diff"; status=1; \
+	fi; \
+	exit $$status
+
+# needs the history of the repository
+release-1-1-reference:
+	rm -rf $(REFERENCE_BUILD) && mkdir -p $(REFERENCE_BUILD) $(REFERENCE)
+	git clone -q --no-checkout . $(REFERENCE_BUILD)/tree && git -C $(REFERENCE_BUILD)/tree checkout -q $(RELEASE_1_1)
+	$(MAKE) -C $(REFERENCE_BUILD)/tree THREADS=$(THREADS) views \
+		> $(REFERENCE_BUILD)/views.log 2>&1 || { tail -n 20 $(REFERENCE_BUILD)/views.log; exit 1; }
+	python3 flow/lef_pins.py $(REFERENCE_BUILD)/tree/build/eco/views/$(DESIGN).lef > $(REFERENCE)/lef_pins.txt
+	cp $(REFERENCE_BUILD)/tree/build/eco/views/$(DESIGN)_pins.txt $(REFERENCE)/pins.txt
+	for corner in $(VIEW_CORNERS); do \
+		grep -v '^#' $(REFERENCE_BUILD)/tree/build/eco/views/log/models_model_$${corner}_view.txt > $(REFERENCE)/models_$${corner}.txt; \
+	done
 
 # $(call view_step,NAME,COMMAND) runs one session, logged in $(VIEWS)/log
 define view_step

@@ -5,13 +5,13 @@ CHECKS_DIR = $(BUILD)/checks
 CHECK_CORNERS = slow fast
 CHECK_SCAN_CHAINS = 8
 
-# The checks read the signed-off layout, release 1.0 with the ECO, whose outline is that of the
-# release 1.0 floorplan and whose chain list the ECO writes again. An input given on make's command
-# line is taken as it is, otherwise the flow first brings it up to date.
-CHECK_DEF ?= $(BUILD)/eco/final/$(DESIGN).def
-CHECK_NETLIST ?= $(BUILD)/eco/final/$(DESIGN).v
-CHECK_FLOORPLAN_DB ?= $(BUILD)/start/tree/build/floorplan/$(DESIGN).odb
-CHECK_CHAINS ?= $(BUILD)/eco/edit/$(DESIGN).chains.txt
+# The checks read the signed-off layout of the full flow, with the chains that scan stitching
+# wrote. An input given on make's command line is taken as it is, otherwise the flow first brings
+# it up to date.
+CHECK_DEF ?= $(BUILD)/final/$(DESIGN).def
+CHECK_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+CHECK_FLOORPLAN_DB ?= $(BUILD)/floorplan/$(DESIGN).odb
+CHECK_CHAINS ?= $(BUILD)/scan_stitch/$(DESIGN).chains.txt
 CHECK_SPEF_DIRS ?= $(BUILD)/signoff/full/parasitics $(BUILD)/signoff/quick/parasitics
 check_input = $(if $(filter command line,$(origin $(1))),,$($(1)))
 

@@ -4,6 +4,7 @@ source flow/settings.tcl
 set TARGET_UTILIZATION 46
 set TARGET_UTILIZATION_TOLERANCE 0.5
 set TARGET_ASPECT_MAX 1.6
+set TARGET_CORE_SIZE {1880.64 1175.58}
 set TARGET_CORRIDOR_MIN 60
 set TARGET_PAIR_SPACING 10
 set TARGET_CHAINS 8
@@ -108,6 +109,8 @@ set core_height [um [expr {$core_y1 - $core_y0}]]
 check core.size [expr {abs($core_width - [dict get $figures core_width_um]) < 0.01
     && abs($core_height - [dict get $figures core_height_um]) < 0.01}] \
     [format "%.2f x %.2f um" $core_width $core_height]
+check core.release_1_1 [expr {abs($core_width - [lindex $TARGET_CORE_SIZE 0]) < 0.005
+    && abs($core_height - [lindex $TARGET_CORE_SIZE 1]) < 0.005}] [format "%.2f x %.2f um" $core_width $core_height]
 check core.aspect [expr {$core_width / $core_height <= $TARGET_ASPECT_MAX}] [format %.4f [expr {$core_width / $core_height}]]
 
 # memories

@@ -24,7 +24,34 @@ clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
 
 # memory clock pins onto their registers' leaves
 # A memory takes the leaf with the fewest loads among those of its output registers, so that its
-# clock pin and the registers that take its outputs see the same arrival.
+# clock pin and the registers that take its outputs see the same arrival. Output registers behind a
+# clock gate give the leaf that feeds the gate instead, since the memory must be clocked in every
+# access cycle. It is then clocked a gate's delay ahead of them, which the read path gains.
+proc ungated_net {leaf} {
+    set net $leaf
+    for {set level 0} {$level < 16} {incr level} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return $leaf
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$master in $::CLOCK_GATE_MASTERS} {
+            return [[$inst findITerm $::CLOCK_GATE_CLOCK_PIN] getNet]
+        }
+        if {$master ni $::CTS_BUFFERS} {
+            return $leaf
+        }
+        set net [[$inst findITerm $::CLOCK_BUFFER_INPUT_PIN] getNet]
+    }
+    error "no clock gate or root within 16 levels above [$net getName]"
+}
+
 proc output_register_leaves {memory} {
     set leaves {}
     foreach iterm [$memory getITerms] {
@@ -37,7 +64,7 @@ proc output_register_leaves {memory} {
             }
             set clock [[[$load getInst] findITerm $::FLOP_CLOCK_PIN] getNet]
             if {$clock ne "NULL"} {
-                lappend leaves $clock
+                lappend leaves [ungated_net $clock]
             }
         }
     }

@@ -82,9 +82,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set target_area [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
-set core_height [expr {ceil(sqrt($target_area / $CORE_ASPECT_RATIO) / $row_height) * $row_height}]
-set core_width [expr {floor($CORE_ASPECT_RATIO * $core_height / $site_width) * $site_width}]
+lassign $CORE_SIZE core_width core_height
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6
+    || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+    error "core of $core_width x $core_height um is not whole sites and rows"
+}
 set core_x0 [expr {ceil($CORE_MARGIN / $site_width) * $site_width}]
 set core_y0 [expr {ceil($CORE_MARGIN / $row_height) * $row_height}]
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -19,6 +19,46 @@ estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $DETAIL_PLACEMENT_DISPLACEMENT
 
+file mkdir $RESULTS_DIR/place
+
+# clock gates beside their flops
+# Global placement leaves a gate near its enable, since its clock nets weigh little. Each gate
+# moves to the median of its registers, so that its branch of the tree stays short.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gate_report [open $RESULTS_DIR/place/$DESIGN_NAME.clock_gates.txt w]
+puts $gate_report [format "%-60s %6s %9s %9s %9s" gate sinks moved_um width_um height_um]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $CLOCK_GATE_MASTERS} {
+        continue
+    }
+    set gated [[$inst findITerm $CLOCK_GATE_OUTPUT_PIN] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    if {![llength $xs]} {
+        error "clock gate [$inst getName] drives nothing"
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set middle [expr {[llength $xs] / 2}]
+    lassign [$inst getLocation] x0 y0
+    set x [expr {[lindex $xs $middle] - [[$inst getMaster] getWidth] / 2}]
+    set y [expr {[lindex $ys $middle] - [[$inst getMaster] getHeight] / 2}]
+    $inst setLocation $x $y
+    puts $gate_report [format "%-60s %6d %9.1f %9.1f %9.1f" [$inst getName] [llength $xs] \
+        [expr {hypot($x - $x0, $y - $y0) / $dbu}] [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}] \
+        [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]]
+}
+close $gate_report
+detailed_placement -max_displacement $DETAIL_PLACEMENT_DISPLACEMENT
+
 # setup repair at the slow corner, ideal clocks
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -max_buffer_percent $MAX_REPAIR_BUFFER_PERCENT
@@ -30,7 +70,6 @@ global_connect
 # reports
 estimate_parasitics -placement
 set reports $RESULTS_DIR/place
-file mkdir $reports
 report_checks -path_delay max -group_path_count $REPORT_PATH_COUNT -endpoint_path_count 1 \
     -fields {slew cap input_pins fanout} -format full_clock_expanded > $reports/$DESIGN_NAME.paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$DESIGN_NAME.electrical.txt

@@ -47,6 +47,9 @@ set RESULTS_DIR build
 # floorplan
 set CORE_UTILIZATION 46
 set CORE_ASPECT_RATIO 1.6
+# Release 1.2 keeps the outline of release 1.1, which these two settings gave for its cells. The
+# core is therefore fixed here, and the utilization is only reported.
+set CORE_SIZE {1880.64 1175.58}
 # The core stands back from the die by this channel, so that pins can stand anywhere along an edge
 # and the register port reaches the array over the north row.
 set CORE_MARGIN 20
@@ -105,6 +108,9 @@ set FLOP_OUTPUT_PIN Q
 set LOCKUP_LATCH sg13g2_dllrq_1
 set LOCKUP_PINS {D GATE_N RESET_B Q}
 set CLOCK_GATE_MASTERS {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set CLOCK_GATE_CLOCK_PIN CLK
+set CLOCK_GATE_OUTPUT_PIN GCLK
+set CLOCK_BUFFER_INPUT_PIN A
 set SYNC_FIRST_STAGE_PATTERNS {*stage1_q*}
 set SCAN_ENABLE_BUFFER sg13g2_buf_4
 set SCAN_ENABLE_FANOUT 8
@@ -132,8 +138,10 @@ set MEMORY_CLOCK_PIN A_CLK
 set MEMORY_OUTPUT_PATTERN A_DOUT*
 set CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set CTS_ROOT_BUFFER sg13g2_buf_16
+# Leaves are filled up to the fanout limit of 8. Clusters of at most 60 um left 4.3 sinks a leaf
+# on average, and 100 um gives about 7, which saves clock power at about 0.15 ns more insertion.
 set CTS_CLUSTER_SIZE 8
-set CTS_CLUSTER_DIAMETER 60
+set CTS_CLUSTER_DIAMETER 100
 set CTS_MAX_SKEW 0.25
 set CLOCK_FANOUT 8
 set SETUP_SLACK_MARGIN_CTS 0.1

@@ -1,12 +1,16 @@
-include = ["signoff/blff.limits.toml", "signoff/blff.power.toml", "signoff/blff.frozen.toml"]
+include = ["signoff/blff.limits.toml", "signoff/blff.power.toml"]
 design = "design.json"
 
-# Release 1.1 is the layout of release 1.0 with the saturation-flag ECO. Its netlist is compared
-# with the synthesis of the RTL that has the flags.
 [files]
 synth = "build/synth/blff.v"
-def = "build/eco/final/blff.def"
-gds = "build/eco/final/blff.gds"
+def = "build/final/blff.def"
+gds = "build/final/blff.gds"
+
+# Release 1.2 takes at most 34.0 mW on the workload run, 20% under release 1.1's 42.4 mW, by
+# clock gating and memory enables only in access cycles.
+[[goal]]
+figure = "power_mw"
+max = 34.0
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
