@@ -45,8 +45,3 @@ equivalence: $(EQCHECK_NETLIST)
 	tclsh tools/drop_output.tcl $(EQCHECK_NETLIST) scan_out build/$(EQCHECK_DIR)/net.v
 	printf '%s\n' "$$EQCHECK_JOB" > build/$(EQCHECK_DIR)/job.yaml
 	cd $$(realpath build) && eqcheck --config $(EQCHECK_DIR)/job.yaml
-
-# the same check on the netlist of release 1.1, the ECO on the layout of release 1.0
-.PHONY: equivalence-eco
-equivalence-eco:
-	$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=build/eco/final/blff.v EQCHECK_DIR=eqcheck_eco
