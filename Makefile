@@ -11,6 +11,7 @@ include tools/flow.mk
 include ci.mk
 -include checks/checks.mk
 -include checks/mutant_proofs.mk
+-include checks/power_steady.mk
 -include $(wildcard tools/compare/*.mk checks/unit/*.mk)
 include views.mk
 .DEFAULT_GOAL := all

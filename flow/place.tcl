@@ -22,41 +22,85 @@ detailed_placement -max_displacement $DETAIL_PLACEMENT_DISPLACEMENT
 file mkdir $RESULTS_DIR/place
 
 # clock gates beside their flops
-# Global placement leaves a gate near its enable, since its clock nets weigh little. Each gate
-# moves to the median of its registers, so that its branch of the tree stays short.
+# Global placement weighs a gate's clock nets lightly and leaves it near its enable. The registers
+# of each gate are split at the median of their longer side until every cluster spans at most
+# CLOCK_GATE_SPAN, each cluster gets a copy of the gate, and each gate stands at the median of its
+# registers, so that the gated branches stay short.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set span_limit [expr {round($CLOCK_GATE_SPAN * $dbu)}]
+
+proc pin_center {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_registers {iterms} {
+    set points [lmap iterm $iterms {list $iterm {*}[pin_center $iterm]}]
+    set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {max($width, $height) <= $::span_limit || [llength $iterms] < 2 * $::CLOCK_GATE_MIN_REGISTERS} {
+        return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+    set middle [expr {[llength $sorted] / 2}]
+    return [concat [split_registers [lrange $sorted 0 [expr {$middle - 1}]]] \
+        [split_registers [lrange $sorted $middle end]]]
+}
+
+proc place_at_median {inst iterms} {
+    set xs [lsort -integer [lmap iterm $iterms {lindex [pin_center $iterm] 0}]]
+    set ys [lsort -integer [lmap iterm $iterms {lindex [pin_center $iterm] 1}]]
+    set middle [expr {[llength $xs] / 2}]
+    set master [$inst getMaster]
+    $inst setLocation [expr {[lindex $xs $middle] - [$master getWidth] / 2}] \
+        [expr {[lindex $ys $middle] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    return [list [expr {([lindex $xs end] - [lindex $xs 0]) / double($::dbu)}] \
+        [expr {([lindex $ys end] - [lindex $ys 0]) / double($::dbu)}]]
+}
+
+set gates [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] in $CLOCK_GATE_MASTERS ? $inst : [continue]}
+}]
 set gate_report [open $RESULTS_DIR/place/$DESIGN_NAME.clock_gates.txt w]
-puts $gate_report [format "%-60s %6s %9s %9s %9s" gate sinks moved_um width_um height_um]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $CLOCK_GATE_MASTERS} {
-        continue
-    }
+puts $gate_report [format "%-66s %6s %9s %9s" gate sinks width_um height_um]
+set copies 0
+foreach inst $gates {
     set gated [[$inst findITerm $CLOCK_GATE_OUTPUT_PIN] getNet]
-    set xs {}
-    set ys {}
-    foreach iterm [$gated getITerms] {
-        if {[$iterm isInputSignal]} {
-            set box [[$iterm getInst] getBBox]
-            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-    }
-    if {![llength $xs]} {
+    set iterms [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $iterms]} {
         error "clock gate [$inst getName] drives nothing"
     }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set middle [expr {[llength $xs] / 2}]
-    lassign [$inst getLocation] x0 y0
-    set x [expr {[lindex $xs $middle] - [[$inst getMaster] getWidth] / 2}]
-    set y [expr {[lindex $ys $middle] - [[$inst getMaster] getHeight] / 2}]
-    $inst setLocation $x $y
-    puts $gate_report [format "%-60s %6d %9.1f %9.1f %9.1f" [$inst getName] [llength $xs] \
-        [expr {hypot($x - $x0, $y - $y0) / $dbu}] [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}] \
-        [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]]
+    set clusters [split_registers $iterms]
+    set index 0
+    foreach cluster $clusters {
+        set gate $inst
+        if {$index > 0} {
+            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$index"]
+            foreach pin [list $CLOCK_GATE_CLOCK_PIN $CLOCK_GATE_ENABLE_PIN $CLOCK_GATE_TEST_PIN] {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated getName]_$index"]
+            $net setSigType CLOCK
+            [$gate findITerm $CLOCK_GATE_OUTPUT_PIN] connect $net
+            foreach iterm $cluster {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr copies
+        }
+        lassign [place_at_median $gate $cluster] width height
+        puts $gate_report [format "%-66s %6d %9.1f %9.1f" [$gate getName] [llength $cluster] $width $height]
+        incr index
+    }
 }
 close $gate_report
+puts "place clock gates: [llength $gates] in the RTL, $copies copies"
+global_connect
 detailed_placement -max_displacement $DETAIL_PLACEMENT_DISPLACEMENT
 
 # setup repair at the slow corner, ideal clocks
@@ -74,6 +118,7 @@ report_checks -path_delay max -group_path_count $REPORT_PATH_COUNT -endpoint_pat
     -fields {slew cap input_pins fanout} -format full_clock_expanded > $reports/$DESIGN_NAME.paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$DESIGN_NAME.electrical.txt
 report_design_area > $reports/$DESIGN_NAME.area.txt
+report_gate_enables place
 
 # worst and total negative slack of each path group, one line each
 set channel [open $reports/$DESIGN_NAME.slack.txt w]

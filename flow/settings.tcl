@@ -110,6 +110,12 @@ set LOCKUP_PINS {D GATE_N RESET_B Q}
 set CLOCK_GATE_MASTERS {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set CLOCK_GATE_CLOCK_PIN CLK
 set CLOCK_GATE_OUTPUT_PIN GCLK
+set CLOCK_GATE_ENABLE_PIN GATE
+set CLOCK_GATE_TEST_PIN SCE
+# A gate serves the registers within this span, and a group of registers spread wider gets a copy
+# of its gate for each cluster, down to clusters of this many registers.
+set CLOCK_GATE_SPAN 300
+set CLOCK_GATE_MIN_REGISTERS 24
 set CLOCK_BUFFER_INPUT_PIN A
 set SYNC_FIRST_STAGE_PATTERNS {*stage1_q*}
 set SCAN_ENABLE_BUFFER sg13g2_buf_4
@@ -151,8 +157,10 @@ set HOLD_SLACK_MARGIN 0.1
 set MAX_HOLD_BUFFER_PERCENT 30
 
 # global route
-# Metal2 is kept sparse because crowding it slows detailed routing most.
-set GRT_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 is kept sparse because crowding it slows detailed routing most. At 0.65 the channel east
+# of the delay memory, which takes the wires to the drive and DAC pins beside it, overflowed by two
+# to three tracks in release 1.2, and 0.5 leaves none.
+set GRT_LAYER_ADJUSTMENTS {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set GRT_CONGESTION_ITERATIONS 50
 # Five percent of the core clock period, the placed miss that the plan allows before routing.
 set ROUTE_START_SETUP_MISS 0.376
@@ -319,4 +327,36 @@ proc report_stage {stage} {
     }
     close $channel
     set_scene $slow
+    report_gate_enables $stage $slow
+}
+
+# Setup slack of every clock gate's enable at one scene, worst first. A gate's clock pin sees the
+# edge ahead of the flop that launches its enable once the tree is built.
+proc report_gate_enables {stage {scene ""}} {
+    set rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::CLOCK_GATE_MASTERS} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/$::CLOCK_GATE_ENABLE_PIN]
+        set arguments [list -path_delay max -to $pin]
+        if {$scene ne ""} {
+            lappend arguments -scenes $scene
+        }
+        set paths [find_timing_paths {*}$arguments]
+        if {![llength $paths]} {
+            error "no setup check at the enable of clock gate [$inst getName]"
+        }
+        set startpoint [get_full_name [get_property [lindex $paths 0] startpoint]]
+        lappend rows [list [get_property [lindex $paths 0] slack] [$inst getName] $startpoint]
+    }
+    set channel [open $::RESULTS_DIR/$stage/$::DESIGN_NAME.gate_enables.txt w]
+    puts $channel [format "%-9s %-62s %s" slack_ns gate from]
+    foreach row [lsort -real -index 0 $rows] {
+        puts $channel [format "%9.3f %-62s %s" {*}$row]
+    }
+    close $channel
+    if {[llength $rows]} {
+        puts "$stage gate enables: [llength $rows] gates, worst setup slack [format %.3f [lindex [lsort -real -index 0 $rows] 0 0]] ns"
+    }
 }
