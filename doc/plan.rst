@@ -299,3 +299,456 @@ Each event is registered where it arises. ``turn_corr`` registers a clip event i
 
 The change is made on the routed layout of release 1.0 by a scripted ECO, so that the rest of the signed-off layout stays as it was. It adds about 30 cells: four event flops, four sticky flops with their set and clear logic, and one term each on the existing next-state logic of the read data bits 11 to 8. The new flops are scan flops, spliced into chains between two ``core_clk`` flops that are not the two stages of a synchronizer, and clocked from leaves of the ungated ``core_clk`` tree with spare fanout.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of the whole block from its RTL, with the same function, ports, registers, memories, outline, macro places and pins as release 1.1 and less power. Release 1.1 took 42.4 mW on the workload run, of which about 27.7 mW was clocking: 8.1 mW in the trees and gates and about 19.6 mW in the clock pins of flops, since a ``core_clk`` flop that never changes still takes 5.80 uW. Only 1,558 of the 5,203 flops stood behind the 19 clock gates. Release 1.2 moves about 1,700 more flops behind new gates, keeps each memory's enables low outside its accesses, and fills the leaves of the ``core_clk`` tree. The goal is at most 34.0 mW on the workload run, 20% under release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - change
+     - content
+     - expected saving on the workload
+   * - 1
+     - gates on the interpolator's blend pipeline and on each tap memory's output register
+     - about 6.0 mW
+   * - 2
+     - gates on the levels and the output register of ``fir_sum``
+     - about 2.1 mW
+   * - 3
+     - flops with a hold multiplexer onto gated clocks: the delay memory's output register, ``current_q``, ``next_q`` and ``hold_q`` of ``turn_corr`` and the lane buffer entries
+     - about 1.5 mW
+   * - 4
+     - memory, write and read enables of every SRAM only in the cycles of an access
+     - about 0.45 mW, by the macro's power model alone
+   * - 5
+     - leaf buffers of the ``core_clk`` tree loaded up to the fanout limit of 8, about 7 on average
+     - about 0.6 mW
+   * - 6
+     - every clock gate open while its domain's reset is asserted
+     - none
+
+The savings sum to about 10.6 mW before the new gates' own clock power, so about 32 to 32.5 mW is expected. Nothing changes at the ports or in the registers. A register that now holds where it used to recompute may hold another value outside the cycles in which it is read, and each one is listed below with those cycles.
+
+Every gate is a ``clock_gate`` with ``test_enable`` on ``scan_en``, so shift mode clocks every flop, and each enable comes from a flop through an OR gate with the inverted reset of its domain, so that the gate is open in reset. A gate's clock pin stands above the leaf buffers of its flops and sees the edge up to about 1.3 ns before the flop that launches its enable, with a skew limit of 0.6 ns, about 0.5 ns from the gate to its flops and 5% OCV on the launch. Enable paths therefore keep at least 1.5 ns of slack at the slow corner at placement with ideal clocks, and the gates' setup checks are read again with propagated clocks once the tree is built. Where a group's gates lie in both memory rows, each row has its own copy of the enable flop.
+
+Layout
+~~~~~~
+
+The outline, macro places and orientations, halos, corridors, grid, pins and pin order are those of release 1.1. The core is therefore fixed at 1,880.64 x 1,175.58 um in the flow's settings, and the utilization that the floorplan reports follows from the cells. The eight scan chains are stitched by location again.
+
+Global placement weighs a gate's clock nets lightly and leaves it near its enable flop. After the electrical repair the registers of each gate are therefore split at the median of their longer side until every cluster spans at most 300 um, down to clusters of 24 registers, each cluster gets its own copy of the gate, and every gate is moved to the median of its registers and legalized there. A copy shares the enable and test enable of its gate, so the function does not change, and the branch behind each gate stays short.
+
+The leaves of the ``core_clk`` tree take up to 8 sinks within clusters of at most 100 um. With 60 um, release 1.1's tree averaged 4.3 sinks a leaf. The skew and insertion limits are those of release 1.1 for gated and ungated sinks alike: 0.6 ns and 2.7 ns for ``core_clk`` and 0.5 ns and 2.7 ns for each ``rx_clk``, at the slow corner. The lane gates sit in the ``rx_clk`` trees beside the Gray pointer flops, so the Gray bus bounds are reported again at both corners.
+
+Each memory's clock pin joins a leaf of its output registers after the tree is built, as in release 1.1, so that the two see the same arrival. Every memory's output register now stands behind a gate, and the memory must see the edge of every access, so it takes the nearest ungated leaf of other registers with a free load instead, which the tree balances with the rest.
+
+Interpolator and tap memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 the blend pipeline of ``tap_interp`` and the output register of each tap memory run on gated clocks, and each tap memory's enables are held low outside its accesses. The interpolator's outputs keep their release 1.1 values in every cycle in which their readers take them.
+
+Edges are counted as in the interface document. M is the edge at which an accepted marker is sampled on ``tm_rev``. ``rev_accept`` is high in the cycle after M, and ``step_q`` holds k from edge M + k to edge M + k + 1 (k = 1 to 15). A gate passes an edge when its enable flop is high in the cycle that the edge ends.
+
+Step sequence
+^^^^^^^^^^^^^
+
+Each tap memory is read at edges M + 2 to M + 11, and its output register takes the word one edge later. The pipeline handles channel 1 first and channel 0 five steps later, from tap 3 of each group down to tap 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - edges
+     - channel 1
+     - channel 0
+   * - M + 2
+     - read of point r
+     -
+   * - M + 3 to M + 6
+     - reads of point r + 1
+     -
+   * - M + 4
+     - ``previous_q`` loads point r
+     -
+   * - M + 5 to M + 8
+     - ``low_q`` and ``difference_q`` take taps 3 to 0
+     -
+   * - M + 6 to M + 9
+     - ``blend_q`` takes taps 3 to 0, ``first_q`` tap 3 at M + 7
+     -
+   * - M + 7
+     -
+     - read of point r
+   * - M + 7 to M + 10
+     - ``last_q`` takes taps 3 to 0
+     -
+   * - M + 8 to M + 11
+     - shadow writes of taps 3 to 0
+     - reads of point r + 1
+   * - M + 9
+     -
+     - ``previous_q`` loads point r
+   * - M + 10 to M + 13
+     -
+     - ``low_q`` and ``difference_q`` take taps 3 to 0
+   * - M + 11 to M + 14
+     -
+     - ``blend_q`` takes taps 3 to 0, ``first_q`` tap 3 at M + 12
+   * - M + 12 to M + 15
+     -
+     - ``last_q`` takes taps 3 to 0
+   * - M + 13 to M + 16
+     -
+     - shadow writes of taps 3 to 0
+
+The first edge whose data a shadow write uses is the load of ``previous_q`` at M + 4, and the last is the load of ``last_q`` at M + 15. The blend gates therefore pass the 12 edges M + 4 to M + 15 of each turn. The span from the accepted marker to the last shadow write is 16 cycles, of which the pipeline needs these 12. A window one edge shorter at either end changes a shadow write, and a wider one costs only power.
+
+Gated groups
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 8 22 20
+
+   * - group
+     - flops
+     - gates
+     - enable
+     - open
+   * - blend pipeline, groups 0 to 2
+     - ``previous_q[g]`` 48, ``low_q[g]`` 12, ``difference_q[g]`` 13, ``blend_q[g]`` 12, ``last_q[g]`` 12, ``first_q[g]`` 12, so 109 a group and 327 in all
+     - 3
+     - ``blend_window_north_q``
+     - edges M + 4 to M + 15
+   * - blend pipeline, groups 3 to 5
+     - the same, without ``first_q[5]``, which does not exist, so 109, 109 and 97, 315 in all
+     - 3
+     - ``blend_window_south_q``
+     - edges M + 4 to M + 15
+   * - tap memory output register, each of 6
+     - ``rdata_q`` 48, 288 in all
+     - 1 each, 6
+     - ``read_q`` of the same ``tap_mem``
+     - the edge after each read, so M + 3 to M + 12 and one edge for each table read of that memory
+
+The blend pipeline holds 642 flops and the output registers 288, so 930 flops move behind 12 new gates. ``first_q[g]`` is the copy of tap 3 of group g for group g + 1 and stands with group g.
+
+Each gate is a ``clock_gate`` with ``test_enable`` on ``scan_en``, so that shift mode clocks every flop. Its enable is its enable flop ORed with the inverted core reset, so that it is open while the core reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - gate
+     - flops
+     - enable
+   * - ``g_blend[g].u_blend_gate``, g = 0 to 2
+     - group g
+     - ``blend_window_north_q || !rst_n``
+   * - ``g_blend[g].u_blend_gate``, g = 3 to 5
+     - group g
+     - ``blend_window_south_q || !rst_n``
+   * - ``g_memory[g].u_tap_mem.u_read_gate``
+     - ``rdata_q`` of memory g
+     - ``read_q || !rst_n``
+
+Both window flops are loaded alike, with ``step_next`` in 3 to 14, and reset to zero. The tap memories stand in two rows, memories 0 to 2 in the north row and 3 to 5 in the south row, and each row's blend gates take the copy placed in that row, because one flop driving gates in both rows loses the setup margin of the gate's early clock. ``read_q`` is loaded with ``A_MEN && A_REN`` of its memory and stands beside the macro's pins with ``rdata_q``. The 8 enable flops are new. Every enable reaches its gate through one OR gate.
+
+Memory enables
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - pin
+     - release 1.1
+     - release 1.2
+   * - ``A_MEN``
+     - ``enable``
+     - ``enable``
+   * - ``A_WEN``
+     - ``write``, in every cycle
+     - ``enable && write``
+   * - ``A_REN``
+     - ``!write``, in every cycle
+     - ``enable && !write``
+
+``enable`` is high only in the cycle of an access, a datapath read or a table access of that memory. ``A_MEN`` is therefore unchanged, and a memory whose ``A_MEN`` is low does nothing whatever the levels of ``A_WEN`` and ``A_REN``. The saving of this change rests on the macro's power model alone, which charges energy on each clock edge by the state of the pins.
+
+``A_DOUT`` changes only on a read (``A_MEN`` and ``A_REN`` high), so ``rdata_q`` takes a new value only at the edge after a read, which is where the gate opens.
+
+Stale registers
+^^^^^^^^^^^^^^^
+
+The following registers may hold values other than release 1.1's outside the cycles in which they are read. In the cycles listed they hold release 1.1's values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - register or output
+     - holds
+     - read
+   * - ``previous_q``, ``low_q``, ``difference_q``, ``blend_q``, ``last_q``, ``first_q``
+     - outside edges M + 4 to M + 15
+     - by ``shadow_data`` in the ``shadow_write`` cycles, edges M + 8 to M + 11 and M + 13 to M + 16, and within the pipeline inside the window
+   * - ``shadow_data`` (output)
+     - outside the ``shadow_write`` cycles
+     - by the shadow taps of each ``fir_group``, only when ``shadow_write`` is high
+   * - ``rdata_q`` of each tap memory (``memory_q[g]``)
+     - between reads, and zero from reset until the first read, where release 1.1 had the macro's start output
+     - by ``previous_q`` when ``load_previous_q`` is high (edges M + 4 and M + 9), by ``difference_q`` through the blend field selects (edges M + 5 to M + 8 and M + 10 to M + 13), and by ``tap_rdata_q`` when ``table_read_q[1]`` is high, two cycles after a table read is issued. In each of these cycles it holds the word read two edges earlier
+
+A table read of memory g reads only that memory, and the address is held by the register file from the request to its acknowledge, so the field that ``tap_rdata_q`` takes comes from the word just read.
+
+Verification
+^^^^^^^^^^^^
+
+Each changed part is compared with its release 1.1 version from reset, with free registers and ``scan_en`` held low. The SRAM macros are replaced on both sides by a pin model that reduces the pins to the access they make (a write with ``A_MEN`` and ``A_WEN``, a read with ``A_MEN`` and ``A_REN``) and passes it to a black box. The access is compared in every cycle, and both sides share the read data, which is free in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - compared
+   * - tap memory
+     - ``rdata_q`` two cycles after each read, when the interpolator takes it
+   * - interpolator with its memories
+     - ``shadow_data`` when ``shadow_write`` is high, ``tap_rdata`` when ``tap_ack`` is high, and ``rev_accept``, ``lead_used``, ``turn_offset``, ``swap_done``, ``turn_start``, ``shadow_write`` and ``tap_ack`` in every cycle
+
+The table port is driven as the register file drives it: the request is low in reset and is held with its address, direction and data up to its acknowledge. A request whose address changes before its acknowledge reads another memory's output register, which in release 1.2 holds the word of that memory's last read, or zero before its first.
+
+A gate held open or an enable one cycle wider changes no output and shows only in power. The unit testbench ``tap_gates_tb`` therefore counts the edges that each gate passes over 40 turns with table traffic, and checks them against the windows above: M + 4 to M + 15 for every blend gate, the edge after each read for every read gate, and every edge while the core reset is asserted.
+
+Filter sum and filter groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The adder tree of ``fir_sum`` and its output register ``y_q`` recompute in every core cycle in release 1.1, although only one cycle in four carries a finished slice. In release 1.2 each level of the tree and ``y_q`` stand behind a clock gate of their own, which opens only at the edge at which that level takes the partial sums of a finished slice. The filter groups keep their three gates, which now also open while the core reset is asserted.
+
+Slice timing
+^^^^^^^^^^^^
+
+Edge S is the ``core_clk`` edge that samples ``slice_load`` high, at which the filter groups load the slice into their delay lines. The groups add the four products of the slice at edges S + 2 to S + 5, so ``partial0`` and ``partial1`` hold the finished sums of every group in the cycle after edge S + 5. The slice then passes one level of the tree at each edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - register
+     - loads at
+     - from
+   * - ``g_level[1].sum_q``
+     - S + 6
+     - ``partial0``, ``partial1`` of the six groups
+   * - ``g_level[2].sum_q``
+     - S + 7
+     - ``g_level[1].sum_q``
+   * - ``g_level[3].sum_q``
+     - S + 8
+     - ``g_level[2].sum_q``
+   * - ``y_q``
+     - S + 9
+     - scaled and saturated ``g_level[3].sum_q``
+   * - ``saturated_q``
+     - S + 9
+     - overflow of ``g_level[3].sum_q`` while ``valid_q[8]`` is high, else zero
+
+``y_valid`` is ``valid_q[9]``, high in the cycle after edge S + 9, and ``turn_corr`` takes ``{y1, y0}`` into ``hold_q`` at edge S + 10 when ``y_valid`` is high together with ``y_turn_start`` or its own ``writing_q``. Nothing else in the block reads ``y0`` or ``y1``. ``y_valid``, ``y_turn_start`` and ``saturated`` are formed as in release 1.1 and keep their cycles.
+
+Clock gates of the filter sum
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The valid shift register ``valid_q`` already marks the cycle before each of these edges, so every enable is one bit of it, ORed with the inverted core reset. No enable flop is added. ``valid_q`` sits in the same unit beside its gates, and each enable path is one flop and one OR gate long. The reset term reaches the gates from the core reset synchronizer through the buffers of the reset net, as it reaches the register file's settings gate, so that path is timed like any other enable path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 10 22 16
+
+   * - gate
+     - flops
+     - count
+     - enable
+     - open at
+   * - ``g_level[1].u_sum_gate``
+     - ``g_level[1].sum_q``
+     - 186
+     - ``valid_q[5] || !rst_n``
+     - S + 6
+   * - ``g_level[2].u_sum_gate``
+     - ``g_level[2].sum_q``
+     - 128
+     - ``valid_q[6] || !rst_n``
+     - S + 7
+   * - ``g_level[3].u_sum_gate``
+     - ``g_level[3].sum_q``
+     - 44
+     - ``valid_q[7] || !rst_n``
+     - S + 8
+   * - ``u_result_gate``
+     - ``y_q``
+     - 32
+     - ``valid_q[8] || !rst_n``
+     - S + 9
+
+Level 3 has 66 bits in the RTL, of which synthesis keeps the 44 that the scaling reads (bits 32 to 11 of each channel), so the four gates cover the 390 flops of release 1.1's netlist. Each gate passes one clock edge a slice, and every edge while the core reset is asserted. ``scan_en`` opens all four in shift mode.
+
+Four gates are enough. ``fir_sum`` is a compact cluster of about 2,000 cells at the east edge between the memory rows, so every gate stands within that cluster and beside its flops, and the largest level has 186 flops, which the tree builder serves with its own leaf buffers behind the gate. A gate for each channel would halve the loads without saving power, since both channels open at the same edges. The enables of the tree are the same bits of ``valid_q`` for any number of taps: level L opens at S + 5 + L on ``valid_q[L + 4]``, and ``y_q`` on ``valid_q[LEVELS + 5]``.
+
+Registers with stale values
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each register below now holds the slice it last took until the next slice reaches it, where release 1.1 reloaded it in every cycle with the partial sums of the slices in flight. Its readers take it only in the cycle given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 28 46
+
+   * - register
+     - holds
+     - reader and the edge at which it takes the value
+   * - ``g_level[1].sum_q``
+     - from S + 6 to the next slice's S + 6
+     - ``g_level[2].sum_q`` at S + 7
+   * - ``g_level[2].sum_q``
+     - from S + 7 to the next slice's S + 7
+     - ``g_level[3].sum_q`` at S + 8
+   * - ``g_level[3].sum_q``
+     - from S + 8 to the next slice's S + 8
+     - ``y_q`` and ``saturated_q`` at S + 9 (``saturated_q`` takes zero in every other cycle, as before)
+   * - ``y_q`` (``y0``, ``y1``)
+     - from S + 9 to the next slice's S + 9
+     - ``turn_corr`` ``hold_q`` at S + 10, while ``y_valid`` is high
+
+The chain holds for any spacing of ``slice_load``, also closer than four cycles after a change of ``RELEASE`` or a frame strobe off the grid, because every level is clocked at the one edge at which the next level or ``y_q`` takes its value for that slice.
+
+Filter groups in reset
+^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 10 50
+
+   * - gate
+     - flops
+     - count
+     - enable
+   * - ``u_delay_gate``
+     - ``delay_q``
+     - 64
+     - ``slice_load || !rst_n``
+   * - ``u_shadow_gate``
+     - ``shadow_q``
+     - 96
+     - ``shadow_write || !rst_n``
+   * - ``u_active_gate``
+     - ``active_q``
+     - 96
+     - ``swap || !rst_n``
+
+Six groups give 18 gates over 1,536 flops, as in release 1.1. The gates open while the core reset is asserted, as the register file's settings gate does. The hardware clears these flops by the level of the reset either way. A two-state start in which the core's internal reset begins low has no reset edge, so the flops are cleared only by a clock edge that reaches them with the reset low. Behind a closed gate the active taps kept their start values through such a reset, and the ``registers`` run of the testbench read ``0c00`` from ``FLAGS`` from the start ``+verilator+rand+reset+2`` with seed 1. Outside the reset the gates open exactly as in release 1.1, so the filter groups add no register with a stale value.
+
+Checks
+^^^^^^
+
+Each unit is compared with its release 1.1 version from reset, with ``scan_en`` held low. ``fir_sum`` is compared at ``y0`` and ``y1`` in the cycles in which ``y_valid`` is high, and at ``y_valid``, ``y_turn_start`` and ``saturated`` in every cycle. ``fir_group`` is compared at every output in every cycle, with the edge at which the reset ends taken as not clocking the flops, because the reset synchronizer releases the reset after an edge. Unit tests count the edges of every gated clock of both units against the windows above over several turns, a core reset and a stretch of shift mode, so that a gate held open or an enable one cycle wider or shorter fails. The ``fir_group`` test also starts with the reset low and no falling edge, and requires the delay line and the taps to be zero after it.
+
+Correction unit, delay memory and lane buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 the registers of ``turn_corr`` that kept their value through a hold multiplexer, the output register of the delay memory and the entries of the four lane buffers run on gated clocks. The delay memory's enables are held low outside its accesses. Each gate is a ``clock_gate`` with ``scan_en`` on its test enable, and its enable is ORed with the inverted reset of its domain, so that it is open while that reset is asserted.
+
+A gate passes an edge when its enable is high in the cycle that the edge ends. A window is given as the cycles in which the enable is high.
+
+Gated groups
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 10 26 24
+
+   * - gate
+     - flops
+     - count
+     - enable
+     - window
+   * - ``u_turn_corr.u_current_gate``
+     - ``current_q``
+     - 32
+     - ``start_q`` OR (``phase_q`` = 3)
+     - one cycle in four, and the cycle of ``start_q`` once a read pass
+   * - ``u_turn_corr.u_next_gate``
+     - ``next_q``
+     - 32
+     - ``phase_q`` = 0
+     - one cycle in four
+   * - ``u_turn_corr.u_hold_gate``
+     - ``hold_q``
+     - 32
+     - ``y_valid`` AND (``y_turn_start`` OR (``writing_q`` AND NOT ``write_word_q[8]``))
+     - the cycle of each filter result of a turn being written, one in four in steady operation
+   * - ``u_turn_corr.u_turn_mem.u_read_gate``
+     - ``rdata_q``
+     - 32
+     - ``read_issued_q``
+     - the cycle after each read, and the first cycle after the core reset
+   * - ``u_lane_rxN.g_entry[i].u_entry_gate`` (8 a lane)
+     - ``entry_q[i]``
+     - 9 (lanes 0 and 2), 7 (lanes 1 and 3)
+     - ``write_binary_q[2:0]`` = i
+     - one ``rx_clkN`` cycle in eight
+
+The correction unit's three enables are exactly the conditions under which release 1.1 loads these registers, so the registers hold the same value in every cycle. Each enable is formed from flops of ``turn_corr`` and from ``y_valid`` and ``y_turn_start``, which leave flops of ``fir_sum``, through at most three gates before the OR with the reset.
+
+``read_issued_q`` is a new flop in ``turn_mem``, loaded with the memory enable and a low write enable, which is the read enable of the macro. Its reset value is one, so that the gate also opens in the first cycle after a core reset. ``A_DOUT`` changes only at the edge of a read and keeps the last word read through a core reset, so ``rdata_q`` then takes the word that release 1.1 takes at that edge and equals release 1.1's register in every cycle.
+
+The lane gates stand in the ``rx_clkN`` trees beside the Gray pointer flops. Each decodes the three low bits of the binary write pointer, which counts one entry a cycle, so the entry written is the one that release 1.1 writes at the same edge. The lane's reset is ``rst_n`` of ``lane_rx``.
+
+The gates total 36: four in the correction unit and delay memory over 128 flops, and 32 in the lane receivers over 256 flops. One flop is added (``read_issued_q``).
+
+Delay memory enables
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - pin
+     - release 1.1
+     - release 1.2
+   * - ``A_MEN``
+     - high in the cycle of an access
+     - unchanged
+   * - ``A_WEN``
+     - high in the cycle of a write
+     - unchanged
+   * - ``A_REN``
+     - NOT write, so high in every cycle without a write, idle cycles included
+     - high in the cycle of a read only
+
+Release 1.1 already holds ``A_REN`` low in the write cycles, so the macro never writes through to ``A_DOUT``. With ``A_MEN`` low the macro does nothing whatever its read enable, so the change saves power only by the macro's power model, which charges energy per clock edge by pin state. ``A_DOUT`` changes at the same edges as before.
+
+After a write to the delay memory through the register port, ``reg_rdata`` shows the written channel's half of the last word that the memory gave to a read. This still holds, because a write does not change ``A_DOUT`` and ``rdata_q`` keeps release 1.1's value in every cycle, also across a core reset.
+
+Registers outside their readers' cycles
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+No gated register holds another value than in release 1.1 in a cycle in which it is read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - register
+     - value outside the window
+     - readers
+   * - ``current_q``, ``next_q``, ``hold_q``, ``rdata_q``
+     - release 1.1's value in every cycle
+     - the correction datapath, the memory write port and ``delay_rdata`` with ``delay_ack``
+   * - ``entry_q``
+     - All eight entries load the restored octet while the lane's reset is asserted, where release 1.1 loads entry 0 only. An entry not yet written after the reset holds that value (zero) and not its earlier contents.
+     - ``lane_deskew`` takes an entry only after the synchronized write pointer has passed it, so after it was written, and no octet written before a lane restart is read after it.
