@@ -25,8 +25,8 @@ clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
 # memory clock pins onto their registers' leaves
 # A memory takes the leaf with the fewest loads among those of its output registers, so that its
 # clock pin and the registers that take its outputs see the same arrival. Output registers behind a
-# clock gate give the leaf that feeds the gate instead, since the memory must be clocked in every
-# access cycle. It is then clocked a gate's delay ahead of them, which the read path gains.
+# clock gate cannot lend their leaf, since the memory must be clocked in every access cycle, so the
+# memory then takes the nearest ungated leaf of other registers, which the tree balances alike.
 proc ungated_net {leaf} {
     set net $leaf
     for {set level 0} {$level < 16} {incr level} {
@@ -63,8 +63,8 @@ proc output_register_leaves {memory} {
                 continue
             }
             set clock [[[$load getInst] findITerm $::FLOP_CLOCK_PIN] getNet]
-            if {$clock ne "NULL"} {
-                lappend leaves [ungated_net $clock]
+            if {$clock ne "NULL" && [ungated_net $clock] eq $clock} {
+                lappend leaves $clock
             }
         }
     }
@@ -81,10 +81,35 @@ proc load_count {net} {
     return $count
 }
 
+proc center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_free_leaves {memory} {
+    lassign [center [[$memory findITerm $::MEMORY_CLOCK_PIN] getBBox]] x y
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match clknet_leaf_* [$net getName]] || [ungated_net $net] ne $net
+            || [load_count $net] >= $::CLOCK_FANOUT} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [center [[$driver getInst] getBBox]] leaf_x leaf_y
+        lappend leaves [list [expr {hypot($leaf_x - $x, $leaf_y - $y)}] $net]
+    }
+    return [lmap entry [lsort -real -index 0 $leaves] {lindex $entry 1}]
+}
+
 foreach memory $memories {
     set leaves [output_register_leaves $memory]
     if {![llength $leaves]} {
-        error "no output registers found for [$memory getName]"
+        set leaves [lrange [nearest_free_leaves $memory] 0 0]
+    }
+    if {![llength $leaves]} {
+        error "no free ungated leaf found for [$memory getName]"
     }
     set best [lindex [lsort -command {apply {{a b} {expr {[load_count $a] - [load_count $b]}}}} $leaves] 0]
     if {[load_count $best] >= $CLOCK_FANOUT} {
