@@ -16,23 +16,24 @@ module fir_group (
   logic shadow_clk;
   logic active_clk;
 
+  // the gates also open in reset, because a two-state simulator sees no reset edge
   clock_gate u_delay_gate (
     .clk         (clk),
-    .enable      (slice_load),
+    .enable      (slice_load || !rst_n),
     .test_enable (scan_en),
     .clk_gated   (delay_clk)
   );
 
   clock_gate u_shadow_gate (
     .clk         (clk),
-    .enable      (shadow_write),
+    .enable      (shadow_write || !rst_n),
     .test_enable (scan_en),
     .clk_gated   (shadow_clk)
   );
 
   clock_gate u_active_gate (
     .clk         (clk),
-    .enable      (swap),
+    .enable      (swap || !rst_n),
     .test_enable (scan_en),
     .clk_gated   (active_clk)
   );

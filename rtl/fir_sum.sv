@@ -22,7 +22,9 @@ module fir_sum #(
   // a slice loaded at edge e leaves the groups after edge e + 5 and y_q after e + LEVELS + 6
   localparam int LATENCY = LEVELS + 7;
 
-  // adder tree
+  logic [LATENCY-1:0] valid_q;
+
+  // adder tree, level L clocked only at edge e + L + 5, which takes the finished slice
   for (genvar level = 1; level <= LEVELS; level++) begin : g_level
     localparam int INPUTS = (GROUPS + (1 << (level - 1)) - 1) >> (level - 1);
     localparam int NODES = (INPUTS + 1) / 2;
@@ -30,6 +32,14 @@ module fir_sum #(
 
     logic [1:0][INPUTS-1:0][SUM_WIDTH-2:0] operand;
     logic [1:0][NODES-1:0][SUM_WIDTH-1:0]  sum_q;
+    logic                                  sum_clk;
+
+    clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (valid_q[level+4] || !rst_n),
+      .test_enable (scan_en),
+      .clk_gated   (sum_clk)
+    );
 
     if (level == 1) begin : g_groups
       assign operand[0] = partial0;
@@ -38,7 +48,7 @@ module fir_sum #(
       assign operand = g_level[level-1].sum_q;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sum_clk or negedge rst_n) begin
       if (!rst_n) begin
         sum_q <= '0;
       end else begin
@@ -55,7 +65,7 @@ module fir_sum #(
     end
   end
 
-  // scale and saturate
+  // scale and saturate, into y_q at edge e + LEVELS + 6 only
   logic [1:0][WIDTH-1:0] total;
   logic [1:0]            overflow;
   logic [1:0][15:0]      result;
@@ -76,7 +86,16 @@ module fir_sum #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (valid_q[LATENCY-2] || !rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       y_q <= '0;
     end else begin
@@ -88,7 +107,6 @@ module fir_sum #(
   assign y1 = y_q[1];
 
   // slice and turn flags
-  logic [LATENCY-1:0] valid_q;
   logic [LATENCY-1:0] turn_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
