@@ -20,7 +20,7 @@ module lane_rx #(
   logic [3:0]             write_binary_q;
   logic [2:0]             write_gray_q;
   logic                   overflow_q;
-  logic [STORED_BITS:0]   entry_q [8];
+  logic [7:0][STORED_BITS:0] entry_q;
 
   logic                   marker;
   logic [STORED_BITS-1:0] octet;
@@ -79,8 +79,20 @@ module lane_rx #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    entry_q[write_binary_q[2:0]] <= {marker, octet};
+  // one gate an entry, open in the cycle that writes it
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write_binary_q[2:0] == entry || !rst_n),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q[entry] <= {marker, octet};
+    end
   end
 
   // the Gray and binary pointers share their top bit

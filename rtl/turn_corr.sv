@@ -194,28 +194,49 @@ module turn_corr (
       pass_valid_q  <= 1'b0;
       word_q        <= '0;
       phase_q       <= '0;
-      current_q     <= '0;
     end else if (start_q) begin
       pass_length_q <= length_next_q;
       pass_valid_q  <= valid_next_q;
       word_q        <= 9'd2;
       phase_q       <= '0;
-      current_q     <= fetched;
     end else begin
       phase_q <= phase_q + 2'd1;
       if (pass_read) begin
         word_q <= word_q + 9'd1;
       end
-      if (phase_q == 2'd3) begin
-        current_q <= next_q;
-      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // interpolation points
+  logic current_clk;
+  logic next_clk;
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (start_q || phase_q == 2'd3 || !rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (current_clk)
+  );
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (phase_q == 2'd0 || !rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (next_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_q <= '0;
+    end else begin
+      current_q <= start_q ? fetched : next_q;
+    end
+  end
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_q <= '0;
-    end else if (phase_q == 2'd0) begin
+    end else begin
       next_q <= fetched;
     end
   end
@@ -234,7 +255,6 @@ module turn_corr (
     if (!rst_n) begin
       write_word_q   <= '0;
       writing_q      <= 1'b0;
-      hold_q         <= '0;
       hold_addr_q    <= '0;
       hold_pending_q <= 1'b0;
     end else begin
@@ -242,7 +262,6 @@ module turn_corr (
         hold_pending_q <= 1'b0;
       end
       if (y_valid && y_turn_start) begin
-        hold_q         <= {y1, y0};
         hold_addr_q    <= '0;
         hold_pending_q <= 1'b1;
         write_word_q   <= 9'd1;
@@ -251,12 +270,29 @@ module turn_corr (
         if (write_word_q[8]) begin
           writing_q <= 1'b0;
         end else begin
-          hold_q         <= {y1, y0};
           hold_addr_q    <= write_word_q[7:0];
           hold_pending_q <= 1'b1;
           write_word_q   <= write_word_q + 9'd1;
         end
       end
+    end
+  end
+
+  // holding register
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      ((y_valid && (y_turn_start || (writing_q && !write_word_q[8]))) || !rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_q <= '0;
+    end else begin
+      hold_q <= {y1, y0};
     end
   end
 
@@ -309,6 +345,7 @@ module turn_corr (
   turn_mem u_turn_mem (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .enable  (mem_enable),
     .write   (mem_write),
     .addr    (mem_addr),

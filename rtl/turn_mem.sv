@@ -1,6 +1,7 @@
 module turn_mem (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -9,13 +10,18 @@ module turn_mem (
   output logic [31:0] rdata_q
 );
 
+  logic        read;
+  logic        read_issued_q;
+  logic        read_clk;
   logic [31:0] dout;
+
+  assign read = enable && !write;
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_ram (
     .A_CLK       (clk),
     .A_MEN       (enable),
     .A_WEN       (write),
-    .A_REN       (~write),
+    .A_REN       (read),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
@@ -31,8 +37,25 @@ module turn_mem (
     .A_BIST_BM   (32'd0)
   );
 
-  // output register at the macro pins, nothing in front of it
+  // The flop resets to one, so that the register reloads the macro's held output in the
+  // first cycle after a core reset, as it did when it loaded in every cycle.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued_q <= 1'b1;
+    end else begin
+      read_issued_q <= read;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_issued_q || !rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (read_clk)
+  );
+
+  // output register at the macro pins, nothing in front of it
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata_q <= '0;
     end else begin

@@ -210,6 +210,7 @@ module lane_deskew_tb;
     ) u_lane_rx (
       .clk           (rx_clk),
       .rst_n         (rx_reset_n),
+      .scan_en       (1'b0),
       .rx_data       (rx_data),
       .rx_ctrl       (rx_ctrl),
       .read_pointer  (read_pointer_late[4*lane +: 4]),

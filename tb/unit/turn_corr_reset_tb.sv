@@ -11,6 +11,7 @@ module turn_corr_reset_tb;
 
   logic        clk;
   logic        rst_n;
+  logic        scan_en = 1'b0;
   logic [15:0] drive0_in;
   logic [15:0] drive1_in;
   logic [15:0] dac0_out;

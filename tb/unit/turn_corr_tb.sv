@@ -10,6 +10,7 @@ module turn_corr_tb;
 
   logic        clk;
   logic        rst_n;
+  logic        scan_en = 1'b0;
   logic [15:0] drive0_in;
   logic [15:0] drive1_in;
   logic [15:0] dac0_out;
