@@ -3,12 +3,17 @@
 
 MUTANT_PROOFS_DIR = $(BUILD)/mutant_proofs
 MUTANT_PROOF_CHANGES ?= $(sort $(wildcard checks/mutant_proofs/changes/*.change))
-MUTANT_PROOF_TIMEOUT ?= 300
+
+include tools/mutant_proofs.mk
 
 .PHONY: mutant-proofs
 
 # Every change is tried, and the target fails unless each one is proved.
 mutant-proofs:
+	@rm -rf $(MUTANT_PROOFS_DIR)
 	@mkdir -p $(MUTANT_PROOFS_DIR)
-	@python3 checks/mutant_proofs/prove.py --work $(MUTANT_PROOFS_DIR) --timeout $(MUTANT_PROOF_TIMEOUT) \
+	@for change in $(MUTANT_PROOF_CHANGES); do \
+		$(MUTANT_PROOF_RUN) $$change $(MUTANT_PROOFS_DIR)/$$(basename $$change .change); \
+	done
+	@python3 checks/mutant_proofs/prove.py report --work $(MUTANT_PROOFS_DIR) \
 		--report $(MUTANT_PROOFS_DIR)/report.txt $(MUTANT_PROOF_CHANGES)

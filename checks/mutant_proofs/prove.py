@@ -3,11 +3,7 @@ import argparse
 import json
 import os
 import re
-import shutil
-import signal
-import subprocess
 import sys
-import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, '..', '..'))
@@ -16,22 +12,23 @@ ROOT = os.path.normpath(os.path.join(HERE, '..', '..'))
 # the shadow taps load only on shadow_write, and the register file takes the
 # delay memory's read data only with delay_ack.
 UNITS = {
-    'tap_interp': {'masks': {'shadow_data': 'shadow_write'}, 'memory_width': 48,
-                   'memories': ['g_memory[%d].u_tap_mem.u_ram' % g for g in range(6)]},
-    'turn_corr': {'masks': {'delay_rdata': 'delay_ack'}, 'memory_width': 32,
-                  'memories': ['u_turn_mem.u_ram'],
-                  'probes': {'marker_age': ('marker_age_q', 11), 'lead': ('lead_q', 7)}},
+    'tap_interp': {'masks': {'shadow_data': 'shadow_write'}},
+    'turn_corr': {'masks': {'delay_rdata': 'delay_ack'}},
     'lane_deskew': {},
     'slice_sum': {},
     'sync_bits': {'parameters': {'WIDTH': 4}},
 }
+CLOCK = 'clk'
+RESET = 'rst_n'
 
 
+# A change file names its unit and either flops whose reset is removed or edits, each
+# found by the text of its line (at) and made by replacing from with to.
 def read_change(path):
     change = {'name': os.path.splitext(os.path.basename(path))[0], 'reset_mask': False,
-              'assumptions': [], 'edits': [], 'flops': []}
+              'drives': {}, 'edits': [], 'flops': []}
     with open(path) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
             line = line.rstrip('\n')
             if not line.strip() or line.startswith('#'):
                 continue
@@ -41,22 +38,26 @@ def read_change(path):
             elif key == 'flop':
                 change['flops'].append(value.strip())
             elif key == 'edit':
-                file_name, number = value.split()
-                change['edits'].append({'file': file_name, 'line': int(number)})
-            elif key == 'from':
-                change['edits'][-1]['from'] = value
-            elif key == 'to':
-                change['edits'][-1]['to'] = value
+                change['edits'].append({'file': value.strip()})
+            elif key in ('at', 'from', 'to'):
+                if not change['edits'] or key in change['edits'][-1]:
+                    raise ValueError('%s:%d: %s outside an edit' % (path, number, key))
+                change['edits'][-1][key] = value
             elif key == 'reset_mask':
                 change['reset_mask'] = value.strip() == 'yes'
-            elif key == 'assume':
-                change['assumptions'].append(value.strip())
+            elif key == 'drive':
+                name, _, expression = value.partition(' ')
+                change['drives'][name] = expression.strip()
             else:
-                raise ValueError('%s: unknown key %s' % (path, key))
+                raise ValueError('%s:%d: unknown key %s' % (path, number, key))
     if change.get('unit') not in UNITS:
         raise ValueError('%s: unit must be one of %s' % (path, ', '.join(UNITS)))
     if not change['edits'] and not change['flops']:
         raise ValueError('%s: no edit and no flop' % path)
+    for edit in change['edits']:
+        missing = [key for key in ('at', 'from', 'to') if key not in edit]
+        if missing:
+            raise ValueError('%s: edit of %s lacks %s' % (path, edit['file'], ', '.join(missing)))
     return change
 
 
@@ -65,260 +66,182 @@ def design_files():
         return [os.path.join(ROOT, name) for name in json.load(handle)['files']]
 
 
-def yosys(script, log):
-    with open(log, 'w') as handle:
-        result = subprocess.run(['yosys', '-m', 'slang', '-q', '-l', log + '.full', '-p', script],
-                                stdout=handle, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
-        raise RuntimeError('yosys failed, see %s.full' % log)
+def squeeze(text):
+    return ' '.join(text.split())
 
 
-def elaborate(work, unit, name, files, parameters):
-    options = ' '.join('-G %s=%s' % item for item in parameters.items())
-    rtlil = os.path.join(work, name + '.il')
-    yosys('read_slang %s %s --top %s %s; rename %s %s; write_rtlil %s'
-          % (' '.join(files), os.path.join(HERE, 'memories.sv'), unit, options, unit, name,
-             rtlil), os.path.join(work, name + '.log'))
-    return rtlil
-
-
-def remove_reset(rtlil, flop):
-    """Tie the asynchronous load of the flop that drives the named wire to its
-    inactive level, so that the flop takes its data input in every cycle."""
-    with open(rtlil) as handle:
-        text = handle.read()
-    cells = re.findall(r'(  cell \$aldff \S+\n.*?\n  end\n)', text, re.S)
-    found = [cell for cell in cells if '    connect \\Q \\%s\n' % flop in cell]
+# An edit names its line by the line's text, whitespace aside, so that it
+# still finds the line after the lines around it change.
+def apply_edit(edit, lines):
+    wanted = squeeze(edit['at'])
+    found = [index for index, line in enumerate(lines) if wanted in squeeze(line)]
     if len(found) != 1:
-        raise RuntimeError('%d flops drive %s' % (len(found), flop))
-    cell = found[0]
-    polarity = re.search(r'parameter \\ALOAD_POLARITY (\d)', cell).group(1)
-    changed, count = re.subn(r'(    connect \\ALOAD )\S+\n',
-                             r"\g<1>1'%d\n" % (1 - int(polarity)), cell)
-    if count != 1:
-        raise RuntimeError('no load pin on the flop of %s' % flop)
-    with open(rtlil, 'w') as handle:
-        handle.write(text.replace(cell, changed))
+        raise RuntimeError('%d lines of %s hold "%s"' % (len(found), edit['file'], edit['at']))
+    line = lines[found[0]]
+    if line.count(edit['from']) != 1:
+        raise RuntimeError('%s:%d does not hold "%s" once'
+                           % (edit['file'], found[0] + 1, edit['from']))
+    lines[found[0]] = line.replace(edit['from'], edit['to'])
+    return found[0] + 1
 
 
-def zero_start(rtlil):
-    """Give every flop with a reset a start value of zero. The reset is
-    asserted in the first cycle, so that value is never seen, and the flops of
-    both copies then start alike, which lets the solver pair them."""
-    with open(rtlil) as handle:
-        text = handle.read()
-    widths = {}
-    for match in re.finditer(r'\n  wire ((?:\w+ \d+ |\w+ )*)\\(\S+)\n', text):
-        width = re.search(r'width (\d+)', match.group(1))
-        widths[match.group(2)] = int(width.group(1)) if width else 1
-    bits = {}
-    for cell in re.findall(r'  cell \$aldff \S+\n.*?\n  end\n', text, re.S):
-        load = re.search(r'    connect \\ALOAD (\S+)\n', cell).group(1)
-        if load.startswith("1'"):
-            continue
-        target = re.search(r'    connect \\Q (.*)\n', cell).group(1).strip()
-        parts = target.strip('{}').split()
-        index = 0
-        while index < len(parts):
-            name = parts[index][1:]
-            select = None
-            if index + 1 < len(parts) and parts[index + 1].startswith('['):
-                select = parts[index + 1]
-                index += 1
-            index += 1
-            if select is None:
-                chosen = range(widths[name])
-            else:
-                numbers = [int(value) for value in select[1:-1].split(':')]
-                chosen = range(min(numbers), max(numbers) + 1)
-            bits.setdefault(name, set()).update(chosen)
-    for name, chosen in bits.items():
-        width = widths[name]
-        value = ''.join('0' if bit in chosen else 'x' for bit in reversed(range(width)))
-        text = re.sub(r'(\n)(  wire (?:\w+ \d+ |\w+ )*\\%s\n)' % re.escape(name),
-                      lambda match: "%s  attribute \\init %d'%s\n%s"
-                      % (match.group(1), width, value, match.group(2)), text, count=1)
-    with open(rtlil, 'w') as handle:
-        handle.write(text)
-
-
-def edited_files(work, change):
-    files = design_files()
+def prepare(args):
+    change = read_change(args.change)
+    unit = UNITS[change['unit']]
+    work = args.work
+    os.makedirs(os.path.join(work, 'source'), exist_ok=True)
+    golden = design_files()
+    changed = list(golden)
+    notes = []
     for edit in change['edits']:
         source = os.path.join(ROOT, edit['file'])
-        with open(source) as handle:
+        copy = os.path.join(work, 'source', os.path.basename(source))
+        if source not in changed and copy not in changed:
+            raise RuntimeError('%s is not a design file' % edit['file'])
+        with open(copy if copy in changed else source) as handle:
             lines = handle.readlines()
-        line = lines[edit['line'] - 1]
-        if line.count(edit['from']) != 1:
-            raise RuntimeError('%s:%d does not hold "%s" once'
-                               % (edit['file'], edit['line'], edit['from']))
-        lines[edit['line'] - 1] = line.replace(edit['from'], edit['to'])
-        copy = os.path.join(work, os.path.basename(source))
+        number = apply_edit(edit, lines)
+        notes.append('%s:%d' % (edit['file'], number))
         with open(copy, 'w') as handle:
             handle.writelines(lines)
-        files = [copy if name == source else name for name in files]
-    return files
+        changed = [copy if name == source else name for name in changed]
+    wrapper = os.path.join(work, 'proof_top.sv')
+    for name, files in (('golden', golden), ('changed', changed)):
+        with open(os.path.join(work, name + '.files'), 'w') as handle:
+            handle.write('\n'.join(files + [wrapper]) + '\n')
+    parameters = ' '.join('%s=%s' % item for item in unit.get('parameters', {}).items())
+    with open(os.path.join(work, 'proof.env'), 'w') as handle:
+        handle.write('UNIT=%s\nPARAMETERS="%s"\nFLOPS="%s"\nCLOCK=%s\nRESET=%s\n'
+                     % (change['unit'], parameters, ' '.join(change['flops']), CLOCK, RESET))
+    for note in notes:
+        print('edited %s' % note)
 
 
-def ports(rtlil, module):
-    with open(rtlil) as handle:
-        text = handle.read()
-    body = text[text.index('module \\%s\n' % module):]
-    result = []
-    for match in re.finditer(r'  wire (?:width (\d+) )?(input|output) \d+ \\(\S+)\n', body):
-        result.append((match.group(3), match.group(2), int(match.group(1) or 1)))
-    return result
-
-
-def harness(work, change, unit_ports):
+def wrap(args):
+    change = read_change(args.change)
     unit = UNITS[change['unit']]
+    with open(os.path.join(args.work, 'ports.json')) as handle:
+        module = json.load(handle)['modules'][change['unit']]
+    ports = [(name, port['direction'], len(port['bits']))
+             for name, port in module['ports'].items()]
     masks = unit.get('masks', {})
-    lines = ['module harness (']
-    lines.append(',\n'.join('  input [%d:0] %s' % (width - 1, name)
-                             for name, direction, width in unit_ports if direction == 'input'))
+    parameters = unit.get('parameters', {})
+
+    def declaration(width):
+        return 'logic' if width == 1 else 'logic [%d:0]' % (width - 1)
+
+    lines = ['module proof_top (']
+    lines.append(',\n'.join('  %s %s %s' % (direction, declaration(width), name)
+                            for name, direction, width in ports))
     lines.append(');')
     lines.append('')
-    lines.append('  reg started = 1\'b0;')
-    lines.append('  always @(posedge clk) started <= 1\'b1;')
-    lines.append('  always @* if (!started) assume (!rst_n);')
-    # probes show a register of the unit as written, for assumptions on its inputs
-    for name, (_, width) in sorted(unit.get('probes', {}).items()):
-        lines.append('  (* keep *) wire [%d:0] probe_%s;' % (width - 1, name))
-    for assumption in change['assumptions']:
-        lines.append('  always @* assume (%s);' % assumption)
+    for name, direction, width in ports:
+        if direction == 'output':
+            lines.append('  %s unit_%s;' % (declaration(width), name))
     lines.append('')
-    for copy in ('original', 'changed'):
-        for name, direction, width in unit_ports:
-            if direction == 'output':
-                lines.append('  wire [%d:0] %s_%s;' % (width - 1, name, copy))
-        connections = ', '.join('.%s(%s)' % (name, name if direction == 'input'
-                                             else '%s_%s' % (name, copy))
-                                for name, direction, _ in unit_ports)
-        lines.append('  unit_%s %s (%s);' % (copy, copy, connections))
-        lines.append('')
-    # With reset_mask, the outputs are compared only with the reset released, since
-    # every flop that reads them is held by the same reset in the other cycles.
-    checked = 'started && rst_n' if change['reset_mask'] else 'started'
-    lines.append('  always @* begin')
-    lines.append('    if (%s) begin' % checked)
-    for name, direction, _ in unit_ports:
+    # The unit's reset is asserted at once and released at a clock edge, as behind its
+    # synchronizer, so that the unit sees it at one edge at least.
+    lines.append('  logic reset_q;')
+    lines.append('')
+    lines.append('  always_ff @(posedge %s or negedge %s)' % (CLOCK, RESET))
+    lines.append("    if (!%s) reset_q <= 1'b0;" % RESET)
+    lines.append("    else reset_q <= 1'b1;")
+    lines.append('')
+    # A rule on an input is kept by driving the unit's input from an expression that
+    # passes every allowed value and turns the others into allowed ones. The
+    # expression may read a register of the unit as u_unit.NAME.
+    inputs = dict(change['drives'])
+    unknown = set(inputs) - {name for name, direction, _ in ports if direction == 'input'}
+    if unknown:
+        raise ValueError('drive names no input of %s: %s' % (change['unit'], ', '.join(unknown)))
+    inputs[RESET] = 'reset_q'
+    overrides = ', '.join('.%s(%s)' % item for item in parameters.items())
+    connections = ',\n'.join('    .%s(%s)' % (name, inputs.get(name, name) if direction == 'input'
+                                              else 'unit_' + name)
+                             for name, direction, _ in ports)
+    lines.append('  %s%s u_unit (\n%s\n  );' % (change['unit'],
+                                              ' #(%s)' % overrides if overrides else '',
+                                              connections))
+    lines.append('')
+
+    # With reset_mask the outputs count only with the reset released, because every
+    # flop that reads them is held by the same reset in the other cycles.
+    shown = ['reset_q'] if change['reset_mask'] else []
+    for name, direction, _ in ports:
         if direction != 'output':
             continue
-        compare = '%s_original == %s_changed' % (name, name)
-        if name in masks:
-            lines.append('      if (%s_original) assert (%s);' % (masks[name], compare))
+        conditions = shown + (['unit_' + masks[name]] if name in masks else [])
+        if conditions:
+            lines.append("  assign %s = (%s) ? unit_%s : '0;" % (name, ' && '.join(conditions), name))
         else:
-            lines.append('      assert (%s);' % compare)
-    lines.append('    end')
-    lines.append('  end')
+            lines.append('  assign %s = unit_%s;' % (name, name))
     lines.append('')
-    joins = ['connect -set probe_%s \\original.%s ' % (name, wire)
-             for name, (wire, _) in sorted(unit.get('probes', {}).items())]
-    for number, path in enumerate(unit.get('memories', [])):
-        for copy in ('original', 'changed'):
-            for wire, width in (('write_digest', None), ('use_word', 1), ('use_address', 8)):
-                local = '%s_%s_%d' % (wire, copy, number)
-                size = width or 9 + 2 * unit['memory_width']
-                lines.append('  (* keep *) wire [%d:0] %s;' % (size - 1, local))
-                joins.append('connect -set %s \\%s.%s.%s ' % (local, copy, path, wire))
-        for wire in ('word', 'start_word'):
-            joins.append('connect -set \\changed.%s.%s \\original.%s.%s ' % (path, wire, path, wire))
-        lines.append('  always @* begin')
-        lines.append('    assert (write_digest_original_%d == write_digest_changed_%d);'
-                     % (number, number))
-        lines.append('    if (use_word_original_%d && use_word_changed_%d)' % (number, number))
-        lines.append('      assert (use_address_original_%d == use_address_changed_%d);'
-                     % (number, number))
-        lines.append('  end')
-        lines.append('')
     lines.append('endmodule')
-    with open(os.path.join(work, 'harness.sv'), 'w') as handle:
+    with open(os.path.join(args.work, 'proof_top.sv'), 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
-    return joins
 
 
-def prove(change_path, work, timeout):
-    change = read_change(change_path)
-    unit = UNITS[change['unit']]
-    parameters = unit.get('parameters', {})
-    shutil.rmtree(work, ignore_errors=True)
-    os.makedirs(work)
-
-    original = elaborate(work, change['unit'], 'unit_original', design_files(), parameters)
-    changed = elaborate(work, change['unit'], 'unit_changed', edited_files(work, change),
-                        parameters)
-    for flop in change['flops']:
-        remove_reset(changed, flop)
-    for name in (original, changed):
-        zero_start(name)
-    files = [original, changed]
-    unit_ports = ports(original, 'unit_original')
-    if unit_ports != ports(changed, 'unit_changed'):
-        raise RuntimeError('the changed copy has other ports')
-    joins = harness(work, change, unit_ports)
-
-    script = ['read_rtlil %s' % os.path.basename(name) for name in files]
-    script.append('read_verilog -sv -formal harness.sv')
-    script.append('hierarchy -top harness')
-    script.append('proc')
-    script.append('flatten')
-    script += joins
-    script.append('setundef -undriven -anyconst w:*.start_word')
-    script.append('setundef -undriven -anyseq')
-    script.append('prep -top harness')
-    sby = ['[options]', 'mode prove', '', '[engines]', 'abc scorr; pdr', '', '[script]'] + script
-    sby += ['', '[files]'] + [os.path.basename(name) for name in files] + ['harness.sv']
-    with open(os.path.join(work, 'proof.sby'), 'w') as handle:
-        handle.write('\n'.join(sby) + '\n')
-
-    # the solver runs in its own process group, which a time-out ends as a whole
-    start = time.time()
-    process = subprocess.Popen(['sby', '-f', 'proof.sby'], cwd=work, stdout=subprocess.PIPE,
-                               stderr=subprocess.STDOUT, text=True, start_new_session=True)
+def read_seconds(path):
     try:
-        output, _ = process.communicate(timeout=timeout)
-    except subprocess.TimeoutExpired:
-        os.killpg(process.pid, signal.SIGTERM)
-        process.communicate()
-        return 'FAILED', 'no result within %d s' % timeout, time.time() - start
-    with open(os.path.join(work, 'sby.log'), 'w') as handle:
-        handle.write(output)
-    seconds = time.time() - start
-    status = re.findall(r'DONE \((\w+), rc=\d+\)', output)
-    if status == ['PASS']:
-        return 'PROVED', '', seconds
-    if status == ['FAIL']:
-        trace = re.findall(r'Writing trace to VCD file: (\S+)', output)
-        return 'FAILED', 'counterexample%s' % (' in ' + trace[0] if trace else ''), seconds
-    return 'FAILED', 'undecided (%s)' % (status[0] if status else 'no status'), seconds
+        with open(path) as handle:
+            return float(handle.read().split()[0])
+    except (OSError, ValueError, IndexError):
+        return None
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument('changes', nargs='+')
-    parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'mutant_proofs'))
-    parser.add_argument('--timeout', type=int, default=300)
-    parser.add_argument('--report')
-    args = parser.parse_args()
+def report(args):
     failed = 0
-    lines = []
+    lines = ['%-7s %-40s %8s %8s  %s' % ('verdict', 'change', 'all', 'proof', 'note')]
     for path in args.changes:
         name = os.path.splitext(os.path.basename(path))[0]
         work = os.path.join(args.work, name)
         try:
-            verdict, note, seconds = prove(path, work, args.timeout)
-        except (RuntimeError, ValueError, OSError) as error:
-            verdict, note, seconds = 'FAILED', str(error), 0.0
-        lines.append('%-7s %-40s %6.1f s  %s' % (verdict, name, seconds, note))
-        print(lines[-1], flush=True)
+            with open(os.path.join(work, 'verdict')) as handle:
+                verdict, _, note = handle.readline().strip().partition(' ')
+        except OSError:
+            verdict, note = 'FAILED', 'no verdict'
+        if verdict != 'PROVED':
+            verdict = 'FAILED'
+        times = ['%6.1f s' % seconds if seconds is not None else '       -'
+                 for seconds in (read_seconds(os.path.join(work, 'seconds')),
+                                 read_seconds(os.path.join(work, 'check_seconds')))]
+        lines.append('%-7s %-40s %s %s  %s' % (verdict, name, times[0], times[1], note))
         failed += verdict != 'PROVED'
     lines.append('MUTANT PROOFS %s: %d of %d proved'
-                 % ('FAIL' if failed else 'PASS', len(args.changes) - failed, len(args.changes)))
-    print(lines[-1])
+                 % ('FAIL' if failed or not args.changes else 'PASS',
+                    len(args.changes) - failed, len(args.changes)))
+    print('\n'.join(lines))
     if args.report:
         with open(args.report, 'w') as handle:
             handle.write('\n'.join(lines) + '\n')
-    return 1 if failed else 0
+    return 1 if failed or not args.changes else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    steps = parser.add_subparsers(dest='step', required=True)
+    step = steps.add_parser('prepare', help='apply a change and list the sources of both copies')
+    step.add_argument('change')
+    step.add_argument('work')
+    step = steps.add_parser('wrap', help='write the top that masks the outputs')
+    step.add_argument('change')
+    step.add_argument('work')
+    step = steps.add_parser('report', help='collect the verdicts')
+    step.add_argument('changes', nargs='*')
+    step.add_argument('--work', required=True)
+    step.add_argument('--report')
+    args = parser.parse_args()
+    try:
+        if args.step == 'prepare':
+            prepare(args)
+        elif args.step == 'wrap':
+            wrap(args)
+        else:
+            return report(args)
+    except (RuntimeError, ValueError, OSError, KeyError) as error:
+        print('%s: %s' % (args.step, error), file=sys.stderr)
+        return 1
+    return 0
 
 
 if __name__ == '__main__':
