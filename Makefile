@@ -159,12 +159,13 @@ signoff: synth final gds
 signoff-full:
 	$(call run_signoff,full,$(SIGNOFF_ARGS))
 
-# A release is the full sign-off with the release bars, the own checks and the views with their
-# checks, from a clean checkout.
+# A release is the full sign-off with the release bars, the own checks, the views with their checks
+# and the changed units compared with release 1.1, from a clean checkout.
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory compares || status=1; \
 	exit $$status
 
 signoff-quick: synth final gds

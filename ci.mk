@@ -30,16 +30,31 @@ ci-equivalence: ci-flow
 ci-early: ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/early
 
-# unit tests of the clock gates' windows, and the changed units compared with those of release 1.1
+# unit tests of the clock gates' windows
 UNIT_TESTS = $(patsubst checks/unit/%.mk,unit-%,$(wildcard checks/unit/*.mk))
-UNIT_COMPARES = $(patsubst tools/compare/%.mk,compare-%,$(wildcard tools/compare/*.mk))
 
 ci-units:
-	@test -n "$(UNIT_TESTS)" && test -n "$(UNIT_COMPARES)" || { echo "ci-units: no unit tests or comparisons found"; exit 1; }
+	@test -n "$(UNIT_TESTS)" || { echo "ci-units: no unit tests found"; exit 1; }
+	@mkdir -p $(CI_OUT)
 	@status=0; \
-	for target in $(UNIT_TESTS) $(UNIT_COMPARES); do \
+	for target in $(UNIT_TESTS); do \
 		$(MAKE) --no-print-directory $$target > $(CI_OUT)/$$target.log 2>&1 \
 			&& echo "$$target: passed" || { echo "$$target: FAILED, log in $(CI_OUT)/$$target.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# The changed units compared with those of release 1.1 take about 20 minutes, so they run with the
+# release and not in CI.
+UNIT_COMPARES = $(patsubst tools/compare/%.mk,compare-%,$(wildcard tools/compare/*.mk))
+
+.PHONY: compares
+compares:
+	@test -n "$(UNIT_COMPARES)" || { echo "compares: no comparisons found"; exit 1; }
+	@mkdir -p $(BUILD)/compare
+	@status=0; \
+	for target in $(UNIT_COMPARES); do \
+		$(MAKE) --no-print-directory $$target > $(BUILD)/compare/$$target.log 2>&1 \
+			&& echo "$$target: passed" || { echo "$$target: FAILED, log in $(BUILD)/compare/$$target.log"; status=1; }; \
 	done; \
 	exit $$status
 
