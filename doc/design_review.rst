@@ -225,5 +225,56 @@ The signed-off release 1.1 was read once more for what its testbench does not sh
    * - T4
      - minor
      - From a two-state start in which the core's internal reset starts low, the active taps behind their closed clock gate keep their start values through the reset, and the ``registers`` run reads filter saturation flags. The hardware resets by level and the four-state reset check passes.
-     - Listed as a weakness of two-state runs. The bench cannot reach inside the block and the RTL is not changed in this work. Opening the filter groups' gates in reset, as the settings gate does, would mend it in the next implementation.
-     - run 22
+     - Listed as a weakness of two-state runs in release 1.1. In release 1.2 every clock gate opens while its domain's reset is asserted, so the active taps take their reset value from the first edge of the reset.
+     - run 22 (seen); closed by run 26, in which the same start passes on release 1.2's RTL and fails on release 1.1's
+
+Review of the release 1.2 plan
+------------------------------
+
+The power recovery section of the plan was read against the requirements and the rest of the plan before the RTL, working cases through the gated units, resets, scan, the shortest turn and the budgets, and the tests and power records of release 1.1 were read once more. The plan or the checks changed for each finding. The reading ran no flow or simulation, and the delays in P1 are estimates for the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - finding
+     - fix
+     - covered by
+   * - P1
+     - serious
+     - A blend-window enable launched from one flop reaches gates in both memory rows. With the launch flop at 2.835 ns (insertion with 5% OCV), its gated flops 0.6 ns earlier and the gate about 0.5 ns above them, the gate sees the edge about 1.3 ns before the launch, less about 0.1 ns of common path, so an enable that kept 1.0 ns at placement ends near -0.2 ns after the tree.
+     - Enable paths keep 1.5 ns of slack at placement with ideal clocks, the gates' setup checks are read again with propagated clocks, and each memory row has its own copy of the blend-window enable flop.
+     - gate enable reports of every stage from placement on (``blff.gate_enables.txt``), runs 24 and 27
+   * - P2
+     - minor
+     - A tap memory's write enable was high in most cycles while its memory enable was low, so the macro did nothing either way, and qualifying it changes only a pin level. The saving exists only in the macro's power model.
+     - Memory enable only on an access, write and read enables only in their own cycles, and the plan states that the saving rests on the macro's model. The delay memory already held its read enable low in write cycles, and now holds it low in idle cycles too.
+     - sign-off power of the macros against run 21 (run 27)
+   * - P3
+     - minor
+     - An average of 8 sinks a leaf under a fanout limit of 8 needs every leaf full, which the groups do not divide into.
+     - 8 is the limit and about 7 the expected average, and the saving is quoted at the average reached.
+     - sign-off fanout check, tree figures (runs 24 and 27)
+   * - P4
+     - minor
+     - The saving of fuller leaves was taken over release 1.1's whole tree, although changes 1 to 3 move about 1,450 flops behind gates.
+     - Change 5 derived again on the remaining tree, about 0.6 mW, and 32 to 32.5 mW expected in all.
+     - sign-off power by class against run 21 (run 27)
+   * - F1
+     - minor
+     - The mutant proofs ran in SymbiYosys, and the equivalence checker of the project had not been tried at that step.
+     - The proofs run in the equivalence checker. SymbiYosys stays only for ``offset_q`` without reset, on which the checker gave no answer once the blend gates were in, and the tools notes say so.
+     - ``make mutant-proofs`` in CI (run 26)
+   * - F2
+     - minor
+     - The steady-operation figures of run 21 came from a simulation and a power calculation outside the repository.
+     - ``make power-steady`` computes them from committed files, as estimates, on sign-off's power engine. It gives 51.5 mW for release 1.1, where run 21 gave 52.7 mW with flop internal power read too low.
+     - runs 25 and 27
+   * - F3
+     - minor
+     - The two-state start weakness T4 stayed open in release 1.1.
+     - Change 6 opens every gate in reset.
+     - run 26
+

@@ -179,6 +179,8 @@ The workload case runs 6,266 ``core_clk`` edges (47.1 us), and sign-off takes it
 
 The power of each part was estimated from a gate-level simulation of the run's netlist with the same bench and case in the simulator, cut into windows and put through a separate power calculation in the router (typical libraries, the run's SPEF). That calculation gives 34.2 mW for the whole run where sign-off gives 42.4 mW. Switching, combinational, clock and macro power agree within 1%, and the whole difference is flop internal power (13.7 against 21.9 mW) on equal pin activities, 2.93 against 5.80 uW for an idle ``core_clk`` flop. Each instance's sign-off power was therefore scaled by the ratio of its window power to its whole-run power in that calculation, so the figures below are estimates in sign-off's terms and not sign-off figures.
 
+Correction (run 25): the router's low flop internal power also bends the window ratios of the flops, and ``make power-steady``, which computes them on sign-off's power engine from committed files, gives 51.5 mW for the steady window instead of 52.7 mW. The other window figures below carry the same error of a few percent.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
