@@ -142,6 +142,7 @@ module tap_interp #(
   logic       load_first;
   logic       use_neighbour;
   logic       write_shadow;
+  logic       blend_window;
 
   always_comb begin
     reading = step_next inside {[4'd1:4'd10]};
@@ -151,6 +152,7 @@ module tap_interp #(
     load_first = step_next inside {4'd6, 4'd11};
     use_neighbour = step_next inside {4'd10, 4'd15};
     write_shadow = step_next inside {[4'd7:4'd10], [4'd12:4'd15]};
+    blend_window = step_next inside {[4'd3:4'd14]};
     case (step_next)
       4'd4, 4'd9: blend_field = 4'b1000;
       4'd5, 4'd10: blend_field = 4'b0100;
@@ -168,6 +170,8 @@ module tap_interp #(
   logic       load_first_q;
   logic       use_neighbour_q;
   logic       shadow_write_q;
+  logic       blend_window_north_q;
+  logic       blend_window_south_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -180,6 +184,8 @@ module tap_interp #(
       load_first_q <= 1'b0;
       use_neighbour_q <= 1'b0;
       shadow_write_q <= 1'b0;
+      blend_window_north_q <= 1'b0;
+      blend_window_south_q <= 1'b0;
     end else begin
       step_q <= step_next;
       reading_q <= reading;
@@ -192,6 +198,8 @@ module tap_interp #(
       load_first_q <= load_first;
       use_neighbour_q <= use_neighbour;
       shadow_write_q <= write_shadow;
+      blend_window_north_q <= blend_window;
+      blend_window_south_q <= blend_window;
     end
   end
 
@@ -248,6 +256,7 @@ module tap_interp #(
     tap_mem u_tap_mem (
       .clk     (clk),
       .rst_n   (rst_n),
+      .scan_en (scan_en),
       .enable  (enable),
       .write   (tap_we & ~reading_q),
       .addr    (reading_q ? read_addr : tap_addr[12:5]),
@@ -274,27 +283,40 @@ module tap_interp #(
   end
 
   // blend, b = floor((a_r * (32 - f) + a_r1 * f) / 32)
+  // the pipeline is clocked in steps 3 to 14 only. memories 0 to GROUPS/2 - 1
+  // stand in the north row and the others in the south row. each row's gates
+  // take the window flop of their own row, because a flop placed in one row
+  // launches too late for the early clock of a gate in the other.
   logic [GROUPS-1:0][47:0] previous_q;
   logic [GROUPS-1:0][11:0] low_q;
   logic [GROUPS-1:0][12:0] difference_q;
   logic [GROUPS-1:0][11:0] blend;
   logic [GROUPS-1:0][11:0] blend_q;
+  logic [GROUPS-1:0]       blend_clk;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_blend
+    logic               window;
     logic signed [17:0] scaled;
+
+    assign window = (g < GROUPS / 2) ? blend_window_north_q : blend_window_south_q;
+
+    clock_gate u_blend_gate (
+      .clk         (clk),
+      .enable      (window || !rst_n),
+      .test_enable (scan_en),
+      .clk_gated   (blend_clk[g])
+    );
 
     assign scaled = $signed({low_q[g], 5'd0}) + $signed(difference_q[g]) * $signed({1'b0, fraction_q});
     assign blend[g] = 12'(scaled >>> 5);
-  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      previous_q <= '0;
-      low_q <= '0;
-      difference_q <= '0;
-      blend_q <= '0;
-    end else begin
-      for (int g = 0; g < GROUPS; g++) begin
+    always_ff @(posedge blend_clk[g] or negedge rst_n) begin
+      if (!rst_n) begin
+        previous_q[g] <= '0;
+        low_q[g] <= '0;
+        difference_q[g] <= '0;
+        blend_q[g] <= '0;
+      end else begin
         if (load_previous_q) begin
           previous_q[g] <= memory_q[g];
         end else begin
@@ -313,28 +335,34 @@ module tap_interp #(
   logic [GROUPS-1:0][11:0] last_q;
   logic [GROUPS-2:0][11:0] first_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_q <= '0;
-      first_q <= '0;
-    end else begin
-      last_q <= blend_q;
-      if (load_first_q) begin
-        first_q <= blend_q[GROUPS-2:0];
-      end
-    end
-  end
-
   for (genvar g = 0; g < GROUPS; g++) begin : g_retime
     logic signed [11:0] current;
     logic signed [11:0] neighbour;
     logic signed [13:0] weighted;
+
+    always_ff @(posedge blend_clk[g] or negedge rst_n) begin
+      if (!rst_n) begin
+        last_q[g] <= '0;
+      end else begin
+        last_q[g] <= blend_q[g];
+      end
+    end
 
     assign current = last_q[g];
     if (g > 0) begin : g_inner
       assign neighbour = use_neighbour_q ? first_q[g-1] : blend_q[g];
     end else begin : g_first
       assign neighbour = use_neighbour_q ? 12'd0 : blend_q[g];
+    end
+
+    if (g < GROUPS - 1) begin : g_keep
+      always_ff @(posedge blend_clk[g] or negedge rst_n) begin
+        if (!rst_n) begin
+          first_q[g] <= '0;
+        end else if (load_first_q) begin
+          first_q[g] <= blend_q[g];
+        end
+      end
     end
 
     assign weighted = 14'(offset_q[1] ? current : neighbour) * 14'sd2

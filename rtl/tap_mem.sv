@@ -1,6 +1,7 @@
 module tap_mem (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -14,8 +15,8 @@ module tap_mem (
   RM_IHPSG13_1P_256x48_c2_bm_bist u_ram (
     .A_CLK       (clk),
     .A_MEN       (enable),
-    .A_WEN       (write),
-    .A_REN       (~write),
+    .A_WEN       (enable & write),
+    .A_REN       (enable & ~write),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
@@ -31,8 +32,28 @@ module tap_mem (
     .A_BIST_BM   (48'd0)
   );
 
-  // output register at the macro pins, nothing in front of it
+  // A_DOUT changes only on a read, so the output register is clocked only in
+  // the cycle after one
+  logic read_q;
+  logic read_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= enable & ~write;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_q || !rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (read_clk)
+  );
+
+  // output register at the macro pins, nothing in front of it
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata_q <= '0;
     end else begin

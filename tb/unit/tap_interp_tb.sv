@@ -51,6 +51,7 @@ module tap_interp_tb;
   ) u_interp (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .tm_rev       (tm_rev),
     .tm_ramp      (tm_ramp),
     .slice_load   (slice_load),
@@ -98,6 +99,7 @@ module tap_interp_tb;
   ) u_sum (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .slice_load   (slice_load),
     .turn_start   (turn_start),
     .partial0     (partial0),
