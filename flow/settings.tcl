@@ -157,10 +157,10 @@ set HOLD_SLACK_MARGIN 0.1
 set MAX_HOLD_BUFFER_PERCENT 30
 
 # global route
-# Metal2 is kept sparse because crowding it slows detailed routing most. At 0.65 the channel east
-# of the delay memory, which takes the wires to the drive and DAC pins beside it, overflowed by two
-# to three tracks in release 1.2, and 0.5 leaves none.
-set GRT_LAYER_ADJUSTMENTS {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 is kept sparse because crowding it slows detailed routing most. The channel east of the
+# delay memory takes the wires to the drive and DAC pins beside it, and overflowed there by two to
+# three tracks at 0.65 and by one at 0.5 in release 1.2, so Metal2 keeps 0.4.
+set GRT_LAYER_ADJUSTMENTS {Metal2 0.4 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set GRT_CONGESTION_ITERATIONS 50
 # Five percent of the core clock period, the placed miss that the plan allows before routing.
 set ROUTE_START_SETUP_MISS 0.376
