@@ -10,8 +10,9 @@ set block [ord::get_db_block]
 set memories {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        lappend memories $inst
-        [$inst findITerm $MEMORY_CLOCK_PIN] disconnect
+        set clock_pin [$inst findITerm $MEMORY_CLOCK_PIN]
+        lappend memories [list $inst [[$clock_pin getNet] getName]]
+        $clock_pin disconnect
     }
 }
 
@@ -85,12 +86,24 @@ proc center {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc nearest_free_leaves {memory} {
+# the net at the root of a leaf's tree, above its buffers
+proc tree_root {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] ni $::CTS_BUFFERS} {
+            break
+        }
+        set net [[$inst findITerm $::CLOCK_BUFFER_INPUT_PIN] getNet]
+    }
+    return [$net getName]
+}
+
+proc nearest_free_leaves {memory root} {
     lassign [center [[$memory findITerm $::MEMORY_CLOCK_PIN] getBBox]] x y
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {
         if {![string match clknet_leaf_* [$net getName]] || [ungated_net $net] ne $net
-            || [load_count $net] >= $::CLOCK_FANOUT} {
+            || [load_count $net] >= $::CLOCK_FANOUT || [tree_root $net] ne $root} {
             continue
         }
         set driver [$net getFirstOutput]
@@ -103,10 +116,11 @@ proc nearest_free_leaves {memory} {
     return [lmap entry [lsort -real -index 0 $leaves] {lindex $entry 1}]
 }
 
-foreach memory $memories {
+foreach entry $memories {
+    lassign $entry memory root
     set leaves [output_register_leaves $memory]
     if {![llength $leaves]} {
-        set leaves [lrange [nearest_free_leaves $memory] 0 0]
+        set leaves [lrange [nearest_free_leaves $memory $root] 0 0]
     }
     if {![llength $leaves]} {
         error "no free ungated leaf found for [$memory getName]"
@@ -116,6 +130,9 @@ foreach memory $memories {
         error "every leaf of the output registers of [$memory getName] has $CLOCK_FANOUT loads"
     }
     [$memory findITerm $MEMORY_CLOCK_PIN] connect $best
+    if {[tree_root $best] ne $root} {
+        error "[$memory getName] was clocked by $root and its leaf [$best getName] is not"
+    }
     puts "cts memory clock [$memory getName] [$best getName] [load_count $best]"
 }
 global_connect
