@@ -80,12 +80,12 @@ Small clusters cost leaves, since a cluster of 11 to 14 registers needs two half
 Global route
 ------------
 
-The interim RTL overflowed by 2 to 3 tracks in the channel east of the core, between x 1,908 and 1,921 um, beside the delay memory, where the wires to the drive and DAC pins pass it. The memory stands flush with the core's east edge, so those wires run in the 20 um channel to the die edge. A capacity adjustment on that channel alone made it worse (29 tracks), and was dropped. Metal2's adjustment of 0.65, which keeps it sparse for the detailed router, was lowered to 0.5: the global route then left no overflow, with setup +0.469 ns at the slow corner, and detailed routing took 20 s with no violation.
+The interim RTL overflowed by 2 to 3 tracks in the channel east of the core, between x 1,908 and 1,921 um, beside the delay memory, where the wires to the drive and DAC pins pass it. The memory stands flush with the core's east edge, so those wires run in the 20 um channel to the die edge. A capacity adjustment on that channel alone made it worse (29 tracks), and was dropped. Metal2's adjustment of 0.65, which keeps it sparse for the detailed router, was lowered to 0.5: the global route then left no overflow, with setup +0.469 ns at the slow corner, and detailed routing took 20 s with no violation. The final RTL still overflowed by one track at 0.5 (x 1,900.8 to 1,908 um, y 547 um). Metal2 at 0.4 and, separately, Metal4 at 0.05 both left none with the same setup slack, and Metal2 at 0.4 was taken.
 
 Memory clocks
 -------------
 
-A memory's clock pin joined the leaf of its output registers after the tree was built. Those registers now stand behind a gate, so the pin first took the leaf that feeds the gate. The full sign-off of the interim RTL (below) then passed, but the own clock tree check failed: at the slow corner the memories saw the edge at 1.226 to 1.274 ns and the flops at 1.716 to 1.846 ns, 0.621 ns of skew against 0.6. Each memory now takes the nearest ungated leaf of other registers with a free load, which the tree balances with the rest.
+A memory's clock pin joined the leaf of its output registers after the tree was built. Those registers now stand behind a gate, so the pin first took the leaf that feeds the gate. The full sign-off of the interim RTL (below) then passed, but the own clock tree check failed: at the slow corner the memories saw the edge at 1.226 to 1.274 ns and the flops at 1.716 to 1.846 ns, 0.621 ns of skew against 0.6. Each memory now takes the nearest ungated leaf of other registers with a free load, which the tree balances with the rest. The first version of that rule took the nearest leaf of any clock, and tap memory 0 landed on a ``cfg_clk`` leaf. The next sign-off found it at once: 285 unlisted crossings into that memory, the macro's clock pin unlike the RTL's in the equivalence checks, and a final netlist that failed the bench from cycle 438. The rule now takes only leaves of the memory's own tree and stops the stage otherwise.
 
 Sign-off of the interim RTL
 ---------------------------
