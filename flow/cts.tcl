@@ -98,12 +98,30 @@ proc tree_root {net} {
     return [$net getName]
 }
 
+# A leaf that feeds clock gates stands a level above the registers, so only leaves whose loads are
+# all register clock pins can lend a memory their arrival.
+proc register_leaf {net} {
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] in $::CLOCK_GATE_MASTERS || [$master getName] in $::CTS_BUFFERS
+            || [[$iterm getMTerm] getName] ne $::FLOP_CLOCK_PIN} {
+            return 0
+        }
+        incr registers
+    }
+    return [expr {$registers > 0}]
+}
+
 proc nearest_free_leaves {memory root} {
     lassign [center [[$memory findITerm $::MEMORY_CLOCK_PIN] getBBox]] x y
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {
         if {![string match clknet_leaf_* [$net getName]] || [ungated_net $net] ne $net
-            || [load_count $net] >= $::CLOCK_FANOUT || [tree_root $net] ne $root} {
+            || [load_count $net] >= $::CLOCK_FANOUT || [tree_root $net] ne $root || ![register_leaf $net]} {
             continue
         }
         set driver [$net getFirstOutput]
