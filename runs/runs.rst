@@ -175,3 +175,30 @@ Runs
      - 0
      - 0
      - 596,974 cells, 474,588 macros, 48.5%
+   * - 24 flow of release 1.2
+     - 1d760ed to c03e3e4
+     - full flow on interim and final RTL, sign-off on the interim RTL (26 passed, mutants, rtl and record failed)
+     - +0.505 (slow, interim)
+     - 0
+     - +0.070 (fast, interim)
+     - 0 at Metal2 0.4
+     - 0
+     - 606,540 cells (interim), 474,588 macros
+   * - 25 steady power from committed files
+     - 77f7189
+     - make power-steady on release 1.1
+     -
+     -
+     -
+     -
+     -
+     - 51.5 mW steady (estimate) against 42.4 mW whole run
+   * - 26 function of release 1.2
+     - e36b289 to e2d3d29
+     - unit comparisons, unit tests, T4, mutant proofs, seven draws
+     -
+     -
+     -
+     -
+     -
+     - every draw meets both bars; tap_interp's gated windows unproved
