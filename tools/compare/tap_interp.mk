@@ -26,9 +26,13 @@ TAP_INTERP_COMPARE_GOLDEN_open = $(TAP_INTERP_COMPARE_JOBS)/memories.sv $(TAP_IN
 TAP_INTERP_COMPARE_CHANGED_open = $(TAP_INTERP_COMPARE_JOBS)/memories.sv rtl/clock_gate.sv \
 	$(TAP_INTERP_COMPARE_RTL)/tap_mem.sv $(TAP_INTERP_COMPARE_RTL)/tap_interp.sv $(TAP_INTERP_COMPARE_JOBS)/compare.sv
 
-# k-induction depth in solver steps, two to a clock cycle, so 20 cycles; a pass takes 16
-TAP_INTERP_COMPARE_DEPTH ?= 40
-TAP_INTERP_COMPARE_PROOF_S ?= 1800
+# Solver steps, two to a clock cycle. The induction closes at 4 cycles on the step invariants of
+# the harness. A failed proof is run again from reset for 24 cycles, which reach the last shadow
+# write of the first turn, so that it leaves a counterexample from reset.
+TAP_INTERP_COMPARE_DEPTH ?= 8
+TAP_INTERP_COMPARE_PROOF_S ?= 900
+TAP_INTERP_COMPARE_REACH ?= 48
+TAP_INTERP_COMPARE_REACH_S ?= 1800
 
 # eqcheck keeps more threads busy than its job asks for, so a list of processors can hold it to them
 TAP_INTERP_COMPARE_CPUS ?=
@@ -53,17 +57,26 @@ define tap_interp_compare_part
 		$(TAP_INTERP_COMPARE_DIR)/$(1)/eqcheck.out | sed 's/^.*Verdict: //')" | tee $(TAP_INTERP_COMPARE_DIR)/$(1)/verdict.txt
 endef
 
-# The gates part in its own folder. sby runs the base case and the induction side by side, two
-# threads, and a time-out or any status but PASS fails.
+# The gates part in its own folder. The proof runs the base case and the induction side by side,
+# two threads, and a time-out or any status but PASS fails. A failed induction leaves no trace from
+# reset, so then the run from reset looks for one, on one thread.
 define tap_interp_compare_gates
 	mkdir -p $(TAP_INTERP_COMPARE_DIR)/gates
-	sed -e 's|@DEPTH@|$(TAP_INTERP_COMPARE_DEPTH)|' -e 's|@JOBS@|$(abspath $(TAP_INTERP_COMPARE_JOBS))|' \
-		-e 's|@RTL@|$(abspath $(TAP_INTERP_COMPARE_RTL))|' -e 's|@ROOT@|$(CURDIR)|' \
-		$(TAP_INTERP_COMPARE_JOBS)/gates.sby > $(TAP_INTERP_COMPARE_DIR)/gates/gates.sby
+	sed -e 's|@DEPTH@|$(TAP_INTERP_COMPARE_DEPTH)|' -e 's|@REACH@|$(TAP_INTERP_COMPARE_REACH)|' \
+		-e 's|@JOBS@|$(abspath $(TAP_INTERP_COMPARE_JOBS))|' -e 's|@RTL@|$(abspath $(TAP_INTERP_COMPARE_RTL))|' \
+		-e 's|@ROOT@|$(CURDIR)|' $(TAP_INTERP_COMPARE_JOBS)/gates.sby > $(TAP_INTERP_COMPARE_DIR)/gates/gates.sby
 	cd $(TAP_INTERP_COMPARE_DIR)/gates && { start=$$(date +%s); \
-		$(TAP_INTERP_COMPARE_PIN) timeout $(TAP_INTERP_COMPARE_PROOF_S) sby -f gates.sby > sby.out 2>&1; \
-		echo "$$?" > exit.txt; status=$$(grep -o 'DONE ([A-Z]*' sby.out | sed 's/DONE (//'); \
-		echo "gates: exit $$(cat exit.txt), $${status:-no answer}, $$(( $$(date +%s) - start )) s" > verdict.txt; }
+		$(TAP_INTERP_COMPARE_PIN) timeout $(TAP_INTERP_COMPARE_PROOF_S) sby -f gates.sby prove > prove.out 2>&1; \
+		echo "$$?" > exit.txt; status=$$(grep -o 'DONE ([A-Z]*' prove.out | sed 's/DONE (//'); \
+		if [ "$$status" = FAIL ]; then reach="counterexample from reset in gates_prove/engine_0/trace.vcd"; \
+		elif [ "$$status" != PASS ]; then \
+			$(TAP_INTERP_COMPARE_PIN) timeout $(TAP_INTERP_COMPARE_REACH_S) sby -f gates.sby reach > reach.out 2>&1; \
+			reach=$$(grep -o 'DONE ([A-Z]*' reach.out | sed 's/DONE (//'); \
+			if [ "$$reach" = FAIL ]; then reach="counterexample from reset in gates_reach/engine_0/trace.vcd"; \
+			else reach="no counterexample from reset ($${reach:-no answer})"; fi; \
+		fi; \
+		echo "gates: exit $$(cat exit.txt), $${status:-no answer}$${reach:+, $$reach}, $$(( $$(date +%s) - start )) s" \
+			> verdict.txt; }
 	@cat $(TAP_INTERP_COMPARE_DIR)/gates/verdict.txt
 endef
 

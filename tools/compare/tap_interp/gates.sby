@@ -1,6 +1,12 @@
+[tasks]
+prove
+reach
+
 [options]
-mode prove
-depth @DEPTH@
+prove: mode prove
+prove: depth @DEPTH@
+reach: mode bmc
+reach: depth @REACH@
 multiclock on
 
 [engines]
@@ -9,7 +15,8 @@ smtbmc yices
 [script]
 read_verilog -formal -sv gates_models.sv
 read_slang clock_gate.sv tap_mem.sv tap_interp.sv compare.sv
-read_verilog -formal -sv gates.sv
+prove: read_verilog -formal -sv gates.sv
+reach: read_verilog -formal -sv -DREACH gates.sv
 hierarchy -top tap_interp_gates
 proc
 flatten
@@ -103,6 +110,54 @@ connect -nounset -set control_gated[93] \u_gated.u_unit.g_memory[2].u_tap_mem.re
 connect -nounset -set control_gated[94] \u_gated.u_unit.g_memory[3].u_tap_mem.read_q
 connect -nounset -set control_gated[95] \u_gated.u_unit.g_memory[4].u_tap_mem.read_q
 connect -nounset -set control_gated[96] \u_gated.u_unit.g_memory[5].u_tap_mem.read_q
+connect -nounset -set pipeline_open[287:0] \u_open.u_unit.previous_q
+connect -nounset -set pipeline_open[359:288] \u_open.u_unit.low_q
+connect -nounset -set pipeline_open[437:360] \u_open.u_unit.difference_q
+connect -nounset -set pipeline_open[509:438] \u_open.u_unit.blend_q
+connect -nounset -set pipeline_open[581:510] \u_open.u_unit.last_q
+connect -nounset -set pipeline_open[641:582] \u_open.u_unit.first_q
+connect -nounset -set pipeline_open[929:642] \u_open.u_unit.memory_q
+connect -nounset -set pipeline_open[941:930] \u_open.u_unit.tap_rdata_q
+connect -nounset -set pipeline_gated[287:0] \u_gated.u_unit.previous_q
+connect -nounset -set pipeline_gated[359:288] \u_gated.u_unit.low_q
+connect -nounset -set pipeline_gated[437:360] \u_gated.u_unit.difference_q
+connect -nounset -set pipeline_gated[509:438] \u_gated.u_unit.blend_q
+connect -nounset -set pipeline_gated[581:510] \u_gated.u_unit.last_q
+connect -nounset -set pipeline_gated[641:582] \u_gated.u_unit.first_q
+connect -nounset -set pipeline_gated[929:642] \u_gated.u_unit.memory_q
+connect -nounset -set pipeline_gated[941:930] \u_gated.u_unit.tap_rdata_q
+connect -nounset -set words[47:0] \u_open.u_unit.g_memory[0].u_tap_mem.u_ram.word
+connect -nounset -set words[95:48] \u_open.u_unit.g_memory[1].u_tap_mem.u_ram.word
+connect -nounset -set words[143:96] \u_open.u_unit.g_memory[2].u_tap_mem.u_ram.word
+connect -nounset -set words[191:144] \u_open.u_unit.g_memory[3].u_tap_mem.u_ram.word
+connect -nounset -set words[239:192] \u_open.u_unit.g_memory[4].u_tap_mem.u_ram.word
+connect -nounset -set words[287:240] \u_open.u_unit.g_memory[5].u_tap_mem.u_ram.word
+cd tap_interp_gates
+connect -nounset -set scaled_open[17:0] \u_open.u_unit.g_blend[0].scaled
+connect -nounset -set scaled_open[35:18] \u_open.u_unit.g_blend[1].scaled
+connect -nounset -set scaled_open[53:36] \u_open.u_unit.g_blend[2].scaled
+connect -nounset -set scaled_open[71:54] \u_open.u_unit.g_blend[3].scaled
+connect -nounset -set scaled_open[89:72] \u_open.u_unit.g_blend[4].scaled
+connect -nounset -set scaled_open[107:90] \u_open.u_unit.g_blend[5].scaled
+rename -enumerate -pattern gated_scaled_0_% w:u_gated.u_unit.g_blend[0].scaled %ci1 c:* %i
+connect -port gated_scaled_0_0 Y scaled_gated_own[17:0]
+connect -nounset -set \u_gated.u_unit.g_blend[0].scaled scaled_gated[17:0]
+rename -enumerate -pattern gated_scaled_1_% w:u_gated.u_unit.g_blend[1].scaled %ci1 c:* %i
+connect -port gated_scaled_1_0 Y scaled_gated_own[35:18]
+connect -nounset -set \u_gated.u_unit.g_blend[1].scaled scaled_gated[35:18]
+rename -enumerate -pattern gated_scaled_2_% w:u_gated.u_unit.g_blend[2].scaled %ci1 c:* %i
+connect -port gated_scaled_2_0 Y scaled_gated_own[53:36]
+connect -nounset -set \u_gated.u_unit.g_blend[2].scaled scaled_gated[53:36]
+rename -enumerate -pattern gated_scaled_3_% w:u_gated.u_unit.g_blend[3].scaled %ci1 c:* %i
+connect -port gated_scaled_3_0 Y scaled_gated_own[71:54]
+connect -nounset -set \u_gated.u_unit.g_blend[3].scaled scaled_gated[71:54]
+rename -enumerate -pattern gated_scaled_4_% w:u_gated.u_unit.g_blend[4].scaled %ci1 c:* %i
+connect -port gated_scaled_4_0 Y scaled_gated_own[89:72]
+connect -nounset -set \u_gated.u_unit.g_blend[4].scaled scaled_gated[89:72]
+rename -enumerate -pattern gated_scaled_5_% w:u_gated.u_unit.g_blend[5].scaled %ci1 c:* %i
+connect -port gated_scaled_5_0 Y scaled_gated_own[107:90]
+connect -nounset -set \u_gated.u_unit.g_blend[5].scaled scaled_gated[107:90]
+cd
 setundef -undriven -anyseq
 memory_map -rom-only
 opt
