@@ -231,7 +231,7 @@ The signed-off release 1.1 was read once more for what its testbench does not sh
 Review of the release 1.2 plan
 ------------------------------
 
-The power recovery section of the plan was read against the requirements and the rest of the plan before the RTL, working cases through the gated units, resets, scan, the shortest turn and the budgets, and the tests and power records of release 1.1 were read once more. The plan or the checks changed for each finding. The reading ran no flow or simulation, and the delays in P1 are estimates for the slow corner.
+The power recovery section of the plan was read against the requirements and the rest of the plan before the RTL, working cases through the gated units, resets, scan, the shortest turn and the budgets, and the tests and power records of release 1.1 were read once more. The plan or the checks changed for each finding. The reading ran no flow or simulation, and the delays in P1 are estimates for the slow corner. F4 came later, from the comparisons of the changed units.
 
 .. list-table::
    :header-rows: 1
@@ -277,4 +277,9 @@ The power recovery section of the plan was read against the requirements and the
      - The two-state start weakness T4 stayed open in release 1.1.
      - Change 6 opens every gate in reset.
      - run 26
+   * - F4
+     - minor
+     - The comparison of the gated interpolator with release 1.1 gave no answer in the equivalence checker, nor in a k-induction of its gated copy against its open copy, which stalled where two copies of each blend multiplier first meet different registers.
+     - The unit with every gate open is proved equivalent to release 1.1, and the gated unit is proved equal to it by k-induction with every blend and memory output register asserted equal in its window and the blend sum shared where its operands are equal.
+     - ``make compare-tap_interp`` (run 26)
 

@@ -11,7 +11,7 @@ Views
    :widths: 16 34 50
 
    * - view
-     - file in ``build/eco/views``
+     - file in ``build/views``
      - use
    * - GDS
      - ``blff.gds``
@@ -32,7 +32,7 @@ Views
      - ``blff_pins.txt``
      - pins by side and offset
 
-The views of release 1.1 are written from its routed database, the layout of release 1.0 with the saturation-flag ECO. The design is flat, with no hardened partition inside, so flat timing across a hierarchy does not apply to the block itself. The chip times the block from its Liberty views or flat from its netlist and SPEF.
+The views of release 1.2 are written from its routed database, a full implementation from its RTL on the floorplan of release 1.1. The design is flat, with no hardened partition inside, so flat timing across a hierarchy does not apply to the block itself. The chip times the block from its Liberty views or flat from its netlist and SPEF.
 
 Clocks and timing block
 -----------------------
@@ -82,7 +82,7 @@ In ``test_mode`` every clock input takes ``test_clk`` and every reset synchroniz
 Building the views
 ------------------
 
-``make views`` writes every file of the views table from the final database of release 1.1, ``build/eco/final/blff.odb``, and first rebuilds release 1.0 and runs the ECO and the GDS stream where they are out of date. On a routed database it takes about a minute, a third of it for the GDS. The logs are kept in ``build/eco/views/log``. ``make views VIEW_RESULTS=build`` writes the same views of the full flow's layout instead.
+``make views`` writes every file of the views table from the final database, ``build/final/blff.odb``, and first runs the flow and the GDS stream where they are out of date. On a routed database it takes about a minute, a third of it for the GDS. The logs are kept in ``build/views/log``.
 
 The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole outline, so the chip reaches the block only at its pins and crosses it on TopMetal2. The signal pins carry their antenna areas.
 
@@ -98,18 +98,18 @@ The view constraints are the block's own constraints as sign-off reads them, wit
      - slow
      - fast
    * - ``core_clk``
-     - 1.541 ns
-     - 0.653 ns
+     - 1.603 ns
+     - 0.694 ns
    * - ``cfg_clk``
-     - 1.088 ns
+     - 1.020 ns
      - 0.445 ns
    * - ``test_clk``
-     - 2.317 ns
-     - 0.894 ns
+     - 2.300 ns
+     - 0.926 ns
 
 The constraints use the SDC commands and Tcl's ``set``, ``list`` and ``foreach`` only.
 
-The timing models describe the functional mode. They are written from a copy of ``blff_func.sdc`` without its ``set_driving_cell`` line (``build/eco/views_work/blff_func_model.sdc``), because a driving cell on a clock port would be counted into every arc. Each model comes from a session that holds its own corner and SPEF alone. ``test_clk``, ``test_mode``, ``scan_en`` and ``scan_in`` have no arcs, since the functional mode holds them, so the chip must time the shift mode flat from the netlist, the SPEF and ``blff_shift.sdc``.
+The timing models describe the functional mode. They are written from a copy of ``blff_func.sdc`` without its ``set_driving_cell`` line (``build/views_work/blff_func_model.sdc``), because a driving cell on a clock port would be counted into every arc. Each model comes from a session that holds its own corner and SPEF alone. ``test_clk``, ``test_mode``, ``scan_en`` and ``scan_in`` have no arcs, since the functional mode holds them, so the chip must time the shift mode flat from the netlist, the SPEF and ``blff_shift.sdc``.
 
 Model figures of release 1.0 (run 18), at the least input slew and output load. Release 1.1 moves some of them by the amounts in the last section.
 
@@ -140,12 +140,12 @@ Note that the inputs need hold after the clock edge at the pin, because the bloc
 
 The setup and hold arcs and the minimum periods already contain the block's 5% derates, and the minimum periods its setup uncertainty as well. The clock-to-output arcs contain no derate, so the chip's own derate applies to them once. The chip must not derate the model's timing checks again (``-cell_check``), and a chip that uses other derates gets the block's inside the checks regardless. Clock uncertainty is in no arc, so the chip's counts once.
 
-Each minimum period comes from the register-to-register paths of its clock, timed flat with ideal clocks. At the slow corner the worst ``core_clk`` path, from ``g_fir[2].u_fir_group.cycle_q[1]`` to ``g_fir[2].u_fir_group.sum0_q[29]``, has 0.708 ns of setup slack at the signed-off period of 7.518 ns, which gives the 6.81 ns of the table. The timer marks the minimum periods of ``core_clk``, ``rx_clk0`` to ``rx_clk2`` and ``cfg_clk`` as a guess, because these clocks open latches. The latches are the ten scan lockup latches: ``scan_lockup_0_1`` opens on ``core_clk``, ``scan_lockup_0_2`` to ``scan_lockup_0_4`` on ``rx_clk0`` to ``rx_clk2``, and ``scan_lockup_0_0`` and ``scan_lockup_1_0`` to ``scan_lockup_5_0`` on ``cfg_clk``. Each passes a flop's output to a scan data input only. With timing through them turned off, every minimum period at both corners is the same to the last printed digit, 1 fs (``build/eco/views/log/models_flat_CORNER_view.log``, run 20), so no latch sets one. The block is signed off by its setup slack at 7.518 ns with propagated clocks, +0.965 ns at the slow corner.
+Each minimum period comes from the register-to-register paths of its clock, timed flat with ideal clocks. At the slow corner the worst ``core_clk`` path, from ``g_fir[2].u_fir_group.cycle_q[1]`` to ``g_fir[2].u_fir_group.sum0_q[29]``, has 0.708 ns of setup slack at the signed-off period of 7.518 ns, which gives the 6.81 ns of the table. The timer marks the minimum periods of ``core_clk``, ``rx_clk0`` to ``rx_clk2`` and ``cfg_clk`` as a guess, because these clocks open latches. The latches are the ten scan lockup latches: ``scan_lockup_0_1`` opens on ``core_clk``, ``scan_lockup_0_2`` to ``scan_lockup_0_4`` on ``rx_clk0`` to ``rx_clk2``, and ``scan_lockup_0_0`` and ``scan_lockup_1_0`` to ``scan_lockup_5_0`` on ``cfg_clk``. Each passes a flop's output to a scan data input only. With timing through them turned off, every minimum period at both corners is the same to the last printed digit, 1 fs (``build/views/log/models_flat_CORNER_view.log``, run 20), so no latch sets one. The block is signed off by its setup slack at 7.518 ns with propagated clocks, +0.965 ns at the slow corner.
 
 Models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` compares every arc of each model with flat timing. At each corner the routed netlist is timed with that corner's SPEF, and the model in a wrapper with the same ports, both from the same constraints and each corner in a session of its own. Port delays count from the clock port on both sides, because the reference register does not exist in the model. Outputs are compared by arrival, inputs by the slack of the worst path from the port and clocks by the minimum period, rise and fall, late and early, 1,690 figures a corner. The tables below give the largest difference, model less flat, for the view constraints (``build/eco/views/log/models_CORNER_view.rpt``) and for the constraints that the models were written from, without input drivers (``models_CORNER_written.rpt``). They come from run 18, and release 1.1 gave the same figures in run 20.
+``make views`` compares every arc of each model with flat timing. At each corner the routed netlist is timed with that corner's SPEF, and the model in a wrapper with the same ports, both from the same constraints and each corner in a session of its own. Port delays count from the clock port on both sides, because the reference register does not exist in the model. Outputs are compared by arrival, inputs by the slack of the worst path from the port and clocks by the minimum period, rise and fall, late and early, 1,690 figures a corner. The tables below give the largest difference, model less flat, for the view constraints (``build/views/log/models_CORNER_view.rpt``) and for the constraints that the models were written from, without input drivers (``models_CORNER_written.rpt``). They come from run 18, and release 1.1 gave the same figures in run 20.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +221,7 @@ Pin order
 Check
 ~~~~~
 
-The last step of ``make views`` compares the views with the netlist's ports and the die and fails on any difference. Its report, ``build/eco/views/log/check_views.rpt``, ends in ``VIEWS PASS`` or ``VIEWS FAIL``.
+The last step of ``make views`` compares the views with the netlist's ports and the die and fails on any difference. Its report, ``build/views/log/check_views.rpt``, ends in ``VIEWS PASS`` or ``VIEWS FAIL``.
 
 .. list-table::
    :header-rows: 1
@@ -238,18 +238,62 @@ The last step of ``make views`` compares the views with the netlist's ports and 
    * - SDC, each mode
      - read in a Tcl interpreter that holds only the SDC commands and Tcl's safe commands, so that a ``source``, a file access or a procedure of any tool fails, and no name of a file or path in the text; every port, pin, clock and library cell that it names is in the netlist or defined before use
    * - SPEF, each corner
-     - capacitance unit without a factor, the same nets as the nominal extraction, and the total capacitance of the nets and of the elements within 0.1% of the nominal total times 1.12 (slow) or 0.88 (fast), in ``build/eco/views/log/check_spef.rpt``
+     - capacitance unit without a factor, the same nets as the nominal extraction, and the total capacitance of the nets and of the elements within 0.1% of the nominal total times 1.12 (slow) or 0.88 (fast), in ``build/views/log/check_spef.rpt``
    * - pin order
      - every port bit once, on the LEF's layer
 
-Changes since release 1.0
--------------------------
+Changes in release 1.2
+----------------------
+
+Release 1.2 takes less power and keeps the function, ports, registers, outline, pins and pin order of release 1.1. ``make views`` compares the LEF's outline and pins and the pin order with those of release 1.1 (``reference/release_1_1``), and they are equal (run 27). The obstructions and the pins' antenna figures of the LEF follow the new routing.
+
+The block takes 31.6 mW on the workload run at the typical corner, against 42.4 mW in release 1.1, and about 38.8 mW in steady operation at the workload's turn length (an estimate, against 51.5 mW). 71 clock gates, and 30 copies of them that the layout added by cluster, now stand before 3,262 of the 5,202 flops, against 1,558 behind 19 gates in release 1.1. A gated flop is clocked only in the cycles in which it takes data, and every gate is open while its domain's reset is asserted and in shift mode. The SRAMs' memory, write and read enables are high only in the cycles of an access.
+
+The clock trees are new, with up to 8 sinks a leaf (6.3 on average for ``core_clk``, 4.5 in release 1.1), and each memory's clock pin joins a leaf of ungated registers, since its output register now stands behind a gate. The mean clock arrivals of the view constraints above moved with them (release 1.1: ``core_clk`` 1.541 and 0.653 ns, ``cfg_clk`` 1.088 and 0.445 ns, ``test_clk`` 2.317 and 0.894 ns), and so did nearly every arc of the models: ``make views`` lists 1,677 of 1,690 arcs at the slow corner and 1,679 at the fast one that moved by more than 1 ps against release 1.1's models (``build/views/log/model_changes_CORNER.rpt``, run 27). The largest moves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - ports and arcs
+     - moved
+     - largest, slow
+     - largest, fast
+   * - setup of ``reg_req``
+     - 2
+     - +1,199.8 ps
+     - +516.0 ps
+   * - clock to ``reg_rdata``
+     - 64
+     - +669.7 ps
+     - +315.3 ps
+   * - setup and hold of ``rx_data0`` to ``rx_data3``
+     - 128
+     - -501.6 to +502.4 ps
+     - -218.7 to +219.7 ps
+   * - setup and hold of ``reg_addr`` and ``tm_ramp``
+     - 112
+     - -411.7 to +379.5 ps
+     - -119.3 to +117.3 ps
+   * - clock to ``mon_out`` and ``dac*_out``, setup and hold of ``mon_in``
+     - 1,140
+     - +260.2 ps
+     - +115.1 ps
+   * - minimum period of ``cfg_clk`` and ``rx_clk0``
+     - 2
+     - -558.7 ps
+     - -272.4 ps
+
+Every port still meets its budget of the specification at both corners in sign-off (run 27), and the models agree with flat timing as before: within 10 ps as written, and within 10 ps under the view constraints but for 28 arcs at the slow corner and 10 at the fast one within their allowance on the register port.
+
+Changes in release 1.1
+----------------------
 
 Release 1.1 adds bits 11 to 8 of ``FLAGS`` (0x0006): a clipped output sample of channel c sets bit 8 + c, and a saturated filter result of channel c sets bit 10 + c. They are sticky, cleared by a write of one and by the core reset, like bits 7 to 0 (interface specification, Registers). Bits 15 to 12 still read zero. Software that clears all flags with a write of 0x00FF leaves the new bits set, and should write 0x0FFF.
 
 No port, pin, outline or supply pin changed. ``make views`` compares the LEF of release 1.1 with that of release 1.0, written again from the release 1.0 layout, and they are equal (MD5 468e0119, run 20).
 
-The models moved where the ECO loads the clock tree and where its wires pass. The new flops join eight ``core_clk`` leaves, and the new wires in the north pass near the register port and the root of ``cfg_clk``. ``make views`` writes the release 1.0 models again and lists every arc that moved by more than 1 ps (``build/eco/views/log/model_changes_CORNER.rpt``, run 20). Other arcs are unchanged.
+The models moved where the ECO loads the clock tree and where its wires pass. The new flops join eight ``core_clk`` leaves, and the new wires in the north pass near the register port and the root of ``cfg_clk``. ``make views`` writes the release 1.0 models again and lists every arc that moved by more than 1 ps (``build/views/log/model_changes_CORNER.rpt``, run 20). Other arcs are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -296,5 +340,5 @@ The models moved where the ECO loads the clock tree and where its wires pass. Th
      - 29 of 1,690
      -
 
-The minimum periods and the agreement of the models with flat timing did not change.
+The minimum periods and the agreement of the models with flat timing did not change in release 1.1.
 

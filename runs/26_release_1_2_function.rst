@@ -1,7 +1,7 @@
 Function of release 1.2
 =======================
 
-The RTL of release 1.2 (commits de06717, 81278a4 and e36b289) adds 71 clock gates and 9 enable flops to release 1.1 and changes nothing at the ports or registers. The locked testbench, its cases and the reference model are those of release 1.1. This record gives the checks of the function: the locked bench and coverage, the changed units against release 1.1, the unit tests of the gates' windows, the two-state start weakness T4, the mutant proofs and seven mutant draws with their survivors.
+The RTL of release 1.2 (commits de06717, 81278a4 and e36b289, with the comparisons of commits 3a55ebd, bc19e94 and fa11c72) adds 71 clock gates and 9 enable flops to release 1.1 and changes nothing at the ports or registers. The locked testbench, its cases and the reference model are those of release 1.1. This record gives the checks of the function: the locked bench and coverage, the changed units against release 1.1, the unit tests of the gates' windows, the two-state start weakness T4, the mutant proofs and seven mutant draws with their survivors.
 
 Locked testbench and coverage
 -----------------------------
@@ -46,13 +46,13 @@ Each changed unit is compared with its release 1.1 version (commit 21a0b6c) from
      - equivalent
      - 29 s
    * - ``tap_interp``, gated, against itself with every gate open
-     - the same outputs, the memory accesses and every register outside the blend pipeline
-     - no answer
-     - 600 to 1,800 s
+     - the same outputs, the memory accesses, every register outside the blend pipeline, and each blend and memory output register in its window
+     - equal (k-induction)
+     - 54 s
 
 The equivalence checker reads word-level cells only in its first design, so where both designs need them, each release is synthesized and proved equal to its own RTL first, and the two netlists are then compared. The reset term in the gates' enables needed ``clears: at_edge`` for ``turn_corr`` and ``race: hold`` for ``fir_group``, so the asynchronous reset's timing is not checked at unit level. ``lane_rx`` leaves out the entries not written since the last reset, where release 1.1 held older contents and release 1.2 holds the zero loaded in reset.
 
-The last row stays open. In functional mode the interpolator was compared with release 1.1 directly (no relation between the registers found after 770 and 845 s), with itself with the gates open in the equivalence checker (the same after 559 s), and in SymbiYosys by k-induction over two copies of the real unit with every input and the memory read data shared. The base case stalls at about step 30, where the first shadow write becomes reachable and two copies of each 13 x 6 blend multiplier are fed from different registers, and the induction at about step 20. What it leaves unproved is that the blend window (edges M + 4 to M + 15) and the read gates' windows give the same ``shadow_data`` in ``shadow_write`` cycles and the same ``tap_rdata`` in ``tap_ack`` cycles as the gates held open. That rests on the plan's step table, on the unit test below and on every bench run. ``make compares`` fails on it, and so does ``make release``.
+The last row took three tries. In functional mode the interpolator was compared with release 1.1 directly (no relation between the registers found after 770 and 845 s), with itself with the gates open in the equivalence checker (the same after 559 s), and in SymbiYosys by k-induction over two copies of the real unit with every input and the memory read data shared, at a depth of 20 cycles. That base case stalled at about step 30, where the first shadow write becomes reachable and two copies of each 13 x 6 blend multiplier are fed from different registers, and the induction at about step 20. The proof that closed asserts, besides the outputs, each blend register and each memory output register equal in the steps of the plan's table in which it holds its turn's value (``previous_q`` in steps 4 to 15, ``low_q`` 5 to 15, ``difference_q`` 5 to 13, ``blend_q`` 6 to 14, ``last_q`` 7 to 15, ``first_q`` and ``tap_rdata_q`` always, each ``rdata_q`` in steps 3 to 12 and at a table read), and the decoded controls consistent with ``step_q``. Every invariant is proved, none assumed. The gated copy's blend sum is taken from the open copy's where its three operands (``low_q``, ``difference_q``, ``fraction_q``) are equal in both, which changes no value but spares the solver two multipliers, and took the proof from 372 s to 54 s. The induction closes at 4 cycles. It fails with a counterexample from reset on the read gate one cycle late (step 5, 7 s), on the blend window starting one edge late (step 23, 89 s) and on it ending one edge early (step 45, 547 s); the last two come from a bounded run from reset of one turn with the table port idle and fixed data, because the induction does not give a trace. The gate is a latch model of the kit's cell, so the gate's timing is not covered, and the sum sharing rests on ``scaled`` depending on those three operands alone, which no check holds to.
 
 Unit tests of the gates' windows
 --------------------------------
@@ -180,4 +180,4 @@ Every draw meets both bars. Each survivor was applied by hand to a copy of the R
      - ``take`` inverted, ``accept2_q`` inverted, lane 0's ``fill[0]`` stuck at 1
      - as in run 22, the lines they rest on are unchanged; ``accept2_q`` stays undecided
 
-Not run: the gated ``tap_interp`` comparison to an answer, a proof for ``active_q`` without reset, and the block's DAC outputs after a two-edge core reset.
+Not run: a proof for ``active_q`` without reset, and the block's DAC outputs after a two-edge core reset.

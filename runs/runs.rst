@@ -201,4 +201,13 @@ Runs
      -
      -
      -
-     - every draw meets both bars; tap_interp's gated windows unproved
+     - every draw meets both bars; six units equivalent to release 1.1, the interpolator's gated windows proved against its open gates
+   * - 27 release 1.2
+     - 8d7840c
+     - make release from a fresh clone: flow to GDS, SIGNOFF PASS with the release bars (30 passed), own checks, power breakdown, views; record renewed before on the same layout
+     - +0.835 (slow)
+     - 0
+     - +0.044 (fast)
+     - 0
+     - 0
+     - 607,730 cells, 474,588 macros; 31.587 mW

@@ -1,16 +1,51 @@
 # blff
 
-`blff` is the bunch-by-bunch beam-loading feedforward block of an LLRF controller for a rapid-cycling proton synchrotron. It closes four recovered lane clocks, their elastic buffers and deskew into one 133 MHz core clock, sums the beam current into 30 ns slices, filters them with the inverse cavity impulse response of two cavity channels, and subtracts the result of one turn earlier from each channel's drive. The block is placed flat on IHP SG13G2, with 27,406 cells after synthesis (33,480 placed) and seven SRAMs.
+`blff` is the bunch-by-bunch beam-loading feedforward block of an LLRF controller for a rapid-cycling proton synchrotron. It closes four recovered lane clocks, their elastic buffers and deskew into one 133 MHz core clock, sums the beam current into 30 ns slices, filters them with the inverse cavity impulse response of two cavity channels, and subtracts the result of one turn earlier from each channel's drive. The block is placed flat on IHP SG13G2, with 26,712 cells after synthesis and seven SRAMs.
 
-![routed layout](doc/images/blff_routed.png)
+![routed layout of release 1.2](doc/images/blff_routed.png)
 
-The routed layout of release 1.0 (run 15, commit 7903ebc, rebuilt byte for byte in runs 18, 19 and 20): six tap memories in a U along the north and south edges, the monitor corridors between memories 1 and 2 and between 4 and 3, the delay memory at the east edge and the lanes at the west edge. Supply straps are left out of the picture. Release 1.1 adds 26 cells to it.
+The routed layout of release 1.2 (run 27, commit 8d7840c): six tap memories in a U along the north and south edges, the monitor corridors between memories 1 and 2 and between 4 and 3, the delay memory at the east edge and the lanes at the west edge, on the floorplan of release 1.1. Supply straps are left out of the picture.
 
 ## Status
 
-Release 1.1 is commit 745114f, the layout of release 1.0 with bits 11 to 8 of `FLAGS` added by a functional ECO on the routed database. `make release` in a fresh clone of it, with an empty build folder, rebuilt release 1.0 byte for byte from the committed files, ran the ECO, gave SIGNOFF PASS with the release bars, passed the own checks and wrote the hand-off views, which passed their checks with the LEF equal to that of release 1.0 (run 20). The full rule set, the kit's extra DRC rules included, passed on the same layout in run 19. Release 1.0 is commit 77cb95e (run 18) and stays buildable from that commit. CI runs the function checks, the proofs of the flops without reset that no bench run shows, the flow through scan stitching, the equivalence check, the early sign-off run and the ECO with the equivalence of its netlist from a clean checkout in about eight minutes.
+Release 1.2 is commit 8d7840c, a new implementation of the whole block from its RTL with 52 new clock gates (71 in all, and 30 copies that the layout adds by cluster), memory enables only in access cycles and fuller clock leaves, on the outline, macro places and pins of release 1.1. The function, ports, registers and memories are those of release 1.1, and the locked testbench, cases and model pass as they stand. `make release` from a fresh clone of it with an empty build folder gave SIGNOFF PASS with the release bars and the power goal, passed the own checks, the power breakdown and the hand-off views, with the LEF's outline and pins and the pin order equal to release 1.1's (run 27). The power on the locked workload fell from 42.4 to 31.6 mW. Its `make compares` failed only on the interpolator's gated part, which had no answer at that commit. The proof that closes it came with commit fa11c72, which changes nothing that the flow or sign-off reads, and `make compares` from a fresh clone of it passed all five units (runs 26 and 27). The kit's extra DRC rules passed on the same layout in a run of their own.
 
-After release 1.1 the layout stayed as it is, and the testbench and the figures behind the next implementation were completed. A twelfth bench run in test mode and new rules and sequences in four runs catch 21 of the 30 mutants that seven draws left, six flops without reset are proved equivalent at their units, and every draw meets both bars (run 22). The power of release 1.1 is broken down by kind, class and unit and set against steady operation, with five ranked recoveries (run 21). `make signoff` on commit bc5cac7 from a clean checkout gave SIGNOFF PASS and passed the own checks (run 23).
+Open at release 1.2, none of which fails a sign-off check:
+
+- The interpolator's gated windows are proved equal to its gates held open only with a latch model of the gate cell and with the blend sum shared between the two copies where its operands are equal, which rests on the sum depending on those operands alone (run 26). The comparisons of the other units take the reset's clears at the clock edge, so the asynchronous reset timing of the new enables is not checked at unit level.
+- `active_q` without reset and lane 0's test clock at its mux survive the draws on reasoning, and `accept2_q` inverted stays undecided, as in run 22 (run 26).
+- The saving of the memory enables, 2.5 mW, rests on the macros' power model alone, which charges energy per clock edge by pin state (plan, Release 1.2).
+- Steady-operation power is an estimate from `make power-steady`, on a simulation without cell delays, so glitch power is not counted (run 25).
+- The chip's TopMetal2 straps are not yet placed, the LEF has not been used in a chip route and the Liberty models have not been read by a chip's own timing tool (integration notes).
+- Some rules of the register port are checked with slack, and the rule that an event wins over a clear is checked by a unit test only (runs 19 and 22).
+
+### Release 1.2
+
+| target | limit | release 1.2 | release 1.1 | commit | run |
+|---|---|---|---|---|---|
+| sign-off with the release bars, nothing pending | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | 8d7840c | 27 |
+| power, locked workload (typical corner) | at most 34.0 mW (goal) | 31.587 mW: clock 6.80, flops 16.93, logic 7.46, SRAMs 0.40 | 42.422 mW: clock 8.11, flops 23.86, logic 7.55, SRAMs 2.91 | 8d7840c | 27, 21 |
+| power, steady operation at the workload's turns | estimate from `make power-steady` | 38.8 mW (estimate): clock 7.06, flops 20.05, logic 10.24, SRAMs 1.44 | 51.5 mW (estimate): clock 8.19, flops 27.10, logic 10.45, SRAMs 5.74 | 8d7840c | 27, 25 |
+| largest savings by unit | | interpolator 4.10 to 0.91 mW, tap memory registers 1.48 to 0.19, filter sum 3.05 to 1.29, `core_clk` tree 7.35 to 5.77, SRAM macros 2.91 to 0.40 (by the macros' model) | | 8d7840c | 27 |
+| setup slack, slow / typical / fast | at least 0 | +0.835 / +2.268 / +2.635 ns | +0.965 / +2.358 / +2.685 ns | 8d7840c | 27 |
+| hold slack, slow / typical / fast | at least 0 | +0.286 / +0.134 / +0.044 ns | +0.229 / +0.133 / +0.081 ns | 8d7840c | 27 |
+| gate enables, worst | 1.5 ns at placement (ideal clocks) | +1.869 ns placed, +1.856 ns routed with the trees | | 8d7840c | 27 |
+| `core_clk` skew and insertion, slow / fast | 0.6 and 2.7 ns | 0.173 and 1.762 / 0.089 and 0.775 ns | 0.179 and 1.678 / 0.102 and 0.729 ns | 8d7840c | 27 |
+| `rx_clk` skew and insertion, slow | 0.5 and 2.7 ns | at most 0.045 and 1.183 ns | at most 0.068 and 0.836 ns | 8d7840c | 27 |
+| `core_clk` leaves | at most 8 sinks, about 7 | 772 leaves, 6.3 sinks a leaf, none over 8 | 1,063 leaves, 4.5 a leaf | 8d7840c | 27 |
+| Gray bus latest arrival, slow / fast | 6.0 ns | 2.387 / 0.991 ns | 1.897 / 0.788 ns | 8d7840c | 27 |
+| Gray bus spread, slow / fast | 1.5 ns | 0.597 / 0.238 ns | 0.391 / 0.148 ns | 8d7840c | 27 |
+| cells after synthesis | at most 64,000 | 26,712 (5,202 flops, 71 clock gates) | 27,406 | 8d7840c | 27 |
+| outline, pins, pin order | those of release 1.1 | equal (LEF PASS, PIN ORDER PASS), die 1,920.96 x 1,220.94 um | | 8d7840c | 27 |
+| static drop, worst rail | 3% | 0.19% | 0.19% | 8d7840c | 27 |
+| DRC, LVS, router markers | none | clean, the kit's extra DRC rules included (run of their own) | clean | 8d7840c | 27 |
+| own checks | pass | clock trees, Gray buses, outline, four-state reset, scan shift over 8 chains of 650 and 651 flops: PASS | PASS | 8d7840c | 27 |
+| hand-off views | pass | VIEWS PASS, SPEF PASS, models PASS; 1,677 and 1,679 of 1,690 model arcs moved against release 1.1 | | 8d7840c | 27 |
+| locked testbench, 12 runs | pass on RTL and netlists | pass, 24 of 24 gate-level items | pass | 8d7840c | 27 |
+| line and branch coverage | 90% | 99.71% and 99.65% | 99.7% and 99.6% | 8d7840c | 27 |
+| mutants, sign-off seed and seeds 1 to 6 | 85% of all, 85% of control | 29 of 30 and 19 of 20; 27 to 28 of 30 and 17 to 20 of 20 | 29 of 30, 19 of 20 | 8d7840c, e36b289 | 27, 26 |
+| changed units against release 1.1 | equivalent from reset | equivalent: filter sum, filter groups, correction unit, lane receiver, tap memory, interpolator with its gates open; the gated interpolator equal to its open copy (k-induction) | | fa11c72 | 26, 27 |
+| CI | passes, about 20 minutes | 7 passed, 0 failed, 464 s | 7 passed, 8 minutes | fa11c72 | 27 |
 
 ### Release 1.1
 
@@ -26,21 +61,7 @@ After release 1.1 the layout stayed as it is, and the testbench and the figures 
 | own checks | clock trees, Gray buses, outline, four-state reset, scan shift over chains of 648 to 651 flops: PASS | 745114f | 20 |
 | hand-off views | VIEWS PASS, SPEF PASS, models PASS at both corners, LEF equal to release 1.0's, 252 and 29 model arcs moved by more than 1 ps at the slow and fast corners | 745114f | 20 |
 
-![cells of the ECO](doc/images/blff_eco.png)
-
-The cells that the ECO added, marked red on the routed layout of release 1.1 (runs 19 and 20): the clip event flops at the east edge, the filter saturation event flops beside `fir_sum`, and the sticky flops and read terms beside the register file in the north.
-
-Open at release 1.1, none of which fails a check:
-
-- The chip's TopMetal2 straps are not yet placed. The drop was measured with their first VDD strap at 75, 37.5 and 10 um above the block's south edge in release 1.0 (0.18% to 0.19%), and the block keeps 0.5% of the 3% per rail (integration notes).
-- The LEF has not been used in a chip route, and the Liberty models have not been read by a chip's own timing tool. The models agree with flat timing within 2.9 ps as written, and within 6.1 ps under the view constraints except on the register port, where the input driver on the model's lumped pin capacitance gives up to 24.4 ps (integration notes).
-- Seven mutant draws leave seven survivors, all within the bars (run 22). Four are flops without reset that the project's own proofs show equivalent at their units, which sign-off's analysis does not finish (`sample_start_q`, `slice_load_q`, a write pointer synchronizer stage and a clip event flop). `offset_q` without reset, also proved, is set aside by sign-off when its analysis finishes in time and survives when it does not (runs 22 and 23). Three stand on reasoning alone: the register file's write data loading in every cycle but the take, `accept2_q` inverted, which differs only for markers closer than their lead, and lane 0's fill bit 0 stuck at 1, which differs only at eight entries, beyond specified lane clocks.
-- From a two-state start in which the core's internal reset starts low, the filter groups' active taps keep their start values through the reset, because a two-state simulator applies an asynchronous reset at its edge only, and the `registers` run reads saturation flags (1 of 180 starts of the twelve runs on the RTL, and one start on the mutant netlists). The hardware resets by level and the four-state reset check passes (run 22).
-- Some rules of the register port are checked with slack: readiness at the third edge after a reset in functional operation, and at the sixth edge in test mode (run 22).
-- The rule that an event wins over a clear in the same cycle is checked by a unit test of the register file only, since no port shows the cycle of a clear (run 19).
-- The power figure is taken over the whole workload run, of which the first half loads tables with correction off, so it lies about 10 mW under steady operation at that turn length. The steady-window figures are estimates from a separate power calculation (run 21).
-- The [frozen] table of sign-off names the eight new flops and nothing else, because sign-off refuses an entry that matches no change, and the other new cells and the removed filler change no kept item (run 19).
-- At a release of this size, sign-off leaves out the kit's extra DRC rules. They passed on the ECO layout in run 19, and on release 1.0 in runs 15 and 17.
+Release 1.1 is built by `make signoff` or `make release` at commit bc5cac7, which rebuilds release 1.0 from its own files and runs the ECO (run 23). Release 1.0 is built at commit 77cb95e.
 
 ### Release 1.0
 
@@ -84,19 +105,20 @@ Open at release 1.1, none of which fails a check:
 
 The project needs the installed `signoff` command, which is the project's sign-off, and the tools named in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit under `$PDK_ROOT`.
 
-Two layouts are built. Release 1.1, which is signed off, is release 1.0's layout with the ECO: `build/start` holds release 1.0, rebuilt in a copy of the source tree with the RTL change of `eco/saturation_flags.patch` taken back out, and `build/eco` the ECO on it. The flow from the RTL of the head in `build/synth` to `build/final` is the next full implementation, kept runnable and not signed off.
+The head builds release 1.2 by the full flow from its RTL, from `build/synth` to `build/final`. Release 1.1, the layout of release 1.0 with the saturation-flag ECO, is built at commit bc5cac7 and release 1.0 at commit 77cb95e, each by its own `make signoff` or `make release`. The head keeps nothing of the ECO but the references of release 1.1 in `reference/release_1_1`, which `make release-1-1-reference` writes from that commit.
 
 | command | does |
 |---|---|
-| `make ci` | the checks of every landing: the generated cases against a fresh generation; sign-off's lock, design, bench, coverage and mutants; the mutant proofs; the flow through scan stitching with the floorplan and scan check; equivalence of that netlist with the RTL; the early sign-off run on its DEF; release 1.0 rebuilt, the ECO, its [frozen] list and the equivalence of its netlist with the RTL |
-| `make signoff` | release 1.1 from a clean checkout: release 1.0 rebuilt and checked against its DEF, the ECO, the synthesis of the new RTL, the full sign-off run (about 45 minutes), the own checks and the power breakdown |
-| `make own-checks` | the own checks alone on the ECO layout: clock trees, Gray buses, outline, four-state reset, scan shift |
+| `make ci` | the checks of every landing: the generated cases against a fresh generation; sign-off's lock, design, bench, coverage and mutants; the mutant proofs; the unit tests of the gates' windows; the flow through scan stitching with the floorplan and scan check; equivalence of that netlist with the RTL; the early sign-off run on its DEF |
+| `make signoff` | from a clean checkout: the flow to GDS, the full sign-off run (about 45 minutes), the own checks and the power breakdown |
+| `make own-checks` | the own checks alone on the final layout: clock trees, Gray buses, outline, four-state reset, scan shift |
 | `make power-breakdown` | the power of a sign-off run (`POWER_RUN`, by default that of `make signoff`) by kind, class and unit |
+| `make power-steady` | the power of steady operation, as an estimate, from a sign-off run (`STEADY_RUN`) and its layout (`STEADY_LAYOUT`) |
 | `make mutant-proofs` | equivalence proofs, by unit, of the changes in `checks/mutant_proofs/changes` that no bench run shows |
-| `make views` | the hand-off views of release 1.1 in `build/eco/views`: GDS, LEF, Liberty at the slow and fast corners, SPEF, netlist, SDC for both modes and the pin order, with their checks, the comparison of the models with flat timing, and the LEF and models against release 1.0's |
-| `make release` | `make signoff` with sign-off's release bars, then `make views` (about 20 minutes from a clean checkout) |
-| `make start`, `make eco` | release 1.0 in `build/start/tree/build`, or the ECO on it in `build/eco` |
-| `make place`, `make final` | the flow of the head's RTL through placement, or through the final routed database |
+| `make unit-NAME`, `make compares` | the unit tests of `checks/unit/NAME.mk`, or every comparison of a changed unit with release 1.1 (about 20 minutes) |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at the slow and fast corners, SPEF, netlist, SDC for both modes and the pin order, with their checks, the comparison of the models with flat timing, and the LEF's outline and pins, the pin order and the models against release 1.1's |
+| `make release` | `make signoff` with sign-off's release bars, then `make views` and `make compares`, from a clean checkout |
+| `make place`, `make final` | the flow through placement, or through the final routed database |
 | `make cases` | the reference model's own tests and the generated test cases |
 
 The test command is `bash .ci/run`, which runs `make ci` and ends with a line that counts the passed and failed steps.
