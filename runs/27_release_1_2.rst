@@ -5,6 +5,11 @@ Release 1.2
 
 Verdict: SIGNOFF PASS with the release bars, 30 checks passed, none failed, not applicable frozen, rebuilt, levels and faults. OWN CHECKS PASS, POWER BREAKDOWN PASS, VIEWS PASS, SPEF PASS, models PASS at both corners, LEF PASS and PIN ORDER PASS against release 1.1. ``make compares`` passed four of the five units and failed on ``compare-tap_interp``, whose gated part, at that commit a k-induction at a depth of 20 cycles, ended without an answer after its 1,800 s limit, so ``make release`` ended with exit 2 after 3,892 s. The proof that closes that part came after (commit fa11c72, run 26) and changes nothing that the flow or sign-off reads. ``make compares`` from a fresh clone of fa11c72 passed all five units in 1,180 s.
 
+Record
+------
+
+``runs/signoff.csv`` was renewed at commit 8d7840c. The figures that moved against release 1.1's record: power 42.422 to 31.587 mW (the clock gates and memory enables), synthesis cells 27,406 to 26,712 (the hold multiplexers that became gates), setup slack 0.965 to 0.835 ns and hold slack 0.081 to 0.044 ns (the new trees, below), placed cell area 596,974 to 607,730 um2 and wire length 1.847 to 1.885 m (the gate copies, fuller leaves and hold buffers), timed endpoints 27,220 to 27,427 and excepted endpoints 376 to 374 (the new gates' enable pins and the lane entries' crossing endpoints). The release run compared all 20 figures with it and passed.
+
 Flow
 ----
 
