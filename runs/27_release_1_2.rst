@@ -8,7 +8,7 @@ Verdict: SIGNOFF PASS with the release bars, 30 checks passed, none failed, not 
 Record
 ------
 
-``runs/signoff.csv`` was renewed at commit 8d7840c. The figures that moved against release 1.1's record: power 42.422 to 31.587 mW (the clock gates and memory enables), synthesis cells 27,406 to 26,712 (the hold multiplexers that became gates), setup slack 0.965 to 0.835 ns and hold slack 0.081 to 0.044 ns (the new trees, below), placed cell area 596,974 to 607,730 um2 and wire length 1.847 to 1.885 m (the gate copies, fuller leaves and hold buffers), timed endpoints 27,220 to 27,427 and excepted endpoints 376 to 374 (the new gates' enable pins and the lane entries' crossing endpoints). The release run compared all 20 figures with it and passed.
+``runs/signoff.csv`` was renewed at commit 8d7840c. The figures that moved against release 1.1's record: power 42.422 to 31.587 mW (the clock gates and memory enables), synthesis cells 27,406 to 26,712 (the hold multiplexers that became gates), setup slack 0.965 to 0.835 ns and hold slack 0.081 to 0.044 ns (the new trees, below), placed cell area 596,974 to 607,730 um2 and wire length 1.847 to 1.885 m (the gate copies, fuller leaves and hold buffers), timed endpoints 27,220 to 27,427 (the gate enables and copies and the new flops) and excepted endpoints 376 to 374, whose cause was not traced. The release run compared all 20 figures with it and passed.
 
 Flow
 ----
