@@ -752,3 +752,97 @@ No gated register holds another value than in release 1.1 in a cycle in which it
    * - ``entry_q``
      - All eight entries load the restored octet while the lane's reset is asserted, where release 1.1 loads entry 0 only. An entry not yet written after the reset holds that value (zero) and not its earlier contents.
      - ``lane_deskew`` takes an entry only after the synchronized write pointer has passed it, so after it was written, and no octet written before a lane restart is read after it.
+
+Release 1.3
+-----------
+
+Release 1.3 implements release 1.2's RTL again, with groups of spare cells over the whole standard-cell area and decoupling capacitors in the free sites. The function, ports, registers, memories, outline, macro places, halos, corridors, grid, pins and pin order are those of release 1.2. Until now every change after tape-out needed new base masks, because no spare cells stood on the die. A later change in metal alone needs cells already placed near the logic that it changes, with a clock, a reset and a scan path that need no new base layer.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each group holds 16 cells in 70.08 um of row, about 265 um2. The mix covers the usual changes after first silicon: a control term inverted, gated or added, a sticky status bit set by an event and cleared through the register port, a load condition moved by one cycle, and a constant changed on a few bits of a compare or a saturation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - tied to
+   * - ``flop``
+     - ``sg13g2_sdfrbp_1``
+     - 2
+     - data input low
+   * - ``nand``
+     - ``sg13g2_nand2_1``
+     - 2
+     - high
+   * - ``nor``
+     - ``sg13g2_nor2_1``
+     - 2
+     - low
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - high
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - 1
+     - high
+   * - ``xor``
+     - ``sg13g2_xor2_1``
+     - 1
+     - low
+   * - ``aoi``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - high
+   * - ``oai``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - high
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 1
+     - high
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - 2
+     - 16 inputs
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 1
+     - 8 inputs
+
+The three tie cells carry exactly the 24 tied inputs of a group at the fanout limit of 8, so a change that adds a cell also needs a further tie cell. Gate outputs are left open.
+
+The standard-cell area between the memory rows is 1,880.64 x 918.02 um. Groups stand on a grid of 10 columns and 5 rows over it, 188.06 x 183.60 um apart, so that every site of the array lies within about 186 um (Manhattan) of a grid point. Columns count from the west and rows from the south. Points (8,2) and (9,2) fall on the delay memory, and each of them gets two groups, just outside the memory's halo to the north and to the south. Moving both to one side would leave sites beside the memory about 206 um from the nearest group. The array therefore holds 52 groups. Each lane gets one more group at the median of its buffer entries, and the register port one more at the median of its cells, 57 groups and 912 cells in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - instance names
+     - clock
+     - reset
+   * - array
+     - ``spare_<column>_<row>_<kind><n>``, with ``n`` or ``s`` after the row for the two groups of a point on the delay memory
+     - ``core_clk`` after its test mux
+     - core reset
+   * - lane n
+     - ``spare_lane<n>_<kind><n>``
+     - ``rx_clk<n>`` after its test mux
+     - the lane's ``rx_clk`` reset
+   * - register port
+     - ``spare_reg_<kind><n>``
+     - ``cfg_clk`` after its test mux
+     - ``cfg_clk`` reset
+
+Groups are placed after detailed placement and before the clock tree. Each group's cells start at its grid point and are legalized with every other instance locked, so they take the free sites nearest the point, move no functional cell and lengthen no functional wire. They are fixed from then on, and their gates and tie cells are kept from repair.
+
+Spare flops are clocked from the clock net between the test mux and the first clock gate, so the tree puts them on ungated leaves beside their group. Most registers around a group stand behind gates that open one cycle in four, eight cycles a marker or once a turn, and a sticky bit on such a clock would lose every event outside its window. The tree is built after the groups are placed, so they count in its skew and in the leaves' fanout limit of 8. Each flop takes the reset net of its domain's synchronizer nearest to it, and the scan enable net of the nearest scan flop, both below the fanout limit. It joins a chain after the nearest flop of its domain whose successor in the chain is a flop of the same domain, so no lockup latch is needed and no synchronizer stage gains a load. The chains are walked again afterwards and their list replaces the one from scan stitching.
+
+A later change in metal alone finds its cells by name, takes the inputs it needs off the tie cells, connects them and the open outputs, and routes only the changed nets. A flop taken into use keeps its clock, reset and scan path, so it is balanced in the tree and scanned. Its data input comes off the ``tielo`` cell and its output is already in a chain, so it can drive logic directly.
+
+The 114 spare flops cost about 0.7 mW of clock and flop power at the workload, and their leaves about 0.1 mW more. An unclocked spare flop would need a clock wire and a new leaf load in the change that uses it, which a change in metal alone cannot balance. Utilization counted at the floorplan stays at release 1.2's 45.76%, since the spares are placed later. With the spares it is about 46.4%, and both figures are reported.
