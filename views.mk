@@ -11,7 +11,7 @@ VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v 
 	$(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
 
-.PHONY: views lef-check model-changes release-1-1-reference
+.PHONY: views lef-check model-changes release-reference
 
 # The views are checked against the netlist and the die on every call, the corner parasitics
 # against the nominal extraction and the timing models against flat timing. Every check runs, and
@@ -29,14 +29,15 @@ views: $(VIEW_FILES) $(VIEW_RESULTS)/final/$(DESIGN).def
 	$(MAKE) --no-print-directory lef-check model-changes || status=1; \
 	exit $$status
 
-# Release 1.2 keeps the outline, pins and pin order of release 1.1, and its timing models are set
-# against release 1.1's. The references in reference/release_1_1 are written by
-# `make release-1-1-reference` from the views of release 1.1, built at commit bc5cac7.
-REFERENCE = reference/release_1_1
-RELEASE_1_1 = bc5cac7
-REFERENCE_BUILD = $(BUILD)/release_1_1
+# Release 1.3 keeps the outline, pins and pin order of release 1.2, and its timing models are set
+# against release 1.2's. The references in reference/release_1_2 are written by
+# `make release-reference` from the views of release 1.2, built at its release commit.
+REFERENCE_RELEASE = 1.2
+REFERENCE_COMMIT = 8d7840c
+REFERENCE = reference/release_$(subst .,_,$(REFERENCE_RELEASE))
+REFERENCE_BUILD = $(BUILD)/release_$(subst .,_,$(REFERENCE_RELEASE))
 
-# the arcs of the models that moved against release 1.1's, with the same view constraints
+# the arcs of the models that moved against the reference release's, with the same view constraints
 model-changes: models
 	@for corner in $(VIEW_CORNERS); do \
 		python3 flow/model_changes.py $$corner $(REFERENCE)/models_$${corner}.txt \
@@ -49,28 +50,29 @@ lef-check: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt
 	@python3 flow/lef_pins.py $(VIEWS)/$(DESIGN).lef > $(VIEWS)/log/lef_pins.txt
 	@status=0; \
 	if diff $(REFERENCE)/lef_pins.txt $(VIEWS)/log/lef_pins.txt > $(VIEWS)/log/lef_pins.diff; then \
-		echo "LEF PASS: outline and pins equal to those of release 1.1"; \
+		echo "LEF PASS: outline and pins equal to those of release $(REFERENCE_RELEASE)"; \
 	else \
-		echo "LEF FAIL: outline or pins differ from those of release 1.1, see $(VIEWS)/log/lef_pins.diff"; status=1; \
+		echo "LEF FAIL: outline or pins differ from those of release $(REFERENCE_RELEASE), see $(VIEWS)/log/lef_pins.diff"; status=1; \
 	fi; \
 	if diff $(REFERENCE)/pins.txt $(VIEWS)/$(DESIGN)_pins.txt > $(VIEWS)/log/pins.diff; then \
-		echo "PIN ORDER PASS: equal to that of release 1.1"; \
+		echo "PIN ORDER PASS: equal to that of release $(REFERENCE_RELEASE)"; \
 	else \
-		echo "PIN ORDER FAIL: differs from that of release 1.1, see $(VIEWS)/log/pins.diff"; status=1; \
+		echo "PIN ORDER FAIL: differs from that of release $(REFERENCE_RELEASE), see $(VIEWS)/log/pins.diff"; status=1; \
 	fi; \
 	exit $$status
 
 # needs the history of the repository
-release-1-1-reference:
+release-reference:
 	rm -rf $(REFERENCE_BUILD) && mkdir -p $(REFERENCE_BUILD) $(REFERENCE)
-	git clone -q --no-checkout . $(REFERENCE_BUILD)/tree && git -C $(REFERENCE_BUILD)/tree checkout -q $(RELEASE_1_1)
+	git clone -q --no-checkout . $(REFERENCE_BUILD)/tree && git -C $(REFERENCE_BUILD)/tree checkout -q $(REFERENCE_COMMIT)
 	$(MAKE) -C $(REFERENCE_BUILD)/tree THREADS=$(THREADS) views \
 		> $(REFERENCE_BUILD)/views.log 2>&1 || { tail -n 20 $(REFERENCE_BUILD)/views.log; exit 1; }
-	python3 flow/lef_pins.py $(REFERENCE_BUILD)/tree/build/eco/views/$(DESIGN).lef > $(REFERENCE)/lef_pins.txt
-	cp $(REFERENCE_BUILD)/tree/build/eco/views/$(DESIGN)_pins.txt $(REFERENCE)/pins.txt
+	python3 flow/lef_pins.py $(REFERENCE_BUILD)/tree/build/views/$(DESIGN).lef > $(REFERENCE)/lef_pins.txt
+	cp $(REFERENCE_BUILD)/tree/build/views/$(DESIGN)_pins.txt $(REFERENCE)/pins.txt
 	for corner in $(VIEW_CORNERS); do \
-		grep -v '^#' $(REFERENCE_BUILD)/tree/build/eco/views/log/models_model_$${corner}_view.txt > $(REFERENCE)/models_$${corner}.txt; \
+		grep -v '^#' $(REFERENCE_BUILD)/tree/build/views/log/models_model_$${corner}_view.txt > $(REFERENCE)/models_$${corner}.txt; \
 	done
+	md5sum $(REFERENCE_BUILD)/tree/build/final/$(DESIGN).def
 
 # $(call view_step,NAME,COMMAND) runs one session, logged in $(VIEWS)/log
 define view_step
