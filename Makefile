@@ -21,7 +21,7 @@ SDC = constraints/blff_func.sdc
 RTL_SOURCES = $(sort $(wildcard rtl/*) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("files", [])))' 2>/dev/null))
 
 .PHONY: all signoff-full synth floorplan scan_swap pdn place_global scan_stitch place picture check_placed ci-flow clean FORCE \
-	cts route_global route final gds picture_routed feed_points signoff signoff-quick release
+	spares cts route_global route final gds picture_routed feed_points signoff signoff-quick release
 .DELETE_ON_ERROR:
 
 all: place picture gds picture_routed
@@ -73,8 +73,11 @@ $(BUILD)/place/inputs.sha256: $(BUILD)/scan_stitch/inputs.sha256 flow/place.tcl 
 $(BUILD)/%/$(DESIGN).odb: $(BUILD)/%/inputs.sha256
 	$(call run_stage,$*,$(PNR_CMD) flow/$*.tcl)
 
-# clock trees, global route, detailed route and the final database
-$(BUILD)/cts/inputs.sha256: $(BUILD)/place/inputs.sha256 flow/cts.tcl $(SETTINGS) FORCE | $(BUILD)/place/$(DESIGN).odb
+# spare cells, clock trees, global route, detailed route and the final database
+$(BUILD)/spares/inputs.sha256: $(BUILD)/place/inputs.sha256 flow/spares.tcl $(SETTINGS) FORCE | $(BUILD)/place/$(DESIGN).odb
+	$(hash_inputs)
+
+$(BUILD)/cts/inputs.sha256: $(BUILD)/spares/inputs.sha256 flow/cts.tcl $(SETTINGS) FORCE | $(BUILD)/spares/$(DESIGN).odb
 	$(hash_inputs)
 
 $(BUILD)/route_global/inputs.sha256: $(BUILD)/cts/inputs.sha256 flow/route_global.tcl $(SETTINGS) FORCE | $(BUILD)/cts/$(DESIGN).odb
@@ -93,7 +96,7 @@ $(BUILD)/scan_stitch/$(DESIGN).v $(BUILD)/scan_stitch/$(DESIGN).def: $(BUILD)/sc
 $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/$(DESIGN).odb
 $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).odb
 
-floorplan scan_swap pdn place_global scan_stitch place cts route_global route final: %: $(BUILD)/%/$(DESIGN).odb
+floorplan scan_swap pdn place_global scan_stitch place spares cts route_global route final: %: $(BUILD)/%/$(DESIGN).odb
 
 # GDS, merged with the cell and memory layouts
 GDS_CMD = klayout -zz -r flow/gds.py
@@ -183,5 +186,5 @@ ci-flow: scan_stitch check_placed
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn $(BUILD)/place_global \
-		$(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/picture $(BUILD)/check $(BUILD)/cts \
+		$(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/spares $(BUILD)/picture $(BUILD)/check $(BUILD)/cts \
 		$(BUILD)/route_global $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/picture_routed $(BUILD)/views $(BUILD)/views_work

@@ -5,13 +5,13 @@ CHECKS_DIR = $(BUILD)/checks
 CHECK_CORNERS = slow fast
 CHECK_SCAN_CHAINS = 8
 
-# The checks read the signed-off layout of the full flow, with the chains that scan stitching
-# wrote. An input given on make's command line is taken as it is, otherwise the flow first brings
-# it up to date.
+# The checks read the signed-off layout of the full flow, with the chains as they stand once the
+# spare flops have joined them. An input given on make's command line is taken as it is,
+# otherwise the flow first brings it up to date.
 CHECK_DEF ?= $(BUILD)/final/$(DESIGN).def
 CHECK_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 CHECK_FLOORPLAN_DB ?= $(BUILD)/floorplan/$(DESIGN).odb
-CHECK_CHAINS ?= $(BUILD)/scan_stitch/$(DESIGN).chains.txt
+CHECK_CHAINS ?= $(BUILD)/spares/$(DESIGN).chains.txt
 CHECK_SPEF_DIRS ?= $(BUILD)/signoff/full/parasitics $(BUILD)/signoff/quick/parasitics
 check_input = $(if $(filter command line,$(origin $(1))),,$($(1)))
 

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_stage place $CORNERS
+load_stage spares $CORNERS
 
 set block [ord::get_db_block]
 

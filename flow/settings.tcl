@@ -137,6 +137,56 @@ set REPORT_PATH_COUNT 20
 set PORT_BUFFER sg13g2_buf_2
 set CASE_INPUTS {test_mode scan_en scan_in*}
 
+# spare cells
+# Groups of 16 cells for later changes in metal alone stand on a grid over the array between the
+# memory rows, with one more beside each lane's entries and one beside the register port.
+set SPARE_GRID {10 5}
+set SPARE_FLOP sg13g2_sdfrbp_1
+set SPARE_CELLS {
+    flop  sg13g2_sdfrbp_1 2
+    nand  sg13g2_nand2_1  2
+    nor   sg13g2_nor2_1   2
+    inv   sg13g2_inv_1    2
+    mux   sg13g2_mux2_1   1
+    xor   sg13g2_xor2_1   1
+    aoi   sg13g2_a21oi_1  1
+    oai   sg13g2_o21ai_1  1
+    buf   sg13g2_buf_4    1
+    tiehi sg13g2_tiehi    2
+    tielo sg13g2_tielo    1
+}
+# The three tie cells carry exactly the 24 tied inputs of a group, eight each.
+set SPARE_TIE_FANOUT 8
+set SPARE_TIE_VALUES {
+    sg13g2_sdfrbp_1 0
+    sg13g2_nand2_1  1
+    sg13g2_nor2_1   0
+    sg13g2_inv_1    1
+    sg13g2_mux2_1   1
+    sg13g2_xor2_1   0
+    sg13g2_a21oi_1  1
+    sg13g2_o21ai_1  1
+    sg13g2_buf_4    1
+}
+set SPARE_DOMAINS {
+    array u_core_clk_mux.u_mux  u_core_reset_sync
+    lane0 u_rx_clk_mux0.u_mux   {g_lane_reset\[0\].u_rx_reset_sync}
+    lane1 u_rx_clk_mux1.u_mux   {g_lane_reset\[1\].u_rx_reset_sync}
+    lane2 u_rx_clk_mux2.u_mux   {g_lane_reset\[2\].u_rx_reset_sync}
+    lane3 u_rx_clk_mux3.u_mux   {g_lane_reset\[3\].u_rx_reset_sync}
+    reg   u_cfg_clk_mux.u_mux   u_cfg_reset_sync
+}
+set SPARE_CLOCK_MUX_OUTPUT X
+set SPARE_STRIPS {
+    lane0 lane0 u_lane_rx0.entry_q*
+    lane1 lane1 u_lane_rx1.entry_q*
+    lane2 lane2 u_lane_rx2.entry_q*
+    lane3 lane3 u_lane_rx3.entry_q*
+    reg   reg   u_reg_port.*
+}
+set SPARE_MACRO_MARGIN 8
+set SPARE_MAX_DISPLACEMENT 0
+
 # clock tree
 # Stages from the clock tree on are timed and repaired at both corners.
 set CORNERS {slow fast}
