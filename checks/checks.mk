@@ -120,8 +120,54 @@ check-scan-shift: $(call check_input,CHECK_NETLIST) $(call check_input,CHECK_CHA
 	cat $(CHECKS_DIR)/scan_shift.rpt; \
 	exit $$status
 
+.PHONY: check-spares check-spares-faults
+
+check-spares: $(call check_input,CHECK_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/spares.*
+	@status=0; \
+	CHECK_DEF=$(CHECK_DEF) CHECK_REPORT=$(CHECKS_DIR)/spares.layout.rpt \
+		$(PNR_CMD) checks/spares.tcl > $(CHECKS_DIR)/spares.layout.log 2>&1 || status=1; \
+	$(call finish_report,$(CHECKS_DIR)/spares.layout,$(CHECKS_DIR)/spares.rpt); \
+	grep -E '(^item |PASS|FAIL|did not finish|^Error)' $(CHECKS_DIR)/spares.rpt; \
+	echo "report in $(CHECKS_DIR)/spares.rpt"; \
+	exit $$status
+
+# The spare check must fail on each faulty copy of CHECK_DEF, in the item given after the colon.
+# The group fault deletes an array group, the gate fault clocks a spare flop from a clock gate.
+SPARE_FAULTS = group:1 gate:4
+
+check-spares-faults: $(call check_input,CHECK_DEF)
+	@mkdir -p $(CHECKS_DIR)/spares_faults
+	@rm -f $(CHECKS_DIR)/spares_faults/* $(CHECKS_DIR)/spares_faults.rpt
+	@status=0; \
+	summary=$(CHECKS_DIR)/spares_faults.rpt; \
+	for fault in $(SPARE_FAULTS); do \
+		name=$${fault%%:*}; item=$${fault##*:}; base=$(CHECKS_DIR)/spares_faults/$$name; \
+		if ! CHECK_DEF=$(CHECK_DEF) FAULT=$$name FAULT_DEF=$$base.def \
+				$(PNR_CMD) checks/spares_faults.tcl > $$base.build.log 2>&1; then \
+			{ echo "$$name fault: no faulty layout, log in $$base.build.log"; grep -m 1 -E '^(Error|ERROR)' $$base.build.log; } >> $$summary; \
+			status=1; \
+			continue; \
+		fi; \
+		grep '^fault:' $$base.build.log | sed "s/^fault:/$$name fault:/" >> $$summary; \
+		CHECK_DEF=$$base.def CHECK_REPORT=$$base.rpt $(PNR_CMD) checks/spares.tcl > $$base.log 2>&1; \
+		if grep -q "^SPARES FAIL:.*item $$item " $$base.rpt 2>/dev/null; then \
+			echo "$$name fault: the check failed in item $$item as it must, report in $$base.rpt" >> $$summary; \
+		else \
+			echo "$$name fault: the check did not fail in item $$item, log in $$base.log" >> $$summary; \
+			status=1; \
+		fi; \
+		grep -E '^(  problem|item |SPARES )' $$base.rpt 2>/dev/null | sed 's/^ */    /' >> $$summary; \
+		echo >> $$summary; \
+	done; \
+	if [ $$status = 0 ]; then echo "SPARES FAULTS PASS: the check failed on every faulty layout" >> $$summary; \
+	else echo "SPARES FAULTS FAIL: a faulty layout was not built or not caught" >> $$summary; fi; \
+	cat $$summary; \
+	exit $$status
+
 # Every check runs, also after one has failed, and the summary names those that failed.
-OWN_CHECKS = check-outline check-clock-tree check-gray check-reset-x check-scan-shift
+OWN_CHECKS = check-outline check-clock-tree check-gray check-reset-x check-scan-shift check-spares
 
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
