@@ -39,7 +39,7 @@ def units_in_order():
     order += ['u_fir_sum', 'u_tap_interp']
     order += ['tap memory %d' % group for group in range(GROUPS)]
     order += ['u_turn_corr', 'delay memory', 'u_reg_port', 'u_reg_core', 'u_mon_pipe',
-              'reset synchronizers and reset nets', 'clock muxes']
+              'reset synchronizers and reset nets', 'clock muxes', 'spare groups']
     for clock in CLOCKS:
         order += ['clock tree %s' % clock, 'clock tree %s behind gates' % clock]
     order += ['scan enable tree', 'scan chain path', 'scan lockup latches',
@@ -247,6 +247,8 @@ def unit_by_name(instance):
         return 'reset synchronizers and reset nets'
     if CLOCK_MUX.match(instance):
         return 'clock muxes'
+    if instance.startswith('spare_'):
+        return 'spare groups'
     if instance.startswith('scan_enable_buffer_'):
         return 'scan enable tree'
     if instance.startswith('scan_lockup_'):
@@ -467,6 +469,11 @@ def breakdown(folder):
                          '%.3f' % mw(part.get('combinational', 0.0)), '%.3f' % mw(part.get('macro', 0.0)),
                          '%.3f' % mw(value), '%.1f%%' % (100 * value / total)])
     table(lines, ['unit', 'cells', 'flops', 'clock', 'seq', 'comb', 'macro', 'mW', 'share'], rows_out)
+
+    # the filter groups have no clock gate on their datapath, so their sum is kept in view
+    groups = [units.get('g_fir[%d].u_fir_group' % group, {}).get('total', 0.0) for group in range(GROUPS)]
+    lines.append('filter groups together: %.3f mW, %.1f%%' % (mw(sum(groups)), 100 * sum(groups) / total))
+    lines.append('')
 
     largest = sorted(rows.items(), key=lambda item: -item[1][4])[:10]
     table(lines, ['largest instances', 'cell', 'mW'],
