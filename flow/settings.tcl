@@ -177,6 +177,7 @@ set SPARE_DOMAINS {
     reg   u_cfg_clk_mux.u_mux   u_cfg_reset_sync
 }
 set SPARE_CLOCK_MUX_OUTPUT X
+set SPARE_RESET_DEPTH 8
 set SPARE_STRIPS {
     lane0 lane0 u_lane_rx0.entry_q*
     lane1 lane1 u_lane_rx1.entry_q*

@@ -70,8 +70,67 @@ proc clock_root {net} {
 }
 
 # domains
-# Each domain is named by its clock mux and its reset synchronizer. The reset net is the output of
-# the gate behind the synchronizer's second stage, which holds it inactive in test mode.
+# A domain's reset is the net, above its buffers, that most of its registers take. It must lie
+# a few gates behind the domain's reset synchronizer, whose second stage's output is gated with
+# test_mode and may be inverted on the way.
+# Registers without a reset have their reset pin on a tie cell, through buffers or inverters.
+proc tied {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+            return 1
+        }
+        set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+        if {![llength $cell] || !([get_property [lindex $cell 0] is_buffer] || [get_property [lindex $cell 0] is_inverter])} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
+proc reset_votes {} {
+    set votes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set reset [$inst findITerm RESET_B]
+        set clock [$inst findITerm $::FLOP_CLOCK_PIN]
+        if {$reset eq "NULL" || $clock eq "NULL" || [$reset getNet] eq "NULL" || [$clock getNet] eq "NULL"
+                || [string match *_reset_sync.* [$inst getName]]} {
+            continue
+        }
+        if {![tied [$reset getNet]]} {
+            dict incr votes [list [clock_root [$clock getNet]] [[buffered_root [$reset getNet]] getName]]
+        }
+    }
+    return $votes
+}
+
+proc reached_from {net depth} {
+    set seen [dict create [$net getName] 1]
+    set front [list $net]
+    for {set level 0} {$level < $depth} {incr level} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || [$inst findITerm $::FLOP_CLOCK_PIN] ne "NULL"} {
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    set reached [$output getNet]
+                    if {[$output isOutputSignal] && $reached ne "NULL" && ![dict exists $seen [$reached getName]]} {
+                        dict set seen [$reached getName] 1
+                        lappend next $reached
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict keys $seen]
+}
+
+set votes [reset_votes]
 set domains {}
 foreach {domain clock_mux reset_sync} $SPARE_DOMAINS {
     set mux [$block findInst $clock_mux]
@@ -79,29 +138,24 @@ foreach {domain clock_mux reset_sync} $SPARE_DOMAINS {
         error "no clock mux $clock_mux for spare domain $domain"
     }
     set clock_net [[$mux findITerm $SPARE_CLOCK_MUX_OUTPUT] getNet]
-    set stage [$block findInst "$reset_sync.stage2_q\$_DFF_PN0_"]
-    if {$stage eq "NULL"} {
-        error "no second stage in $reset_sync for spare domain $domain"
-    }
-    set reset_net ""
-    foreach net [buffered_tree [[$stage findITerm $FLOP_OUTPUT_PIN] getNet]] {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && ![is_buffer $inst]
-                && [[$inst getMaster] getName] ni [list {*}[dict values $SCAN_FLOP_MAP] $LOCKUP_LATCH]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal]} {
-                        set reset_net [$output getNet]
-                    }
-                }
-            }
+    set reset_name ""
+    set most 0
+    dict for {key count} $votes {
+        if {[lindex $key 0] eq $clock_mux && $count > $most} {
+            set reset_name [lindex $key 1]
+            set most $count
         }
     }
-    if {$reset_net eq ""} {
-        error "no reset gate behind $reset_sync"
+    set stage [$block findInst "$reset_sync.stage2_q\$_DFF_PN0_"]
+    if {$reset_name eq "" || $stage eq "NULL"} {
+        error "no reset found for spare domain $domain"
     }
+    if {$reset_name ni [reached_from [[$stage findITerm $FLOP_OUTPUT_PIN] getNet] $SPARE_RESET_DEPTH]} {
+        error "reset $reset_name of spare domain $domain does not come from $reset_sync"
+    }
+    set reset_net [$block findNet $reset_name]
     dict set domains $domain [list $clock_net [buffered_tree $reset_net] $clock_mux]
-    puts "spares domain $domain clock [$clock_net getName] reset [$reset_net getName]"
+    puts "spares domain $domain clock [$clock_net getName] reset $reset_name, taken by $most registers"
 }
 
 # group places
