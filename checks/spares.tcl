@@ -182,6 +182,7 @@ foreach {name domain pattern} $SPARE_STRIPS {
 
 set domain_mux {}
 set domain_sync {}
+set reset_votes {}
 foreach {domain clock_mux reset_sync} $SPARE_DOMAINS {
     dict set domain_mux $domain $clock_mux
     dict set domain_sync $domain $reset_sync
@@ -504,6 +505,44 @@ foreach {name domain pattern} $SPARE_STRIPS {
 }
 verdict $item "strip groups" [format "%d strips, limit %.0f um from the median" [expr {[llength $SPARE_STRIPS] / 3}] $strip_limit]
 
+# reset of each domain's registers
+# The reset net that most registers of a domain take, above its buffers, is the one a spare flop
+# of that domain must take too. Registers without a reset, whose pin climbs to a tie cell, have
+# no vote. Tracing only to the synchronizer would pass a net of the wrong
+# polarity, which holds the flop in reset.
+set domain_reset {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match spare_* $name] || [string match *_reset_sync.* $name]
+            || [$inst findITerm RESET_B] eq "NULL" || [$inst findITerm $FLOP_CLOCK_PIN] eq "NULL"} {
+        continue
+    }
+    set root [lindex [clock_trace [$inst findITerm $FLOP_CLOCK_PIN]] 0]
+    set net [buffered_root [[$inst findITerm RESET_B] getNet]]
+    set source [lindex [clock_trace [$inst findITerm RESET_B]] 0]
+    set source_inst [$block findInst $source]
+    if {$source_inst ne "NULL" && [[$source_inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+        continue
+    }
+    if {$net ne "NULL"} {
+        dict incr reset_votes [list $root [$net getName]]
+    }
+}
+dict for {domain mux} $domain_mux {
+    set best ""
+    set most 0
+    dict for {key votes} $reset_votes {
+        if {[lindex $key 0] eq $mux && $votes > $most} {
+            set best [lindex $key 1]
+            set most $votes
+        }
+    }
+    if {$best eq ""} {
+        error "no register with a reset is clocked from $mux"
+    }
+    dict set domain_reset $domain $best
+}
+
 # 4 spare flops
 set item 4
 say [format "%-20s %-6s %-21s %6s %-6s %-9s %-34s %-6s %s" flop domain "clock root" stages gates reset "reset synchronizer" D scan]
@@ -520,25 +559,42 @@ foreach flop [lsort -dictionary [dict keys $flops]] {
         problem $item "$flop is clocked through gate $gate"
     }
 
-    # reset, through buffers to its gate, and that gate's inputs back to the synchronizer
+    # reset, back through buffers and gates to the second stage of a synchronizer
     set reset_net "-"
     set reset_sync "-"
     set net [buffered_root [[$inst findITerm RESET_B] getNet]]
-    if {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    if {$net ne "NULL"} {
         set reset_net [$net getName]
-        foreach input [[$driver getInst] getITerms] {
-            if {![$input isInputSignal] || [set above [buffered_root [$input getNet]]] eq "NULL"
-                    || [set source [$above getFirstOutput]] eq "NULL"} {
-                continue
+        set front [list $net]
+        for {set level 0} {$level < 8 && $reset_sync eq "-" && [llength $front]} {incr level} {
+            set next {}
+            foreach above $front {
+                set driver [$above getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set source_name [[$driver getInst] getName]
+                if {[set position [string first ".stage2_q" $source_name]] > 0} {
+                    set reset_sync [string range $source_name 0 [expr {$position - 1}]]
+                    break
+                }
+                if {[[$driver getInst] findITerm $FLOP_CLOCK_PIN] ne "NULL"} {
+                    continue
+                }
+                foreach input [[$driver getInst] getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend next [$input getNet]
+                    }
+                }
             }
-            set source_name [[$source getInst] getName]
-            if {[set position [string first ".stage2_q" $source_name]] > 0} {
-                set reset_sync [string range $source_name 0 [expr {$position - 1}]]
-            }
+            set front $next
         }
     }
     if {$reset_sync ne $sync} {
         problem $item "$flop is reset by net $reset_net from [expr {$reset_sync eq {-} ? {no synchronizer} : $reset_sync}], not $sync"
+    }
+    if {$domain ne "-" && $reset_net ne [dict get $domain_reset $domain]} {
+        problem $item "$flop is reset by net $reset_net, and the registers of $domain by [dict get $domain_reset $domain]"
     }
 
     set tie "-"
