@@ -76,7 +76,7 @@ if {$memory_pins != $memory_count} {
 }
 
 say "clock tree at the $corner corner ($cell_corner), layout $layout"
-say "parasitics: $parasitics"
+say "parasitics: $parasitics, $open_outputs output pins on no net"
 say "arrivals are late, with the constraints' derates, from the clock pin to each sink"
 say ""
 say [format "%-9s %6s %6s %6s %5s %7s  %8s %8s %8s  %10s %15s" clock sinks flops latches gates memories \
@@ -152,8 +152,46 @@ foreach result $results {
     say "  $clock latest   $latest_pin"
 }
 say ""
+
+# leaves
+# A leaf is a net that drives sinks. Each leaf takes at most the fanout limit, spare flops included.
+say [format "%-9s %6s %8s %9s %6s %6s" clock leaves sinks per_leaf most spares]
+set full_leaves {}
+foreach clock [dict keys $limits] {
+    set leaves {}
+    set spares 0
+    foreach sink [dict get $sinks $clock] {
+        lassign $sink pin kind
+        if {$kind eq "gate"} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        dict set leaves [get_full_name $net] 1
+        if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+            incr spares
+        }
+    }
+    set most 0
+    set total 0
+    foreach leaf [dict keys $leaves] {
+        set loads [llength [get_pins -of_objects [get_nets $leaf] -filter "direction == input"]]
+        set most [expr {max($most, $loads)}]
+        incr total $loads
+    }
+    say [format "%-9s %6d %8d %9.2f %6d %6d" $clock [dict size $leaves] $total \
+        [expr {double($total) / max(1, [dict size $leaves])}] $most $spares]
+    if {$most > $CLOCK_FANOUT} {
+        lappend full_leaves $clock
+    }
+}
+say ""
 foreach result $results {
     lassign $result clock skew latest skew_limit insertion_limit
+    if {[lsearch -exact $full_leaves $clock] >= 0} {
+        lappend failing $clock
+        say [format "%-9s %s  FAIL: a leaf with more than %d loads" $clock $corner $CLOCK_FANOUT]
+        continue
+    }
     if {$skew_limit eq ""} {
         say [format "%-9s %s  NO LIMIT: skew %.3f ns, insertion %.3f ns, reported only" $clock $corner $skew $latest]
         continue

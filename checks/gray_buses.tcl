@@ -53,7 +53,7 @@ foreach bus [dict keys $bits] {
 }
 
 say "Gray pointer buses at the $corner corner ($cell_corner), layout $layout"
-say "parasitics: $parasitics"
+say "parasitics: $parasitics, $open_outputs output pins on no net"
 say "arrival is clock-to-output plus wire, from the launch flop's clock pin to the first stage,"
 say "late as the maximum delay bound counts it and early with the early derates"
 say "spread is the latest late arrival less the earliest early arrival of the bus"

@@ -92,13 +92,8 @@ if {$routed && $spef ne ""} {
     set parasitics "estimated from placement, the layout has no wires"
 }
 
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    error "parasitic annotation report not understood: $annotation"
-}
+source checks/annotation.tcl
+lassign [parasitic_gaps] unannotated partial open_outputs
 if {$routed && ($unannotated || $partial)} {
     error "$unannotated drivers without parasitics and $partial with some, from $spef"
 }

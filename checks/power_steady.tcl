@@ -49,13 +49,8 @@ read_def $::env(STEADY_DEF)
 
 # parasitics of the layout
 read_spef $::env(STEADY_SPEF)
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    error "parasitic annotation report not understood: $annotation"
-}
+source checks/annotation.tcl
+lassign [parasitic_gaps] unannotated partial open_outputs
 if {$unannotated || $partial} {
     error "$unannotated drivers without parasitics and $partial with some, from $::env(STEADY_SPEF)"
 }
