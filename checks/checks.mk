@@ -120,7 +120,7 @@ check-scan-shift: $(call check_input,CHECK_NETLIST) $(call check_input,CHECK_CHA
 	cat $(CHECKS_DIR)/scan_shift.rpt; \
 	exit $$status
 
-.PHONY: check-spares check-spares-faults
+.PHONY: check-spares check-spares-faults excepted-endpoints
 
 check-spares: $(call check_input,CHECK_DEF)
 	@mkdir -p $(CHECKS_DIR)
@@ -165,6 +165,13 @@ check-spares-faults: $(call check_input,CHECK_DEF)
 	else echo "SPARES FAULTS FAIL: a faulty layout was not built or not caught" >> $$summary; fi; \
 	cat $$summary; \
 	exit $$status
+
+# endpoints of each timing exception on the final layout, at the slow corner in functional mode
+excepted-endpoints: $(call check_input,CHECK_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	checks/excepted_endpoints.tcl $(dir $(CHECK_DEF)) $(CHECKS_DIR)/excepted_endpoints.txt > $(CHECKS_DIR)/excepted_endpoints.log 2>&1 \
+		|| { tail -n 5 $(CHECKS_DIR)/excepted_endpoints.log; exit 1; }
+	@grep -E '^# [0-9]+ excepted endpoints' $(CHECKS_DIR)/excepted_endpoints.txt
 
 # Every check runs, also after one has failed, and the summary names those that failed.
 OWN_CHECKS = check-outline check-clock-tree check-gray check-reset-x check-scan-shift check-spares

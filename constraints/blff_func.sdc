@@ -93,6 +93,9 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # The acknowledge crosses through a synchronizer, and the held read data is qualified by it.
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# Where a scan chain passes between these clocks through a lockup latch, the bounds above also take
+# the scan data pin of the flop after the latch, since the kit's scan flops check that pin whatever
+# scan_en is. With scan_en at 0 those paths carry no data. Their number follows the chain order.
 
 # scan ports
 # The scan inputs reach only the scan data pins, which scan_en = 0 deselects, so their value does not
