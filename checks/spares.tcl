@@ -297,6 +297,15 @@ foreach prefix [lsort -dictionary [lsort -unique [concat [dict keys $expected] [
 foreach name $unparsed {
     problem $item "instance $name has a spare name that is not understood"
 }
+set spare_area 0.0
+dict for {prefix members} $groups {
+    foreach member $members {
+        set master [[lindex $member 0] getMaster]
+        set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+say [format "spare cell area %.1f um2, %.2f%% of the core" $spare_area \
+    [expr {100.0 * $spare_area / ([um [[$block getCoreArea] dx]] * [um [[$block getCoreArea] dy]])}]]
 verdict $item "cells by group" [format "%d of %d groups complete (%d of %d array, %d of %d lane, %d of %d register port), %d cells" \
     [tcl::mathop::+ {*}[dict values $found_by_class]] [dict size $expected] \
     [dict get $found_by_class array] [dict get $expected_by_class array] \
