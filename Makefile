@@ -86,7 +86,7 @@ $(BUILD)/route_global/inputs.sha256: $(BUILD)/cts/inputs.sha256 flow/route_globa
 $(BUILD)/route/inputs.sha256: $(BUILD)/route_global/inputs.sha256 flow/route.tcl $(SETTINGS) FORCE | $(BUILD)/route_global/$(DESIGN).odb
 	$(hash_inputs)
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/inputs.sha256 flow/finish.tcl $(SETTINGS) FORCE | $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/inputs.sha256 flow/finish.tcl flow/decap.tcl flow/decap_report.tcl $(SETTINGS) FORCE | $(BUILD)/route/$(DESIGN).odb
 	$(hash_inputs)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256

@@ -2,8 +2,7 @@ source flow/settings.tcl
 set clock_tree_built 1
 load_stage route $CORNERS $MODES
 
-filler_placement $FILL_CELLS
-global_connect
+source flow/decap.tcl
 check_placement -verbose
 
 # final database, DEF and netlist
@@ -11,7 +10,7 @@ check_placement -verbose
 save_stage final
 set final $RESULTS_DIR/final
 write_def $final/$DESIGN_NAME.def
-write_verilog -remove_cells $FILL_CELLS $final/$DESIGN_NAME.v
+write_verilog -remove_cells [concat $DECAP_CELLS $FILL_CELLS] $final/$DESIGN_NAME.v
 
 # inputs of the GDS stream
 set channel [open $final/$DESIGN_NAME.stream.txt w]
@@ -27,3 +26,4 @@ extract_parasitics -ext_model_file $RCX_RULES
 write_spef $final/$DESIGN_NAME.spef
 extract_parasitics -for_timing -ext_model_file $RCX_RULES
 report_stage final
+source flow/decap_report.tcl

@@ -224,8 +224,25 @@ set DRT_VIA_IN_PIN_BOTTOM Metal1
 set DRT_VIA_IN_PIN_TOP Metal1
 
 # finish
-# Decap cells break rule M1.b beside some cells, so only plain fill is used.
+# Decap cells fill the free sites ahead of plain fill. The fill of four and eight sites is left out
+# there, since the filler takes the widest cell first and would leave the decaps the gaps only. A
+# side of a cell whose Metal1 an abutted decap would bring under the Metal1 space gets a one-site
+# guard, and no side of the kit's cells needs one.
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set DECAP_CELLS {sg13g2_decap_8 sg13g2_decap_4}
+set DECAP_PLAIN_FILL {sg13g2_fill_2 sg13g2_fill_1}
+set DECAP_GUARD_CELL sg13g2_fill_1
+# rule M1.b of the layout rules
+set METAL1_MIN_SPACE 0.18
+# Thin-oxide gate capacitance per area in fF/um2, from the oxide thickness (toxo) and permittivity
+# (epsroxo 3.9) of the kit's low-voltage PSP models, 2.2404 nm for NMOS and 1.9704 nm for PMOS. The
+# physical oxide of the process specification (2.45 and 2.65 nm) gives 14.1 and 13.0 fF/um2. Overlap,
+# junction and depletion are left out, and a small-signal simulation of the cell netlists at 1.2 V
+# and 27 C gives about three quarters of these figures.
+set GATE_CAPACITANCE {sg13_lv_nmos 15.41 sg13_lv_pmos 17.52}
+# Steady operation at the workload's turn length, 38.8 mW at the typical corner (an estimate), is
+# 38.8 mW / (1.2 V)^2 / 133 MHz of switched capacitance per core cycle. The decaps aim at five times it.
+set SWITCHED_CAPACITANCE_PF 203.0
 
 # supply feed points
 # The chip's TopMetal2 straps of each supply run east to west at this pitch, those of the two nets
