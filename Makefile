@@ -2,6 +2,7 @@ SHELL = /bin/bash
 DESIGN = blff
 BUILD = build
 THREADS ?= 8
+PYTHON_EXE ?= python3
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -14,6 +15,7 @@ include ci.mk
 -include checks/power_steady.mk
 -include $(wildcard tools/compare/*.mk checks/unit/*.mk)
 include views.mk
+-include metal_trial.mk
 .DEFAULT_GOAL := all
 
 SETTINGS = flow/settings.tcl
@@ -21,7 +23,7 @@ SDC = constraints/blff_func.sdc
 RTL_SOURCES = $(sort $(wildcard rtl/*) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("files", [])))' 2>/dev/null))
 
 .PHONY: all signoff-full synth floorplan scan_swap pdn place_global scan_stitch place picture check_placed ci-flow clean FORCE \
-	spares cts route_global route final gds picture_routed feed_points signoff signoff-quick release
+	spares cts route_global route final gds picture_routed picture_cover feed_points signoff signoff-quick release
 .DELETE_ON_ERROR:
 
 all: place picture gds picture_routed
@@ -125,6 +127,12 @@ $(BUILD)/final/$(DESIGN)_routed.png: $(BUILD)/picture_routed/inputs.sha256
 	$(call run_stage,picture_routed,PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_FILE=$@ $(IMAGE_CMD) flow/picture.tcl)
 
 picture_routed: $(BUILD)/final/$(DESIGN)_routed.png
+
+# the spare groups and the decap cover of the final layout
+$(BUILD)/final/$(DESIGN)_cover.png: $(BUILD)/final/$(DESIGN).def flow/picture_cover.py
+	$(PYTHON_EXE) flow/picture_cover.py $< $@ $$(awk '$$1 == "lef_files" {$$1 = ""; print}' $(BUILD)/final/$(DESIGN).stream.txt)
+
+picture_cover: $(BUILD)/final/$(DESIGN)_cover.png
 
 # Supply feed points for the drop analysis, from the final layout. The file is committed because
 # sign-off reads it in every run, also where no layout has been built.
