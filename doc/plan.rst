@@ -846,3 +846,12 @@ Spare flops are clocked from the clock net between the test mux and the first cl
 A later change in metal alone finds its cells by name, takes the inputs it needs off the tie cells, connects them and the open outputs, and routes only the changed nets. A flop taken into use keeps its clock, reset and scan path, so it is balanced in the tree and scanned. Its data input comes off the ``tielo`` cell and its output is already in a chain, so it can drive logic directly.
 
 The 114 spare flops cost about 0.7 mW of clock and flop power at the workload, and their leaves about 0.1 mW more. An unclocked spare flop would need a clock wire and a new leaf load in the change that uses it, which a change in metal alone cannot balance. Utilization counted at the floorplan stays at release 1.2's 45.76%, since the spares are placed later. With the spares it is about 46.4%, and both figures are reported.
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The supply's switched capacitance per core cycle is P / (V^2 f), taken from steady operation at the workload's turn length: 38.8 mW at the typical corner (an estimate of release 1.2) over 1.44 V^2 and 133 MHz, about 203 pF. The decap cells hold thin-oxide MOS gates of 1.42 um2 (``sg13g2_decap_4``) and 2.84 um2 (``sg13g2_decap_8``), whose capacitance is taken from the kit's oxide, 15.41 fF/um2 for NMOS and 17.52 fF/um2 for PMOS. A ``sg13g2_decap_8`` then gives about 48 fF in 12.70 um2. The aim is five times the switched capacitance, about 1.0 nF, which needs about 21,000 ``sg13g2_decap_8`` or 0.27 mm2 of the roughly 1.04 mm2 of free sites.
+
+The free sites take decap cells in the finish stage, ahead of plain fill, after detailed routing. The settings of releases 1.0 to 1.2 kept decaps out because of a conflict with rule M1.b (Metal1 space of 0.18 um) beside some cells, which no run showed. It was looked for on release 1.2's layout filled with decaps and in every abutment of a decap with a kit cell, and it did not occur, since the decaps keep their Metal1 at least 0.13 um inside their edges and no kit cell brings its own closer than 0.105 um to an edge. The finish stage still finds, from the cells' views, every cell side where an abutted decap would bring Metal1 under the rule and gives that side a one-site guard of plain fill, and the router checks the filled layout and stops the stage on any Metal1 violation. With the kit's cells no side needs a guard. Plain fill of four and eight sites is left out of the decap fill, since the filler takes the widest cell first and would leave the decaps only the gaps.
+
+Decaps placed before detailed routing were clean as well, but they slowed the router by about 40% and took sites from its antenna repair for no gain.
