@@ -92,7 +92,7 @@ if {$routed && $spef ne ""} {
     set parasitics "estimated from placement, the layout has no wires"
 }
 
-source checks/annotation.tcl
+source flow/annotation.tcl
 lassign [parasitic_gaps] unannotated partial open_outputs
 if {$routed && ($unannotated || $partial)} {
     error "$unannotated drivers without parasitics and $partial with some, from $spef"

@@ -49,7 +49,7 @@ read_def $::env(STEADY_DEF)
 
 # parasitics of the layout
 read_spef $::env(STEADY_SPEF)
-source checks/annotation.tcl
+source flow/annotation.tcl
 lassign [parasitic_gaps] unannotated partial open_outputs
 if {$unannotated || $partial} {
     error "$unannotated drivers without parasitics and $partial with some, from $::env(STEADY_SPEF)"

@@ -69,11 +69,12 @@ set_propagated_clock [all_clocks]
 # parasitics
 if {$side eq "flat"} {
     read_spef $views/${DESIGN_NAME}_$corner.spef
-    tee -variable annotation [list report_parasitic_annotation]
-    set counts [regexp -all -inline {Found (\d+)} $annotation]
-    if {![llength $counts] || [tcl::mathop::+ {*}[lmap {match count} $counts {set count}]]} {
-        error "the SPEF leaves drivers without parasitics"
+    source flow/annotation.tcl
+    lassign [parasitic_gaps] unannotated partial open_outputs
+    if {$unannotated || $partial} {
+        error "the SPEF leaves $unannotated drivers without parasitics and $partial with some"
     }
+    puts "output pins on no net: $open_outputs"
 }
 
 report_worst_slack -max
