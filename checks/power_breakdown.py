@@ -264,7 +264,9 @@ class Design:
         for instance, pins in netlist.pins.items():
             cell = netlist.cells[instance]
             outputs = [pin for pin in pins if pin in OUTPUT_PINS]
-            if not outputs and class_of(instance, cell) not in ('fill', 'tap', 'antenna'):
+            # spare gates leave their outputs open, so the netlist lists no output pin for them
+            if not outputs and class_of(instance, cell) not in ('fill', 'tap', 'antenna') \
+                    and not instance.startswith('spare_'):
                 raise Failure('netlist: %s (%s) has no known output pin' % (instance, cell))
             for pin, nets in pins.items():
                 for net in nets:
