@@ -3,17 +3,17 @@ blff,bench_lane_latency_cycles,21
 blff,bench_lane_latency_spread_cycles,0
 blff,bench_samples_per_cycle,1
 blff,bench_swap_latency_cycles,64
-blff,cell_area_um2,607730
+blff,cell_area_um2,624901
 blff,core_area_um2,2.21084e+06
 blff,die_area_um2,2.34538e+06
 blff,excepted_endpoints,374
 blff,exceptions,18
-blff,hold_slack_ns,0.043821
+blff,hold_slack_ns,0.082824
 blff,lane_latency_range_cycles,0
 blff,max_delays_ns,6
 blff,period_ns,7.518
-blff,power_mw,31.5871
-blff,setup_slack_ns,0.834586
+blff,power_mw,32.5857
+blff,setup_slack_ns,0.810507
 blff,synth_cells,26712
-blff,timed_endpoints,27427
-blff,wire_length_um,1.88463e+06
+blff,timed_endpoints,27769
+blff,wire_length_um,1.91145e+06
