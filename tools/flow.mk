@@ -20,7 +20,7 @@ SIM_RUN = $(SIM_EXE) sim --seed 1 --threads 4 -nospecify --top $(1) -f $(2)
 .PHONY: tools-present
 tools-present:
 	@missing=0; \
-	for tool in signoff $(SYNTH_EXE) $(PNR_EXE) $(IMAGE_EXE) $(SIM_EXE) eqcheck verilator sby yosys taskset; do \
+	for tool in signoff $(SYNTH_EXE) $(PNR_EXE) $(IMAGE_EXE) $(SIM_EXE) eqcheck verilator sby yosys taskset sta klayout; do \
 		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; missing=1; }; \
 	done; \
 	exit $$missing
