@@ -283,3 +283,58 @@ The power recovery section of the plan was read against the requirements and the
      - The unit with every gate open is proved equivalent to release 1.1, and the gated unit is proved equal to it by k-induction with every blend and memory output register asserted equal in its window and the blend sum shared where its operands are equal.
      - ``make compare-tap_interp`` (run 26)
 
+
+Review of the release 1.3 plan
+------------------------------
+
+The spare cell and decap section of the plan was read against the requirements, release 1.2's figures, the kit's cell views and sign-off's rules, working cases through the clock trees, the chains, a later change in metal alone and the budgets. The plan changed for each of B1 to B4. G1 to G4 came from the reading of release 1.2's records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - finding
+     - fix
+     - covered by
+   * - B1
+     - serious
+     - A spare flop with the clock of the registers around it stands behind an entry's gate beside the lanes, open one ``rx_clk`` cycle in eight, or behind the active taps' gate in the filter groups, open once a turn. A sticky bit built on it later loses every event outside the window, and the repair in metal alone needs a wire to an ungated leaf that is already full. The trial's checks would not show it.
+     - Spare flops are clocked from the ungated branch of their domain's clock, after the test mux and ahead of every gate, and a committed check lists the gate above each spare flop, which must be none.
+     - ``make check-spares`` on the final layout, and ``make check-spares-faults``, in which a spare flop moved behind a filter group's gate fails it (runs 28 and 31)
+   * - B2
+     - minor
+     - Grid points (8,2) and (9,2) fall on the delay memory and its halo. Both groups on one side leave sites beside the memory about 206 um from the nearest group.
+     - A grid point on a macro or its halo gets a group on each side of the macro, 57 groups in all.
+     - the spare check's worst distance, 190.98 um against 200 (runs 28 and 31)
+   * - B3
+     - minor
+     - The decap aim took the workload's average of 31.6 mW, half of which loads tables with the correction off, and so asked for 3.9 times the steady switched capacitance instead of five.
+     - The switched capacitance is taken from steady operation, about 203 pF a cycle, and the aim is about 1.0 nF.
+     - ``blff.decap.txt`` of the finish stage: 3.77 nF (runs 29 and 31)
+   * - B4
+     - minor
+     - The group's table added to 16 cells, not 17, and its three tie cells already carry exactly 24 inputs at the fanout limit of 8.
+     - 16 cells and about 265 um2 a group, and a further cell needs a further tie cell.
+     - sign-off's electrical check, and the spare check's counts by kind and tie loads (run 31)
+   * - G1
+     - serious
+     - ``make release`` at release 1.2's commit ended with exit 2, because the interpolator's comparison had no answer there and the proof that closed it came in a later commit.
+     - A release is one commit at which ``make release`` from a fresh clone ends with exit 0, every step included.
+     - run 31
+   * - G2
+     - minor
+     - The excepted endpoints fell from 376 to 374 at release 1.2, and the cause was not traced.
+     - ``make excepted-endpoints`` lists the endpoints of each exception. The two that left are one scan hand-over from ``cfg_clk`` to ``core_clk``, counted by both exceptions of the register port, because two ``cfg_clk`` flops moved into another chain's strip. The crossing bounds also take the scan data pin after a lockup latch, and the constraints now say so.
+     - ``runs/excepted_endpoints``, run 31 (374, the same endpoints as release 1.2)
+   * - G3
+     - minor
+     - The settings kept decap cells out with a comment on rule M1.b that no run record showed.
+     - The conflict was looked for on release 1.2 filled with decaps and in every abutment of a decap with a kit cell, and it did not occur. Decaps fill the free sites ahead of plain fill, with a guard on any cell side that would break the rule and the router's check after the fill.
+     - run 29, and sign-off's DRC with the kit's extra rules (run 31)
+   * - G4
+     - minor
+     - The six filter groups take 11.8 of the 31.6 mW and have no clock gate on their datapath.
+     - Left to a later power job. The power breakdown prints their sum on a line of its own.
+     - ``make power-breakdown`` (run 31: 11.829 mW)

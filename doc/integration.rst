@@ -242,6 +242,70 @@ The last step of ``make views`` compares the views with the netlist's ports and 
    * - pin order
      - every port bit once, on the LEF's layer
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 keeps the function, ports, registers, memories, outline, pins and pin order of release 1.2. ``make views`` compares the LEF's outline and pins and the pin order with those of release 1.2 (``reference/release_1_2``), and they are equal (run 31). The obstructions and the pins' antenna figures of the LEF follow the new routing.
+
+The base layers now hold 57 groups of 16 spare cells for later changes in metal alone, one group within 200 um of every site of the array, one beside each lane's buffer entries and one beside the register port (plan, Release 1.3). A change that uses them alters only the block's metal and vias, so the chip's base masks and the block's LEF outline and pins stay as they are. The spare flops are clocked, reset and scanned like the registers around them, and the scan chains hold 5,316 flops in place of 5,202 (679, 660, 662, 660, 661, 660, 660 and 674). A tester's pattern set must be regenerated for the longer chains.
+
+The free sites hold decap cells ahead of plain fill, about 3.77 nF between ``VDD`` and ``VSS`` by the cells' gate areas and the kit's oxide (an estimate; a simulation of the cells gives about three quarters of it). The chip's supply analysis may count it as on-block decoupling.
+
+The mean clock arrivals of the view constraints moved with the new trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - release 1.3, slow / fast (ns)
+     - release 1.2, slow / fast (ns)
+   * - ``core_clk``
+     - 1.742 / 0.752
+     - 1.603 / 0.694
+   * - ``cfg_clk``
+     - 1.021 / 0.441
+     - 1.020 / 0.445
+   * - ``test_clk``
+     - 2.409 / 0.978
+     - 2.300 / 0.926
+
+``make views`` lists 1,687 of 1,690 arcs at the slow corner and 1,678 at the fast one that moved by more than 1 ps against release 1.2's models (``build/views/log/model_changes_CORNER.rpt``, run 31). The largest moves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - ports and arcs
+     - moved
+     - largest, slow
+     - largest, fast
+   * - clock to ``reg_rdata``
+     - 64
+     - +641.6 ps
+     - +240.7 ps
+   * - setup and hold of ``tm_ramp`` and ``tm_rev``
+     - 52
+     - -430.2 to +439.3 ps
+     - -121.6 to +127.0 ps
+   * - clock to ``dac0_out`` and ``dac1_out``
+     - 128
+     - +434.9 ps
+     - +162.3 ps
+   * - setup and hold of ``rx_data0`` to ``rx_data3`` and ``rx_ctrl0`` to ``rx_ctrl3``
+     - 144
+     - -364.4 to +412.5 ps
+     - -143.2 to +163.9 ps
+   * - setup and hold of ``mon_in``, clock to ``mon_out``
+     - 1,023
+     - -305.5 to +284.5 ps
+     - -100.3 to +93.4 ps
+   * - minimum period of the six clocks
+     - 6
+     - -76.1 to +101.1 ps
+     - -27.2 to +27.4 ps
+
+Every port still meets its budget of the specification at both corners in sign-off (run 31), and the models agree with flat timing as before: within 10 ps as written, and within 10 ps under the view constraints but for 24 arcs at the slow corner and 8 at the fast one within their allowance on the register port.
+
 Changes in release 1.2
 ----------------------
 

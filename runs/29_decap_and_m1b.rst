@@ -123,7 +123,12 @@ Capacitance
 
 On release 1.2's layout the fill placed 82,905 decaps in 1,021,416 um2, 96.2% of the 1,061,945 um2 of free sites, for about 3.84 nF by the estimate and 2.84 nF by the simulation. The aim is five times the 203 pF switched per core cycle, 1,015 pF, so no second or third attempt was needed. The rest of the free sites are gaps of one to three sites. The decaps' leakage is 0.79 nW each in the typical Liberty, about 61 uW for the whole fill. The figures of release 1.3 itself are in run 31.
 
+Whole deck and sign-off
+-----------------------
+
+The kit's whole deck without its extra rules gave 5,182 markers on release 1.2 with plain fill and 5,174 with the decap fill, none of them new. The decaps raise Metal1 density from 24.0% to 38.8% and Activ density from 31.4% to 37.2%, which clears the markers of M1.j, M1Fil.h and AFil.g. Both layouts keep 5,120 markers on the SRAMs' off-grid Metal1 pin shapes and the density markers of Metal2 to TopMetal2, since the flow draws no metal fill; sign-off's drc check reports none of these. Sign-off's drc check with the kit's extra rules (3,020 s) and its lvs check (722 s) passed on release 1.2 filled by ``flow/decap.tcl``, in a run limited to those two checks.
+
 Not run
 -------
 
-Sign-off was not run on release 1.2 with decaps. The deck's extra rules and the antenna deck were not run on these trial layouts. The flows behind the notes that report M1.b from decap cells were not available, so their case could not be rebuilt.
+The other sign-off checks were not run on release 1.2 with decaps, nor the antenna deck on these trial layouts. The flows behind the notes that report M1.b from decap cells were not available, so their case could not be rebuilt.
