@@ -211,3 +211,39 @@ Runs
      - 0
      - 0
      - 607,730 cells, 474,588 macros; 31.587 mW
+   * - 28 spare groups
+     - 57fbf7f to ec69c81
+     - spare stage, sign-off trials of 11 and 14 checks with spares, scan shift failure from inverted spare resets and its fix
+     - +0.822 (slow)
+     - 0
+     - +0.074 (fast)
+     - 0
+     - 0
+     - 15,099 um2 of spares, 32.52 mW with plain fill
+   * - 29 decap fill and M1.b
+     - 6f915c5
+     - release 1.2 filled with decaps after and before detailed routing, the kit's Metal1 and whole deck, abutment of every cell, sign-off drc and lvs
+     - +0.785 (slow)
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0 (no M1.b marker)
+     - 82,905 decaps on release 1.2, 3.84 nF (estimate)
+   * - 30 trial change in metal alone
+     - 537a07a
+     - copy of the final layout with a sticky bit from spare cells, sign-off frozen, routing, antenna, drc, lvs and slack
+     - +0.811 (slow)
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - no cell added or moved, 6 nets rerouted
+   * - 31 release 1.3
+     - 313deb7
+     - make release from a fresh clone: flow to GDS, SIGNOFF PASS with the release bars (30 passed), own checks, power breakdown, views, comparisons; record renewed before on the same layout with the extra DRC rules
+     - +0.811 (slow)
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 624,901 cells, 474,588 macros; 32.586 mW; 3.77 nF of decaps

@@ -1,25 +1,68 @@
 # blff
 
-`blff` is the bunch-by-bunch beam-loading feedforward block of an LLRF controller for a rapid-cycling proton synchrotron. It closes four recovered lane clocks, their elastic buffers and deskew into one 133 MHz core clock, sums the beam current into 30 ns slices, filters them with the inverse cavity impulse response of two cavity channels, and subtracts the result of one turn earlier from each channel's drive. The block is placed flat on IHP SG13G2, with 26,712 cells after synthesis and seven SRAMs.
+`blff` is the bunch-by-bunch beam-loading feedforward block of an LLRF controller for a rapid-cycling proton synchrotron. It closes four recovered lane clocks, their elastic buffers and deskew into one 133 MHz core clock, sums the beam current into 30 ns slices, filters them with the inverse cavity impulse response of two cavity channels, and subtracts the result of one turn earlier from each channel's drive. The block is placed flat on IHP SG13G2, with 26,712 cells after synthesis, 912 spare cells and seven SRAMs.
 
-![routed layout of release 1.2](doc/images/blff_routed.png)
+![routed layout of release 1.3](doc/images/blff_routed.png)
 
-The routed layout of release 1.2 (run 27, commit 8d7840c): six tap memories in a U along the north and south edges, the monitor corridors between memories 1 and 2 and between 4 and 3, the delay memory at the east edge and the lanes at the west edge, on the floorplan of release 1.1. Supply straps are left out of the picture.
+The routed layout of release 1.3 (run 31, commit 313deb7): six tap memories in a U along the north and south edges, the monitor corridors between memories 1 and 2 and between 4 and 3, the delay memory at the east edge and the lanes at the west edge, on the floorplan of release 1.1. Supply straps are left out of the picture.
+
+![spare groups and decap cover of release 1.3](doc/images/blff_spares_decap.png)
+
+The same layout with its 57 spare groups (red, each framed), the decap cells in the free sites (green), the other cells (blue) and the memories (grey), drawn by `make picture_cover`.
 
 ## Status
 
-Release 1.2 is commit 8d7840c, a new implementation of the whole block from its RTL with 52 new clock gates (71 in all, and 30 copies that the layout adds by cluster), memory enables only in access cycles and fuller clock leaves, on the outline, macro places and pins of release 1.1. The function, ports, registers and memories are those of release 1.1, and the locked testbench, cases and model pass as they stand. `make release` from a fresh clone of it with an empty build folder gave SIGNOFF PASS with the release bars and the power goal, passed the own checks, the power breakdown and the hand-off views, with the LEF's outline and pins and the pin order equal to release 1.1's (run 27). The power on the locked workload fell from 42.4 to 31.6 mW. Its `make compares` failed only on the interpolator's gated part, which had no answer at that commit. The proof that closes it came with commit fa11c72, which changes nothing that the flow or sign-off reads, and `make compares` from a fresh clone of it passed all five units (runs 26 and 27). The kit's extra DRC rules passed on the same layout in a run of their own.
+Release 1.3 is commit 313deb7, a new implementation of release 1.2's RTL with 57 groups of 16 spare cells over the standard-cell area and decap cells in the free sites, for later changes in metal alone. The function, ports, registers, memories, outline, macro places, pins and pin order are those of release 1.2, and the locked testbench, cases and model pass as they stand. `make release` from a fresh clone of it with an empty build folder ended with exit 0: SIGNOFF PASS with the release bars and the power goal (32.586 mW against 34.0), the own checks with the new spare check, the power breakdown, the hand-off views with the LEF's outline and pins and the pin order equal to release 1.2's, and the comparisons of the changed units (run 31). The kit's extra DRC rules passed on the same layout in the full run that renewed the sign-off record. A change in metal alone was tried on a copy of the routed database, and sign-off's frozen check with the base layers kept, its routing, antenna, DRC, LVS and slack checks passed on it (run 30).
 
-Open at release 1.2, none of which fails a sign-off check:
+Open at release 1.3, none of which fails a sign-off check:
 
-- The interpolator's gated windows are proved equal to its gates held open only with a latch model of the gate cell and with the blend sum shared between the two copies where its operands are equal, which rests on the sum depending on those operands alone (run 26). The comparisons of the other units take the reset's clears at the clock edge, so the asynchronous reset timing of the new enables is not checked at unit level.
-- `active_q` without reset and lane 0's test clock at its mux survive the draws on reasoning, and `accept2_q` inverted stays undecided, as in run 22 (run 26).
-- The saving of the memory enables, 2.5 mW, rests on the macros' power model alone, which charges energy per clock edge by pin state (plan, Release 1.2).
-- Steady-operation power is an estimate from `make power-steady`, on a simulation without cell delays, so glitch power is not counted (run 25).
-- The chip's TopMetal2 straps are not yet placed, the LEF has not been used in a chip route and the Liberty models have not been read by a chip's own timing tool (integration notes).
-- Some rules of the register port are checked with slack, and the rule that an event wins over a clear is checked by a unit test only (runs 19 and 22).
+- The decap capacitance, 3.77 nF, is an estimate from the cells' gate areas and the kit's oxide; a small-signal simulation of the cells gives about three quarters of it (run 29). The M1.b conflict of decaps that the earlier settings named was looked for and not found, so its origin is unknown (run 29).
+- The change in metal alone was only tried, on a copy, and is not released (run 30). `make check-spares` fails on a layout whose spares are in use, until it is given a list of them. The two spare flops of `spare_0_1`, in the lane strip, reach their chain over about 260 um (run 28).
+- The six filter groups take 11.8 of the 32.6 mW without a clock gate on their datapath, which a later power job may take up (review row G4).
+- The interpolator's gated windows are proved equal to its gates held open only with a latch model of the gate cell and with the blend sum shared between the two copies where its operands are equal (run 26). The comparisons of the other units take the reset's clears at the clock edge, so the asynchronous reset timing of the enables of release 1.2 is not checked at unit level.
+- `active_q` without reset and lane 0's test clock at its mux survive the draws on reasoning, and `accept2_q` inverted stays undecided (runs 22 and 26).
+- The saving of the memory enables rests on the macros' power model alone, and steady-operation power is an estimate without glitch power (runs 25 and 27).
+- The chip's TopMetal2 straps are not yet placed, the LEF has not been used in a chip route and the Liberty models have not been read by a chip's own timing tool. Nearly every model arc moved against release 1.2, by up to 0.64 ns, within the budgets (integration notes).
+
+### Release 1.3
+
+| target | limit | release 1.3 | release 1.2 | commit | run |
+|---|---|---|---|---|---|
+| sign-off with the release bars, nothing pending | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | 313deb7 | 31 |
+| `make release` from a fresh clone | exit 0, every step | exit 0, 55 minutes | exit 2 (one comparison without an answer) | 313deb7 | 31, 27 |
+| full sign-off with the kit's extra DRC rules | SIGNOFF PASS | SIGNOFF PASS, 29 passed, on the same layout (DEF MD5 5e0d7061) | passed in a run of their own | eb7a54b | 31 |
+| power, locked workload (typical corner) | at most 34.0 mW (goal) | 32.586 mW: clock 7.05, flops 17.55, logic 7.60, SRAMs 0.40 | 31.587 mW: clock 6.80, flops 16.93, logic 7.46, SRAMs 0.40 | 313deb7 | 31 |
+| power of the spare groups and decaps | | spare cells 0.635 mW, decap leakage 0.062 mW | | 313deb7 | 31 |
+| setup slack, slow / typical / fast | at least 0 | +0.811 / +2.272 / +2.621 ns | +0.835 / +2.268 / +2.635 ns | 313deb7 | 31 |
+| hold slack, slow / typical / fast | at least 0 | +0.264 / +0.160 / +0.083 ns | +0.286 / +0.134 / +0.044 ns | 313deb7 | 31 |
+| gate enables, worst | 1.5 ns at placement (ideal clocks) | +1.869 ns placed, +1.928 ns routed with the trees | +1.869 / +1.856 ns | 313deb7 | 31 |
+| `core_clk` skew and insertion, slow / fast | 0.6 and 2.7 ns | 0.232 and 1.844 / 0.098 and 0.851 ns | 0.173 and 1.762 / 0.089 and 0.775 ns | 313deb7 | 31 |
+| `rx_clk` skew and insertion, slow | 0.5 and 2.7 ns | at most 0.055 and 1.135 ns | at most 0.045 and 1.183 ns | 313deb7 | 31 |
+| `core_clk` leaves, spare flops included | at most 8 sinks | 782 leaves, 6.2 sinks a leaf, none over 8, 104 spare flops | 772 leaves, 6.3 a leaf | 313deb7 | 31 |
+| Gray bus latest arrival, slow / fast | 6.0 ns | 2.901 / 1.217 ns | 2.387 / 0.991 ns | 313deb7 | 31 |
+| Gray bus spread, slow / fast | 1.5 ns | 0.586 / 0.226 ns | 0.597 / 0.238 ns | 313deb7 | 31 |
+| spare groups | 57 groups of 16 cells | 57 groups, 912 cells, 15,099 um2 | none | 313deb7 | 31, 28 |
+| array site to the nearest group | at most 200 um | 190.98 um (Manhattan) | | 313deb7 | 31 |
+| clock gates above a spare flop | none | none, 114 spare flops on their domains' ungated trees | | 313deb7 | 31 |
+| utilization, at the floorplan / with spares | about 45.76% / 46.4% | 45.76% / 46.44% | 45.76% | 313deb7 | 31 |
+| decap capacitance (estimate) | about 1.0 nF aimed at | 3.77 nF in 81,551 cells, 96.1% of the free sites | none | 313deb7 | 31, 29 |
+| rule M1.b beside decaps | conflict shown in a run | not reproduced: closest space 0.235 um against 0.18 | | 43f8217 | 29 |
+| cells after synthesis | at most 64,000 | 26,712 (5,202 flops, 71 clock gates) | 26,712 | 313deb7 | 31 |
+| outline, pins, pin order | those of release 1.2 | equal (LEF PASS, PIN ORDER PASS) | equal to release 1.1's | 313deb7 | 31 |
+| excepted endpoints | each in its exception's reason | 374, the same as release 1.2's | 374 (376 at release 1.1, traced) | 313deb7 | 31 |
+| static drop, worst rail | 3% | 0.19% (2.2 mV) | 0.19% | 313deb7 | 31 |
+| DRC, LVS, router markers | none | clean | clean | 313deb7 | 31 |
+| own checks | pass | clock trees, Gray buses, outline, four-state reset, scan shift over 8 chains of 660 to 679 flops, spare groups: PASS | PASS | 313deb7 | 31 |
+| hand-off views | pass | VIEWS PASS, SPEF PASS, models PASS; 1,687 and 1,678 of 1,690 model arcs moved against release 1.2 | | 313deb7 | 31 |
+| trial change in metal alone | frozen base layers, routing, antenna, DRC, LVS | all pass on a copy; no cell added or moved, 6 nets rerouted | | 537a07a | 30 |
+| locked testbench, 12 runs | pass on RTL and netlists | pass, 24 of 24 gate-level items | pass | 313deb7 | 31 |
+| line and branch coverage | 90% | 99.71% and 99.65% | 99.71% and 99.65% | 313deb7 | 31 |
+| mutants, sign-off seed | 85% of all, 85% of control | 29 of 30 and 19 of 20 (28 of 30 in the record run) | 29 of 30 and 19 of 20 | 313deb7 | 31 |
+| CI | passes, about 20 minutes | 7 passed, 0 failed, about 500 s | 7 passed, 464 s | 313deb7 | 31 |
 
 ### Release 1.2
+
+Release 1.2 is commit 8d7840c, with 52 new clock gates, memory enables only in access cycles and fuller clock leaves. `make release` from a fresh clone of it gave SIGNOFF PASS with the release bars and the power goal, but ended with exit 2 because the interpolator's comparison had no answer there; the proof that closes it came with commit fa11c72 (run 27, review row G1).
 
 | target | limit | release 1.2 | release 1.1 | commit | run |
 |---|---|---|---|---|---|
@@ -105,20 +148,24 @@ Release 1.1 is built by `make signoff` or `make release` at commit bc5cac7, whic
 
 The project needs the installed `signoff` command, which is the project's sign-off, and the tools named in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit under `$PDK_ROOT`.
 
-The head builds release 1.2 by the full flow from its RTL, from `build/synth` to `build/final`. Release 1.1, the layout of release 1.0 with the saturation-flag ECO, is built at commit bc5cac7 and release 1.0 at commit 77cb95e, each by its own `make signoff` or `make release`. The head keeps nothing of the ECO but the references of release 1.1 in `reference/release_1_1`, which `make release-1-1-reference` writes from that commit.
+The head builds release 1.3 by the full flow from its RTL, from `build/synth` to `build/final`. Release 1.2 is built at commit 8d7840c, release 1.1 (the layout of release 1.0 with the saturation-flag ECO) at commit bc5cac7 and release 1.0 at commit 77cb95e, each by its own `make signoff` or `make release`. The references of release 1.2 in `reference/release_1_2`, which `make views` compares with, are written from its commit by `make release-reference`.
 
 | command | does |
 |---|---|
 | `make ci` | the checks of every landing: the generated cases against a fresh generation; sign-off's lock, design, bench, coverage and mutants; the mutant proofs; the unit tests of the gates' windows; the flow through scan stitching with the floorplan and scan check; equivalence of that netlist with the RTL; the early sign-off run on its DEF |
 | `make signoff` | from a clean checkout: the flow to GDS, the full sign-off run (about 45 minutes), the own checks and the power breakdown |
-| `make own-checks` | the own checks alone on the final layout: clock trees, Gray buses, outline, four-state reset, scan shift |
+| `make own-checks` | the own checks alone on the final layout: clock trees and their leaves, Gray buses, outline, four-state reset, scan shift, spare groups |
+| `make check-spares-faults` | the spare check on two faulty copies of the final layout, which it must fail |
+| `make excepted-endpoints` | the endpoints of each timing exception on the final layout |
 | `make power-breakdown` | the power of a sign-off run (`POWER_RUN`, by default that of `make signoff`) by kind, class and unit |
 | `make power-steady` | the power of steady operation, as an estimate, from a sign-off run (`STEADY_RUN`) and its layout (`STEADY_LAYOUT`) |
 | `make mutant-proofs` | equivalence proofs, by unit, of the changes in `checks/mutant_proofs/changes` that no bench run shows |
 | `make unit-NAME`, `make compares` | the unit tests of `checks/unit/NAME.mk`, or every comparison of a changed unit with release 1.1 (about 20 minutes) |
-| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at the slow and fast corners, SPEF, netlist, SDC for both modes and the pin order, with their checks, the comparison of the models with flat timing, and the LEF's outline and pins, the pin order and the models against release 1.1's |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at the slow and fast corners, SPEF, netlist, SDC for both modes and the pin order, with their checks, the comparison of the models with flat timing, and the LEF's outline and pins, the pin order and the models against release 1.2's |
 | `make release` | `make signoff` with sign-off's release bars, then `make views` and `make compares`, from a clean checkout |
-| `make place`, `make final` | the flow through placement, or through the final routed database |
+| `make place`, `make final` | the flow through placement, or through the final routed database with its spare groups and decaps |
+| `make metal-trial`, `make metal-trial-signoff` | the trial change in metal alone on a copy of the final database, and its sign-off checks, each in a folder of its own |
+| `make picture_cover` | the picture of the spare groups and the decap cover |
 | `make cases` | the reference model's own tests and the generated test cases |
 
 The test command is `bash .ci/run`, which runs `make ci` and ends with a line that counts the passed and failed steps.
