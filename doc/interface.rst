@@ -171,6 +171,8 @@ Correction
 
 The boundaries divide the slices into turns. Turn n starts with slice k_n (the slice that holds boundary B_n) and its length is L_n = k_(n+1) - k_n slices. Its filter results y_c[k_n + j] are written to the delay memory as word j. A turn is valid when it started after the last core reset and ended at a boundary within 256 slices. If slice k_n + 256 arrives before the next boundary, the turn is invalid and writing stops until the next boundary. Word addresses are j mod 256.
 
+Every slice of an open turn from slice k_n + 256 (its 257th) up to the slice before the next boundary sets ``TURN_OVERRUN``, bit 12 of ``FLAGS``. The bit is set at the edge at which a saturated result of the same slice would set bit 10 + c. A turn of exactly 256 slices sets nothing, because its slice k_n + 256 holds the next boundary, and no slice before the first boundary after a core reset sets it. While markers stay missing, every further slice sets the bit again, so a clear written during the outage is followed by a new set within one slice. ``STATUS`` bit 4 keeps the latest completed turn through such an outage and shows no lost turn, so software that must see every lost turn reads ``TURN_OVERRUN``. Software that clears the flags with 0x0FFF leaves bit 12 set.
+
 The read pass of turn n + 1 starts at edge R = B_(n+1) - advance, where advance is the ``ADVANCE`` setting limited to lead - 12. The correction applied to the drive sample sampled at edge t, for R <= t and before the next read pass starts, is
 
     tau = t - R,  j = floor(tau / 4),  u = tau mod 4
@@ -221,7 +223,7 @@ A write returns no read data, and ``reg_rdata`` after it is not defined, except 
 Registers
 ~~~~~~~~~
 
-Settings and status are 16 bits wide. Unused bits read as zero. The bits of ``FLAGS`` are sticky. Each is set by its event, cleared by a write of one to it and by the core reset, and an event in the cycle of a clear sets it. Bits 11 to 8 of ``FLAGS`` are present from release 1.1. Writes to read-only registers and to unused addresses are acknowledged and ignored, and reads of unused addresses return zero.
+Settings and status are 16 bits wide. Unused bits read as zero. The bits of ``FLAGS`` are sticky. Each is set by its event, cleared by a write of one to it and by the core reset, and an event in the cycle of a clear sets it. Bits 11 to 8 of ``FLAGS`` are present from release 1.1, and bit 12 from release 1.4. Writes to read-only registers and to unused addresses are acknowledged and ignored, and reads of unused addresses return zero.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +268,7 @@ Settings and status are 16 bits wide. Unused bits read as zero. The bits of ``FL
      - ``FLAGS``
      - W1C
      - 0
-     - bits 3 to 0 lane N overflow, bits 7 to 4 lane N misalignment, bits 9 and 8 channel c output clipped, bits 11 and 10 channel c filter output saturated. Writing one clears a bit.
+     - bits 3 to 0 lane N overflow, bits 7 to 4 lane N misalignment, bits 9 and 8 channel c output clipped, bits 11 and 10 channel c filter output saturated, bit 12 ``TURN_OVERRUN``. Writing one clears a bit, and 0x1FFF clears every flag. Bits 15 to 13 read zero.
    * - 0x0007
      - ``LANE_LATENCY``
      - RO
