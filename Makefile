@@ -16,6 +16,7 @@ include ci.mk
 -include $(wildcard tools/compare/*.mk checks/unit/*.mk)
 include views.mk
 -include metal_trial.mk
+include eco.mk
 .DEFAULT_GOAL := all
 
 SETTINGS = flow/settings.tcl
