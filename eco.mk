@@ -33,3 +33,28 @@ $(ECO)/synth/$(DESIGN).v: $(ECO)/synth/inputs.sha256
 	@($(ECO_SYNTH_CMD)) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; echo "eco synth: failed"; exit 1; }
 
 eco-synth: $(ECO)/synth/$(DESIGN).v
+
+# The change starts from release 1.3's final database as make rebuilds it, and stops unless its DEF
+# has release 1.3's checksum.
+$(ECO)/final/inputs.sha256: $(BUILD)/final/inputs.sha256 eco/release_1_3.md5 flow/eco.tcl $(SETTINGS) FORCE | $(BUILD)/final/$(DESIGN).odb
+	$(hash_inputs)
+
+$(ECO)/final/$(DESIGN).odb: $(ECO)/final/inputs.sha256
+	@sed 's| build/| $(BUILD)/|' eco/release_1_3.md5 | md5sum --quiet -c - \
+		|| { echo "eco: $(BUILD)/final/$(DESIGN).def is not release 1.3's layout"; exit 1; }
+	@echo "eco: running, log in $(@D)/eco.log"
+	@start=$$(date +%s); \
+	$(PNR_CMD) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -n 20 $(@D)/eco.log; echo "eco: failed"; exit 1; }; \
+	echo "eco $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
+	@cat $(@D)/$(DESIGN).eco.txt
+
+$(ECO)/final/$(DESIGN).def $(ECO)/final/$(DESIGN).v $(ECO)/final/$(DESIGN).stream.txt $(ECO)/final/$(DESIGN).spares_used.txt: $(ECO)/final/$(DESIGN).odb
+
+$(ECO)/final/$(DESIGN).gds: $(ECO)/final/$(DESIGN).def $(ECO)/final/$(DESIGN).stream.txt flow/gds.py
+	@echo "eco gds: running, log in $(@D)/gds.log"
+	@$(GDS_CMD) -rd def_file=$< -rd gds_file=$@ -rd inputs=$(@D)/$(DESIGN).stream.txt > $(@D)/gds.log 2>&1 \
+		|| { tail -n 20 $(@D)/gds.log; echo "eco gds: failed"; exit 1; }
+
+.PHONY: eco eco-gds
+eco: $(ECO)/final/$(DESIGN).odb
+eco-gds: $(ECO)/final/$(DESIGN).gds
