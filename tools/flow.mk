@@ -24,6 +24,3 @@ tools-present:
 		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; missing=1; }; \
 	done; \
 	exit $$missing
-
-# synthesis of the patched copy of release 1.4, run inside the copy so that its design.json is read
-ECO_SYNTH_CMD = cd $(ECO_SOURCES) && $(SYNTH_EXE) $(CURDIR)/tools/synth.tcl $(abspath $(ECO))/synth
