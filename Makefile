@@ -8,6 +8,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/flow.mk
+include tools/eco.mk
 -include tools/equivalence.mk
 include ci.mk
 -include checks/checks.mk
@@ -24,7 +25,8 @@ SDC = constraints/blff_func.sdc
 RTL_SOURCES = $(sort $(wildcard rtl/*) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("files", [])))' 2>/dev/null))
 
 .PHONY: all signoff-full synth floorplan scan_swap pdn place_global scan_stitch place picture check_placed ci-flow clean FORCE \
-	spares cts route_global route final gds picture_routed picture_cover feed_points signoff signoff-quick release
+	spares cts route_global route final gds picture_routed picture_cover feed_points signoff signoff-quick release \
+	signoff-1.3 release-1.3
 .DELETE_ON_ERROR:
 
 all: place picture gds picture_routed
@@ -160,9 +162,27 @@ endef
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check compares with.
 SIGNOFF_ARGS ?=
-# The project's own checks and the power breakdown follow on the same layout, also when sign-off
-# has failed.
-signoff: synth final gds
+
+# Release 1.4 is the change in metal alone on release 1.3's rebuilt layout (eco.mk). The project's
+# own checks and the power breakdown follow on the same layout, also when sign-off has failed.
+signoff: synth final gds eco-synth eco-gds
+	@$(MAKE) --no-print-directory eco-signoff-full; status=$$?; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/eco || status=1; \
+	exit $$status
+
+# A release is the full sign-off with the release bars, the own checks, the views with their checks
+# against release 1.3's and the changed units compared with release 1.1, from a clean checkout.
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory views VIEW_RESULTS=$(ECO) || status=1; \
+	$(MAKE) --no-print-directory compares || status=1; \
+	exit $$status
+
+# Release 1.3 is the full flow's layout of the head's RTL, signed off with signoff/blff.toml, and
+# its views are compared with release 1.2's.
+signoff-1.3: synth final gds
 	@$(MAKE) --no-print-directory signoff-full; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
@@ -171,12 +191,10 @@ signoff: synth final gds
 signoff-full:
 	$(call run_signoff,full,$(SIGNOFF_ARGS))
 
-# A release is the full sign-off with the release bars, the own checks, the views with their checks
-# and the changed units compared with release 1.1, from a clean checkout.
-release:
+release-1.3:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory signoff-1.3 SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory views REFERENCE_RELEASE=1.2 REFERENCE_COMMIT=8d7840c || status=1; \
 	$(MAKE) --no-print-directory compares || status=1; \
 	exit $$status
 

@@ -1,6 +1,6 @@
 # checks run on every landing
 
-CI_STEPS = ci-cases ci-signoff ci-mutant-proofs ci-units ci-flow ci-equivalence ci-early
+CI_STEPS = ci-cases ci-signoff ci-eco ci-mutant-proofs ci-units ci-flow ci-equivalence ci-early
 CI_OUT = $(BUILD)/ci
 
 .PHONY: ci cases $(CI_STEPS)
@@ -19,6 +19,16 @@ ci:
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+# release 1.4: the patched model's tests, its cases as the patched generator writes them, and the
+# patched bench on the patched RTL
+ci-eco: eco-sources
+	cd $(ECO_SOURCES) && python3 model/test_model.py
+	rm -rf $(CI_OUT)/eco_cases && mkdir -p $(CI_OUT)/eco_cases
+	cp -r $(ECO_SOURCES)/tests $(ECO_SOURCES)/model $(CI_OUT)/eco_cases/
+	python3 $(CI_OUT)/eco_cases/tests/cases/gen_cases.py
+	diff -r -x __pycache__ $(ECO_SOURCES)/tests/cases $(CI_OUT)/eco_cases/tests/cases
+	signoff run $(ECO_CONFIG) --only design,bench --out $(BUILD)/signoff/ci_eco
 
 # the flops without reset that no bench run can show, proved equal to the RTL as written
 ci-mutant-proofs:

@@ -36,7 +36,7 @@ eco-synth: $(ECO)/synth/$(DESIGN).v
 
 # The change starts from release 1.3's final database as make rebuilds it, and stops unless its DEF
 # has release 1.3's checksum.
-$(ECO)/final/inputs.sha256: $(BUILD)/final/inputs.sha256 eco/release_1_3.md5 flow/eco.tcl $(SETTINGS) FORCE | $(BUILD)/final/$(DESIGN).odb
+$(ECO)/final/inputs.sha256: $(BUILD)/final/inputs.sha256 eco/release_1_3.md5 flow/eco.tcl $(ECO_PNR_HOOKS) $(SETTINGS) FORCE | $(BUILD)/final/$(DESIGN).odb
 	$(hash_inputs)
 
 $(ECO)/final/$(DESIGN).odb: $(ECO)/final/inputs.sha256
@@ -44,7 +44,7 @@ $(ECO)/final/$(DESIGN).odb: $(ECO)/final/inputs.sha256
 		|| { echo "eco: $(BUILD)/final/$(DESIGN).def is not release 1.3's layout"; exit 1; }
 	@echo "eco: running, log in $(@D)/eco.log"
 	@start=$$(date +%s); \
-	$(PNR_CMD) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -n 20 $(@D)/eco.log; echo "eco: failed"; exit 1; }; \
+	ECO_HOOKS=$(ECO_PNR_HOOKS) $(PNR_CMD) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -n 20 $(@D)/eco.log; echo "eco: failed"; exit 1; }; \
 	echo "eco $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
 	@cat $(@D)/$(DESIGN).eco.txt
 
@@ -58,3 +58,23 @@ $(ECO)/final/$(DESIGN).gds: $(ECO)/final/$(DESIGN).def $(ECO)/final/$(DESIGN).st
 .PHONY: eco eco-gds
 eco: $(ECO)/final/$(DESIGN).odb
 eco-gds: $(ECO)/final/$(DESIGN).gds
+
+# sign-off of the change
+eco-signoff-full: SIGNOFF_CONFIG = $(ECO_CONFIG)
+eco-signoff-full:
+	$(call run_signoff,eco,$(SIGNOFF_ARGS))
+
+# The own checks read the changed layout and netlist, the spares in use and the patched RTL. The
+# outline is the floorplan's, which the change keeps.
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_CHECK_VARS = CHECK_DEF=$(ECO)/final/$(DESIGN).def CHECK_NETLIST=$(ECO)/final/$(DESIGN).v \
+	CHECKS_DIR=$(ECO)/checks CHECK_SPARES_USED=$(ECO)/final/$(DESIGN).spares_used.txt \
+	CHECK_SPEF_DIRS="$(BUILD)/signoff/eco/parasitics" CHECK_RTL="$(ECO_RTL)"
+
+.PHONY: eco-checks
+eco-checks: eco-gds
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-masks MASK_BASE_GDS=$(BUILD)/final/$(DESIGN).gds \
+		MASK_NEW_GDS=$(ECO)/final/$(DESIGN).gds CHECKS_DIR=$(ECO)/checks || status=1; \
+	exit $$status

@@ -29,11 +29,12 @@ views: $(VIEW_FILES) $(VIEW_RESULTS)/final/$(DESIGN).def
 	$(MAKE) --no-print-directory lef-check model-changes || status=1; \
 	exit $$status
 
-# Release 1.3 keeps the outline, pins and pin order of release 1.2, and its timing models are set
-# against release 1.2's. The references in reference/release_1_2 are written by
-# `make release-reference` from the views of release 1.2, built at its release commit.
-REFERENCE_RELEASE = 1.2
-REFERENCE_COMMIT = 8d7840c
+# Release 1.4 keeps the outline, pins and pin order of release 1.3, and its timing models are set
+# against release 1.3's, as release 1.3's were against release 1.2's. The references in
+# reference/release_1_3 and reference/release_1_2 are written by `make release-reference` from the
+# views of each release, built at its release commit.
+REFERENCE_RELEASE = 1.3
+REFERENCE_COMMIT = 313deb7
 REFERENCE = reference/release_$(subst .,_,$(REFERENCE_RELEASE))
 REFERENCE_BUILD = $(BUILD)/release_$(subst .,_,$(REFERENCE_RELEASE))
 

@@ -2,12 +2,18 @@ source flow/settings.tcl
 set clock_tree_built 1
 load_stage final $CORNERS $MODES
 
-# The flag's flop takes the RTL register's name, and its spares stay on the ungated core clock. New
-# wires stay on Metal4 and below, so that the router can still bridge an antenna on Metal5.
+# The flag's flop takes the RTL register's name, and its spares stay on the ungated core clock. The
+# touched nets stay on Metal4 and below, so that the router can still bridge an antenna on Metal5.
 set ECO_FLAG_NET {u_reg_core.flags_q\[12\]}
 set ECO_CLOCK_ROOT u_core_clk_mux.u_mux
 set ECO_MAX_FANOUT 8
 set ECO_TOP_LAYER Metal4
+
+# The router's own command for a net's layer range comes from a hook, and without one the stage
+# only checks the layers.
+if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
+    source $::env(ECO_HOOKS)
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -482,6 +488,9 @@ foreach net $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
+if {[llength [info procs keep_routing_layers]]} {
+    keep_routing_layers $touched $MIN_ROUTING_LAYER $ECO_TOP_LAYER
+}
 global_route -end_incremental -congestion_report_file $eco/$DESIGN_NAME.congestion.rpt
 
 # detailed route of the touched nets
@@ -617,23 +626,17 @@ set renamed_away [lmap name $nets_removed {expr {$name eq $flop_output_start ? [
 set supply_changed [expr {$start_special ne $result_special}]
 
 # wire of the touched nets by layer, from the result DEF
-# The new nets must stay on Metal4 and below. A tapped net that the router takes higher is only
-# reported, with the layers that it used before, since its antenna check is the router's.
 set top_level [[[ord::get_db_tech] findLayer $ECO_TOP_LAYER] getRoutingLevel]
 set layer_lengths [dict create]
 set high_layer_nets {}
-set high_tapped_nets {}
 proc routed_layers {text} {
     return [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d]+)?\s*\)\s*)+)} $text]
 }
 foreach name $edited {
     foreach {- layer points} [routed_layers [dict get $result_nets $name]] {
         set level [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
-        if {$level > $top_level && ![dict exists $start_nets $name]} {
+        if {$level > $top_level} {
             lappend high_layer_nets $name
-        } elseif {$level > $top_level} {
-            set before [lsort -unique [lmap {- old -} [routed_layers [dict get $start_nets $name]] {set old}]]
-            lappend high_tapped_nets "$name:${layer}(before [join $before ,])"
         }
         set length 0
         set last {}
@@ -649,7 +652,6 @@ foreach name $edited {
     }
 }
 set high_layer_nets [lsort -unique $high_layer_nets]
-set high_tapped_nets [lsort -unique $high_tapped_nets]
 
 # timing of the new paths
 # The worst path through each new cell in each scene, setup and hold. The via resistance is the
@@ -701,8 +703,7 @@ puts $channel "supply_nets_changed $supply_changed"
 puts $channel "wire_edited_nets_um [um $edited_length] before [um $routed_length] after"
 puts $channel "wire_added_um [um [expr {$result_length - $start_length}]] ([um $start_length] to [um $result_length])"
 puts $channel "wire_by_layer_um [join [lmap {layer length} $layer_lengths {format %s=%s $layer [um $length]}]]"
-puts $channel "new_nets_above_$ECO_TOP_LAYER [llength $high_layer_nets] $high_layer_nets"
-puts $channel "tapped_nets_above_$ECO_TOP_LAYER [llength $high_tapped_nets] $high_tapped_nets"
+puts $channel "nets_above_$ECO_TOP_LAYER [llength $high_layer_nets] $high_layer_nets"
 puts $channel "cells_added [llength $added] $added"
 puts $channel "cells_removed [llength $removed] $removed"
 puts $channel "cells_resized [llength $resized] $resized"
