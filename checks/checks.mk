@@ -122,47 +122,102 @@ check-scan-shift: $(call check_input,CHECK_NETLIST) $(call check_input,CHECK_CHA
 
 .PHONY: check-spares check-spares-faults excepted-endpoints
 
+# Spares connected by a change in metal alone, one instance name a line, with blank lines and
+# lines from # on left out. Empty means that every spare is free.
+CHECK_SPARES_USED ?=
+
 check-spares: $(call check_input,CHECK_DEF)
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/spares.*
 	@status=0; \
-	CHECK_DEF=$(CHECK_DEF) CHECK_REPORT=$(CHECKS_DIR)/spares.layout.rpt \
+	CHECK_DEF=$(CHECK_DEF) CHECK_SPARES_USED=$(CHECK_SPARES_USED) CHECK_REPORT=$(CHECKS_DIR)/spares.layout.rpt \
 		$(PNR_CMD) checks/spares.tcl > $(CHECKS_DIR)/spares.layout.log 2>&1 || status=1; \
 	$(call finish_report,$(CHECKS_DIR)/spares.layout,$(CHECKS_DIR)/spares.rpt); \
 	grep -E '(^item |PASS|FAIL|did not finish|^Error)' $(CHECKS_DIR)/spares.rpt; \
 	echo "report in $(CHECKS_DIR)/spares.rpt"; \
 	exit $$status
 
-# The spare check must fail on each faulty copy of CHECK_DEF, in the item given after the colon.
-# The group fault deletes an array group, the gate fault clocks a spare flop from a clock gate.
+# The spare check must fail on each faulty copy of CHECK_DEF, with CHECK_SPARES_USED, in exactly
+# the items given after the colon. The group fault deletes an array group, the gate fault clocks a
+# spare flop from a clock gate.
 SPARE_FAULTS = group:1 gate:4
 
-check-spares-faults: $(call check_input,CHECK_DEF)
+# The change in metal alone of release 1.4 and its list make the other cases. Its flop in use is
+# clocked from a clock gate (used_gate) or taken out of its chain (bypass). Its list is left out
+# (unlisted), short of one cell (omitted), longer by a free cell (stale) or by names that are no
+# logic spares (foreign), and with its own list the change must pass (listed).
+CHECK_ECO_DEF ?= $(BUILD)/eco/final/$(DESIGN).def
+CHECK_ECO_USED ?= $(BUILD)/eco/final/$(DESIGN).spares_used.txt
+SPARE_ECO_FAULTS = used_gate:4 bypass:4
+SPARE_LIST_FAULTS = unlisted:4,5 omitted:5 stale:6 foreign:6 listed:pass
+SPARE_OMITTED_CELL = spare_6_3_inv0
+SPARE_STALE_CELL = spare_6_3_nor1
+SPARE_FOREIGN_CELLS = spare_6_3_tiehi0 spare_6_3_mux1 scan_lockup_0_0
+
+# $(call spare_case,NAME,LAYOUT,LIST,RESULT) runs the spare check on one case and adds to the
+# summary whether it gave RESULT, which is pass or the failed items joined by commas
+define spare_case
+	base=$(CHECKS_DIR)/spares_faults/$(1); \
+	CHECK_DEF=$(2) CHECK_SPARES_USED=$(3) CHECK_REPORT=$$base.rpt $(PNR_CMD) checks/spares.tcl > $$base.log 2>&1; \
+	if grep -q '^SPARES PASS' $$base.rpt 2>/dev/null; then \
+		given=pass; \
+	else \
+		given=$$(sed -n 's/^SPARES FAIL: //p' $$base.rpt 2>/dev/null | grep -oE 'item [0-9]+' | cut -d ' ' -f 2 | paste -sd ,); \
+	fi; \
+	if [ "$${given:-none}" = "$(4)" ]; then \
+		echo "$(1) case: the check gave $$given as it must, report in $$base.rpt" >> $$summary; \
+	else \
+		echo "$(1) case: the check gave $${given:-no result} and not $(4), log in $$base.log" >> $$summary; \
+		status=1; \
+	fi; \
+	grep -E '^(  problem|item |SPARES )' $$base.rpt 2>/dev/null | sed 's/^ */    /' >> $$summary; \
+	echo >> $$summary
+endef
+
+# $(call spare_layout_faults,FAULTS,LAYOUT,LIST) builds each faulty copy of LAYOUT and checks it with LIST
+define spare_layout_faults
+	for fault in $(1); do \
+		name=$${fault%%:*}; items=$${fault##*:}; \
+		if ! CHECK_DEF=$(2) FAULT=$$name FAULT_DEF=$$folder/$$name.def \
+				$(PNR_CMD) checks/spares_faults.tcl > $$folder/$$name.build.log 2>&1; then \
+			{ echo "$$name fault: no faulty layout, log in $$folder/$$name.build.log"; grep -m 1 -E '^(Error|ERROR)' $$folder/$$name.build.log; echo; } >> $$summary; \
+			status=1; \
+			continue; \
+		fi; \
+		grep '^fault:' $$folder/$$name.build.log | sed "s/^fault:/$$name fault:/" >> $$summary; \
+		$(call spare_case,$$name,$$folder/$$name.def,$(3),$$items); \
+	done
+endef
+
+check-spares-faults: $(call check_input,CHECK_DEF) $(call check_input,CHECK_ECO_DEF)
 	@mkdir -p $(CHECKS_DIR)/spares_faults
 	@rm -f $(CHECKS_DIR)/spares_faults/* $(CHECKS_DIR)/spares_faults.rpt
 	@status=0; \
 	summary=$(CHECKS_DIR)/spares_faults.rpt; \
-	for fault in $(SPARE_FAULTS); do \
-		name=$${fault%%:*}; item=$${fault##*:}; base=$(CHECKS_DIR)/spares_faults/$$name; \
-		if ! CHECK_DEF=$(CHECK_DEF) FAULT=$$name FAULT_DEF=$$base.def \
-				$(PNR_CMD) checks/spares_faults.tcl > $$base.build.log 2>&1; then \
-			{ echo "$$name fault: no faulty layout, log in $$base.build.log"; grep -m 1 -E '^(Error|ERROR)' $$base.build.log; } >> $$summary; \
+	folder=$(CHECKS_DIR)/spares_faults; \
+	$(call spare_layout_faults,$(SPARE_FAULTS),$(CHECK_DEF),$(CHECK_SPARES_USED)); \
+	$(call spare_layout_faults,$(SPARE_ECO_FAULTS),$(CHECK_ECO_DEF),$(CHECK_ECO_USED)); \
+	grep -v '^#' $(CHECK_ECO_USED) | grep -vx '$(SPARE_OMITTED_CELL)' > $$folder/omitted.used; \
+	{ cat $(CHECK_ECO_USED); echo $(SPARE_STALE_CELL); } > $$folder/stale.used; \
+	{ cat $(CHECK_ECO_USED); printf '%s\n' $(SPARE_FOREIGN_CELLS); } > $$folder/foreign.used; \
+	for fault in $(SPARE_LIST_FAULTS); do \
+		name=$${fault%%:*}; items=$${fault##*:}; list=$$folder/$$name.used; \
+		case $$name in \
+			unlisted) list=;; \
+			listed) list=$(CHECK_ECO_USED);; \
+			omitted) grep -qx '$(SPARE_OMITTED_CELL)' $(CHECK_ECO_USED) || list=;; \
+			stale) grep -qx '$(SPARE_STALE_CELL)' $(CHECK_ECO_USED) && list=;; \
+		esac; \
+		if [ $$name != unlisted ] && [ -z "$$list" ]; then \
+			{ echo "$$name case: no list built from $(CHECK_ECO_USED)"; echo; } >> $$summary; \
 			status=1; \
 			continue; \
 		fi; \
-		grep '^fault:' $$base.build.log | sed "s/^fault:/$$name fault:/" >> $$summary; \
-		CHECK_DEF=$$base.def CHECK_REPORT=$$base.rpt $(PNR_CMD) checks/spares.tcl > $$base.log 2>&1; \
-		if grep -q "^SPARES FAIL:.*item $$item " $$base.rpt 2>/dev/null; then \
-			echo "$$name fault: the check failed in item $$item as it must, report in $$base.rpt" >> $$summary; \
-		else \
-			echo "$$name fault: the check did not fail in item $$item, log in $$base.log" >> $$summary; \
-			status=1; \
-		fi; \
-		grep -E '^(  problem|item |SPARES )' $$base.rpt 2>/dev/null | sed 's/^ */    /' >> $$summary; \
-		echo >> $$summary; \
+		echo "$$name case: the changed layout $(CHECK_ECO_DEF) with $${list:-no list}" >> $$summary; \
+		$(call spare_case,$$name,$(CHECK_ECO_DEF),$$list,$$items); \
 	done; \
-	if [ $$status = 0 ]; then echo "SPARES FAULTS PASS: the check failed on every faulty layout" >> $$summary; \
-	else echo "SPARES FAULTS FAIL: a faulty layout was not built or not caught" >> $$summary; fi; \
+	if [ $$status = 0 ]; then echo "SPARES FAULTS PASS: the check gave the required result in every case" >> $$summary; \
+	else echo "SPARES FAULTS FAIL: a case was not built or gave another result" >> $$summary; fi; \
 	cat $$summary; \
 	exit $$status
 

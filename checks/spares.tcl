@@ -194,6 +194,7 @@ foreach {kind master count} $SPARE_CELLS {
     dict set kinds $kind [list $master $count]
 }
 set kind_pattern [join [dict keys $kinds] |]
+set name_pattern "^(spare_(?:\\d+_\\d+\[ns\]?|\[a-z\]+\\d*))_($kind_pattern)(\\d+)\$"
 set groups {}
 set unparsed {}
 foreach inst [$block getInsts] {
@@ -201,14 +202,102 @@ foreach inst [$block getInsts] {
     if {![string match spare_* $name]} {
         continue
     }
-    if {![regexp "^(spare_(?:\\d+_\\d+\[ns\]?|\[a-z\]+\\d*))_($kind_pattern)(\\d+)\$" $name -> prefix kind index]} {
+    if {![regexp $name_pattern $name -> prefix kind index]} {
         lappend unparsed $name
         continue
     }
     dict lappend groups $prefix [list $inst $kind $index]
 }
 
+# spares in use
+# A change in metal alone lists the spares that it connects, one instance name a line. Every
+# listed cell must be a logic cell of a group, since the ties serve their whole group.
+set tie_values {sg13g2_tiehi 1 sg13g2_tielo 0}
+set used_file [expr {[info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : ""}]
+set used {}
+if {$used_file ne ""} {
+    if {![file isfile $used_file]} {
+        error "no list of spares in use at $used_file"
+    }
+    set channel [open $used_file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set number 0
+    foreach line $lines {
+        incr number
+        set name [string trim $line]
+        if {$name eq "" || [string index $name 0] eq "#"} {
+            continue
+        }
+        if {![regexp {^\S+$} $name]} {
+            problem 6 "line $number of $used_file holds more than one name: $name"
+            continue
+        }
+        if {[dict exists $used $name]} {
+            problem 6 "$name is listed twice"
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            problem 6 "$name is listed as in use but is not in the layout"
+            continue
+        }
+        if {![regexp $name_pattern $name -> prefix kind index]
+                || ![dict exists $expected $prefix]} {
+            problem 6 "$name is listed as in use but is no cell of a spare group"
+            continue
+        }
+        lassign [dict get $kinds $kind] master count
+        set actual [[$inst getMaster] getName]
+        if {$index >= $count || $actual ne $master} {
+            problem 6 "$name is listed as in use but is $actual, not the $kind $master of a group with $count"
+            continue
+        }
+        if {[dict exists $tie_values $master]} {
+            problem 6 "$name is listed as in use but is a tie cell"
+            continue
+        }
+        dict set used $name [list $inst $prefix $kind]
+    }
+}
+
+# the driver of an input pin, or NULL
+proc pin_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    return [$net getFirstOutput]
+}
+
+proc signal_iterms {inst} {
+    return [lmap iterm [$inst getITerms] {expr {[$iterm getSigType] in {POWER GROUND} ? [continue] : $iterm}}]
+}
+
+# A gate is free while every input is on a tie of its group and its output is open. A flop is
+# free while its data input is on a tielo of its group.
+proc is_free {inst prefix kind} {
+    if {$kind eq "flop"} {
+        set driver [pin_driver [$inst findITerm $::FLOP_DATA_PIN]]
+        return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"
+            && [string match ${prefix}_tielo* [[$driver getInst] getName]]}]
+    }
+    foreach iterm [signal_iterms $inst] {
+        if {[$iterm isInputSignal]} {
+            set driver [pin_driver $iterm]
+            if {$driver eq "NULL" || ![dict exists $::tie_values [[[$driver getInst] getMaster] getName]]
+                    || ![string match ${prefix}_tie* [[$driver getInst] getName]]} {
+                return 0
+            }
+        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [loads [$iterm getNet]]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 say "spare cells of $layout"
+say "spares in use: [expr {$used_file eq {} ? {none, no list given} : "[dict size $used] listed in $used_file"}]"
 say ""
 
 # 1 cells by group
@@ -552,6 +641,82 @@ dict for {domain mux} $domain_mux {
     dict set domain_reset $domain $best
 }
 
+# the port above a net, through buffers and inverters, and the number of inverters
+proc port_above {net} {
+    set inversions 0
+    for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+            return [list [lindex $ports 0] $inversions]
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[is_inverter $master]} {
+            incr inversions
+        } elseif {![is_buffer $master]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [list "" $inversions]
+}
+
+# scan stages beside a flop, past buffers
+# A stage is a scan flop, a lockup latch or a scan port.
+proc scan_previous {net} {
+    set net [buffered_root $net]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[string match $::SCAN_IN_PORT* [$bterm getName]]} {
+                return "port [$bterm getName]"
+            }
+        }
+        return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm $::SCAN_DATA_PIN] ne "NULL" || [[$inst getMaster] getName] eq $::LOCKUP_LATCH} {
+        return [$inst getName]
+    }
+    return ""
+}
+
+proc scan_next {net} {
+    set found {}
+    set front [list $net]
+    for {set level 0} {$level < 64 && [llength $front]} {incr level} {
+        set next {}
+        foreach net $front {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                set master [[$inst getMaster] getName]
+                if {[is_buffer $master]} {
+                    lappend next [[$inst findITerm X] getNet]
+                } elseif {$pin eq $::SCAN_DATA_PIN || ($master eq $::LOCKUP_LATCH && $pin eq [lindex $::LOCKUP_PINS 0])} {
+                    lappend found [$inst getName]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[string match $::SCAN_OUT_PORT* [$bterm getName]]} {
+                    lappend found "port [$bterm getName]"
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
 # 4 spare flops
 set item 4
 say [format "%-20s %-6s %-21s %6s %-6s %-9s %-34s %-6s %s" flop domain "clock root" stages gates reset "reset synchronizer" D scan]
@@ -606,26 +771,38 @@ foreach flop [lsort -dictionary [dict keys $flops]] {
         problem $item "$flop is reset by net $reset_net, and the registers of $domain by [dict get $domain_reset $domain]"
     }
 
+    # A flop in use keeps its clock, reset and chain, and only its D leaves the tielo.
     set tie "-"
-    set net [[$inst findITerm $FLOP_DATA_PIN] getNet]
-    if {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set driver [pin_driver [$inst findITerm $FLOP_DATA_PIN]]
+    if {$driver ne "NULL"} {
         set tie [[$driver getInst] getName]
-        if {[[[$driver getInst] getMaster] getName] ne "sg13g2_tielo" || ![string match ${prefix}_tielo* $tie]} {
+        if {[dict exists $used $flop]} {
+            set tie "in use"
+        } elseif {[[[$driver getInst] getMaster] getName] ne "sg13g2_tielo" || ![string match ${prefix}_tielo* $tie]} {
             problem $item "$flop has D on $tie, not on a tielo of $prefix"
+        } else {
+            set tie [string range $tie [string length ${prefix}_] end]
         }
     } else {
         problem $item "$flop has D undriven"
     }
-    set tie [string range $tie [string length ${prefix}_] end]
 
+    # The output of a flop in use has new loads, so the chain is followed to the next scan stage.
     set scan stitched
-    set scan_data [[$inst findITerm $SCAN_DATA_PIN] getNet]
-    set scan_enable [[$inst findITerm $SCAN_ENABLE_PIN] getNet]
-    set output [[$inst findITerm $FLOP_OUTPUT_PIN] getNet]
-    if {$scan_data eq "NULL" || [$scan_data getFirstOutput] eq "NULL" || $scan_enable eq "NULL"
-            || $output eq "NULL" || ![llength [loads $output]]} {
+    lassign [port_above [[$inst findITerm $SCAN_ENABLE_PIN] getNet]] enable_port inversions
+    set previous [scan_previous [[$inst findITerm $SCAN_DATA_PIN] getNet]]
+    set following [scan_next [[$inst findITerm $FLOP_OUTPUT_PIN] getNet]]
+    if {$enable_port ne $SCAN_ENABLE_PORT || $inversions % 2} {
         set scan open
-        problem $item "$flop is not on a scan chain"
+        problem $item "$flop has $SCAN_ENABLE_PIN on [expr {$enable_port eq {} ? {no port} : $enable_port}] through $inversions inverters, not on $SCAN_ENABLE_PORT"
+    }
+    if {$previous eq ""} {
+        set scan open
+        problem $item "$flop has $SCAN_DATA_PIN on no scan stage"
+    }
+    if {[llength $following] != 1} {
+        set scan open
+        problem $item "$flop feeds [plural [llength $following] {scan stage}] from $FLOP_OUTPUT_PIN, not one"
     }
     say [format "%-20s %-6s %-21s %6d %-6s %-9s %-34s %-6s %s" $flop $domain $root $stages \
         [expr {[llength $gates] ? [join $gates ,] : "none"}] $reset_net $reset_sync $tie $scan]
@@ -637,10 +814,12 @@ verdict $item "spare flops" [format "%d flops, %d behind a clock gate" [dict siz
     [llength [lmap entry [dict values $flops] {expr {[llength [lindex $entry 2 1]] ? 1 : [continue]}}]]]
 
 # 5 ties and open outputs
+# A tie that has lost every load to a change in metal alone is only reported.
 set item 5
-set tie_values {sg13g2_tiehi 1 sg13g2_tielo 0}
 say [format "%-20s %5s  %-24s %s" tie loads net "loads outside the group"]
 set tie_count 0
+set unloaded {}
+set gates_in_use 0
 set tied 0
 set open 0
 set inputs 0
@@ -666,11 +845,18 @@ foreach prefix [lsort -dictionary [dict keys $groups]] {
             if {$count > $SPARE_TIE_FANOUT} {
                 problem $item "$name drives $count loads, more than $SPARE_TIE_FANOUT"
             }
+            if {!$count} {
+                lappend unloaded $name
+            }
             say [format "%-20s %5d  %-24s %s" $name $count [expr {$net eq "NULL" ? "-" : [$net getName]}] \
                 [expr {[llength $outside] ? [join $outside ,] : "none"}]]
             continue
         }
         if {$kind eq "flop"} {
+            continue
+        }
+        if {[dict exists $used $name]} {
+            incr gates_in_use
             continue
         }
         set value [expr {[dict exists $SPARE_TIE_VALUES $master] ? [dict get $SPARE_TIE_VALUES $master] : ""}]
@@ -710,16 +896,75 @@ foreach prefix [lsort -dictionary [dict keys $groups]] {
 if {!$tie_count || !$inputs || !$outputs} {
     problem $item "found $tie_count ties, $inputs gate inputs and $outputs gate outputs"
 }
-verdict $item "ties and outputs" [format "%d ties, %d of %d gate inputs on a tie of their group, %d of %d gate outputs open" \
-    $tie_count $tied $inputs $open $outputs]
+if {[llength $unloaded]} {
+    say "ties without a load: [join $unloaded {, }]"
+}
+verdict $item "ties and outputs" [format "%d ties, %d without a load, %d of %d gate inputs on a tie of their group, %d of %d gate outputs open, %s in use not counted" \
+    $tie_count [llength $unloaded] $tied $inputs $open $outputs [plural $gates_in_use gate]]
+
+# 6 spares in use
+# Every input of a cell in use must be driven, and a listed cell that is still free makes the
+# list stale.
+set item 6
+say [format "%-20s %-13s %-16s %s" cell group master pins]
+dict for {name entry} $used {
+    lassign $entry inst prefix kind
+    if {[is_free $inst $prefix $kind]} {
+        problem $item "$name is listed as in use but is still free"
+    }
+    set pins {}
+    foreach iterm [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} [signal_iterms $inst]] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        lappend pins "$pin=[expr {$net eq {NULL} ? {-} : [$net getName]}]"
+        if {[$iterm isInputSignal] && ($net eq "NULL" || ([$net getFirstOutput] eq "NULL" && ![llength [$net getBTerms]]))} {
+            problem $item "$name/$pin is undriven"
+        }
+    }
+    say [format "%-20s %-13s %-16s %s" $name $prefix [[$inst getMaster] getName] [join $pins " "]]
+}
+if {![dict size $used]} {
+    say "no cell in use"
+}
+say ""
+say [format "%-6s %-16s %6s %6s %6s %9s" kind master cells "in use" free "not free"]
+set free_total 0
+set used_groups [lsort -unique [lmap entry [dict values $used] {lindex $entry 1}]]
+foreach kind [dict keys $kinds] {
+    set master [lindex [dict get $kinds $kind] 0]
+    if {[dict exists $tie_values $master]} {
+        continue
+    }
+    set cells 0
+    set in_use 0
+    set free 0
+    dict for {prefix members} $groups {
+        foreach member $members {
+            lassign $member inst member_kind
+            if {$member_kind ne $kind || [[$inst getMaster] getName] ne $master} {
+                continue
+            }
+            incr cells
+            if {[dict exists $used [$inst getName]]} {
+                incr in_use
+            } elseif {[is_free $inst $prefix $kind]} {
+                incr free
+            }
+        }
+    }
+    incr free_total $free
+    say [format "%-6s %-16s %6d %6d %6d %9d" $kind $master $cells $in_use $free [expr {$cells - $in_use - $free}]]
+}
+verdict $item "spares in use" [format "%s in use in %s, %d free cells left, ties not counted" \
+    [plural [dict size $used] cell] [plural [llength $used_groups] group] $free_total]
 
 say [format "run time %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
 if {[dict size $problems]} {
-    set titles {1 "cells by group" 2 "array coverage" 3 "strip groups" 4 "spare flops" 5 "ties and outputs"}
+    set titles {1 "cells by group" 2 "array coverage" 3 "strip groups" 4 "spare flops" 5 "ties and outputs" 6 "spares in use"}
     say "SPARES FAIL: [join [lmap item [lsort [dict keys $problems]] {format {item %s %s} $item [dict get $titles $item]}] {, }]"
     close $report
     exit 1
 }
-say [format "SPARES PASS: %d groups, worst array distance %.1f um, no spare flop behind a clock gate" \
-    [dict size $groups] [um $worst]]
+say [format "SPARES PASS: %d groups, worst array distance %.1f um, no spare flop behind a clock gate, %s in use" \
+    [dict size $groups] [um $worst] [plural [dict size $used] cell]]
 close $report

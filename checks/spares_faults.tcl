@@ -8,6 +8,7 @@ foreach name {CHECK_DEF FAULT FAULT_DEF} {
 set fault $::env(FAULT)
 set removed_group spare_4_2
 set gated_flop spare_2_3_flop0
+set used_flop spare_6_3_flop0
 
 foreach lef [list $TECH_LEF $SC_LEF {*}$ADDITIONAL_LEFS] {
     read_lef $lef
@@ -40,6 +41,40 @@ proc clock_root {net} {
     return ""
 }
 
+# The gate is taken from the flop's own domain, so that only the gate stands in the way.
+proc gate_flop {name} {
+    set flop [$::block findInst $name]
+    if {$flop eq "NULL"} {
+        error "no flop $name"
+    }
+    set clock [$flop findITerm $::FLOP_CLOCK_PIN]
+    set root [clock_root [$clock getNet]]
+    lassign [center $flop] x y
+    set best ""
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ni $::CLOCK_GATE_MASTERS} {
+            continue
+        }
+        set gated [[$inst findITerm $::CLOCK_GATE_OUTPUT_PIN] getNet]
+        if {$gated eq "NULL" || [clock_root [[$inst findITerm $::CLOCK_GATE_CLOCK_PIN] getNet]] ne $root} {
+            continue
+        }
+        lassign [center $inst] gate_x gate_y
+        set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no clock gate under $root"
+    }
+    set gated [[$best findITerm $::CLOCK_GATE_OUTPUT_PIN] getNet]
+    $clock disconnect
+    $clock connect $gated
+    puts "fault: $name/$::FLOP_CLOCK_PIN moved from $root to [$gated getName], the output of [$best getName]"
+}
+
 switch $fault {
     group {
         set removed 0
@@ -55,40 +90,37 @@ switch $fault {
         puts "fault: $removed instances of $removed_group deleted"
     }
     gate {
-        # The gate is taken from the flop's own domain, so that only the gate stands in the way.
-        set flop [$block findInst $gated_flop]
+        gate_flop $gated_flop
+    }
+    used_gate {
+        gate_flop $used_flop
+    }
+    bypass {
+        # The stage after the flop takes the flop's scan input, so the flop leaves its chain and
+        # keeps only its new loads.
+        set flop [$block findInst $used_flop]
         if {$flop eq "NULL"} {
-            error "no flop $gated_flop"
+            error "no flop $used_flop"
         }
-        set clock [$flop findITerm $FLOP_CLOCK_PIN]
-        set root [clock_root [$clock getNet]]
-        lassign [center $flop] x y
-        set best ""
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] ni $CLOCK_GATE_MASTERS} {
-                continue
-            }
-            set gated [[$inst findITerm $CLOCK_GATE_OUTPUT_PIN] getNet]
-            if {$gated eq "NULL" || [clock_root [[$inst findITerm $CLOCK_GATE_CLOCK_PIN] getNet]] ne $root} {
-                continue
-            }
-            lassign [center $inst] gate_x gate_y
-            set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $inst
-                set best_distance $distance
+        set scan_input [[$flop findITerm $SCAN_DATA_PIN] getNet]
+        set moved {}
+        foreach iterm [[[$flop findITerm $FLOP_OUTPUT_PIN] getNet] getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] eq $SCAN_DATA_PIN || [string match sg13g2_buf_* $master])} {
+                lappend moved $iterm
             }
         }
-        if {$best eq ""} {
-            error "no clock gate under $root"
+        if {![llength $moved] || $scan_input eq "NULL"} {
+            error "$used_flop has no scan stage after it"
         }
-        set gated [[$best findITerm $CLOCK_GATE_OUTPUT_PIN] getNet]
-        $clock disconnect
-        $clock connect $gated
-        puts "fault: $gated_flop/$FLOP_CLOCK_PIN moved from $root to [$gated getName], the output of [$best getName]"
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $scan_input
+        }
+        puts "fault: [join [lmap iterm $moved {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] {, }] moved from $used_flop/$FLOP_OUTPUT_PIN to [$scan_input getName], the scan input of $used_flop"
     }
     default {
-        error "unknown fault $fault, expected group or gate"
+        error "unknown fault $fault, expected group, gate, used_gate or bypass"
     }
 }
 
