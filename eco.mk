@@ -78,3 +78,16 @@ eco-checks: eco-gds
 	$(MAKE) --no-print-directory check-masks MASK_BASE_GDS=$(BUILD)/final/$(DESIGN).gds \
 		MASK_NEW_GDS=$(ECO)/final/$(DESIGN).gds CHECKS_DIR=$(ECO)/checks || status=1; \
 	exit $$status
+
+# pictures: the routed layout, and the spares in use with the touched nets over the base layout
+$(ECO)/final/$(DESIGN)_routed.png: $(ECO)/final/$(DESIGN).def flow/picture.tcl $(SETTINGS)
+	@echo "eco picture: log in $(@D)/picture.log"
+	@PICTURE_DEF=$< PICTURE_FILE=$@ $(IMAGE_CMD) flow/picture.tcl > $(@D)/picture.log 2>&1 \
+		|| { tail -n 20 $(@D)/picture.log; exit 1; }
+
+$(ECO)/final/$(DESIGN)_change.png: $(ECO)/final/$(DESIGN).def $(ECO)/final/$(DESIGN).spares_used.txt flow/picture_eco.py
+	$(PYTHON_EXE) flow/picture_eco.py $< $(@D)/$(DESIGN).spares_used.txt $(@D)/$(DESIGN).eco.txt $@ \
+		$$(awk '$$1 == "lef_files" {$$1 = ""; print}' $(@D)/$(DESIGN).stream.txt)
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO)/final/$(DESIGN)_routed.png $(ECO)/final/$(DESIGN)_change.png
