@@ -16,7 +16,6 @@ include ci.mk
 -include checks/power_steady.mk
 -include $(wildcard tools/compare/*.mk checks/unit/*.mk)
 include views.mk
--include metal_trial.mk
 include eco.mk
 .DEFAULT_GOAL := all
 
