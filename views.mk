@@ -62,11 +62,12 @@ lef-check: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt
 	fi; \
 	exit $$status
 
-# needs the history of the repository
+# Needs the history of the repository. The release's tree is built with its own settings, so none of
+# this call's variables reach it.
 release-reference:
 	rm -rf $(REFERENCE_BUILD) && mkdir -p $(REFERENCE_BUILD) $(REFERENCE)
 	git clone -q --no-checkout . $(REFERENCE_BUILD)/tree && git -C $(REFERENCE_BUILD)/tree checkout -q $(REFERENCE_COMMIT)
-	$(MAKE) -C $(REFERENCE_BUILD)/tree THREADS=$(THREADS) views \
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(REFERENCE_BUILD)/tree THREADS=$(THREADS) views \
 		> $(REFERENCE_BUILD)/views.log 2>&1 || { tail -n 20 $(REFERENCE_BUILD)/views.log; exit 1; }
 	python3 flow/lef_pins.py $(REFERENCE_BUILD)/tree/build/views/$(DESIGN).lef > $(REFERENCE)/lef_pins.txt
 	cp $(REFERENCE_BUILD)/tree/build/views/$(DESIGN)_pins.txt $(REFERENCE)/pins.txt
