@@ -338,3 +338,63 @@ The spare cell and decap section of the plan was read against the requirements, 
      - The six filter groups take 11.8 of the 31.6 mW and have no clock gate on their datapath.
      - Left to a later power job. The power breakdown prints their sum on a line of its own.
      - ``make power-breakdown`` (run 31: 11.829 mW)
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan for the turn overrun flag in metal alone was read against the requirements, the RTL of ``reg_core`` and ``turn_corr``, the register port's read path, the records of the release 1.1 ECO and the trial change in metal alone, sign-off's rules for the bench and for equivalence, and the kit's slew and antenna figures. The plan changed for each of C1 to C5, of which C1 to C3 are serious. K1 to K4 came from the reading of release 1.3's records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - finding
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - ``rdata_q`` loads only when an access completes and holds through a hold multiplexer, and the command address keeps 0x0006 after a ``FLAGS`` access. A read term on the register's D pin would change ``rdata_q[12]`` after a read that completed with bit 12 clear, while the port may still be copying it to ``cfg_clk``, so the read is torn and both equivalence checks fail.
+     - The read term enters the data leg of bit 12, which the register loads on completion, selected by the read decode of index 6 in the decode state, and never reaches the D pin behind the hold term.
+     - the bench case of a ``FLAGS`` read that completes just before an overrun, sign-off's ``equiv`` and ``rtl`` on the changed netlist (runs 32 and 34)
+   * - C2
+     - serious
+     - The bench already has twelve runs, the most that sign-off allows, and an extra bench does not count at a release.
+     - The overrun sequences are cases added to existing runs.
+     - sign-off's design and bench checks on ``blff-eco`` (runs 33 and 34)
+   * - C3
+     - serious
+     - An event taken when ``writing_q`` falls sets the bit once per outage of markers, so software that clears it sees nothing more while the correction stays lost.
+     - The event is ``y_valid`` with ``write_word_q[8]`` and without ``y_turn_start``, so every slice from the 257th up to the next boundary sets the bit, and a turn of exactly 256 slices sets nothing.
+     - bench cases of 256- and 257-slice turns and of clears during an outage (run 33)
+   * - C4
+     - minor
+     - The terms lie at the east edge and in ``reg_core``. A ``nor2_1`` driving the long leg reaches the slew limit near 0.18 pF at the slow corner, and a spare input tolerates about 240 um of unprotected wire.
+     - Two groups and eight cells. The long leg is driven by a ``buf_4``, every tapped net had at most 6 loads so none needed a buffer, and every touched net stays on Metal2 to Metal4.
+     - the stage's report (cells, loads, layers), sign-off's electrical and antenna checks on the changed layout (run 34)
+   * - C5
+     - minor
+     - A sentence of the plan asked to shrink the structure check's list of constant outputs, which release 1.3 does not have.
+     - Removed. The configuration lists nothing new.
+     - sign-off's structure check on the changed netlist (run 34)
+   * - K1
+     - minor
+     - A package that the project does not import was installed on the work machine during release 1.3, to read the kit's documents.
+     - Only what the project imports is installed. ``.ci/run`` installs ``make``, ``python3``, ``tcl`` and ``coreutils`` where they are missing, and nothing else.
+     - ``.ci/run`` (run 35)
+   * - K2
+     - minor
+     - The decaps fill 96.1% of the free sites, so a later change in the base layers finds no free site for a new cell.
+     - Release 1.4 changes no base layer. A later change that needs sites removes decaps by name in a scripted stage and reports the capacitance given up, as the integration notes say.
+     - sign-off's frozen check with the base layers kept, and ``make check-masks`` (run 34)
+   * - K3
+     - minor
+     - The trial's sticky bit was read by nothing, so it showed the routing and not the function.
+     - The release 1.4 change replaces it, with the bit read at the register port and tested by the bench. The trial's targets and configuration are removed, and its record stays.
+     - runs 30 and 32
+   * - K4
+     - minor
+     - ``make check-spares`` fails on a layout whose spares are in use until it is given a list of them.
+     - The ECO stage writes the list, and the check takes it, exempts the listed cells from their ties and open outputs, and fails a stale or foreign entry.
+     - ``make check-spares`` and ``make check-spares-faults`` on the changed layout (run 32)

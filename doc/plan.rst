@@ -855,3 +855,94 @@ The supply's switched capacitance per core cycle is P / (V^2 f), taken from stea
 The free sites take decap cells in the finish stage, ahead of plain fill, after detailed routing. The settings of releases 1.0 to 1.2 kept decaps out because of a conflict with rule M1.b (Metal1 space of 0.18 um) beside some cells, which no run showed. It was looked for on release 1.2's layout filled with decaps and in every abutment of a decap with a kit cell, and it did not occur, since the decaps keep their Metal1 at least 0.13 um inside their edges and no kit cell brings its own closer than 0.105 um to an edge. The finish stage still finds, from the cells' views, every cell side where an abutted decap would bring Metal1 under the rule and gives that side a one-site guard of plain fill, and the router checks the filled layout and stops the stage on any Metal1 violation. With the kit's cells no side needs a guard. Plain fill of four and eight sites is left out of the decap fill, since the filler takes the widest cell first and would leave the decaps only the gaps.
 
 Decaps placed before detailed routing were clean as well, but they slowed the router by about 40% and took sites from its antenna repair for no gain.
+
+Release 1.4
+-----------
+
+Release 1.4 adds one sticky status bit to release 1.3, ``TURN_OVERRUN`` in bit 12 of ``FLAGS``, and makes it in metal alone: free spare cells of release 1.3's groups are connected by new wires, and every cell, spare, decap and fill included, stays where it is. The chip's base masks of release 1.3 are used again. The bit and its cycle are given in the interface specification (sections Registers and Correction).
+
+Sources
+~~~~~~~
+
+The head keeps release 1.3's RTL, testbench, cases, model and scripts, so ``make`` rebuilds release 1.3's final database from them and its DEF keeps the checksum 5e0d7061 (``eco/release_1_3.md5``). The change is two patches in ``eco/``. ``eco/turn_overrun_rtl.patch`` gives ``turn_corr`` the event output and ``reg_core`` bit 12 of ``flags_q``, and ``eco/turn_overrun_bench.patch`` adds the bit to the model, the new sequences to the cases and a plusarg for the case folder to the testbench. ``make eco-sources`` copies ``rtl``, ``tb``, ``tests`` and ``model`` to ``build/eco/src`` and applies both, and ``eco/design.json`` names the patched copy. ``make eco-synth`` synthesizes the patched RTL, the reference of the equivalence checks.
+
+The event is ``y_valid`` with ``write_word_q[8]`` and without ``y_turn_start``. After the write side of a turn stops at its 257th slice, ``write_word_q`` holds 256 until the next boundary, so every slice of an overrun sets the bit, and a clear during an outage of markers is followed by a new set within one slice.
+
+The change in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage ``flow/eco.tcl`` (``make eco``) reads release 1.3's final database after make has compared its DEF with the checksum. It finds each term by its structure in that netlist, not by a net name:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - term
+     - net in release 1.3
+     - found as
+   * - ``y_valid``
+     - ``u_fir_sum.valid_q[9]``
+     - output of the last stage of the filter's valid pipeline
+   * - ``y_turn_start``
+     - ``u_fir_sum.turn_q[9]``
+     - output of the last stage of the turn pipeline
+   * - ``write_word_q[8]``
+     - ``u_turn_corr.write_word_q[8]``
+     - output of that register
+   * - write decode of ``FLAGS``
+     - ``_01203_``
+     - the input of the twelve flags' clear gates beside their command data bit; synthesis gave it through two inverters of one net, and the copy with fewer loads nearer the read decode is taken
+   * - command data bit 12
+     - ``u_reg_core.command_wdata_q[12]``
+     - output of that register
+   * - read decode of ``FLAGS`` in the decode state
+     - ``_01138_``
+     - the partner of ``flags_q[11:9]`` in the AND terms of ``rdata_q[11:9]``, which no other register feeds
+   * - data leg of ``rdata_q[12]``
+     - ``_00954_``
+     - the input of ``rdata_q[12]``'s hold gate (``a21o``) outside the term that holds the register's own output
+
+The three registers of the event are checked to have no clock gate between them and the core clock's test mux, so each term is a pulse or a level in ungated cycles. Every tapped net drives fewer than 8 loads before the change, so no ``buf_4`` is needed in front of one, and the stage stops rather than guess which loads to move if one does.
+
+The event's gates are taken from the group nearest to its terms, and the flag's from the group nearest to the decodes and the read register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - spare
+     - cell
+     - function
+   * - ``spare_7_3_nand0``
+     - ``sg13g2_nand2_1``
+     - NOT (``y_valid`` AND ``write_word_q[8]``)
+   * - ``spare_7_3_nor0``
+     - ``sg13g2_nor2_1``
+     - the event, with ``y_turn_start``
+   * - ``spare_7_3_buf0``
+     - ``sg13g2_buf_4``
+     - drives the event over about 200 um to the flag's group
+   * - ``spare_6_3_nand0``
+     - ``sg13g2_nand2_1``
+     - NOT clear, from the write decode and command data bit 12
+   * - ``spare_6_3_aoi0``
+     - ``sg13g2_a21oi_1``
+     - NOT (event OR (flag AND NOT clear))
+   * - ``spare_6_3_inv0``
+     - ``sg13g2_inv_1``
+     - the flag's next state
+   * - ``spare_6_3_flop0``
+     - ``sg13g2_sdfrbp_1``
+     - the flag, ``u_reg_core.flags_q[12]``
+   * - ``spare_6_3_mux0``
+     - ``sg13g2_mux2_1``
+     - the flag in place of the data leg while the read decode is high
+
+The read decode is high only in the decode state of an access to index 6, when the access completes and no other register drives bit 12, so the mux puts the flag on the data leg exactly where the RTL puts ``flags_q[12]``, and the hold term of ``rdata_q[12]`` never sees it. Between accesses ``rdata_q[12]`` holds as before, so a read that the port is copying to ``cfg_clk`` is never torn. The flop keeps its clock on the ungated ``core_clk`` tree, its core reset and its place in its scan chain. Its output net takes the RTL register's name, so equivalence pairs the two, and the instance names stay the spares' own, since they are on no mask.
+
+The stage connects the cells, takes the touched nets' wires off, and routes them again by incremental global and detailed routing, the router's antenna cure held to bridges on other layers, because a diode would be a new cell. A hook holds the touched nets to Metal2 to Metal4, so that a bridge on Metal5 stays possible. Hold would be repaired only with free spare buffers or a longer wire. The new paths met hold at every corner without repair, so the stage has no repair step and stops on a miss. The stage compares the start and result DEF cell by cell and net by net, and stops on any cell added, removed, resized or moved, any other net rerouted or removed, a supply net changed, a router or antenna violation, a touched net above Metal4 or a negative slack on the new paths. It writes the list of spares in use, which the spare check takes.
+
+Sign-off
+~~~~~~~~
+
+``signoff/blff_eco.toml`` is the variant ``blff-eco`` of ``blff``, with the same limits, the power goal of 34.0 mW and a ``[frozen]`` table that keeps the base layers, placement, pins, pin order, outline and clock tree against the rebuilt release 1.3 DEF, with nothing excepted. Its synthesized netlist is the patched RTL's, so ``equiv`` and ``rtl`` compare the changed netlist with the patched RTL. The own checks run on the changed layout: the spare check with the list of spares in use, the scan shift simulation, the four-state reset check with the patched RTL, and the comparison of the mask layers of the release 1.3 and release 1.4 GDS (``make check-masks``), which lists the layers that differ and fails on any at ``Cont`` or below. ``make signoff`` and ``make release`` build release 1.4; ``make signoff-1.3`` and ``make release-1.3`` build release 1.3 from the same head.
