@@ -12,6 +12,7 @@ include tools/eco.mk
 -include tools/equivalence.mk
 include ci.mk
 -include checks/checks.mk
+-include checks/masks.mk
 -include checks/mutant_proofs.mk
 -include checks/power_steady.mk
 -include $(wildcard tools/compare/*.mk checks/unit/*.mk)
@@ -171,11 +172,13 @@ signoff: synth final gds eco-synth eco-gds
 	exit $$status
 
 # A release is the full sign-off with the release bars, the own checks, the views with their checks
-# against release 1.3's and the changed units compared with release 1.1, from a clean checkout.
+# against release 1.3's, the new checks shown failing on bad inputs and the changed units compared
+# with release 1.1, from a clean checkout.
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) --no-print-directory views VIEW_RESULTS=$(ECO) || status=1; \
+	$(MAKE) --no-print-directory eco-faults || status=1; \
 	$(MAKE) --no-print-directory compares || status=1; \
 	exit $$status
 

@@ -76,7 +76,18 @@ eco-checks: eco-gds
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory check-masks MASK_BASE_GDS=$(BUILD)/final/$(DESIGN).gds \
-		MASK_NEW_GDS=$(ECO)/final/$(DESIGN).gds CHECKS_DIR=$(ECO)/checks || status=1; \
+		MASK_NEW_GDS=$(ECO)/final/$(DESIGN).gds MASK_DIR=$(ECO)/checks || status=1; \
+	exit $$status
+
+# The checks written for this change, each on the bad inputs that it must fail: the spare check
+# on faulty layouts and lists, the mask comparison on a moved cell and the unit test on a clear
+# that wins over an event.
+.PHONY: eco-faults
+eco-faults: eco-gds
+	@status=0; \
+	$(MAKE) --no-print-directory check-spares-faults CHECKS_DIR=$(ECO)/checks || status=1; \
+	$(MAKE) --no-print-directory check-masks-fault MASK_DIR=$(ECO)/checks || status=1; \
+	$(MAKE) --no-print-directory unit-flags_overrun-fault || status=1; \
 	exit $$status
 
 # pictures: the routed layout, and the spares in use with the touched nets over the base layout
