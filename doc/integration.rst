@@ -11,7 +11,7 @@ Views
    :widths: 16 34 50
 
    * - view
-     - file in ``build/views``
+     - file in ``build/eco/views``
      - use
    * - GDS
      - ``blff.gds``
@@ -32,7 +32,7 @@ Views
      - ``blff_pins.txt``
      - pins by side and offset
 
-The views of release 1.2 are written from its routed database, a full implementation from its RTL on the floorplan of release 1.1. The design is flat, with no hardened partition inside, so flat timing across a hierarchy does not apply to the block itself. The chip times the block from its Liberty views or flat from its netlist and SPEF.
+The views of release 1.4 are written by ``make release`` into ``build/eco/views`` from the routed database of its change in metal alone, and those of release 1.3 by ``make release-1.3`` into ``build/views`` from the full implementation of its RTL on the floorplan of release 1.1. The design is flat, with no hardened partition inside, so flat timing across a hierarchy does not apply to the block itself. The chip times the block from its Liberty views or flat from its netlist and SPEF.
 
 Clocks and timing block
 -----------------------
@@ -241,6 +241,27 @@ The last step of ``make views`` compares the views with the netlist's ports and 
      - capacitance unit without a factor, the same nets as the nominal extraction, and the total capacitance of the nets and of the elements within 0.1% of the nominal total times 1.12 (slow) or 0.88 (fast), in ``build/views/log/check_spef.rpt``
    * - pin order
      - every port bit once, on the LEF's layer
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 adds ``TURN_OVERRUN``, bit 12 of ``FLAGS``, which is set by every slice of an open turn past its 256th and shows each turn that lost its correction (interface specification, sections Registers and Correction). It is cleared by a write of one and by the core reset like the other flags, so software that clears every flag writes 0x1FFF. A write of 0x0FFF leaves the new bit set. Bits 15 to 13 still read zero.
+
+The change is made in metal alone on release 1.3's layout. Every cell, spare, decap and fill included, stays where it is, so the chip keeps release 1.3's base masks. Only the layers below differ between the release 1.3 and release 1.4 GDS (``make check-masks``, run 35), and ``Cont`` and every layer under it are equal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - change
+   * - Metal2, Metal3, Metal4, Via1, Via2, Via3
+     - the new wires and vias of 21 nets, 888.5 um of wire added
+   * - Metal5, Via4
+     - one segment and two vias of a rerouted net removed, since the touched nets now stay on Metal4 and below
+
+The LEF's outline and pins and the pin order equal those of release 1.3 (``reference/release_1_3``), and the LEF's obstructions follow the new wires. The clock trees, the scan chains and their lengths are unchanged; the flop of the new bit is a spare flop that already stood in its chain. None of the 1,690 model arcs moved by more than 1 ps against release 1.3's at either corner, so the mean clock arrivals of the view constraints and every port budget stand as in release 1.3.
+
+Eight of the 912 spare cells are now in use, in groups ``spare_7_3`` and ``spare_6_3``, and 733 logic spares stay free. The decaps fill 96.1% of the free sites, so a later change in the base layers that needs new cells first removes decaps by name in a scripted stage, next to the logic it changes, and reports the capacitance given up.
 
 Changes in release 1.3
 ----------------------
