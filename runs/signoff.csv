@@ -17,3 +17,21 @@ blff,setup_slack_ns,0.810507
 blff,synth_cells,26712
 blff,timed_endpoints,27769
 blff,wire_length_um,1.91145e+06
+blff-eco,bench_lane_latency_cycles,21
+blff-eco,bench_lane_latency_spread_cycles,0
+blff-eco,bench_samples_per_cycle,1
+blff-eco,bench_swap_latency_cycles,64
+blff-eco,cell_area_um2,624901
+blff-eco,core_area_um2,2.21084e+06
+blff-eco,die_area_um2,2.34538e+06
+blff-eco,excepted_endpoints,374
+blff-eco,exceptions,18
+blff-eco,hold_slack_ns,0.082822
+blff-eco,lane_latency_range_cycles,0
+blff-eco,max_delays_ns,6
+blff-eco,period_ns,7.518
+blff-eco,power_mw,32.5865
+blff-eco,setup_slack_ns,0.810507
+blff-eco,synth_cells,26731
+blff-eco,timed_endpoints,27771
+blff-eco,wire_length_um,1.91234e+06
