@@ -247,3 +247,39 @@ Runs
      - 0
      - 0
      - 624,901 cells, 474,588 macros; 32.586 mW; 3.77 nF of decaps
+   * - 32 release 1.4 change in metal alone
+     - 00529a8 to 379beb2
+     - change's stage on release 1.3 rebuilt (DEF MD5 5e0d7061): two stopped first runs and their fixes, then 8 spares connected, 21 nets rerouted; frozen, equivalence, spare, mask, own checks and views
+     - +0.811 (slow); new paths +2.042
+     - 0
+     - +0.083 (fast); new paths +0.179
+     - 0
+     - 0
+     - 0 cells added, removed, resized or moved; 888.5 um of wire added on Metal2 to Metal4
+   * - 33 function of release 1.4
+     - 0499bc5 to f49a4cd
+     - patched model, cases and bench on the patched RTL, unit test of bit 12, four mutant draws, the new logic broken by hand
+     -
+     -
+     -
+     -
+     -
+     - 21 of 21 items; coverage 99.7% and 99.6%; 28 of 30 and 19 or 20 of 20 in every draw
+   * - 34 sign-off record of release 1.4
+     - 379beb2
+     - full sign-off on blff-eco with --record and the kit's extra DRC rules (SIGNOFF PASS, 30 passed)
+     - +0.811 (slow)
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 624,901 cells, 474,588 macros; 32.586 mW
+   * - 35 release 1.4
+     - 0c84e48
+     - make release from a fresh clone: release 1.3 rebuilt (DEF MD5 5e0d7061), change's stage, SIGNOFF PASS on blff-eco with the release bars (31 passed), own checks, masks, power breakdown, views, faults; exit 2 from compare-turn_corr without an answer
+     - +0.811 (slow); new paths +2.042
+     - 0
+     - +0.083 (fast); new paths +0.179
+     - 0
+     - 0
+     - 624,901 cells, 474,588 macros; 32.586 mW

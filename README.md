@@ -1,30 +1,80 @@
 # blff
 
-`blff` is the bunch-by-bunch beam-loading feedforward block of an LLRF controller for a rapid-cycling proton synchrotron. It closes four recovered lane clocks, their elastic buffers and deskew into one 133 MHz core clock, sums the beam current into 30 ns slices, filters them with the inverse cavity impulse response of two cavity channels, and subtracts the result of one turn earlier from each channel's drive. The block is placed flat on IHP SG13G2, with 26,712 cells after synthesis, 912 spare cells and seven SRAMs.
+`blff` is the bunch-by-bunch beam-loading feedforward block of an LLRF controller for a rapid-cycling proton synchrotron. It closes four recovered lane clocks, their elastic buffers and deskew into one 133 MHz core clock, sums the beam current into 30 ns slices, filters them with the inverse cavity impulse response of two cavity channels, and subtracts the result of one turn earlier from each channel's drive. The block is placed flat on IHP SG13G2, with 26,731 cells after synthesis, 912 spare cells and seven SRAMs.
 
-![routed layout of release 1.3](doc/images/blff_routed.png)
+![routed layout of release 1.4](doc/images/blff_routed_1_4.png)
 
-The routed layout of release 1.3 (run 31, commit 313deb7): six tap memories in a U along the north and south edges, the monitor corridors between memories 1 and 2 and between 4 and 3, the delay memory at the east edge and the lanes at the west edge, on the floorplan of release 1.1. Supply straps are left out of the picture.
+The routed layout of release 1.4 (run 35, commit 0c84e48): release 1.3's layout with the turn overrun flag added in metal alone. Six tap memories lie in a U along the north and south edges, the monitor corridors between memories 1 and 2 and between 4 and 3, the delay memory at the east edge and the lanes at the west edge, on the floorplan of release 1.1. Supply straps are left out of the picture.
+
+![the change of release 1.4](doc/images/blff_change_1_4.png)
+
+The change of release 1.4 (run 32), drawn by `make eco-pictures`: the eight spare cells in use, framed, and the 21 rerouted nets by layer over the base cells.
 
 ![spare groups and decap cover of release 1.3](doc/images/blff_spares_decap.png)
 
-The same layout with its 57 spare groups (red, each framed), the decap cells in the free sites (green), the other cells (blue) and the memories (grey), drawn by `make picture_cover`.
+Release 1.3's layout with its 57 spare groups (red, each framed), the decap cells in the free sites (green), the other cells (blue) and the memories (grey), drawn by `make picture_cover`. Release 1.4 keeps every one of these cells where it is.
 
 ## Status
 
-Release 1.3 is commit 313deb7, a new implementation of release 1.2's RTL with 57 groups of 16 spare cells over the standard-cell area and decap cells in the free sites, for later changes in metal alone. The function, ports, registers, memories, outline, macro places, pins and pin order are those of release 1.2, and the locked testbench, cases and model pass as they stand. `make release` from a fresh clone of it with an empty build folder ended with exit 0: SIGNOFF PASS with the release bars and the power goal (32.586 mW against 34.0), the own checks with the new spare check, the power breakdown, the hand-off views with the LEF's outline and pins and the pin order equal to release 1.2's, and the comparisons of the changed units (run 31). The kit's extra DRC rules passed on the same layout in the full run that renewed the sign-off record. A change in metal alone was tried on a copy of the routed database, and sign-off's frozen check with the base layers kept, its routing, antenna, DRC, LVS and slack checks passed on it (run 30).
+Release 1.4 is commit 0c84e48. It adds one sticky status bit, `TURN_OVERRUN` in bit 12 of `FLAGS`, and makes it as a change in metal alone on release 1.3's base layers. `make signoff` rebuilds release 1.3 from the head's files, checks its DEF against release 1.3's checksum (5e0d7061), applies the RTL, testbench, cases and model patches of `eco/` to a copy, and runs the change's stage on release 1.3's final database. The stage connects eight free spare cells of groups `spare_7_3` and `spare_6_3` by new wires. It reroutes only the 21 nets that it touches, adds 888.5 um of wire on Metal2 to Metal4, and adds, removes, resizes or moves no cell (run 32). Sign-off runs on the variant `blff-eco` (`signoff/blff_eco.toml`), whose frozen table keeps the base layers, placement, pins, pin order, outline and clock tree of the rebuilt release 1.3 with nothing excepted.
 
-Open at release 1.3, none of which fails a sign-off check:
+The full sign-off run that renewed the record passed with the kit's extra DRC rules (SIGNOFF PASS, 30 passed, run 34). The power of the locked workload is 32.586 mW against the 34.0 mW goal, as at release 1.3. The slack of the whole design is that of release 1.3 at every corner and in both modes. The new paths' worst are +2.042 ns setup (slow) and +0.179 ns hold (fast). Only Metal2 to Metal5 and Via1 to Via4 differ from release 1.3's GDS; Metal5 and Via4 differ only where a rerouted net left them. The LEF's outline and pins and the pin order equal release 1.3's, and no model arc moved by more than 1 ps. `make release` from a fresh clone of 0c84e48 with an empty build folder gave SIGNOFF PASS with the release bars (31 passed), the own checks, the mask comparison, the power breakdown, the views and the faults of the new checks. It ended with exit 2, because one comparison of release 1.2's units with release 1.1's had no answer (run 35, below).
 
-- The decap capacitance, 3.77 nF, is an estimate from the cells' gate areas and the kit's oxide; a small-signal simulation of the cells gives about three quarters of it (run 29). The M1.b conflict of decaps that the earlier settings named was looked for and not found, so its origin is unknown (run 29).
-- The change in metal alone was only tried, on a copy, and is not released (run 30). `make check-spares` fails on a layout whose spares are in use, until it is given a list of them. The two spare flops of `spare_0_1`, in the lane strip, reach their chain over about 260 um (run 28).
+Release 1.3 (commit 313deb7) stays buildable from the head as `make signoff-1.3` and `make release-1.3`. Its DEF has the checksum of release 1.3, which the change's stage checks on every run.
+
+Open at release 1.4, none of which fails a sign-off check:
+
+- `make compare-turn_corr`, which proves release 1.2's correction unit equal to release 1.1's, passed in run 31 but had no answer on this machine, twice, from byte-equal netlists with the same tool version: the equivalence checker found no partner for `read_issued_q` and the four clock gates that release 1.2 added. No answer is not a pass, so `make release` ended with exit 2 (run 35). Release 1.4 does not change that unit.
+- An overrun event in exactly the cycle of a `FLAGS` clear is shown only by the unit test of the patched register core (`make unit-flags_overrun`), since the whole-block bench places its writes within a window of cycles. Sign-off's `equiv` and `rtl` checks carry that rule from the patched RTL to the changed netlist (run 33).
+- The model leaves `STATUS` bit 4 unknown through an outage, as release 1.3's model does, so the bench does not check that the bit is kept there. The model allows the new bit the saturation flag's 32-cycle window, as the specification gives its edge by that flag's (run 33).
+- The change's stage repairs hold only by stopping on a miss. Repair with free spare buffers or a longer wire is not implemented, and none was needed: the new paths' worst hold is +0.179 ns (run 32).
+- `make release-1.3` was not rerun at the head. Its release 1.3 DEF is rebuilt and checked against the checksum in every run of the change's stage.
+- The decap capacitance, 3.77 nF, is an estimate from the cells' gate areas and the kit's oxide (run 29). The decaps fill 96.1% of the free sites, so a later change in the base layers must first free sites, as the integration notes describe.
 - The six filter groups take 11.8 of the 32.6 mW without a clock gate on their datapath, which a later power job may take up (review row G4).
 - The interpolator's gated windows are proved equal to its gates held open only with a latch model of the gate cell and with the blend sum shared between the two copies where its operands are equal (run 26). The comparisons of the other units take the reset's clears at the clock edge, so the asynchronous reset timing of the enables of release 1.2 is not checked at unit level.
 - `active_q` without reset and lane 0's test clock at its mux survive the draws on reasoning, and `accept2_q` inverted stays undecided (runs 22 and 26).
 - The saving of the memory enables rests on the macros' power model alone, and steady-operation power is an estimate without glitch power (runs 25 and 27).
-- The chip's TopMetal2 straps are not yet placed, the LEF has not been used in a chip route and the Liberty models have not been read by a chip's own timing tool. Nearly every model arc moved against release 1.2, by up to 0.64 ns, within the budgets (integration notes).
+- The chip's TopMetal2 straps are not yet placed, the LEF has not been used in a chip route and the Liberty models have not been read by a chip's own timing tool. At release 1.3 nearly every model arc moved against release 1.2, by up to 0.64 ns, within the budgets (integration notes).
+
+### Release 1.4
+
+| target | limit | release 1.4 | release 1.3 | commit | run |
+|---|---|---|---|---|---|
+| sign-off on `blff-eco` with the release bars, nothing open | SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 30 passed | 0c84e48 | 35 |
+| `make release` from a fresh clone | exit 0, every step | exit 2 after 36 minutes: every step passed but the comparison of release 1.2's correction unit with release 1.1's, which had no answer | exit 0, 55 minutes | 0c84e48 | 35 |
+| full sign-off with the kit's extra DRC rules, record renewed | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed | 379beb2 | 34 |
+| power, locked workload (typical corner) | at most 34.0 mW (goal) | 32.586 mW: clock 7.05, flops 17.55, logic 7.60, SRAMs 0.40 | 32.586 mW | 379beb2 | 34 |
+| setup slack, slow / typical / fast | at least 0 | +0.811 / +2.272 / +2.621 ns | +0.811 / +2.272 / +2.621 ns | 379beb2 | 34 |
+| hold slack, slow / typical / fast | at least 0 | +0.264 / +0.160 / +0.083 ns | +0.264 / +0.160 / +0.083 ns | 379beb2 | 34 |
+| new paths, setup, slow / fast (function; shift) | at least 0 | +2.042 / +5.154 ns; +33.550 / +36.662 ns | | 00529a8 to 379beb2 | 32 |
+| new paths, hold, slow / fast (both modes) | at least 0 | +0.512 / +0.179 ns | | 00529a8 to 379beb2 | 32 |
+| release 1.3 rebuilt | DEF MD5 5e0d7061 | 5e0d7061 | 5e0d7061 | 0c84e48 | 35 |
+| frozen against it: base layers, placement, pins, pin order, outline, clock tree | kept, nothing excepted | kept | | 379beb2 | 34 |
+| cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | | 0c84e48 | 32, 35 |
+| nets rerouted, wire added | reported | 21, all of them touched nets; 888.5 um (Metal2 350.0, Metal3 1,397.7, Metal4 494.9 um of the touched nets' wire), none above Metal4 | | 0c84e48 | 32, 35 |
+| spares in use | from free spares | `spare_7_3`: nand0, nor0, buf0; `spare_6_3`: flop0, nand0, aoi0, inv0, mux0 | | 0c84e48 | 32 |
+| spare check with the list in use | pass | SPARES PASS, 8 in use in 2 groups, 733 free | SPARES PASS | 379beb2 | 32 |
+| masks changed | none at `Cont` or below | Metal2 to Metal5, Via1 to Via4 (MASK LAYERS PASS) | | e767cc1 | 32 |
+| equivalence | ECO netlist equal to the patched synthesis and to the patched RTL | `equiv` and `rtl` pass | | 379beb2 | 32, 34 |
+| outline, pins, pin order | those of release 1.3 | equal (LEF PASS, PIN ORDER PASS) | equal to release 1.2's | 379beb2 | 32 |
+| model arcs moved against release 1.3 | reported | 0 of 1,690 by more than 1 ps | 1,687 and 1,678 against release 1.2 | 379beb2 | 32 |
+| `core_clk` skew and insertion, slow / fast | 0.6 and 2.7 ns | 0.232 and 1.844 / 0.098 and 0.851 ns, trees identical | 0.232 and 1.844 / 0.098 and 0.851 ns | 379beb2 | 32 |
+| static drop, worst rail | 3% | 0.19% (2.2 mV) | 0.19% | 379beb2 | 34 |
+| DRC, LVS, router markers, antennas | none | clean | clean | 379beb2 | 32, 34 |
+| own checks | pass | OWN CHECKS PASS | PASS | 379beb2 | 32 |
+| cells after synthesis (the patched RTL) | at most 64,000 | 26,731 | 26,712 | 379beb2 | 34 |
+| patched testbench, 12 runs | pass on the patched RTL and the ECO netlist | 21 of 21 items on the RTL, 24 of 24 gate-level items | locked bench: pass | 379beb2 | 33, 34 |
+| locked testbench | passes on the head | pass | pass | 0499bc5 | 33 |
+| unit test of bit 12 | pass, and fail on a core whose clear wins | 9 checks pass; fails on the bad core | | 3d8d5a5 | 33 |
+| line and branch coverage | 90% | 99.7% and 99.6% | 99.71% and 99.65% | 379beb2 | 33, 34 |
+| mutants on the patched RTL, sign-off seed; seeds 2 to 4 | 85% of all, 85% of control | 29 of 30 and 19 of 20; 28 of 30 and 19 or 20 of 20 | 29 of 30 and 19 of 20 | 379beb2 | 33, 34 |
+| CI from a clean clone, empty home folder | passes, about 20 minutes | 8 passed, 0 failed, 232 s | 7 passed, 0 failed, about 500 s | 0c84e48 | 35 |
+
+The record run (run 34) ran at 379beb2, whose design, patches, constraints and sign-off configuration are those of 0c84e48; the commits between add the record and the pictures.
 
 ### Release 1.3
+
+Release 1.3 is commit 313deb7, a new implementation of release 1.2's RTL with 57 groups of 16 spare cells over the standard-cell area and decap cells in the free sites, for later changes in metal alone. The function, ports, registers, memories, outline, macro places, pins and pin order are those of release 1.2, and the locked testbench, cases and model pass as they stand. `make release` from a fresh clone of it with an empty build folder ended with exit 0 (run 31). A change in metal alone was tried on a copy of its routed database (run 30); release 1.4 replaces that trial.
 
 | target | limit | release 1.3 | release 1.2 | commit | run |
 |---|---|---|---|---|---|
@@ -148,23 +198,27 @@ Release 1.1 is built by `make signoff` or `make release` at commit bc5cac7, whic
 
 The project needs the installed `signoff` command, which is the project's sign-off, and the tools named in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit under `$PDK_ROOT`.
 
-The head builds release 1.3 by the full flow from its RTL, from `build/synth` to `build/final`. Release 1.2 is built at commit 8d7840c, release 1.1 (the layout of release 1.0 with the saturation-flag ECO) at commit bc5cac7 and release 1.0 at commit 77cb95e, each by its own `make signoff` or `make release`. The references of release 1.2 in `reference/release_1_2`, which `make views` compares with, are written from its commit by `make release-reference`.
+The head builds release 1.4 and release 1.3. Release 1.3 is the full flow's layout of the head's RTL, from `build/synth` to `build/final`, built by `make signoff-1.3` or `make release-1.3`. Release 1.4 is that layout changed in metal alone: `make signoff` and `make release` rebuild release 1.3, check its DEF against `eco/release_1_3.md5`, apply the patches of `eco/` to a copy of the RTL, testbench, cases and model in `build/eco/src`, and run the change's stage into `build/eco/final`. Release 1.2 is built at commit 8d7840c, release 1.1 (the layout of release 1.0 with the saturation-flag ECO) at commit bc5cac7 and release 1.0 at commit 77cb95e, each by its own `make signoff` or `make release`. The references of releases 1.3 and 1.2 in `reference/`, which `make views` compares with, are written from their commits by `make release-reference`.
 
 | command | does |
 |---|---|
-| `make ci` | the checks of every landing: the generated cases against a fresh generation; sign-off's lock, design, bench, coverage and mutants; the mutant proofs; the unit tests of the gates' windows; the flow through scan stitching with the floorplan and scan check; equivalence of that netlist with the RTL; the early sign-off run on its DEF |
-| `make signoff` | from a clean checkout: the flow to GDS, the full sign-off run (about 45 minutes), the own checks and the power breakdown |
-| `make own-checks` | the own checks alone on the final layout: clock trees and their leaves, Gray buses, outline, four-state reset, scan shift, spare groups |
-| `make check-spares-faults` | the spare check on two faulty copies of the final layout, which it must fail |
+| `make ci` | the checks of every landing: the generated cases against a fresh generation; sign-off's lock, design, bench, coverage and mutants; release 1.4's patched model tests, its cases against a fresh generation and its patched bench on the patched RTL; the mutant proofs; the unit tests; the flow through scan stitching with the floorplan and scan check; equivalence of that netlist with the RTL; the early sign-off run on its DEF |
+| `make signoff` | release 1.4 from a clean checkout: release 1.3's flow to GDS, the change in metal alone, the full sign-off run on `signoff/blff_eco.toml`, the own checks on the changed layout with the mask comparison, and the power breakdown |
+| `make release` | `make signoff` with sign-off's release bars, then the views in `build/eco/views` against release 1.3's, `make eco-faults` and `make compares` |
+| `make signoff-1.3`, `make release-1.3` | the same for release 1.3 on `signoff/blff.toml`, with its views in `build/views` against release 1.2's |
+| `make eco-sources`, `make eco-synth`, `make eco`, `make eco-gds` | the patched copy, its synthesis, the change's stage on release 1.3's final database and its GDS |
+| `make eco-checks`, `make eco-faults` | the own checks and the mask comparison on the changed layout; the spare check, the mask comparison and the flag unit test on the bad inputs that each must fail |
+| `make eco-pictures` | the routed picture of the changed layout and the picture of the change |
+| `make own-checks` | the own checks alone on the final layout: clock trees and their leaves, Gray buses, outline, four-state reset, scan shift, spare groups (with `CHECK_SPARES_USED`, the list of spares in use) |
+| `make check-masks`, `make check-masks-fault` | the mask layers that differ between two GDS, failing on any at `Cont` or below; the same on release 1.3 with one cell moved, which it must fail |
+| `make check-spares-faults` | the spare check on faulty copies of the release 1.3 and release 1.4 layouts and on wrong lists of the spares in use, each of which it must fail in the given items, and on release 1.4 with its own list, which it must pass |
 | `make excepted-endpoints` | the endpoints of each timing exception on the final layout |
-| `make power-breakdown` | the power of a sign-off run (`POWER_RUN`, by default that of `make signoff`) by kind, class and unit |
+| `make power-breakdown` | the power of a sign-off run (`POWER_RUN`) by kind, class and unit |
 | `make power-steady` | the power of steady operation, as an estimate, from a sign-off run (`STEADY_RUN`) and its layout (`STEADY_LAYOUT`) |
 | `make mutant-proofs` | equivalence proofs, by unit, of the changes in `checks/mutant_proofs/changes` that no bench run shows |
 | `make unit-NAME`, `make compares` | the unit tests of `checks/unit/NAME.mk`, or every comparison of a changed unit with release 1.1 (about 20 minutes) |
-| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at the slow and fast corners, SPEF, netlist, SDC for both modes and the pin order, with their checks, the comparison of the models with flat timing, and the LEF's outline and pins, the pin order and the models against release 1.2's |
-| `make release` | `make signoff` with sign-off's release bars, then `make views` and `make compares`, from a clean checkout |
+| `make views` | the hand-off views of `VIEW_RESULTS` (by default release 1.3's in `build/views`): GDS, LEF, Liberty at the slow and fast corners, SPEF, netlist, SDC for both modes and the pin order, with their checks, the comparison of the models with flat timing, and the LEF's outline and pins, the pin order and the models against the reference release's |
 | `make place`, `make final` | the flow through placement, or through the final routed database with its spare groups and decaps |
-| `make metal-trial`, `make metal-trial-signoff` | the trial change in metal alone on a copy of the final database, and its sign-off checks, each in a folder of its own |
 | `make picture_cover` | the picture of the spare groups and the decap cover |
 | `make cases` | the reference model's own tests and the generated test cases |
 
