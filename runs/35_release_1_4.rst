@@ -67,7 +67,7 @@ The own checks ran on the changed layout with sign-off's parasitics. ``core_clk`
 The comparison without an answer
 --------------------------------
 
-``compare-turn_corr`` proves the correction unit of release 1.2 equal to that of release 1.1. It did so in run 31, on an earlier machine, from the same RTL, scripts and tool version. Here each release proved equal to its own netlist, but the proof between the two netlists ended as ``INCONCLUSIVE`` (exit 2) after about 540 s of its 1,800 s budget. The checker found no partner for ``u_turn_corr.u_turn_mem.read_issued_q`` and the four clock gates that release 1.2 added. A second run of the comparison alone gave the same result from the same netlists, byte for byte. No answer is not a pass, so the release's exit status is 2. A proof of release 1.1's word-level reference straight against release 1.2's netlist, with that netlist's stages as hints, was tried once by hand; the checker refused to read the reference (``parameters on an instance``, exit 4), since it reads word-level cells only in its first design and not that instance form. The unit is not changed by release 1.4, and this comparison stays open.
+``compare-turn_corr`` proves the correction unit of release 1.2 equal to that of release 1.1. It did so in run 31, on an earlier machine, from the same RTL, scripts and tool version. Here each release proved equal to its own netlist, but the proof between the two netlists ended as ``INCONCLUSIVE`` (exit 2) after about 540 s of its 1,800 s budget. The checker found no partner for ``u_turn_corr.u_turn_mem.read_issued_q`` and the four clock gates that release 1.2 added. A second run of the comparison alone gave the same result from the same netlists, byte for byte. No answer is not a pass, so the release's exit status is 2. A proof of release 1.1's word-level reference straight against release 1.2's netlist, with that netlist's stages as hints, was tried once by hand; the checker refused to read the reference (``parameters on an instance``, exit 4), since it reads word-level cells only in its first design and not that instance form. The unit is not changed by release 1.4, and this comparison stays open. Run 36 records the forms tried afterwards, the comparison in parts that replaced the one proof, and ``make release`` at 2e21490, which ended with exit 0.
 
 Not run
 -------

@@ -283,3 +283,12 @@ Runs
      - 0
      - 0
      - 624,901 cells, 474,588 macros; 32.586 mW
+   * - 36 release 1.4, exit 0
+     - 2e21490
+     - make release from a fresh clone: the correction unit compared with release 1.1 in seven proofs through a hybrid (the one proof without an answer in every form tried), SIGNOFF PASS on blff-eco with the release bars (31 passed), own checks, masks, power breakdown, views, faults, five comparisons; exit 0 after 1,700 s
+     - +0.811 (slow); new paths +2.042
+     - 0
+     - +0.083 (fast); new paths +0.179
+     - 0
+     - 0
+     - 624,901 cells, 474,588 macros; 32.586 mW

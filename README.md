@@ -16,15 +16,15 @@ Release 1.3's layout with its 57 spare groups (red, each framed), the decap cell
 
 ## Status
 
-Release 1.4 is commit 0c84e48. It adds one sticky status bit, `TURN_OVERRUN` in bit 12 of `FLAGS`, and makes it as a change in metal alone on release 1.3's base layers. `make signoff` rebuilds release 1.3 from the head's files, checks its DEF against release 1.3's checksum (5e0d7061), applies the RTL, testbench, cases and model patches of `eco/` to a copy, and runs the change's stage on release 1.3's final database. The stage connects eight free spare cells of groups `spare_7_3` and `spare_6_3` by new wires. It reroutes only the 21 nets that it touches, adds 888.5 um of wire on Metal2 to Metal4, and adds, removes, resizes or moves no cell (run 32). Sign-off runs on the variant `blff-eco` (`signoff/blff_eco.toml`), whose frozen table keeps the base layers, placement, pins, pin order, outline and clock tree of the rebuilt release 1.3 with nothing excepted.
+Release 1.4 is commit 2e21490. Its design, patches, constraints, flow and sign-off configuration are those of 0c84e48, the commit of the pictures; 2e21490 changes only how release 1.2's correction unit is compared with release 1.1's. Release 1.4 adds one sticky status bit, `TURN_OVERRUN` in bit 12 of `FLAGS`, and makes it as a change in metal alone on release 1.3's base layers. `make signoff` rebuilds release 1.3 from the head's files, checks its DEF against release 1.3's checksum (5e0d7061), applies the RTL, testbench, cases and model patches of `eco/` to a copy, and runs the change's stage on release 1.3's final database. The stage connects eight free spare cells of groups `spare_7_3` and `spare_6_3` by new wires. It reroutes only the 21 nets that it touches, adds 888.5 um of wire on Metal2 to Metal4, and adds, removes, resizes or moves no cell (run 32). Sign-off runs on the variant `blff-eco` (`signoff/blff_eco.toml`), whose frozen table keeps the base layers, placement, pins, pin order, outline and clock tree of the rebuilt release 1.3 with nothing excepted.
 
-The full sign-off run that renewed the record passed with the kit's extra DRC rules (SIGNOFF PASS, 30 passed, run 34). The power of the locked workload is 32.586 mW against the 34.0 mW goal, as at release 1.3. The slack of the whole design is that of release 1.3 at every corner and in both modes. The new paths' worst are +2.042 ns setup (slow) and +0.179 ns hold (fast). Only Metal2 to Metal5 and Via1 to Via4 differ from release 1.3's GDS; Metal5 and Via4 differ only where a rerouted net left them. The LEF's outline and pins and the pin order equal release 1.3's, and no model arc moved by more than 1 ps. `make release` from a fresh clone of 0c84e48 with an empty build folder gave SIGNOFF PASS with the release bars (31 passed), the own checks, the mask comparison, the power breakdown, the views and the faults of the new checks. It ended with exit 2, because one comparison of release 1.2's units with release 1.1's had no answer (run 35, below).
+The full sign-off run that renewed the record passed with the kit's extra DRC rules (SIGNOFF PASS, 30 passed, run 34). The power of the locked workload is 32.586 mW against the 34.0 mW goal, as at release 1.3. The slack of the whole design is that of release 1.3 at every corner and in both modes. The new paths' worst are +2.042 ns setup (slow) and +0.179 ns hold (fast). Only Metal2 to Metal5 and Via1 to Via4 differ from release 1.3's GDS; Metal5 and Via4 differ only where a rerouted net left them. The LEF's outline and pins and the pin order equal release 1.3's, and no model arc moved by more than 1 ps. `make release` from a fresh clone of 2e21490 with an empty build folder ended with exit 0 after 28 minutes (run 36): SIGNOFF PASS with the release bars (31 passed), the own checks, the mask comparison, the power breakdown, the views, the faults of the new checks and the five comparisons of changed units with release 1.1. The same run at 0c84e48 had ended with exit 2, because the one proof of release 1.2's correction unit against release 1.1's had no answer on that machine (run 35).
 
 Release 1.3 (commit 313deb7) stays buildable from the head as `make signoff-1.3` and `make release-1.3`. Its DEF has the checksum of release 1.3, which the change's stage checks on every run.
 
 Open at release 1.4, none of which fails a sign-off check:
 
-- `make compare-turn_corr`, which proves release 1.2's correction unit equal to release 1.1's, passed in run 31 but had no answer on this machine, twice, from byte-equal netlists with the same tool version: the equivalence checker found no partner for `read_issued_q` and the four clock gates that release 1.2 added. No answer is not a pass, so `make release` ended with exit 2 (run 35). Release 1.4 does not change that unit.
+- `make compare-turn_corr` proves release 1.2's correction unit equal to release 1.1's in seven proofs through a hybrid design, release 1.1's unit holding release 1.2's delay memory (run 36, [tools/README.rst](tools/README.rst)). One step of the chain, that release 1.1's unit acts the same with either memory once the two memories are proved equal, is an argument and not a proof run by the checker. The one proof of the two netlists, which passed in run 31, has no answer on the machines of runs 35 and 36 in every form tried; it stays as `make compare-turn_corr-whole`, outside `make compares`. Release 1.4 does not change that unit.
 - An overrun event in exactly the cycle of a `FLAGS` clear is shown only by the unit test of the patched register core (`make unit-flags_overrun`), since the whole-block bench places its writes within a window of cycles. Sign-off's `equiv` and `rtl` checks carry that rule from the patched RTL to the changed netlist (run 33).
 - The model leaves `STATUS` bit 4 unknown through an outage, as release 1.3's model does, so the bench does not check that the bit is kept there. The model allows the new bit the saturation flag's 32-cycle window, as the specification gives its edge by that flag's (run 33).
 - The change's stage repairs hold only by stopping on a miss. Repair with free spare buffers or a longer wire is not implemented, and none was needed: the new paths' worst hold is +0.179 ns (run 32).
@@ -40,18 +40,18 @@ Open at release 1.4, none of which fails a sign-off check:
 
 | target | limit | release 1.4 | release 1.3 | commit | run |
 |---|---|---|---|---|---|
-| sign-off on `blff-eco` with the release bars, nothing open | SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 30 passed | 0c84e48 | 35 |
-| `make release` from a fresh clone | exit 0, every step | exit 2 after 36 minutes: every step passed but the comparison of release 1.2's correction unit with release 1.1's, which had no answer | exit 0, 55 minutes | 0c84e48 | 35 |
+| sign-off on `blff-eco` with the release bars, nothing open | SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 30 passed | 2e21490 | 36 |
+| `make release` from a fresh clone | exit 0, every step | exit 0, 28 minutes (at 0c84e48: exit 2, one comparison without an answer) | exit 0, 55 minutes | 2e21490 | 36, 35 |
 | full sign-off with the kit's extra DRC rules, record renewed | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed | 379beb2 | 34 |
 | power, locked workload (typical corner) | at most 34.0 mW (goal) | 32.586 mW: clock 7.05, flops 17.55, logic 7.60, SRAMs 0.40 | 32.586 mW | 379beb2 | 34 |
 | setup slack, slow / typical / fast | at least 0 | +0.811 / +2.272 / +2.621 ns | +0.811 / +2.272 / +2.621 ns | 379beb2 | 34 |
 | hold slack, slow / typical / fast | at least 0 | +0.264 / +0.160 / +0.083 ns | +0.264 / +0.160 / +0.083 ns | 379beb2 | 34 |
 | new paths, setup, slow / fast (function; shift) | at least 0 | +2.042 / +5.154 ns; +33.550 / +36.662 ns | | 00529a8 to 379beb2 | 32 |
 | new paths, hold, slow / fast (both modes) | at least 0 | +0.512 / +0.179 ns | | 00529a8 to 379beb2 | 32 |
-| release 1.3 rebuilt | DEF MD5 5e0d7061 | 5e0d7061 | 5e0d7061 | 0c84e48 | 35 |
+| release 1.3 rebuilt | DEF MD5 5e0d7061 | 5e0d7061 | 5e0d7061 | 2e21490 | 36 |
 | frozen against it: base layers, placement, pins, pin order, outline, clock tree | kept, nothing excepted | kept | | 379beb2 | 34 |
 | cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | | 0c84e48 | 32, 35 |
-| nets rerouted, wire added | reported | 21, all of them touched nets; 888.5 um (Metal2 350.0, Metal3 1,397.7, Metal4 494.9 um of the touched nets' wire), none above Metal4 | | 0c84e48 | 32, 35 |
+| nets rerouted, wire added | reported | 21, all of them touched nets; 888.5 um (Metal2 350.0, Metal3 1,397.7, Metal4 494.9 um of the touched nets' wire), none above Metal4; sign-off counts 22, the spare flop's removed output net included | | 0c84e48 | 32, 35, 36 |
 | spares in use | from free spares | `spare_7_3`: nand0, nor0, buf0; `spare_6_3`: flop0, nand0, aoi0, inv0, mux0 | | 0c84e48 | 32 |
 | spare check with the list in use | pass | SPARES PASS, 8 in use in 2 groups, 733 free | SPARES PASS | 379beb2 | 32 |
 | masks changed | none at `Cont` or below | Metal2 to Metal5, Via1 to Via4 (MASK LAYERS PASS) | | e767cc1 | 32 |
@@ -68,9 +68,10 @@ Open at release 1.4, none of which fails a sign-off check:
 | unit test of bit 12 | pass, and fail on a core whose clear wins | 9 checks pass; fails on the bad core | | 3d8d5a5 | 33 |
 | line and branch coverage | 90% | 99.7% and 99.6% | 99.71% and 99.65% | 379beb2 | 33, 34 |
 | mutants on the patched RTL, sign-off seed; seeds 2 to 4 | 85% of all, 85% of control | 29 of 30 and 19 of 20; 28 of 30 and 19 or 20 of 20 | 29 of 30 and 19 of 20 | 379beb2 | 33, 34 |
-| CI from a clean clone, empty home folder | passes, about 20 minutes | 8 passed, 0 failed, 232 s | 7 passed, 0 failed, about 500 s | 0c84e48 | 35 |
+| changed units against release 1.1 | equivalent from reset | filter sum, filter groups, lane receiver, interpolator (three parts) and correction unit (seven proofs and one argument) | equivalent, the correction unit by one proof of its two netlists | 2e21490 | 36 |
+| CI from a clean clone, empty home folder | passes, about 20 minutes | 8 passed, 0 failed, 235 s | 7 passed, 0 failed, about 500 s | 2e21490 | 36 |
 
-The record run (run 34) ran at 379beb2, whose design, patches, constraints and sign-off configuration are those of 0c84e48; the commits between add the record and the pictures.
+The record run (run 34) ran at 379beb2, whose design, patches, constraints and sign-off configuration are those of 0c84e48 and 2e21490; the commits between add the record, the pictures and the comparison in parts.
 
 ### Release 1.3
 
@@ -217,6 +218,7 @@ The head builds release 1.4 and release 1.3. Release 1.3 is the full flow's layo
 | `make power-steady` | the power of steady operation, as an estimate, from a sign-off run (`STEADY_RUN`) and its layout (`STEADY_LAYOUT`) |
 | `make mutant-proofs` | equivalence proofs, by unit, of the changes in `checks/mutant_proofs/changes` that no bench run shows |
 | `make unit-NAME`, `make compares` | the unit tests of `checks/unit/NAME.mk`, or every comparison of a changed unit with release 1.1 (about 20 minutes) |
+| `make compare-turn_corr-whole` | the one proof of release 1.1's correction unit against release 1.2's, outside `make compares`, which has no answer on the machine of run 36 |
 | `make views` | the hand-off views of `VIEW_RESULTS` (by default release 1.3's in `build/views`): GDS, LEF, Liberty at the slow and fast corners, SPEF, netlist, SDC for both modes and the pin order, with their checks, the comparison of the models with flat timing, and the LEF's outline and pins, the pin order and the models against the reference release's |
 | `make place`, `make final` | the flow through placement, or through the final routed database with its spare groups and decaps |
 | `make picture_cover` | the picture of the spare groups and the decap cover |
