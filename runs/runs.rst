@@ -292,3 +292,12 @@ Runs
      - 0
      - 0
      - 624,901 cells, 474,588 macros; 32.586 mW
+   * - 37 release 1.3 at the head
+     - 59acf0f
+     - make release-1.3 from a fresh clone of the head: DEF MD5 5e0d7061, SIGNOFF PASS on blff with the release bars (30 passed), own checks, power breakdown, views against release 1.2's, five comparisons; exit 0 after 1,790 s
+     - +0.811 (slow)
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 624,901 cells, 474,588 macros; 32.586 mW

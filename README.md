@@ -20,7 +20,7 @@ Release 1.4 is commit 2e21490. Its design, patches, constraints, flow and sign-o
 
 The full sign-off run that renewed the record passed with the kit's extra DRC rules (SIGNOFF PASS, 30 passed, run 34). The power of the locked workload is 32.586 mW against the 34.0 mW goal, as at release 1.3. The slack of the whole design is that of release 1.3 at every corner and in both modes. The new paths' worst are +2.042 ns setup (slow) and +0.179 ns hold (fast). Only Metal2 to Metal5 and Via1 to Via4 differ from release 1.3's GDS; Metal5 and Via4 differ only where a rerouted net left them. The LEF's outline and pins and the pin order equal release 1.3's, and no model arc moved by more than 1 ps. `make release` from a fresh clone of 2e21490 with an empty build folder ended with exit 0 after 28 minutes (run 36): SIGNOFF PASS with the release bars (31 passed), the own checks, the mask comparison, the power breakdown, the views, the faults of the new checks and the five comparisons of changed units with release 1.1. The same run at 0c84e48 had ended with exit 2, because the one proof of release 1.2's correction unit against release 1.1's had no answer on that machine (run 35).
 
-Release 1.3 (commit 313deb7) stays buildable from the head as `make signoff-1.3` and `make release-1.3`. Its DEF has the checksum of release 1.3, which the change's stage checks on every run.
+Release 1.3 (commit 313deb7) stays buildable from the head as `make signoff-1.3` and `make release-1.3`. Its DEF has the checksum of release 1.3, which the change's stage checks on every run. `make release-1.3` from a fresh clone of the head 59acf0f ended with exit 0 with SIGNOFF PASS on `blff` (30 passed) and release 1.3's figures (run 37).
 
 Open at release 1.4, none of which fails a sign-off check:
 
@@ -28,7 +28,6 @@ Open at release 1.4, none of which fails a sign-off check:
 - An overrun event in exactly the cycle of a `FLAGS` clear is shown only by the unit test of the patched register core (`make unit-flags_overrun`), since the whole-block bench places its writes within a window of cycles. Sign-off's `equiv` and `rtl` checks carry that rule from the patched RTL to the changed netlist (run 33).
 - The model leaves `STATUS` bit 4 unknown through an outage, as release 1.3's model does, so the bench does not check that the bit is kept there. The model allows the new bit the saturation flag's 32-cycle window, as the specification gives its edge by that flag's (run 33).
 - The change's stage repairs hold only by stopping on a miss. Repair with free spare buffers or a longer wire is not implemented, and none was needed: the new paths' worst hold is +0.179 ns (run 32).
-- `make release-1.3` was not rerun at the head. Its release 1.3 DEF is rebuilt and checked against the checksum in every run of the change's stage.
 - The decap capacitance, 3.77 nF, is an estimate from the cells' gate areas and the kit's oxide (run 29). The decaps fill 96.1% of the free sites, so a later change in the base layers must first free sites, as the integration notes describe.
 - The six filter groups take 11.8 of the 32.6 mW without a clock gate on their datapath, which a later power job may take up (review row G4).
 - The interpolator's gated windows are proved equal to its gates held open only with a latch model of the gate cell and with the blend sum shared between the two copies where its operands are equal (run 26). The comparisons of the other units take the reset's clears at the clock edge, so the asynchronous reset timing of the enables of release 1.2 is not checked at unit level.
@@ -49,6 +48,7 @@ Open at release 1.4, none of which fails a sign-off check:
 | new paths, setup, slow / fast (function; shift) | at least 0 | +2.042 / +5.154 ns; +33.550 / +36.662 ns | | 00529a8 to 379beb2 | 32 |
 | new paths, hold, slow / fast (both modes) | at least 0 | +0.512 / +0.179 ns | | 00529a8 to 379beb2 | 32 |
 | release 1.3 rebuilt | DEF MD5 5e0d7061 | 5e0d7061 | 5e0d7061 | 2e21490 | 36 |
+| `make release-1.3` at the head | exit 0 | exit 0, 30 minutes, SIGNOFF PASS on `blff` (30 passed), release 1.3's figures | | 59acf0f | 37 |
 | frozen against it: base layers, placement, pins, pin order, outline, clock tree | kept, nothing excepted | kept | | 379beb2 | 34 |
 | cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | | 0c84e48 | 32, 35 |
 | nets rerouted, wire added | reported | 21, all of them touched nets; 888.5 um (Metal2 350.0, Metal3 1,397.7, Metal4 494.9 um of the touched nets' wire), none above Metal4; sign-off counts 22, the spare flop's removed output net included | | 0c84e48 | 32, 35, 36 |
