@@ -18,6 +18,8 @@ include ci.mk
 -include $(wildcard tools/compare/*.mk checks/unit/*.mk)
 include views.mk
 include eco.mk
+include tools/compact.mk
+include compact.mk
 .DEFAULT_GOAL := all
 
 SETTINGS = flow/settings.tcl

@@ -1,0 +1,90 @@
+# release 2.0: release 1.4's function on a die of at most 1,759,000 um2
+
+COMPACT = $(BUILD)/compact
+COMPACT_SETTINGS = flow/compact/settings.tcl flow/compact/run.tcl $(SETTINGS)
+COMPACT_STAGES = floorplan scan_swap pdn place_global scan_stitch place spares cts route_global route final
+COMPACT_CONFIG = signoff/blff_compact.toml
+
+export THREADS
+
+.PHONY: compact-synth $(addprefix compact-,$(COMPACT_STAGES)) compact-gds compact-picture compact-picture-routed
+
+# synthesis of the head's RTL
+$(COMPACT)/synth/inputs.sha256: $(RTL_SOURCES) design.json $(SYNTH_SCRIPTS) $(SDC) tools/compact.mk FORCE
+	$(hash_inputs)
+
+$(COMPACT)/synth/$(DESIGN).v: $(COMPACT)/synth/inputs.sha256
+	@echo "compact synth: running, log in $(@D)/synth.log"
+	@start=$$(date +%s); \
+	$(COMPACT_SYNTH_CMD) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; echo "compact synth: failed"; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" | tee $(@D)/elapsed.txt
+
+compact-synth: $(COMPACT)/synth/$(DESIGN).v
+
+# Each stage hashes the stamp of the stage before it, its own script or release 1.3's of the same
+# name, and the settings.
+$(COMPACT)/floorplan/inputs.sha256: $(COMPACT)/synth/$(DESIGN).v flow/compact/floorplan.tcl $(COMPACT_SETTINGS) $(SDC) FORCE
+	$(hash_inputs)
+$(COMPACT)/scan_swap/inputs.sha256: $(COMPACT)/floorplan/inputs.sha256 $(wildcard flow/scan_swap.tcl flow/compact/scan_swap.tcl) $(COMPACT_SETTINGS) FORCE | $(COMPACT)/floorplan/$(DESIGN).odb
+	$(hash_inputs)
+$(COMPACT)/pdn/inputs.sha256: $(COMPACT)/scan_swap/inputs.sha256 $(wildcard flow/pdn.tcl flow/compact/pdn.tcl) $(COMPACT_SETTINGS) FORCE | $(COMPACT)/scan_swap/$(DESIGN).odb
+	$(hash_inputs)
+$(COMPACT)/place_global/inputs.sha256: $(COMPACT)/pdn/inputs.sha256 $(wildcard flow/place_global.tcl flow/compact/place_global.tcl) $(COMPACT_SETTINGS) FORCE | $(COMPACT)/pdn/$(DESIGN).odb
+	$(hash_inputs)
+$(COMPACT)/scan_stitch/inputs.sha256: $(COMPACT)/place_global/inputs.sha256 $(wildcard flow/scan_stitch.tcl flow/compact/scan_stitch.tcl) $(COMPACT_SETTINGS) FORCE | $(COMPACT)/place_global/$(DESIGN).odb
+	$(hash_inputs)
+$(COMPACT)/place/inputs.sha256: $(COMPACT)/scan_stitch/inputs.sha256 $(wildcard flow/place.tcl flow/compact/place.tcl) $(COMPACT_SETTINGS) FORCE | $(COMPACT)/scan_stitch/$(DESIGN).odb
+	$(hash_inputs)
+$(COMPACT)/spares/inputs.sha256: $(COMPACT)/place/inputs.sha256 $(wildcard flow/spares.tcl flow/compact/spares.tcl) $(COMPACT_SETTINGS) FORCE | $(COMPACT)/place/$(DESIGN).odb
+	$(hash_inputs)
+$(COMPACT)/cts/inputs.sha256: $(COMPACT)/spares/inputs.sha256 $(wildcard flow/cts.tcl flow/compact/cts.tcl) $(COMPACT_SETTINGS) FORCE | $(COMPACT)/spares/$(DESIGN).odb
+	$(hash_inputs)
+$(COMPACT)/route_global/inputs.sha256: $(COMPACT)/cts/inputs.sha256 $(wildcard flow/route_global.tcl flow/compact/route_global.tcl) $(COMPACT_SETTINGS) FORCE | $(COMPACT)/cts/$(DESIGN).odb
+	$(hash_inputs)
+$(COMPACT)/route/inputs.sha256: $(COMPACT)/route_global/inputs.sha256 $(wildcard flow/route.tcl flow/compact/route.tcl) $(COMPACT_SETTINGS) FORCE | $(COMPACT)/route_global/$(DESIGN).odb
+	$(hash_inputs)
+$(COMPACT)/final/inputs.sha256: $(COMPACT)/route/inputs.sha256 $(wildcard flow/finish.tcl flow/decap.tcl flow/decap_report.tcl flow/compact/finish.tcl) $(COMPACT_SETTINGS) FORCE | $(COMPACT)/route/$(DESIGN).odb
+	$(hash_inputs)
+
+$(COMPACT)/final/$(DESIGN).odb: $(COMPACT)/final/inputs.sha256
+	$(call compact_stage,final,finish)
+
+$(COMPACT)/%/$(DESIGN).odb: $(COMPACT)/%/inputs.sha256
+	$(call compact_stage,$*,$*)
+
+define compact_stage
+	@echo "compact $(1): running, log in $(COMPACT)/$(1)/$(1).log"
+	@start=$$(date +%s); \
+	$(COMPACT_PNR_CMD) flow/$(2).tcl > $(COMPACT)/$(1)/$(1).log 2>&1 || { tail -n 20 $(COMPACT)/$(1)/$(1).log; echo "compact $(1): failed"; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(COMPACT)/$(1)/elapsed.txt
+endef
+
+$(COMPACT)/scan_stitch/$(DESIGN).v $(COMPACT)/scan_stitch/$(DESIGN).def: $(COMPACT)/scan_stitch/$(DESIGN).odb
+$(COMPACT)/place/$(DESIGN).def: $(COMPACT)/place/$(DESIGN).odb
+$(COMPACT)/final/$(DESIGN).def $(COMPACT)/final/$(DESIGN).v $(COMPACT)/final/$(DESIGN).spef $(COMPACT)/final/$(DESIGN).stream.txt: $(COMPACT)/final/$(DESIGN).odb
+
+$(addprefix compact-,$(COMPACT_STAGES)): compact-%: $(COMPACT)/%/$(DESIGN).odb
+
+# GDS, merged with the cell and memory layouts
+$(COMPACT)/final/$(DESIGN).gds: $(COMPACT)/final/$(DESIGN).def $(COMPACT)/final/$(DESIGN).stream.txt flow/gds.py
+	@echo "compact gds: running, log in $(@D)/gds.log"
+	@$(GDS_CMD) -rd def_file=$< -rd gds_file=$@ -rd inputs=$(@D)/$(DESIGN).stream.txt > $(@D)/gds.log 2>&1 \
+		|| { tail -n 20 $(@D)/gds.log; echo "compact gds: failed"; exit 1; }
+
+compact-gds: $(COMPACT)/final/$(DESIGN).gds
+
+# pictures of the placed and the routed layout
+$(COMPACT)/place/$(DESIGN)_placed.png: $(COMPACT)/place/$(DESIGN).def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ $(IMAGE_CMD) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
+
+$(COMPACT)/final/$(DESIGN)_routed.png: $(COMPACT)/final/$(DESIGN).def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ $(IMAGE_CMD) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
+
+compact-picture: $(COMPACT)/place/$(DESIGN)_placed.png
+compact-picture-routed: $(COMPACT)/final/$(DESIGN)_routed.png
+
+# Supply feed points for the drop analysis, from the final layout, committed because sign-off
+# reads them in every run.
+compact-feed-points: $(COMPACT)/final/$(DESIGN).odb
+	$(COMPACT_PNR_CMD) flow/feed_points.tcl > $(COMPACT)/final/feed_points.log 2>&1 || { tail -n 20 $(COMPACT)/final/feed_points.log; exit 1; }
+	@grep '^feed_points' $(COMPACT)/final/feed_points.log
