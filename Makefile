@@ -16,6 +16,7 @@ include ci.mk
 -include checks/mutant_proofs.mk
 -include checks/power_steady.mk
 -include $(wildcard tools/compare/*.mk checks/unit/*.mk)
+-include checks/pins.mk
 include views.mk
 include eco.mk
 include tools/compact.mk
