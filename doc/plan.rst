@@ -946,3 +946,136 @@ Sign-off
 ~~~~~~~~
 
 ``signoff/blff_eco.toml`` is the variant ``blff-eco`` of ``blff``, with the same limits, the power goal of 34.0 mW and a ``[frozen]`` table that keeps the base layers, placement, pins, pin order, outline and clock tree against the rebuilt release 1.3 DEF, with nothing excepted. Its synthesized netlist is the patched RTL's, so ``equiv`` and ``rtl`` compare the changed netlist with the patched RTL. The own checks run on the changed layout: the spare check with the list of spares in use, the scan shift simulation, the four-state reset check with the patched RTL, and the comparison of the mask layers of the release 1.3 and release 1.4 GDS (``make check-masks``), which lists the layers that differ and fails on any at ``Cont`` or below. ``make signoff`` and ``make release`` build release 1.4; ``make signoff-1.3`` and ``make release-1.3`` build release 1.3 from the same head.
+
+Release 2.0
+-----------
+
+Release 2.0 implements release 1.4's function again on a die of at most 1,759,000 um2, three quarters of release 1.4's 2,345,377 um2. The outline of releases 1.0 to 1.4 was sized for a starting utilization of 46%, and the routed release 1.3 holds its standard cells at about 36% of the rows. Because the outline and the pin positions change, the chip must place the block again, so the release is numbered 2.0. The RTL, testbench, cases and model are release 1.4's, folded into the head, and the synthesis, scan and clock structure, constraints, memories and registers are unchanged. For release 2.0 the outline below replaces the starting utilization of 46%, which releases 1.0 to 1.4 keep.
+
+Release 2.0's floorplan, pins, spare grid and settings are files of its own (``flow/compact``), which ``compact.mk`` selects. Every other stage runs release 1.3's script with release 2.0's settings, and release 1.3's files stay as released, so that releases 1.3 and 1.4 still build from the head with their checksums.
+
+Outline
+~~~~~~~
+
+The core keeps release 1.x's die margins of 20.16 um at the sides and 22.68 um at the top and bottom (whole sites and rows). A row of two tap memories and the corridor sets the core's width, and the east column of memories and bands sets its height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 2.0
+     - release 1.4
+   * - core, um
+     - 1,290.24 x 1,273.86
+     - 1,880.64 x 1,175.58
+   * - die, um
+     - 1,330.56 x 1,319.22
+     - 1,920.96 x 1,220.94
+   * - die area, um2
+     - 1,755,301
+     - 2,345,377
+   * - core aspect
+     - 1.01:1
+     - 1.60:1
+   * - utilization at the floorplan (cells with scan flops, and macros, over the core)
+     - 61.55%
+     - 45.76%
+   * - corridor between the memories of each row, um
+     - 97.28
+     - 81.20
+
+The core is 2,688 sites by 337 rows. The die is 74.8% of release 1.4's.
+
+Memory arrangement
+~~~~~~~~~~~~~~~~~~
+
+No outline of the target area holds three tap memories in a row. Three memories and a halo take 1,799 um, so with a corridor a row needs about 1,860 um, and at 1.6:1 the core would be at least 1,162 um tall, about 2.16 mm2. Each row therefore holds two tap memories with the corridor between them, and memories 2 and 3 and the delay memory stand in the east half, between the rows. No memory is turned: a turned memory's Metal4 supply stripes would run parallel to the Metal5 straps, which then could not cross them, and a column of two turned tap memories is 1,203 um tall.
+
+Every memory's pin edge must face standard cells across a channel that takes its wires and tie cells. A tap memory has 266 signal pins on its 596.48 um edge, 2.24 um apart, of which 156 are in use and 110 are BIST and delay inputs that are tied. The delay memory has 186 on 416.64 um. The wires leave the edge on Metal2 and Metal4, which have 1,242 tracks each along a tap memory, so the pins take about a fifth of one layer. The 110 ties need 14 tie cells at the fanout limit of 8. The output registers stand at the pins with no logic in front, about 9,000 um2 of flops for a tap memory, a strip about 25 um deep at 60% along the edge. With the 10 um halo, a channel of about 60 um holds a memory's pins, ties and registers, and a band between two memories also holds a filter group (about 45,000 um2 with its share of buffers) at about 140 um.
+
+Two arrangements were sized against this outline. Both keep memories 0 and 5 at the west end of the north and south rows, memories 1 and 4 at the east end, the corridor between them, and the lanes at the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - A, column flush with the east edge (chosen)
+     - B, memories 2 and 3 facing each other
+   * - column from north to south
+     - 1 facing south, band 180 um, 2 facing south, band 140 um, delay memory facing south at the east edge, band 180 um, 3 facing north, band 180 um, 4 facing north
+     - 1 facing south, band 170 um, 2 facing south, band 250 um, 3 facing north, band 378 um with the delay memory at the east edge facing north, 4 facing north
+   * - pin edges
+     - every edge faces a band; memory 2 faces the delay memory's back across 140 um, and the delay memory and memory 3 face each other across 180 um
+     - every edge faces a band; the delay memory faces memory 3's back, and memory 4 faces the delay memory's back, in one band
+   * - narrowest channel
+     - 140 um (memory 2's pins)
+     - 170 um, but the band of the delay memory holds two channels and the memory in 378 um
+   * - corridor
+     - 97.28 um
+     - 97.28 um
+   * - standard-cell region
+     - west half 596.48 x 1,036.30 um, corridor, four bands of 596.48 um; 180 um west of the delay memory join the two middle bands
+     - west half and corridor as A, three bands
+   * - path from the east pins to ``turn_corr``
+     - the east pins face the band of the delay memory's pins, about 200 um to ``turn_corr``
+     - the east pins face the band of the delay memory, as A, but at the south edge of the column, about 650 um from ``fir_sum``
+   * - slice delay line
+     - five hops of up to about 650 um
+     - five hops of up to about 650 um
+   * - Gray buses
+     - lanes and deskew at the west edge, as in release 1.x
+     - the same
+
+A was taken, because its delay memory stands at mid-height beside the east pins and ``fir_sum``, and because in B two memories share one band and the delay memory faces the back of memory 3. The column's memories stand at these heights (lower left corners, in um, memories flush with the east edge at x = 713.92, the delay memory at x = 893.76):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - memory
+     - y
+     - orientation
+     - pins face
+   * - tap memory 1
+     - 1,177.76
+     - R0
+     - south, the north band
+   * - tap memory 2
+     - 878.98
+     - R0
+     - south, the upper band
+   * - delay memory
+     - 620.20
+     - R0
+     - south, the lower band
+   * - tap memory 3
+     - 321.42
+     - MX
+     - north, the lower band
+   * - tap memory 4
+     - 22.68
+     - MX
+     - north, the south band
+
+Memory 0 stands at (20.16, 1,177.76) in R0 and memory 5 at (20.16, 22.68) in MX. The bands are 180.00, 140.00, 180.00 and 179.96 um from memory edge to memory edge.
+
+Corridor and pins
+~~~~~~~~~~~~~~~~~
+
+The corridor runs from the north edge to the south edge between memories 0 and 1 and between 5 and 4, 97.28 um wide. The 130 north pins in it (``core_clk``, ``core_rst_n``, ``mon_in``) take 62.4 um on Metal2 alone at 0.48 um, so they alternate between Metal2 and Metal4, 0.75 um apart, and the 128 ``mon_out`` pins do the same at the south edge. Between the rows the corridor opens to the west half, so the monitor bus between the two stages is not held to it. The register port's 53 pins stand over memory 0, about 11 um apart, and reach the array through the channel above the row and the corridor. The east pins stand beside the band of the delay memory's pins, 2.2 um apart on Metal3, so that their wires reach ``turn_corr`` without passing a memory. Every pin keeps its side and its place in the order along that side as release 1.4 has them, which ``make check-pin-order`` compares.
+
+Each monitor stage is fenced beside its pins as in release 1.x, three times as wide as the pin span. The fence is moved west where it would reach into the halo of the east column, because the mouths of the bands carry the tap memories' data and the filter groups' taps across the corridor, and a fence there gave three tracks of overflow.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Power grid, placement, clock trees, scan stitching, routing and repair are release 1.3's stages. Three settings change with the outline, each for the reason given in ``flow/compact/settings.tcl``: the target density of global placement rises from 0.60 to 0.70, because the rows hold about 57% of cells against 36%, the spare grid becomes 7 by 6, and Metal3 keeps 0.4 of its tracks in global routing instead of 0.5, because the wires out of the bands turn into the corridor at the memories' corners, where 0.5 left one track short.
+
+The placer puts each filter group where its wires to the interpolator and to its neighbours are shortest, not beside its memory, as in release 1.3. The groups' centres lie 275 to 650 um apart along the slice delay line (the longest hop is from group 3 to group 4), which one core cycle covers with margin.
+
+Spare cells and decaps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spare groups follow release 1.3's rule. The array between the rows takes a grid of 7 columns and 6 rows, 184.3 x 172.7 um apart, and a grid point on a memory or its halo gets a group on each side of it, north and south. The array holds 50 groups, the four lanes and the register port one each, 55 groups and 880 cells in all, and every array site lies within 200 um (Manhattan) of a group. Decaps fill the free sites after detailed routing as in release 1.3. The rows are fuller, so they take about 1.6 nF, above the aim of 1.0 nF. A later change in the base layers must first free sites by removing decaps, as the integration notes describe.
