@@ -88,3 +88,33 @@ compact-picture-routed: $(COMPACT)/final/$(DESIGN)_routed.png
 compact-feed-points: $(COMPACT)/final/$(DESIGN).odb
 	$(COMPACT_PNR_CMD) flow/feed_points.tcl > $(COMPACT)/final/feed_points.log 2>&1 || { tail -n 20 $(COMPACT)/final/feed_points.log; exit 1; }
 	@grep '^feed_points' $(COMPACT)/final/feed_points.log
+
+# floorplan and scan targets of release 2.0 on its scan-stitched design, or on COMPACT_CHECK_DB
+COMPACT_CHECK_DB ?= $(COMPACT)/scan_stitch/$(DESIGN).odb
+
+.PHONY: compact-check-placed compact-check-placed-fault compact-early compact-equivalence
+
+compact-check-placed: $(if $(filter command line,$(origin COMPACT_CHECK_DB)),,$(COMPACT_CHECK_DB))
+	@mkdir -p $(COMPACT)/check
+	CHECK_DB=$(COMPACT_CHECK_DB) $(COMPACT_PNR_CMD) flow/check_placed.tcl 2>&1 | tee $(COMPACT)/check/check_placed.log; \
+		exit $${PIPESTATUS[0]}
+
+# The check must fail on release 1.3's scan-stitched design, whose outline, rows of three memories
+# and east pins are not release 2.0's, in exactly these items.
+COMPACT_CHECK_FAULT_ITEMS = core.size core.release_2_0 die.area floorplan.corridor row.order row.corridor column.order column.bands pins.sides
+
+compact-check-placed-fault: $(BUILD)/scan_stitch/$(DESIGN).odb
+	@mkdir -p $(COMPACT)/check
+	@CHECK_DB=$< $(COMPACT_PNR_CMD) flow/check_placed.tcl > $(COMPACT)/check/check_placed_fault.log 2>&1; \
+	failed=$$(grep -oE '^FAIL  [^ ]+' $(COMPACT)/check/check_placed_fault.log | cut -c7- | grep -v '^macro\.' | sort -u | paste -sd ' '); \
+	expected=$$(printf '%s\n' $(COMPACT_CHECK_FAULT_ITEMS) | sort -u | paste -sd ' '); \
+	echo "release 1.3's design fails: $${failed:-nothing}"; \
+	if [ "$$failed" = "$$expected" ]; then echo "CHECK PLACED FAULT PASS: the check failed in the items expected"; \
+	else echo "CHECK PLACED FAULT FAIL: expected $$expected"; exit 1; fi
+
+compact-early: $(COMPACT)/scan_stitch/$(DESIGN).def
+	signoff run $(COMPACT_CONFIG) --early $< --out $(BUILD)/signoff/compact_early
+
+compact-equivalence: $(COMPACT)/scan_stitch/$(DESIGN).v
+	$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=$< EQCHECK_STAGES=$(COMPACT)/synth/stages \
+		EQCHECK_DIR=compact_eqcheck

@@ -269,7 +269,10 @@ set figures [list \
     aspect_ratio [format %.4f $aspect] \
     die_area_um2 [format %.0f $die_area] \
     corridor_um [format %.2f $corridor] \
-    east_bands_um [format "%.2f %.2f %.2f %.2f" $north_band $upper_band $lower_band $south_band]]
+    band_north_um [format %.2f $north_band] \
+    band_upper_um [format %.2f $upper_band] \
+    band_lower_um [format %.2f $lower_band] \
+    band_south_um [format %.2f $south_band]]
 
 file mkdir $RESULTS_DIR/floorplan
 set channel [open $RESULTS_DIR/floorplan/$DESIGN_NAME.figures w]
