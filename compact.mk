@@ -118,3 +118,47 @@ compact-early: $(COMPACT)/scan_stitch/$(DESIGN).def
 compact-equivalence: $(COMPACT)/scan_stitch/$(DESIGN).v
 	$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=$< EQCHECK_STAGES=$(COMPACT)/synth/stages \
 		EQCHECK_DIR=compact_eqcheck
+
+# hand-off views
+# Release 2.0's views are checked as release 1.3's are, but its outline and pin positions are new,
+# so the pin order is compared by side and order, and the model arcs against release 1.4's are
+# reported.
+COMPACT_VIEW_VARS = VIEW_RESULTS=$(COMPACT) PNR_CMD=$(COMPACT_PNR_CMD)
+
+.PHONY: compact-views
+compact-views: $(COMPACT)/final/$(DESIGN).gds
+	@$(MAKE) --no-print-directory $(COMPACT_VIEW_VARS) $(subst $(BUILD)/,$(COMPACT)/,$(VIEW_FILES)) $(COMPACT)/final/$(DESIGN).def
+	@mkdir -p $(COMPACT)/views/log
+	@status=0; \
+	tclsh flow/check_views.tcl $(DESIGN) $(COMPACT)/views $(COMPACT)/final/$(DESIGN).def > $(COMPACT)/views/log/check_views.rpt || status=1; \
+	cat $(COMPACT)/views/log/check_views.rpt; \
+	python3 flow/spef_corners.py check $(COMPACT)/views_work/$(DESIGN)_nominal.spef \
+		$(foreach corner,$(VIEW_CORNERS),$(COMPACT)/views/$(DESIGN)_$(corner).spef $(VIEW_SCALE_$(corner))) \
+		> $(COMPACT)/views/log/check_spef.rpt || status=1; \
+	cat $(COMPACT)/views/log/check_spef.rpt; \
+	$(MAKE) --no-print-directory $(COMPACT_VIEW_VARS) models model-changes || status=1; \
+	$(MAKE) --no-print-directory check-pin-order PIN_ORDER_NEW=$(COMPACT)/views/$(DESIGN)_pins.txt || status=1; \
+	exit $$status
+
+# sign-off, own checks and power breakdown
+.PHONY: compact-signoff-full compact-checks compact-faults
+
+compact-signoff-full: SIGNOFF_CONFIG = $(COMPACT_CONFIG)
+compact-signoff-full:
+	$(call run_signoff,compact,$(SIGNOFF_ARGS))
+
+COMPACT_CHECK_VARS = PNR_CMD=$(COMPACT_PNR_CMD) TIMING_CMD=$(COMPACT_PNR_CMD) CHECKS_DIR=$(COMPACT)/checks \
+	CHECK_DEF=$(COMPACT)/final/$(DESIGN).def CHECK_NETLIST=$(COMPACT)/final/$(DESIGN).v \
+	CHECK_FLOORPLAN_DB=$(COMPACT)/floorplan/$(DESIGN).odb CHECK_CHAINS=$(COMPACT)/spares/$(DESIGN).chains.txt \
+	CHECK_SPEF_DIRS="$(BUILD)/signoff/compact/parasitics"
+
+compact-checks: $(COMPACT)/final/$(DESIGN).odb $(COMPACT)/floorplan/$(DESIGN).odb
+	@$(MAKE) --no-print-directory own-checks $(COMPACT_CHECK_VARS)
+
+# The checks written for release 2.0, each on a bad input that it must fail: the floorplan check on
+# release 1.3's design and the pin order check on two swapped pins.
+compact-faults: $(COMPACT)/views/$(DESIGN)_pins.txt
+	@status=0; \
+	$(MAKE) --no-print-directory compact-check-placed-fault || status=1; \
+	$(MAKE) --no-print-directory check-pin-order-fault PIN_ORDER_NEW=$< || status=1; \
+	exit $$status

@@ -4,6 +4,13 @@
 set ::compact_script $::env(COMPACT_SCRIPT)
 rename source source_file
 
+proc compact_script {path} {
+    if {[regexp {^(flow|checks)/([a-z_]+\.tcl)$} $path -> folder name] && [file exists $folder/compact/$name]} {
+        return $folder/compact/$name
+    }
+    return $path
+}
+
 proc source {args} {
     set path [lindex $args end]
     set options [lrange $args 0 end-1]
@@ -14,13 +21,8 @@ proc source {args} {
         unset ::compact_settings_loading
         return
     }
-    if {[regexp {^flow/([a-z_]+\.tcl)$} $path -> name] && [file exists flow/compact/$name]} {
-        set path flow/compact/$name
-    }
+    set path [compact_script $path]
     uplevel 1 [list source_file {*}$options $path]
 }
 
-if {[regexp {^flow/([a-z_]+\.tcl)$} $::compact_script -> name] && [file exists flow/compact/$name]} {
-    set ::compact_script flow/compact/$name
-}
-source $::compact_script
+source [compact_script $::compact_script]
