@@ -398,3 +398,58 @@ The plan for the turn overrun flag in metal alone was read against the requireme
      - ``make check-spares`` fails on a layout whose spares are in use until it is given a list of them.
      - The ECO stage writes the list, and the check takes it, exempts the listed cells from their ties and open outputs, and fails a stale or foreign entry.
      - ``make check-spares`` and ``make check-spares-faults`` on the changed layout (run 32)
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan of release 2.0 was read against the requirements, the rest of the plan, the limits, the memories' views and the kit's routing pitches. D1 and D2 are serious. The plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - serious
+     - Release 1.3 was to be rebuilt by taking only the RTL and test patches back out. With release 2.0's floorplan, pins, grid and spare grid in the head's flow files, ``make release-1.4`` would write a die of at most 1,759,000 um2, so the DEF's outline alone would differ from checksum 5e0d7061 and the change's stage would stop.
+     - Every file that release 1.3's flow reads other than the RTL and testbench stays as released. Release 2.0's floorplan, pins, spare grid and settings are files of its own in ``flow/compact``, which ``compact.mk`` selects, and its other stages run release 1.3's scripts with its settings.
+     - ``make release-1.4`` from a fresh clone of the head with both checksums (run 41); ``make signoff`` builds both lines
+   * - D2
+     - serious
+     - A column of two turned tap memories is 2 x 596.48 + 10 = 1,203 um tall. Beside rows of that height and a 60 um corridor the core is at least 1,382 x 1,203 um, a die of about 1,775,000 um2 before groups 2 and 3 or the delay memory, over the goal. The column would also cover the east pins, and a turned memory's Metal4 supply stripes would run parallel to the Metal5 straps.
+     - No memory is turned. Both arrangements keep memories 2 and 3 and the delay memory in the east half of a nearly square core, and each was sized against the outline before it was listed.
+     - the plan, section Release 2.0; the floorplan check's ``macros.orientation`` and ``column.order`` items; runs 39 and 40
+   * - D3
+     - minor
+     - A release 1.4 checksum taken from a release run of the head after the fold cannot catch a change made during the fold.
+     - The checksum was taken from a build of the release 1.4 commit in a clone of its own, before the fold.
+     - run 38; ``make release-1.4``
+   * - D4
+     - minor
+     - The 130 north corridor pins take 62.4 um on Metal2 alone at 0.48 um, above the 60 um minimum, and the register port's wires may also come down the corridor.
+     - The corridor is 97.28 um, and its pins alternate between Metal2 and Metal4, 0.75 um apart.
+     - the plan, section Release 2.0; global route without overflow (run 39)
+   * - D5
+     - minor
+     - A tap memory has 266 signal pins on its pin edge, not about 150, of which 110 are tied BIST and delay inputs. The delay memory has 186.
+     - The channels are sized for every signal pin and its tie cells, and the narrowest band is 140 um.
+     - the plan, section Release 2.0; sign-off's electrical and structure checks (run 40)
+   * - D6
+     - minor
+     - Release 2.0 starts at about 62% utilization, so the floorplan check's 46% item would fail it without a word on why.
+     - The outline replaces the 46% start for release 2.0. Its floorplan check holds it to its own die area, core, column, corridor, orientations, pin sides, chains and layers, and reports the utilization. Release 1.3's check stays as it is.
+     - CI's floorplan checks on both lines; ``make compact-check-placed-fault``
+   * - D7
+     - minor
+     - With only ``make release-1.4`` building the 1.x line, a head change that breaks release 1.4's stage would be found only at a release.
+     - ``make signoff`` builds release 2.0 and release 1.4.
+     - ``make signoff``
+   * - D8
+     - minor
+     - Memories 2 and 3 facing each other inside the array need four memory heights and three bands, about 1,210 um, so they fit only a nearly square core.
+     - The outline is nearly square, a core of 1,290.24 x 1,273.86 um.
+     - the plan, section Release 2.0; the floorplan check's ``core.release_2_0`` item
