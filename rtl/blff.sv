@@ -374,6 +374,7 @@ module blff #(
   logic [15:0] delay_rdata;
   logic [8:0]  turn_length;
   logic        turn_valid;
+  logic        turn_overrun;
   logic [1:0]  output_clipped;
 
   turn_corr u_turn_corr (
@@ -401,7 +402,8 @@ module blff #(
     .delay_ack    (delay_ack),
     .delay_rdata  (delay_rdata),
     .turn_length  (turn_length),
-    .turn_valid   (turn_valid)
+    .turn_valid   (turn_valid),
+    .turn_overrun (turn_overrun)
   );
 
   // register port and register file
@@ -460,6 +462,7 @@ module blff #(
     .swap_done     (swap_done),
     .turn_length   (turn_length),
     .turn_valid    (turn_valid),
+    .turn_overrun  (turn_overrun),
     .tap_req       (tap_req),
     .tap_we        (tap_we),
     .tap_addr      (tap_addr),

@@ -29,7 +29,8 @@ module turn_corr (
   output logic [15:0] delay_rdata,
 
   output logic [8:0]  turn_length,
-  output logic        turn_valid
+  output logic        turn_valid,
+  output logic        turn_overrun
 );
 
   // marker timing
@@ -277,6 +278,9 @@ module turn_corr (
       end
     end
   end
+
+  // slices past the 256th of an open turn
+  assign turn_overrun = y_valid && write_word_q[8] && !y_turn_start;
 
   // holding register
   logic hold_clk;
