@@ -5,6 +5,11 @@ PNR_EXE ?= laypnr
 IMAGE_EXE ?= openroad
 
 SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl $(BUILD)/synth
+
+# release 1.3's synthesis, run inside its copy of the sources so that the copy's design.json and
+# constraints are read
+RELEASE_1_3_SYNTH_CMD = (cd $(RELEASE_1_3_SOURCES) && $(SYNTH_EXE) $(CURDIR)/tools/synth.tcl $(abspath $(BUILD))/synth)
+
 SYNTH_SCRIPTS = tools/synth.tcl $(wildcard tools/design.tcl)
 PNR_CMD = $(PNR_EXE) -exit -no_splash -no_init -threads $(THREADS)
 IMAGE_CMD = QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit -no_splash -no_init -threads $(THREADS)
