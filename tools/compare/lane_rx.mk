@@ -4,7 +4,7 @@ LANE_RX_COMPARE_DIR = $(BUILD)/compare/lane_rx
 LANE_RX_COMPARE_SOURCE = tools/compare/lane_rx
 LANE_RX_COMPARE_RELEASE = 21a0b6c
 LANE_RX_COMPARE_GIT ?= git
-LANE_RX_COMPARE_RTL ?= rtl/clock_gate.sv rtl/sync_bits.sv rtl/lane_rx.sv
+LANE_RX_COMPARE_RTL ?= $(addprefix $(RELEASE_1_3_SOURCES)/rtl/,clock_gate.sv sync_bits.sv lane_rx.sv)
 LANE_RX_COMPARE_WALL_S ?= 900
 LANE_RX_COMPARE_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 LANE_RX_COMPARE_TOP = $(LANE_RX_COMPARE_SOURCE)/compare.sv
@@ -42,7 +42,7 @@ endef
 # entries have no reset: each release is proved against its netlist from alike power-ups, and the
 # releases against each other from any two.
 .PHONY: compare-lane_rx
-compare-lane_rx:
+compare-lane_rx: $(RELEASE_1_3_SOURCES)/sources.sha256
 	rm -rf $(LANE_RX_COMPARE_DIR)
 	mkdir -p $(LANE_RX_COMPARE_DIR)/in/release11_rtl
 	$(LANE_RX_COMPARE_GIT) show $(LANE_RX_COMPARE_RELEASE):rtl/lane_rx.sv > $(LANE_RX_COMPARE_DIR)/in/release11_rtl/lane_rx.sv

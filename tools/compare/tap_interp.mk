@@ -4,7 +4,8 @@ TAP_INTERP_COMPARE_DIR = $(BUILD)/compare/tap_interp
 TAP_INTERP_COMPARE_RELEASE = 21a0b6c
 TAP_INTERP_COMPARE_JOBS = tools/compare/tap_interp
 # folder of the tap_interp.sv and tap_mem.sv under test, which a check of the comparison replaces
-TAP_INTERP_COMPARE_RTL ?= rtl
+TAP_INTERP_COMPARE_RTL ?= $(RELEASE_1_3_SOURCES)/rtl
+TAP_INTERP_COMPARE_CLOCK_GATE = $(RELEASE_1_3_SOURCES)/rtl/clock_gate.sv
 TAP_INTERP_COMPARE_WALL_S ?= 900
 TAP_INTERP_COMPARE_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TAP_INTERP_COMPARE_GOLDEN = $(TAP_INTERP_COMPARE_DIR)/release_1_1
@@ -18,12 +19,12 @@ TAP_INTERP_COMPARE_SCAN_EN_open = 1
 TAP_INTERP_COMPARE_TOP_memory = tap_mem_compare
 TAP_INTERP_COMPARE_GOLDEN_memory = $(TAP_INTERP_COMPARE_JOBS)/memories.sv $(TAP_INTERP_COMPARE_GOLDEN)/tap_mem.sv \
 	$(TAP_INTERP_COMPARE_JOBS)/tap_mem_compare.sv
-TAP_INTERP_COMPARE_CHANGED_memory = $(TAP_INTERP_COMPARE_JOBS)/memories.sv rtl/clock_gate.sv \
+TAP_INTERP_COMPARE_CHANGED_memory = $(TAP_INTERP_COMPARE_JOBS)/memories.sv $(TAP_INTERP_COMPARE_CLOCK_GATE) \
 	$(TAP_INTERP_COMPARE_RTL)/tap_mem.sv $(TAP_INTERP_COMPARE_JOBS)/tap_mem_compare.sv
 TAP_INTERP_COMPARE_TOP_open = tap_interp_compare
 TAP_INTERP_COMPARE_GOLDEN_open = $(TAP_INTERP_COMPARE_JOBS)/memories.sv $(TAP_INTERP_COMPARE_GOLDEN)/tap_mem.sv \
 	$(TAP_INTERP_COMPARE_GOLDEN)/tap_interp.sv $(TAP_INTERP_COMPARE_JOBS)/compare.sv
-TAP_INTERP_COMPARE_CHANGED_open = $(TAP_INTERP_COMPARE_JOBS)/memories.sv rtl/clock_gate.sv \
+TAP_INTERP_COMPARE_CHANGED_open = $(TAP_INTERP_COMPARE_JOBS)/memories.sv $(TAP_INTERP_COMPARE_CLOCK_GATE) \
 	$(TAP_INTERP_COMPARE_RTL)/tap_mem.sv $(TAP_INTERP_COMPARE_RTL)/tap_interp.sv $(TAP_INTERP_COMPARE_JOBS)/compare.sv
 
 # Solver steps, two to a clock cycle. The induction closes at 4 cycles on the step invariants of
@@ -64,7 +65,7 @@ define tap_interp_compare_gates
 	mkdir -p $(TAP_INTERP_COMPARE_DIR)/gates
 	sed -e 's|@DEPTH@|$(TAP_INTERP_COMPARE_DEPTH)|' -e 's|@REACH@|$(TAP_INTERP_COMPARE_REACH)|' \
 		-e 's|@JOBS@|$(abspath $(TAP_INTERP_COMPARE_JOBS))|' -e 's|@RTL@|$(abspath $(TAP_INTERP_COMPARE_RTL))|' \
-		-e 's|@ROOT@|$(CURDIR)|' $(TAP_INTERP_COMPARE_JOBS)/gates.sby > $(TAP_INTERP_COMPARE_DIR)/gates/gates.sby
+		-e 's|@CLOCK_GATE@|$(abspath $(TAP_INTERP_COMPARE_CLOCK_GATE))|' $(TAP_INTERP_COMPARE_JOBS)/gates.sby > $(TAP_INTERP_COMPARE_DIR)/gates/gates.sby
 	cd $(TAP_INTERP_COMPARE_DIR)/gates && { start=$$(date +%s); \
 		$(TAP_INTERP_COMPARE_PIN) timeout $(TAP_INTERP_COMPARE_PROOF_S) sby -f gates.sby prove > prove.out 2>&1; \
 		echo "$$?" > exit.txt; status=$$(grep -o 'DONE ([A-Z]*' prove.out | sed 's/DONE (//'); \
@@ -82,7 +83,7 @@ endef
 
 .PHONY: compare-tap_interp
 
-compare-tap_interp:
+compare-tap_interp: $(RELEASE_1_3_SOURCES)/sources.sha256
 	rm -rf $(TAP_INTERP_COMPARE_DIR)
 	mkdir -p $(TAP_INTERP_COMPARE_GOLDEN)
 	git show $(TAP_INTERP_COMPARE_RELEASE):rtl/tap_interp.sv > $(TAP_INTERP_COMPARE_GOLDEN)/tap_interp.sv

@@ -5,7 +5,7 @@ TURN_CORR_COMPARE_WHOLE_DIR = $(BUILD)/compare/turn_corr_whole
 TURN_CORR_COMPARE_SOURCE = tools/compare/turn_corr
 TURN_CORR_COMPARE_RELEASE = 21a0b6c
 TURN_CORR_COMPARE_GIT ?= git
-TURN_CORR_COMPARE_RTL ?= rtl/clock_gate.sv rtl/turn_mem.sv rtl/turn_corr.sv
+TURN_CORR_COMPARE_RTL ?= $(addprefix $(RELEASE_1_3_SOURCES)/rtl/,clock_gate.sv turn_mem.sv turn_corr.sv)
 TURN_CORR_COMPARE_WALL_S ?= 1800
 TURN_CORR_COMPARE_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TURN_CORR_COMPARE_WRAPPER = $(TURN_CORR_COMPARE_SOURCE)/memory.sv
@@ -129,14 +129,14 @@ endef
 # of a part by an equal part, is an argument and not a proof run by the tool. release11 proves
 # release 1.1's netlist, which compare-turn_corr-whole reads.
 .PHONY: compare-turn_corr compare-turn_corr-whole
-compare-turn_corr:
+compare-turn_corr: $(RELEASE_1_3_SOURCES)/sources.sha256
 	$(call turn_corr_compare_inputs,$(TURN_CORR_COMPARE_DIR),$(TURN_CORR_COMPARE_DESIGNS))
 	$(turn_corr_compare_jobs)
 	$(call turn_corr_compare_run,$(TURN_CORR_COMPARE_DIR),$(TURN_CORR_COMPARE_JOBS))
 
 # The one proof of release 1.1's netlist against release 1.2's. It ended without an answer (exit 2)
 # on this machine, so it stays out of compare-turn_corr and its result is reported, not passed.
-compare-turn_corr-whole:
+compare-turn_corr-whole: $(RELEASE_1_3_SOURCES)/sources.sha256
 	$(call turn_corr_compare_inputs,$(TURN_CORR_COMPARE_WHOLE_DIR),release11 release12)
 	$(call turn_corr_compare_job,$(TURN_CORR_COMPARE_WHOLE_DIR),releases,turn_corr_compare,release11_net.v,release12_net.v,$(TURN_CORR_COMPARE_KEYS_nets))
 	$(call turn_corr_compare_run,$(TURN_CORR_COMPARE_WHOLE_DIR),releases)

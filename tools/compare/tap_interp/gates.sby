@@ -167,6 +167,6 @@ prep -top tap_interp_gates
 @JOBS@/gates_models.sv
 @RTL@/tap_interp.sv
 @RTL@/tap_mem.sv
-@ROOT@/rtl/clock_gate.sv
+@CLOCK_GATE@
 @JOBS@/compare.sv
 @JOBS@/gates.sv
