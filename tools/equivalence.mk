@@ -3,6 +3,8 @@
 EQCHECK_NETLIST ?= build/scan_stitch/blff.v
 EQCHECK_STAGES ?= build/synth/stages
 EQCHECK_WALL_S ?= 1800
+# the sources of the netlist's release, with its design.json
+EQCHECK_SOURCES ?= $(RELEASE_1_3_SOURCES)
 # folder of the run below build/, one for each netlist that is checked
 EQCHECK_DIR ?= eqcheck
 EQCHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -38,10 +40,10 @@ export EQCHECK_JOB
 # eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the
 # real build folder with every input one folder below. Any exit but 0 fails, "no answer" included.
 .PHONY: equivalence
-equivalence: $(EQCHECK_NETLIST)
+equivalence: $(EQCHECK_NETLIST) $(EQCHECK_SOURCES)/design.json
 	test -d $(EQCHECK_STAGES)
 	rm -rf build/$(EQCHECK_DIR)
-	gatesyn tools/reference.tcl build/$(EQCHECK_DIR)/ref.v
+	cd $(EQCHECK_SOURCES) && gatesyn $(CURDIR)/tools/reference.tcl $(abspath build/$(EQCHECK_DIR))/ref.v
 	tclsh tools/drop_output.tcl $(EQCHECK_NETLIST) scan_out build/$(EQCHECK_DIR)/net.v
 	printf '%s\n' "$$EQCHECK_JOB" > build/$(EQCHECK_DIR)/job.yaml
 	cd $$(realpath build) && eqcheck --config $(EQCHECK_DIR)/job.yaml

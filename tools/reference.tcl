@@ -1,4 +1,4 @@
-# gatesyn tools/reference.tcl OUTPUT.v, run from the project root
+# gatesyn tools/reference.tcl OUTPUT.v, run from the folder of the design's design.json
 
 set output [lindex $argv 0]
 source [file join [file dirname [info script]] design.tcl]
