@@ -7,6 +7,13 @@ PYTHON_EXE ?= python3
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
+SETTINGS = flow/settings.tcl
+SDC = constraints/blff_func.sdc
+RTL_SOURCES = $(sort $(wildcard rtl/*) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("files", [])))' 2>/dev/null))
+
+# release 1.3's sources, a copy of the head's with the patches of eco/ taken back out
+RELEASE_1_3_SOURCES = $(BUILD)/release_1_3_src
+
 include tools/flow.mk
 include tools/eco.mk
 -include tools/equivalence.mk
@@ -20,13 +27,9 @@ include views.mk
 include eco.mk
 .DEFAULT_GOAL := all
 
-SETTINGS = flow/settings.tcl
-SDC = constraints/blff_func.sdc
-RTL_SOURCES = $(sort $(wildcard rtl/*) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("files", [])))' 2>/dev/null))
-
 .PHONY: all signoff-full synth floorplan scan_swap pdn place_global scan_stitch place picture check_placed ci-flow clean FORCE \
 	spares cts route_global route final gds picture_routed picture_cover feed_points signoff signoff-quick release \
-	signoff-1.3 release-1.3
+	signoff-1.3 release-1.3 signoff-1.4 release-1.4 release-checksums
 .DELETE_ON_ERROR:
 
 all: place picture gds picture_routed
@@ -47,12 +50,41 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$(1)/elapsed.txt
 endef
 
-# synthesis
-$(BUILD)/synth/inputs.sha256: $(RTL_SOURCES) $(wildcard design.json) $(SYNTH_SCRIPTS) $(SDC) tools/flow.mk FORCE
+# Release 1.3's copy of the RTL, testbench, cases, model and constraints. The head holds release
+# 1.4's files, so the patches are reversed in the copy, last patch first. sources.sha256 lists the
+# copy's files with their hashes.
+RELEASE_1_3_COPIED = rtl tb tests model design.json constraints
+RELEASE_1_3_RTL = $(addprefix $(RELEASE_1_3_SOURCES)/,$(RTL_SOURCES) design.json $(SDC))
+
+$(RELEASE_1_3_SOURCES)/inputs.sha256: $(ECO_PATCHES) $(RTL_SOURCES) design.json \
+		$(shell find tb tests model constraints -type f -not -path '*/__pycache__/*') FORCE
+	$(hash_inputs)
+
+$(RELEASE_1_3_SOURCES)/sources.sha256: $(RELEASE_1_3_SOURCES)/inputs.sha256
+	@rm -rf $(addprefix $(@D)/,$(RELEASE_1_3_COPIED))
+	@cp -r $(RELEASE_1_3_COPIED) $(@D)/
+	@find $(@D) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $$(printf '%s\n' $(ECO_PATCHES) | tac); do \
+		patch -R -p1 -s -d $(@D) --no-backup-if-mismatch < $$patch || { echo "release 1.3: $$patch does not come out"; exit 1; }; \
+	done
+	@find $(@D) -name '*.orig' -o -name '*.rej' | grep . && { echo "release 1.3: patch left rejects"; exit 1; } || true
+	@cd $(@D) && find $(RELEASE_1_3_COPIED) -type f | LC_ALL=C sort | xargs sha256sum > $(@F)
+	@echo "release 1.3: $(words $(ECO_PATCHES)) patches taken out in $(@D)"
+
+$(RELEASE_1_3_RTL): $(RELEASE_1_3_SOURCES)/sources.sha256
+
+.PHONY: release-1.3-sources
+release-1.3-sources: $(RELEASE_1_3_SOURCES)/sources.sha256
+
+# the RTL of the own checks, in design.json's order
+RELEASE_1_3_CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/release_1_3_design.json"))["files"]))')
+
+# synthesis of release 1.3's copy, which reads the copy's design.json and constraints
+$(BUILD)/synth/inputs.sha256: $(RELEASE_1_3_RTL) $(SYNTH_SCRIPTS) tools/flow.mk FORCE
 	$(hash_inputs)
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
-	$(call run_stage,synth,$(SYNTH_CMD))
+	$(call run_stage,synth,$(RELEASE_1_3_SYNTH_CMD))
 
 synth: $(BUILD)/synth/$(DESIGN).v
 
@@ -182,11 +214,34 @@ release:
 	$(MAKE) --no-print-directory compares || status=1; \
 	exit $$status
 
-# Release 1.3 is the full flow's layout of the head's RTL, signed off with signoff/blff.toml, and
-# its views are compared with release 1.2's.
+# Release 1.4 is the change in metal alone on release 1.3's rebuilt layout, from the patched copy
+# that equals the head's files. Its release also checks both releases' DEF checksums.
+signoff-1.4: synth final gds eco-synth eco-gds
+	@$(MAKE) --no-print-directory eco-signoff-full; status=$$?; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/eco || status=1; \
+	exit $$status
+
+release-1.4:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.4 SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory views VIEW_RESULTS=$(ECO) || status=1; \
+	$(MAKE) --no-print-directory eco-faults || status=1; \
+	$(MAKE) --no-print-directory compares || status=1; \
+	$(MAKE) --no-print-directory release-checksums || status=1; \
+	exit $$status
+
+RELEASE_CHECKSUMS ?= eco/release_1_3.md5 eco/release_1_4.md5
+
+release-checksums:
+	@cat $(RELEASE_CHECKSUMS) | sed 's| build/| $(BUILD)/|' | md5sum -c - \
+		&& echo "CHECKSUMS PASS: $(RELEASE_CHECKSUMS)" || { echo "CHECKSUMS FAIL: $(RELEASE_CHECKSUMS)"; exit 1; }
+
+# Release 1.3 is the full flow's layout of its copy of the sources, signed off with
+# signoff/blff.toml, and its views are compared with release 1.2's.
 signoff-1.3: synth final gds
 	@$(MAKE) --no-print-directory signoff-full; status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_RTL="$(RELEASE_1_3_CHECK_RTL)" || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	exit $$status
 

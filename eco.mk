@@ -8,13 +8,13 @@ ECO_COPIED = rtl tb tests model design.json constraints
 
 .PHONY: eco-sources eco-synth
 
-# patched copy of the RTL, testbench, cases and model
-$(ECO_SOURCES)/inputs.sha256: $(ECO_PATCHES) $(RTL_SOURCES) $(shell find tb tests model constraints -type f) design.json FORCE
+# Release 1.4's copy is release 1.3's with the patches applied again.
+$(ECO_SOURCES)/inputs.sha256: $(ECO_PATCHES) $(RELEASE_1_3_SOURCES)/sources.sha256 FORCE
 	$(hash_inputs)
 
 $(ECO_SOURCES)/patched.txt: $(ECO_SOURCES)/inputs.sha256
-	@rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/tests $(ECO_SOURCES)/model $(ECO_SOURCES)/constraints
-	@cp -r $(ECO_COPIED) $(ECO_SOURCES)/
+	@rm -rf $(addprefix $(ECO_SOURCES)/,$(ECO_COPIED))
+	@cp -r $(addprefix $(RELEASE_1_3_SOURCES)/,$(ECO_COPIED)) $(ECO_SOURCES)/
 	@for patch in $(ECO_PATCHES); do \
 		patch -p1 -s -d $(ECO_SOURCES) --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
@@ -22,10 +22,40 @@ $(ECO_SOURCES)/patched.txt: $(ECO_SOURCES)/inputs.sha256
 	@echo "$(ECO_PATCHES)" > $@
 	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCES)"
 
+$(addprefix $(ECO_SOURCES)/,$(RTL_SOURCES) design.json $(SDC)): $(ECO_SOURCES)/patched.txt
+
+# The head holds release 1.4, so the patched copy must equal its files byte for byte. Point
+# FOLD_COPY at another copy to see the check fail.
+FOLD_FOLDERS = rtl tb model tests
+FOLD_COPY ?= $(ECO_SOURCES)
+
+.PHONY: check-fold check-fold-fault
+check-fold: $(if $(filter command line,$(origin FOLD_COPY)),,$(ECO_SOURCES)/patched.txt)
+	@mkdir -p $(ECO)/checks
+	@status=0; \
+	for folder in $(FOLD_FOLDERS); do \
+		diff -r -q -x __pycache__ $$folder $(FOLD_COPY)/$$folder || status=1; \
+	done > $(ECO)/checks/fold.diff 2>&1; \
+	if [ $$status = 0 ]; then echo "FOLD PASS: $(FOLD_COPY) equals the head's $(FOLD_FOLDERS)"; \
+	else cat $(ECO)/checks/fold.diff; echo "FOLD FAIL: $(FOLD_COPY) differs from the head's files"; fi; \
+	exit $$status
+
+# a copy of the patched copy with one byte changed, which the check must fail
+check-fold-fault: $(ECO_SOURCES)/patched.txt
+	@rm -rf $(ECO)/checks/fold_fault && mkdir -p $(ECO)/checks/fold_fault
+	@cp -r $(addprefix $(ECO_SOURCES)/,$(FOLD_FOLDERS)) $(ECO)/checks/fold_fault/
+	@sed -i '1s/^./#/' $(ECO)/checks/fold_fault/rtl/turn_corr.sv
+	@! cmp -s $(ECO_SOURCES)/rtl/turn_corr.sv $(ECO)/checks/fold_fault/rtl/turn_corr.sv \
+		|| { echo "check-fold-fault: the byte was not changed"; exit 1; }
+	@if $(MAKE) --no-print-directory check-fold FOLD_COPY=$(ECO)/checks/fold_fault; then \
+		echo "FOLD FAULT FAIL: the check passed a copy with one changed byte"; exit 1; \
+	else echo "FOLD FAULT PASS: the copy with one changed byte fails the check"; fi
+
 eco-sources: $(ECO_SOURCES)/patched.txt
 
 # synthesis of the patched RTL, the reference of the equivalence checks
-$(ECO)/synth/inputs.sha256: $(ECO_SOURCES)/patched.txt $(SYNTH_SCRIPTS) tools/flow.mk FORCE
+$(ECO)/synth/inputs.sha256: $(addprefix $(ECO_SOURCES)/,$(RTL_SOURCES) design.json $(SDC)) $(SYNTH_SCRIPTS) \
+		tools/flow.mk FORCE | check-fold
 	$(hash_inputs)
 
 $(ECO)/synth/$(DESIGN).v: $(ECO)/synth/inputs.sha256
@@ -36,7 +66,8 @@ eco-synth: $(ECO)/synth/$(DESIGN).v
 
 # The change starts from release 1.3's final database as make rebuilds it, and stops unless its DEF
 # has release 1.3's checksum.
-$(ECO)/final/inputs.sha256: $(BUILD)/final/inputs.sha256 eco/release_1_3.md5 flow/eco.tcl $(ECO_PNR_HOOKS) $(SETTINGS) FORCE | $(BUILD)/final/$(DESIGN).odb
+$(ECO)/final/inputs.sha256: $(BUILD)/final/inputs.sha256 eco/release_1_3.md5 flow/eco.tcl $(ECO_PNR_HOOKS) $(SETTINGS) FORCE \
+		| $(BUILD)/final/$(DESIGN).odb check-fold
 	$(hash_inputs)
 
 $(ECO)/final/$(DESIGN).odb: $(ECO)/final/inputs.sha256
@@ -80,14 +111,15 @@ eco-checks: eco-gds
 	exit $$status
 
 # The checks written for this change, each on the bad inputs that it must fail: the spare check
-# on faulty layouts and lists, the mask comparison on a moved cell and the unit test on a clear
-# that wins over an event.
+# on faulty layouts and lists, the mask comparison on a moved cell, the unit test on a clear that
+# wins over an event and the fold check on a copy with one changed byte.
 .PHONY: eco-faults
 eco-faults: eco-gds
 	@status=0; \
 	$(MAKE) --no-print-directory check-spares-faults CHECKS_DIR=$(ECO)/checks || status=1; \
 	$(MAKE) --no-print-directory check-masks-fault MASK_DIR=$(ECO)/checks || status=1; \
 	$(MAKE) --no-print-directory unit-flags_overrun-fault || status=1; \
+	$(MAKE) --no-print-directory check-fold-fault || status=1; \
 	exit $$status
 
 # pictures: the routed layout, and the spares in use with the touched nets over the base layout

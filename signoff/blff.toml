@@ -1,5 +1,6 @@
 include = ["signoff/blff.limits.toml", "signoff/blff.power.toml"]
-design = "design.json"
+# Release 1.3's RTL and bench are a copy of the head's with the patches of release 1.4 taken out.
+design = "eco/release_1_3_design.json"
 
 [files]
 synth = "build/synth/blff.v"
