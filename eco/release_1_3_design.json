@@ -100,18 +100,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +cases=build/release_1_3_src/tests/cases/",
-      "+test=restarts +cases=build/release_1_3_src/tests/cases/",
-      "+test=swap +cases=build/release_1_3_src/tests/cases/",
-      "+test=resets +cases=build/release_1_3_src/tests/cases/",
-      "+test=registers +cases=build/release_1_3_src/tests/cases/",
-      "+test=turns +cases=build/release_1_3_src/tests/cases/",
-      "+test=advance +cases=build/release_1_3_src/tests/cases/",
-      "+test=monitor +cases=build/release_1_3_src/tests/cases/",
-      "+test=saturation +cases=build/release_1_3_src/tests/cases/",
-      "+test=ramp127 +cases=build/release_1_3_src/tests/cases/",
-      "+test=flags +cases=build/release_1_3_src/tests/cases/",
-      "+test=testmode +cases=build/release_1_3_src/tests/cases/"
+      "+test=../../build/release_1_3_src/tests/cases/workload",
+      "+test=../../build/release_1_3_src/tests/cases/restarts",
+      "+test=../../build/release_1_3_src/tests/cases/swap",
+      "+test=../../build/release_1_3_src/tests/cases/resets",
+      "+test=../../build/release_1_3_src/tests/cases/registers",
+      "+test=../../build/release_1_3_src/tests/cases/turns",
+      "+test=../../build/release_1_3_src/tests/cases/advance",
+      "+test=../../build/release_1_3_src/tests/cases/monitor",
+      "+test=../../build/release_1_3_src/tests/cases/saturation",
+      "+test=../../build/release_1_3_src/tests/cases/ramp127",
+      "+test=../../build/release_1_3_src/tests/cases/flags",
+      "+test=../../build/release_1_3_src/tests/cases/testmode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,5 +1,7 @@
 include = ["signoff/blff.limits.toml", "signoff/blff.power.toml"]
-# Release 1.3's RTL and bench are a copy of the head's with the patches of release 1.4 taken out.
+# Release 1.3's RTL, bench and cases are a copy of the head's with the patches of release 1.4 taken
+# out. Its bench reads the cases of a run from tests/cases/TEST/ under the project's root, so each
+# run's test name climbs back out of tests/cases to the copy's cases.
 design = "eco/release_1_3_design.json"
 
 [files]
