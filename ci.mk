@@ -1,6 +1,8 @@
 # checks run on every landing
 
-CI_STEPS = ci-cases ci-signoff ci-eco ci-mutant-proofs ci-units ci-flow ci-equivalence ci-early
+# ci-eco comes before ci-signoff because it makes release 1.3's copy of the sources, which
+# signoff/blff.toml reads.
+CI_STEPS = ci-cases ci-eco ci-signoff ci-mutant-proofs ci-units ci-flow ci-equivalence ci-early
 CI_OUT = $(BUILD)/ci
 
 .PHONY: ci cases $(CI_STEPS)
@@ -20,15 +22,15 @@ ci:
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-# release 1.4: the patched model's tests, its cases as the patched generator writes them, and the
-# patched bench on the patched RTL
-ci-eco: eco-sources
-	cd $(ECO_SOURCES) && python3 model/test_model.py
-	rm -rf $(CI_OUT)/eco_cases && mkdir -p $(CI_OUT)/eco_cases
-	cp -r $(ECO_SOURCES)/tests $(ECO_SOURCES)/model $(CI_OUT)/eco_cases/
-	python3 $(CI_OUT)/eco_cases/tests/cases/gen_cases.py
-	diff -r -x __pycache__ $(ECO_SOURCES)/tests/cases $(CI_OUT)/eco_cases/tests/cases
-	signoff run $(ECO_CONFIG) --only design,bench --out $(BUILD)/signoff/ci_eco
+# Release 1.3 on its copy of the sources: its model's tests, its cases as its generator writes
+# them, and its bench on its RTL. Release 1.4's patched copy must equal the head.
+ci-eco: release-1.3-sources check-fold
+	cd $(RELEASE_1_3_SOURCES) && python3 model/test_model.py
+	rm -rf $(CI_OUT)/release_1_3_cases && mkdir -p $(CI_OUT)/release_1_3_cases
+	cp -r $(RELEASE_1_3_SOURCES)/tests $(RELEASE_1_3_SOURCES)/model $(CI_OUT)/release_1_3_cases/
+	python3 $(CI_OUT)/release_1_3_cases/tests/cases/gen_cases.py
+	diff -r -x __pycache__ $(RELEASE_1_3_SOURCES)/tests/cases $(CI_OUT)/release_1_3_cases/tests/cases
+	signoff run signoff/$(DESIGN).toml --only design,bench --out $(BUILD)/signoff/ci_1_3
 
 # the flops without reset that no bench run can show, proved equal to the RTL as written
 ci-mutant-proofs:
