@@ -3,17 +3,19 @@
 
 MUTANT_PROOFS_DIR = $(BUILD)/mutant_proofs
 MUTANT_PROOF_CHANGES ?= $(sort $(wildcard checks/mutant_proofs/changes/*.change))
+# The changes are those of release 1.3's mutants, so they are made in its copy of the sources.
+MUTANT_PROOF_SOURCES ?= $(RELEASE_1_3_SOURCES)
 
 include tools/mutant_proofs.mk
 
 .PHONY: mutant-proofs
 
 # Every change is tried, and the target fails unless each one is proved.
-mutant-proofs:
+mutant-proofs: $(MUTANT_PROOF_SOURCES)/design.json
 	@rm -rf $(MUTANT_PROOFS_DIR)
 	@mkdir -p $(MUTANT_PROOFS_DIR)
 	@for change in $(MUTANT_PROOF_CHANGES); do \
-		$(MUTANT_PROOF_RUN) $$change $(MUTANT_PROOFS_DIR)/$$(basename $$change .change); \
+		MUTANT_PROOF_SOURCES=$(MUTANT_PROOF_SOURCES) $(MUTANT_PROOF_RUN) $$change $(MUTANT_PROOFS_DIR)/$$(basename $$change .change); \
 	done
 	@python3 checks/mutant_proofs/prove.py report --work $(MUTANT_PROOFS_DIR) \
 		--report $(MUTANT_PROOFS_DIR)/report.txt $(MUTANT_PROOF_CHANGES)

@@ -7,6 +7,8 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, '..', '..'))
+# folder of design.json and of the files that the changes name
+SOURCES = os.path.normpath(os.path.join(ROOT, os.environ.get('MUTANT_PROOF_SOURCES', '.')))
 
 # Outputs that their only reader takes under a condition are compared under it:
 # the shadow taps load only on shadow_write, and the register file takes the
@@ -62,8 +64,8 @@ def read_change(path):
 
 
 def design_files():
-    with open(os.path.join(ROOT, 'design.json')) as handle:
-        return [os.path.join(ROOT, name) for name in json.load(handle)['files']]
+    with open(os.path.join(SOURCES, 'design.json')) as handle:
+        return [os.path.join(SOURCES, name) for name in json.load(handle)['files']]
 
 
 def squeeze(text):
@@ -94,7 +96,7 @@ def prepare(args):
     changed = list(golden)
     notes = []
     for edit in change['edits']:
-        source = os.path.join(ROOT, edit['file'])
+        source = os.path.join(SOURCES, edit['file'])
         copy = os.path.join(work, 'source', os.path.basename(source))
         if source not in changed and copy not in changed:
             raise RuntimeError('%s is not a design file' % edit['file'])
