@@ -35,7 +35,7 @@ include compact.mk
 	signoff-1.3 release-1.3 signoff-1.4 release-1.4 release-checksums
 .DELETE_ON_ERROR:
 
-all: place picture gds picture_routed
+all: compact-final compact-gds compact-picture compact-picture-routed
 
 # Each stage keeps a hash of its inputs in inputs.sha256, rewritten only when the hash changes, so
 # a stage reruns when the content of its inputs changes and not when their dates do. A later stage
@@ -198,23 +198,24 @@ endef
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check compares with.
 SIGNOFF_ARGS ?=
 
-# Release 1.4 is the change in metal alone on release 1.3's rebuilt layout (eco.mk). The project's
-# own checks and the power breakdown follow on the same layout, also when sign-off has failed.
-signoff: synth final gds eco-synth eco-gds
-	@$(MAKE) --no-print-directory eco-signoff-full; status=$$?; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/eco || status=1; \
+# Release 2.0 is the head's layout (compact.mk), signed off on signoff/blff_compact.toml, with its own
+# checks and power breakdown. Release 1.4 is rebuilt and signed off beside it, so that a head change
+# that breaks its stage is found here. Every part runs, also after one has failed.
+signoff: compact-synth compact-final compact-gds
+	@$(MAKE) --no-print-directory compact-signoff-full; status=$$?; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/compact CHECKS_DIR=$(COMPACT)/checks || status=1; \
+	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory signoff-1.4 || status=1; \
 	exit $$status
 
-# A release is the full sign-off with the release bars, the own checks, the views with their checks
-# against release 1.3's, the new checks shown failing on bad inputs and the changed units compared
-# with release 1.1, from a clean checkout.
+# A release is release 2.0's sign-off with the release bars, its own checks, power breakdown and
+# views with their checks, and its new checks shown failing on bad inputs, from a clean checkout.
+# Release 1.4 has its own, make release-1.4.
 release:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
-	$(MAKE) --no-print-directory views VIEW_RESULTS=$(ECO) || status=1; \
-	$(MAKE) --no-print-directory eco-faults || status=1; \
-	$(MAKE) --no-print-directory compares || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE_ONLY=1 SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory compact-views || status=1; \
+	$(MAKE) --no-print-directory compact-faults || status=1; \
 	exit $$status
 
 # Release 1.4 is the change in metal alone on release 1.3's rebuilt layout, from the patched copy
@@ -269,7 +270,11 @@ check_placed: $(if $(filter command line,$(origin CHECK_DB)),,$(CHECK_DB))
 	@mkdir -p $(BUILD)/check
 	CHECK_DB=$(CHECK_DB) $(PNR_CMD) flow/check_placed.tcl 2>&1 | tee $(BUILD)/check/check_placed.log; exit $${PIPESTATUS[0]}
 
-ci-flow: scan_stitch check_placed
+# Release 2.0's flow through global placement and scan stitching with its floorplan check, which is
+# also shown failing on release 1.3's design, and release 1.3's with its own check.
+ci-flow: scan_stitch check_placed compact-scan_stitch
+	$(MAKE) --no-print-directory compact-check-placed
+	$(MAKE) --no-print-directory compact-check-placed-fault
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn $(BUILD)/place_global \

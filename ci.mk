@@ -19,8 +19,9 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# the head's RTL, testbench, coverage and mutants, on release 2.0's configuration
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run $(COMPACT_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # Release 1.3 on its copy of the sources: its model's tests, its cases as its generator writes
 # them, and its bench on its RTL. Release 1.4's patched copy must equal the head.
@@ -36,11 +37,13 @@ ci-eco: release-1.3-sources check-fold
 ci-mutant-proofs:
 	$(MAKE) --no-print-directory mutant-proofs
 
+# release 2.0's scan-stitched netlist against the head's RTL, and release 1.3's against its copy
 ci-equivalence: ci-flow
+	$(MAKE) --no-print-directory compact-equivalence
 	$(MAKE) --no-print-directory equivalence
 
 ci-early: ci-flow
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/scan_stitch/$(DESIGN).def --out $(BUILD)/signoff/early
+	$(MAKE) --no-print-directory compact-early
 
 # unit tests of the clock gates' windows
 UNIT_TESTS = $(patsubst checks/unit/%.mk,unit-%,$(wildcard checks/unit/*.mk))

@@ -117,7 +117,7 @@ compact-early: $(COMPACT)/scan_stitch/$(DESIGN).def
 
 compact-equivalence: $(COMPACT)/scan_stitch/$(DESIGN).v
 	$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=$< EQCHECK_STAGES=$(COMPACT)/synth/stages \
-		EQCHECK_DIR=compact_eqcheck
+		EQCHECK_SOURCES=$(CURDIR) EQCHECK_DIR=compact_eqcheck
 
 # hand-off views
 # Release 2.0's views are checked as release 1.3's are, but its outline and pin positions are new,

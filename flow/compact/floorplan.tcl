@@ -136,8 +136,10 @@ set memory2_y [snap [expr {$north_y - $north_band - $tap_height}] $grid]
 set delay_y [snap [expr {$memory2_y - $upper_band - $delay_height}] $grid]
 set memory3_y [snap [expr {$delay_y - $lower_band - $tap_height}] $grid]
 set south_band [expr {$memory3_y - $core_y0 - $tap_height}]
-if {$south_band < $MIN_EAST_BAND} {
-    error [format "band above memory 4 of %.2f um is under %.0f um" $south_band $MIN_EAST_BAND]
+foreach band [list $north_band $upper_band $lower_band $south_band] {
+    if {$band < $MIN_EAST_BAND} {
+        error [format "a band of %.2f um in the east column is under %.0f um" $band $MIN_EAST_BAND]
+    }
 }
 set delay_x [snap [expr {$core_x1 - $delay_width}] $grid]
 place_memory $memory2 $east_x $memory2_y R0
@@ -154,6 +156,13 @@ foreach inst $macros {
         [expr {max([$box yMin] - $halo, [$core yMin])}] [expr {min([$box xMax] + $halo, [$core xMax])}] \
         [expr {min([$box yMax] + $halo, [$core yMax])}]
 }
+
+# corridor
+# The corridor between the rows carries the wires between the column's bands and the west half, and
+# they turn there at the memories' corners, so cells may fill only part of it.
+set corridor_blockage [odb::dbBlockage_create $block [expr {round(($core_x0 + $tap_width) * $dbu)}] \
+    [expr {round(($core_y0 + $tap_height) * $dbu)}] [expr {round($east_x * $dbu)}] [expr {round($north_y * $dbu)}]]
+$corridor_blockage setMaxDensity $CORRIDOR_MAX_DENSITY
 
 # pins
 # Each group is spread evenly over its span of the edge, in the order given, on the first layer

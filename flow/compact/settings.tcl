@@ -12,8 +12,11 @@ set DIE_AREA_LIMIT 1759000
 # memory, 3 and 4. The bands of standard cells between them are given in um from memory edge to
 # memory edge, and the band above memory 4 takes what is left.
 set EAST_BANDS {180.0 140.0 180.0}
-set MIN_EAST_BAND 150.0
+set MIN_EAST_BAND 140.0
 set MIN_CORRIDOR_WIDTH 60
+# Cells may fill at most this share of the corridor between the rows. Filled at the placer's target,
+# hold buffers at the memories' corners added up to 88 tracks of overflow after repair.
+set CORRIDOR_MAX_DENSITY 40
 
 # placement
 # The standard-cell region holds about 56% of cells after the floorplan, against 36% in release
@@ -24,9 +27,9 @@ set PLACE_DENSITY 0.70
 set SPARE_GRID {7 6}
 
 # global route
-# The wires out of the bands of the east column turn into the corridor at the memories' corners,
-# where Metal3 at 0.5 left one track short. Metal3 keeps 0.4, as Metal2 does.
-set GRT_LAYER_ADJUSTMENTS {Metal2 0.4 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+# The wires out of the bands of the east column turn into the corridor at the memories' corners on
+# Metal3, which left one to three tracks short there at 0.5 and 0.4.
+set GRT_LAYER_ADJUSTMENTS {Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 
 # supply feed points
 set FEED_FILE signoff/blff_compact.power.toml
