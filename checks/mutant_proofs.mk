@@ -3,8 +3,8 @@
 
 MUTANT_PROOFS_DIR = $(BUILD)/mutant_proofs
 MUTANT_PROOF_CHANGES ?= $(sort $(wildcard checks/mutant_proofs/changes/*.change))
-# The changes are those of release 1.3's mutants, so they are made in its copy of the sources.
-MUTANT_PROOF_SOURCES ?= $(RELEASE_1_3_SOURCES)
+# Mutants are drawn on the head's RTL, so the changes are made in the head's sources.
+MUTANT_PROOF_SOURCES ?= $(CURDIR)
 
 include tools/mutant_proofs.mk
 
