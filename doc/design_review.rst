@@ -453,3 +453,48 @@ The plan of release 2.0 was read against the requirements, the rest of the plan,
      - Memories 2 and 3 facing each other inside the array need four memory heights and three bands, about 1,210 um, so they fit only a nearly square core.
      - The outline is nearly square, a core of 1,290.24 x 1,273.86 um.
      - the plan, section Release 2.0; the floorplan check's ``core.release_2_0`` item
+
+Review of the release 2.0 floorplan
+-----------------------------------
+
+Before release 2.0's record run, one reader who had not written the floorplan worked concrete cases through the plan (section Release 2.0), the settings and the routed layout of run 39: the outline arithmetic, memory places and orientations, pin counts and ties, the corridor and its pins, pin sides and order, the east pins' path, the Gray buses, the monitor budget, the slice delay line, the spare rule, the grid over the memories and the feed points. These were found correct. The faults below were shown with their numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - serious
+     - The plan keeps from release 1.x that each filter group stands beside its tap memory, but the routed layout has groups 1, 2 and 3 in the west half, 845 to 1,009 um (Manhattan) from their memories' pin edges, and the band sizing assumed a group in each band.
+     - None in the layout. Holding each group to the band in front of its memory's pins was run: the groups took the sites of the memories' output registers, memory 2's reads missed setup by 0.88 ns after the clock tree, and global routing failed with 16% of the die over capacity. The plan now states where the groups stand, as in release 1.3, and sizes the bands for the memories' channels.
+     - run 39 (the trial with group regions)
+   * - F2
+     - minor
+     - The spare grid covers the array between the rows. The corridor's rows inside the north and south rows (about 19,200 um2, with live logic) are up to 253 um from a spare cell.
+     - None in this release. Release 1.3's rule and its check count the array between the rows, where the worst site is within 200 um, and release 1.3's corridor segments were not counted either. It stays open.
+     - ``make check-spares`` (run 40); README, open items
+   * - F3
+     - minor
+     - Arrangement B was turned down because two memories share a band, yet in A memory 3 and the delay memory share the lower band, two channels in 180 um.
+     - The comparison states both shared bands and sizes A's lower band for two channels of about 60 um and ``turn_corr``.
+     - the plan, section Release 2.0
+   * - F4
+     - minor
+     - ``MIN_EAST_BAND`` was 150 um while the band under memory 2 is 140 um, and only the last band was checked.
+     - Every band is checked against 140 um, the size of one channel with a filter group, and the floorplan check holds the bands to the same.
+     - ``flow/compact/floorplan.tcl``; the floorplan check's ``column.bands`` item
+   * - F5
+     - minor
+     - Both monitor stages stand below their rows with half of their flops west of the corridor, 181 to 343 um from their pins, while the plan puts them in the corridor.
+     - None. The fences are release 1.x's, three times the pin span, and the plan now says so. The port budgets of ``mon_in`` and ``mon_out`` are timed by sign-off's slack check at both corners.
+     - sign-off's slack and sdc checks (run 40)
+   * - F6
+     - minor
+     - The east pins are 2.05 um apart, not 2.2, and the passage west of the delay memory is 179.84 um.
+     - Corrected in the plan.
+     - the plan, section Release 2.0

@@ -242,6 +242,53 @@ The last step of ``make views`` compares the views with the netlist's ports and 
    * - pin order
      - every port bit once, on the LEF's layer
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 has release 1.4's function, ports, registers and timing constraints on a die of three quarters of release 1.4's area, so the chip must place the block again. The outline, the pin positions, the supply straps, the memory places and the timing models change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - release 2.0
+     - release 1.4
+   * - die, um (LEF ``SIZE``)
+     - 1,330.56 x 1,319.22
+     - 1,920.96 x 1,220.94
+   * - die area, um2
+     - 1,755,301
+     - 2,345,377
+   * - core, um
+     - 1,290.24 x 1,273.86 at (20.16, 22.68)
+     - 1,880.64 x 1,175.58 at (20.16, 22.68)
+   * - TopMetal1 supply straps, each net
+     - 17, 2.2 um wide, 75.6 um apart, VDD centred at x = 71.56 to 1,281.16 um and VSS at 33.76 to 1,243.36 um, from y = 22.46 to 1,296.76 um
+     - 25 of each net, at the same width and pitch
+   * - corridor of the monitor bus, x, um
+     - 616.64 to 713.92
+     - 1,223.12 to 1,304.32
+
+Every pin keeps its side and its place in the order along that side (``make check-pin-order``). The positions follow the new edges:
+
+- west, the four lanes from y = 1,156.3 down to 163.0 um, 23.1 um apart;
+- east, the drive, DAC and timing block pins from y = 609.0 down to 451.1 um, 2.05 um apart, beside the band that holds the correction unit;
+- north, the register port over memory 0 (x = 25.9 to 611.0 um) and ``core_clk``, ``core_rst_n`` and ``mon_in`` in the corridor, alternating between Metal2 and Metal4;
+- south, the test and scan pins under memory 5 and ``mon_out`` in the corridor.
+
+Each pin's position beside release 1.4's is given in the pin table below.
+
+The chip's TopMetal2 straps keep release 1.4's pitch of 150 um with the two nets half a pitch apart, and cross every TopMetal1 strap of the block, so the feed points of the drop analysis (``signoff/blff_compact.power.toml``, 153 for VDD and 136 for VSS) are where they cross. The block's own drop is given in the README with the run that measured it.
+
+The seven memories stand as in the plan (section Release 2.0): memories 0 and 5 at the west ends of the rows, memories 1 to 4 and the delay memory in a column flush with the east edge. None is turned. The chip's routing must not pass over the block on Metal1 to Metal5.
+
+The timing models were written again from the routed layout, one corner to a session, and compared with flat timing (``make compact-views``). Against release 1.4's models, 1,682 of 1,690 arcs at the slow corner and 1,683 at the fast one moved by more than 1 ps. The largest moves are in the register port's input arcs (``reg_req`` setup 0.887 ns earlier at the slow corner), whose pins moved most along the north edge, the lane inputs (up to 0.63 ns), the monitor bus (up to 0.42 ns) and the clocks' minimum periods (``core_clk`` 0.49 ns). Every port budget is met at both corners in release 2.0's sign-off, so a chip that met release 1.4's budgets meets these.
+
+The spare groups follow release 1.3's rule with a 7 by 6 grid: 55 groups and 880 cells. The decaps fill about 92% of the free sites outside the corridor, about 1.3 nF by release 1.3's estimate. A later change in the base layers that needs new cells first removes decaps by name next to the logic that it changes, in a scripted stage, and reports the capacitance given up. The corridor between the rows holds no cells, to keep its tracks for the wires that cross it, so a change should take its sites only where routing allows.
+
+.. include:: pins_2_0.rst
+
 Changes in release 1.4
 ----------------------
 

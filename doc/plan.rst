@@ -992,7 +992,7 @@ Memory arrangement
 
 No outline of the target area holds three tap memories in a row. Three memories and a halo take 1,799 um, so with a corridor a row needs about 1,860 um, and at 1.6:1 the core would be at least 1,162 um tall, about 2.16 mm2. Each row therefore holds two tap memories with the corridor between them, and memories 2 and 3 and the delay memory stand in the east half, between the rows. No memory is turned: a turned memory's Metal4 supply stripes would run parallel to the Metal5 straps, which then could not cross them, and a column of two turned tap memories is 1,203 um tall.
 
-Every memory's pin edge must face standard cells across a channel that takes its wires and tie cells. A tap memory has 266 signal pins on its 596.48 um edge, 2.24 um apart, of which 156 are in use and 110 are BIST and delay inputs that are tied. The delay memory has 186 on 416.64 um. The wires leave the edge on Metal2 and Metal4, which have 1,242 tracks each along a tap memory, so the pins take about a fifth of one layer. The 110 ties need 14 tie cells at the fanout limit of 8. The output registers stand at the pins with no logic in front, about 9,000 um2 of flops for a tap memory, a strip about 25 um deep at 60% along the edge. With the 10 um halo, a channel of about 60 um holds a memory's pins, ties and registers, and a band between two memories also holds a filter group (about 45,000 um2 with its share of buffers) at about 140 um.
+Every memory's pin edge must face standard cells across a channel that takes its wires and tie cells. A tap memory has 266 signal pins on its 596.48 um edge, 2.24 um apart, of which 156 are in use and 110 are BIST and delay inputs that are tied. The delay memory has 186 on 416.64 um. The wires leave the edge on Metal2 and Metal4, which have 1,242 tracks each along a tap memory, so the pins take about a fifth of one layer. The 110 ties need 14 tie cells at the fanout limit of 8. The output registers stand at the pins with no logic in front, about 9,000 um2 of flops for a tap memory, a strip about 25 um deep at 60% along the edge. With the 10 um halo, a channel of about 60 um holds a memory's pins, ties and registers, and a band of 140 um holds a channel and a filter group (about 45,000 um2 with its share of buffers). Every band of the column is checked against 140 um.
 
 Two arrangements were sized against this outline. Both keep memories 0 and 5 at the west end of the north and south rows, memories 1 and 4 at the east end, the corridor between them, and the lanes at the west edge.
 
@@ -1007,19 +1007,19 @@ Two arrangements were sized against this outline. Both keep memories 0 and 5 at 
      - 1 facing south, band 180 um, 2 facing south, band 140 um, delay memory facing south at the east edge, band 180 um, 3 facing north, band 180 um, 4 facing north
      - 1 facing south, band 170 um, 2 facing south, band 250 um, 3 facing north, band 378 um with the delay memory at the east edge facing north, 4 facing north
    * - pin edges
-     - every edge faces a band; memory 2 faces the delay memory's back across 140 um, and the delay memory and memory 3 face each other across 180 um
+     - every edge faces a band; memory 2 faces the delay memory's back across 140 um, and the delay memory and memory 3 face each other across 180 um, two channels in one band
      - every edge faces a band; the delay memory faces memory 3's back, and memory 4 faces the delay memory's back, in one band
    * - narrowest channel
-     - 140 um (memory 2's pins)
+     - 140 um (memory 2's pins), and 90 um a pin edge in the band that memory 3 and the delay memory share
      - 170 um, but the band of the delay memory holds two channels and the memory in 378 um
    * - corridor
      - 97.28 um
      - 97.28 um
    * - standard-cell region
-     - west half 596.48 x 1,036.30 um, corridor, four bands of 596.48 um; 180 um west of the delay memory join the two middle bands
+     - west half 596.48 x 1,036.30 um, corridor, four bands of 596.48 um; the 179.84 um west of the delay memory join the two middle bands
      - west half and corridor as A, three bands
    * - path from the east pins to ``turn_corr``
-     - the east pins face the band of the delay memory's pins, about 200 um to ``turn_corr``
+     - the east pins face the band of the delay memory's pins, within about 100 um of their registers
      - the east pins face the band of the delay memory, as A, but at the south edge of the column, about 650 um from ``fir_sum``
    * - slice delay line
      - five hops of up to about 650 um
@@ -1028,7 +1028,7 @@ Two arrangements were sized against this outline. Both keep memories 0 and 5 at 
      - lanes and deskew at the west edge, as in release 1.x
      - the same
 
-A was taken, because its delay memory stands at mid-height beside the east pins and ``fir_sum``, and because in B two memories share one band and the delay memory faces the back of memory 3. The column's memories stand at these heights (lower left corners, in um, memories flush with the east edge at x = 713.92, the delay memory at x = 893.76):
+A was taken, because its delay memory stands at mid-height beside the east pins and ``fir_sum``, and because in B the delay memory faces the back of memory 3 and memory 4 the back of the delay memory in one band of 378 um. In A the delay memory and memory 3 also share a band, whose 180 um hold their two channels of about 60 um and ``turn_corr``. The column's memories stand at these heights (lower left corners, in um, memories flush with the east edge at x = 713.92, the delay memory at x = 893.76):
 
 .. list-table::
    :header-rows: 1
@@ -1064,18 +1064,18 @@ Memory 0 stands at (20.16, 1,177.76) in R0 and memory 5 at (20.16, 22.68) in MX.
 Corridor and pins
 ~~~~~~~~~~~~~~~~~
 
-The corridor runs from the north edge to the south edge between memories 0 and 1 and between 5 and 4, 97.28 um wide. The 130 north pins in it (``core_clk``, ``core_rst_n``, ``mon_in``) take 62.4 um on Metal2 alone at 0.48 um, so they alternate between Metal2 and Metal4, 0.75 um apart, and the 128 ``mon_out`` pins do the same at the south edge. Between the rows the corridor opens to the west half, so the monitor bus between the two stages is not held to it. The register port's 53 pins stand over memory 0, about 11 um apart, and reach the array through the channel above the row and the corridor. The east pins stand beside the band of the delay memory's pins, 2.2 um apart on Metal3, so that their wires reach ``turn_corr`` without passing a memory. Every pin keeps its side and its place in the order along that side as release 1.4 has them, which ``make check-pin-order`` compares.
+The corridor runs from the north edge to the south edge between memories 0 and 1 and between 5 and 4, 97.28 um wide. The 130 north pins in it (``core_clk``, ``core_rst_n``, ``mon_in``) take 62.4 um on Metal2 alone at 0.48 um, so they alternate between Metal2 and Metal4, 0.75 um apart, and the 128 ``mon_out`` pins do the same at the south edge. Between the rows the corridor opens to the west half, so the monitor bus between the two stages is not held to it. The register port's 53 pins stand over memory 0, about 11 um apart, and reach the array through the channel above the row and the corridor. The east pins stand beside the band of the delay memory's pins, 2.05 um apart on Metal3, so that their wires reach ``turn_corr`` without passing a memory. Every pin keeps its side and its place in the order along that side as release 1.4 has them, which ``make check-pin-order`` compares.
 
-Each monitor stage is fenced beside its pins as in release 1.x, three times as wide as the pin span. The fence is moved west where it would reach into the halo of the east column, because the mouths of the bands carry the tap memories' data and the filter groups' taps across the corridor, and a fence there gave three tracks of overflow.
+Each monitor stage is fenced beside its pins as in release 1.x, three times as wide as the pin span and set back 20 um from the row, so half of each stage stands west of the corridor, 181 to 343 um from its pins. The fence is moved west where it would reach into the halo of the east column, because the mouths of the bands carry the tap memories' data and the filter groups' taps across the corridor, and a fence there gave three tracks of overflow. Between the rows the corridor holds no cells, which keeps its tracks for those wires and for the hold buffers in front of the memories' corners.
 
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-Power grid, placement, clock trees, scan stitching, routing and repair are release 1.3's stages. Three settings change with the outline, each for the reason given in ``flow/compact/settings.tcl``: the target density of global placement rises from 0.60 to 0.70, because the rows hold about 57% of cells against 36%, the spare grid becomes 7 by 6, and Metal3 keeps 0.4 of its tracks in global routing instead of 0.5, because the wires out of the bands turn into the corridor at the memories' corners, where 0.5 left one track short.
+Power grid, placement, clock trees, scan stitching, routing and repair are release 1.3's stages. Four settings change with the outline, each for the reason given in ``flow/compact/settings.tcl``: the target density of global placement rises from 0.60 to 0.70, because the rows hold about 57% of cells against 36%, the spare grid becomes 7 by 6, the corridor between the rows is kept free of cells, and Metal3 keeps 0.35 of its tracks in global routing instead of 0.5, because the wires out of the bands turn into the corridor at the memories' corners.
 
-The placer puts each filter group where its wires to the interpolator and to its neighbours are shortest, not beside its memory, as in release 1.3. The groups' centres lie 275 to 650 um apart along the slice delay line (the longest hop is from group 3 to group 4), which one core cycle covers with margin.
+The placer puts each filter group where its wires to the interpolator and to its neighbours are shortest, not beside its memory, as in release 1.3. Groups 1 to 3 stand in the west half, and the bands of the column hold mostly the memories' registers, the interpolator and ``turn_corr``. The groups' centres lie about 275 to 650 um apart along the slice delay line, which one core cycle covers with margin. Holding each group to the band in front of its memory was tried and left out: the groups then took the sites that the memories' output registers need at the pins, memory 2's reads missed setup by 0.88 ns after the clock tree, and global routing failed with 16% of the die over its capacity (run 39).
 
 Spare cells and decaps
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The spare groups follow release 1.3's rule. The array between the rows takes a grid of 7 columns and 6 rows, 184.3 x 172.7 um apart, and a grid point on a memory or its halo gets a group on each side of it, north and south. The array holds 50 groups, the four lanes and the register port one each, 55 groups and 880 cells in all, and every array site lies within 200 um (Manhattan) of a group. Decaps fill the free sites after detailed routing as in release 1.3. The rows are fuller, so they take about 1.6 nF, above the aim of 1.0 nF. A later change in the base layers must first free sites by removing decaps, as the integration notes describe.
+The spare groups follow release 1.3's rule. The array between the rows takes a grid of 7 columns and 6 rows, 184.3 x 172.7 um apart, and a grid point on a memory or its halo gets a group on each side of it, north and south. The array holds 50 groups, the four lanes and the register port one each, 55 groups and 880 cells in all, and every array site lies within 200 um (Manhattan) of a group. Decaps fill the free sites after detailed routing as in release 1.3, outside the corridor between the rows, which holds no cells. The rows are fuller, so they take about 1.3 nF, above the aim of 1.0 nF. A later change in the base layers must first free sites by removing decaps, as the integration notes describe.

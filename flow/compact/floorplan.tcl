@@ -158,11 +158,11 @@ foreach inst $macros {
 }
 
 # corridor
-# The corridor between the rows carries the wires between the column's bands and the west half, and
-# they turn there at the memories' corners, so cells may fill only part of it.
-set corridor_blockage [odb::dbBlockage_create $block [expr {round(($core_x0 + $tap_width) * $dbu)}] \
-    [expr {round(($core_y0 + $tap_height) * $dbu)}] [expr {round($east_x * $dbu)}] [expr {round($north_y * $dbu)}]]
-$corridor_blockage setMaxDensity $CORRIDOR_MAX_DENSITY
+# The corridor between the rows is kept free of cells. It carries the wires between the column's
+# bands and the west half, which turn there at the memories' corners, and the hold buffers that
+# repair put there in front of the memories' pins left up to 88 tracks of overflow.
+odb::dbBlockage_create $block [expr {round(($core_x0 + $tap_width) * $dbu)}] [expr {round(($core_y0 + $tap_height) * $dbu)}] \
+    [expr {round($east_x * $dbu)}] [expr {round($north_y * $dbu)}]
 
 # pins
 # Each group is spread evenly over its span of the edge, in the order given, on the first layer

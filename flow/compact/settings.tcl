@@ -14,9 +14,6 @@ set DIE_AREA_LIMIT 1759000
 set EAST_BANDS {180.0 140.0 180.0}
 set MIN_EAST_BAND 140.0
 set MIN_CORRIDOR_WIDTH 60
-# Cells may fill at most this share of the corridor between the rows. Filled at the placer's target,
-# hold buffers at the memories' corners added up to 88 tracks of overflow after repair.
-set CORRIDOR_MAX_DENSITY 40
 
 # placement
 # The standard-cell region holds about 56% of cells after the floorplan, against 36% in release
