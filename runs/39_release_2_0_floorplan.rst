@@ -75,3 +75,50 @@ The wires leave the bands on Metal3, and global routing kept half of its tracks 
 Both attempts met the die area goal, so nothing stands pending. A short sign-off run (``--only`` slack, electrical, clocks, placement, macros, grid, routing, antenna, ir, power, parasitics and corners) passed all twelve checks on the routed layout, with setup +0.451 ns, hold +0.089 ns, 32.506 mW on the release 1.3 RTL of the time and 1.811 m of wire. The own checks gave SPARES PASS (55 groups, worst array site 191.13 um from a group, 110 spare flops, none behind a gate), CLOCK TREE PASS (``core_clk`` skew 0.124 and insertion 1.810 ns slow) and GRAY BUSES PASS (latest 1.760 ns, spread 0.377 ns slow). The decaps took 93.2% of the free sites, 1.63 nF by release 1.3's estimate.
 
 The filter groups were not placed beside their memories: as in release 1.3, the placer puts them where their wires to the interpolator and their neighbours are shortest. Groups 1 to 3 stand in the west half, and the bands of the column hold mostly the interpolator and ``turn_corr``.
+
+Release 1.4's RTL, and the corridor kept free
+---------------------------------------------
+
+Once the head held release 1.4's RTL, the same floorplan and settings left two tracks after the first global route, at the same corner of memory 3, and 88 tracks on 53 edges after repair, all marked with free tracks. Repair had put hold buffers in front of the memories' pins at their corners, where the corridor was already filled to the placer's target, and Metal3 at 0.35 or Metal2 and Metal3 at 0.35 still left 69 and 61 tracks. A placement blockage at 40% density over the corridor between the rows cured the repair's share (two tracks before and after it, at the corridor's north mouth), and with Metal3 at 0.35 as well global routing ended without overflow. The detailed placer, though, kept every cell out of the blockage, so the corridor stood empty. The blockage was then made a full one, which says what the layout does: global routing ended without overflow and detailed routing with 0 violations, setup +0.655 ns at the slow corner and hold +0.081 ns at the fast one by the router's timing.
+
+Filter groups in their bands
+----------------------------
+
+The floorplan review found the filter groups away from their memories (row F1). Each group's named cells were then held by a region to the band in front of its memory's pins, up to 150 um deep. After the clock tree, setup missed by 0.877 ns on memory 2's reads (``u_tap_mem.u_ram`` to ``rdata_q[24]``), because the group took the sites where the memory's output registers stand, and global routing stopped with 16% of the die over capacity, up to 155% near (648, 1,166) um (GRT-0232). With the bands changed to 165, 150 and 200 um it stopped the same way. The regions were left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - run, release 1.4's RTL
+     - overflow, first route
+     - overflow after repair
+     - setup at global route, ns
+   * - settings of attempt 1
+     - 2
+     - 88
+     - +0.624
+   * - Metal3 0.35
+     - 1
+     - 69
+     - +0.700
+   * - Metal2 and Metal3 0.35
+     - 3
+     - 61
+     - +0.630
+   * - corridor at 40%
+     - 2
+     - 2
+     - +0.437
+   * - corridor at 40%, Metal3 0.35
+     - 0
+     - 0
+     - +0.545
+   * - corridor free of cells, Metal3 0.35 (taken)
+     - 0
+     - 0
+     - +0.618
+   * - group regions
+     - 
+     - failed (GRT-0232)
+     - -0.877 after the tree

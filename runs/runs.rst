@@ -301,3 +301,21 @@ Runs
      - 0
      - 0
      - 624,901 cells, 474,588 macros; 32.586 mW
+   * - 38 release 1.4's checksum
+     - 2e21490
+     - make eco in a clone of release 1.4's commit: release 1.3's DEF 5e0d7061 and release 1.4's 5c7bb206
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 39 release 2.0 floorplan attempts
+     - 27dfa2d to 56baf11
+     - global route on two outlines (1,755,301 and 1,756,397 um2 dies); the first routed with 0 violations once the monitor fences left the column's band mouths, Metal3 kept 0.35 and the corridor between the rows was kept free of cells
+     - +0.655 (slow, router's timing)
+     - 0
+     - +0.081 (fast, router's timing)
+     - 0 (attempt 2: 6; release 1.4's RTL before the corridor was kept free: 88)
+     - 0
+     - die 1,755,301; 26,731 cells after synthesis

@@ -21,7 +21,9 @@ set MIN_CORRIDOR_WIDTH 60
 set PLACE_DENSITY 0.70
 
 # spare cells
-set SPARE_GRID {7 6}
+# Eight columns keep every grid point out of the corridor, which holds no cells. With seven, the
+# fourth column's groups were legalized up to 56 um away, and a site was 204.6 um from any group.
+set SPARE_GRID {8 6}
 
 # global route
 # The wires out of the bands of the east column turn into the corridor at the memories' corners on

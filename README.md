@@ -199,18 +199,24 @@ Release 1.1 is built by `make signoff` or `make release` at commit bc5cac7, whic
 
 The project needs the installed `signoff` command, which is the project's sign-off, and the tools named in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit under `$PDK_ROOT`.
 
-The head builds release 1.4 and release 1.3. Release 1.3 is the full flow's layout of the head's RTL, from `build/synth` to `build/final`, built by `make signoff-1.3` or `make release-1.3`. Release 1.4 is that layout changed in metal alone: `make signoff` and `make release` rebuild release 1.3, check its DEF against `eco/release_1_3.md5`, apply the patches of `eco/` to a copy of the RTL, testbench, cases and model in `build/eco/src`, and run the change's stage into `build/eco/final`. Release 1.2 is built at commit 8d7840c, release 1.1 (the layout of release 1.0 with the saturation-flag ECO) at commit bc5cac7 and release 1.0 at commit 77cb95e, each by its own `make signoff` or `make release`. The references of releases 1.3 and 1.2 in `reference/`, which `make views` compares with, are written from their commits by `make release-reference`.
+The head builds release 2.0, release 1.4 and release 1.3. Release 2.0 is the full flow's layout of the head's RTL on its own floorplan, from `build/compact/synth` to `build/compact/final`: its floorplan, settings and checks are in `flow/compact` and `checks/compact`, and its other stages run release 1.3's scripts with its settings (`compact.mk`). Release 1.3 is the full flow's layout of its own copy of the sources, which make writes to `build/release_1_3_src` by taking the patches of `eco/` back out of the head's files, from `build/synth` to `build/final`, and its DEF keeps release 1.3's checksum. Release 1.4 is that layout changed in metal alone: make applies the patches again to a copy in `build/eco/src`, checks that the copy equals the head's files, and runs the change's stage into `build/eco/final`. Release 1.2 is built at commit 8d7840c, release 1.1 at commit bc5cac7 and release 1.0 at commit 77cb95e, each by its own `make signoff` or `make release`. The references of releases 1.3 and 1.2 in `reference/` are written from their commits by `make release-reference`; release 1.4's outline, pins, pin order and models equal release 1.3's.
 
 | command | does |
 |---|---|
-| `make ci` | the checks of every landing: the generated cases against a fresh generation; sign-off's lock, design, bench, coverage and mutants; release 1.4's patched model tests, its cases against a fresh generation and its patched bench on the patched RTL; the mutant proofs; the unit tests; the flow through scan stitching with the floorplan and scan check; equivalence of that netlist with the RTL; the early sign-off run on its DEF |
-| `make signoff` | release 1.4 from a clean checkout: release 1.3's flow to GDS, the change in metal alone, the full sign-off run on `signoff/blff_eco.toml`, the own checks on the changed layout with the mask comparison, and the power breakdown |
-| `make release` | `make signoff` with sign-off's release bars, then the views in `build/eco/views` against release 1.3's, `make eco-faults` and `make compares` |
+| `make ci` | the checks of every landing: the generated cases against a fresh generation; release 1.3's model tests, cases and bench on its copy and the check that the patched copy equals the head; sign-off's lock, design, bench, coverage and mutants on the head's RTL; the mutant proofs; the unit tests; the flows of release 2.0 and release 1.3 through scan stitching with their floorplan and scan checks, and release 2.0's check on release 1.3's design, which it must fail; equivalence of both netlists with their RTL; the early sign-off run on release 2.0's DEF |
+| `make signoff` | release 2.0 from a clean checkout to GDS, the full sign-off run on `signoff/blff_compact.toml`, its own checks and power breakdown, then `make signoff-1.4` |
+| `make release` | release 2.0's sign-off with the release bars, own checks and power breakdown, its views in `build/compact/views` with their checks and the pin order against release 1.4's, and `make compact-faults` |
+| `make signoff-1.4`, `make release-1.4` | release 1.4 on `signoff/blff_eco.toml`: release 1.3's flow to GDS, the change in metal alone, the own checks with the mask comparison and the power breakdown; the release adds the release bars, the views against release 1.3's, `make eco-faults`, `make compares` and both DEF checksums (`make release-checksums`) |
 | `make signoff-1.3`, `make release-1.3` | the same for release 1.3 on `signoff/blff.toml`, with its views in `build/views` against release 1.2's |
+| `make compact-final`, `make compact-gds`, `make compact-picture-routed` | release 2.0's flow through its final routed database, its GDS and the picture of the routed layout; `make compact-STAGE` stops at any stage |
+| `make compact-checks`, `make compact-views`, `make compact-faults` | release 2.0's own checks; its views with their checks; its floorplan check on release 1.3's design and the pin order check on two swapped pins, which each must fail |
+| `make compact-check-placed`, `make compact-early`, `make compact-equivalence` | release 2.0's floorplan and scan check, early sign-off run and equivalence check on its scan-stitched design |
+| `make check-pin-order`, `make check-pin-order-fault` | the pin sides and order of `PIN_ORDER_NEW` (a pin table or a DEF) against release 1.4's |
+| `make check-fold`, `make release-checksums` | the patched copy against the head's files; release 1.3's and release 1.4's DEF checksums |
 | `make eco-sources`, `make eco-synth`, `make eco`, `make eco-gds` | the patched copy, its synthesis, the change's stage on release 1.3's final database and its GDS |
 | `make eco-checks`, `make eco-faults` | the own checks and the mask comparison on the changed layout; the spare check, the mask comparison and the flag unit test on the bad inputs that each must fail |
 | `make eco-pictures` | the routed picture of the changed layout and the picture of the change |
-| `make own-checks` | the own checks alone on the final layout: clock trees and their leaves, Gray buses, outline, four-state reset, scan shift, spare groups (with `CHECK_SPARES_USED`, the list of spares in use) |
+| `make own-checks` | the own checks alone on release 1.3's final layout: clock trees and their leaves, Gray buses, outline, four-state reset, scan shift, spare groups (with `CHECK_SPARES_USED`, the list of spares in use) |
 | `make check-masks`, `make check-masks-fault` | the mask layers that differ between two GDS, failing on any at `Cont` or below; the same on release 1.3 with one cell moved, which it must fail |
 | `make check-spares-faults` | the spare check on faulty copies of the release 1.3 and release 1.4 layouts and on wrong lists of the spares in use, each of which it must fail in the given items, and on release 1.4 with its own list, which it must pass |
 | `make excepted-endpoints` | the endpoints of each timing exception on the final layout |
@@ -220,7 +226,7 @@ The head builds release 1.4 and release 1.3. Release 1.3 is the full flow's layo
 | `make unit-NAME`, `make compares` | the unit tests of `checks/unit/NAME.mk`, or every comparison of a changed unit with release 1.1 (about 20 minutes) |
 | `make compare-turn_corr-whole` | the one proof of release 1.1's correction unit against release 1.2's, outside `make compares`, which has no answer on the machine of run 36 |
 | `make views` | the hand-off views of `VIEW_RESULTS` (by default release 1.3's in `build/views`): GDS, LEF, Liberty at the slow and fast corners, SPEF, netlist, SDC for both modes and the pin order, with their checks, the comparison of the models with flat timing, and the LEF's outline and pins, the pin order and the models against the reference release's |
-| `make place`, `make final` | the flow through placement, or through the final routed database with its spare groups and decaps |
+| `make place`, `make final` | release 1.3's flow through placement, or through the final routed database with its spare groups and decaps |
 | `make picture_cover` | the picture of the spare groups and the decap cover |
 | `make cases` | the reference model's own tests and the generated test cases |
 
