@@ -1078,4 +1078,4 @@ The placer puts each filter group where its wires to the interpolator and to its
 Spare cells and decaps
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The spare groups follow release 1.3's rule. The array between the rows takes a grid of 7 columns and 6 rows, 184.3 x 172.7 um apart, and a grid point on a memory or its halo gets a group on each side of it, north and south. The array holds 50 groups, the four lanes and the register port one each, 55 groups and 880 cells in all, and every array site lies within 200 um (Manhattan) of a group. Decaps fill the free sites after detailed routing as in release 1.3, outside the corridor between the rows, which holds no cells. The rows are fuller, so they take about 1.3 nF, above the aim of 1.0 nF. A later change in the base layers must first free sites by removing decaps, as the integration notes describe.
+The spare groups follow release 1.3's rule. The array between the rows takes a grid of 8 columns and 6 rows, 161.3 x 169.4 um apart, and a grid point on a memory or its halo gets a group on each side of it, north and south. Eight columns keep every grid point out of the corridor, which holds no cells. The array holds 59 groups, the four lanes and the register port one each, 64 groups and 1,024 cells in all, and every array site lies within 200 um (Manhattan) of a group. Decaps fill the free sites after detailed routing as in release 1.3, outside the corridor between the rows, which holds no cells. The rows are fuller, so they take about 1.3 nF, above the aim of 1.0 nF. A later change in the base layers must first free sites by removing decaps, as the integration notes describe.

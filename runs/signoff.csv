@@ -17,6 +17,24 @@ blff,setup_slack_ns,0.810507
 blff,synth_cells,26712
 blff,timed_endpoints,27769
 blff,wire_length_um,1.91145e+06
+blff-compact,bench_lane_latency_cycles,21
+blff-compact,bench_lane_latency_spread_cycles,0
+blff-compact,bench_samples_per_cycle,1
+blff-compact,bench_swap_latency_cycles,64
+blff-compact,cell_area_um2,621931
+blff-compact,core_area_um2,1.64359e+06
+blff-compact,die_area_um2,1.7553e+06
+blff-compact,excepted_endpoints,382
+blff-compact,exceptions,18
+blff-compact,hold_slack_ns,0.083205
+blff-compact,lane_latency_range_cycles,0
+blff-compact,max_delays_ns,6
+blff-compact,period_ns,7.518
+blff-compact,power_mw,32.7563
+blff-compact,setup_slack_ns,0.744054
+blff-compact,synth_cells,26731
+blff-compact,timed_endpoints,27814
+blff-compact,wire_length_um,1.99612e+06
 blff-eco,bench_lane_latency_cycles,21
 blff-eco,bench_lane_latency_spread_cycles,0
 blff-eco,bench_samples_per_cycle,1
