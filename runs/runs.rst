@@ -319,3 +319,12 @@ Runs
      - 0 (attempt 2: 6; release 1.4's RTL before the corridor was kept free: 88)
      - 0
      - die 1,755,301; 26,731 cells after synthesis
+   * - 40 release 2.0 record
+     - 6697443, 8da1f01
+     - full sign-off with --record on blff-compact: SIGNOFF PASS, 29 passed; own checks, power breakdown; an earlier run on the 7 by 6 spare grid failed the spare check at 204.58 um
+     - +0.744 (slow)
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 621,931 cells, 474,588 macros; die 1,755,301; 32.756 mW

@@ -1,6 +1,65 @@
 # blff
 
-`blff` is the bunch-by-bunch beam-loading feedforward block of an LLRF controller for a rapid-cycling proton synchrotron. It closes four recovered lane clocks, their elastic buffers and deskew into one 133 MHz core clock, sums the beam current into 30 ns slices, filters them with the inverse cavity impulse response of two cavity channels, and subtracts the result of one turn earlier from each channel's drive. The block is placed flat on IHP SG13G2, with 26,731 cells after synthesis, 912 spare cells and seven SRAMs.
+`blff` is the bunch-by-bunch beam-loading feedforward block of an LLRF controller for a rapid-cycling proton synchrotron. It closes four recovered lane clocks, their elastic buffers and deskew into one 133 MHz core clock, sums the beam current into 30 ns slices, filters them with the inverse cavity impulse response of two cavity channels, and subtracts the result of one turn earlier from each channel's drive. The block is placed flat on IHP SG13G2, with 26,731 cells after synthesis, 1,024 spare cells and seven SRAMs.
+
+![routed layout of release 2.0](doc/images/blff_routed_2_0.png)
+
+The routed layout of release 2.0 (run 40, commit 8da1f01) on a die of 1,330.56 x 1,319.22 um. Memories 0 and 5 stand at the west ends of the north and south rows, memories 1 to 4 and the delay memory in a column flush with the east edge, and the monitor corridor runs between them from north to south, free of cells between the rows. The lanes are at the west edge and the drive and DAC pins at the east edge beside the delay memory. Supply straps are left out of the picture.
+
+## Status
+
+Release 2.0 is commit 8da1f01. It implements release 1.4's function again on a die of 1,755,301 um2, three quarters of release 1.4's 2,345,377 um2, with the same pin sides and pin order. The head's RTL, testbench, cases and model are release 1.4's, folded in from the patches of `eco/`, which make takes back out to rebuild release 1.3. Release 2.0 has its own floorplan, settings and floorplan check in `flow/compact` and `checks/compact`, runs release 1.3's other stages with them (`compact.mk`), and is signed off on the variant `blff-compact` (`signoff/blff_compact.toml`) with the die area goal and the power goal. The floorplan, its two sized arrangements and its review are in the plan (section Release 2.0) and the design review; the floorplan attempts are in run 39.
+
+The full sign-off run that renewed the record passed (SIGNOFF PASS, 29 passed, run 40), with the own checks, the power breakdown and the pin order against release 1.4's. `make release` from a fresh clone of 8da1f01 with an empty build folder is run 41. `make release-1.4` from a fresh clone of the head rebuilt release 1.3 and release 1.4 with both checksums and ended with exit 0 (run 41). `make signoff` builds release 2.0 and release 1.4.
+
+Open at release 2.0, none of which fails a sign-off check:
+
+- The filter groups are not placed beside their tap memories, as the plan of release 1.x asks; the placer puts them where their wires are shortest, as in release 1.3. Holding them to the bands in front of their memories missed setup by 0.88 ns and did not route (run 39, review row F1).
+- The spare rule is checked over the array between the memory rows, as in release 1.3. The corridor's rows inside the north and south rows, about 19,200 um2, are up to 253 um from a spare cell (review row F2).
+- The monitor stages stand in fences three times the pin span, half of each west of the corridor and 181 to 343 um from its pins, as in release 1.x; their port budgets pass at every corner (review row F5).
+- `active_q` without reset in `fir_group` survives the mutant draw and is argued, not proved (run 40).
+- The kit's extra DRC rules have not been run on release 2.0's layout.
+- The corridor between the rows holds no cells and no fill; the kit's DRC deck and LVS pass on it.
+- The TopMetal1 straps and pins moved with the outline, and the LEF and the Liberty models of release 2.0 have not been used in a chip.
+- Carried over from release 1.4: the one argued step in the correction unit's comparison with release 1.1, the overrun event in the cycle of a clear shown only by its unit test, `STATUS` bit 4 unknown in the model through an outage, the change stage's hold repair only by stopping, the interpolator proof's latch model, the enables' asynchronous reset timing unchecked at unit level, `accept2_q` undecided, the macro saving resting on the macro model, steady power an estimate without glitch, and the decap capacitance an estimate (release 1.4's list below).
+
+### Release 2.0
+
+| target | limit | release 2.0 | release 1.4 | commit | run |
+|---|---|---|---|---|---|
+| sign-off on `blff-compact`, record renewed | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS on `blff-eco`, 30 passed | 8da1f01 | 40 |
+| `make release` from a fresh clone | exit 0, every step | run 41 | exit 0 | 8da1f01 | 41 |
+| `make release-1.4` from a fresh clone of the head | exit 0, both checksums | exit 0, DEF MD5 5e0d7061 and 5c7bb206, SIGNOFF PASS on `blff-eco` (30 passed) | | f216b25 | 41 |
+| release 1.4's checksum | taken at its own commit | 5c7bb206 (2e21490 in a clone of its own) | | 2e21490 | 38 |
+| die area | at most 1,759,000 um2 (goal) | 1,755,301 um2, 1,330.56 x 1,319.22 um | 2,345,377 um2 | 8da1f01 | 40 |
+| core aspect | at most 1.6:1 either way | 1.013:1, 1,290.24 x 1,273.86 um | 1.600:1 | 8da1f01 | 40 |
+| utilization at the floorplan / in sign-off | reported | 61.48% / 66.7% | 45.76% / 49.7% | 8da1f01 | 40 |
+| standard cells in the rows | reported | 621,931 um2, 57.2% of the rows | 624,901 um2, 37.4% | 8da1f01 | 40 |
+| power, locked workload (typical corner) | at most 34.0 mW (goal) | 32.756 mW: clock 6.99, flops 17.83, logic 7.54, SRAMs 0.40 | 32.586 mW | 8da1f01 | 40 |
+| setup slack, function mode, slow / typical / fast | at least 0 | +0.744 / +2.317 / +2.616 ns | +0.811 / +2.272 / +2.621 ns | 8da1f01 | 40 |
+| setup slack, shift mode, slow / typical / fast | at least 0 | +16.688 / +17.550 / +18.048 ns | +17.126 / +17.754 / +18.088 ns | 8da1f01 | 40 |
+| hold slack, both modes, slow / typical / fast | at least 0 | +0.213 / +0.138 / +0.083 ns | +0.264 / +0.160 / +0.083 ns | 8da1f01 | 40 |
+| `core_clk` skew and insertion, slow / fast | 0.6 and 2.7 ns | 0.207 and 1.915 / 0.110 and 0.829 ns | 0.226 and 1.895 / 0.100 and 0.820 ns | 8da1f01 | 40 |
+| `rx_clk` skew and insertion, slow, worst | 0.5 and 2.7 ns | 0.100 and 1.129 ns | 0.054 and 1.139 ns | 8da1f01 | 40 |
+| Gray buses, latest and spread, slow / fast | 6.0 and 1.5 ns | 2.005 and 0.360 / 0.832 and 0.141 ns | 2.906 and 0.580 / 1.210 and 0.230 ns | 8da1f01 | 40 |
+| port budgets | met | met at every corner (sign-off's slack and sdc) | met | 8da1f01 | 40 |
+| lane latency over twenty restarts; swap at the shortest turn; throughput | 28 cycles, spread 0; 64 cycles; 1 a cycle | 21, spread 0; 64; 1 | the same | 8da1f01 | 40 |
+| static drop, worst rail | 3% | 0.31% (3.71 mV) | 0.19% | 8da1f01 | 40 |
+| DRC, LVS, router markers, antennas | none | clean | clean | 8da1f01 | 40 |
+| global route overflow at the start of detailed routing | 0 | 0 | 0 | 56baf11 | 39 |
+| pin sides and order | release 1.4's | equal (PIN ORDER PASS); the check fails on two swapped pins | | 8da1f01 | 40 |
+| memories turned | none | none; column 1, 2, delay, 3, 4 flush east | | 8da1f01 | 39 |
+| spare groups; array site to the nearest group | release 1.3's rule; at most 200 um | 64 groups, 1,024 cells; 186.19 um; no gate above a spare flop | 57 groups; 191.0 um | 8da1f01 | 40 |
+| decap capacitance (estimate) | at least 1.0 nF | 1.25 nF in 91.3% of the free sites | 3.77 nF | 8da1f01 | 40 |
+| floorplan check on both lines | pass | release 2.0's (76 items) and release 1.3's pass in CI; release 2.0's fails on release 1.3's design | | 8da1f01 | 39 |
+| locked testbench | passes on the head's RTL and release 2.0's netlists | 12 runs pass; gate-level runs pass on the synthesized and final netlists | | 8da1f01 | 40 |
+| line and branch coverage | 90% | 99.711% and 99.647% | the same | 8da1f01 | 40 |
+| mutants on the head's RTL, sign-off seed | 85% of all, 85% of control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 8da1f01 | 40 |
+| hand-off views | pass | VIEWS, SPEF and models PASS; 1,682 and 1,683 of 1,690 arcs moved against release 1.4's | | 8da1f01 | 41 |
+| equivalence of the CI netlists | proved | release 2.0's and release 1.3's, EQUIVALENT | | 8da1f01 | 41 |
+| CI from a clean clone, empty home folder | passes, about 20 minutes | run 41 | 8 passed | 8da1f01 | 41 |
+
+### Release 1.4
 
 ![routed layout of release 1.4](doc/images/blff_routed_1_4.png)
 
@@ -14,15 +73,13 @@ The change of release 1.4 (run 32), drawn by `make eco-pictures`: the eight spar
 
 Release 1.3's layout with its 57 spare groups (red, each framed), the decap cells in the free sites (green), the other cells (blue) and the memories (grey), drawn by `make picture_cover`. Release 1.4 keeps every one of these cells where it is.
 
-## Status
-
-Release 1.4 is commit 2e21490. Its design, patches, constraints, flow and sign-off configuration are those of 0c84e48, the commit of the pictures; 2e21490 changes only how release 1.2's correction unit is compared with release 1.1's. Release 1.4 adds one sticky status bit, `TURN_OVERRUN` in bit 12 of `FLAGS`, and makes it as a change in metal alone on release 1.3's base layers. `make signoff` rebuilds release 1.3 from the head's files, checks its DEF against release 1.3's checksum (5e0d7061), applies the RTL, testbench, cases and model patches of `eco/` to a copy, and runs the change's stage on release 1.3's final database. The stage connects eight free spare cells of groups `spare_7_3` and `spare_6_3` by new wires. It reroutes only the 21 nets that it touches, adds 888.5 um of wire on Metal2 to Metal4, and adds, removes, resizes or moves no cell (run 32). Sign-off runs on the variant `blff-eco` (`signoff/blff_eco.toml`), whose frozen table keeps the base layers, placement, pins, pin order, outline and clock tree of the rebuilt release 1.3 with nothing excepted.
+Release 1.4 is commit 2e21490. Its design, patches, constraints, flow and sign-off configuration are those of 0c84e48, the commit of the pictures; 2e21490 changes only how release 1.2's correction unit is compared with release 1.1's. Release 1.4 adds one sticky status bit, `TURN_OVERRUN` in bit 12 of `FLAGS`, and makes it as a change in metal alone on release 1.3's base layers. At the head, `make signoff-1.4` rebuilds release 1.3 from its copy of the sources, checks its DEF against release 1.3's checksum (5e0d7061), applies the RTL, testbench, cases and model patches of `eco/` to that copy again, checks that it equals the head's files, and runs the change's stage on release 1.3's final database. The stage connects eight free spare cells of groups `spare_7_3` and `spare_6_3` by new wires. It reroutes only the 21 nets that it touches, adds 888.5 um of wire on Metal2 to Metal4, and adds, removes, resizes or moves no cell (run 32). Sign-off runs on the variant `blff-eco` (`signoff/blff_eco.toml`), whose frozen table keeps the base layers, placement, pins, pin order, outline and clock tree of the rebuilt release 1.3 with nothing excepted.
 
 The full sign-off run that renewed the record passed with the kit's extra DRC rules (SIGNOFF PASS, 30 passed, run 34). The power of the locked workload is 32.586 mW against the 34.0 mW goal, as at release 1.3. The slack of the whole design is that of release 1.3 at every corner and in both modes. The new paths' worst are +2.042 ns setup (slow) and +0.179 ns hold (fast). Only Metal2 to Metal5 and Via1 to Via4 differ from release 1.3's GDS; Metal5 and Via4 differ only where a rerouted net left them. The LEF's outline and pins and the pin order equal release 1.3's, and no model arc moved by more than 1 ps. `make release` from a fresh clone of 2e21490 with an empty build folder ended with exit 0 after 28 minutes (run 36): SIGNOFF PASS with the release bars (31 passed), the own checks, the mask comparison, the power breakdown, the views, the faults of the new checks and the five comparisons of changed units with release 1.1. The same run at 0c84e48 had ended with exit 2, because the one proof of release 1.2's correction unit against release 1.1's had no answer on that machine (run 35).
 
-Release 1.3 (commit 313deb7) stays buildable from the head as `make signoff-1.3` and `make release-1.3`. Its DEF has the checksum of release 1.3, which the change's stage checks on every run. `make release-1.3` from a fresh clone of the head 59acf0f ended with exit 0 with SIGNOFF PASS on `blff` (30 passed) and release 1.3's figures (run 37).
+Release 1.3 (commit 313deb7) stays buildable from the head as `make signoff-1.3` and `make release-1.3`, from its copy of the sources. Its DEF has the checksum of release 1.3, which the change's stage checks on every run. `make release-1.3` from a fresh clone of the head 59acf0f ended with exit 0 with SIGNOFF PASS on `blff` (30 passed) and release 1.3's figures (run 37).
 
-Open at release 1.4, none of which fails a sign-off check:
+Open at release 1.4, none of which fails a sign-off check (each still stands unless release 2.0's list above says otherwise):
 
 - `make compare-turn_corr` proves release 1.2's correction unit equal to release 1.1's in seven proofs through a hybrid design, release 1.1's unit holding release 1.2's delay memory (run 36, [tools/README.rst](tools/README.rst)). One step of the chain, that release 1.1's unit acts the same with either memory once the two memories are proved equal, is an argument and not a proof run by the checker. The one proof of the two netlists, which passed in run 31, has no answer on the machines of runs 35 and 36 in every form tried; it stays as `make compare-turn_corr-whole`, outside `make compares`. Release 1.4 does not change that unit.
 - An overrun event in exactly the cycle of a `FLAGS` clear is shown only by the unit test of the patched register core (`make unit-flags_overrun`), since the whole-block bench places its writes within a window of cycles. Sign-off's `equiv` and `rtl` checks carry that rule from the patched RTL to the changed netlist (run 33).
@@ -35,7 +92,6 @@ Open at release 1.4, none of which fails a sign-off check:
 - The saving of the memory enables rests on the macros' power model alone, and steady-operation power is an estimate without glitch power (runs 25 and 27).
 - The chip's TopMetal2 straps are not yet placed, the LEF has not been used in a chip route and the Liberty models have not been read by a chip's own timing tool. At release 1.3 nearly every model arc moved against release 1.2, by up to 0.64 ns, within the budgets (integration notes).
 
-### Release 1.4
 
 | target | limit | release 1.4 | release 1.3 | commit | run |
 |---|---|---|---|---|---|
