@@ -19,6 +19,7 @@ UNITS = {
     'lane_deskew': {},
     'slice_sum': {},
     'sync_bits': {'parameters': {'WIDTH': 4}},
+    'fir_group': {},
 }
 CLOCK = 'clk'
 RESET = 'rst_n'
