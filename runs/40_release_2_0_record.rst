@@ -9,7 +9,7 @@ The record of ``blff-compact`` was renewed by a full sign-off run with ``--recor
    figures: synth_cells=26731 die_area_um2=1.7553e+06 core_area_um2=1.6436e+06 cell_area_um2=6.2193e+05
    wire_length_um=1.9961e+06 power_mw=32.756 setup_slack_ns=0.74405 hold_slack_ns=0.083205 ...
 
-The die area goal (at most 1,759,000 um2) and the power goal (at most 34.0 mW) passed among the goals. The locked testbench passed its 12 runs on the head's RTL, and gate-level simulation passed every run on the synthesized and the final netlist from three random states and all ones. Coverage is 99.711% of lines and 99.647% of branches, and the mutants 29 of 30 and 19 of 20. The two survivors are ``active_q`` without reset in ``fir_group``, argued since release 1.2, and ``sample_start_q`` without reset in ``lane_deskew``, which ``make mutant-proofs`` proves equivalent on the head's RTL.
+The die area goal (at most 1,759,000 um2) and the power goal (at most 34.0 mW) passed among the goals. The locked testbench passed its 12 runs on the head's RTL, and gate-level simulation passed every run on the synthesized and the final netlist from three random states and all ones. Coverage is 99.711% of lines and 99.647% of branches, and the mutants 29 of 30 and 19 of 20. The two survivors are ``active_q`` without reset in ``fir_group``, argued since release 1.2, and ``sample_start_q`` without reset in ``lane_deskew``, which ``make mutant-proofs`` proves equivalent on the head's RTL. ``fir_group`` then became a unit of the proof script (cb0b365), and ``active_q`` without reset is proved equivalent too, since its gate is open in reset and ``shadow_q`` clears at once, so ``make mutant-proofs`` proves 8 of 8. The proof fails, with a difference at ``partial0`` in frame 8, on ``active_q`` loaded from the inverted shadow taps and on ``active_q`` without reset with its gate closed in reset (``checks/mutant_proofs/visible``).
 
 The own checks and the power breakdown were run on the same layout and sign-off's parasitics (``make compact-checks``, ``make power-breakdown``): OUTLINE PASS, CLOCK TREE PASS, GRAY BUSES PASS, RESET X PASS on the RTL and the final netlist, SCAN SHIFT PASS over 8 chains, SPARES PASS (64 groups, worst array site 186.19 um from a group, 128 spare flops, none behind a gate) and POWER BREAKDOWN PASS. An earlier record run on the grid of 7 by 6 had passed sign-off (29 passed, 32.30 mW, setup +0.674 ns, hold +0.071 ns), but the spare check failed it at 204.58 um, since the grid's fourth column fell in the corridor, which holds no cells. The grid became 8 by 6 and the run was repeated.
 

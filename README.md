@@ -17,7 +17,6 @@ Open at release 2.0, none of which fails a sign-off check:
 - The filter groups are not placed beside their tap memories, as the plan of release 1.x asks; the placer puts them where their wires are shortest, as in release 1.3. Holding them to the bands in front of their memories missed setup by 0.88 ns and did not route (run 39, review row F1).
 - The spare rule is checked over the array between the memory rows, as in release 1.3. The corridor's rows inside the north and south rows, about 19,200 um2, are up to 253 um from a spare cell (review row F2).
 - The monitor stages stand in fences three times the pin span, half of each west of the corridor and 181 to 343 um from its pins, as in release 1.x; their port budgets pass at every corner (review row F5).
-- `active_q` without reset in `fir_group` survives the mutant draw and is argued, not proved (run 40).
 - The kit's extra DRC rules have not been run on release 2.0's layout.
 - The corridor between the rows holds no cells and no fill; the kit's DRC deck and LVS pass on it.
 - The TopMetal1 straps and pins moved with the outline, and the LEF and the Liberty models of release 2.0 have not been used in a chip.
@@ -54,7 +53,7 @@ Open at release 2.0, none of which fails a sign-off check:
 | floorplan check on both lines | pass | release 2.0's (76 items) and release 1.3's pass in CI; release 2.0's fails on release 1.3's design | | 8da1f01 | 39 |
 | locked testbench | passes on the head's RTL and release 2.0's netlists | 12 runs pass; gate-level runs pass on the synthesized and final netlists | | 8da1f01 | 40 |
 | line and branch coverage | 90% | 99.711% and 99.647% | the same | 8da1f01 | 40 |
-| mutants on the head's RTL, sign-off seed | 85% of all, 85% of control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 8da1f01 | 40 |
+| mutants on the head's RTL, sign-off seed | 85% of all, 85% of control | 29 of 30 and 19 of 20; both survivors (`active_q` and `sample_start_q` without reset) proved equivalent, `make mutant-proofs` 8 of 8 | 29 of 30 and 19 of 20 | 8da1f01, cb0b365 | 40 |
 | hand-off views | pass | VIEWS, SPEF and models PASS; 1,682 and 1,683 of 1,690 arcs moved against release 1.4's | | 8da1f01 | 41 |
 | equivalence of the CI netlists | proved | release 2.0's and release 1.3's, EQUIVALENT | | 8da1f01 | 41 |
 | CI from a clean clone, empty home folder | passes, about 20 minutes | run 41 | 8 passed | 8da1f01 | 41 |
