@@ -82,4 +82,4 @@ Release 2.0 against release 1.4. Release 1.4's figures are those of ``make relea
 
 Power is 0.17 mW over release 1.4's. The flops take 0.28 mW more, and the 64 spare groups with their 128 flops take 0.719 mW against 0.636 mW for 57 groups. The clock trees take 0.05 mW less on shorter wires. Hold at the fast corner stays at +0.083 ns, on the register file's write data into memory 0.
 
-The kit's extra DRC rules were left out, as in the release runs of 1.x. They have not been run on release 2.0's layout.
+The run was not a release run, so the DRC ran the kit's deck with its extra rules (the maximum runset, 1,122 s), and it passed. Sign-off notes that layer density was not checked. The corridor between the rows holds no cells and no fill.

@@ -17,8 +17,7 @@ Open at release 2.0, none of which fails a sign-off check:
 - The filter groups are not placed beside their tap memories, as the plan of release 1.x asks; the placer puts them where their wires are shortest, as in release 1.3. Holding them to the bands in front of their memories missed setup by 0.88 ns and did not route (run 39, review row F1).
 - The spare rule is checked over the array between the memory rows, as in release 1.3. The corridor's rows inside the north and south rows, about 19,200 um2, are up to 253 um from a spare cell (review row F2).
 - The monitor stages stand in fences three times the pin span, half of each west of the corridor and 181 to 343 um from its pins, as in release 1.x; their port budgets pass at every corner (review row F5).
-- The kit's extra DRC rules have not been run on release 2.0's layout.
-- The corridor between the rows holds no cells and no fill; the kit's DRC deck and LVS pass on it.
+- Sign-off does not check layer density, as in earlier releases. The corridor between the rows, about 100,800 um2, holds no cells and no fill, so the chip's density fill must cover it. The kit's DRC deck with its extra rules and LVS pass on the layout (run 40).
 - The TopMetal1 straps and pins moved with the outline, and the LEF and the Liberty models of release 2.0 have not been used in a chip.
 - Carried over from release 1.4: the one argued step in the correction unit's comparison with release 1.1, the overrun event in the cycle of a clear shown only by its unit test, `STATUS` bit 4 unknown in the model through an outage, the change stage's hold repair only by stopping, the interpolator proof's latch model, the enables' asynchronous reset timing unchecked at unit level, `accept2_q` undecided, the macro saving resting on the macro model, steady power an estimate without glitch, and the decap capacitance an estimate (release 1.4's list below).
 
@@ -26,7 +25,7 @@ Open at release 2.0, none of which fails a sign-off check:
 
 | target | limit | release 2.0 | release 1.4 | commit | run |
 |---|---|---|---|---|---|
-| sign-off on `blff-compact`, record renewed | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS on `blff-eco`, 30 passed | 8da1f01 | 40 |
+| sign-off on `blff-compact`, record renewed, the kit's extra DRC rules included | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS on `blff-eco`, 30 passed | 8da1f01 | 40 |
 | `make release` from a fresh clone | exit 0, every step | run 41 | exit 0 | 8da1f01 | 41 |
 | `make release-1.4` from a fresh clone of the head | exit 0, both checksums | exit 0, DEF MD5 5e0d7061 and 5c7bb206, SIGNOFF PASS on `blff-eco` (30 passed) | | f216b25 | 41 |
 | release 1.4's checksum | taken at its own commit | 5c7bb206 (2e21490 in a clone of its own) | | 2e21490 | 38 |
