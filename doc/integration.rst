@@ -283,7 +283,7 @@ The chip's TopMetal2 straps keep release 1.4's pitch of 150 um with the two nets
 
 The seven memories stand as in the plan (section Release 2.0): memories 0 and 5 at the west ends of the rows, memories 1 to 4 and the delay memory in a column flush with the east edge. None is turned. The chip's routing must not pass over the block on Metal1 to Metal5.
 
-The timing models were written again from the routed layout, one corner to a session, and compared with flat timing (``make compact-views``). Against release 1.4's models, 1,682 of 1,690 arcs at the slow corner and 1,683 at the fast one moved by more than 1 ps. The largest moves are in the register port's input arcs (``reg_req`` setup 0.887 ns earlier at the slow corner), whose pins moved most along the north edge, the lane inputs (up to 0.63 ns), the monitor bus (up to 0.42 ns) and the clocks' minimum periods (``core_clk`` 0.49 ns). Every port budget is met at both corners in release 2.0's sign-off, so a chip that met release 1.4's budgets meets these.
+The timing models were written again from the routed layout, one corner to a session, and compared with flat timing (``make compact-views``, run 41). Against release 1.4's models, 1,683 of 1,690 arcs at the slow corner and 1,674 at the fast one moved by more than 1 ps. The largest moves at the slow corner are in the register port's inputs (``reg_wdata`` setup 0.85 ns earlier, ``reg_addr`` 0.54 ns), whose pins moved most along the north edge, the lane inputs (up to 0.47 ns), the monitor bus (up to 0.41 ns), the core clock's minimum period (0.22 ns) and the DAC outputs (up to 0.21 ns). The specification's port budgets are met at both corners in release 2.0's sign-off, but the chip must time the block again with the new models.
 
 The spare groups follow release 1.3's rule with an 8 by 6 grid: 64 groups and 1,024 cells, named as in release 1.3 (``spare_COLUMN_ROW`` with ``n`` or ``s`` where a grid point falls on a memory). The decaps fill about 92% of the free sites outside the corridor, about 1.3 nF by release 1.3's estimate. A later change in the base layers that needs new cells first removes decaps by name next to the logic that it changes, in a scripted stage, and reports the capacitance given up. The corridor between the rows holds no cells, to keep its tracks for the wires that cross it, so a change should take its sites only where routing allows.
 

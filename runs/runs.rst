@@ -328,3 +328,12 @@ Runs
      - 0
      - 0
      - 621,931 cells, 474,588 macros; die 1,755,301; 32.756 mW
+   * - 41 release 2.0
+     - 8da1f01; f216b25
+     - make release from a fresh clone: SIGNOFF PASS on blff-compact with the release bars (29 passed), own checks, power breakdown, views, pin order and faults, exit 0 after 988 s; CI 8 of 8 in 412 s; make release-1.4 from a fresh clone, both checksums, exit 0 after 1,779 s
+     - +0.744 (slow)
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 621,931 cells, 474,588 macros; die 1,755,301; 32.756 mW

@@ -10,7 +10,7 @@ The routed layout of release 2.0 (run 40, commit 8da1f01) on a die of 1,330.56 x
 
 Release 2.0 is commit 8da1f01. It implements release 1.4's function again on a die of 1,755,301 um2, three quarters of release 1.4's 2,345,377 um2, with the same pin sides and pin order. The head's RTL, testbench, cases and model are release 1.4's, folded in from the patches of `eco/`, which make takes back out to rebuild release 1.3. Release 2.0 has its own floorplan, settings and floorplan check in `flow/compact` and `checks/compact`, runs release 1.3's other stages with them (`compact.mk`), and is signed off on the variant `blff-compact` (`signoff/blff_compact.toml`) with the die area goal and the power goal. The floorplan, its two sized arrangements and its review are in the plan (section Release 2.0) and the design review; the floorplan attempts are in run 39.
 
-The full sign-off run that renewed the record passed (SIGNOFF PASS, 29 passed, run 40), with the own checks, the power breakdown and the pin order against release 1.4's. `make release` from a fresh clone of 8da1f01 with an empty build folder is run 41. `make release-1.4` from a fresh clone of the head rebuilt release 1.3 and release 1.4 with both checksums and ended with exit 0 (run 41). `make signoff` builds release 2.0 and release 1.4.
+The full sign-off run that renewed the record passed (SIGNOFF PASS, 29 passed, run 40), with the own checks, the power breakdown and the pin order against release 1.4's. `make release` from a fresh clone of 8da1f01 with an empty build folder ended with exit 0 after 988 s (run 41). `make release-1.4` from a fresh clone of the head rebuilt release 1.3 and release 1.4 with both checksums and ended with exit 0 (run 41). `make signoff` builds release 2.0 and release 1.4.
 
 Open at release 2.0, none of which fails a sign-off check:
 
@@ -26,7 +26,7 @@ Open at release 2.0, none of which fails a sign-off check:
 | target | limit | release 2.0 | release 1.4 | commit | run |
 |---|---|---|---|---|---|
 | sign-off on `blff-compact`, record renewed, the kit's extra DRC rules included | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS on `blff-eco`, 30 passed | 8da1f01 | 40 |
-| `make release` from a fresh clone | exit 0, every step | run 41 | exit 0 | 8da1f01 | 41 |
+| `make release` from a fresh clone | exit 0, every step | exit 0, 988 s: SIGNOFF PASS with the release bars (29 passed), own checks, power breakdown, views, pin order and the faults of the new checks | exit 0 | 8da1f01 | 41 |
 | `make release-1.4` from a fresh clone of the head | exit 0, both checksums | exit 0, DEF MD5 5e0d7061 and 5c7bb206, SIGNOFF PASS on `blff-eco` (30 passed) | | f216b25 | 41 |
 | release 1.4's checksum | taken at its own commit | 5c7bb206 (2e21490 in a clone of its own) | | 2e21490 | 38 |
 | die area | at most 1,759,000 um2 (goal) | 1,755,301 um2, 1,330.56 x 1,319.22 um | 2,345,377 um2 | 8da1f01 | 40 |
@@ -53,9 +53,9 @@ Open at release 2.0, none of which fails a sign-off check:
 | locked testbench | passes on the head's RTL and release 2.0's netlists | 12 runs pass; gate-level runs pass on the synthesized and final netlists | | 8da1f01 | 40 |
 | line and branch coverage | 90% | 99.711% and 99.647% | the same | 8da1f01 | 40 |
 | mutants on the head's RTL, sign-off seed | 85% of all, 85% of control | 29 of 30 and 19 of 20; both survivors (`active_q` and `sample_start_q` without reset) proved equivalent, `make mutant-proofs` 8 of 8 | 29 of 30 and 19 of 20 | 8da1f01, cb0b365 | 40 |
-| hand-off views | pass | VIEWS, SPEF and models PASS; 1,682 and 1,683 of 1,690 arcs moved against release 1.4's | | 8da1f01 | 41 |
+| hand-off views | pass | VIEWS, SPEF and models PASS; 1,683 and 1,674 of 1,690 arcs moved against release 1.4's | | 8da1f01 | 41 |
 | equivalence of the CI netlists | proved | release 2.0's and release 1.3's, EQUIVALENT | | 8da1f01 | 41 |
-| CI from a clean clone, empty home folder | passes, about 20 minutes | run 41 | 8 passed | 8da1f01 | 41 |
+| CI from a clean clone, empty home folder | passes, about 20 minutes | 8 passed, 0 failed, 412 s | 8 passed, 235 s | 8da1f01 | 41 |
 
 ### Release 1.4
 
