@@ -979,7 +979,7 @@ The core keeps release 1.x's die margins of 20.16 um at the sides and 22.68 um a
      - 1.01:1
      - 1.60:1
    * - utilization at the floorplan (cells with scan flops, and macros, over the core)
-     - 61.55%
+     - 61.48%
      - 45.76%
    * - corridor between the memories of each row, um
      - 97.28
