@@ -49,4 +49,4 @@ Release 1.4 from the head
    CHECKSUMS PASS: eco/release_1_3.md5 eco/release_1_4.md5
    exit 0 after 1779 s
 
-Release 1.3's DEF kept 5e0d7061 and release 1.4's kept 5c7bb206, the checksum taken at 2e21490 (run 38). Its sign-off figures equal run 36's.
+Release 1.3's DEF kept 5e0d7061 and release 1.4's kept 5c7bb206, the checksum taken at 2e21490 (run 38). Its sign-off figures equal run 36's. The same target ran again in a fresh clone of ba7c079, after the mutant proofs moved to the head's sources, and ended with exit 0 after 1,871 s with the same lines (SIGNOFF PASS blff-eco, 30 passed, in 1,541 s, both checksums, five comparisons passed).

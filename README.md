@@ -27,7 +27,7 @@ Open at release 2.0, none of which fails a sign-off check:
 |---|---|---|---|---|---|
 | sign-off on `blff-compact`, record renewed, the kit's extra DRC rules included | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS on `blff-eco`, 30 passed | 8da1f01 | 40 |
 | `make release` from a fresh clone | exit 0, every step | exit 0, 988 s: SIGNOFF PASS with the release bars (29 passed), own checks, power breakdown, views, pin order and the faults of the new checks | exit 0 | 8da1f01 | 41 |
-| `make release-1.4` from a fresh clone of the head | exit 0, both checksums | exit 0, DEF MD5 5e0d7061 and 5c7bb206, SIGNOFF PASS on `blff-eco` (30 passed) | | f216b25 | 41 |
+| `make release-1.4` from a fresh clone of the head | exit 0, both checksums | exit 0, DEF MD5 5e0d7061 and 5c7bb206, SIGNOFF PASS on `blff-eco` (30 passed) | | f216b25, ba7c079 | 41 |
 | release 1.4's checksum | taken at its own commit | 5c7bb206 (2e21490 in a clone of its own) | | 2e21490 | 38 |
 | die area | at most 1,759,000 um2 (goal) | 1,755,301 um2, 1,330.56 x 1,319.22 um | 2,345,377 um2 | 8da1f01 | 40 |
 | core aspect | at most 1.6:1 either way | 1.013:1, 1,290.24 x 1,273.86 um | 1.600:1 | 8da1f01 | 40 |
