@@ -447,7 +447,7 @@ The plan of release 2.0 was read against the requirements, the rest of the plan,
      - minor
      - With only ``make release-1.4`` building the 1.x line, a head change that breaks release 1.4's stage would be found only at a release.
      - ``make signoff`` builds release 2.0 and release 1.4.
-     - ``make signoff``
+     - ``make signoff`` from a fresh clone (run 42)
    * - D8
      - minor
      - Memories 2 and 3 facing each other inside the array need four memory heights and three bands, about 1,210 um, so they fit only a nearly square core.

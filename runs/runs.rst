@@ -337,3 +337,12 @@ Runs
      - 0
      - 0
      - 621,931 cells, 474,588 macros; die 1,755,301; 32.756 mW
+   * - 42 sign-off of both lines
+     - a19a5b8
+     - make signoff from a fresh clone: SIGNOFF PASS on blff-compact (29 passed) and on blff-eco (30 passed), both with the kit's extra DRC rules, own checks, masks and power breakdowns; exit 0 after 3,752 s
+     - +0.744 (2.0), +0.811 (1.4)
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - release 2.0 and release 1.4

@@ -10,7 +10,7 @@ The routed layout of release 2.0 (run 40, commit 8da1f01) on a die of 1,330.56 x
 
 Release 2.0 is commit 8da1f01. It implements release 1.4's function again on a die of 1,755,301 um2, three quarters of release 1.4's 2,345,377 um2, with the same pin sides and pin order. The head's RTL, testbench, cases and model are release 1.4's, folded in from the patches of `eco/`, which make takes back out to rebuild release 1.3. Release 2.0 has its own floorplan, settings and floorplan check in `flow/compact` and `checks/compact`, runs release 1.3's other stages with them (`compact.mk`), and is signed off on the variant `blff-compact` (`signoff/blff_compact.toml`) with the die area goal and the power goal. The floorplan, its two sized arrangements and its review are in the plan (section Release 2.0) and the design review; the floorplan attempts are in run 39.
 
-The full sign-off run that renewed the record passed (SIGNOFF PASS, 29 passed, run 40), with the own checks, the power breakdown and the pin order against release 1.4's. `make release` from a fresh clone of 8da1f01 with an empty build folder ended with exit 0 after 988 s (run 41). `make release-1.4` from a fresh clone of the head rebuilt release 1.3 and release 1.4 with both checksums and ended with exit 0 (run 41). `make signoff` builds release 2.0 and release 1.4.
+The full sign-off run that renewed the record passed (SIGNOFF PASS, 29 passed, run 40), with the own checks, the power breakdown and the pin order against release 1.4's. `make release` from a fresh clone of 8da1f01 with an empty build folder ended with exit 0 after 988 s (run 41). `make release-1.4` from a fresh clone of the head rebuilt release 1.3 and release 1.4 with both checksums and ended with exit 0 (run 41). `make signoff` builds and signs off release 2.0 and release 1.4; from a fresh clone of a19a5b8 it ended with exit 0 after 3,752 s, both with the kit's extra DRC rules (run 42).
 
 Open at release 2.0, none of which fails a sign-off check:
 
@@ -28,6 +28,7 @@ Open at release 2.0, none of which fails a sign-off check:
 | sign-off on `blff-compact`, record renewed, the kit's extra DRC rules included | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS on `blff-eco`, 30 passed | 8da1f01 | 40 |
 | `make release` from a fresh clone | exit 0, every step | exit 0, 988 s: SIGNOFF PASS with the release bars (29 passed), own checks, power breakdown, views, pin order and the faults of the new checks | exit 0 | 8da1f01 | 41 |
 | `make release-1.4` from a fresh clone of the head | exit 0, both checksums | exit 0, DEF MD5 5e0d7061 and 5c7bb206, SIGNOFF PASS on `blff-eco` (30 passed) | | f216b25, ba7c079 | 41 |
+| `make signoff` from a fresh clone | both lines pass | exit 0, SIGNOFF PASS on `blff-compact` (29) and `blff-eco` (30), own checks, power breakdowns | | a19a5b8 | 42 |
 | release 1.4's checksum | taken at its own commit | 5c7bb206 (2e21490 in a clone of its own) | | 2e21490 | 38 |
 | die area | at most 1,759,000 um2 (goal) | 1,755,301 um2, 1,330.56 x 1,319.22 um | 2,345,377 um2 | 8da1f01 | 40 |
 | core aspect | at most 1.6:1 either way | 1.013:1, 1,290.24 x 1,273.86 um | 1.600:1 | 8da1f01 | 40 |
