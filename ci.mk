@@ -2,7 +2,7 @@
 
 # ci-eco comes before ci-signoff because it makes release 1.3's copy of the sources, which
 # signoff/blff.toml reads.
-CI_STEPS = ci-cases ci-eco ci-signoff ci-mutant-proofs ci-units ci-flow ci-equivalence ci-early
+CI_STEPS = ci-cases ci-grade-cases ci-eco ci-signoff ci-mutant-proofs ci-units ci-flow ci-equivalence ci-early
 CI_OUT = $(BUILD)/ci
 
 .PHONY: ci cases $(CI_STEPS)
@@ -81,3 +81,10 @@ cases:
 # The committed cases must be what the generator writes from the committed model.
 ci-cases: cases
 	git diff --exit-code --stat -- tests/cases
+
+# The 150 MHz grade's generator must write the released cases at 7.518 ns and the grade's at
+# 6.65 ns, and must fail on a changed constant.
+.PHONY: ci-grade-cases
+ci-grade-cases:
+	$(MAKE) --no-print-directory check-grade-cases
+	$(MAKE) --no-print-directory check-grade-cases-fault
