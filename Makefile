@@ -29,6 +29,8 @@ include views.mk
 include eco.mk
 include tools/compact.mk
 include compact.mk
+include tools/fast.mk
+include fast.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all signoff-full synth floorplan scan_swap pdn place_global scan_stitch place picture check_placed ci-flow clean FORCE \
