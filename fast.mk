@@ -86,3 +86,88 @@ $(FAST)/final/$(DESIGN)_routed.png: $(FAST)/final/$(DESIGN).def flow/picture.tcl
 
 fast-picture: $(FAST)/place/$(DESIGN)_placed.png
 fast-picture-routed: $(FAST)/final/$(DESIGN)_routed.png
+
+# floorplan, scan and read region checks of release 2.1 on its scan-stitched design, or on
+# FAST_CHECK_DB
+FAST_CHECK_DB ?= $(FAST)/scan_stitch/$(DESIGN).odb
+
+.PHONY: fast-check-placed fast-check-placed-fault fast-early fast-equivalence
+
+fast-check-placed: $(if $(filter command line,$(origin FAST_CHECK_DB)),,$(FAST_CHECK_DB))
+	@mkdir -p $(FAST)/check
+	CHECK_DB=$(FAST_CHECK_DB) $(FAST_PNR_CMD) flow/check_placed.tcl 2>&1 | tee $(FAST)/check/check_placed.log; \
+		exit $${PIPESTATUS[0]}
+
+# The check must fail on release 2.0's scan-stitched design, whose outline, memories, pins and
+# chains are release 2.1's but which has no read regions, in the read region items alone.
+FAST_CHECK_FAULT_ITEMS = $(foreach unit,$(foreach m,0 1 2 3 4 5,u_tap_interp.g_memory[$(m)].u_tap_mem) u_turn_corr.u_turn_mem,read_region.$(unit).group read_region.$(unit).distance)
+
+fast-check-placed-fault: $(COMPACT)/scan_stitch/$(DESIGN).odb
+	@mkdir -p $(FAST)/check
+	@CHECK_DB=$< $(FAST_PNR_CMD) flow/check_placed.tcl > $(FAST)/check/check_placed_fault.log 2>&1; \
+	failed=$$(grep -oE '^FAIL  [^ ]+' $(FAST)/check/check_placed_fault.log | cut -c7- | sort -u | paste -sd ' '); \
+	expected=$$(printf '%s\n' $(FAST_CHECK_FAULT_ITEMS) | sort -u | paste -sd ' '); \
+	echo "release 2.0's design fails: $${failed:-nothing}"; \
+	if [ "$$failed" = "$$expected" ]; then echo "CHECK PLACED FAULT PASS: the check failed in the items expected"; \
+	else echo "CHECK PLACED FAULT FAIL: expected $$expected"; exit 1; fi
+
+fast-early: $(FAST)/scan_stitch/$(DESIGN).def
+	signoff run $(FAST_CONFIG) --early $< --out $(BUILD)/signoff/fast_early
+
+fast-equivalence: $(FAST)/scan_stitch/$(DESIGN).v
+	$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=$< EQCHECK_STAGES=$(FAST)/synth/stages \
+		EQCHECK_SOURCES=$(abspath $(FAST_SOURCES)) EQCHECK_DIR=fast_eqcheck
+
+# Supply feed points from the final layout. Release 2.1 keeps release 2.0's grid, so the points
+# that sign-off reads are release 2.0's file, and the layout's must equal it.
+fast-feed-points: $(FAST)/final/$(DESIGN).odb
+	@$(FAST_PNR_CMD) flow/feed_points.tcl > $(FAST)/final/feed_points.log 2>&1 || { tail -n 20 $(FAST)/final/feed_points.log; exit 1; }
+	@grep '^feed_points' $(FAST)/final/feed_points.log
+	@if cmp -s $(FAST)/final/feed_points.toml signoff/blff_compact.power.toml; then \
+		echo "FEED POINTS PASS: the layout's points equal signoff/blff_compact.power.toml"; \
+	else echo "FEED POINTS FAIL: the layout's points differ from signoff/blff_compact.power.toml"; exit 1; fi
+
+# hand-off views
+# Release 2.1's LEF outline and pins and its pin order must equal release 2.0's, whose references in
+# reference/release_2_0 come from release 2.0's views at its release commit; the model arcs against
+# release 2.0's are reported.
+FAST_VIEW_VARS = VIEW_RESULTS=$(FAST) PNR_CMD=$(FAST_PNR_CMD) REFERENCE_RELEASE=2.0
+
+.PHONY: fast-views fast-signoff-full fast-checks fast-faults
+fast-views: $(FAST)/final/$(DESIGN).gds
+	@$(MAKE) --no-print-directory $(FAST_VIEW_VARS) $(subst $(BUILD)/,$(FAST)/,$(VIEW_FILES)) $(FAST)/final/$(DESIGN).def
+	@mkdir -p $(FAST)/views/log
+	@status=0; \
+	tclsh flow/check_views.tcl $(DESIGN) $(FAST)/views $(FAST)/final/$(DESIGN).def > $(FAST)/views/log/check_views.rpt || status=1; \
+	cat $(FAST)/views/log/check_views.rpt; \
+	python3 flow/spef_corners.py check $(FAST)/views_work/$(DESIGN)_nominal.spef \
+		$(foreach corner,$(VIEW_CORNERS),$(FAST)/views/$(DESIGN)_$(corner).spef $(VIEW_SCALE_$(corner))) \
+		> $(FAST)/views/log/check_spef.rpt || status=1; \
+	cat $(FAST)/views/log/check_spef.rpt; \
+	$(MAKE) --no-print-directory $(FAST_VIEW_VARS) models lef-check model-changes || status=1; \
+	$(MAKE) --no-print-directory check-pin-order PIN_ORDER_REFERENCE=reference/release_2_0/pins.txt \
+		PIN_ORDER_NEW=$(FAST)/views/$(DESIGN)_pins.txt || status=1; \
+	exit $$status
+
+# sign-off, own checks and power breakdown
+fast-signoff-full: SIGNOFF_CONFIG = $(FAST_CONFIG)
+fast-signoff-full:
+	$(call run_signoff,fast,$(SIGNOFF_ARGS))
+
+FAST_CHECK_VARS = PNR_CMD=$(FAST_PNR_CMD) TIMING_CMD=$(FAST_PNR_CMD) CHECKS_DIR=$(FAST)/checks \
+	CHECK_DEF=$(FAST)/final/$(DESIGN).def CHECK_NETLIST=$(FAST)/final/$(DESIGN).v \
+	CHECK_FLOORPLAN_DB=$(FAST)/floorplan/$(DESIGN).odb CHECK_CHAINS=$(FAST)/spares/$(DESIGN).chains.txt \
+	CHECK_SPEF_DIRS="$(BUILD)/signoff/fast/parasitics"
+
+fast-checks: $(FAST)/final/$(DESIGN).odb $(FAST)/floorplan/$(DESIGN).odb
+	@$(MAKE) --no-print-directory own-checks $(FAST_CHECK_VARS)
+
+# The checks written for release 2.1, each on a bad input that it must fail: the read region check
+# on release 2.0's design, the pin order check on two swapped pins and the case comparison on a
+# changed constant.
+fast-faults: $(FAST)/views/$(DESIGN)_pins.txt
+	@status=0; \
+	$(MAKE) --no-print-directory fast-check-placed-fault || status=1; \
+	$(MAKE) --no-print-directory check-pin-order-fault PIN_ORDER_REFERENCE=reference/release_2_0/pins.txt PIN_ORDER_NEW=$< || status=1; \
+	$(MAKE) --no-print-directory check-grade-cases-fault || status=1; \
+	exit $$status

@@ -63,18 +63,22 @@ lef-check: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt
 	exit $$status
 
 # Needs the history of the repository. The release's tree is built with its own settings, so none of
-# this call's variables reach it.
+# this call's variables reach it. A release whose views are not those of `make views` names its
+# own target and results folder, as release 2.0 does with compact-views and build/compact.
+REFERENCE_VIEWS_TARGET ?= views
+REFERENCE_RESULTS ?= build
+
 release-reference:
 	rm -rf $(REFERENCE_BUILD) && mkdir -p $(REFERENCE_BUILD) $(REFERENCE)
 	git clone -q --no-checkout . $(REFERENCE_BUILD)/tree && git -C $(REFERENCE_BUILD)/tree checkout -q $(REFERENCE_COMMIT)
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(REFERENCE_BUILD)/tree THREADS=$(THREADS) views \
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(REFERENCE_BUILD)/tree THREADS=$(THREADS) $(REFERENCE_VIEWS_TARGET) \
 		> $(REFERENCE_BUILD)/views.log 2>&1 || { tail -n 20 $(REFERENCE_BUILD)/views.log; exit 1; }
-	python3 flow/lef_pins.py $(REFERENCE_BUILD)/tree/build/views/$(DESIGN).lef > $(REFERENCE)/lef_pins.txt
-	cp $(REFERENCE_BUILD)/tree/build/views/$(DESIGN)_pins.txt $(REFERENCE)/pins.txt
+	python3 flow/lef_pins.py $(REFERENCE_BUILD)/tree/$(REFERENCE_RESULTS)/views/$(DESIGN).lef > $(REFERENCE)/lef_pins.txt
+	cp $(REFERENCE_BUILD)/tree/$(REFERENCE_RESULTS)/views/$(DESIGN)_pins.txt $(REFERENCE)/pins.txt
 	for corner in $(VIEW_CORNERS); do \
-		grep -v '^#' $(REFERENCE_BUILD)/tree/build/views/log/models_model_$${corner}_view.txt > $(REFERENCE)/models_$${corner}.txt; \
+		grep -v '^#' $(REFERENCE_BUILD)/tree/$(REFERENCE_RESULTS)/views/log/models_model_$${corner}_view.txt > $(REFERENCE)/models_$${corner}.txt; \
 	done
-	md5sum $(REFERENCE_BUILD)/tree/build/final/$(DESIGN).def
+	md5sum $(REFERENCE_BUILD)/tree/$(REFERENCE_RESULTS)/final/$(DESIGN).def
 
 # $(call view_step,NAME,COMMAND) runs one session, logged in $(VIEWS)/log
 define view_step

@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
     if {$y0 < [$core yMin] || $y1 > [$core yMax]} {
         error "the read region of [$inst getName] leaves the core"
     }
-    set name "read_[string map {. _ [ _ ] _} $unit]"
+    set name "read_[string map {. _ [ _ ] _ \\ {}} $unit]"
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region $x0 $y0 $x1 $y1

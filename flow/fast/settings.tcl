@@ -21,13 +21,31 @@ set READ_REGION_DENSITY 0.5
 set READ_REGION_MARGIN 4.0
 # With the strips reaching the corridor, the corridor's lowest row of global-route cells between
 # memories 0 and 1 was one to three tracks short, since the cells that stood beside its mouth moved
-# into it. Each strip's end that faces a corridor or band stands back by this much.
-set READ_REGION_END_SETBACK 30.0
+# into it. Each strip's end that faces a corridor or band stands back by this much: at 20 um that
+# row was two tracks short once the bits stood at their pins, and at 30 um the end bits were 57 um
+# from their pins.
+set READ_REGION_END_SETBACK 24.0
+
+# spare cells
+# Release 2.0's grid and strips, and a group of the array's mix in each end of the corridor inside
+# the memory rows (review row F2), where sites were up to 304 um from a group. Their places come
+# from the layout: flow/fast/spares.tcl sets each beside the placed cell nearest the middle of its
+# corridor end, which takes the place of the placeholder here.
+lappend SPARE_STRIPS corridor_north array @corridor_north corridor_south array @corridor_south
 
 # global route
-# Vertical wires from the north pins, the register port and the memories' tie cells share the
-# corridor between memories 0 and 1, which stayed one to three tracks short at 6.65 ns with
-# Metal2 at 0.4. Metal2 keeps 0.3.
-set GRT_LAYER_ADJUSTMENTS {Metal2 0.3 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+# About 250 nets leave the corridor between memories 0 and 1 southward, 35 more than at release 2.0
+# (the register port's read data, the read data of memory 0 to its interpolator slice, and more
+# buffers), through the one row of global-route cells at the memories' lower edge, where a supply
+# strap's via stacks and the memory's edge take tracks. With Metal2 at 0.4 that row was one to
+# three tracks short, at 0.3 up to five after repair; at 0.2 repair leaves one track, which the
+# further update of flow/fast/route_global.tcl clears. Detailed routing takes seconds here, so
+# Metal2's reserve for routing speed is not needed.
+set GRT_LAYER_ADJUSTMENTS {Metal2 0.2 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 # Five percent of the core clock period, the placed miss that the plan allows before routing.
 set ROUTE_START_SETUP_MISS 0.3325
+
+# supply feed points
+# Release 2.1 keeps release 2.0's grid and sign-off reads release 2.0's feed points, so the points of
+# this layout are written to the build folder and compared with them.
+set FEED_FILE build/fast/final/feed_points.toml

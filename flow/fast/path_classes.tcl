@@ -1,0 +1,62 @@
+# Worst setup slack at the slow corner and worst hold slack at the fast corner in functional mode,
+# by class of path, on a stage's database (PATH_CLASS_STAGE, default final) with the flow's own
+# extraction of routed wires or the placement estimate before routing. Written to
+# RESULTS_DIR/PATH_CLASS_STAGE/blff.path_classes.txt.
+source flow/settings.tcl
+set stage [expr {[info exists ::env(PATH_CLASS_STAGE)] ? $::env(PATH_CLASS_STAGE) : "final"}]
+set clock_tree_built [expr {$stage ni {place_global scan_stitch place spares}}]
+load_stage $stage $CORNERS $MODES
+if {$stage in {route final}} {
+    extract_parasitics -for_timing -ext_model_file $RCX_RULES
+    set wires "extracted"
+} elseif {$stage eq "route_global"} {
+    global_route -congestion_iterations $GRT_CONGESTION_ITERATIONS
+    estimate_parasitics -global_routing
+    set wires "global routes"
+} else {
+    estimate_parasitics -placement
+    set wires "placement estimate"
+}
+
+# class name, then -from and -to objects; an empty side is open
+set memories [get_cells -quiet *.u_ram]
+if {[llength $memories] != 7} { error "[llength $memories] memories found, expected 7" }
+proc unit_pins {pattern kind} {
+    set cells [get_cells -quiet $pattern]
+    if {$kind eq "data"} {
+        return [get_pins -quiet -of_objects $cells -filter "direction == input"]
+    }
+    return [get_pins -quiet -of_objects $cells -filter "direction == output"]
+}
+set classes [list \
+    "memory read into its output register" [list -from $memories -to [get_cells -quiet *.u_*_mem.rdata_q*]] \
+    "into memory inputs" [list -to $memories] \
+    "filter groups" [list -to [get_cells -quiet g_fir*]] \
+    "filter sum" [list -to [get_cells -quiet u_fir_sum.*]] \
+    "interpolator, beyond the memories" [list -from [get_cells -quiet *.u_*_mem.rdata_q*] -to [get_cells -quiet u_tap_interp.*]] \
+    "interpolator control" [list -to [get_cells -quiet -filter "name !~ *u_tap_mem*" u_tap_interp.*]] \
+    "correction unit" [list -to [get_cells -quiet -filter "name !~ *u_turn_mem*" u_turn_corr.*]] \
+    "lane receivers and deskew" [list -to [get_cells -quiet {u_lane_rx* u_lane_deskew.* u_slice_sum.*}]] \
+    "register core and port" [list -to [get_cells -quiet {u_reg_core.* u_reg_port.*}]] \
+    "monitor stages" [list -to [get_cells -quiet u_mon_pipe.*]] \
+    "input ports" [list -from [all_inputs]] \
+    "output ports" [list -to [all_outputs]] \
+]
+set slow [lindex $CORNERS 0]
+set fast [lindex $CORNERS end]
+file mkdir $RESULTS_DIR/$stage
+set channel [open $RESULTS_DIR/$stage/$DESIGN_NAME.path_classes.txt w]
+puts $channel "# path classes of $stage, functional mode, wires from the $wires"
+puts $channel [format "%-38s %10s %10s  %s" class setup_slow hold_fast "worst setup endpoint"]
+foreach {name options} $classes {
+    set setup [lindex [find_timing_paths -path_delay max -scenes $slow -sort_by_slack {*}$options] 0]
+    set hold [lindex [find_timing_paths -path_delay min -scenes $fast -sort_by_slack {*}$options] 0]
+    if {$setup eq "" || $hold eq ""} {
+        error "path class '$name' matches no path"
+    }
+    set line [format "%-38s %10.3f %10.3f  %s" $name [get_property $setup slack] [get_property $hold slack] \
+        [get_full_name [get_property $setup endpoint]]]
+    puts $line
+    puts $channel $line
+}
+close $channel

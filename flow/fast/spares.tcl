@@ -1,0 +1,21 @@
+# Release 1.3's spare groups on release 2.0's grid and strips, and one more group of the array's
+# mix in each end of the corridor inside the memory rows, whose rows were up to 304 um from a group
+# (review row F2). The settings name those two groups with a placeholder that
+# flow/fast/corridor_ends.tcl resolves on this placement. The released script then runs as it
+# stands but for its first two lines, reading the settings and loading the placement, which are
+# done here.
+source flow/settings.tcl
+load_stage place
+source flow/fast/corridor_ends.tcl
+set SPARE_STRIPS [resolved_strips [ord::get_db_block] $SPARE_STRIPS]
+
+set released [fast_script flow/spares.tcl compact]
+set channel [open $released r]
+set text [read $channel]
+close $channel
+set opening "source flow/settings.tcl\nload_stage place\n"
+if {[string first $opening $text] != 0} {
+    error "$released does not open with reading the settings and loading the placement"
+}
+puts "run.tcl reads $released, after its first two lines"
+uplevel #0 [string range $text [string length $opening] end]
