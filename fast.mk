@@ -163,11 +163,29 @@ fast-checks: $(FAST)/final/$(DESIGN).odb $(FAST)/floorplan/$(DESIGN).odb
 	@$(MAKE) --no-print-directory own-checks $(FAST_CHECK_VARS)
 
 # The checks written for release 2.1, each on a bad input that it must fail: the read region check
-# on release 2.0's design, the pin order check on two swapped pins and the case comparison on a
-# changed constant.
+# and the spare check over every row on release 2.0's design, the pin order check on two swapped
+# pins and the case comparison on a changed constant.
 fast-faults: $(FAST)/views/$(DESIGN)_pins.txt
 	@status=0; \
 	$(MAKE) --no-print-directory fast-check-placed-fault || status=1; \
+	$(MAKE) --no-print-directory fast-spares-fault || status=1; \
 	$(MAKE) --no-print-directory check-pin-order-fault PIN_ORDER_REFERENCE=reference/release_2_0/pins.txt PIN_ORDER_NEW=$< || status=1; \
 	$(MAKE) --no-print-directory check-grade-cases-fault || status=1; \
 	exit $$status
+
+# The spare check over every row must fail on release 2.0's layout, whose corridor ends have no
+# group, in the groups that it lacks and in coverage at a corridor site beyond the memory rows' edge.
+FAST_SPARES_FAULT_ITEMS = item 1 cells by group, item 2 array coverage, item 3 strip groups
+
+.PHONY: fast-spares-fault
+fast-spares-fault: $(COMPACT)/final/$(DESIGN).def
+	@mkdir -p $(FAST)/check
+	@CHECK_DEF=$< CHECK_SPARES_USED= CHECK_REPORT=$(FAST)/check/spares_fault.rpt \
+		$(FAST_PNR_CMD) checks/spares.tcl > $(FAST)/check/spares_fault.log 2>&1; \
+	verdict=$$(grep -E '^SPARES (PASS|FAIL)' $(FAST)/check/spares_fault.rpt); \
+	site=$$(sed -n 's/^worst site: row [^ ]* site [0-9]* at (\([0-9.]*\), \([0-9.]*\)) um, \([0-9.]*\) um.*/\2 \3/p' $(FAST)/check/spares_fault.rpt); \
+	rows=$$(sed -n 's/^rows of the whole core (the array between y \([0-9.]*\) and \([0-9.]*\) um).*/\1 \2/p' $(FAST)/check/spares_fault.rpt); \
+	echo "release 2.0's layout: $${verdict:-no verdict}; worst site y and distance: $${site:-none}; array rows: $${rows:-none}"; \
+	if [ "$$verdict" = "SPARES FAIL: $(FAST_SPARES_FAULT_ITEMS)" ] && echo "$$site $$rows" | awk '{exit !($$2 > 200 && ($$1 < $$3 || $$1 > $$4))}'; then \
+		echo "SPARES ROWS FAULT PASS: the check failed on a site of a corridor end beyond the array"; \
+	else echo "SPARES ROWS FAULT FAIL: expected $(FAST_SPARES_FAULT_ITEMS) with the worst site outside the array"; exit 1; fi
