@@ -11,7 +11,7 @@ Views
    :widths: 16 34 50
 
    * - view
-     - file in ``build/eco/views``
+     - file in each release's views folder
      - use
    * - GDS
      - ``blff.gds``
@@ -32,18 +32,58 @@ Views
      - ``blff_pins.txt``
      - pins by side and offset
 
-The views of release 1.4 are written by ``make release`` into ``build/eco/views`` from the routed database of its change in metal alone, and those of release 1.3 by ``make release-1.3`` into ``build/views`` from the full implementation of its RTL on the floorplan of release 1.1. The design is flat, with no hardened partition inside, so flat timing across a hierarchy does not apply to the block itself. The chip times the block from its Liberty views or flat from its netlist and SPEF.
+The views of release 2.1 are written by ``make release`` into ``build/fast/views`` from its routed database, those of release 2.0 by ``make release-2.0`` into ``build/compact/views``, those of release 1.4 by ``make release-1.4`` into ``build/eco/views`` from the routed database of its change in metal alone, and those of release 1.3 by ``make release-1.3`` into ``build/views``. The table above names the files of every release. The design is flat, with no hardened partition inside, so flat timing across a hierarchy does not apply to the block itself. The chip times the block from its Liberty views or flat from its netlist and SPEF.
 
 Clocks and timing block
 -----------------------
 
 ``core_clk`` enters in the north corridor and must reach the block's pin with the chip tree's own insertion delay. The block's tree adds at most 2.7 ns. The four lane clocks come from the lane deserializers at the west edge and are frequency-locked to half the core clock.
 
+The block comes in two speed grades with the same function, ports and registers. Release 2.0 runs the core at 7.518 ns (133.0 MHz) and release 2.1 at 6.65 ns (150.4 MHz), for an ADC that samples at 150 MS/s. The grade is a property of the views: each grade's Liberty and SDC hold its own periods, and a grade is signed off only at those periods. Setup uncertainty is 0.226 ns on ``core_clk`` and 0.451 ns on each ``rx_clk`` at both grades, and the port budgets in ns are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - clock or figure
+     - release 2.0
+     - release 2.1
+   * - ``core_clk`` period
+     - 7.518 ns
+     - 6.65 ns
+   * - ``rx_clk0`` to ``rx_clk3`` period
+     - 15.036 ns
+     - 13.3 ns
+   * - ``cfg_clk`` period, scan shift period
+     - 40 ns, 40 ns
+     - 40 ns, 40 ns
+   * - lane octet valid after its ``rx_clk`` edge
+     - 1.0 to 7.5 ns
+     - 1.0 to 7.5 ns
+   * - ``LEAD``, 32 to 64 cycles
+     - 240.6 to 481.2 ns
+     - 212.8 to 425.6 ns
+   * - delay that the chip adds to ``tm_rev``, at least
+     - 18.8 ns
+     - 74.4 ns
+   * - outside ADC and DAC budget at ``LEAD`` 64, ``RELEASE`` 13 (25 cycles)
+     - 188.0 ns
+     - 166.3 ns
+   * - slice (4 cycles)
+     - 30.07 ns
+     - 26.6 ns
+   * - turns of 20 to 256 slices
+     - 0.60 to 7.70 us
+     - 0.53 to 6.81 us
+   * - span of the 24 taps
+     - 721.7 ns
+     - 638.4 ns
+
 The timing block drives ``tm_frame`` once every 64 core cycles. The ADC's link must be set up so that the marker frame of a multiframe is launched no earlier than the core edge that samples ``tm_frame`` and less than four core cycles after it. With ``RELEASE`` at its reset value of 13, the lane latency is 21 cycles.
 
-``tm_rev`` arrives about 500 ns (66.5 cycles) before the beam's turn boundary. ``LEAD`` places the block's boundary on the beam's and must lie between 32 and 64 cycles. ``ADVANCE`` is the sum of the block's own latency from lane input to DAC output (27 cycles with ``RELEASE`` at 13) and the latencies of the ADC and DAC paths outside the block, and is limited by the block to ``LEAD`` less 12 cycles. Turns of 20 to 256 slices (0.6 to 7.68 us) are supported.
+``tm_rev`` arrives about 500 ns before the beam's turn boundary. ``LEAD`` places the block's boundary on the beam's and must lie between 32 and 64 cycles, so the chip delays ``tm_rev`` by at least 500 ns less 64 cycles, the figure in the table, for the block's boundary to fall on the beam's. ``ADVANCE`` is the sum of the block's own latency from lane input to DAC output (27 cycles with ``RELEASE`` at 13) and the latencies of the ADC and DAC paths outside the block, and is limited by the block to ``LEAD`` less 12 cycles. Turns of 20 to 256 slices are supported, whose length in time the table gives for each grade. A ring whose turn is longer than 256 slices overruns the delay memory, which sets ``TURN_OVERRUN``.
 
-The ADC and DAC paths outside the block therefore share a budget of ``LEAD`` less 39 cycles. At the largest ``LEAD`` of 64 and the reset ``RELEASE`` of 13 this is 25 cycles, or 188 ns at 7.518 ns a cycle. It covers the path from the beam's passage at the pickup to the sample's arrival at the lane inputs and the path from the DAC output port to the field at the cavity. ``RELEASE`` cannot be set below 13, so no setting widens the budget, and each step of ``RELEASE`` above 13 narrows it by one cycle.
+The ADC and DAC paths outside the block therefore share a budget of ``LEAD`` less 39 cycles. At the largest ``LEAD`` of 64 and the reset ``RELEASE`` of 13 this is 25 cycles, whose length the table gives for each grade. It covers the path from the beam's passage at the pickup to the sample's arrival at the lane inputs and the path from the DAC output port to the field at the cavity. ``RELEASE`` cannot be set below 13, so no setting widens the budget, and each step of ``RELEASE`` above 13 narrows it by one cycle.
 
 Register programming
 --------------------

@@ -1079,3 +1079,110 @@ Spare cells and decaps
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The spare groups follow release 1.3's rule. The array between the rows takes a grid of 8 columns and 6 rows, 161.3 x 169.4 um apart, and a grid point on a memory or its halo gets a group on each side of it, north and south. Eight columns keep every grid point out of the corridor, which holds no cells. The array holds 59 groups, the four lanes and the register port one each, 64 groups and 1,024 cells in all, and every array site lies within 200 um (Manhattan) of a group. Decaps fill the free sites after detailed routing as in release 1.3, outside the corridor between the rows, which holds no cells. The rows are fuller, so they take about 1.3 nF, above the aim of 1.0 nF. A later change in the base layers must first free sites by removing decaps, as the integration notes describe.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 at a core clock of 6.65 ns (150.4 MHz), for a controller whose ADC samples at 150 MS/s. Its function, ports, registers, outline, memory places, pins and pin order are release 2.0's, so a chip can take it in release 2.0's place with the grade's timing models and constraints and the changes to its settings that the integration notes list. ``rtl/`` stays release 2.0's RTL, and no RTL change was needed for the grade.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` is 6.65 ns and ``rx_clk0`` to ``rx_clk3`` are 13.3 ns, half the sample rate. ``cfg_clk`` stays 40 ns, and scan shift stays 25 MHz on every clock. The period is not 6.667 ns, because 40 ns is then six core periods less 2 ps, and the ``cfg_clk`` edge that the test mode run looks for, 0.07 to 0.22 ns after a core edge, would drift by 2 ps a cycle and not come before the run's watchdog. At 6.65 ns the phase moves 0.1 ns a cycle and the half period is a whole number of picoseconds. The setup uncertainty stays 0.226 ns on ``core_clk`` and 0.451 ns on the lane clocks, 3.4% of the grade's periods, and hold uncertainty 50 ps. The port budgets stay in ns. Shift mode has no clock that the grade changes, so release 2.1 reads release 2.0's shift constraints (``constraints/blff_shift.sdc``) and has its own functional constraints (``constraints/fast/blff_func.sdc``).
+
+The settings keep their ranges in core cycles, so their spans in time shrink by 11.5%: ``LEAD`` is at most 425.6 ns, so the chip delays ``tm_rev`` by at least 74.4 ns, the ADC and DAC paths outside the block share 166.3 ns at ``LEAD`` 64, turns of 20 to 256 slices last 0.53 to 6.81 us, and the 24 taps span 638.4 ns. The integration notes give these figures for both grades.
+
+Case set
+~~~~~~~~
+
+The locked cases give the register port's timing in core cycles, sized for 7.518 ns, while the handshake runs on ``cfg_clk`` and takes as long in ns at either grade. The grade's cases (``tests/cases_fast``) come from ``tests/grade_cases.py``, which runs the locked generator with those constants restated from the same time in ns, rounded up: the access deadline (73 cycles) and the read-taken window (19 cycles), and three that follow from them, without which the generator stops at 6.65 ns (the swap run's ``LEAD`` writes start 80 cycles ahead of their marker, and the resets and advance runs keep their length in ns). At 7.518 ns the generator writes the locked cases byte for byte. The grade's design description (``design_fast.json``) runs the locked bench at 6.65 ns on these cases.
+
+Flow
+~~~~
+
+Release 2.1's flow is release 2.0's with settings and five scripts of its own in ``flow/fast``, which ``fast.mk`` runs in ``build/fast``. Synthesis runs on the grade's copy of the sources in ``build/fast_src`` (the head's RTL, the grade's design description and functional constraints), so that it aims at 6.65 ns. Each stage's session starts in ``flow/fast/run.tcl``, which reads release 1.3's settings, then release 2.0's and then release 2.1's, and takes a stage or check script from ``flow/fast`` or ``checks/fast`` where release 2.1 has one, else from release 2.0's folders, else release 1.3's. A script of release 2.1 runs the script that it adds to by name. Every file that a session reads is printed in its log with ``run.tcl reads``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - stage
+     - release 1.3 (``build``)
+     - release 2.0 (``build/compact``)
+     - release 2.1 (``build/fast``)
+   * - settings
+     - ``flow/settings.tcl``
+     - and ``flow/compact/settings.tcl``
+     - and ``flow/fast/settings.tcl``
+   * - synthesis
+     - ``tools/synth.tcl`` in ``build/release_1_3_src``
+     - ``tools/synth.tcl`` on the head's sources
+     - ``tools/synth.tcl`` in ``build/fast_src``
+   * - floorplan
+     - ``flow/floorplan.tcl``
+     - ``flow/compact/floorplan.tcl``
+     - ``flow/compact/floorplan.tcl``
+   * - scan swap
+     - ``flow/scan_swap.tcl``
+     - ``flow/scan_swap.tcl``
+     - ``flow/fast/scan_swap.tcl``, which runs ``flow/scan_swap.tcl`` and makes the read regions
+   * - power grid
+     - ``flow/pdn.tcl``
+     - ``flow/pdn.tcl``
+     - ``flow/pdn.tcl``
+   * - global placement
+     - ``flow/place_global.tcl``
+     - ``flow/compact/place_global.tcl``
+     - ``flow/fast/place_global.tcl``, which runs ``flow/compact/place_global.tcl`` and sets the read bits at their pins
+   * - scan stitching, placement
+     - ``flow/scan_stitch.tcl``, ``flow/place.tcl``
+     - the same
+     - the same
+   * - spare groups
+     - ``flow/spares.tcl``
+     - ``flow/spares.tcl``
+     - ``flow/fast/spares.tcl``, which runs ``flow/spares.tcl`` with the corridor groups
+   * - clock trees
+     - ``flow/cts.tcl``
+     - ``flow/cts.tcl``
+     - ``flow/fast/cts.tcl``, which runs ``flow/cts.tcl`` and raises the memories' clock pins
+   * - global route
+     - ``flow/route_global.tcl``
+     - ``flow/route_global.tcl``
+     - ``flow/fast/route_global.tcl``, which runs ``flow/route_global.tcl`` and updates once more on overflow
+   * - detailed route, finish
+     - ``flow/route.tcl``, ``flow/finish.tcl``
+     - the same
+     - the same
+   * - floorplan check
+     - ``flow/check_placed.tcl``
+     - ``flow/compact/check_placed.tcl``
+     - ``flow/fast/check_placed.tcl``, which runs release 2.0's and checks the read regions
+   * - spare check
+     - ``checks/spares.tcl``
+     - ``checks/spares.tcl``
+     - ``checks/fast/spares.tcl``, release 1.3's over every row
+
+Release 1.4 is release 1.3's layout changed by ``flow/eco.tcl`` (``eco.mk``).
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+A tap memory's read takes 5.26 to 5.55 ns from its clock to ``A_DOUT`` at the slow corner, and the delay memory's 5.13 to 5.26 ns. The output register ``rdata_q`` is a scan flop with a setup of about 0.32 ns there, so with the late derate and 0.226 ns of uncertainty a read into it needs 6.07 to 6.37 ns, which leaves 0.28 to 0.58 ns of the period for the wire and the clock. Release 2.0's routed layout, timed at 6.65 ns, missed by 0.07 ns on memory 5's reads (run 44): its memory was clocked 0.20 ns after its output registers, and the read data drove 0.07 pF of wire to registers standing far from the pins. The filter groups' product registers, after the tap select and the multiplier, were 0.09 ns from a miss there. Setup was met everywhere at the slow corner in every placed run of the grade, so no path showed logic depth as the cause, and the RTL was not changed.
+
+Read regions and memory clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each memory's own cells, its output register, its read enable and its read clock gate, form a group held in a region along its pin edge, just outside the 10 um halo. The scan swap makes every flop anew under its name, so the regions are made after it. The placer keeps every other cell out of a region, so a region is only as deep as its cells need at a density of 0.5, three rows (11.34 um), and its ends stand back 24 um from the mouths of the corridor and the bands. Inside a region the placer orders the bits by their wires beyond, which left bits up to 360 um from their pins, so after global placement each bit is set in front of its own ``A_DOUT`` pin, in the strip's rows in turn. The floorplan check holds every cell of a unit in its region and every bit within 50 um of its pin. The worst bit is 48.0 um from its pin.
+
+The clock tree builder gives a memory the leaf of its output registers or, since those are gated, the nearest free ungated leaf. There a memory was clocked about 0.13 ns after the registers that drive its inputs at the fast corner, which took its inputs' hold to 0.05 ns against a hold time of 0.36 ns, and the read lost the same at the slow corner. Each memory's clock pin is therefore moved one buffer up, onto the net that drives its leaf's buffer, and timing is repaired again. That gives back the read's margin and the inputs' hold, and costs the memory's input paths one buffer delay, from about 1.2 ns of slack.
+
+Routing
+~~~~~~~
+
+About 250 nets leave the corridor between memories 0 and 1 southward through one row of global-route cells at the memories' lower edge, where a TopMetal1 strap's via stacks and the memory's edge take tracks. That is 35 more than at release 2.0: the register port's read data, memory 0's read data to its interpolator slice and more buffers. With Metal2 at 0.4 of its tracks held back, that row was one to three tracks short, at 0.3 up to five after repair, so Metal2 keeps 0.2. Detailed routing takes seconds on this design, so Metal2's reserve for routing speed is not needed. The incremental update of global routes after repair runs three rounds, so where it leaves overflow, release 2.1's global route stage updates once more before the rule of release 1.3 (no overflow, setup within 5% of the period) lets detailed routing start.
+
+Spare cells and monitor stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare rule is checked over every standard-cell row, the corridor's rows inside the memory rows included. Release 2.0's grid left those rows up to 304 um from a group, so release 2.1 adds a group of the array's mix in the middle of each corridor end, beside the placed cell nearest that point, 66 groups and 1,056 cells in all. The monitor stages stay in release 1.x's fences. Their ports' slack at the slow corner is about 1.8 ns at the routed layout against the 3.4 ns budgets, so no stage was moved.
