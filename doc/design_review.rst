@@ -498,3 +498,57 @@ Before release 2.0's record run, one reader who had not written the floorplan wo
      - The east pins are 2.05 um apart, not 2.2, and the passage west of the delay memory is 179.84 um.
      - Corrected in the plan.
      - the plan, section Release 2.0
+
+Review of the release 2.1 plan
+------------------------------
+
+The section of the plan on the 150 MHz grade was read against the requirements, the rest of the plan, the locked limits, the locked testbench and case generator, the released records and the Liberty tables of the memories and the scan flop. The plan was changed for each finding. H1 to H4 are serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - serious
+     - At 6.667 ns, 40 ns is six core periods less 2 ps, so the phase of ``cfg_clk`` against ``core_clk`` moves 2 ps a cycle. The test mode run's aborted access waits for a ``cfg_clk`` edge 0.07 to 0.22 ns after a core edge, which could take about 3,300 ``cfg_clk`` cycles against about 210 left by its watchdog, and a half period of 3.3335 ns rounds at 1 ps.
+     - The grade's period is 6.65 ns: the phase moves 0.1 ns a cycle, and the half period is a whole number of picoseconds.
+     - the locked bench's test mode run at 6.65 ns on the RTL (run 43) and on the synthesized and final netlists (sign-off's gatesim, run 45)
+   * - H2
+     - serious
+     - The locked cases give the register port's deadline in core cycles (64, 481 ns at 7.518 ns), while the handshake runs on ``cfg_clk``, so an access with a held request could end past 64 cycles at the faster clock.
+     - The grade has its own cases, from a generator that runs the locked one with the register port's cycle constants restated from the same ns, rounded up, and that writes the locked cases byte for byte at 7.518 ns. Besides the deadline and the read-taken window, the swap run's lead of its ``LEAD`` writes and the length of two runs had to be restated, or the generator stops at 6.65 ns. The locked cases also passed at 6.65 ns on the RTL, so no access of theirs came near the deadline.
+     - ``make check-grade-cases`` and its fault in CI; the ``registers`` and ``flags`` runs at 6.65 ns (run 43)
+   * - H3
+     - serious
+     - Release 2.0 synthesizes ``rtl/``, and release 1.3 is made from it by taking the folded patches out, so a timing change in ``rtl/`` would move both checksums and stop ``make release-1.4``.
+     - ``rtl/`` stays release 2.0's. Release 2.1's RTL changes would be patches applied to its copy of the sources; none was needed.
+     - ``make release-2.0`` (06dd944a) and ``make release-1.4`` (5e0d7061, 5c7bb206), run 46
+   * - H4
+     - serious
+     - A chip could not take the grade with new models and constraints alone: ``LEAD`` of at most 64 cycles is 425.6 ns, so ``tm_rev``, about 500 ns ahead of the boundary, must be delayed, and the outside ADC and DAC budget falls from 188 to 166 ns.
+     - The plan states both, and the integration notes give them for both grades.
+     - the integration notes, sections Clocks and timing block and Changes in release 2.1
+   * - H5
+     - minor
+     - The read budget took a plain flop's setup. ``rdata_q`` is a scan flop after the swap, with about 0.32 ns of setup at the slow corner, which leaves 0.28 to 0.58 ns for wire and clock.
+     - The budget is restated.
+     - the placed runs' paths by class; memory reads +0.494 ns at the slow corner on the routed layout (run 44)
+   * - H6
+     - minor
+     - The registers that drive the memories' addresses, enables and data are shared by the six tap memories, and an instance can stand in one region only.
+     - Each memory's region holds its own unit's cells (output register, read enable, read clock gate). The shared drivers are placed by timing.
+     - the floorplan check's read region items, which fail on release 2.0's design (run 44)
+   * - H7
+     - minor
+     - The delay memory's 256 slices cover 6.81 us at 6.65 ns, against 7.68 us, so a ring with longer turns overruns.
+     - The plan and the integration notes give the turn range and the tap span at both grades.
+     - the integration notes, section Clocks and timing block
+
+No requirement was eased. The review was one round of reading and ran no flow or simulation. The access time in H2 is an estimate from the generator's timing and the interpolator's read steps, and the watchdog margin in H1 from the run's length.
+
+Two findings came from the reading of release 2.0's records and are closed in release 2.1: the spare rule is now checked over every row, with a group in each end of the corridor inside the memory rows (F2: those rows were 307 um from a group at release 2.0, measured over every row), and the monitor stages' port slack was read on the routed layout, 1.36 and 1.77 ns at the slow corner, so they stay in their fences (F5).

@@ -282,6 +282,20 @@ The last step of ``make views`` compares the views with the netlist's ports and 
    * - pin order
      - every port bit once, on the LEF's layer
 
+Changes in release 2.1
+----------------------
+
+Release 2.1 is release 2.0 at a core clock of 6.65 ns. Its function, ports, registers, outline, pins, pin order, memory places, supply straps and feed points are release 2.0's, so it takes release 2.0's place in the chip without a new placement. ``make fast-views`` checks that its LEF's outline and pins and its pin order equal release 2.0's (LEF PASS, PIN ORDER PASS). What changes for the chip:
+
+- ``core_clk`` at 6.65 ns and each ``rx_clk`` at 13.3 ns, from the grade's SDC (``blff_func.sdc`` in ``build/fast/views``). ``cfg_clk`` and scan shift stay at 40 ns, and the shift constraints are release 2.0's.
+- The timing models, netlist, SPEF and GDS are the grade's own. Against release 2.0's models, 1,683 of 1,690 arcs at the slow corner and 1,680 at the fast one moved by more than 1 ps (run 45).
+- ``tm_rev`` must be delayed by at least 74.4 ns, against 18.8 ns at release 2.0, and the ADC and DAC paths outside the block share 166.3 ns, against 188.0 ns (section Clocks and timing block).
+- Turns last 0.53 to 6.81 us, and the 24 taps span 638.4 ns. A ring with turns longer than 6.81 us overruns the delay memory.
+- Two more spare groups stand in the corridor's ends inside the memory rows, ``spare_northcorridor`` and ``spare_southcorridor``, 66 groups and 1,056 cells in all.
+- The power of the locked workload rises with the clock, as the README gives it.
+
+The register port is timed on ``cfg_clk`` as before, and software sees the same registers and fields. A register access takes as long in ns as at release 2.0, which is more core cycles.
+
 Changes in release 2.0
 ----------------------
 

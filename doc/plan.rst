@@ -1185,4 +1185,4 @@ About 250 nets leave the corridor between memories 0 and 1 southward through one
 Spare cells and monitor stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spare rule is checked over every standard-cell row, the corridor's rows inside the memory rows included. Release 2.0's grid left those rows up to 304 um from a group, so release 2.1 adds a group of the array's mix in the middle of each corridor end, beside the placed cell nearest that point, 66 groups and 1,056 cells in all. The monitor stages stay in release 1.x's fences. Their ports' slack at the slow corner is about 1.8 ns at the routed layout against the 3.4 ns budgets, so no stage was moved.
+The spare rule is checked over every standard-cell row, the corridor's rows inside the memory rows included. Release 2.0's grid left those rows up to 307 um from a group, so release 2.1 adds a group of the array's mix in the middle of each corridor end, beside the placed cell nearest that point, 66 groups and 1,056 cells in all. The monitor stages stay in release 1.x's fences. Their ports' setup slack at the slow corner on the routed layout is 1.36 ns (``mon_in``) and 1.77 ns (``mon_out``), with the 3.4 ns budgets outside, so no stage was moved (run 44).

@@ -39,8 +39,14 @@ set classes [list \
     "lane receivers and deskew" [list -to [get_cells -quiet {u_lane_rx* u_lane_deskew.* u_slice_sum.*}]] \
     "register core and port" [list -to [get_cells -quiet {u_reg_core.* u_reg_port.*}]] \
     "monitor stages" [list -to [get_cells -quiet u_mon_pipe.*]] \
-    "input ports" [list -from [all_inputs]] \
-    "output ports" [list -to [all_outputs]] \
+    "ports mon_in" [list -from [get_ports mon_in*]] \
+    "ports mon_out" [list -to [get_ports mon_out*]] \
+    "ports drive" [list -from [get_ports drive*]] \
+    "ports dac" [list -to [get_ports dac*]] \
+    "ports tm" [list -from [get_ports tm_*]] \
+    "ports rx_data, rx_ctrl" [list -from [get_ports {rx_data* rx_ctrl*}]] \
+    "ports reg, in" [list -from [get_ports {reg_req reg_we reg_addr* reg_wdata*}]] \
+    "ports reg, out" [list -to [get_ports {reg_ack reg_rdata*}]] \
 ]
 set slow [lindex $CORNERS 0]
 set fast [lindex $CORNERS end]

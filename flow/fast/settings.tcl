@@ -28,7 +28,7 @@ set READ_REGION_END_SETBACK 24.0
 
 # spare cells
 # Release 2.0's grid and strips, and a group of the array's mix in each end of the corridor inside
-# the memory rows (review row F2), where sites were up to 304 um from a group. The spare check reads
+# the memory rows (review row F2), where sites were up to 307 um from a group. The spare check reads
 # a strip's name as letters and digits alone. The groups' places come from the layout:
 # flow/fast/spares.tcl sets each beside the placed cell nearest the middle of its corridor end,
 # which takes the place of the placeholder here.

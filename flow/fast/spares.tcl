@@ -1,5 +1,5 @@
 # Release 1.3's spare groups on release 2.0's grid and strips, and one more group of the array's
-# mix in each end of the corridor inside the memory rows, whose rows were up to 304 um from a group
+# mix in each end of the corridor inside the memory rows, whose rows were up to 307 um from a group
 # (review row F2). The settings name those two groups with a placeholder that
 # flow/fast/corridor_ends.tcl resolves on this placement. The released script then runs as it
 # stands but for its first two lines, reading the settings and loading the placement, which are
