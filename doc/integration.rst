@@ -39,7 +39,7 @@ Clocks and timing block
 
 ``core_clk`` enters in the north corridor and must reach the block's pin with the chip tree's own insertion delay. The block's tree adds at most 2.7 ns. The four lane clocks come from the lane deserializers at the west edge and are frequency-locked to half the core clock.
 
-The block comes in two speed grades with the same function, ports and registers. Release 2.0 runs the core at 7.518 ns (133.0 MHz) and release 2.1 at 6.65 ns (150.4 MHz), for an ADC that samples at 150 MS/s. The grade is a property of the views: each grade's Liberty and SDC hold its own periods, and a grade is signed off only at those periods. Setup uncertainty is 0.226 ns on ``core_clk`` and 0.451 ns on each ``rx_clk`` at both grades, and the port budgets in ns are unchanged.
+The block comes in two speed grades with the same function, ports and registers. Release 2.0 runs the core at 7.518 ns (133.0 MHz) and release 2.1 at 6.65 ns (150.4 MHz), for an ADC that samples at 150 MS/s. The grade is a property of the views: each grade's Liberty and SDC hold its own periods, and a grade is signed off only at those periods. The minimum periods in the table are those of each grade's timing models (runs 41 and 45), which count paths between the block's registers alone; no sign-off ran at a shorter period than the grade's. Setup uncertainty is 0.226 ns on ``core_clk`` and 0.451 ns on each ``rx_clk`` at both grades, and the port budgets in ns are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +57,12 @@ The block comes in two speed grades with the same function, ports and registers.
    * - ``cfg_clk`` period, scan shift period
      - 40 ns, 40 ns
      - 40 ns, 40 ns
+   * - minimum period of ``core_clk`` in the slow and fast models
+     - 7.286 and 3.070 ns
+     - 6.497 and 2.771 ns
+   * - minimum period of the lane clocks in the slow model, worst
+     - 4.132 ns
+     - 3.782 ns
    * - lane octet valid after its ``rx_clk`` edge
      - 1.0 to 7.5 ns
      - 1.0 to 7.5 ns

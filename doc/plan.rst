@@ -1100,7 +1100,7 @@ The locked cases give the register port's timing in core cycles, sized for 7.518
 Flow
 ~~~~
 
-Release 2.1's flow is release 2.0's with settings and five scripts of its own in ``flow/fast``, which ``fast.mk`` runs in ``build/fast``. Synthesis runs on the grade's copy of the sources in ``build/fast_src`` (the head's RTL, the grade's design description and functional constraints), so that it aims at 6.65 ns. Each stage's session starts in ``flow/fast/run.tcl``, which reads release 1.3's settings, then release 2.0's and then release 2.1's, and takes a stage or check script from ``flow/fast`` or ``checks/fast`` where release 2.1 has one, else from release 2.0's folders, else release 1.3's. A script of release 2.1 runs the script that it adds to by name. Every file that a session reads is printed in its log with ``run.tcl reads``.
+Release 2.1's flow is release 2.0's with settings and five stage scripts of its own in ``flow/fast``, which ``fast.mk`` runs in ``build/fast``. Synthesis runs on the grade's copy of the sources in ``build/fast_src`` (the head's RTL, the grade's design description and functional constraints), so that it aims at 6.65 ns. Each stage's session starts in ``flow/fast/run.tcl``, which reads release 1.3's settings, then release 2.0's and then release 2.1's, and takes a stage or check script from ``flow/fast`` or ``checks/fast`` where release 2.1 has one, else from release 2.0's folders, else release 1.3's. A script of release 2.1 runs the script that it adds to by name. Every file that a session reads is printed in its log with ``run.tcl reads``.
 
 .. list-table::
    :header-rows: 1

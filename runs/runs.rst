@@ -346,3 +346,30 @@ Runs
      - 0
      - 0
      - release 2.0 and release 1.4
+   * - 43 the grade's cases and bench
+     - 368b481, f5cd22d
+     - the locked generator with the register port's cycle constants restated for 6.65 ns, equal to the locked cases at 7.518 ns; the locked bench at 6.65 ns on the head's RTL, 12 runs pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 44 release 2.1 attempts at 6.65 ns
+     - 4357c44, 1a31415
+     - eight placed and global-routed attempts with read regions, bits at their pins, memory clocks one buffer up and Metal2 at 0.2; the last routed with 0 violations
+     - +0.294 (slow, flow's extraction)
+     - 0
+     - +0.077 (fast, flow's extraction)
+     - 0 (attempt 1: 117; attempts 3 and 4: 23 and 36; attempt 7: 3)
+     - 0
+     - die 1,755,301; 27,168 cells after synthesis
+   * - 45 release 2.1 record
+     - f31f895
+     - full sign-off with --record on blff-fast: SIGNOFF PASS, 29 passed, the kit's extra DRC rules included; own checks, power breakdown, views, feed points and faults
+     - +0.482 (slow)
+     - 0
+     - +0.094 (fast)
+     - 0
+     - 0
+     - 627,256 cells, 474,588 macros; die 1,755,301; 36.896 mW

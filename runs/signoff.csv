@@ -53,3 +53,21 @@ blff-eco,setup_slack_ns,0.810507
 blff-eco,synth_cells,26731
 blff-eco,timed_endpoints,27771
 blff-eco,wire_length_um,1.91234e+06
+blff-fast,bench_lane_latency_cycles,21
+blff-fast,bench_lane_latency_spread_cycles,0
+blff-fast,bench_samples_per_cycle,1
+blff-fast,bench_swap_latency_cycles,64
+blff-fast,cell_area_um2,627256
+blff-fast,core_area_um2,1.64359e+06
+blff-fast,die_area_um2,1.7553e+06
+blff-fast,excepted_endpoints,374
+blff-fast,exceptions,18
+blff-fast,hold_slack_ns,0.094
+blff-fast,lane_latency_range_cycles,0
+blff-fast,max_delays_ns,6
+blff-fast,period_ns,6.65
+blff-fast,power_mw,36.8964
+blff-fast,setup_slack_ns,0.48206
+blff-fast,synth_cells,27168
+blff-fast,timed_endpoints,27838
+blff-fast,wire_length_um,2.01417e+06

@@ -1,18 +1,86 @@
 # blff
 
-`blff` is the bunch-by-bunch beam-loading feedforward block of an LLRF controller for a rapid-cycling proton synchrotron. It closes four recovered lane clocks, their elastic buffers and deskew into one 133 MHz core clock, sums the beam current into 30 ns slices, filters them with the inverse cavity impulse response of two cavity channels, and subtracts the result of one turn earlier from each channel's drive. The block is placed flat on IHP SG13G2, with 26,731 cells after synthesis, 1,024 spare cells and seven SRAMs.
+`blff` is the bunch-by-bunch beam-loading feedforward block of an LLRF controller for a rapid-cycling proton synchrotron. It closes four recovered lane clocks, their elastic buffers and deskew into one core clock, 133 MHz or 150 MHz by speed grade, sums the beam current into 30 ns slices, filters them with the inverse cavity impulse response of two cavity channels, and subtracts the result of one turn earlier from each channel's drive. The block is placed flat on IHP SG13G2, with about 27,000 cells after synthesis, over 1,000 spare cells and seven SRAMs.
+
+![routed layout of release 2.1](doc/images/blff_routed_2_1.png)
+
+The routed layout of release 2.1 (run 45, commit f31f895) on release 2.0's die of 1,330.56 x 1,319.22 um. Memories 0 and 5 stand at the west ends of the north and south rows, memories 1 to 4 and the delay memory in a column flush with the east edge, and the monitor corridor runs between them from north to south. The thin grey strips along the memories' pin edges are the read regions that hold each memory's output register. The lanes are at the west edge and the drive and DAC pins at the east edge beside the delay memory. Supply straps are left out of the picture.
+
+## Status
+
+Release 2.1 is the layout of commit f31f895, the 150 MHz speed grade of release 2.0: the same function, ports, registers, outline, pins, pin order and memory places, with `core_clk` at 6.65 ns and each `rx_clk` at 13.3 ns. Its case set comes from the locked case generator with the register port's cycle constants restated for 6.65 ns (run 43). Its flow is release 2.0's with a read region in front of each memory's pins, each output register bit set at its pin, the memories' clock pins one buffer up the tree, Metal2 at 0.2 in global routing and a spare group in each end of the corridor (`flow/fast`, `fast.mk`, run 44). The RTL is release 2.0's: no path at 6.65 ns showed logic depth as its cause. Release 2.1 is signed off on the variant `blff-fast` (`signoff/blff_fast.toml`) with the die area goal and a power goal of 38.4 mW.
+
+The full sign-off run that added the record of `blff-fast` passed (SIGNOFF PASS, 30 passed, run 45), with the own checks, the power breakdown, the views and the LEF outline, pins and pin order against release 2.0's. `make release-2.0` from a fresh clone of f31f895 rebuilt release 2.0 with its checksum 06dd944a and ended with exit 0 after 1,351 s (run 46). `make release` and CI from a fresh clone follow in run 46.
+
+The head builds every release from its own make target:
+
+| release | commit | built by | layout |
+|---|---|---|---|
+| 2.1, 150 MHz grade | f31f895 | `make release` (`make all` for the layout alone) | `build/fast` |
+| 2.0 | 8da1f01 | `make release-2.0`, which checks DEF MD5 06dd944a | `build/compact` |
+| 1.4 | 2e21490 | `make release-1.4`, which checks DEF MD5 5e0d7061 (release 1.3) and 5c7bb206 | `build/eco` |
+| 1.3 | 313deb7 | `make release-1.3` | `build` |
+
+`make signoff` signs off releases 2.1, 2.0 and 1.4.
+
+Open at release 2.1, none of which fails a sign-off check:
+
+- The filter groups are not beside their tap memories, as at release 2.0 (review row F1).
+- Sign-off does not check layer density. The corridor between the rows holds no cells and no fill, so the chip's density fill must cover it.
+- The LEF and the Liberty models of either grade have not been used in a chip.
+- Carried over from release 1.4: the one argued step in the correction unit's comparison with release 1.1, the overrun event in the cycle of a clear shown only by its unit test, `STATUS` bit 4 unknown in the model through an outage, the change stage's hold repair only by stopping, the interpolator proof's latch model, the enables' asynchronous reset timing unchecked at unit level, `accept2_q` undecided, the macro saving resting on the macro model, steady power an estimate without glitch, and the decap capacitance an estimate (release 1.4's list below).
+
+Closed at release 2.1: the spare rule is checked over every standard-cell row, and the corridor's rows inside the memory rows are within 200 um of a group (review row F2); the monitor stages' port slack was read on the routed layout and they stay where they are (review row F5).
+
+### Release 2.1
+
+| target | limit | release 2.1 | release 2.0 | commit | run |
+|---|---|---|---|---|---|
+| sign-off on `blff-fast`, record added | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS on `blff-compact`, 29 passed | f31f895 | 45 |
+| `make release` from a fresh clone | exit 0, every step | not yet run | exit 0, 988 s | | 46 |
+| `make release-2.0` and `make release-1.4` from a fresh clone of the head | exit 0 with their checksums | `make release-2.0`: exit 0 after 1,351 s, SIGNOFF PASS on `blff-compact` with the release bars (29 passed), DEF MD5 06dd944a; `make release-1.4` running | | f31f895 | 46 |
+| clocks | `core_clk` 6.65 ns, `rx_clk` 13.3 ns, `cfg_clk` and shift 40 ns; setup uncertainty at least 0.226 and 0.451 ns, hold 50 ps, 5% OCV | as the limit (sign-off's sdc and clocks checks) | 7.518 and 15.036 ns | f31f895 | 45 |
+| setup slack, function mode, slow / typical / fast | at least 0 | +0.482 / +1.438 / +1.748 ns | +0.744 / +2.317 / +2.616 ns | f31f895 | 45 |
+| setup slack, shift mode, slow / typical / fast | at least 0 | +16.946 / +17.655 / +18.038 ns | +16.688 / +17.550 / +18.048 ns | f31f895 | 45 |
+| hold slack, both modes, slow / typical / fast | at least 0; keep release 2.0's +0.083 ns at the fast corner | +0.344 / +0.184 / +0.094 ns | +0.213 / +0.138 / +0.083 ns | f31f895 | 45 |
+| worst paths by class, slow setup | at least 0 | filter groups +0.303, interpolator control +0.395, filter sum +0.439, memory reads +0.494 ns (flow's extraction) | memory reads +0.765, filter groups +0.692 ns | f31f895 | 44 |
+| port slack, slow setup | at least 0 | `tm_*` +0.905, `mon_in` +1.362, `drive` +1.610, `mon_out` +1.765, `dac` +2.313 ns (flow's extraction) | `tm_*` +1.797, `mon_in` +2.463 ns | f31f895 | 44 |
+| `core_clk` skew and insertion, slow / fast | 0.6 and 2.7 ns | 0.397 and 1.907 / 0.200 and 0.832 ns | 0.207 and 1.915 / 0.110 and 0.829 ns | f31f895 | 45 |
+| `rx_clk` skew and insertion, slow, worst | 0.5 and 2.7 ns | 0.046 and 1.153 ns | 0.100 and 1.129 ns | f31f895 | 45 |
+| Gray buses, latest and spread, slow / fast | 6.0 and 1.5 ns | 2.368 and 0.538 / 0.986 and 0.156 ns | 2.005 and 0.360 / 0.832 and 0.141 ns | f31f895 | 45 |
+| lane latency over twenty restarts; swap at the shortest turn; throughput | 28 cycles, spread 0; 64 cycles; 1 a cycle | 21, spread 0; 64; 1 | the same | f31f895 | 45 |
+| power, workload at the grade's period (typical corner) | at most 38.4 mW (goal) | 36.896 mW: clock 7.86, flops 20.12, logic 8.50, SRAMs 0.42 | 32.756 mW: clock 6.99, flops 17.83, logic 7.54, SRAMs 0.40 | f31f895 | 45 |
+| die area, outline, pins, pin order | release 2.0's | 1,755,301 um2; LEF outline and pins and the pin order equal release 2.0's (LEF PASS, PIN ORDER PASS) | 1,755,301 um2 | f31f895 | 45 |
+| utilization at the floorplan / in sign-off | reported | 61.76% / 67.0% | 61.48% / 66.7% | f31f895 | 45 |
+| standard cells in the rows; cells after synthesis | reported; at most 64,000 | 627,256 um2; 27,168 | 621,931 um2; 26,731 | f31f895 | 45 |
+| wire | reported | 2.014 m | 1.996 m | f31f895 | 45 |
+| static drop, worst rail | 3% | 0.27% (3.18 mV) | 0.31% (3.71 mV) | f31f895 | 45 |
+| DRC, LVS, router markers, antennas | none | clean | clean | f31f895 | 45 |
+| global route overflow at the start of detailed routing | 0 | 0 | 0 | f31f895 | 44 |
+| read regions | every memory's output register, read enable and read clock gate in its region, each bit within about 50 um of its pin | 7 regions, worst bit 48.0 um; the check fails on release 2.0's design | | f31f895 | 44 |
+| spare groups; site of every row to the nearest group | release 1.3's rule; at most 200 um over every row | 66 groups, 1,056 cells; 173.32 um; no gate above a spare flop; the check fails at 307 um on release 2.0's layout | 64 groups; 186.19 um between the rows, 307 um over every row | f31f895 | 45 |
+| decap capacitance (estimate) | at least 1.0 nF | 1.23 nF in 91.2% of the free sites | 1.25 nF | f31f895 | 45 |
+| locked testbench at the grade's period | passes on the RTL and the synthesized and final netlists | 12 runs pass at 6.65 ns on the grade's cases; gate-level runs pass on both netlists | 12 runs at 7.518 ns | f31f895 | 43, 45 |
+| the grade's cases | the locked generator with the register port's cycle constants restated; the locked cases at 7.518 ns | equal at both periods; the comparison fails on a changed deadline and on rounding down | | 368b481 | 43 |
+| line and branch coverage | 90% | 99.711% and 99.647% | the same | f31f895 | 45 |
+| mutants, sign-off seed | 85% of all, 85% of control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | f31f895 | 45 |
+| RTL changes | only where logic depth limits a path | none | | f31f895 | 44 |
+| hand-off views | pass | VIEWS, SPEF and models PASS; 1,683 and 1,680 of 1,690 arcs moved against release 2.0's | | f31f895 | 45 |
+| equivalence of the CI netlist | proved | EQUIVALENT | EQUIVALENT | f31f895 | 45 |
+| CI from a clean clone, empty home folder | passes, about 20 minutes | not yet run | 8 passed, 412 s | | 46 |
+
+### Release 2.0
 
 ![routed layout of release 2.0](doc/images/blff_routed_2_0.png)
 
 The routed layout of release 2.0 (run 40, commit 8da1f01) on a die of 1,330.56 x 1,319.22 um. Memories 0 and 5 stand at the west ends of the north and south rows, memories 1 to 4 and the delay memory in a column flush with the east edge, and the monitor corridor runs between them from north to south, free of cells between the rows. The lanes are at the west edge and the drive and DAC pins at the east edge beside the delay memory. Supply straps are left out of the picture.
 
-## Status
 
 Release 2.0 is commit 8da1f01. It implements release 1.4's function again on a die of 1,755,301 um2, three quarters of release 1.4's 2,345,377 um2, with the same pin sides and pin order. The head's RTL, testbench, cases and model are release 1.4's, folded in from the patches of `eco/`, which make takes back out to rebuild release 1.3. Release 2.0 has its own floorplan, settings and floorplan check in `flow/compact` and `checks/compact`, runs release 1.3's other stages with them (`compact.mk`), and is signed off on the variant `blff-compact` (`signoff/blff_compact.toml`) with the die area goal and the power goal. The floorplan, its two sized arrangements and its review are in the plan (section Release 2.0) and the design review; the floorplan attempts are in run 39.
 
 The full sign-off run that renewed the record passed (SIGNOFF PASS, 29 passed, run 40), with the own checks, the power breakdown and the pin order against release 1.4's. `make release` from a fresh clone of 8da1f01 with an empty build folder ended with exit 0 after 988 s (run 41). `make release-1.4` from a fresh clone of the head rebuilt release 1.3 and release 1.4 with both checksums and ended with exit 0 (run 41). `make signoff` builds and signs off release 2.0 and release 1.4; from a fresh clone of a19a5b8 it ended with exit 0 after 3,752 s, both with the kit's extra DRC rules (run 42).
 
-Open at release 2.0, none of which fails a sign-off check:
+Open at release 2.0, none of which fails a sign-off check (the spare rule over every row and the monitor stages were taken up in release 2.1):
 
 - The filter groups are not placed beside their tap memories, as the plan of release 1.x asks; the placer puts them where their wires are shortest, as in release 1.3. Holding them to the bands in front of their memories missed setup by 0.88 ns and did not route (run 39, review row F1).
 - The spare rule is checked over the array between the memory rows, as in release 1.3. The corridor's rows inside the north and south rows, about 19,200 um2, are up to 253 um from a spare cell (review row F2).
@@ -21,7 +89,7 @@ Open at release 2.0, none of which fails a sign-off check:
 - The TopMetal1 straps and pins moved with the outline, and the LEF and the Liberty models of release 2.0 have not been used in a chip.
 - Carried over from release 1.4: the one argued step in the correction unit's comparison with release 1.1, the overrun event in the cycle of a clear shown only by its unit test, `STATUS` bit 4 unknown in the model through an outage, the change stage's hold repair only by stopping, the interpolator proof's latch model, the enables' asynchronous reset timing unchecked at unit level, `accept2_q` undecided, the macro saving resting on the macro model, steady power an estimate without glitch, and the decap capacitance an estimate (release 1.4's list below).
 
-### Release 2.0
+
 
 | target | limit | release 2.0 | release 1.4 | commit | run |
 |---|---|---|---|---|---|
@@ -254,13 +322,18 @@ Release 1.1 is built by `make signoff` or `make release` at commit bc5cac7, whic
 
 The project needs the installed `signoff` command, which is the project's sign-off, and the tools named in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit under `$PDK_ROOT`.
 
-The head builds release 2.0, release 1.4 and release 1.3. Release 2.0 is the full flow's layout of the head's RTL on its own floorplan, from `build/compact/synth` to `build/compact/final`: its floorplan, settings and checks are in `flow/compact` and `checks/compact`, and its other stages run release 1.3's scripts with its settings (`compact.mk`). Release 1.3 is the full flow's layout of its own copy of the sources, which make writes to `build/release_1_3_src` by taking the patches of `eco/` back out of the head's files, from `build/synth` to `build/final`, and its DEF keeps release 1.3's checksum. Release 1.4 is that layout changed in metal alone: make applies the patches again to a copy in `build/eco/src`, checks that the copy equals the head's files, and runs the change's stage into `build/eco/final`. Release 1.2 is built at commit 8d7840c, release 1.1 at commit bc5cac7 and release 1.0 at commit 77cb95e, each by its own `make signoff` or `make release`. The references of releases 1.3 and 1.2 in `reference/` are written from their commits by `make release-reference`; release 1.4's outline, pins, pin order and models equal release 1.3's.
+The head builds release 2.1, release 2.0, release 1.4 and release 1.3. Release 2.1 is release 2.0's flow at 6.65 ns on the grade's copy of the sources in `build/fast_src`, from `build/fast/synth` to `build/fast/final`: its constraints are in `constraints/fast`, its settings, scripts and checks in `flow/fast` and `checks/fast`, and its stages are listed with the script that each runs in the plan (section Release 2.1). Release 2.0 is the full flow's layout of the head's RTL on its own floorplan, from `build/compact/synth` to `build/compact/final`: its floorplan, settings and checks are in `flow/compact` and `checks/compact`, and its other stages run release 1.3's scripts with its settings (`compact.mk`). Release 1.3 is the full flow's layout of its own copy of the sources, which make writes to `build/release_1_3_src` by taking the patches of `eco/` back out of the head's files, from `build/synth` to `build/final`, and its DEF keeps release 1.3's checksum. Release 1.4 is that layout changed in metal alone: make applies the patches again to a copy in `build/eco/src`, checks that the copy equals the head's files, and runs the change's stage into `build/eco/final`. Release 1.2 is built at commit 8d7840c, release 1.1 at commit bc5cac7 and release 1.0 at commit 77cb95e, each by its own `make signoff` or `make release`. The references of releases 2.0, 1.3 and 1.2 in `reference/` are written from their commits by `make release-reference`; release 1.4's outline, pins, pin order and models equal release 1.3's.
 
 | command | does |
 |---|---|
-| `make ci` | the checks of every landing: the generated cases against a fresh generation; release 1.3's model tests, cases and bench on its copy and the check that the patched copy equals the head; sign-off's lock, design, bench, coverage and mutants on the head's RTL; the mutant proofs; the unit tests; the flows of release 2.0 and release 1.3 through scan stitching with their floorplan and scan checks, and release 2.0's check on release 1.3's design, which it must fail; equivalence of both netlists with their RTL; the early sign-off run on release 2.0's DEF |
-| `make signoff` | release 2.0 from a clean checkout to GDS, the full sign-off run on `signoff/blff_compact.toml`, its own checks and power breakdown, then `make signoff-1.4` |
-| `make release` | release 2.0's sign-off with the release bars, own checks and power breakdown, its views in `build/compact/views` with their checks and the pin order against release 1.4's, and `make compact-faults` |
+| `make ci` | the checks of every landing: the generated cases against a fresh generation; the 150 MHz grade's cases against its generator at both periods, and the comparison's faults; release 1.3's model tests, cases and bench on its copy and the check that the patched copy equals the head; sign-off's lock, design, bench, coverage and mutants on the head's RTL, and the bench at 6.65 ns on the grade's cases; the mutant proofs; the unit tests; the flows of releases 2.1, 2.0 and 1.3 through scan stitching with their floorplan and scan checks, and the checks of releases 2.1 and 2.0 on the design of the release before, which each must fail; equivalence of release 2.0's and release 1.3's netlists with their RTL; the early sign-off runs on the DEFs of releases 2.1 and 2.0 |
+| `make signoff` | release 2.1 from a clean checkout to GDS, the full sign-off run on `signoff/blff_fast.toml`, its own checks and power breakdown, then `make signoff-2.0` and `make signoff-1.4` |
+| `make release` | release 2.1's sign-off with the release bars, own checks and power breakdown, its feed points against release 2.0's, its views in `build/fast/views` with their checks and the LEF outline, pins and pin order against release 2.0's, and `make fast-faults` |
+| `make signoff-2.0`, `make release-2.0` | release 2.0 on `signoff/blff_compact.toml` with its own checks and power breakdown; the release adds the release bars, its views, `make compact-faults` and its DEF checksum |
+| `make fast-final`, `make fast-gds`, `make fast-picture-routed` | release 2.1's flow through its final routed database, its GDS and the picture of the routed layout; `make fast-STAGE` stops at any stage |
+| `make fast-checks`, `make fast-views`, `make fast-faults` | release 2.1's own checks, with the spare check over every row; its views with their checks; the read region check and the spare check on release 2.0's design, the pin order check on two swapped pins and the case comparison on changed constants, which each must fail |
+| `make fast-check-placed`, `make fast-early`, `make fast-equivalence` | release 2.1's floorplan, scan and read region check, early sign-off run and equivalence check on its scan-stitched design |
+| `make check-grade-cases`, `make check-grade-cases-fault` | the grade's generator against `tests/cases` at 7.518 ns and `tests/cases_fast` at 6.65 ns |
 | `make signoff-1.4`, `make release-1.4` | release 1.4 on `signoff/blff_eco.toml`: release 1.3's flow to GDS, the change in metal alone, the own checks with the mask comparison and the power breakdown; the release adds the release bars, the views against release 1.3's, `make eco-faults`, `make compares` and both DEF checksums (`make release-checksums`) |
 | `make signoff-1.3`, `make release-1.3` | the same for release 1.3 on `signoff/blff.toml`, with its views in `build/views` against release 1.2's |
 | `make compact-final`, `make compact-gds`, `make compact-picture-routed` | release 2.0's flow through its final routed database, its GDS and the picture of the routed layout; `make compact-STAGE` stops at any stage |
