@@ -1,7 +1,7 @@
 Interface
 =========
 
-The block takes one beam-current sample per core cycle from four deserializer lanes, sums four samples into a 30 ns slice, filters the slices with the inverse cavity impulse response of two cavity channels, and subtracts each channel's filtered result of one turn earlier from that channel's drive. This document states what is seen at the ports and through the register port. Every rule that the testbench and the reference model check is given here.
+The block takes one beam-current sample per core cycle from four deserializer lanes, sums four samples into a 30 ns slice (26.6 ns in the 150 MHz grade), filters the slices with the inverse cavity impulse response of two cavity channels, and subtracts each channel's filtered result of one turn earlier from that channel's drive. This document states what is seen at the ports and through the register port. Every rule that the testbench and the reference model check is given here.
 
 Cycles are counted in core clock edges. An event "at edge E" is sampled or takes effect at the rising ``core_clk`` edge E. The parameter ``TAPS`` is the number of taps per channel (24 in this design) and ``GROUPS`` is ``TAPS / 4``.
 
@@ -19,7 +19,7 @@ Ports
    * - ``rx_clk0`` .. ``rx_clk3``
      - in
      -
-     - recovered lane clocks, 66.5 MHz, frequency-locked to ``core_clk / 2`` with unknown phase
+     - recovered lane clocks, 66.5 MHz (75.2 MHz in the 150 MHz grade), frequency-locked to ``core_clk / 2`` with unknown phase
    * - ``rx_rst0_n`` .. ``rx_rst3_n``
      - in
      - async
@@ -79,7 +79,7 @@ Ports
    * - ``core_clk``
      - in
      -
-     - core clock, 133 MHz (7.518 ns)
+     - core clock, 133 MHz (7.518 ns), or 150.4 MHz (6.65 ns) in the grade of release 2.1
    * - ``core_rst_n``
      - in
      - async
