@@ -373,3 +373,12 @@ Runs
      - 0
      - 0
      - 627,256 cells, 474,588 macros; die 1,755,301; 36.896 mW
+   * - 46 release 2.1
+     - 9efea66; f31f895
+     - make release from a fresh clone: SIGNOFF PASS on blff-fast with the release bars (29 passed), own checks, power breakdown, feed points, views and faults, exit 0 after 1,148 s; CI 9 of 9 in 355 s; make release-2.0 (06dd944a) and make release-1.4 (5e0d7061, 5c7bb206) from fresh clones, exit 0
+     - +0.482 (slow)
+     - 0
+     - +0.094 (fast)
+     - 0
+     - 0
+     - 627,256 cells, 474,588 macros; die 1,755,301; 36.896 mW
