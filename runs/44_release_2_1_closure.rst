@@ -161,3 +161,5 @@ Worst paths by class on the routed layout of the release (run 45's DEF), the flo
      - +0.581
 
 The monitor bus's ports keep 1.362 ns (``mon_in``) and 1.765 ns (``mon_out``) at the slow corner, with their 3.4 ns budgets outside, so the monitor stages stay in release 1.x's fences. The timing block's inputs have the least port slack, +0.905 ns. Sign-off's figures are in run 45.
+
+``make fast-equivalence`` proved attempt 8's scan-stitched netlist equal to the grade's copy of the sources with scan held off (EQUIVALENT, exit 0). The stages up to scan stitching did not change after it, and the release's netlist at that stage is the same.

@@ -10,7 +10,7 @@ The routed layout of release 2.1 (run 45, commit f31f895) on release 2.0's die o
 
 Release 2.1 is commit 9efea66, whose design inputs are those of f31f895, the 150 MHz speed grade of release 2.0: the same function, ports, registers, outline, pins, pin order and memory places, with `core_clk` at 6.65 ns and each `rx_clk` at 13.3 ns. Its case set comes from the locked case generator with the register port's cycle constants restated for 6.65 ns (run 43). Its flow is release 2.0's with a read region in front of each memory's pins, each output register bit set at its pin, the memories' clock pins one buffer up the tree, Metal2 at 0.2 in global routing and a spare group in each end of the corridor (`flow/fast`, `fast.mk`, run 44). The RTL is release 2.0's: no path at 6.65 ns showed logic depth as its cause. Release 2.1 is signed off on the variant `blff-fast` (`signoff/blff_fast.toml`) with the die area goal and a power goal of 38.4 mW.
 
-The full sign-off run that added the record of `blff-fast` passed (SIGNOFF PASS, 30 passed, run 45), with the own checks, the power breakdown, the views and the LEF outline, pins and pin order against release 2.0's. `make release` from a fresh clone of 9efea66 with an empty build folder ended with exit 0 after 1,148 s, with SIGNOFF PASS on `blff-fast` with the release bars (29 passed) and the same layout (DEF MD5 53a12f5a). `make release-2.0` and `make release-1.4` from fresh clones of f31f895 ended with exit 0 and their checksums, and CI passed 9 steps of 9 (run 46).
+The full sign-off run that added the record of `blff-fast` passed (SIGNOFF PASS, 29 passed, the kit's extra DRC rules included, run 45), with the own checks, the power breakdown, the views and the LEF outline, pins and pin order against release 2.0's. `make release` from a fresh clone of 9efea66 with an empty build folder ended with exit 0 after 1,148 s, with SIGNOFF PASS on `blff-fast` with the release bars (29 passed) and the same layout (DEF MD5 53a12f5a). `make release-2.0` and `make release-1.4` from fresh clones of f31f895 ended with exit 0 and their checksums, and CI passed 9 steps of 9 (run 46).
 
 The head builds every release from its own make target:
 
@@ -36,7 +36,7 @@ Closed at release 2.1: the spare rule is checked over every standard-cell row, a
 
 | target | limit | release 2.1 | release 2.0 | commit | run |
 |---|---|---|---|---|---|
-| sign-off on `blff-fast`, record added | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS on `blff-compact`, 29 passed | f31f895 | 45 |
+| sign-off on `blff-fast`, record added, the kit's extra DRC rules included | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS on `blff-compact`, 29 passed | f31f895 | 45 |
 | `make release` from a fresh clone | exit 0, every step | exit 0, 1,148 s: SIGNOFF PASS with the release bars (29 passed), own checks, power breakdown, feed points, views, LEF and pin order against release 2.0's, and the faults of the new checks | exit 0, 988 s | 9efea66 | 46 |
 | `make release-2.0` and `make release-1.4` from a fresh clone of the head | exit 0 with their checksums | `make release-2.0`: exit 0 after 1,351 s, SIGNOFF PASS on `blff-compact` with the release bars (29 passed), DEF MD5 06dd944a; `make release-1.4`: exit 0 after 2,106 s, SIGNOFF PASS on `blff-eco` (30 passed), 5e0d7061 and 5c7bb206 | | f31f895 | 46 |
 | clocks | `core_clk` 6.65 ns, `rx_clk` 13.3 ns, `cfg_clk` and shift 40 ns; setup uncertainty at least 0.226 and 0.451 ns, hold 50 ps, 5% OCV | as the limit (sign-off's sdc and clocks checks) | 7.518 and 15.036 ns | f31f895 | 45 |
@@ -66,7 +66,7 @@ Closed at release 2.1: the spare rule is checked over every standard-cell row, a
 | mutants, sign-off seed | 85% of all, 85% of control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | f31f895 | 45 |
 | RTL changes | only where logic depth limits a path | none | | f31f895 | 44 |
 | hand-off views | pass | VIEWS, SPEF and models PASS; 1,683 and 1,680 of 1,690 arcs moved against release 2.0's | | f31f895 | 45 |
-| equivalence of the CI netlist | proved | EQUIVALENT | EQUIVALENT | f31f895 | 45 |
+| equivalence of the CI netlist | proved | EQUIVALENT (`make fast-equivalence`) | EQUIVALENT | 1a31415 | 44 |
 | CI from a clean clone, empty home folder | passes, about 20 minutes | 9 passed, 0 failed, 355 s | 8 passed, 412 s | 9efea66 | 46 |
 
 ### Release 2.0
