@@ -120,12 +120,23 @@ fast-equivalence: $(FAST)/scan_stitch/$(DESIGN).v
 
 # Supply feed points from the final layout. Release 2.1 keeps release 2.0's grid, so the points
 # that sign-off reads are release 2.0's file, and the layout's must equal it.
+FAST_FEED_REFERENCE ?= signoff/blff_compact.power.toml
+
 fast-feed-points: $(FAST)/final/$(DESIGN).odb
 	@$(FAST_PNR_CMD) flow/feed_points.tcl > $(FAST)/final/feed_points.log 2>&1 || { tail -n 20 $(FAST)/final/feed_points.log; exit 1; }
 	@grep '^feed_points' $(FAST)/final/feed_points.log
-	@if cmp -s $(FAST)/final/feed_points.toml signoff/blff_compact.power.toml; then \
-		echo "FEED POINTS PASS: the layout's points equal signoff/blff_compact.power.toml"; \
-	else echo "FEED POINTS FAIL: the layout's points differ from signoff/blff_compact.power.toml"; exit 1; fi
+	@if cmp -s $(FAST)/final/feed_points.toml $(FAST_FEED_REFERENCE); then \
+		echo "FEED POINTS PASS: the layout's points equal $(FAST_FEED_REFERENCE)"; \
+	else echo "FEED POINTS FAIL: the layout's points differ from $(FAST_FEED_REFERENCE)"; exit 1; fi
+
+# The comparison must fail against release 1.4's feed points, whose die is another.
+.PHONY: fast-feed-points-fault
+fast-feed-points-fault:
+	@if $(MAKE) --no-print-directory fast-feed-points FAST_FEED_REFERENCE=signoff/blff.power.toml > $(FAST)/final/feed_points_fault.log 2>&1; then \
+		echo "FEED POINTS FAULT FAIL: the comparison passed against signoff/blff.power.toml"; exit 1; \
+	elif grep -q '^FEED POINTS FAIL' $(FAST)/final/feed_points_fault.log; then \
+		echo "FEED POINTS FAULT PASS: the comparison failed against release 1.4's points, as it must"; \
+	else echo "FEED POINTS FAULT FAIL: the comparison did not run, log in $(FAST)/final/feed_points_fault.log"; exit 1; fi
 
 # hand-off views
 # Release 2.1's LEF outline and pins and its pin order must equal release 2.0's, whose references in
@@ -163,12 +174,13 @@ fast-checks: $(FAST)/final/$(DESIGN).odb $(FAST)/floorplan/$(DESIGN).odb
 	@$(MAKE) --no-print-directory own-checks $(FAST_CHECK_VARS)
 
 # The checks written for release 2.1, each on a bad input that it must fail: the read region check
-# and the spare check over every row on release 2.0's design, the pin order check on two swapped
-# pins and the case comparison on a changed constant.
+# and the spare check over every row on release 2.0's design, the feed points against release
+# 1.4's, the pin order check on two swapped pins and the case comparison on a changed constant.
 fast-faults: $(FAST)/views/$(DESIGN)_pins.txt
 	@status=0; \
 	$(MAKE) --no-print-directory fast-check-placed-fault || status=1; \
 	$(MAKE) --no-print-directory fast-spares-fault || status=1; \
+	$(MAKE) --no-print-directory fast-feed-points-fault || status=1; \
 	$(MAKE) --no-print-directory check-pin-order-fault PIN_ORDER_REFERENCE=reference/release_2_0/pins.txt PIN_ORDER_NEW=$< || status=1; \
 	$(MAKE) --no-print-directory check-grade-cases-fault || status=1; \
 	exit $$status

@@ -331,7 +331,7 @@ The head builds release 2.1, release 2.0, release 1.4 and release 1.3. Release 2
 | `make release` | release 2.1's sign-off with the release bars, own checks and power breakdown, its feed points against release 2.0's, its views in `build/fast/views` with their checks and the LEF outline, pins and pin order against release 2.0's, and `make fast-faults` |
 | `make signoff-2.0`, `make release-2.0` | release 2.0 on `signoff/blff_compact.toml` with its own checks and power breakdown; the release adds the release bars, its views, `make compact-faults` and its DEF checksum |
 | `make fast-final`, `make fast-gds`, `make fast-picture-routed` | release 2.1's flow through its final routed database, its GDS and the picture of the routed layout; `make fast-STAGE` stops at any stage |
-| `make fast-checks`, `make fast-views`, `make fast-faults` | release 2.1's own checks, with the spare check over every row; its views with their checks; the read region check and the spare check on release 2.0's design, the pin order check on two swapped pins and the case comparison on changed constants, which each must fail |
+| `make fast-checks`, `make fast-views`, `make fast-faults` | release 2.1's own checks, with the spare check over every row; its views with their checks; the read region check and the spare check on release 2.0's design, the feed points against release 1.4's, the pin order check on two swapped pins and the case comparison on changed constants, which each must fail |
 | `make fast-check-placed`, `make fast-early`, `make fast-equivalence` | release 2.1's floorplan, scan and read region check, early sign-off run and equivalence check on its scan-stitched design |
 | `make check-grade-cases`, `make check-grade-cases-fault` | the grade's generator against `tests/cases` at 7.518 ns and `tests/cases_fast` at 6.65 ns |
 | `make signoff-1.4`, `make release-1.4` | release 1.4 on `signoff/blff_eco.toml`: release 1.3's flow to GDS, the change in metal alone, the own checks with the mask comparison and the power breakdown; the release adds the release bars, the views against release 1.3's, `make eco-faults`, `make compares` and both DEF checksums (`make release-checksums`) |
