@@ -51,10 +51,10 @@ Figures against release 2.0 (run 40), from sign-off's report and the own checks 
      - 6.992 / 17.831 / 7.537 / 0.396 mW
    * - energy of the workload
      - 1,600.5 nJ in 43,378 ns
-     - 
+     - 1,543.3 nJ in 47,115 ns (run 46's make release-2.0)
    * - wire, vias
      - 2.014 m, 272,571
-     - 1.996 m
+     - 1.996 m, 259,367
    * - utilization at the floorplan / in sign-off
      - 61.76% / 67.0%
      - 61.48% / 66.7%
@@ -82,7 +82,7 @@ Figures against release 2.0 (run 40), from sign-off's report and the own checks 
 
 The worst paths by class and the port slack on this layout are in run 44. The two mutant survivors are release 2.0's, ``active_q`` and ``sample_start_q`` without reset, which ``make mutant-proofs`` proves equivalent on the head's sources; the grade does not change the RTL.
 
-The power rises with the clock. At release 2.0's energy per cycle its 32.756 mW would be 37.03 mW at 6.65 ns; the grade takes 36.896 mW, of which the clock tree is 0.866 mW more, from the memories' clock pins one level up and the larger gated trees at the read regions.
+The power rises with the clock. At release 2.0's energy per cycle its 32.756 mW would be 37.03 mW at 6.65 ns, and the grade takes 36.896 mW. The clock trees take 0.866 mW more than at release 2.0 and the flops 2.286 mW more. The workload's register accesses take as long in ns at either grade, so its run lasts 43,378 ns against 47,115 ns, not in the ratio of the periods.
 
 ``core_clk``'s skew at the slow corner rose from 0.207 to 0.397 ns, within the 0.6 ns limit, because the memories' clock pins now take their clock one buffer ahead of the registers around them (run 44). Hold at the fast corner is +0.094 ns, above release 2.0's +0.083 ns.
 
