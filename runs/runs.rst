@@ -382,3 +382,12 @@ Runs
      - 0
      - 0
      - 627,256 cells, 474,588 macros; die 1,755,301; 36.896 mW
+   * - 47 sign-off of three lines
+     - 811c7e9
+     - make signoff from a fresh clone: SIGNOFF PASS on blff-fast (29 passed), blff-compact (29 passed) and blff-eco (30 passed), all with the kit's extra DRC rules, own checks, masks and power breakdowns; exit 0 after 4,897 s
+     - +0.482 (2.1), +0.744 (2.0), +0.811 (1.4)
+     - 0
+     - +0.094 (2.1), +0.083
+     - 0
+     - 0
+     - releases 2.1, 2.0 and 1.4

@@ -21,7 +21,7 @@ The head builds every release from its own make target:
 | 1.4 | 2e21490 | `make release-1.4`, which checks DEF MD5 5e0d7061 (release 1.3) and 5c7bb206 | `build/eco` |
 | 1.3 | 313deb7 | `make release-1.3` | `build` |
 
-`make signoff` signs off releases 2.1, 2.0 and 1.4.
+`make signoff` signs off releases 2.1, 2.0 and 1.4; from a fresh clone of 811c7e9 it ended with exit 0 after 4,897 s, with SIGNOFF PASS on all three and the kit's extra DRC rules (run 47).
 
 Open at release 2.1, none of which fails a sign-off check:
 
@@ -67,6 +67,7 @@ Closed at release 2.1: the spare rule is checked over every standard-cell row, a
 | RTL changes | only where logic depth limits a path | none | | f31f895 | 44 |
 | hand-off views | pass | VIEWS, SPEF and models PASS; 1,683 and 1,680 of 1,690 arcs moved against release 2.0's | | f31f895 | 45 |
 | equivalence of the CI netlist | proved | EQUIVALENT (`make fast-equivalence`) | EQUIVALENT | 1a31415 | 44 |
+| `make signoff` from a fresh clone | releases 2.1, 2.0 and 1.4 pass | exit 0, 4,897 s: SIGNOFF PASS on `blff-fast` (29), `blff-compact` (29) and `blff-eco` (30), own checks, masks, power breakdowns | exit 0, 3,752 s (2.0 and 1.4) | 811c7e9 | 47 |
 | CI from a clean clone, empty home folder | passes, about 20 minutes | 9 passed, 0 failed, 355 s | 8 passed, 412 s | 9efea66 | 46 |
 
 ### Release 2.0
