@@ -33,3 +33,5 @@ Releases 2.0 and 1.4 from the head
 ``make release-1.4`` ran in another fresh clone of f31f895 and ended with exit 0 after 2,106 s: FOLD PASS, SIGNOFF PASS on ``blff-eco`` with the release bars (30 passed, in 1,761 s), the own checks, masks and power breakdown, the views against release 1.3's, the faults, the five comparisons with release 1.1 passed, and ``CHECKSUMS PASS: eco/release_1_3.md5 eco/release_1_4.md5`` (5e0d7061 and 5c7bb206).
 
 The three runs shared the machine's 15 cores, so their times are longer than each alone.
+
+The feed point comparison's fault (``make fast-feed-points-fault``, failing against release 1.4's points as it must) joined ``make fast-faults`` after 9efea66 and passed in the working tree; CI at b25ee65, the head after run 47, passed 9 steps of 9 in 434 s.

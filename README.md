@@ -10,7 +10,7 @@ The routed layout of release 2.1 (run 45, commit f31f895) on release 2.0's die o
 
 Release 2.1 is commit 9efea66, whose design inputs are those of f31f895, the 150 MHz speed grade of release 2.0: the same function, ports, registers, outline, pins, pin order and memory places, with `core_clk` at 6.65 ns and each `rx_clk` at 13.3 ns. Its case set comes from the locked case generator with the register port's cycle constants restated for 6.65 ns (run 43). Its flow is release 2.0's with a read region in front of each memory's pins, each output register bit set at its pin, the memories' clock pins one buffer up the tree, Metal2 at 0.2 in global routing and a spare group in each end of the corridor (`flow/fast`, `fast.mk`, run 44). The RTL is release 2.0's: no path at 6.65 ns showed logic depth as its cause. Release 2.1 is signed off on the variant `blff-fast` (`signoff/blff_fast.toml`) with the die area goal and a power goal of 38.4 mW.
 
-The full sign-off run that added the record of `blff-fast` passed (SIGNOFF PASS, 29 passed, the kit's extra DRC rules included, run 45), with the own checks, the power breakdown, the views and the LEF outline, pins and pin order against release 2.0's. `make release` from a fresh clone of 9efea66 with an empty build folder ended with exit 0 after 1,148 s, with SIGNOFF PASS on `blff-fast` with the release bars (29 passed) and the same layout (DEF MD5 53a12f5a). `make release-2.0` and `make release-1.4` from fresh clones of f31f895 ended with exit 0 and their checksums, and CI passed 9 steps of 9 (run 46).
+The full sign-off run that added the record of `blff-fast` passed (SIGNOFF PASS, 29 passed, the kit's extra DRC rules included, run 45), with the own checks, the power breakdown, the views and the LEF outline, pins and pin order against release 2.0's. `make release` from a fresh clone of 9efea66 with an empty build folder ended with exit 0 after 1,148 s, with SIGNOFF PASS on `blff-fast` with the release bars (29 passed) and the same layout (DEF MD5 53a12f5a). `make release-2.0` and `make release-1.4` from fresh clones of f31f895 ended with exit 0 and their checksums, and CI passed 9 steps of 9, again at b25ee65 in 434 s (run 46).
 
 The head builds every release from its own make target:
 
