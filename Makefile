@@ -25,6 +25,7 @@ include ci.mk
 -include $(wildcard tools/compare/*.mk checks/unit/*.mk)
 -include checks/pins.mk
 -include checks/grade_cases.mk
+-include checks/taps32_cases.mk
 include views.mk
 include eco.mk
 include tools/compact.mk

@@ -2,7 +2,7 @@
 
 # ci-eco comes before ci-signoff because it makes release 1.3's copy of the sources, which
 # signoff/blff.toml reads.
-CI_STEPS = ci-cases ci-grade-cases ci-eco ci-signoff ci-mutant-proofs ci-units ci-flow ci-equivalence ci-early
+CI_STEPS = ci-cases ci-grade-cases ci-taps32-cases ci-eco ci-signoff ci-mutant-proofs ci-units ci-flow ci-equivalence ci-early
 CI_OUT = $(BUILD)/ci
 
 .PHONY: ci cases $(CI_STEPS)
@@ -91,3 +91,10 @@ ci-cases: cases
 ci-grade-cases:
 	$(MAKE) --no-print-directory check-grade-cases
 	$(MAKE) --no-print-directory check-grade-cases-fault
+
+# The 32-tap derivative's generator must write the released cases at 24 taps and the derivative's
+# at 32, and must fail on a changed constant.
+.PHONY: ci-taps32-cases
+ci-taps32-cases:
+	$(MAKE) --no-print-directory check-taps32-cases
+	$(MAKE) --no-print-directory check-taps32-cases-fault
