@@ -21,6 +21,7 @@ include ci.mk
 -include checks/checks.mk
 -include checks/masks.mk
 -include checks/mutant_proofs.mk
+-include checks/taps32_mutant_proofs.mk
 -include checks/power_steady.mk
 -include $(wildcard tools/compare/*.mk checks/unit/*.mk)
 -include checks/pins.mk
@@ -32,14 +33,17 @@ include tools/compact.mk
 include compact.mk
 include tools/fast.mk
 include fast.mk
+include tools/taps32.mk
+include taps32.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all signoff-full synth floorplan scan_swap pdn place_global scan_stitch place picture check_placed ci-flow clean FORCE \
 	spares cts route_global route final gds picture_routed picture_cover feed_points signoff signoff-quick release \
-	signoff-1.3 release-1.3 signoff-1.4 release-1.4 release-checksums signoff-2.0 release-2.0
+	signoff-1.3 release-1.3 signoff-1.4 release-1.4 release-checksums signoff-2.0 release-2.0 signoff-2.1 release-2.1
 .DELETE_ON_ERROR:
 
-all: fast-final fast-gds fast-picture fast-picture-routed compact-final compact-gds compact-picture compact-picture-routed
+all: taps32-final taps32-gds taps32-picture taps32-picture-routed fast-final fast-gds fast-picture fast-picture-routed \
+	compact-final compact-gds compact-picture compact-picture-routed
 
 # Each stage keeps a hash of its inputs in inputs.sha256, rewritten only when the hash changes, so
 # a stage reruns when the content of its inputs changes and not when their dates do. A later stage
@@ -202,26 +206,45 @@ endef
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check compares with.
 SIGNOFF_ARGS ?=
 
-# Release 2.1 is the head's layout at 6.65 ns (fast.mk), signed off on signoff/blff_fast.toml, with its
-# own checks and power breakdown. Releases 2.0 and 1.4 are rebuilt and signed off beside it, so that
-# a head change that breaks either is found here. Every part runs, also after one has failed.
-signoff: fast-synth fast-final fast-gds
-	@$(MAKE) --no-print-directory fast-signoff-full; status=$$?; \
-	$(MAKE) --no-print-directory fast-checks || status=1; \
-	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/fast CHECKS_DIR=$(FAST)/checks || status=1; \
+# Release 3.0 is the 32-tap derivative in release 1.4's die (taps32.mk), signed off on
+# signoff/blff_taps32.toml, with its own checks and power breakdown. Releases 2.1, 2.0 and 1.4 are
+# rebuilt and signed off beside it, so that a head change that breaks one of them is found here.
+# Every part runs, also after one has failed.
+signoff: taps32-synth taps32-final taps32-gds
+	@$(MAKE) --no-print-directory taps32-signoff-full; status=$$?; \
+	$(MAKE) --no-print-directory taps32-checks || status=1; \
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/taps32 CHECKS_DIR=$(TAPS32)/checks || status=1; \
+	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory signoff-2.1 || status=1; \
 	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory signoff-2.0 || status=1; \
 	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory signoff-1.4 || status=1; \
 	exit $$status
 
-# A release is release 2.1's sign-off with the release bars, its own checks, power breakdown and
+# A release is release 3.0's sign-off with the release bars, its own checks, power breakdown and
 # views with their checks, and its new checks shown failing on bad inputs, from a clean checkout.
-# Releases 2.0 and 1.4 have their own, make release-2.0 and make release-1.4.
+# Releases 2.1, 2.0 and 1.4 have their own, make release-2.1, release-2.0 and release-1.4.
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE_ONLY=1 SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory taps32-feed-points || status=1; \
+	$(MAKE) --no-print-directory taps32-views || status=1; \
+	$(MAKE) --no-print-directory taps32-faults || status=1; \
+	exit $$status
+
+# Release 2.1 is the head's layout at 6.65 ns (fast.mk), signed off on signoff/blff_fast.toml, with
+# its own checks and power breakdown. Its release also checks its DEF's checksum.
+signoff-2.1: fast-synth fast-final fast-gds
+	@$(MAKE) --no-print-directory fast-signoff-full; status=$$?; \
+	$(MAKE) --no-print-directory fast-checks || status=1; \
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/fast CHECKS_DIR=$(FAST)/checks || status=1; \
+	exit $$status
+
+release-2.1:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-2.1 SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) --no-print-directory fast-feed-points || status=1; \
 	$(MAKE) --no-print-directory fast-views || status=1; \
 	$(MAKE) --no-print-directory fast-faults || status=1; \
+	$(MAKE) --no-print-directory release-checksums RELEASE_CHECKSUMS=eco/release_2_1.md5 || status=1; \
 	exit $$status
 
 # Release 2.0 is the head's RTL on its own floorplan (compact.mk), signed off on
@@ -293,14 +316,15 @@ check_placed: $(if $(filter command line,$(origin CHECK_DB)),,$(CHECK_DB))
 	@mkdir -p $(BUILD)/check
 	CHECK_DB=$(CHECK_DB) $(PNR_CMD) flow/check_placed.tcl 2>&1 | tee $(BUILD)/check/check_placed.log; exit $${PIPESTATUS[0]}
 
-# The flows of releases 2.1 and 2.0 through global placement and scan stitching with their floorplan
-# checks, each also shown failing on the release before's design, and release 1.3's with its own
-# check.
-ci-flow: scan_stitch check_placed compact-scan_stitch fast-scan_stitch
+# The flows of releases 3.0, 2.1 and 2.0 through global placement and scan stitching with their
+# floorplan checks, each also shown failing on a bad design, and release 1.3's with its own check.
+ci-flow: scan_stitch check_placed compact-scan_stitch fast-scan_stitch taps32-scan_stitch
 	$(MAKE) --no-print-directory compact-check-placed
 	$(MAKE) --no-print-directory compact-check-placed-fault
 	$(MAKE) --no-print-directory fast-check-placed
 	$(MAKE) --no-print-directory fast-check-placed-fault
+	$(MAKE) --no-print-directory taps32-check-placed
+	$(MAKE) --no-print-directory taps32-check-placed-fault
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn $(BUILD)/place_global \

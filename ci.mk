@@ -19,11 +19,14 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the head's RTL, testbench, coverage and mutants, on release 2.0's configuration, and the locked
-# bench at 6.65 ns on the 150 MHz grade's cases, on release 2.1's
+# the head's RTL, testbench, coverage and mutants, on release 2.0's configuration, the locked bench
+# at 6.65 ns on the 150 MHz grade's cases, on release 2.1's, and at 32 taps on the derivative's
+# cases and copy of the RTL, on release 3.0's
 ci-signoff:
 	signoff run $(COMPACT_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	signoff run $(FAST_CONFIG) --only design,bench --out $(BUILD)/signoff/ci_fast
+	$(MAKE) --no-print-directory taps32-sources
+	signoff run $(TAPS32_CONFIG) --only design,bench --out $(BUILD)/signoff/ci_taps32
 
 # Release 1.3 on its copy of the sources: its model's tests, its cases as its generator writes
 # them, and its bench on its RTL. Release 1.4's patched copy must equal the head.
@@ -47,6 +50,7 @@ ci-equivalence: ci-flow
 ci-early: ci-flow
 	$(MAKE) --no-print-directory compact-early
 	$(MAKE) --no-print-directory fast-early
+	$(MAKE) --no-print-directory taps32-early
 
 # unit tests of the clock gates' windows
 UNIT_TESTS = $(patsubst checks/unit/%.mk,unit-%,$(wildcard checks/unit/*.mk))

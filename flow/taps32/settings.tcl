@@ -1,0 +1,26 @@
+# Release 3.0, the 32-tap derivative, in release 1.4's die with release 1.4's rows, pins, grid and
+# feed points. Read after release 1.3's settings.
+
+# inputs and results
+set NETLIST build/taps32/synth/blff.v
+set RESULTS_DIR build/taps32
+
+# floorplan
+# Release 1.4's core stays, in place of the 46% starting utilization. The nine memories take 27.9%
+# of it, and the start is reported.
+set CORE_UTILIZATION {}
+set MIDDLE_MEMORY_ARRANGEMENT pair
+set MIDDLE_MEMORY_X 320.16
+set MIDDLE_BAND 200.0
+set LANE_STRIP_WIDTH 100.0
+
+# spare cells
+# Release 1.3's grid and strips, and a group of the array's mix in each end of the corridor inside
+# the memory rows, so that every row of the core has a group within 200 um (release 2.1's rule). The
+# groups' places come from the layout: flow/taps32/spares.tcl sets each beside the placed cell
+# nearest the middle of its corridor end.
+lappend SPARE_STRIPS northcorridor array @corridor_north southcorridor array @corridor_south
+
+# supply feed points
+# The grid is release 1.4's, and sign-off reads release 1.4's points, which the layout's must equal.
+set FEED_FILE build/taps32/final/feed_points.toml
