@@ -38,9 +38,11 @@ ci-eco: release-1.3-sources check-fold
 	diff -r -x __pycache__ $(RELEASE_1_3_SOURCES)/tests/cases $(CI_OUT)/release_1_3_cases/tests/cases
 	signoff run signoff/$(DESIGN).toml --only design,bench --out $(BUILD)/signoff/ci_1_3
 
-# the flops without reset that no bench run can show, proved equal to the RTL as written
-ci-mutant-proofs:
+# the flops without reset that no bench run can show, proved equal to the RTL as written, at 24 taps
+# and on release 3.0's copy at 32 taps
+ci-mutant-proofs: taps32-sources
 	$(MAKE) --no-print-directory mutant-proofs
+	$(MAKE) --no-print-directory taps32-mutant-proofs
 
 # release 2.0's scan-stitched netlist against the head's RTL, and release 1.3's against its copy
 ci-equivalence: ci-flow
