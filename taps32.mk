@@ -55,13 +55,14 @@ TAPS32_STAGES = \
 	pdn:scan_swap:flow/pdn.tcl \
 	place_global:pdn:flow/place_global.tcl \
 	scan_stitch:place_global:flow/scan_stitch.tcl \
-	place:scan_stitch:flow/place.tcl \
+	place:scan_stitch:flow/taps32/place.tcl \
 	spares:place:flow/taps32/spares.tcl \
 	cts:spares:flow/cts.tcl \
 	route_global:cts:flow/fast/route_global.tcl \
 	route:route_global:flow/route.tcl \
 	final:route:flow/finish.tcl
 # the scripts that a stage's script reads besides the settings
+TAPS32_READS_place = flow/place.tcl
 TAPS32_READS_spares = flow/spares.tcl flow/taps32/corridor_ends.tcl flow/fast/corridor_ends.tcl
 TAPS32_READS_route_global = flow/route_global.tcl
 TAPS32_READS_final = flow/decap.tcl flow/decap_report.tcl
@@ -231,3 +232,24 @@ taps32-feed-points-fault:
 	elif grep -q '^FEED POINTS FAIL' $(TAPS32)/final/feed_points_fault.log; then \
 		echo "FEED POINTS FAULT PASS: the comparison failed against release 2.0's points, as it must"; \
 	else echo "FEED POINTS FAULT FAIL: the comparison did not run, log in $(TAPS32)/final/feed_points_fault.log"; exit 1; fi
+
+# worst setup and hold by class of path on a stage's database, TAPS32_PATH_CLASS_STAGE
+TAPS32_PATH_CLASS_STAGE ?= final
+
+.PHONY: taps32-path-classes
+taps32-path-classes: $(TAPS32)/$(TAPS32_PATH_CLASS_STAGE)/$(DESIGN).odb
+	@PATH_CLASS_STAGE=$(TAPS32_PATH_CLASS_STAGE) $(TAPS32_PNR_CMD) flow/taps32/path_classes.tcl \
+		> $(TAPS32)/$(TAPS32_PATH_CLASS_STAGE)/path_classes.log 2>&1 || { tail -n 20 $(TAPS32)/$(TAPS32_PATH_CLASS_STAGE)/path_classes.log; exit 1; }
+	@cat $(TAPS32)/$(TAPS32_PATH_CLASS_STAGE)/$(DESIGN).path_classes.txt
+
+# cells, flops and standard-cell area by unit after synthesis, against release 2.0's netlist at 24 taps
+UNIT_COUNT_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: taps32-unit-counts
+taps32-unit-counts: $(TAPS32)/synth/$(DESIGN).v $(COMPACT)/synth/$(DESIGN).v flow/unit_counts.py
+	@python3 flow/unit_counts.py $(TAPS32)/synth/$(DESIGN).v $(UNIT_COUNT_LIBERTY) > $(TAPS32)/synth/$(DESIGN).units.txt
+	@python3 flow/unit_counts.py $(COMPACT)/synth/$(DESIGN).v $(UNIT_COUNT_LIBERTY) > $(TAPS32)/synth/$(DESIGN).units_24.txt
+	@paste $(TAPS32)/synth/$(DESIGN).units_24.txt $(TAPS32)/synth/$(DESIGN).units.txt | \
+		awk 'NR == 1 {printf "%-18s %8s %8s %10s %8s %8s %10s\n", "unit", "cells_24", "flops_24", "um2_24", "cells_32", "flops_32", "um2_32"; next} \
+		$$1 == $$5 {printf "%-18s %8d %8d %10d %8d %8d %10d\n", $$1, $$2, $$3, $$4, $$6, $$7, $$8; next} \
+		{print "units differ: " $$0; bad = 1} END {exit bad}'

@@ -14,6 +14,11 @@ set MIDDLE_MEMORY_X 320.16
 set MIDDLE_BAND 200.0
 set LANE_STRIP_WIDTH 100.0
 
+# placement
+# A port whose net reaches a cell farther than this from its pin gets a buffer at the pin. The
+# register port's pins stand over the north row, about 160 um from the nearest rows.
+set PORT_WIRE_LIMIT 400.0
+
 # spare cells
 # Release 1.3's grid and strips, and a group of the array's mix in each end of the corridor inside
 # the memory rows, so that every row of the core has a group within 200 um (release 2.1's rule). The

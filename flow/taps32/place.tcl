@@ -1,0 +1,46 @@
+# Release 1.3's placement, then a buffer at the pin of each port whose net reaches a cell more than
+# PORT_WIRE_LIMIT from its pin, saved again as this flow's placement stage. Electrical repair takes
+# out the port buffer of a net with many loads and buffers the loads where they stand, which left
+# tm_ramp[7]'s pin with 885 um of wire to its first cell. The timing model gives that wire as a
+# lumped pin capacitance, and its setup and hold on that pin came out 11 to 15 ps off flat timing.
+source_released flow/place.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set limit [expr {round($PORT_WIRE_LIMIT * $dbu)}]
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set inserted {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach 0
+    foreach iterm [$net getITerms] {
+        set cell [[$iterm getInst] getBBox]
+        set reach [expr {max($reach, abs(([$cell xMin] + [$cell xMax]) / 2 - $x) + abs(([$cell yMin] + [$cell yMax]) / 2 - $y))}]
+    }
+    if {$reach <= $limit} {
+        continue
+    }
+    # just inside the core, in front of the pin
+    set inside_x [expr {min(max($x, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set inside_y [expr {min(max($y, [$core yMin]), [$core yMax]) / double($dbu)}]
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [insert_buffer -buffer_cell $PORT_BUFFER -net [get_nets [$net getName]] \
+        -location [list $inside_x $inside_y] -buffer_name pin_buffer_$name -net_name pin_net_$name]
+    lappend inserted [get_full_name $buffer]
+    puts [format "place pin buffer %s, farthest cell %.1f um from the pin" [$bterm getName] [expr {$reach / double($dbu)}]]
+}
+if {[llength $inserted]} {
+    set_dont_touch [get_cells $inserted]
+    detailed_placement -max_displacement $DETAIL_PLACEMENT_DISPLACEMENT
+    check_placement -verbose
+}
+puts "place pin buffers: [llength $inserted]"
+save_stage place
+write_def $RESULTS_DIR/place/$DESIGN_NAME.def
