@@ -213,7 +213,7 @@ SIGNOFF_ARGS ?=
 signoff: taps32-synth taps32-final taps32-gds
 	@$(MAKE) --no-print-directory taps32-signoff-full; status=$$?; \
 	$(MAKE) --no-print-directory taps32-checks || status=1; \
-	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/taps32 CHECKS_DIR=$(TAPS32)/checks || status=1; \
+	$(MAKE) --no-print-directory taps32-power-breakdown || status=1; \
 	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory signoff-2.1 || status=1; \
 	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory signoff-2.0 || status=1; \
 	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory signoff-1.4 || status=1; \

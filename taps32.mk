@@ -253,3 +253,22 @@ taps32-unit-counts: $(TAPS32)/synth/$(DESIGN).v $(COMPACT)/synth/$(DESIGN).v flo
 		awk 'NR == 1 {printf "%-18s %8s %8s %10s %8s %8s %10s\n", "unit", "cells_24", "flops_24", "um2_24", "cells_32", "flops_32", "um2_32"; next} \
 		$$1 == $$5 {printf "%-18s %8d %8d %10d %8d %8d %10d\n", $$1, $$2, $$3, $$4, $$6, $$7, $$8; next} \
 		{print "units differ: " $$0; bad = 1} END {exit bad}'
+
+# cell density by region of the final layout, 8 x 5 regions of the core
+.PHONY: taps32-density
+taps32-density: $(TAPS32)/final/$(DESIGN).def $(TAPS32)/final/$(DESIGN).stream.txt flow/density_map.py
+	@python3 flow/density_map.py $< 8 5 $$(awk '$$1 == "lef_files" {$$1 = ""; print}' $(TAPS32)/final/$(DESIGN).stream.txt) \
+		> $(TAPS32)/final/$(DESIGN).density.txt
+	@cat $(TAPS32)/final/$(DESIGN).density.txt
+
+# The power breakdown names six filter groups in its unit order and in its line of the groups
+# together, so at 32 taps groups 6 and 7 stand at the end of the unit table and that line counts
+# groups 0 to 5 alone. The release 3.0 report adds the sum of all eight groups' lines.
+.PHONY: taps32-power-breakdown
+taps32-power-breakdown:
+	@$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/taps32 CHECKS_DIR=$(TAPS32)/checks
+	@awk '$$1 ~ /^g_fir\[[0-9]+\]\.u_fir_group$$/ {sum += $$(NF - 1); count++} \
+		/^total / {total = $$2} \
+		END {if (count != 8 || !total) {print "POWER BREAKDOWN FAIL: " count " filter groups in the unit table"; exit 1} \
+		printf "all eight filter groups together: %.3f mW, %.1f%%\n", sum, 100 * sum / total}' \
+		$(TAPS32)/checks/power_breakdown.txt | tee -a $(TAPS32)/checks/power_breakdown.txt
