@@ -391,3 +391,30 @@ Runs
      - 0
      - 0
      - releases 2.1, 2.0 and 1.4
+   * - 48 release 3.0 case set
+     - 33d6a4f
+     - the locked generator at 32 taps with seven constants restated; the first set failed the restarts run at cycle 8,924 on overlapping release windows; the locked bench 12 of 12 on the derivative's RTL; coverage and mutants on the copy, both survivors proved on the 32-tap units
+     -
+     -
+     -
+     -
+     -
+     - 78 case files
+   * - 49 release 3.0 floorplan
+     - 2637482
+     - four arrangements of memories 3 and 4 to global route; A back to back at x = 320.16 um taken; corridor groups moved a quarter of the end's depth from its inner end
+     - +0.629 (global route)
+     - 0
+     -
+     - 0 (A at 616.64: 8; B: 5 and 15)
+     -
+     - 34,040 cells after synthesis; 58.08% at the floorplan
+   * - 50 release 3.0 record
+     - 657fd7b; cca7a30
+     - a buffer at tm_ramp[7]'s pin for the model check; full sign-off with --record on blff-taps32: SIGNOFF PASS, 28 passed (lock not applicable in the copy), the kit's extra DRC rules included; own checks, power breakdown, views
+     - +0.661 (slow)
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0
+     - 765,287 cells, 616,288 macros; die 2,345,377; 36.908 mW
