@@ -552,3 +552,52 @@ The section of the plan on the 150 MHz grade was read against the requirements, 
 No requirement was eased. The review was one round of reading and ran no flow or simulation. The access time in H2 is an estimate from the generator's timing and the interpolator's read steps, and the watchdog margin in H1 from the run's length.
 
 Two findings came from the reading of release 2.0's records and are closed in release 2.1: the spare rule is now checked over every row, with a group in each end of the corridor inside the memory rows (F2: those rows were 307 um from a group at release 2.0, measured over every row), and the monitor stages' port slack was read on the routed layout, 1.36 and 1.77 ns at the slow corner, so they stay in their fences (F5).
+
+Review of the release 3.0 plan
+------------------------------
+
+The section of the plan on the 32-tap derivative was read against the requirements, the rest of the plan, the RTL, model, locked case generator and testbench at 32 taps, release 1.3's floorplan and settings scripts, and the memories' LEF views. The plan was changed for each finding. J1 to J5 are serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - J1
+     - serious
+     - The locked case generator, run unchanged at 32 taps, fits two 64-cycle writes into each 200-cycle marker period of the ``registers`` run's rewrite trains over six markers. Twelve writes end before the next train's first marker, but sixteen do not, and the model stops on an ambiguous outcome. The same run writes 0x555 to taps 24 and 31 and expects zero, which memories 6 and 7 do not return.
+     - The derivative's generator restates by pattern only what the tap count changes, the markers of both trains, the probe's expected value and any further constant that it stops on, each with its reason and each pattern found exactly once. At 24 taps it writes the locked cases byte for byte, which CI checks with a fault.
+     - the ``registers`` run on the derivative's RTL (run 48) and netlists (sign-off's gatesim, run 50); ``make check-taps32-cases`` and its fault in CI
+   * - J2
+     - serious
+     - A tap memory above or below the delay memory, set back from the east edge, covers as much of the corridor's line (x = 1,223.12 to 1,304.32 um) plus its halo, so 20 um back leaves 51.2 of the 81.2 um, under the 60 um minimum. Flush with the east edge it stands behind about 32 of the 78 east pins.
+     - The new memories stand west of the corridor's line, clear of the lane strip, and each candidate is sized against the outline before it is listed.
+     - the plan's sized candidates (section Release 3.0); 0 tracks of overflow at global route in the corridor and everywhere (run 49)
+   * - J3
+     - serious
+     - The interpolator clocks the blend of memories g < ``GROUPS`` / 2 from a north window flop and the rest from a south one. With the new memories numbered 6 and 7 and release 1.4's U kept as 0 to 5, memory 3 would stand in the south row about 940 um from its window flop.
+     - Memories 0 to 3 stand in the north half and 4 to 7 in the south half: the north row holds 0, 1 and 2, the new memories are 3 (north half) and 4 (south half), and the south row holds 5, 6 and 7. The delay line's hops from 2 to 3 and from 4 to 5 are counted.
+     - the floorplan check's half items, which fail on memories 3 and 4 changed places (``make taps32-check-placed-fault``, in CI); setup slack of at least +1.74 ns at every blend gate's enable on the routed layout, +2.89 ns or more at memories 0 to 3 (flow's extraction, run 50)
+   * - J4
+     - serious
+     - Release 1.x started at 45.76%. In release 1.4's die the nine memories take 27.9% of the core and the start is about 58%, so requirement 6's 46% and release 1.3's outline check (45.5% to 46.0%) would fail the derivative without saying why.
+     - Release 1.4's die replaces the 46% start for the derivative, and the start is reported. The derivative has its own floorplan and outline checks, and release 1.3's stay as they are.
+     - the floorplan check in CI (``die.release_1_4``, ``floorplan.start`` at 58.08%); the outline check of the own checks at release 1.4's die
+   * - J5
+     - serious
+     - Release 1.3's stage scripts read ``flow/settings.tcl``, which names release 1.3's netlist and writes to ``build/``, where releases 1.3 and 1.4 are rebuilt, and its floorplan and placement checks expect six tap memories.
+     - The derivative's stages read its own netlist and settings through ``flow/taps32/run.tcl`` and write to ``build/taps32``. The make rules name each stage's script, new ones in ``flow/taps32`` where the derivative differs, and the plan lists them. Release 1.3's files stay as released.
+     - ``make release-1.4`` from a fresh clone of the head with both checksums (run 51), and ``make signoff`` (run 52)
+   * - J6
+     - minor
+     - The interpolator's and tap memories' shares in the power goal, 1.4 and 0.7 mW, were steady-operation figures, where the workload gives 0.9 and 0.2 mW.
+     - The goal's basis is restated as about 39.2 mW, and the goal stays 40.0 mW.
+     - sign-off's power on the derivative's workload (run 50)
+
+No requirement was eased. The review was one round of reading. It ran no flow, simulation or case generator, its cycle counts were read from the generator's source, and its areas and coordinates are hand calculations from release 1.3's floorplan script and the memories' LEF views.
+
+The first bench run of the derivative found one more constant that the tap count changes and the generator does not stop on: the ``restarts`` run's releases around a strobe, two multiframes apart, whose windows meet at 32 taps. The derivative's generator restates their spacing and the run's length, with the reason in the script (run 48).

@@ -32,7 +32,7 @@ Views
      - ``blff_pins.txt``
      - pins by side and offset
 
-The views of release 2.1 are written by ``make release`` into ``build/fast/views`` from its routed database, those of release 2.0 by ``make release-2.0`` into ``build/compact/views``, those of release 1.4 by ``make release-1.4`` into ``build/eco/views`` from the routed database of its change in metal alone, and those of release 1.3 by ``make release-1.3`` into ``build/views``. The table above names the files of every release. The design is flat, with no hardened partition inside, so flat timing across a hierarchy does not apply to the block itself. The chip times the block from its Liberty views or flat from its netlist and SPEF.
+The views of release 3.0 are written by ``make release`` into ``build/taps32/views`` from its routed database, those of release 2.1 by ``make release-2.1`` into ``build/fast/views``, those of release 2.0 by ``make release-2.0`` into ``build/compact/views``, those of release 1.4 by ``make release-1.4`` into ``build/eco/views`` from the routed database of its change in metal alone, and those of release 1.3 by ``make release-1.3`` into ``build/views``. The table above names the files of every release. The design is flat, with no hardened partition inside, so flat timing across a hierarchy does not apply to the block itself. The chip times the block from its Liberty views or flat from its netlist and SPEF.
 
 Clocks and timing block
 -----------------------
@@ -84,6 +84,9 @@ The block comes in two speed grades with the same function, ports and registers.
    * - span of the 24 taps
      - 721.7 ns
      - 638.4 ns
+   * - span of the 32 taps of release 3.0, at release 2.0's clocks
+     - 962.3 ns
+     -
 
 The timing block drives ``tm_frame`` once every 64 core cycles. The ADC's link must be set up so that the marker frame of a multiframe is launched no earlier than the core edge that samples ``tm_frame`` and less than four core cycles after it. With ``RELEASE`` at its reset value of 13, the lane latency is 21 cycles.
 
@@ -287,6 +290,20 @@ The last step of ``make views`` compares the views with the netlist's ports and 
      - capacitance unit without a factor, the same nets as the nominal extraction, and the total capacitance of the nets and of the elements within 0.1% of the nominal total times 1.12 (slow) or 0.88 (fast), in ``build/views/log/check_spef.rpt``
    * - pin order
      - every port bit once, on the LEF's layer
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 is a derivative with 32 taps per channel, for cavities whose inverse impulse response lasts longer than 24 slices. It runs at the clocks of release 2.0 (``core_clk`` 7.518 ns), and its ports, registers, fixed latencies and timing constraints are release 1.4's. It stands in release 1.4's die with release 1.4's pins, pin order, supply straps and feed points, so a chip that has placed release 1.4 takes it in the same footprint without moving a wire. ``make taps32-views`` checks that its LEF's outline and pins and its pin order equal release 1.4's (LEF PASS, PIN ORDER PASS). What changes for the chip:
+
+- The filter spans 32 slices, 962.3 ns, against 721.7 ns. A table must let the response die out within 31 slices.
+- ``TAP_COUNT`` reads 32. Taps 24 to 31 of each ramp point now hold their values and enter the filter, so software loads 32 taps per ramp point and channel where release 1.4 ignored the writes to taps 24 to 31. The address map of the tap table is unchanged.
+- The memories inside the block are eight tap memories and the delay memory. Memories 3 and 4 stand back to back in the middle of the core, so the block's obstruction and the chip's access to it over TopMetal2 are unchanged, but the block's power, its cells and its supply current are larger (README).
+- The timing models, netlist, SPEF and GDS are the derivative's own. Against release 1.4's models, 1,685 of 1,690 arcs at the slow corner and 1,679 at the fast one moved by more than 1 ps (run 50). The largest moves at the slow corner are the clock-to-output of ``mon_out`` (up to +0.88 ns) and of ``dac0_out`` and ``dac1_out`` (up to +0.74 ns), and the setup time of ``tm_ramp``, which falls by up to 0.65 ns. Each port keeps its budget. The minimum period of ``core_clk`` in the slow model is 7.006 ns (release 1.4: 6.796 ns) and 3.040 ns in the fast one.
+- ``tm_ramp[7]`` has a buffer just inside its pin, so its input load is one buffer and a short wire, as on every other port.
+- The spare groups follow release 2.1's rule over every row, with a group in each corridor end inside the memory rows (``spare_northcorridor``, ``spare_southcorridor``), 62 groups and 992 cells in all.
+
+Release 3.0 keeps the register port, ``LEAD``, ``ADVANCE`` and ``RELEASE`` as release 1.4 has them, and their spans in time are those of the 133 MHz grade in the table of section Clocks and timing block.
 
 Changes in release 2.1
 ----------------------

@@ -3,7 +3,7 @@ Interface
 
 The block takes one beam-current sample per core cycle from four deserializer lanes, sums four samples into a 30 ns slice (26.6 ns in the 150 MHz grade), filters the slices with the inverse cavity impulse response of two cavity channels, and subtracts each channel's filtered result of one turn earlier from that channel's drive. This document states what is seen at the ports and through the register port. Every rule that the testbench and the reference model check is given here.
 
-Cycles are counted in core clock edges. An event "at edge E" is sampled or takes effect at the rising ``core_clk`` edge E. The parameter ``TAPS`` is the number of taps per channel (24 in this design) and ``GROUPS`` is ``TAPS / 4``.
+Cycles are counted in core clock edges. An event "at edge E" is sampled or takes effect at the rising ``core_clk`` edge E. The parameter ``TAPS`` is the number of taps per channel, 24 in releases 1.x and 2.x and 32 in release 3.0, and ``GROUPS`` is ``TAPS / 4``, the number of filter groups and tap memories. ``TAP_COUNT`` reads ``TAPS``.
 
 Ports
 -----
@@ -152,7 +152,7 @@ A slice whose sum before sat16 lies outside that range sets bit 10 + c of ``FLAG
 Tap sets and the swap
 ---------------------
 
-The tap table holds, for each channel and each of 128 ramp points r, TAPS taps a_c,r[i] (12-bit two's complement). Let M be the edge at which ``tm_rev`` is sampled high, with r = ``tm_ramp[11:5]`` and the fraction f = ``tm_ramp[4:0]`` sampled at the same edge. The blended set is
+The tap table holds, for each channel and each of 128 ramp points r, TAPS taps a_c,r[i] (12-bit two's complement). That is 6,144 taps at 24 taps and 8,192 at 32. Let M be the edge at which ``tm_rev`` is sampled high, with r = ``tm_ramp[11:5]`` and the fraction f = ``tm_ramp[4:0]`` sampled at the same edge. The blended set is
 
     b_c[i] = floor((a_c,r[i] * (32 - f) + a_c,r1[i] * f) / 32),  with r1 = min(r + 1, 127)
 
@@ -160,7 +160,7 @@ The turn boundary is B = M + lead, where lead is the ``LEAD`` setting limited to
 
     h_c[i] = floor((p * b_c[i] + (4 - p) * b_c[i - 1]) / 4),  with b_c[-1] = 0
 
-The slice that holds the boundary starts p cycles before it, so the filter results of a turn would otherwise stand p cycles early against the boundary. The re-timing delays the set by 1 - p/4 slice, which puts the results of every turn exactly one slice after its boundary, whatever the offset. That slice is part of the block's own latency, which ``ADVANCE`` includes. The last tap of a blended set enters the filter with weight p/4 only (not at all at p = 0), so a table must let the response die out within TAPS - 1 slices.
+The slice that holds the boundary starts p cycles before it, so the filter results of a turn would otherwise stand p cycles early against the boundary. The re-timing delays the set by 1 - p/4 slice, which puts the results of every turn exactly one slice after its boundary, whatever the offset. That slice is part of the block's own latency, which ``ADVANCE`` includes. The last tap of a blended set enters the filter with weight p/4 only (not at all at p = 0), so a table must let the response die out within TAPS - 1 slices (23 slices at 24 taps, 31 at 32 taps).
 
 Slice k_B is the first slice filtered with the new set, and the active taps are loaded at its FIR input edge e (the swap). The swap therefore comes lead - p cycles after the marker, never later than the lead. The shadow set is complete at edge M + 28 at the latest, and the earliest swap at the minimum lead is edge M + 29, for a boundary in the last cycle of a slice.
 

@@ -1186,3 +1186,237 @@ Spare cells and monitor stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The spare rule is checked over every standard-cell row, the corridor's rows inside the memory rows included. Release 2.0's grid left those rows up to 307 um from a group, so release 2.1 adds a group of the array's mix in the middle of each corridor end, beside the placed cell nearest that point, 66 groups and 1,056 cells in all. The monitor stages stay in release 1.x's fences. Their ports' setup slack at the slow corner on the routed layout is 1.36 ns (``mon_in``) and 1.77 ns (``mon_out``), with the 3.4 ns budgets outside, so no stage was moved (run 44).
+
+Release 3.0
+-----------
+
+Release 3.0 is a derivative of the block for cavities whose inverse impulse response lasts longer than 24 slices. ``TAPS`` is 32, the top of the range that the specification allows, so the filter has eight groups and eight tap memories and spans 32 slices (962 ns at 7.518 ns, against 722 ns at 24 taps). Throughput, ports, registers, both fixed latencies and the clocks are the specification's and release 1.4's. The derivative stands in release 1.4's die (1,920.96 x 1,220.94 um) with release 1.4's pins and pin order, so that a chip that has placed release 1.4 takes it in the same footprint. ``rtl/`` stays release 2.0's, and releases 2.1, 2.0 and 1.4 still build from the head with their checksums.
+
+Sources and cases
+~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is a copy of ``rtl/`` that make writes into ``build/taps32_src``, with the default of ``TAPS`` in ``blff`` set to 32, because the locked testbench instantiates ``blff`` without a parameter. Patches in ``flow/taps32/rtl`` are applied to the copy after that edit; there are none, since no path needed one. The design description ``design_taps32.json`` lists the copy and runs the locked testbench on the derivative's cases at 7.518 ns.
+
+Memory g holds taps 4g to 4g + 3 of both channels for the 128 ramp points, as at 24 taps, so the tap table's address map and the interpolator's read schedule are unchanged, and the shadow set is complete at the same edge after the marker because the eight memories are read side by side. ``TAP_COUNT`` reads 32, the swap loads 768 active tap bits in one cycle, and ``fir_sum`` adds eight partial sums per channel. A table must let the response die out within 31 slices.
+
+The locked case generator takes most of its tap figures from the model's ``TAPS``, but not all. ``tests/taps32_cases.py`` runs it on the model with ``TAPS`` set to 32 and restates seven constants by pattern, each found exactly once, with the reason in the script. Run at 24 taps it restates nothing and writes ``tests/cases`` byte for byte, which CI checks together with a fault of each kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - constant
+     - 24 taps
+     - 32 taps
+     - reason
+   * - markers of the rewrite without the hold (``registers``)
+     - 6
+     - 8
+     - two 64-cycle writes fit each 200-cycle marker period; with 16 writes the 13th meets a marker, and the model stops on an ambiguous outcome
+   * - markers of the rewrite with the hold (``registers``)
+     - 9
+     - 11
+     - the same, plus the write that sets the hold and a marker after the one that clears it; with 10 the generator stops with no marker left
+   * - length of ``registers``
+     - 8,200
+     - 9,000
+     - 200 cycles for each of the four markers added; the timeline is too short otherwise
+   * - beam zeroed ahead of the pulse trains (``turns``)
+     - 200
+     - 236
+     - the longer filter reaches further back into the turn before the pulse; the generator stops with the pulse centred late
+   * - spacing of the releases around a strobe (``restarts``)
+     - 2
+     - 3
+     - a release changes the output over one filter span (131 cycles at 32 taps), so releases two multiframes apart overlap, where both late outcomes together change a cycle that neither changes alone
+   * - length of ``restarts``
+     - 11,000
+     - 12,000
+     - the wider spacing moves the run's last multiframe to cycle 11,776; the timeline is too short otherwise
+   * - expected value of the probe of taps 24 and 31 (``registers``)
+     - 0
+     - 0x555
+     - both taps exist at 32 taps and read back the written word
+
+The generator does not stop on the overlap of two lane releases. The first case set, without the release spacing, failed the ``restarts`` run at cycle 8,924 with the RTL equal to the model, so that constant was added (run 48).
+
+Size
+~~~~
+
+The first synthesis of the derivative counts 34,040 cells, 6,333 flops and 575,591 um2 of standard cells, against the estimate of about 34,500 cells and 6,500 flops. Synthesis is flat and keeps a unit's name on its registers only, so ``make taps32-unit-counts`` counts each other cell to the unit whose registers it feeds (``flow/unit_counts.py``). The filter groups, interpolator and filter sum grow by a third, and the rest is unchanged. After scan, repair, the clock trees and 62 spare groups the rows hold 765,287 um2 of cells in sign-off, against the estimate of about 780,000 um2 (release 1.4: 624,901 um2), and the cells and memories take 62.5% of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - unit
+     - cells, 24 taps
+     - flops, 24 taps
+     - um2, 24 taps
+     - cells, 32 taps
+     - flops, 32 taps
+     - um2, 32 taps
+   * - ``fir_group`` (all groups)
+     - 15,976
+     - 2,256
+     - 240,597
+     - 21,231
+     - 3,008
+     - 321,343
+   * - ``tap_interp``
+     - 4,234
+     - 1,012
+     - 80,182
+     - 5,598
+     - 1,328
+     - 105,570
+   * - ``fir_sum``
+     - 1,982
+     - 412
+     - 35,915
+     - 2,668
+     - 474
+     - 45,102
+   * - ``turn_corr``
+     - 1,853
+     - 518
+     - 37,824
+     - 1,852
+     - 518
+     - 37,887
+   * - lanes, deskew and slice sum
+     - 1,547
+     - 570
+     - 37,965
+     - 1,547
+     - 570
+     - 38,001
+   * - register core and port
+     - 739
+     - 173
+     - 13,559
+     - 740
+     - 173
+     - 13,477
+   * - ``mon_pipe``
+     - 256
+     - 256
+     - 12,541
+     - 256
+     - 256
+     - 12,541
+   * - top, clocks and resets
+     - 144
+     - 6
+     - 1,618
+     - 148
+     - 6
+     - 1,670
+   * - total
+     - 26,731
+     - 5,203
+     - 460,200
+     - 34,040
+     - 6,333
+     - 575,591
+
+The 24-tap column is release 2.0's synthesis, whose RTL and clock are the derivative's but for ``TAPS``.
+
+Floorplan
+~~~~~~~~~
+
+Release 1.4's die, core, rows, pin positions, pin order, monitor fences, power grid and feed points stay. The die takes the place of the starting utilization of 46%: the nine memories take 616,288 um2, 27.9% of the core, and the cells with their scan flops and the memories start at 58.08% of the core, which the floorplan reports. Memories 0, 1 and 2 keep the north row from west to east and 5, 6 and 7 the south row from east to west, all pins facing the array, and the delay memory keeps its place at the east edge, 1,484.16 um and 551.08 um. The interpolator clocks the blend of memories 0 to ``GROUPS`` / 2 - 1 from a window flop of the north half and the rest from one of the south half, so memory 3 stands in the north half and memory 4 in the south half, between the rows. The slice delay line then runs 0, 1, 2, 3, 4, 5, 6, 7, with hops from the north-east corner to memory 3 and from memory 4 to the south-east corner.
+
+The rows' halos leave 918.02 um of core height between them. Memory 2's west edge is the east side of the corridor (x = 1,304.32 um), so a tap memory east of the corridor would cover the corridor's line, and flush with the east edge it would stand behind 32 of the 78 east pins. Memories 3 and 4 therefore stand west of the corridor's line with their halo (x at most 616.64 um), and east of a 100 um strip along the west edge where the lane receivers stand beside their pins (x at least 130.16 um).
+
+Two arrangements were sized against the outline, each at two places along the core, and all four were taken through placement and global routing with release 1.3's stages (run 49).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - item
+     - A, back to back in the middle (chosen, x = 320.16 um)
+     - B, each facing its row across a band
+   * - memories 3 and 4
+     - 3 at y = 615.47 um in MX, pins facing north; 4 at y = 486.69 um in R0, pins facing south; 10 um apart, about the middle of the array
+     - 3 at y = 760.70 um in MX, pins facing north; 4 at y = 341.46 um in R0, pins facing south; 200 um from their row's pin edge
+   * - pin edges facing cells
+     - each across 325.2 um of rows to its row's halo, as wide as release 1.4's bands
+     - each across a 180 um channel that also holds its row's pins and groups; the middle band between them is 280.5 um
+   * - region cut from the rows
+     - 616.5 x 267.6 um with halos, in the middle; 290 um of rows west of it and 547.5 um east of it to the delay memory
+     - two blocks of 616.5 x 138.8 um, one in each half
+   * - delay line hops 2 to 3 and 4 to 5 (pin edge centre to pin edge centre)
+     - 1,329 um each; 1,033 um at x = 616.64 um
+     - 1,184 um each; 888 um at x = 616.64 um
+   * - ``fir_sum`` and the eight partial sums
+     - east of the pair, 155 to 842 um from the groups (placed)
+     - 276 to 1,096 um from the groups (placed, x = 320.16 um)
+   * - Gray buses, lanes to deskew (placed)
+     - 100 to 281 um
+     - 113 to 286 um
+   * - east pins to ``turn_corr``
+     - the delay memory and ``turn_corr`` at the east edge, as in release 1.4, for every arrangement
+     - the same
+   * - global route, overflow and setup slack (slow)
+     - 0 tracks, +0.629 ns; at x = 616.64 um 8 tracks at the east edge beside the delay memory, +0.676 ns
+     - 5 tracks at the memories' corners, +0.551 ns; at x = 616.64 um 15 tracks at memory 3's corner by the corridor's mouth, +0.614 ns
+
+A at x = 320.16 um was taken: it alone routed without overflow, and its pin edges face the widest channels. At x = 616.64 um the pair stands below memory 1, and the filter groups of the south-east memories crowd the east edge beside the delay memory, where the DAC pins enter. In B each channel between a row and a middle memory holds two pin edges, and the overflow stood at their corners, as it did in release 2.0's turned-down arrangement with facing memories. The longer hops of A cost little, because the slice passes a register in every group and so crosses one hop a cycle.
+
+The placer puts each filter group where its wires are shortest, not beside its memory, as in releases 1.3 and 2.0 (review row F1). The floorplan check (``flow/taps32/check_placed.tcl``) holds release 1.4's die and core, the nine memories with their rows, orientations and halves, the halos, the pins by side and span, the grid layers and the eight scan chains, and fails on the design with memories 3 and 4 changed places in their two half items alone (``make taps32-check-placed-fault``).
+
+Flow
+~~~~
+
+The derivative's stages run in ``build/taps32`` from ``taps32.mk``, whose rules name each stage's script. Each session starts in ``flow/taps32/run.tcl``, which reads release 1.3's settings and then ``flow/taps32/settings.tcl`` wherever a script reads ``flow/settings.tcl``, and prints every file that it reads with ``run.tcl reads``. It redirects no other script. A stage script of release 2.1 that adds to release 1.3's script of its name reads it with ``source_released``, which in these sessions is release 1.3's script as released. Release 1.3's files stay as released, so releases 1.3 and 1.4 still build in ``build`` with their checksums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - stage
+     - release 3.0 (``build/taps32``)
+   * - settings
+     - ``flow/settings.tcl`` and ``flow/taps32/settings.tcl``
+   * - synthesis
+     - ``tools/synth.tcl`` in ``build/taps32_src``
+   * - floorplan
+     - ``flow/taps32/floorplan.tcl``
+   * - scan swap, power grid, global placement, scan stitching
+     - ``flow/scan_swap.tcl``, ``flow/pdn.tcl``, ``flow/place_global.tcl``, ``flow/scan_stitch.tcl``
+   * - placement
+     - ``flow/taps32/place.tcl``, which runs ``flow/place.tcl`` and buffers a port at its pin where its net reaches a cell over 400 um away
+   * - spare groups
+     - ``flow/taps32/spares.tcl``, which runs ``flow/spares.tcl`` with a group in each corridor end (``flow/taps32/corridor_ends.tcl``)
+   * - clock trees
+     - ``flow/cts.tcl``
+   * - global route
+     - ``flow/fast/route_global.tcl``, which runs ``flow/route_global.tcl`` and updates once more on overflow
+   * - detailed route, finish
+     - ``flow/route.tcl``, ``flow/finish.tcl``
+   * - floorplan check
+     - ``flow/taps32/check_placed.tcl``
+   * - outline and spare checks
+     - ``checks/taps32/outline.tcl``, release 2.0's at release 1.4's die, and ``checks/taps32/spares.tcl``, release 1.3's over every row
+
+Memory reads and clocks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At 7.518 ns a tap memory's read into its output register had +0.71 ns of setup slack at the slow corner in the first placed run and +0.73 ns on the routed layout (the flow's extraction), so the read regions of release 2.1 were not needed. The memories' clock pins stay on the leaves that release 1.3's tree builder gives them, their output registers' or the nearest free ungated leaf. The paths into the memories' inputs keep +0.078 ns of hold at the fast corner on the routed layout by the flow's extraction, near the 0.1 ns that repair aims at, and +0.070 ns in sign-off, and their setup has 1.27 ns to spare.
+
+Port buffers
+~~~~~~~~~~~~
+
+Electrical repair in the placement stage takes out the buffer that ``buffer_ports`` put at a port whose net has many loads, and buffers the loads where they stand. That left ``tm_ramp[7]``, which reaches the interpolator's ramp registers of every memory slice, with 885.6 um of wire from its pin on the east edge to its first buffer. The timing model gives a port's wire as a lumped pin capacitance, and on that pin its setup and hold came out 11 to 15 ps off flat timing, over the 10 ps that ``make views`` allows. The derivative's placement stage therefore puts a buffer just inside the core in front of every port whose net reaches a cell more than 400 um from its pin, and holds it. Only ``tm_ramp[7]`` gets one; the register port's pins stand over the north row, about 160 um from the nearest rows.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3's grid of 10 by 5 over the array puts a group on each side of memories 3 and 4 where a point falls on them, and the lanes and register port keep their strips. Each corridor end inside a memory row gets a group of the array's mix, so that every site of every row lies within 200 um of a group, release 2.1's rule. In the middle of the south corridor end the group left two tracks of overflow where the ``mon_out`` bus fans in to its pins, so each corridor group stands a quarter of the end's depth from its inner end. The layout holds 62 groups and 992 cells.
+
+Closure
+~~~~~~~
+
+The layout of run 50 met every target in its first routed form but for the timing model of one pin, which the port buffer above fixed. Setup has +0.661 ns at the slow corner, on memory 1's read into its output register, and hold +0.070 ns at the fast corner, on the register core's write data into memory 3. The filter sum, which now adds eight partial sums, keeps +0.59 ns at its first level, so no path showed logic depth at 32 taps as its cause, and the copy of the RTL has no patch. The workload takes 36.908 mW against the goal of 40.0 mW, 4.3 mW more than release 1.4, of which the eight filter groups take 14.94 mW. Run 50 gives the figures against release 1.4's by corner, mode, class and unit.
