@@ -418,3 +418,12 @@ Runs
      - 0
      - 0
      - 765,287 cells, 616,288 macros; die 2,345,377; 36.908 mW
+   * - 51 release 3.0
+     - 57c938d; e31e81e; 74cbcbf
+     - make release from a fresh clone: SIGNOFF PASS on blff-taps32 with the release bars (30 passed), own checks, power breakdown, feed points, views and faults, exit 0 after 1,947 s; make release-2.1 (53a12f5a), make release-2.0 (06dd944a) and make release-1.4 (5e0d7061, 5c7bb206) from fresh clones, exit 0; CI 10 of 10 in 1,029 s
+     - +0.661 (slow)
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0
+     - 765,287 cells, 616,288 macros; die 2,345,377; 36.908 mW
