@@ -1,38 +1,85 @@
 # blff
 
-`blff` is the bunch-by-bunch beam-loading feedforward block of an LLRF controller for a rapid-cycling proton synchrotron. It closes four recovered lane clocks, their elastic buffers and deskew into one core clock, 133 MHz or 150 MHz by speed grade, sums the beam current into 30 ns slices, filters them with the inverse cavity impulse response of two cavity channels, and subtracts the result of one turn earlier from each channel's drive. The block is placed flat on IHP SG13G2, with about 27,000 cells after synthesis, over 1,000 spare cells and seven SRAMs.
+`blff` is the bunch-by-bunch beam-loading feedforward block of an LLRF controller for a rapid-cycling proton synchrotron. It closes four recovered lane clocks, their elastic buffers and deskew into one core clock, 133 MHz or 150 MHz by speed grade, sums the beam current into 30 ns slices, filters them with the inverse cavity impulse response of two cavity channels, and subtracts the result of one turn earlier from each channel's drive. The block is placed flat on IHP SG13G2. The 24-tap releases have about 27,000 cells after synthesis, over 1,000 spare cells and seven SRAMs; the 32-tap derivative, release 3.0, has 34,040 cells, 992 spare cells and nine SRAMs.
 
-![routed layout of release 2.1](doc/images/blff_routed_2_1.png)
+![routed layout of release 3.0](doc/images/blff_routed_3_0.png)
 
-The routed layout of release 2.1 (run 45, commit f31f895) on release 2.0's die of 1,330.56 x 1,319.22 um. Memories 0 and 5 stand at the west ends of the north and south rows, memories 1 to 4 and the delay memory in a column flush with the east edge, and the monitor corridor runs between them from north to south. The thin grey strips along the memories' pin edges are the read regions that hold each memory's output register. The lanes are at the west edge and the drive and DAC pins at the east edge beside the delay memory. Supply straps are left out of the picture.
+The routed layout of release 3.0 (run 50, commit cca7a30, DEF MD5 eb181f31) in release 1.4's die of 1,920.96 x 1,220.94 um. Tap memories 0, 1 and 2 stand in the north row from west to east and 5, 6 and 7 in the south row from east to west, pins facing the array. Memories 3 and 4 stand back to back between the rows, west of the corridor, 3 facing north and 4 facing south, and the delay memory is at the east edge. The lanes are at the west edge, the drive and DAC pins at the east edge, and the monitor corridor runs from north to south between memories 1 and 2 and between 6 and 5. Supply straps are left out of the picture.
 
 ## Status
 
-Release 2.1 is commit 9efea66, whose design inputs are those of f31f895, the 150 MHz speed grade of release 2.0: the same function, ports, registers, outline, pins, pin order and memory places, with `core_clk` at 6.65 ns and each `rx_clk` at 13.3 ns. Its case set comes from the locked case generator with the register port's cycle constants restated for 6.65 ns (run 43). Its flow is release 2.0's with a read region in front of each memory's pins, each output register bit set at its pin, the memories' clock pins one buffer up the tree, Metal2 at 0.2 in global routing and a spare group in each end of the corridor (`flow/fast`, `fast.mk`, run 44). The RTL is release 2.0's: no path at 6.65 ns showed logic depth as its cause. Release 2.1 is signed off on the variant `blff-fast` (`signoff/blff_fast.toml`) with the die area goal and a power goal of 38.4 mW.
+Release 3.0 is commit 57c938d, whose design inputs are those of 657fd7b, a derivative with 32 taps per channel for cavities whose inverse impulse response outlasts 24 slices: eight filter groups and eight tap memories, a filter span of 962 ns, the specification's clocks (`core_clk` 7.518 ns), and release 1.4's ports, registers, die, pins, pin order, grid and feed points, so that a chip that has placed release 1.4 takes it in the same footprint. Its RTL is a copy of `rtl/` that make writes with the default of `TAPS` set to 32, with no other change, and its case set comes from the locked case generator run at 32 taps with seven constants restated (run 48). Its floorplan puts memories 3 and 4 back to back between the rows, west of the corridor, chosen from four arrangements taken to global routing (run 49). Its stages run release 1.3's scripts where the derivative does not differ and its own in `flow/taps32` where it does, named by `taps32.mk`, and it is signed off on the variant `blff-taps32` (`signoff/blff_taps32.toml`) with a power goal of 40.0 mW.
 
-The full sign-off run that added the record of `blff-fast` passed (SIGNOFF PASS, 29 passed, the kit's extra DRC rules included, run 45), with the own checks, the power breakdown, the views and the LEF outline, pins and pin order against release 2.0's. `make release` from a fresh clone of 9efea66 with an empty build folder ended with exit 0 after 1,148 s, with SIGNOFF PASS on `blff-fast` with the release bars (29 passed) and the same layout (DEF MD5 53a12f5a). `make release-2.0` and `make release-1.4` from fresh clones of f31f895 ended with exit 0 and their checksums, and CI passed 9 steps of 9, again at b25ee65 in 434 s (run 46).
+The full sign-off run that added the record of `blff-taps32` passed (SIGNOFF PASS, 28 passed, the kit's extra DRC rules included; the lock check did not apply in the copy of the tree that it ran in, run 50). `make release` from a fresh clone of 57c938d with an empty build folder ended with exit 0 after 1,947 s, with SIGNOFF PASS on `blff-taps32` with the release bars (30 passed, the lock and the record among them) and the same layout (DEF MD5 eb181f31). `make release-2.1`, `make release-2.0` and `make release-1.4` from fresh clones of the head ended with exit 0 and their checksums, and CI passed 10 steps of 10 in 1,029 s at 74cbcbf (run 51).
 
 The head builds every release from its own make target:
 
 | release | commit | built by | layout |
 |---|---|---|---|
-| 2.1, 150 MHz grade | 9efea66 | `make release` (`make all` for the layout alone) | `build/fast` |
+| 3.0, 32 taps | 57c938d | `make release` (`make all` for the layout alone) | `build/taps32` |
+| 2.1, 150 MHz grade | 9efea66 | `make release-2.1`, which checks DEF MD5 53a12f5a | `build/fast` |
 | 2.0 | 8da1f01 | `make release-2.0`, which checks DEF MD5 06dd944a | `build/compact` |
 | 1.4 | 2e21490 | `make release-1.4`, which checks DEF MD5 5e0d7061 (release 1.3) and 5c7bb206 | `build/eco` |
 | 1.3 | 313deb7 | `make release-1.3` | `build` |
 
-`make signoff` signs off releases 2.1, 2.0 and 1.4; from a fresh clone of 811c7e9 it ended with exit 0 after 4,897 s, with SIGNOFF PASS on all three and the kit's extra DRC rules (run 47).
+`make signoff` signs off releases 3.0, 2.1, 2.0 and 1.4 in turn. It has not yet been run as one command from a fresh clone at release 3.0; each of the four passed its sign-off in its release run (run 51).
 
-Open at release 2.1, none of which fails a sign-off check:
+Open at release 3.0, none of which fails a sign-off check:
 
-- The filter groups are not beside their tap memories, as at release 2.0 (review row F1).
-- Sign-off does not check layer density. The corridor between the rows holds no cells and no fill, so the chip's density fill must cover it.
-- The LEF and the Liberty models of either grade have not been used in a chip.
+- The filter groups are not beside their tap memories, as at releases 1.3 to 2.1 (review row F1). The slice delay line's hops run 202 to 597 um between groups.
+- Sign-off does not check layer density, which is left to the chip's fill. The derivative's cell density by region (`make taps32-density`, run 50) is 10% to 64% for the logic and 94% to 101% with the decaps, in each of 8 x 5 regions of the core.
+- The power breakdown's own line of the filter groups together counts six groups; `make taps32-power-breakdown` adds the sum of all eight.
+- The LEF and the Liberty models of the derivative have not been used in a chip.
+- The derivative's floorplan script and floorplan check repeat most of release 1.3's (`flow/taps32/floorplan.tcl`, `flow/taps32/check_placed.tcl`), because release 1.3's must stay as released and expect six tap memories.
 - Carried over from release 1.4: the one argued step in the correction unit's comparison with release 1.1, the overrun event in the cycle of a clear shown only by its unit test, `STATUS` bit 4 unknown in the model through an outage, the change stage's hold repair only by stopping, the interpolator proof's latch model, the enables' asynchronous reset timing unchecked at unit level, `accept2_q` undecided, the macro saving resting on the macro model, steady power an estimate without glitch, and the decap capacitance an estimate (release 1.4's list below).
 
-Closed at release 2.1: the spare rule is checked over every standard-cell row, and the corridor's rows inside the memory rows are within 200 um of a group (review row F2); the monitor stages' port slack was read on the routed layout and they stay where they are (review row F5).
+No locked limit misstates the requirements, and nothing is pending.
+
+### Release 3.0
+
+| target | limit | release 3.0 | release 1.4 | commit | run |
+|---|---|---|---|---|---|
+| sign-off on `blff-taps32`, record added, the kit's extra DRC rules included | SIGNOFF PASS | SIGNOFF PASS, 28 passed (lock not applicable in the copy it ran in) | SIGNOFF PASS on `blff-eco`, 30 passed | 657fd7b | 50 |
+| `make release` from a fresh clone | exit 0, every step | exit 0, 1,947 s: SIGNOFF PASS with the release bars (30 passed), own checks, power breakdown, feed points, views, LEF and pin order against release 1.4's, and the faults of the new checks | exit 0, 1,700 s | 57c938d | 51 |
+| `make release-2.1`, `make release-2.0` and `make release-1.4` from fresh clones of the head | exit 0 with their checksums | `make release-2.1`: exit 0 after 1,487 s, SIGNOFF PASS on `blff-fast` (30 passed), 53a12f5a; `make release-2.0`: exit 0 after 1,497 s, SIGNOFF PASS on `blff-compact` (30 passed), 06dd944a; `make release-1.4`: exit 0 after 2,262 s, SIGNOFF PASS on `blff-eco` (31 passed), 5e0d7061 and 5c7bb206 | | 57c938d, e31e81e | 51 |
+| clocks | `core_clk` 7.518 ns, `rx_clk` 15.036 ns, `cfg_clk` and shift 40 ns; setup uncertainty 3%, hold 50 ps, 5% OCV | as the limit (sign-off's sdc and clocks checks) | the same | 657fd7b | 50 |
+| setup slack, function mode, slow / typical / fast | at least 0 | +0.661 / +2.118 / +2.535 ns | +0.811 / +2.272 / +2.621 ns | 657fd7b | 50 |
+| setup slack, shift mode, slow / typical / fast | at least 0 | +17.097 / +17.751 / +18.096 ns | +17.126 / +17.754 / +18.088 ns | 657fd7b | 50 |
+| hold slack, both modes, slow / typical / fast | at least 0 | +0.270 / +0.146 / +0.070 ns | +0.264 / +0.160 / +0.083 ns | 657fd7b | 50 |
+| worst paths by class, slow setup (flow's extraction) | at least 0 | filter sum +0.589, filter groups +0.627, lanes and deskew +0.652, memory reads +0.725, interpolator control +0.995 ns | filter sum +0.818, filter groups +0.827, lanes and deskew +0.792, memory reads +1.098, interpolator control +1.044 ns | 657fd7b | 50 |
+| port slack, slow setup (flow's extraction) | at least 0 | `tm_*` +1.377, `mon_in` +2.277, `drive` +2.378, `mon_out` +2.400, `dac` +2.805 ns | `tm_*` +1.741, `mon_in` +2.387, `drive` +2.451, `mon_out` +2.828, `dac` +3.217 ns | 657fd7b | 50 |
+| `core_clk` skew and insertion, slow / fast | 0.6 and 2.7 ns | 0.212 and 2.013 / 0.127 and 0.903 ns | 0.226 and 1.895 / 0.100 and 0.820 ns | 657fd7b | 50 |
+| `rx_clk` skew and insertion, slow, worst | 0.5 and 2.7 ns | 0.038 and 1.111 ns | 0.054 and 1.139 ns | 657fd7b | 50 |
+| Gray buses, latest and spread, slow / fast | 6.0 and 1.5 ns | 2.345 and 0.572 / 0.980 and 0.224 ns | 2.906 and 0.580 / 1.210 and 0.230 ns | 657fd7b | 50 |
+| lane latency over twenty restarts; swap at the shortest turn; throughput | 28 cycles, spread 0; 64 cycles; 1 a cycle | 21, spread 0; 64; 1 | the same | 657fd7b | 50 |
+| power, workload at 7.518 ns (typical corner) | at most 40.0 mW (goal) | 36.908 mW: clock 7.99, flops 19.49, logic 9.05, SRAMs 0.38; the eight filter groups 14.94 | 32.586 mW: clock 7.05, flops 17.55, logic 7.60, SRAMs 0.40 | 657fd7b | 50 |
+| die area, outline, pins, pin order | release 1.4's | 2,345,377 um2; LEF outline and pins and the pin order equal release 1.4's (LEF PASS, PIN ORDER PASS) | 2,345,377 um2 | 657fd7b | 50 |
+| utilization at the floorplan / in sign-off | reported; release 1.4's die in place of the 46% start | 58.08% / 62.5% | 45.76% / 49.7% | 657fd7b | 49, 50 |
+| cells after synthesis; standard cells in the rows | at most 64,000; plan's estimate about 34,500 and 780,000 um2 | 34,040 (6,333 flops); 765,287 um2 | 26,731 at 24 taps; 624,901 um2 | 657fd7b | 49, 50 |
+| cell density of the logic by region, 8 x 5 regions | reported | 10% to 64%, 49.8% over the core | | 657fd7b | 50 |
+| wire | reported | 2.331 m | 1.912 m | 657fd7b | 50 |
+| static drop, worst rail | 3% | 0.17% (2.04 mV) | 0.19% (2.23 mV) | 657fd7b | 50 |
+| DRC, LVS, router markers, antennas | none | clean | clean | 657fd7b | 50 |
+| global route overflow at the start of detailed routing | 0 | 0 | 0 | 657fd7b | 49, 50 |
+| spare groups; site of every row to the nearest group | release 2.1's rule: at most 200 um over every row | 62 groups, 992 cells; 186.14 um; no gate above a spare flop | 57 groups, 912 cells; 190.98 um between the rows | 657fd7b | 50 |
+| decap capacitance (release 1.3's estimate) | at least 1.0 nF | 2.59 nF in 93.5% of the free sites | 3.77 nF in 96.1% | 657fd7b | 50 |
+| eight scan chains, stitched by location | shift on the final netlist | 803 to 814 flops a chain, SCAN SHIFT PASS | 660 to 679 | 657fd7b | 50 |
+| locked testbench at 7.518 ns on the derivative's cases | passes on the RTL and the synthesized and final netlists | 12 runs pass on the RTL; gate-level runs pass on both netlists (24 of 24 items) | 12 runs on the locked cases | 657fd7b | 48, 50 |
+| the derivative's cases | the locked generator at 32 taps with only what the tap count changes restated; the locked cases at 24 taps | equal at both tap counts; the comparison fails on a changed deadline and on the probe left at zero | | 33d6a4f | 48 |
+| line and branch coverage | 90% | 99.710% and 99.645% | 99.711% and 99.647% | 657fd7b | 48, 50 |
+| mutants, sign-off seed | 85% of all, 85% of control; every survivor with a better test or a proof | 29 of 30 and 19 of 20; both survivors proved equivalent on the 32-tap units (`make taps32-mutant-proofs`, 8 of 8) | 29 of 30 and 19 of 20 | 1fb8959 | 48 |
+| RTL changes | only where logic depth at 32 taps limits a path | none | | 657fd7b | 50 |
+| hand-off views | pass | VIEWS, SPEF and models PASS; 1,685 and 1,679 of 1,690 arcs moved against release 1.4's | | 657fd7b | 50 |
+| `make signoff` from a fresh clone | releases 3.0, 2.1, 2.0 and 1.4 pass | not yet run as one command; each release's sign-off passed in its release run | exit 0, 4,897 s (2.1, 2.0 and 1.4) | | 51 |
+| CI from a clean clone, empty home folder | passes, about 20 minutes | 10 passed, 0 failed, 1,029 s | 9 passed, 355 s (release 2.1) | 74cbcbf | 51 |
 
 ### Release 2.1
+
+![routed layout of release 2.1](doc/images/blff_routed_2_1.png)
+
+The routed layout of release 2.1 (run 45, commit f31f895) on release 2.0's die of 1,330.56 x 1,319.22 um. Memories 0 and 5 stand at the west ends of the north and south rows, memories 1 to 4 and the delay memory in a column flush with the east edge, and the monitor corridor runs between them from north to south. The thin grey strips along the memories' pin edges are the read regions that hold each memory's output register. The lanes are at the west edge and the drive and DAC pins at the east edge beside the delay memory. Supply straps are left out of the picture.
+
+Release 2.1 is commit 9efea66, whose design inputs are those of f31f895, the 150 MHz speed grade of release 2.0: the same function, ports, registers, outline, pins, pin order and memory places, with `core_clk` at 6.65 ns and each `rx_clk` at 13.3 ns. Its case set comes from the locked case generator with the register port's cycle constants restated for 6.65 ns (run 43), and its flow is release 2.0's with read regions, the memories' clock pins one buffer up the tree, Metal2 at 0.2 in global routing and a spare group in each end of the corridor (`flow/fast`, `fast.mk`, run 44). It was released by `make release` at 9efea66 (exit 0 after 1,148 s, run 46); from release 3.0 on, `make release-2.1` rebuilds it and checks its DEF checksum.
 
 | target | limit | release 2.1 | release 2.0 | commit | run |
 |---|---|---|---|---|---|
@@ -323,13 +370,19 @@ Release 1.1 is built by `make signoff` or `make release` at commit bc5cac7, whic
 
 The project needs the installed `signoff` command, which is the project's sign-off, and the tools named in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit under `$PDK_ROOT`.
 
-The head builds release 2.1, release 2.0, release 1.4 and release 1.3. Release 2.1 is release 2.0's flow at 6.65 ns on the grade's copy of the sources in `build/fast_src`, from `build/fast/synth` to `build/fast/final`: its constraints are in `constraints/fast`, its settings, scripts and checks in `flow/fast` and `checks/fast`, and its stages are listed with the script that each runs in the plan (section Release 2.1). Release 2.0 is the full flow's layout of the head's RTL on its own floorplan, from `build/compact/synth` to `build/compact/final`: its floorplan, settings and checks are in `flow/compact` and `checks/compact`, and its other stages run release 1.3's scripts with its settings (`compact.mk`). Release 1.3 is the full flow's layout of its own copy of the sources, which make writes to `build/release_1_3_src` by taking the patches of `eco/` back out of the head's files, from `build/synth` to `build/final`, and its DEF keeps release 1.3's checksum. Release 1.4 is that layout changed in metal alone: make applies the patches again to a copy in `build/eco/src`, checks that the copy equals the head's files, and runs the change's stage into `build/eco/final`. Release 1.2 is built at commit 8d7840c, release 1.1 at commit bc5cac7 and release 1.0 at commit 77cb95e, each by its own `make signoff` or `make release`. The references of releases 2.0, 1.3 and 1.2 in `reference/` are written from their commits by `make release-reference`; release 1.4's outline, pins, pin order and models equal release 1.3's.
+The head builds release 3.0, release 2.1, release 2.0, release 1.4 and release 1.3. Release 3.0 is the 32-tap derivative on its copy of the sources in `build/taps32_src`, which make writes from `rtl/` with the default of `TAPS` set to 32, from `build/taps32/synth` to `build/taps32/final`: its design description is `design_taps32.json`, its cases are `tests/cases_taps32` from `tests/taps32_cases.py`, its settings, scripts and checks are in `flow/taps32` and `checks/taps32`, and `taps32.mk` names the script of each stage, which the plan lists (section Release 3.0). Release 2.1 is release 2.0's flow at 6.65 ns on the grade's copy of the sources in `build/fast_src`, from `build/fast/synth` to `build/fast/final`: its constraints are in `constraints/fast`, its settings, scripts and checks in `flow/fast` and `checks/fast`, and its stages are listed with the script that each runs in the plan (section Release 2.1). Release 2.0 is the full flow's layout of the head's RTL on its own floorplan, from `build/compact/synth` to `build/compact/final`: its floorplan, settings and checks are in `flow/compact` and `checks/compact`, and its other stages run release 1.3's scripts with its settings (`compact.mk`). Release 1.3 is the full flow's layout of its own copy of the sources, which make writes to `build/release_1_3_src` by taking the patches of `eco/` back out of the head's files, from `build/synth` to `build/final`, and its DEF keeps release 1.3's checksum. Release 1.4 is that layout changed in metal alone: make applies the patches again to a copy in `build/eco/src`, checks that the copy equals the head's files, and runs the change's stage into `build/eco/final`. Release 1.2 is built at commit 8d7840c, release 1.1 at commit bc5cac7 and release 1.0 at commit 77cb95e, each by its own `make signoff` or `make release`. The references of releases 2.0, 1.4, 1.3 and 1.2 in `reference/` are written from their commits by `make release-reference`; release 1.4's outline, pins and pin order equal release 1.3's.
 
 | command | does |
 |---|---|
-| `make ci` | the checks of every landing: the generated cases against a fresh generation; the 150 MHz grade's cases against its generator at both periods, and the comparison's faults; release 1.3's model tests, cases and bench on its copy and the check that the patched copy equals the head; sign-off's lock, design, bench, coverage and mutants on the head's RTL, and the bench at 6.65 ns on the grade's cases; the mutant proofs; the unit tests; the flows of releases 2.1, 2.0 and 1.3 through scan stitching with their floorplan and scan checks, and the checks of releases 2.1 and 2.0 on the design of the release before, which each must fail; equivalence of release 2.0's and release 1.3's netlists with their RTL; the early sign-off runs on the DEFs of releases 2.1 and 2.0 |
-| `make signoff` | release 2.1 from a clean checkout to GDS, the full sign-off run on `signoff/blff_fast.toml`, its own checks and power breakdown, then `make signoff-2.0` and `make signoff-1.4` |
-| `make release` | release 2.1's sign-off with the release bars, own checks and power breakdown, its feed points against release 2.0's, its views in `build/fast/views` with their checks and the LEF outline, pins and pin order against release 2.0's, and `make fast-faults` |
+| `make ci` | the checks of every landing: the generated cases against a fresh generation; the 150 MHz grade's cases against its generator at both periods, and the 32-tap derivative's at both tap counts, with the comparisons' faults; release 1.3's model tests, cases and bench on its copy and the check that the patched copy equals the head; sign-off's lock, design, bench, coverage and mutants on the head's RTL, the bench at 6.65 ns on the grade's cases and the bench at 32 taps on the derivative's; the mutant proofs at 24 and 32 taps; the unit tests; the flows of releases 3.0, 2.1, 2.0 and 1.3 through scan stitching with their floorplan and scan checks, and the checks of releases 3.0, 2.1 and 2.0 on a bad design, which each must fail; equivalence of release 2.0's and release 1.3's netlists with their RTL; the early sign-off runs on the DEFs of releases 3.0, 2.1 and 2.0 |
+| `make signoff` | release 3.0 from a clean checkout to GDS, the full sign-off run on `signoff/blff_taps32.toml`, its own checks and power breakdown, then `make signoff-2.1`, `make signoff-2.0` and `make signoff-1.4` |
+| `make release` | release 3.0's sign-off with the release bars, own checks and power breakdown, its feed points against release 1.4's, its views in `build/taps32/views` with their checks and the LEF outline, pins and pin order against release 1.4's, and `make taps32-faults` |
+| `make taps32-final`, `make taps32-gds`, `make taps32-picture-routed` | release 3.0's flow through its final routed database, its GDS and the picture of the routed layout; `make taps32-STAGE` stops at any stage |
+| `make taps32-checks`, `make taps32-views`, `make taps32-faults` | release 3.0's own checks, with the outline at release 1.4's die and the spare check over every row; its views with their checks; its floorplan check on memories 3 and 4 changed places, the feed points against release 2.0's, the pin order check on two swapped pins and the case comparison on changed constants, which each must fail |
+| `make taps32-check-placed`, `make taps32-early` | release 3.0's floorplan and scan check and its early sign-off run on its scan-stitched design |
+| `make taps32-unit-counts`, `make taps32-path-classes`, `make taps32-density`, `make taps32-power-breakdown` | cells, flops and area by unit at 24 and 32 taps; the worst setup and hold by class of path; the cell density by region; the power by unit with all eight filter groups |
+| `make check-taps32-cases`, `make check-taps32-cases-fault`, `make taps32-mutant-proofs` | the derivative's generator against `tests/cases` at 24 taps and `tests/cases_taps32` at 32 taps; the mutant proofs on the 32-tap units |
+| `make signoff-2.1`, `make release-2.1` | release 2.1 on `signoff/blff_fast.toml` with its own checks and power breakdown; the release adds the release bars, its feed points, views, `make fast-faults` and its DEF checksum |
 | `make signoff-2.0`, `make release-2.0` | release 2.0 on `signoff/blff_compact.toml` with its own checks and power breakdown; the release adds the release bars, its views, `make compact-faults` and its DEF checksum |
 | `make fast-final`, `make fast-gds`, `make fast-picture-routed` | release 2.1's flow through its final routed database, its GDS and the picture of the routed layout; `make fast-STAGE` stops at any stage |
 | `make fast-checks`, `make fast-views`, `make fast-faults` | release 2.1's own checks, with the spare check over every row; its views with their checks; the read region check and the spare check on release 2.0's design, the feed points against release 1.4's, the pin order check on two swapped pins and the case comparison on changed constants, which each must fail |
