@@ -10,7 +10,7 @@ The flow of run 49's arrangement ran to the final database with the corridor gro
 
 Electrical repair in the placement stage had taken out ``tm_ramp[7]``'s port buffer, since the bit reaches the ramp registers of every memory slice, and buffered the loads where they stand, 885.6 um from the pin on the east edge. The timing model gives that wire as a lumped pin capacitance, which the input driver of the view constraints sees without its resistance. The derivative's placement stage (``flow/taps32/place.tcl``) now puts a buffer just inside the core in front of any port whose net reaches a cell more than 400 um from its pin, and holds it. It placed one, on ``tm_ramp[7]``, and the views then passed: 1,660 of 1,690 arcs within 10 ps at the slow corner and the other 30, on the register port, within their allowance of 30 ps.
 
-The record of ``blff-taps32`` was written by ``make taps32-signoff-full SIGNOFF_ARGS=--record`` on that layout (design inputs of 657fd7b, DEF MD5 eb181f31, the same at 4 threads in two build folders). It ran in a copy of the tree outside the repository's folder, where the lock check finds nothing to compare and does not apply. It was not a release run, so the DRC ran the kit's deck with its extra rules, and it passed:
+The record of ``blff-taps32`` was written by ``make taps32-signoff-full SIGNOFF_ARGS=--record`` on that layout (design inputs of 657fd7b, DEF MD5 eb181f31, the same at 4 threads in three build folders and at 8 threads in a fourth). It ran in a copy of the tree outside the repository's folder, where the lock check finds nothing to compare and does not apply. It was not a release run, so the DRC ran the kit's deck with its extra rules, and it passed:
 
 .. code-block:: text
 
