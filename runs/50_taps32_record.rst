@@ -22,7 +22,7 @@ The record of ``blff-taps32`` was written by ``make taps32-signoff-full SIGNOFF_
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS blff-taps32: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The locked testbench passed its 12 runs on the derivative's cases on the RTL and on the synthesized and final netlists. ``make taps32-checks`` passed every own check: the outline at release 1.4's die (58.08% at the floorplan), the clock trees, the Gray buses, four-state reset on the RTL and netlist, the scan shift of the eight chains (803 to 814 flops) and the spare check over every row.
+The locked testbench passed its 12 runs on the derivative's cases on the RTL and on the synthesized and final netlists. ``make taps32-checks`` passed every own check: the outline at release 1.4's die (58.08% at the floorplan), the clock trees, the Gray buses, four-state reset on the RTL and netlist, the scan shift of the eight chains (803 to 814 flops) and the spare check over every row. The two checks that release 3.0 takes over with a change were each seen to fail once on a bad input, by hand on scratch copies: the outline check on the floorplan with the die 9.6 um wider (``OUTLINE FAIL: die area 2357098 um2 over 2345400 um2``), and the spare check over every row on release 1.4's final layout, which has no corridor groups (worst site at (1,293.84, 24.57) um in the south corridor end, 289.20 um from a group, and release 1.4's spares in use unlisted).
 
 The worst setup path at the slow corner is memory 1's read into ``rdata_q[45]`` (+0.661 ns), and the worst hold path at the fast corner runs from the register core's write data into memory 3's ``A_DIN[32]`` (+0.070 ns). Repair aims at 0.1 ns of hold on the flow's extraction, which gives the paths into the memories' inputs +0.078 ns, and release 1.4's worst hold path had +0.083 ns in sign-off. The path classes by the flow's extraction, against release 1.4's routed layout timed by the same script:
 
