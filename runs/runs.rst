@@ -427,3 +427,12 @@ Runs
      - 0
      - 0
      - 765,287 cells, 616,288 macros; die 2,345,377; 36.908 mW
+   * - 52 sign-off of four lines
+     - 74cbcbf
+     - make signoff from a fresh clone: SIGNOFF PASS on blff-taps32 (30 passed), blff-fast (30), blff-compact (30) and blff-eco (31), all with the kit's extra DRC rules, own checks, masks and power breakdowns; exit 0 after 6,433 s
+     - +0.661 (3.0), +0.482 (2.1), +0.744 (2.0), +0.811 (1.4)
+     - 0
+     - +0.070 (3.0), +0.094 (2.1), +0.083
+     - 0
+     - 0
+     - releases 3.0, 2.1, 2.0 and 1.4

@@ -22,7 +22,7 @@ The head builds every release from its own make target:
 | 1.4 | 2e21490 | `make release-1.4`, which checks DEF MD5 5e0d7061 (release 1.3) and 5c7bb206 | `build/eco` |
 | 1.3 | 313deb7 | `make release-1.3` | `build` |
 
-`make signoff` signs off releases 3.0, 2.1, 2.0 and 1.4 in turn. It has not yet been run as one command from a fresh clone at release 3.0; each of the four passed its sign-off in its release run (run 51).
+`make signoff` signs off releases 3.0, 2.1, 2.0 and 1.4 in turn; from a fresh clone of 74cbcbf it ended with exit 0 after 6,433 s, with SIGNOFF PASS on all four, the kit's extra DRC rules included, and every DEF checksum (run 52).
 
 Open at release 3.0, none of which fails a sign-off check:
 
@@ -70,7 +70,7 @@ No locked limit misstates the requirements, and nothing is pending.
 | mutants, sign-off seed | 85% of all, 85% of control; every survivor with a better test or a proof | 29 of 30 and 19 of 20; both survivors proved equivalent on the 32-tap units (`make taps32-mutant-proofs`, 8 of 8) | 29 of 30 and 19 of 20 | 1fb8959 | 48 |
 | RTL changes | only where logic depth at 32 taps limits a path | none | | 657fd7b | 50 |
 | hand-off views | pass | VIEWS, SPEF and models PASS; 1,685 and 1,679 of 1,690 arcs moved against release 1.4's | | 657fd7b | 50 |
-| `make signoff` from a fresh clone | releases 3.0, 2.1, 2.0 and 1.4 pass | not yet run as one command; each release's sign-off passed in its release run | exit 0, 4,897 s (2.1, 2.0 and 1.4) | | 51 |
+| `make signoff` from a fresh clone | releases 3.0, 2.1, 2.0 and 1.4 pass | exit 0, 6,433 s: SIGNOFF PASS on `blff-taps32` (30), `blff-fast` (30), `blff-compact` (30) and `blff-eco` (31), own checks, masks, power breakdowns | exit 0, 4,897 s (2.1, 2.0 and 1.4) | 74cbcbf | 52 |
 | CI from a clean clone, empty home folder | passes, about 20 minutes | 10 passed, 0 failed, 1,029 s | 9 passed, 355 s (release 2.1) | 74cbcbf | 51 |
 
 ### Release 2.1
