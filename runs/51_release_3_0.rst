@@ -43,4 +43,4 @@ The earlier lines ran from fresh clones of the head, each with its own empty bui
 
 Release 2.1 is now built by ``make release-2.1``, which adds the check of its DEF checksum (``eco/release_2_1.md5``) to what ``make release`` ran at release 2.1.
 
-CI ran in a fresh clone of 74cbcbf with an empty home folder (``bash .ci/run``): 10 steps passed and 0 failed in 1,029 s. Its new parts are the derivative's case comparison with both faults, the locked bench at 32 taps on the derivative's copy and cases, the mutant proofs on the 32-tap units, the derivative's flow through scan stitching with its floorplan check and the check's fault, and its early sign-off run on the scan-stitched DEF.
+CI ran in a fresh clone of 74cbcbf with an empty home folder (``bash .ci/run``): 10 steps passed and 0 failed in 1,029 s. Its new parts are the derivative's case comparison with both faults, the locked bench at 32 taps on the derivative's copy and cases, the mutant proofs on the 32-tap units, the derivative's flow through scan stitching with its floorplan check and the check's fault, and its early sign-off run on the scan-stitched DEF. CI passed again at 3e6559d, 10 of 10 in 588 s, with no other run on the machine.

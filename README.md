@@ -71,7 +71,7 @@ No locked limit misstates the requirements, and nothing is pending.
 | RTL changes | only where logic depth at 32 taps limits a path | none | | 657fd7b | 50 |
 | hand-off views | pass | VIEWS, SPEF and models PASS; 1,685 and 1,679 of 1,690 arcs moved against release 1.4's | | 657fd7b | 50 |
 | `make signoff` from a fresh clone | releases 3.0, 2.1, 2.0 and 1.4 pass | exit 0, 6,433 s: SIGNOFF PASS on `blff-taps32` (30), `blff-fast` (30), `blff-compact` (30) and `blff-eco` (31), own checks, masks, power breakdowns | exit 0, 4,897 s (2.1, 2.0 and 1.4) | 74cbcbf | 52 |
-| CI from a clean clone, empty home folder | passes, about 20 minutes | 10 passed, 0 failed, 1,029 s | 9 passed, 355 s (release 2.1) | 74cbcbf | 51 |
+| CI from a clean clone, empty home folder | passes, about 20 minutes | 10 passed, 0 failed, 1,029 s beside the sign-off runs; again at 3e6559d, 588 s alone | 9 passed, 355 s (release 2.1) | 74cbcbf | 51 |
 
 ### Release 2.1
 
