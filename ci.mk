@@ -2,7 +2,7 @@
 
 # ci-eco comes before ci-signoff because it makes release 1.3's copy of the sources, which
 # signoff/blff.toml reads.
-CI_STEPS = ci-cases ci-grade-cases ci-taps32-cases ci-eco ci-signoff ci-mutant-proofs ci-units ci-flow ci-equivalence ci-early
+CI_STEPS = ci-cases ci-grade-cases ci-taps32-cases ci-fill-faults ci-eco ci-signoff ci-mutant-proofs ci-units ci-flow ci-equivalence ci-early
 CI_OUT = $(BUILD)/ci
 
 .PHONY: ci cases $(CI_STEPS)
@@ -104,3 +104,11 @@ ci-grade-cases:
 ci-taps32-cases:
 	$(MAKE) --no-print-directory check-taps32-cases
 	$(MAKE) --no-print-directory check-taps32-cases-fault
+
+# release 3.1's checks, each on small inputs made by its generator: the fill check, the density
+# run's open items and the fill's timing loss, and the supply grid's current check
+.PHONY: ci-fill-faults
+ci-fill-faults:
+	$(MAKE) --no-print-directory fill-check-faults
+	$(MAKE) --no-print-directory fill-report-faults
+	$(MAKE) --no-print-directory em-check-fault
