@@ -1,11 +1,19 @@
 # Worst setup slack at the slow corner and worst hold slack at the fast corner in functional mode,
 # by class of path, on a stage's database (PATH_CLASS_STAGE, default final) with the flow's own
 # extraction of routed wires or the placement estimate before routing. Written to
-# RESULTS_DIR/PATH_CLASS_STAGE/blff.path_classes.txt.
+# RESULTS_DIR/PATH_CLASS_STAGE/blff.path_classes.txt. With PATH_CLASS_FILL, the metal fill of the
+# delivered GDS is inserted ahead of the extraction and the report is blff.path_classes_fill.txt.
 source flow/settings.tcl
 set stage [expr {[info exists ::env(PATH_CLASS_STAGE)] ? $::env(PATH_CLASS_STAGE) : "final"}]
 set clock_tree_built [expr {$stage ni {place_global scan_stitch place spares}}]
 load_stage $stage $CORNERS $MODES
+set report $DESIGN_NAME.path_classes.txt
+set fill_note ""
+if {[info exists ::env(PATH_CLASS_FILL)]} {
+    source flow/fill/insert_fill.tcl
+    set report $DESIGN_NAME.path_classes_fill.txt
+    set fill_note ", with fill"
+}
 if {$stage in {route final}} {
     extract_parasitics -for_timing -ext_model_file $RCX_RULES
     set wires "extracted"
@@ -51,8 +59,8 @@ set classes [list \
 set slow [lindex $CORNERS 0]
 set fast [lindex $CORNERS end]
 file mkdir $RESULTS_DIR/$stage
-set channel [open $RESULTS_DIR/$stage/$DESIGN_NAME.path_classes.txt w]
-puts $channel "# path classes of $stage, functional mode, wires from the $wires"
+set channel [open $RESULTS_DIR/$stage/$report w]
+puts $channel "# path classes of $stage, functional mode, wires from the $wires$fill_note"
 puts $channel [format "%-38s %10s %10s  %s" class setup_slow hold_fast "worst setup endpoint"]
 foreach {name options} $classes {
     set setup [lindex [find_timing_paths -path_delay max -scenes $slow -sort_by_slack {*}$options] 0]
