@@ -261,14 +261,9 @@ taps32-density: $(TAPS32)/final/$(DESIGN).def $(TAPS32)/final/$(DESIGN).stream.t
 		> $(TAPS32)/final/$(DESIGN).density.txt
 	@cat $(TAPS32)/final/$(DESIGN).density.txt
 
-# The power breakdown names six filter groups in its unit order and in its line of the groups
-# together, so at 32 taps groups 6 and 7 stand at the end of the unit table and that line counts
-# groups 0 to 5 alone. The release 3.0 report adds the sum of all eight groups' lines.
+# power breakdown of the sign-off run, with its line of all the filter groups together
 .PHONY: taps32-power-breakdown
 taps32-power-breakdown:
 	@$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/taps32 CHECKS_DIR=$(TAPS32)/checks
-	@awk '$$1 ~ /^g_fir\[[0-9]+\]\.u_fir_group$$/ {sum += $$(NF - 1); count++} \
-		/^total / {total = $$2} \
-		END {if (count != 8 || !total) {print "POWER BREAKDOWN FAIL: " count " filter groups in the unit table"; exit 1} \
-		printf "all eight filter groups together: %.3f mW, %.1f%%\n", sum, 100 * sum / total}' \
-		$(TAPS32)/checks/power_breakdown.txt | tee -a $(TAPS32)/checks/power_breakdown.txt
+	@grep -q '^filter groups together, 8 of them' $(TAPS32)/checks/power_breakdown.txt \
+		|| { echo "POWER BREAKDOWN FAIL: the line of the groups together does not count eight groups"; exit 1; }

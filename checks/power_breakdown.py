@@ -24,7 +24,6 @@ CLOCK_MUX = re.compile(r'^u_\w+_clk_mux\d*\.')
 CLASSES = ['clock', 'sequential', 'combinational', 'macro', 'fill', 'tap', 'antenna']
 SIGNOFF_FIGURES = {'clock': 'clock_power_mw', 'sequential': 'sequential_power_mw',
                    'combinational': 'combinational_power_mw', 'macro': 'macro_power_mw'}
-GROUPS = 6
 CLOCKS = ['core_clk', 'rx_clk0', 'rx_clk1', 'rx_clk2', 'rx_clk3', 'cfg_clk', 'test_clk']
 
 
@@ -32,12 +31,12 @@ class Failure(Exception):
     pass
 
 
-def units_in_order():
+def units_in_order(groups):
     order = ['u_lane_rx%d' % lane for lane in range(4)]
     order += ['u_lane_deskew', 'u_slice_sum']
-    order += ['g_fir[%d].u_fir_group' % group for group in range(GROUPS)]
+    order += ['g_fir[%d].u_fir_group' % group for group in range(groups)]
     order += ['u_fir_sum', 'u_tap_interp']
-    order += ['tap memory %d' % group for group in range(GROUPS)]
+    order += ['tap memory %d' % group for group in range(groups)]
     order += ['u_turn_corr', 'delay memory', 'u_reg_port', 'u_reg_core', 'u_mon_pipe',
               'reset synchronizers and reset nets', 'clock muxes', 'spare groups']
     for clock in CLOCKS:
@@ -458,7 +457,9 @@ def breakdown(folder):
     lines.append('fill, tap, antenna: by cell name')
     lines.append('')
 
-    order = units_in_order()
+    # as many filter groups and tap memories as the design holds
+    groups = len([name for name in units if re.match(r'g_fir\[\d+\]\.u_fir_group$', name)])
+    order = units_in_order(groups)
     extra = sorted(set(units) - set(order))
     rows_out = []
     for name in order + extra:
@@ -473,8 +474,9 @@ def breakdown(folder):
     table(lines, ['unit', 'cells', 'flops', 'clock', 'seq', 'comb', 'macro', 'mW', 'share'], rows_out)
 
     # the filter groups have no clock gate on their datapath, so their sum is kept in view
-    groups = [units.get('g_fir[%d].u_fir_group' % group, {}).get('total', 0.0) for group in range(GROUPS)]
-    lines.append('filter groups together: %.3f mW, %.1f%%' % (mw(sum(groups)), 100 * sum(groups) / total))
+    group_power = [units.get('g_fir[%d].u_fir_group' % group, {}).get('total', 0.0) for group in range(groups)]
+    lines.append('filter groups together, %d of them: %.3f mW, %.1f%%'
+                 % (groups, mw(sum(group_power)), 100 * sum(group_power) / total))
     lines.append('')
 
     largest = sorted(rows.items(), key=lambda item: -item[1][4])[:10]
