@@ -27,6 +27,8 @@ include ci.mk
 -include checks/pins.mk
 -include checks/grade_cases.mk
 -include checks/taps32_cases.mk
+-include checks/em.mk
+-include checks/fill.mk
 include views.mk
 include eco.mk
 include tools/compact.mk
@@ -35,14 +37,16 @@ include tools/fast.mk
 include fast.mk
 include tools/taps32.mk
 include taps32.mk
+include fill.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all signoff-full synth floorplan scan_swap pdn place_global scan_stitch place picture check_placed ci-flow clean FORCE \
 	spares cts route_global route final gds picture_routed picture_cover feed_points signoff signoff-quick release \
-	signoff-1.3 release-1.3 signoff-1.4 release-1.4 release-checksums signoff-2.0 release-2.0 signoff-2.1 release-2.1
+	signoff-1.3 release-1.3 signoff-1.4 release-1.4 release-checksums signoff-2.0 release-2.0 signoff-2.1 release-2.1 \
+	signoff-3.1 signoff-3.0 release-3.0
 .DELETE_ON_ERROR:
 
-all: taps32-final taps32-gds taps32-picture taps32-picture-routed fast-final fast-gds fast-picture fast-picture-routed \
+all: taps32-final taps32-gds taps32-fill taps32-picture taps32-picture-routed fast-final fast-gds fast-picture fast-picture-routed \
 	compact-final compact-gds compact-picture compact-picture-routed
 
 # Each stage keeps a hash of its inputs in inputs.sha256, rewritten only when the hash changes, so
@@ -206,28 +210,61 @@ endef
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check compares with.
 SIGNOFF_ARGS ?=
 
-# Release 3.0 is the 32-tap derivative in release 1.4's die (taps32.mk), signed off on
-# signoff/blff_taps32.toml, with its own checks and power breakdown. Releases 2.1, 2.0 and 1.4 are
-# rebuilt and signed off beside it, so that a head change that breaks one of them is found here.
-# Every part runs, also after one has failed.
-signoff: taps32-synth taps32-final taps32-gds
+# Release 3.1 is release 3.0's layout with the kit's fill in its GDS (fill.mk), signed off on
+# signoff/blff_taps32.toml with the filled GDS, with the density run, the supply grid's currents
+# at the fast corner, its own checks and power breakdown. Releases 2.1, 2.0 and 1.4 are rebuilt and
+# signed off beside it, each with its supply grid at its fast corner, so that a head change that
+# breaks one of them is found here. Every part runs, also after one has failed.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-3.1 || status=1; \
+	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory signoff-2.1 || status=1; \
+	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory em-fast || status=1; \
+	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory signoff-2.0 || status=1; \
+	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory em-compact || status=1; \
+	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory signoff-1.4 || status=1; \
+	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory em-eco || status=1; \
+	exit $$status
+
+signoff-3.1: taps32-synth taps32-final taps32-gds taps32-fill
 	@$(MAKE) --no-print-directory taps32-signoff-full; status=$$?; \
 	$(MAKE) --no-print-directory taps32-checks || status=1; \
 	$(MAKE) --no-print-directory taps32-power-breakdown || status=1; \
-	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory signoff-2.1 || status=1; \
-	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory signoff-2.0 || status=1; \
-	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory signoff-1.4 || status=1; \
+	$(MAKE) --no-print-directory taps32-density-signoff || status=1; \
+	$(MAKE) --no-print-directory taps32-em || status=1; \
+	$(MAKE) --no-print-directory taps32-fill-report || status=1; \
+	$(MAKE) --no-print-directory taps32-fill-timing || status=1; \
 	exit $$status
 
-# A release is release 3.0's sign-off with the release bars, its own checks, power breakdown and
-# views with their checks, and its new checks shown failing on bad inputs, from a clean checkout.
-# Releases 2.1, 2.0 and 1.4 have their own, make release-2.1, release-2.0 and release-1.4.
+# A release is release 3.1's sign-off with the release bars, the density run, the supply grid at
+# the fast corner, its own checks, power breakdown and views with the filled GDS and their checks,
+# its new checks shown failing on bad inputs, and release 3.0's DEF checksum, from a clean checkout.
+# Releases 3.0, 2.1, 2.0 and 1.4 have their own, make release-3.0 and so on.
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE_ONLY=1 SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) --no-print-directory taps32-feed-points || status=1; \
+	$(MAKE) --no-print-directory taps32-views VIEW_GDS=$(FILL)/$(DESIGN).gds || status=1; \
+	$(MAKE) --no-print-directory taps32-faults || status=1; \
+	$(MAKE) --no-print-directory fill-check-faults || status=1; \
+	$(MAKE) --no-print-directory em-check-fault || status=1; \
+	$(MAKE) --no-print-directory release-checksums RELEASE_CHECKSUMS=eco/release_3_0.md5 || status=1; \
+	exit $$status
+
+# Release 3.0 is the same layout with its unfilled GDS, as released.
+signoff-3.0: taps32-synth taps32-final taps32-gds
+	@$(MAKE) --no-print-directory taps32-signoff-full SIGNOFF_ARGS="$(SIGNOFF_ARGS) -D gds=$(TAPS32)/final/$(DESIGN).gds"; status=$$?; \
+	$(MAKE) --no-print-directory taps32-checks || status=1; \
+	$(MAKE) --no-print-directory taps32-power-breakdown || status=1; \
+	exit $$status
+
+release-3.0:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-3.0 SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory taps32-feed-points || status=1; \
 	$(MAKE) --no-print-directory taps32-views || status=1; \
 	$(MAKE) --no-print-directory taps32-faults || status=1; \
+	$(MAKE) --no-print-directory release-checksums RELEASE_CHECKSUMS=eco/release_3_0.md5 || status=1; \
 	exit $$status
 
 # Release 2.1 is the head's layout at 6.65 ns (fast.mk), signed off on signoff/blff_fast.toml, with

@@ -4,6 +4,7 @@ VIEW_RESULTS ?= $(BUILD)
 VIEWS = $(VIEW_RESULTS)/views
 VIEW_WORK = $(VIEW_RESULTS)/views_work
 VIEW_DB = $(VIEW_RESULTS)/final/$(DESIGN).odb
+VIEW_GDS ?= $(VIEW_RESULTS)/final/$(DESIGN).gds
 VIEW_CORNERS = slow fast
 VIEW_SCALE_slow = 1.12
 VIEW_SCALE_fast = 0.88
@@ -121,9 +122,10 @@ $(VIEWS)/$(DESIGN).v: $(VIEW_RESULTS)/final/$(DESIGN).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).gds: $(VIEW_RESULTS)/final/$(DESIGN).gds
+# The GDS is copied whenever it differs, since a release may deliver the filled one.
+$(VIEWS)/$(DESIGN).gds: $(VIEW_GDS) FORCE
 	@mkdir -p $(@D)
-	cp $< $@
+	@cmp -s $< $@ || { cp $< $@ && echo "views: $@ from $<"; }
 
 # timing models against flat timing
 # Each corner is timed flat from the netlist and its SPEF, and on the model cell, with the same
