@@ -3,9 +3,9 @@
 FILL = $(TAPS32)/fill
 # the temporary seal ring stands this far inside the die, over half of every fill space rule
 FILL_INSET = 5.0
-# The project's own fill after the kit's keeps these spaces to wires. They give each layer 36 to
-# 42% over the die and keep each class of path within a fifth of its slack.
-FILL_WIRE_SPACE = Metal2=0.42 Metal3=0.6 Metal4=0.8 Metal5=1.0
+# The project's own fill after the kit's keeps these spaces to wires. They give each layer 37 to
+# 41% over the die and keep each class of path within a fifth of its slack.
+FILL_WIRE_SPACE = Metal2=0.5 Metal3=0.8 Metal4=1.2 Metal5=1.4
 FILL_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 FILL_STEPS = activ metal topmetal
 FILL_OFF_activ = -rd no_metal=1 -rd no_topmetal=1

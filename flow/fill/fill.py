@@ -147,34 +147,10 @@ def merge(args):
 # The kit's metal step places its squares on a fixed raster of 2.5 and 5 um, which fits few of them
 # between the evenly spread wires of the standard-cell area. This step fills the room that it left
 # on Metal2 to Metal5, at the given space from wires and at the kit's fill space (MnFil.b, 0.42 um)
-# from the kit's fill. The room is cut into tiles of 4.58 um at a 5 um pitch and each tile's part
-# into rectangles along the layer's routing direction, each 1 to 4.58 um wide (MnFil.a1, a2) and
-# 0.42 um from every other.
-VERTICAL = {"Metal2", "Metal4"}
-
-
-# Rectangles cut from one piece abut across the cut. Each side that abuts another is drawn half
-# the fill space inside, and the outer sides stay where they are.
-def separated(parts, vertical, space):
-    result = []
-    for box in parts:
-        low, high = (box.left, box.right) if vertical else (box.bottom, box.top)
-        for other in parts:
-            if other is box:
-                continue
-            if vertical and other.top > box.bottom and other.bottom < box.top:
-                low += space // 2 if other.right == box.left and low == box.left else 0
-                high -= space // 2 if other.left == box.right and high == box.right else 0
-            elif not vertical and other.right > box.left and other.left < box.right:
-                low += space // 2 if other.top == box.bottom and low == box.bottom else 0
-                high -= space // 2 if other.bottom == box.top and high == box.top else 0
-        if vertical:
-            result.append(db.Box(low, box.bottom, high, box.top))
-        else:
-            result.append(db.Box(box.left, low, box.right, high))
-    return result
-
-
+# from the kit's fill. The room is cut into tiles of 4.58 um at a 5 um pitch, so that no piece is
+# wider than the kit's 5 um (MnFil.a2), and parts narrower than 1 um (MnFil.a1) are taken out. A
+# piece whose parts meet in a step narrower than the fill width, or come closer than the fill space,
+# is left out.
 def supplement(args):
     layout, top = read_top(args.gds)
     die = die_box(layout, top)
@@ -211,26 +187,27 @@ def supplement(args):
         keep_out = drawn.sized(wire_space) + filled.sized(space)
         if name in memories:
             keep_out += memories[name]
-        room = ((inside - keep_out) & tiles).sized(-minimum // 2).sized(minimum // 2)
-        mode = db.Polygon.TD_vtrapezoids if name in VERTICAL else db.Polygon.TD_htrapezoids
-        shapes = top.shapes(layout.layer(LAYERS[name], FILL))
-        count, area = 0, 0
-        for polygon in room.each_merged():
-            parts = [part.bbox() for part in polygon.decompose_trapezoids(mode)]
-            if not all(part.is_box() for part in polygon.decompose_trapezoids(mode)):
-                sys.exit(f"fill: a piece of {name} room at {polygon.bbox()} is not Manhattan")
-            for box in separated(parts, name in VERTICAL, space):
-                if box.width() < minimum or box.height() < minimum:
-                    continue
-                shapes.insert(box)
-                count += 1
-                area += box.area()
-        area *= dbu * dbu
+        room = inside - keep_out
+        pieces = ((room & tiles).sized(-minimum // 2).sized(minimum // 2).merged() & room)
+        pieces = pieces.sized(-minimum // 2).sized(minimum // 2).merged()
+
+        # any piece that still breaks the fill width or space beside another is left out
+        for _ in range(3):
+            together = (pieces + filled).merged()
+            markers = together.width_check(minimum).polygons(1) + together.space_check(space).polygons(1)
+            if markers.is_empty():
+                break
+            pieces -= pieces.interacting(markers)
+        else:
+            sys.exit(f"fill: {name} pieces still break the fill width or space")
+        top.shapes(layout.layer(LAYERS[name], FILL)).insert(pieces)
+        count = pieces.count()
+        area = pieces.area() * dbu * dbu
         total += count
-        print(f"supplement: {name} {count} rectangles, {area:.0f} um2, "
+        print(f"supplement: {name} {count} pieces, {area:.0f} um2, "
               f"{100 * area / (die.area() * dbu * dbu):.1f}% of the die")
     layout.write(args.out)
-    print(f"supplement: {total} rectangles, written to {args.out}")
+    print(f"supplement: {total} pieces, written to {args.out}")
 
 
 def boxes(args):
