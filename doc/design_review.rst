@@ -601,3 +601,52 @@ The section of the plan on the 32-tap derivative was read against the requiremen
 No requirement was eased. The review was one round of reading. It ran no flow, simulation or case generator, its cycle counts were read from the generator's source, and its areas and coordinates are hand calculations from release 1.3's floorplan script and the memories' LEF views.
 
 The first bench run of the derivative found one more constant that the tap count changes and the generator does not stop on: the ``restarts`` run's releases around a strobe, two multiframes apart, whose windows meet at 32 taps. The derivative's generator restates their spacing and the run's length, with the reason in the script (run 48).
+
+Review of the release 3.1 plan
+------------------------------
+
+The section of the plan on fill, density and electromigration was read against the requirements, the kit's fill steps, density deck and technology LEF, the sign-off command's handling of decks, open items and the power corner, and release 3.0's GDS and views. The plan was changed for each finding. K1 to K5 are serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - K1
+     - serious
+     - The kit's fill steps fill only the inside of a seal ring on 39/0. Release 3.0's GDS has none, so the steps would leave it unfilled, with Metal2 to Metal5 at 14 to 17% against 35% and TopMetal1 at 5.5% against 25%.
+     - The steps run on a scratch copy with a temporary ring on 39/0, 5 um inside the die, more than half of every fill space rule, and only the fill shapes are merged into the top cell.
+     - the fill stage and the density report before and after fill (run 53); the fill check's item ``frame`` and its fault
+   * - K2
+     - serious
+     - The TopMetal step fills TopMetal1 and TopMetal2 together, and the LEF view shows no TopMetal2 obstruction. The metal step keeps away only from metal, TRANS, no-fill layers and 160/0, which the memories do not carry, so it fills inside every memory.
+     - Every TopMetal2 fill shape is dropped before the merge, and no-fill shapes over each memory on the layers that its LEF view obstructs (Metal1 to Metal4) stand on the scratch copy only.
+     - the fill check's items ``topmetal2``, ``memory-fill`` and ``no-fill`` on the delivered GDS, each with its fault (``make fill-check-faults``, in CI)
+   * - K3
+     - serious
+     - Under the release bars nothing may be open, and TM2.c (0% against 25%) always fails, so a density run with the release bars always fails. A row for TM2.d, which cannot fail at 0%, would itself be an item.
+     - ``blff-taps32-density`` runs without the release bars with the one row ``blff-taps32-density:drc:rule/TM2.c``, and ``make release`` takes its SIGNOFF OPEN only when that row is its one open item.
+     - ``make release`` (run 56); the open-item rule's faults (``make fill-report-faults``, in CI)
+   * - K4
+     - serious
+     - A release run of over 10,000 cells leaves out the kit's extra rules, among which stand every fill width and space rule, so the release run never checks the fill's own shapes.
+     - The density run keeps the extra rules, and its passing every rule but TM2.c is a release condition.
+     - the density run (runs 53 and 56), which found the first own fill's width and space markers
+   * - K5
+     - serious
+     - Sign-off writes the grid's currents only at its power corner, the typical one by default, and at the fast corner the current is about a tenth higher. Setting the fast corner in a full run also moves the power goal there, about 47 mW against 40.0 mW.
+     - The currents come from a run at the fast corner in a configuration without the power goal, which the release run judges at the typical corner.
+     - the electromigration check at the fast corner on every release, with its fault on a halved stripe (run 55, ``make em-check-fault`` in CI)
+   * - K6
+     - minor
+     - The command places its 800 um windows at fixed offsets from the block's corner, and the chip's fall elsewhere, so passing them does not cover the chip's windows.
+     - The project's own script reports the least and greatest density of each layer over every window inside the block at a 50 um step.
+     - the density report (``make fill-density``, run 53)
+
+No requirement was eased. The review was one round of reading and ran no flow.
+
+Two findings came from the first runs. The kit's metal step alone cannot lift Metal2 to Metal5 to 35%, since its fixed raster fits few squares between the evenly spread wires of the standard-cell area, so a second fill step of the project's own follows it with the kit's fill rules (run 53). The clock screen puts the root of the ``core_clk`` tree at 3.1 times the DC average limit, as an estimate that holds the whole RMS current of a 16-drive buffer to a single 0.2 um wire and a single cut (run 55). It stays open.

@@ -32,7 +32,7 @@ Views
      - ``blff_pins.txt``
      - pins by side and offset
 
-The views of release 3.0 are written by ``make release`` into ``build/taps32/views`` from its routed database, those of release 2.1 by ``make release-2.1`` into ``build/fast/views``, those of release 2.0 by ``make release-2.0`` into ``build/compact/views``, those of release 1.4 by ``make release-1.4`` into ``build/eco/views`` from the routed database of its change in metal alone, and those of release 1.3 by ``make release-1.3`` into ``build/views``. The table above names the files of every release. The design is flat, with no hardened partition inside, so flat timing across a hierarchy does not apply to the block itself. The chip times the block from its Liberty views or flat from its netlist and SPEF.
+The views of release 3.1 are written by ``make release`` into ``build/taps32/views`` from release 3.0's routed database, with the filled GDS, those of release 3.0 by ``make release-3.0`` into the same folder with the unfilled GDS, those of release 2.1 by ``make release-2.1`` into ``build/fast/views``, those of release 2.0 by ``make release-2.0`` into ``build/compact/views``, those of release 1.4 by ``make release-1.4`` into ``build/eco/views`` from the routed database of its change in metal alone, and those of release 1.3 by ``make release-1.3`` into ``build/views``. The table above names the files of every release. The design is flat, with no hardened partition inside, so flat timing across a hierarchy does not apply to the block itself. The chip times the block from its Liberty views or flat from its netlist and SPEF.
 
 Clocks and timing block
 -----------------------
@@ -290,6 +290,15 @@ The last step of ``make views`` compares the views with the netlist's ports and 
      - capacitance unit without a factor, the same nets as the nominal extraction, and the total capacitance of the nets and of the elements within 0.1% of the nominal total times 1.12 (slow) or 0.88 (fast), in ``build/views/log/check_spef.rpt``
    * - pin order
      - every port bit once, on the LEF's layer
+
+Changes in release 3.1
+----------------------
+
+Release 3.1 is release 3.0 with the kit's fill in its GDS. Its netlist, LEF view, timing models, SDC, SPEF, pins, pin order, supply straps and feed points are release 3.0's, so it takes release 3.0's place in the chip unchanged. What changes for the chip:
+
+- The GDS holds fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1 (datatype 22) inside a band 5 um in from the outline, and none on TopMetal2. The block meets the kit's density rules alone on those layers, over its die and in every 800 um window inside it, as the README gives them.
+- The chip's fill must add no shape on those layers inside the block's outline. It may fill TopMetal2 over the block, which is the chip's, as are its straps there.
+- The fill's own width and space rules are checked by the kit's extra rules in the block's density run, and its coupling is in no view: the SPEF and the models come from the database without fill, and the loss that the fill costs each class of path is given in the README.
 
 Changes in release 3.0
 ----------------------

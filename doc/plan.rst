@@ -1420,3 +1420,89 @@ Closure
 ~~~~~~~
 
 The layout of run 50 met every target in its first routed form but for the timing model of one pin, which the port buffer above fixed. Setup has +0.661 ns at the slow corner, on memory 1's read into its output register, and hold +0.070 ns at the fast corner, on the register core's write data into memory 3. The filter sum, which now adds eight partial sums, keeps +0.59 ns at its first level, so no path showed logic depth at 32 taps as its cause, and the copy of the RTL has no patch. The workload takes 36.908 mW against the goal of 40.0 mW, 4.3 mW more than release 1.4, of which the eight filter groups take 14.94 mW. Run 50 gives the figures against release 1.4's by corner, mode, class and unit.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 ready for a chip's tape-out. Its database, netlist, LEF, timing models, pins and pin order are release 3.0's (DEF MD5 eb181f31). The GDS gains the kit's fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1, and sign-off adds the kit's fill and density rules and the supply grid's current densities. TopMetal2 belongs to the chip, so the block draws nothing on it.
+
+Fill
+~~~~
+
+The fill is a stage of its own on the streamed GDS (``make taps32-fill``, ``fill.mk``) and never enters the database, so a later change in metal is routed on the database and filled again. The kit's three fill steps fill only the inside of a seal ring on 39/0, which a block has none of. They run on a scratch copy that carries a temporary ring 5 um inside the die, more than half of the largest fill space rule (GatPoly fill to GatPoly fill, 10 um), so that fill of the chip beside the block keeps its space. The copy also carries no-fill shapes over every memory on Metal1 to Metal4, which its LEF view obstructs, and over every cell on Activ and GatPoly. The Activ and GatPoly step, the metal step and the TopMetal step run side by side, each with the other two switched off. Only their fill shapes are merged into the block's top cell, every TopMetal2 fill shape is dropped, and the ring and the no-fill shapes stay in the scratch copy.
+
+The kit's metal step places squares of 3.5 um on a 5 um raster and then of 1 um on a 2.5 um raster, which fits few of them between the evenly spread wires of the standard-cell area. Outside the memories, 40 to 58% of the area had room for a 1 um square at 0.42 um from every wire, and the step filled 2 to 6%. With the kit's fill alone Metal2 to Metal5 reached 21.6 to 24.7% of the die against the minimum of 35%, and 14.0 to 18.4% in the emptiest 800 um window against 25% (run 53). A second step of the project's own therefore fills the room left on Metal2 to Metal5. The room is cut into tiles of 4.58 um at a 5 um pitch, so that no piece is wider than 5 um, parts narrower than 1 um are taken out, and a piece that still breaks the fill width or space rule is left out, as a width and space check of the step's own finds it. These are the kit's fill rules (MnFil.a1, MnFil.a2, MnFil.b), which the density run checks with the extra rules. The space to wires sets the added density and the coupling, and is 0.5, 0.8, 1.2 and 1.4 um on Metal2 to Metal5.
+
+Density by layer, over the die and in the emptiest and fullest 800 um window at a 50 um step (``flow/fill/density.py``, run 53):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 20 20 28
+
+   * - layer
+     - kit's limits, die / window (%)
+     - unfilled (%)
+     - kit's fill (%)
+     - release 3.1 (%)
+   * - Activ
+     - 35 to 55 / 25 to 65
+     - 36.46, 36.04 to 41.08
+     - 38.87, 38.29 to 41.28
+     - 38.87, 38.29 to 41.28
+   * - GatPoly
+     - at least 15 / none
+     - 22.48, 21.12 to 25.64
+     - 23.94, 22.26 to 25.82
+     - 23.94, 22.26 to 25.82
+   * - Metal1
+     - 35 to 60 / 25 to 75
+     - 37.53, 37.23 to 41.50
+     - 40.28, 39.83 to 41.83
+     - 40.28, 39.83 to 41.83
+   * - Metal2
+     - 35 to 60 / 25 to 75
+     - 14.81, 9.43 to 18.76
+     - 21.58, 13.99 to 23.47
+     - 37.72, 36.29 to 38.31
+   * - Metal3
+     - 35 to 60 / 25 to 75
+     - 17.06, 10.89 to 22.14
+     - 22.03, 14.40 to 25.16
+     - 37.66, 32.79 to 39.21
+   * - Metal4
+     - 35 to 60 / 25 to 75
+     - 17.15, 10.38 to 22.19
+     - 24.69, 15.30 to 27.19
+     - 39.77, 30.11 to 41.85
+   * - Metal5
+     - 35 to 60 / 25 to 75
+     - 13.95, 12.26 to 17.36
+     - 22.61, 18.36 to 23.66
+     - 40.47, 29.27 to 43.57
+   * - TopMetal1
+     - 25 to 70 / none
+     - 5.52, 5.61 to 6.05
+     - 31.99, 31.71 to 33.41
+     - 31.99, 31.71 to 33.41
+   * - TopMetal2
+     - 25 to 70 / none
+     - 0, the chip's
+     - 0, the chip's
+     - 0, the chip's
+
+Each cell gives the die's density and the least and greatest over the windows. The kit's density deck, run by sign-off, places its windows at a 400 um step, and on the unfilled GDS it gave the same figures at those places.
+
+Fill and timing
+~~~~~~~~~~~~~~~
+
+Sign-off extracts the database, which holds no fill. The fill's coupling is therefore measured with the flow's extraction on a copy of the routed database into which the delivered GDS's metal fill is inserted as fill shapes (``make taps32-fill-timing``). A probe first shows that the extraction reads fill: a 20 x 1 um box at 0.42 um beside a Metal3 wire of ``u_tap_interp.g_memory[5].u_tap_mem.rdata_q[13]`` raises the net from 68.095 to 68.389 fF, and the same box 3 um away leaves it at 68.095 fF. Each class of path may lose at most a fifth of its slack to the fill, setup at the slow corner and hold at the fast one. The largest share is taken by the paths into the memories' inputs, 0.203 of the 0.253 ns allowed, where single-drive gates with slews of 1.0 to 1.2 ns drive about 90 fF of wire each on the way to the delay memory's address, and the fill adds about a tenth to that capacitance. The filter sum loses 0.054 of its 0.118 ns. No hold slack falls below +0.095 ns (run 54).
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+Sign-off writes each supply segment's current for its power corner and does not judge it. The currents are taken at the fast corner (1.32 V, -40 C), where the cells draw the most, in a configuration of their own (``signoff/blff_em.toml``, run with ``--only ir``) without the power goal, which holds at the typical corner and is judged by the release run. ``checks/em/em_check.py`` holds every segment and via of both supply nets to the technology LEF's DC average current density: per um of width on the metals (Metal1 1 mA, Metal2 to Metal5 2 mA, TopMetal1 15 mA) and per cut on the vias (Via1 to Via4 0.4 mA, TopVia1 1.4 mA, TopVia2 10 mA). The solver's mesh runs through the cells' Metal1 supply pins as well as the rails, so each element is held to the shape that carries it. Signal nets carry current both ways, for which the LEF gives no limit. The clock screen holds each clock driver's whole RMS current, C V (8 f / 3 t)^0.5 from its load C, swing V and output slew t, to the narrowest wire and the single cut of its net against the same DC limit, which is conservative, and reports it as an estimate.
+
+Flow and targets
+~~~~~~~~~~~~~~~~
+
+``make release`` builds release 3.0's layout, the fill, the release run on ``blff-taps32`` with the filled GDS, the density run on ``blff-taps32-density`` with the kit's extra and density rules, the fast-corner run with the electromigration check and the clock screen, the fill check, the density report, the timing with the fill, the own checks, the power breakdown and the views with the filled GDS, and checks release 3.0's DEF checksum. The density run ends in SIGNOFF OPEN, accepted only with TopMetal2's minimum density (TM2.c) as its one open item. ``make release-3.0`` rebuilds release 3.0 with its unfilled GDS.

@@ -436,3 +436,39 @@ Runs
      - 0
      - 0
      - releases 3.0, 2.1, 2.0 and 1.4
+   * - 53 fill and density
+     - 7462c0f; 79bccba
+     - density run on the unfilled GDS: M2.j to M5.j, their window rules and TM1.c fail; the kit's fill alone leaves Metal2 to Metal5 at 21.6 to 24.7%; the own fill, after two forms that broke the fill width and space rules, gives 37.7 to 40.5%
+     - +0.661 (slow)
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0
+     - every density rule but TM2.c
+   * - 54 timing with the fill
+     - 79bccba
+     - the flow's extraction reads fill (probe +0.295 fF); every class within a fifth of its slack, largest loss 0.203 of 0.253 ns
+     - +0.535 with fill (flow)
+     - 0
+     - +0.095 with fill (flow)
+     - 0
+     - 0
+     - 586,280 fill boxes
+   * - 55 supply grid and clock nets
+     - 79bccba
+     - fast-corner currents of releases 3.1, 2.1, 2.0 and 1.4 within the LEF's DC limits, worst 0.302, 0.361, 0.407, 0.286; clock screen 3.12 on the core_clk root (estimate)
+     - +0.661 (slow)
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0
+     - 1,175,772 elements checked
+   * - 56 release 3.1
+     - 79bccba; 7462c0f
+     - make release: SIGNOFF PASS on blff-taps32 with the filled GDS and the release bars, density run with every rule but TM2.c, exit 2 on its missing record row; release-3.0, 2.1, 2.0 and 1.4 exit 0 with their checksums
+     - +0.661 (slow)
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0
+     - DEF eb181f31; 36.908 mW

@@ -4,36 +4,66 @@
 
 ![routed layout of release 3.0](doc/images/blff_routed_3_0.png)
 
-The routed layout of release 3.0 (run 50, commit cca7a30, DEF MD5 eb181f31) in release 1.4's die of 1,920.96 x 1,220.94 um. Tap memories 0, 1 and 2 stand in the north row from west to east and 5, 6 and 7 in the south row from east to west, pins facing the array. Memories 3 and 4 stand back to back between the rows, west of the corridor, 3 facing north and 4 facing south, and the delay memory is at the east edge. The lanes are at the west edge, the drive and DAC pins at the east edge, and the monitor corridor runs from north to south between memories 1 and 2 and between 6 and 5. Supply straps are left out of the picture.
+The routed layout of release 3.0, which release 3.1 keeps (run 50, commit cca7a30, DEF MD5 eb181f31), in release 1.4's die of 1,920.96 x 1,220.94 um. Tap memories 0, 1 and 2 stand in the north row from west to east and 5, 6 and 7 in the south row from east to west, pins facing the array. Memories 3 and 4 stand back to back between the rows, west of the corridor, 3 facing north and 4 facing south, and the delay memory is at the east edge. The lanes are at the west edge, the drive and DAC pins at the east edge, and the monitor corridor runs from north to south between memories 1 and 2 and between 6 and 5. Supply straps are left out of the picture.
+
+![filled region of release 3.1](doc/images/blff_fill_3_1.png)
+
+A region of 45 x 30 um of release 3.1's GDS at (1,300, 400) um, east of the middle of the array (``flow/fill/picture.py`` on the GDS of run 56, commit 79bccba). Wires are solid and fill is hatched: Metal2 blue, Metal3 green, Metal4 yellow, Metal5 red, TopMetal1 violet. The kit's metal step placed the regular squares; the pieces between the wires are the project's own fill.
 
 ## Status
 
-Release 3.0 is commit 57c938d, whose design inputs are those of 657fd7b, a derivative with 32 taps per channel for cavities whose inverse impulse response outlasts 24 slices: eight filter groups and eight tap memories, a filter span of 962 ns, the specification's clocks (`core_clk` 7.518 ns), and release 1.4's ports, registers, die, pins, pin order, grid and feed points, so that a chip that has placed release 1.4 takes it in the same footprint. Its RTL is a copy of `rtl/` that make writes with the default of `TAPS` set to 32, with no other change, and its case set comes from the locked case generator run at 32 taps with seven constants restated (run 48). Its floorplan puts memories 3 and 4 back to back between the rows, west of the corridor, chosen from four arrangements taken to global routing (run 49). Its stages run release 1.3's scripts where the derivative does not differ and its own in `flow/taps32` where it does, named by `taps32.mk`, and it is signed off on the variant `blff-taps32` (`signoff/blff_taps32.toml`) with a power goal of 40.0 mW.
+Release 3.1 is commit 79bccba: release 3.0's layout (DEF MD5 eb181f31) with the kit's fill in its GDS, signed off with the kit's density and fill rules and with the supply grid held to the technology LEF's current densities at the fast corner. The database, netlist, LEF, timing models, pins and pin order are release 3.0's. The fill is a stage of its own on the streamed GDS (`fill.mk`): the kit's three fill steps run on a scratch copy with a temporary seal ring 5 um inside the die and no-fill shapes over the memories and cells, their fill alone is merged with TopMetal2 dropped, and a fill step of the project's own then fills Metal2 to Metal5, where the kit's raster reached only 21.6 to 24.7% against the kit's 35% (run 53).
 
-The full sign-off run that added the record of `blff-taps32` passed (SIGNOFF PASS, 28 passed, the kit's extra DRC rules included; the lock check did not apply in the copy of the tree that it ran in, run 50). `make release` from a fresh clone of 57c938d with an empty build folder ended with exit 0 after 1,947 s, with SIGNOFF PASS on `blff-taps32` with the release bars (30 passed, the lock and the record among them) and the same layout (DEF MD5 eb181f31). `make release-2.1`, `make release-2.0` and `make release-1.4` from fresh clones of the head ended with exit 0 and their checksums, and CI passed 10 steps of 10 in 1,029 s at 74cbcbf (run 51).
+What is closed, from `make release` in a fresh clone of 79bccba with an empty build folder (run 56):
+
+- SIGNOFF PASS on `blff-taps32` with the filled GDS and the release bars, 30 passed, the lock and the record among them, DRC with the main deck and LVS.
+- The density run on `blff-taps32-density` with the kit's extra and density rules: every DRC rule passed but TM2.c, TopMetal2's minimum density, its one open item, as the specification gives TopMetal2 to the chip.
+- Density of every layer over the die and in every 800 um window at a 50 um step within the kit's rules, TopMetal2 aside: Metal2 to Metal5 37.7 to 40.5% over the die and at least 29.3% in every window.
+- The fill check (no TopMetal2, no fill in a memory on a layer it obstructs, no ring or no-fill shape left, no device fill over a cell, fill on all eight layers), and its faults.
+- Every class of path within a fifth of its slack with the fill in the flow's extraction, the largest loss 0.203 of 0.253 ns (run 54).
+- The supply grid within the LEF's DC average current densities at the fast corner on releases 3.1, 2.1, 2.0 and 1.4, worst ratio 0.302, 0.361, 0.407 and 0.286, all on Metal1 (run 55).
+- Own checks, power breakdown (36.908 mW, the eight filter groups counted together), feed points, views with the filled GDS, LEF and pin order against release 1.4's, the faults of every new check, and release 3.0's DEF checksum.
+- `make release-3.0` (eb181f31), `make release-2.1` (53a12f5a), `make release-2.0` (06dd944a) and `make release-1.4` (5e0d7061, 5c7bb206) from fresh clones, each exit 0.
+
+What stays open:
+
+- `make release` ended with exit 2, because the density run, the first of its configuration, had no row in `runs/signoff.csv`, so its record check failed. The row was then written by a run with `--record` (run 56), and `make release` has not been run again since.
+- The clock screen, an estimate, puts 33 `core_clk` root and trunk nets over the DC average limit, worst 3.1 times on the root net of a 16-drive buffer, against a single 0.2 um wire and cut (run 55). The tree was not changed.
+- The fill's coupling is in no view: sign-off's extraction, the SPEF and the models read the database without fill.
+- `make signoff` has not been run at release 3.1 from a fresh clone; its parts ran in `make release` and in the four earlier releases' runs.
+- The filter groups are not beside their tap memories (review row F1), the derivative's LEF and models have not been used in a chip, and its floorplan script and check repeat most of release 1.3's.
+- Carried over from release 1.4: the one argued step in the correction unit's comparison with release 1.1, the overrun event in the cycle of a clear shown only by its unit test, `STATUS` bit 4 unknown in the model through an outage, the change stage's hold repair only by stopping, the interpolator proof's latch model, the enables' asynchronous reset timing unchecked at unit level, `accept2_q` undecided, the macro saving resting on the macro model, steady power an estimate without glitch, and the decap capacitance an estimate.
 
 The head builds every release from its own make target:
 
 | release | commit | built by | layout |
 |---|---|---|---|
-| 3.0, 32 taps | 57c938d | `make release` (`make all` for the layout alone) | `build/taps32` |
+| 3.1, filled | 79bccba | `make release` (`make taps32-fill` for the GDS alone) | `build/taps32`, GDS in `build/taps32/fill` |
+| 3.0, 32 taps | 57c938d | `make release-3.0`, which checks DEF MD5 eb181f31 | `build/taps32` |
 | 2.1, 150 MHz grade | 9efea66 | `make release-2.1`, which checks DEF MD5 53a12f5a | `build/fast` |
 | 2.0 | 8da1f01 | `make release-2.0`, which checks DEF MD5 06dd944a | `build/compact` |
 | 1.4 | 2e21490 | `make release-1.4`, which checks DEF MD5 5e0d7061 (release 1.3) and 5c7bb206 | `build/eco` |
 | 1.3 | 313deb7 | `make release-1.3` | `build` |
 
-`make signoff` signs off releases 3.0, 2.1, 2.0 and 1.4 in turn; from a fresh clone of 74cbcbf it ended with exit 0 after 6,433 s, with SIGNOFF PASS on all four, the kit's extra DRC rules included, and every DEF checksum (run 52).
+`make signoff` signs off release 3.1 with its density run and fast-corner supply check, then releases 2.1, 2.0 and 1.4, each with its supply grid at the fast corner.
 
-Open at release 3.0, none of which fails a sign-off check:
+No locked limit misstates the requirements. The one pending row is `blff-taps32-density:drc:rule/TM2.c`, for the reason above.
 
-- The filter groups are not beside their tap memories, as at releases 1.3 to 2.1 (review row F1). The slice delay line's hops run 202 to 597 um between groups.
-- Sign-off does not check layer density, which is left to the chip's fill. The derivative's cell density by region (`make taps32-density`, run 50) is 10% to 64% for the logic and 94% to 101% with the decaps, in each of 8 x 5 regions of the core.
-- The power breakdown's own line of the filter groups together counts six groups; `make taps32-power-breakdown` adds the sum of all eight.
-- The LEF and the Liberty models of the derivative have not been used in a chip.
-- The derivative's floorplan script and floorplan check repeat most of release 1.3's (`flow/taps32/floorplan.tcl`, `flow/taps32/check_placed.tcl`), because release 1.3's must stay as released and expect six tap memories.
-- Carried over from release 1.4: the one argued step in the correction unit's comparison with release 1.1, the overrun event in the cycle of a clear shown only by its unit test, `STATUS` bit 4 unknown in the model through an outage, the change stage's hold repair only by stopping, the interpolator proof's latch model, the enables' asynchronous reset timing unchecked at unit level, `accept2_q` undecided, the macro saving resting on the macro model, steady power an estimate without glitch, and the decap capacitance an estimate (release 1.4's list below).
+### Release 3.1
 
-No locked limit misstates the requirements, and nothing is pending.
+| target | limit | release 3.1 | release 3.0 | commit | run |
+|---|---|---|---|---|---|
+| sign-off on `blff-taps32` with the filled GDS | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 passed, in 1,338 s | SIGNOFF PASS, 30 passed, unfilled GDS | 79bccba | 56 |
+| sign-off on `blff-taps32-density` | every rule of the kit passing but TM2.c | every DRC rule but TM2.c passed, extra and density rules included, 28 checks passed; the record check had no row in the release run | not run | 79bccba | 53, 56 |
+| density over the die / least in an 800 um window, Metal2 to Metal5 | 35 to 60% / 25 to 75% | 37.72, 37.66, 39.77, 40.47% / 36.29, 32.79, 30.11, 29.27% | 14.81, 17.06, 17.15, 13.95% / 9.43, 10.89, 10.38, 12.26% | 79bccba | 53 |
+| density over the die, Activ, GatPoly, Metal1, TopMetal1 | 35 to 55, at least 15, 35 to 60, 25 to 70% | 38.87, 23.94, 40.28, 31.99% | 36.46, 22.48, 37.53, 5.52% | 79bccba | 53 |
+| TopMetal2 | the chip's | no shape | no shape | 79bccba | 56 |
+| fill check and its faults | pass; each fault fails in its own item | FILL CHECK PASS; FILL CHECK FAULTS PASS | | 79bccba | 56 |
+| supply grid at the fast corner, worst ratio to the LEF's DC limit | at most 1 | 0.302 (Metal1), vias 0.044, Metal4 0.001, Metal5 0.003, TopVia1 0.032, TopMetal1 0.012 | 0.286 (Metal1, typical corner) | 79bccba | 55 |
+| clock nets, RMS screen | estimate | 3.12 on the `core_clk` root, 33 nets over 1; every `rx_clk` and `cfg_clk` net under 0.76 | | 79bccba | 55 |
+| timing with the fill, by class | every slack at least 0, each loss within a fifth of its slack | least setup +0.535 ns (filter sum), least hold +0.095 ns; largest loss 0.203 of 0.253 ns (paths into the memories' inputs) | +0.589 and +0.078 ns | 79bccba | 54 |
+| everything of release 3.0 | unchanged | DEF MD5 eb181f31, netlist, LEF, models, pins and pin order; setup +0.661, hold +0.070 ns, 36.908 mW | the same | 79bccba | 56 |
+| earlier releases from the head | exit 0 with their checksums | `make release-3.0` exit 0 in 1,445 s, eb181f31; `make release-2.1` exit 0 in 1,696 s, 53a12f5a; `make release-2.0` exit 0 in 1,612 s, 06dd944a; `make release-1.4` exit 0 in 1,771 s, 5e0d7061 and 5c7bb206 | | 7462c0f, 79bccba | 56 |
 
 ### Release 3.0
 
@@ -370,13 +400,17 @@ Release 1.1 is built by `make signoff` or `make release` at commit bc5cac7, whic
 
 The project needs the installed `signoff` command, which is the project's sign-off, and the tools named in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit under `$PDK_ROOT`.
 
-The head builds release 3.0, release 2.1, release 2.0, release 1.4 and release 1.3. Release 3.0 is the 32-tap derivative on its copy of the sources in `build/taps32_src`, which make writes from `rtl/` with the default of `TAPS` set to 32, from `build/taps32/synth` to `build/taps32/final`: its design description is `design_taps32.json`, its cases are `tests/cases_taps32` from `tests/taps32_cases.py`, its settings, scripts and checks are in `flow/taps32` and `checks/taps32`, and `taps32.mk` names the script of each stage, which the plan lists (section Release 3.0). Release 2.1 is release 2.0's flow at 6.65 ns on the grade's copy of the sources in `build/fast_src`, from `build/fast/synth` to `build/fast/final`: its constraints are in `constraints/fast`, its settings, scripts and checks in `flow/fast` and `checks/fast`, and its stages are listed with the script that each runs in the plan (section Release 2.1). Release 2.0 is the full flow's layout of the head's RTL on its own floorplan, from `build/compact/synth` to `build/compact/final`: its floorplan, settings and checks are in `flow/compact` and `checks/compact`, and its other stages run release 1.3's scripts with its settings (`compact.mk`). Release 1.3 is the full flow's layout of its own copy of the sources, which make writes to `build/release_1_3_src` by taking the patches of `eco/` back out of the head's files, from `build/synth` to `build/final`, and its DEF keeps release 1.3's checksum. Release 1.4 is that layout changed in metal alone: make applies the patches again to a copy in `build/eco/src`, checks that the copy equals the head's files, and runs the change's stage into `build/eco/final`. Release 1.2 is built at commit 8d7840c, release 1.1 at commit bc5cac7 and release 1.0 at commit 77cb95e, each by its own `make signoff` or `make release`. The references of releases 2.0, 1.4, 1.3 and 1.2 in `reference/` are written from their commits by `make release-reference`; release 1.4's outline, pins and pin order equal release 1.3's.
+The head builds release 3.1, release 3.0, release 2.1, release 2.0, release 1.4 and release 1.3. Release 3.1 is release 3.0's layout with the fill stage of `fill.mk` on its GDS, whose scripts are in `flow/fill` and checks in `checks/fill` and `checks/em`. Release 3.0 is the 32-tap derivative on its copy of the sources in `build/taps32_src`, which make writes from `rtl/` with the default of `TAPS` set to 32, from `build/taps32/synth` to `build/taps32/final`: its design description is `design_taps32.json`, its cases are `tests/cases_taps32` from `tests/taps32_cases.py`, its settings, scripts and checks are in `flow/taps32` and `checks/taps32`, and `taps32.mk` names the script of each stage, which the plan lists (section Release 3.0). Release 2.1 is release 2.0's flow at 6.65 ns on the grade's copy of the sources in `build/fast_src`, from `build/fast/synth` to `build/fast/final`: its constraints are in `constraints/fast`, its settings, scripts and checks in `flow/fast` and `checks/fast`, and its stages are listed with the script that each runs in the plan (section Release 2.1). Release 2.0 is the full flow's layout of the head's RTL on its own floorplan, from `build/compact/synth` to `build/compact/final`: its floorplan, settings and checks are in `flow/compact` and `checks/compact`, and its other stages run release 1.3's scripts with its settings (`compact.mk`). Release 1.3 is the full flow's layout of its own copy of the sources, which make writes to `build/release_1_3_src` by taking the patches of `eco/` back out of the head's files, from `build/synth` to `build/final`, and its DEF keeps release 1.3's checksum. Release 1.4 is that layout changed in metal alone: make applies the patches again to a copy in `build/eco/src`, checks that the copy equals the head's files, and runs the change's stage into `build/eco/final`. Release 1.2 is built at commit 8d7840c, release 1.1 at commit bc5cac7 and release 1.0 at commit 77cb95e, each by its own `make signoff` or `make release`. The references of releases 2.0, 1.4, 1.3 and 1.2 in `reference/` are written from their commits by `make release-reference`; release 1.4's outline, pins and pin order equal release 1.3's.
 
 | command | does |
 |---|---|
 | `make ci` | the checks of every landing: the generated cases against a fresh generation; the 150 MHz grade's cases against its generator at both periods, and the 32-tap derivative's at both tap counts, with the comparisons' faults; release 1.3's model tests, cases and bench on its copy and the check that the patched copy equals the head; sign-off's lock, design, bench, coverage and mutants on the head's RTL, the bench at 6.65 ns on the grade's cases and the bench at 32 taps on the derivative's; the mutant proofs at 24 and 32 taps; the unit tests; the flows of releases 3.0, 2.1, 2.0 and 1.3 through scan stitching with their floorplan and scan checks, and the checks of releases 3.0, 2.1 and 2.0 on a bad design, which each must fail; equivalence of release 2.0's and release 1.3's netlists with their RTL; the early sign-off runs on the DEFs of releases 3.0, 2.1 and 2.0 |
-| `make signoff` | release 3.0 from a clean checkout to GDS, the full sign-off run on `signoff/blff_taps32.toml`, its own checks and power breakdown, then `make signoff-2.1`, `make signoff-2.0` and `make signoff-1.4` |
-| `make release` | release 3.0's sign-off with the release bars, own checks and power breakdown, its feed points against release 1.4's, its views in `build/taps32/views` with their checks and the LEF outline, pins and pin order against release 1.4's, and `make taps32-faults` |
+| `make signoff` | release 3.1 from a clean checkout to the filled GDS: the full sign-off run on `signoff/blff_taps32.toml`, own checks, power breakdown, the density run on `signoff/blff_taps32_density.toml`, the fast-corner supply check and clock screen, the fill check and density report and the timing with the fill; then `make signoff-2.1`, `make signoff-2.0` and `make signoff-1.4`, each with its fast-corner supply check |
+| `make release` | release 3.1's sign-off with the release bars and the rest of `make signoff-3.1`, its feed points, its views with the filled GDS and their checks against release 1.4's, `make taps32-faults`, `make fill-check-faults`, `make em-check-fault` and release 3.0's DEF checksum |
+| `make release-3.0` | release 3.0 as released: the sign-off with the release bars on the unfilled GDS, own checks, power breakdown, feed points, views, faults and DEF checksum |
+| `make taps32-fill`, `make taps32-fill-report`, `make taps32-fill-timing` | the fill stage on release 3.0's GDS into `build/taps32/fill`; the fill check and the density report before and after fill; the worst paths by class with the fill in the flow's extraction against those without it |
+| `make taps32-density-signoff`, `make em-taps32`, `make em-fast`, `make em-compact`, `make em-eco`, `make clock-screen` | the density run with its open-item rule; each release's supply currents at the fast corner and their check; the clock nets' RMS screen |
+| `make fill-check-faults`, `make fill-report-faults`, `make em-check-fault` | the fill check, the open-item rule, the fill-loss rule and the supply current check on generated inputs, each bad one of which must fail |
 | `make taps32-final`, `make taps32-gds`, `make taps32-picture-routed` | release 3.0's flow through its final routed database, its GDS and the picture of the routed layout; `make taps32-STAGE` stops at any stage |
 | `make taps32-checks`, `make taps32-views`, `make taps32-faults` | release 3.0's own checks, with the outline at release 1.4's die and the spare check over every row; its views with their checks; its floorplan check on memories 3 and 4 changed places, the feed points against release 2.0's, the pin order check on two swapped pins and the case comparison on changed constants, which each must fail |
 | `make taps32-check-placed`, `make taps32-early` | release 3.0's floorplan and scan check and its early sign-off run on its scan-stitched design |
