@@ -27,7 +27,15 @@ The release run on ``blff-taps32`` read the filled GDS: the GDS against the data
    ERROR record       0 of 1 items passed, 0 s
            error run: runs/signoff.csv has no row for blff-taps32-density: run once with --record, and commit it
 
-The open-item rule took that for a second failed item and failed, as it must. The density run's row was then written by a run of ``blff-taps32-density`` with ``--record`` in the repository on the same GDS, and committed. ``make release`` was not run again after it. The clock screen is an estimate, reported and not judged (run 55).
+The open-item rule took that for a second failed item and failed, as it must. The density run's row was then written by a full run of ``blff-taps32-density`` with ``--record`` in the repository on the same GDS (``-D gds`` on the clone's ``build/taps32/fill/blff.gds``), and committed. That run and the open-item rule on its report gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN blff-taps32-density (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+   blff-taps32-density: OPEN, failed: drc:rule/TM2.c
+   OPEN ITEMS PASS: drc:rule/TM2.c is the one open item
+
+``make release`` was not run again after it. The clock screen is an estimate, reported and not judged (run 55).
 
 The earlier lines ran from fresh clones, each with its own empty build folder:
 
@@ -50,4 +58,4 @@ The earlier lines ran from fresh clones, each with its own empty build folder:
      - 7462c0f
      - exit 0 after 1,771 s; SIGNOFF PASS on ``blff-eco``; CHECKSUMS PASS 5e0d7061 and 5c7bb206; EM PASS, worst 0.286
 
-Commits 7462c0f and 79bccba differ only in the own fill step and its settings, which releases 3.0 and 1.4 do not read. ``make signoff`` was not run at release 3.1.
+Commits 7462c0f and 79bccba differ only in the own fill step and its settings, which releases 3.0 and 1.4 do not read. ``make signoff`` was not run at release 3.1. CI ran in a fresh clone of 9153b9d with an empty home folder (``bash .ci/run``): 11 steps passed and 0 failed in 563 s, the new step ``ci-fill-faults`` among them.

@@ -17,13 +17,14 @@ Release 3.1 is commit 79bccba: release 3.0's layout (DEF MD5 eb181f31) with the 
 What is closed, from `make release` in a fresh clone of 79bccba with an empty build folder (run 56):
 
 - SIGNOFF PASS on `blff-taps32` with the filled GDS and the release bars, 30 passed, the lock and the record among them, DRC with the main deck and LVS.
-- The density run on `blff-taps32-density` with the kit's extra and density rules: every DRC rule passed but TM2.c, TopMetal2's minimum density, its one open item, as the specification gives TopMetal2 to the chip.
+- The density run on `blff-taps32-density` with the kit's extra and density rules: every DRC rule passed but TM2.c, TopMetal2's minimum density, its one open item, as the specification gives TopMetal2 to the chip. Its record run ended in SIGNOFF OPEN with TM2.c alone, which the release's open-item rule takes (OPEN ITEMS PASS).
 - Density of every layer over the die and in every 800 um window at a 50 um step within the kit's rules, TopMetal2 aside: Metal2 to Metal5 37.7 to 40.5% over the die and at least 29.3% in every window.
 - The fill check (no TopMetal2, no fill in a memory on a layer it obstructs, no ring or no-fill shape left, no device fill over a cell, fill on all eight layers), and its faults.
 - Every class of path within a fifth of its slack with the fill in the flow's extraction, the largest loss 0.203 of 0.253 ns (run 54).
 - The supply grid within the LEF's DC average current densities at the fast corner on releases 3.1, 2.1, 2.0 and 1.4, worst ratio 0.302, 0.361, 0.407 and 0.286, all on Metal1 (run 55).
 - Own checks, power breakdown (36.908 mW, the eight filter groups counted together), feed points, views with the filled GDS, LEF and pin order against release 1.4's, the faults of every new check, and release 3.0's DEF checksum.
 - `make release-3.0` (eb181f31), `make release-2.1` (53a12f5a), `make release-2.0` (06dd944a) and `make release-1.4` (5e0d7061, 5c7bb206) from fresh clones, each exit 0.
+- CI from a fresh clone with an empty home folder: 11 steps passed, 0 failed, in 563 s at 9153b9d.
 
 What stays open:
 
@@ -54,7 +55,7 @@ No locked limit misstates the requirements. The one pending row is `blff-taps32-
 | target | limit | release 3.1 | release 3.0 | commit | run |
 |---|---|---|---|---|---|
 | sign-off on `blff-taps32` with the filled GDS | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 passed, in 1,338 s | SIGNOFF PASS, 30 passed, unfilled GDS | 79bccba | 56 |
-| sign-off on `blff-taps32-density` | every rule of the kit passing but TM2.c | every DRC rule but TM2.c passed, extra and density rules included, 28 checks passed; the record check had no row in the release run | not run | 79bccba | 53, 56 |
+| sign-off on `blff-taps32-density` | every rule of the kit passing but TM2.c | every DRC rule but TM2.c passed, extra and density rules included; SIGNOFF OPEN with TM2.c alone in the record run, 28 passed; in the release run the record check had no row yet | not run | 79bccba | 53, 56 |
 | density over the die / least in an 800 um window, Metal2 to Metal5 | 35 to 60% / 25 to 75% | 37.72, 37.66, 39.77, 40.47% / 36.29, 32.79, 30.11, 29.27% | 14.81, 17.06, 17.15, 13.95% / 9.43, 10.89, 10.38, 12.26% | 79bccba | 53 |
 | density over the die, Activ, GatPoly, Metal1, TopMetal1 | 35 to 55, at least 15, 35 to 60, 25 to 70% | 38.87, 23.94, 40.28, 31.99% | 36.46, 22.48, 37.53, 5.52% | 79bccba | 53 |
 | TopMetal2 | the chip's | no shape | no shape | 79bccba | 56 |
