@@ -1,7 +1,7 @@
-# unit test of release 1.4's FLAGS bit 12 on the patched register core, log in $(BUILD)/unit/flags_overrun
+# unit test of FLAGS bit 12 on the register core, log in $(BUILD)/unit/flags_overrun
 
 UNIT_FLAGS_OVERRUN_DIR = $(BUILD)/unit/flags_overrun
-UNIT_FLAGS_OVERRUN_RTL ?= $(BUILD)/eco/src/rtl/reg_core.sv
+UNIT_FLAGS_OVERRUN_RTL ?= rtl/reg_core.sv
 UNIT_FLAGS_OVERRUN_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 .PHONY: unit-flags_overrun unit-flags_overrun-fault
@@ -10,19 +10,19 @@ UNIT_FLAGS_OVERRUN_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilo
 define flags_overrun_run
 	@mkdir -p $(UNIT_FLAGS_OVERRUN_DIR)
 	@printf '%s\n' +define+FUNCTIONAL $(UNIT_FLAGS_OVERRUN_CELLS)/sg13g2_udp.v $(UNIT_FLAGS_OVERRUN_CELLS)/sg13g2_stdcell.v \
-		$(BUILD)/eco/src/rtl/clock_gate.sv $(BUILD)/eco/src/rtl/sync_bits.sv $(2) tb/unit/flags_overrun_tb.sv \
+		rtl/clock_gate.sv rtl/sync_bits.sv $(2) tb/unit/flags_overrun_tb.sv \
 		> $(UNIT_FLAGS_OVERRUN_DIR)/$(1).f
 	@echo "$(1): log in $(UNIT_FLAGS_OVERRUN_DIR)/$(1).log"
 	@$(call SIM_RUN,flags_overrun_tb,$(UNIT_FLAGS_OVERRUN_DIR)/$(1).f) > $(UNIT_FLAGS_OVERRUN_DIR)/$(1).log 2>&1; \
 		grep -E '^(pass|FAIL|FLAGS OVERRUN)' $(UNIT_FLAGS_OVERRUN_DIR)/$(1).log
 endef
 
-unit-flags_overrun: $(BUILD)/eco/src/patched.txt
+unit-flags_overrun:
 	$(call flags_overrun_run,flags_overrun,$(UNIT_FLAGS_OVERRUN_RTL))
 	@grep -q '^FLAGS OVERRUN PASS' $(UNIT_FLAGS_OVERRUN_DIR)/flags_overrun.log
 
 # The test must fail on a register core whose clear wins over an event in the same cycle.
-unit-flags_overrun-fault: $(BUILD)/eco/src/patched.txt
+unit-flags_overrun-fault:
 	@mkdir -p $(UNIT_FLAGS_OVERRUN_DIR)
 	sed 's/flags_q <= (flags_q \& ~flags_clear) | \(.*\);/flags_q <= (flags_q | \1) \& ~flags_clear;/' \
 		$(UNIT_FLAGS_OVERRUN_RTL) > $(UNIT_FLAGS_OVERRUN_DIR)/reg_core_clear_wins.sv

@@ -3,7 +3,7 @@
 LANE_RX_UNIT_DIR = $(BUILD)/unit/lane_rx
 LANE_RX_UNIT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LANE_RX_UNIT_BENCHES = lane_rx_gates_tb lane_deskew_tb
-LANE_RX_UNIT_RTL ?= $(addprefix $(RELEASE_1_3_SOURCES)/rtl/,clock_gate.sv sync_bits.sv reset_sync.sv lane_rx.sv lane_deskew.sv slice_sum.sv)
+LANE_RX_UNIT_RTL ?= $(addprefix rtl/,clock_gate.sv sync_bits.sv reset_sync.sv lane_rx.sv lane_deskew.sv slice_sum.sv)
 LANE_RX_UNIT_FILES = +define+FUNCTIONAL \
 	$(LANE_RX_UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(LANE_RX_UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -11,7 +11,7 @@ LANE_RX_UNIT_FILES = +define+FUNCTIONAL \
 
 # SIM_RUN pins four threads, and the file list brings that down to two.
 .PHONY: unit-lane_rx
-unit-lane_rx: $(RELEASE_1_3_SOURCES)/sources.sha256
+unit-lane_rx:
 	$(if $(value SIM_RUN),,$(error SIM_RUN, the simulator's command line, is not set))
 	rm -rf $(LANE_RX_UNIT_DIR)
 	mkdir -p $(LANE_RX_UNIT_DIR)

@@ -3,7 +3,7 @@
 SURVIVORS_UNIT_DIR = $(BUILD)/unit/survivors
 SURVIVORS_UNIT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SURVIVORS_UNIT_BENCHES = fir_group_reset_tb
-SURVIVORS_UNIT_RTL ?= $(addprefix $(RELEASE_1_3_SOURCES)/rtl/,clock_gate.sv fir_group.sv)
+SURVIVORS_UNIT_RTL ?= $(addprefix rtl/,clock_gate.sv fir_group.sv)
 SURVIVORS_UNIT_FILES = +define+FUNCTIONAL \
 	$(SURVIVORS_UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(SURVIVORS_UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -11,7 +11,7 @@ SURVIVORS_UNIT_FILES = +define+FUNCTIONAL \
 
 # SIM_RUN pins four threads, and the file list brings that down to two.
 .PHONY: unit-survivors
-unit-survivors: $(RELEASE_1_3_SOURCES)/sources.sha256
+unit-survivors:
 	$(if $(value SIM_RUN),,$(error SIM_RUN, the simulator's command line, is not set))
 	rm -rf $(SURVIVORS_UNIT_DIR)
 	mkdir -p $(SURVIVORS_UNIT_DIR)

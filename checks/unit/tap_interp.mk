@@ -9,14 +9,14 @@ UNIT_TAP_INTERP_MODELS = +define+FUNCTIONAL \
 	$(UNIT_TAP_INTERP_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # The files under test can be replaced by changed copies, to see a testbench fail on them.
-UNIT_TAP_INTERP_RTL ?= $(addprefix $(RELEASE_1_3_SOURCES)/rtl/,clock_gate.sv tap_mem.sv tap_interp.sv)
+UNIT_TAP_INTERP_RTL ?= $(addprefix rtl/,clock_gate.sv tap_mem.sv tap_interp.sv)
 UNIT_TAP_INTERP_BENCHES = tap_interp_tb tap_gates_tb
-UNIT_TAP_INTERP_EXTRA_tap_interp_tb = $(addprefix $(RELEASE_1_3_SOURCES)/rtl/,fir_group.sv fir_sum.sv)
+UNIT_TAP_INTERP_EXTRA_tap_interp_tb = $(addprefix rtl/,fir_group.sv fir_sum.sv)
 
 .PHONY: unit-tap_interp
 
 # Every testbench runs, and the target fails if one fails or prints no result line.
-unit-tap_interp: $(RELEASE_1_3_SOURCES)/sources.sha256
+unit-tap_interp:
 	$(require_simulator)
 	@rm -rf $(UNIT_TAP_INTERP_DIR) && mkdir -p $(UNIT_TAP_INTERP_DIR)
 	@status=0; \

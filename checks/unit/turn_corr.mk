@@ -3,7 +3,7 @@
 TURN_CORR_UNIT_DIR = $(BUILD)/unit/turn_corr
 TURN_CORR_UNIT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TURN_CORR_UNIT_BENCHES = turn_corr_tb turn_corr_reset_tb turn_gates_tb
-TURN_CORR_UNIT_RTL ?= $(addprefix $(RELEASE_1_3_SOURCES)/rtl/,clock_gate.sv turn_mem.sv turn_corr.sv)
+TURN_CORR_UNIT_RTL ?= $(addprefix rtl/,clock_gate.sv turn_mem.sv turn_corr.sv)
 TURN_CORR_UNIT_FILES = +define+FUNCTIONAL \
 	$(TURN_CORR_UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(TURN_CORR_UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -13,7 +13,7 @@ TURN_CORR_UNIT_FILES = +define+FUNCTIONAL \
 
 # SIM_RUN pins four threads, and the file list brings that down to two.
 .PHONY: unit-turn_corr
-unit-turn_corr: $(RELEASE_1_3_SOURCES)/sources.sha256
+unit-turn_corr:
 	$(if $(value SIM_RUN),,$(error SIM_RUN, the simulator's command line, is not set))
 	rm -rf $(TURN_CORR_UNIT_DIR)
 	mkdir -p $(TURN_CORR_UNIT_DIR)

@@ -34,6 +34,7 @@ module turn_corr_reset_tb;
   logic [15:0] delay_rdata;
   logic [8:0]  turn_length;
   logic        turn_valid;
+  logic        turn_overrun;
 
   turn_corr dut (.*);
 

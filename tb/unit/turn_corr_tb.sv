@@ -33,6 +33,7 @@ module turn_corr_tb;
   logic [15:0] delay_rdata;
   logic [8:0]  turn_length;
   logic        turn_valid;
+  logic        turn_overrun;
 
   turn_corr dut (.*);
 
