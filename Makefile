@@ -42,12 +42,10 @@ include fill.mk
 
 .PHONY: all signoff-full synth floorplan scan_swap pdn place_global scan_stitch place picture check_placed ci-flow clean FORCE \
 	spares cts route_global route final gds picture_routed picture_cover feed_points signoff signoff-quick release \
-	signoff-1.3 release-1.3 signoff-1.4 release-1.4 release-checksums signoff-2.0 release-2.0 signoff-2.1 release-2.1 \
-	signoff-3.1 signoff-3.0 release-3.0
+	signoff-3.2 release-checksums
 .DELETE_ON_ERROR:
 
-all: taps32-final taps32-gds taps32-fill taps32-picture taps32-picture-routed fast-final fast-gds fast-picture fast-picture-routed \
-	compact-final compact-gds compact-picture compact-picture-routed
+all: taps32-final taps32-gds taps32-fill taps32-picture taps32-picture-routed
 
 # Each stage keeps a hash of its inputs in inputs.sha256, rewritten only when the hash changes, so
 # a stage reruns when the content of its inputs changes and not when their dates do. A later stage
@@ -210,23 +208,13 @@ endef
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check compares with.
 SIGNOFF_ARGS ?=
 
-# Release 3.1 is release 3.0's layout with the kit's fill in its GDS (fill.mk), signed off on
-# signoff/blff_taps32.toml with the filled GDS, with the density run, the supply grid's currents
-# at the fast corner, its own checks and power breakdown. Releases 2.1, 2.0 and 1.4 are rebuilt and
-# signed off beside it, each with its supply grid at its fast corner, so that a head change that
-# breaks one of them is found here. Every part runs, also after one has failed.
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-3.1 || status=1; \
-	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory signoff-2.1 || status=1; \
-	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory em-fast || status=1; \
-	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory signoff-2.0 || status=1; \
-	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory em-compact || status=1; \
-	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory signoff-1.4 || status=1; \
-	[ -n "$(SIGNOFF_RELEASE_ONLY)" ] || $(MAKE) --no-print-directory em-eco || status=1; \
-	exit $$status
+# Release 3.2 is the 32-tap derivative laid out from the head's RTL in release 1.4's die (taps32.mk),
+# with the kit's fill in its GDS (fill.mk), signed off on signoff/blff_taps32.toml with the filled
+# GDS, with the density run, the supply grid's currents at the fast corner, its own checks and power
+# breakdown. Every part runs, also after one has failed.
+signoff: signoff-3.2
 
-signoff-3.1: taps32-synth taps32-final taps32-gds taps32-fill
+signoff-3.2: taps32-synth taps32-final taps32-gds taps32-fill
 	@$(MAKE) --no-print-directory taps32-signoff-full; status=$$?; \
 	$(MAKE) --no-print-directory taps32-checks || status=1; \
 	$(MAKE) --no-print-directory taps32-power-breakdown || status=1; \
@@ -236,111 +224,40 @@ signoff-3.1: taps32-synth taps32-final taps32-gds taps32-fill
 	$(MAKE) --no-print-directory taps32-fill-timing || status=1; \
 	exit $$status
 
-# A release is release 3.1's sign-off with the release bars, the density run, the supply grid at
-# the fast corner, its own checks, power breakdown and views with the filled GDS and their checks,
-# its new checks shown failing on bad inputs, and release 3.0's DEF checksum, from a clean checkout.
-# Releases 3.0, 2.1, 2.0 and 1.4 have their own, make release-3.0 and so on.
+# A release is the sign-off above with the release bars, the feed points, the views with the filled
+# GDS and their checks, the new checks shown failing on bad inputs, and the DEF checksum of the
+# released layout, from a clean checkout.
 release:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE_ONLY=1 SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) --no-print-directory taps32-feed-points || status=1; \
 	$(MAKE) --no-print-directory taps32-views VIEW_GDS=$(FILL)/$(DESIGN).gds || status=1; \
 	$(MAKE) --no-print-directory taps32-faults || status=1; \
 	$(MAKE) --no-print-directory fill-check-faults || status=1; \
 	$(MAKE) --no-print-directory em-check-fault || status=1; \
-	$(MAKE) --no-print-directory release-checksums RELEASE_CHECKSUMS=eco/release_3_0.md5 || status=1; \
-	exit $$status
-
-# Release 3.0 is the same layout with its unfilled GDS, as released.
-signoff-3.0: taps32-synth taps32-final taps32-gds
-	@$(MAKE) --no-print-directory taps32-signoff-full SIGNOFF_ARGS="$(SIGNOFF_ARGS) -D gds=$(TAPS32)/final/$(DESIGN).gds"; status=$$?; \
-	$(MAKE) --no-print-directory taps32-checks || status=1; \
-	$(MAKE) --no-print-directory taps32-power-breakdown || status=1; \
-	exit $$status
-
-release-3.0:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-3.0 SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
-	$(MAKE) --no-print-directory taps32-feed-points || status=1; \
-	$(MAKE) --no-print-directory taps32-views || status=1; \
-	$(MAKE) --no-print-directory taps32-faults || status=1; \
-	$(MAKE) --no-print-directory release-checksums RELEASE_CHECKSUMS=eco/release_3_0.md5 || status=1; \
-	exit $$status
-
-# Release 2.1 is the head's layout at 6.65 ns (fast.mk), signed off on signoff/blff_fast.toml, with
-# its own checks and power breakdown. Its release also checks its DEF's checksum.
-signoff-2.1: fast-synth fast-final fast-gds
-	@$(MAKE) --no-print-directory fast-signoff-full; status=$$?; \
-	$(MAKE) --no-print-directory fast-checks || status=1; \
-	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/fast CHECKS_DIR=$(FAST)/checks || status=1; \
-	exit $$status
-
-release-2.1:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-2.1 SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
-	$(MAKE) --no-print-directory fast-feed-points || status=1; \
-	$(MAKE) --no-print-directory fast-views || status=1; \
-	$(MAKE) --no-print-directory fast-faults || status=1; \
-	$(MAKE) --no-print-directory release-checksums RELEASE_CHECKSUMS=eco/release_2_1.md5 || status=1; \
-	exit $$status
-
-# Release 2.0 is the head's RTL on its own floorplan (compact.mk), signed off on
-# signoff/blff_compact.toml, with its own checks and power breakdown. Its release also checks its
-# DEF's checksum.
-signoff-2.0: compact-synth compact-final compact-gds
-	@$(MAKE) --no-print-directory compact-signoff-full; status=$$?; \
-	$(MAKE) --no-print-directory compact-checks || status=1; \
-	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/compact CHECKS_DIR=$(COMPACT)/checks || status=1; \
-	exit $$status
-
-release-2.0:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-2.0 SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
-	$(MAKE) --no-print-directory compact-views || status=1; \
-	$(MAKE) --no-print-directory compact-faults || status=1; \
-	$(MAKE) --no-print-directory release-checksums RELEASE_CHECKSUMS=eco/release_2_0.md5 || status=1; \
-	exit $$status
-
-# Release 1.4 is the change in metal alone on release 1.3's rebuilt layout, from the patched copy
-# that equals the head's files. Its release also checks both releases' DEF checksums.
-signoff-1.4: synth final gds eco-synth eco-gds
-	@$(MAKE) --no-print-directory eco-signoff-full; status=$$?; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/eco || status=1; \
-	exit $$status
-
-release-1.4:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.4 SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
-	$(MAKE) --no-print-directory views VIEW_RESULTS=$(ECO) || status=1; \
-	$(MAKE) --no-print-directory eco-faults || status=1; \
-	$(MAKE) --no-print-directory compares || status=1; \
 	$(MAKE) --no-print-directory release-checksums || status=1; \
 	exit $$status
 
-RELEASE_CHECKSUMS ?= eco/release_1_3.md5 eco/release_1_4.md5
+# Releases 3.1 to 1.3 carry RTL that the head has since mended, so the head no longer rebuilds
+# their layouts. Each is built by its own target in a clone of commit 44c9f4c: make release (3.1),
+# make release-3.0, release-2.1, release-2.0, release-1.4 and release-1.3, and make signoff for all
+# four lines together. Their flows, ECO scripts and patches stay in the tree.
+EARLIER_RELEASE_TARGETS = signoff-3.1 signoff-3.0 release-3.0 signoff-2.1 release-2.1 signoff-2.0 release-2.0 \
+	signoff-1.4 release-1.4 signoff-1.3 release-1.3
+
+.PHONY: $(EARLIER_RELEASE_TARGETS)
+$(EARLIER_RELEASE_TARGETS):
+	@echo "$@: built at commit 44c9f4c, in a clone of it, since the head's RTL differs from that release's"; exit 1
+
+RELEASE_CHECKSUMS ?= eco/release_3_2.md5
 
 release-checksums:
 	@cat $(RELEASE_CHECKSUMS) | sed 's| build/| $(BUILD)/|' | md5sum -c - \
 		&& echo "CHECKSUMS PASS: $(RELEASE_CHECKSUMS)" || { echo "CHECKSUMS FAIL: $(RELEASE_CHECKSUMS)"; exit 1; }
 
-# Release 1.3 is the full flow's layout of its copy of the sources, signed off with
-# signoff/blff.toml, and its views are compared with release 1.2's.
-signoff-1.3: synth final gds
-	@$(MAKE) --no-print-directory signoff-full; status=$$?; \
-	$(MAKE) --no-print-directory own-checks CHECK_RTL="$(RELEASE_1_3_CHECK_RTL)" || status=1; \
-	$(MAKE) --no-print-directory power-breakdown || status=1; \
-	exit $$status
-
+# release 1.3's configuration, for a run by hand on its copy of the sources
 signoff-full:
 	$(call run_signoff,full,$(SIGNOFF_ARGS))
-
-release-1.3:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.3 SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" || status=1; \
-	$(MAKE) --no-print-directory views REFERENCE_RELEASE=1.2 REFERENCE_COMMIT=8d7840c || status=1; \
-	$(MAKE) --no-print-directory compares || status=1; \
-	exit $$status
 
 signoff-quick: synth final gds
 	$(call run_signoff,quick,--only slack$(COMMA)electrical)
@@ -353,9 +270,10 @@ check_placed: $(if $(filter command line,$(origin CHECK_DB)),,$(CHECK_DB))
 	@mkdir -p $(BUILD)/check
 	CHECK_DB=$(CHECK_DB) $(PNR_CMD) flow/check_placed.tcl 2>&1 | tee $(BUILD)/check/check_placed.log; exit $${PIPESTATUS[0]}
 
-# The flows of releases 3.0, 2.1 and 2.0 through global placement and scan stitching with their
-# floorplan checks, each also shown failing on a bad design, and release 1.3's with its own check.
-ci-flow: scan_stitch check_placed compact-scan_stitch fast-scan_stitch taps32-scan_stitch
+# The flows of the 32-tap derivative, and of releases 2.1 and 2.0's floorplans at 24 taps, through
+# global placement and scan stitching with their floorplan checks, each also shown failing on a bad
+# design.
+ci-flow: compact-scan_stitch fast-scan_stitch taps32-scan_stitch
 	$(MAKE) --no-print-directory compact-check-placed
 	$(MAKE) --no-print-directory compact-check-placed-fault
 	$(MAKE) --no-print-directory fast-check-placed

@@ -1,8 +1,6 @@
 # checks run on every landing
 
-# ci-eco comes before ci-signoff because it makes release 1.3's copy of the sources, which
-# signoff/blff.toml reads.
-CI_STEPS = ci-cases ci-grade-cases ci-taps32-cases ci-fill-faults ci-eco ci-signoff ci-mutant-proofs ci-units ci-flow ci-equivalence ci-early
+CI_STEPS = ci-cases ci-grade-cases ci-taps32-cases ci-fill-faults ci-signoff ci-mutant-proofs ci-units ci-flow ci-equivalence ci-early
 CI_OUT = $(BUILD)/ci
 
 .PHONY: ci cases $(CI_STEPS)
@@ -29,7 +27,8 @@ ci-signoff:
 	signoff run $(TAPS32_CONFIG) --only design,bench --out $(BUILD)/signoff/ci_taps32
 
 # Release 1.3 on its copy of the sources: its model's tests, its cases as its generator writes
-# them, and its bench on its RTL. Release 1.4's patched copy must equal the head.
+# them, and its bench on its RTL, and release 1.4's patched copy equal to the head. Run by hand at
+# commit 44c9f4c, since the head's RTL no longer takes the patches back out.
 ci-eco: release-1.3-sources check-fold
 	cd $(RELEASE_1_3_SOURCES) && python3 model/test_model.py
 	rm -rf $(CI_OUT)/release_1_3_cases && mkdir -p $(CI_OUT)/release_1_3_cases
@@ -44,10 +43,11 @@ ci-mutant-proofs: taps32-sources
 	$(MAKE) --no-print-directory mutant-proofs
 	$(MAKE) --no-print-directory taps32-mutant-proofs
 
-# release 2.0's scan-stitched netlist against the head's RTL, and release 1.3's against its copy
+# the scan-stitched netlists of release 2.0's floorplan at 24 taps and of the 32-tap derivative
+# against their RTL
 ci-equivalence: ci-flow
 	$(MAKE) --no-print-directory compact-equivalence
-	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory taps32-equivalence
 
 ci-early: ci-flow
 	$(MAKE) --no-print-directory compact-early

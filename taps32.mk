@@ -111,7 +111,7 @@ taps32-picture-routed: $(TAPS32)/final/$(DESIGN)_routed.png
 # floorplan, memory and scan checks of release 3.0 on its scan-stitched design, or on TAPS32_CHECK_DB
 TAPS32_CHECK_DB ?= $(TAPS32)/scan_stitch/$(DESIGN).odb
 
-.PHONY: taps32-check-placed taps32-check-placed-fault taps32-early
+.PHONY: taps32-check-placed taps32-check-placed-fault taps32-early taps32-equivalence
 
 taps32-check-placed: $(if $(filter command line,$(origin TAPS32_CHECK_DB)),,$(TAPS32_CHECK_DB))
 	@mkdir -p $(TAPS32)/check
@@ -135,6 +135,11 @@ taps32-check-placed-fault: $(TAPS32)/scan_stitch/$(DESIGN).odb
 
 taps32-early: $(TAPS32)/scan_stitch/$(DESIGN).def
 	signoff run $(TAPS32_CONFIG) --early $< --out $(BUILD)/signoff/taps32_early
+
+# the derivative's scan-stitched netlist against its copy of the RTL
+taps32-equivalence: $(TAPS32)/scan_stitch/$(DESIGN).v
+	$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=$< EQCHECK_STAGES=$(TAPS32)/synth/stages \
+		EQCHECK_SOURCES=$(abspath $(TAPS32_SOURCES)) EQCHECK_DIR=taps32_eqcheck
 
 # Supply feed points from the final layout. Release 3.0 keeps release 1.4's grid, so the points
 # that sign-off reads are release 1.4's file, and the layout's must equal it.
