@@ -120,9 +120,9 @@ Lanes
 
 Each lane carries one octet per ``rx_clk`` period. A frame is one octet on each of the four lanes and carries two samples. Lanes 0 and 1 carry the even sample (high and low octet), and lanes 2 and 3 the odd one. A sample is the 16-bit word {high octet, low octet} with its two least significant bits dropped, so it is a 14-bit two's complement number.
 
-A multiframe is 32 frames (64 samples, 16 slices). The first octet of every multiframe on every lane is replaced by the transmitter with the multiframe marker, the control character K28.3 (``rx_ctrl`` high, ``rx_data`` 0x7C). The block restores the replaced octet as a copy of the same lane's previous octet (zero for the first octet after a lane reset), so the first sample pair of each multiframe repeats the last pair of the multiframe before. An octet with ``rx_ctrl`` high and any other value is taken as a data octet of that value.
+A multiframe is 32 frames (64 samples, 16 slices). The first octet of every multiframe on every lane is replaced by the transmitter with the multiframe marker, the control character K28.3 (``rx_ctrl`` high, ``rx_data`` 0x7C). The block restores the replaced octet as a copy of the same lane's previous octet (zero for the octet launched at the second ``rx_clkN`` edge after ``rx_rstN_n`` and ``core_rst_n`` are both high), so the first sample pair of each multiframe repeats the last pair of the multiframe before. An octet with ``rx_ctrl`` high and any other value is taken as a data octet of that value.
 
-Octets are launched on the rising ``rx_clk`` edge and are valid at the pins from 1.0 ns to 7.5 ns after it. The timing block's frame strobe fixes the multiframe. Let F be the edge at which ``tm_frame`` is sampled high. The ``rx_clk`` edge that launches the marker frame of that multiframe lies at or after edge F and less than four core cycles after it (up to one ``rx_clk`` period of recovered-clock phase and up to one period of lane-to-lane skew). The strobe repeats every 64 core cycles. If a strobe is missing, the block keeps the multiframe count going.
+Octets are launched on the rising ``rx_clk`` edge and are valid at the pins from 1.0 ns to 7.5 ns after it. The timing block's frame strobe fixes the multiframe. Let F be the edge at which ``tm_frame`` is sampled high. The ``rx_clk`` edge that launches the marker frame of that multiframe lies at or after edge F and less than four core cycles after it (up to one ``rx_clk`` period of recovered-clock phase and up to one period of lane-to-lane skew). The strobe repeats every 64 core cycles. If a strobe is missing, the block keeps the multiframe count going. After a core reset there is no multiframe until the first strobe, which is sampled from edge R + 2 on, where R is the first ``core_clk`` edge after ``core_rst_n`` rises. No lane aligns before that strobe, and ``LANE_LATENCY`` stays 0 until then.
 
 Release and lane latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,7 +136,7 @@ An aligned lane is checked at every read. If the octet read at a release slot is
 Samples and slices
 ~~~~~~~~~~~~~~~~~~
 
-Sample i of a multiframe (i from 0 to 63) comes from frame i / 2 (lanes 0 and 1 for even i, lanes 2 and 3 for odd i). Slice j of a multiframe is the sum of samples 4j to 4j + 3, a 16-bit two's complement number (x). Slices are numbered continuously across multiframes (x[k]), and the slice grid is fixed by the frame strobe whether or not the lanes are aligned. Slices before the first one after a core reset are zero.
+Sample i of a multiframe (i from 0 to 63) comes from frame i / 2 (lanes 0 and 1 for even i, lanes 2 and 3 for odd i). It is formed at edge S + 1 + i, where S is the release slot of its multiframe, and is zero if a lane that carries it is not aligned at edge S + i. Slice j of a multiframe is the sum of samples 4j to 4j + 3, a 16-bit two's complement number (x). Slices are numbered continuously across multiframes (x[k]), and the slice grid is fixed by the frame strobe whether or not the lanes are aligned. Slices before the first one after a core reset are zero.
 
 Filter
 ------
@@ -147,7 +147,7 @@ Each channel c (0 or 1) has TAPS active taps h_c[i], 12-bit two's complement. Th
 
 where sat16 limits to -32768 and 32767 and floor rounds towards minus infinity. All taps are zero after a core reset.
 
-A slice whose sum before sat16 lies outside that range sets bit 10 + c of ``FLAGS``. Only the finished sum of a slice counts. The filter adds a slice's products over four cycles, and a partial sum on the way that lies outside the range sets nothing.
+A slice whose sum before sat16 lies outside that range sets bit 10 + c of ``FLAGS`` at edge e + 10, where e is the slice's FIR input edge (e + 9 at 16 taps). Only the finished sum of a slice counts. The filter adds a slice's products over four cycles, and a partial sum on the way that lies outside the range sets nothing.
 
 Tap sets and the swap
 ---------------------
@@ -164,7 +164,7 @@ The slice that holds the boundary starts p cycles before it, so the filter resul
 
 Slice k_B is the first slice filtered with the new set, and the active taps are loaded at its FIR input edge e (the swap). The swap therefore comes lead - p cycles after the marker, never later than the lead. The shadow set is complete at edge M + 28 at the latest, and the earliest swap at the minimum lead is edge M + 29, for a boundary in the last cycle of a slice.
 
-The ``SWAP_HOLD`` setting is sampled at edge M. If it is set, that marker's swap is suppressed and the active set is kept for the next turn, even if the setting is cleared before the boundary. The turn boundary itself still takes place for the correction. A marker sampled before the boundary of the previous marker is ignored. Supported turns are 20 to 256 slices, so this only happens with a faulty timing block. After a core reset, a marker sampled before edge F + 7 of the first frame strobe is ignored too, because the slice grid that places its boundary is set by that strobe.
+The ``SWAP_HOLD`` setting is sampled at edge M, and ``LEAD`` and ``ADVANCE`` at edge M + 1. If the hold is set, that marker's swap is suppressed and the active set is kept for the next turn, even if the setting is cleared before the boundary. The turn boundary itself still takes place for the correction. A marker sampled before the boundary of the previous marker is ignored. Supported turns are 20 to 256 slices, so this only happens with a faulty timing block. After a core reset, a marker sampled before edge F + 7 of the first frame strobe is ignored too, because the slice grid that places its boundary is set by that strobe.
 
 Correction
 ----------
@@ -192,7 +192,7 @@ A sample whose difference lies outside the 16-bit range, so that sat16 limits it
 Monitor bus
 -----------
 
-``mon_out`` at edge t + 2 equals ``mon_in`` sampled at edge t. The two stages have no reset, so the bus passes through during a core reset.
+``mon_out`` changes at edge t + 1 to ``mon_in`` sampled at edge t, so a block that samples it at edge t + 2 sees that value. The two stages have no reset, so the bus passes through during a core reset.
 
 Register port
 -------------
@@ -216,9 +216,9 @@ Each phase is fixed to a ``cfg_clk`` edge:
    * - release
      - ``reg_ack`` stays high for as long as ``reg_req`` is sampled high, and falls at the first edge at which ``reg_req`` is sampled low.
 
-In functional operation the core takes an access at the third ``core_clk`` edge after the ``cfg_clk`` edge that accepts it, which is within 64 ns of ``reg_req`` rising at the clock rates above. A read returns the register as it stands in the cycle after that edge.
+In functional operation the core takes an access at the third ``core_clk`` edge after the ``cfg_clk`` edge that accepts it, which is within 64 ns of ``reg_req`` rising at the clock rates above. A register write takes effect at the edge after that one. A read returns the register as it stands in the cycle after the edge at which the core takes it.
 
-A write returns no read data, and ``reg_rdata`` after it is not defined, except for a write to the delay memory. Because the memory does not read during a write, ``reg_rdata`` then holds the written channel's half of the last word that the memory gave to a read, by the datapath or through the register port.
+A write returns no read data, and ``reg_rdata`` after it is not defined.
 
 Registers
 ~~~~~~~~~
@@ -263,7 +263,7 @@ Settings and status are 16 bits wide. Unused bits read as zero. The bits of ``FL
      - ``STATUS``
      - RO
      - 0
-     - bits 3 to 0 lane N aligned, bit 4 the latest completed turn is valid (kept while an open turn passes 256 slices)
+     - bits 3 to 0 lane N aligned, bit 4 the latest completed turn is valid (updated at edge B + 1 of the boundary that ends the turn, and kept while an open turn passes 256 slices)
    * - 0x0006
      - ``FLAGS``
      - W1C
@@ -273,22 +273,22 @@ Settings and status are 16 bits wide. Unused bits read as zero. The bits of ``FL
      - ``LANE_LATENCY``
      - RO
      - 0
-     - bits 7 to 0, edges from F to the FIR input edge of slice 0 for the latest multiframe released with all four lanes aligned
+     - bits 7 to 0, edges from F to the FIR input edge of slice 0 for the latest multiframe released with all four lanes aligned, updated at that edge
    * - 0x0008
      - ``SWAP_LATENCY``
      - RO
      - 0
-     - bits 7 to 0, edges from M to the swap (lead - p) for the latest swap
+     - bits 7 to 0, edges from M to the swap (lead - p) for the latest swap, updated at the swap
    * - 0x0009
      - ``TURN_LENGTH``
      - RO
      - 0
-     - bits 8 to 0, L of the latest valid turn
+     - bits 8 to 0, L of the latest valid turn, updated at edge B + 1 of the boundary that ends it
    * - 0x000A
      - ``TURN_OFFSET``
      - RO
      - 0
-     - bits 1 to 0, p of the latest boundary
+     - bits 1 to 0, p of the boundary of the latest accepted marker, updated at edge M + 1
    * - 0x000B
      - ``TAP_COUNT``
      - RO
@@ -313,7 +313,7 @@ Requests on one resource
 - Tap table write against the interpolator's reads: the interpolator reads each word in the few cycles after a marker. A table write that lands in that time is taken before or after the read of its word, and the order is free. Each field is written alone, so every blended tap comes from a wholly old or wholly new field.
 - Write to a tap set in use: a ramp point that is rewritten field by field is blended from a mix of old and new fields for every marker that comes during the rewrite. To avoid that, software sets ``SWAP_HOLD`` before the rewrite and clears it afterwards. A marker sampled while the hold is set is not swapped, whenever the hold is cleared.
 - Delay memory: software reads and writes take free cycles between the datapath's reads and writes. A word written by software is overwritten when the datapath next writes that word, and a read returns the word as it stands. The order against the datapath's own access is free.
-- Settings: a write to ``LEAD``, ``ADVANCE`` or ``SWAP_HOLD`` takes effect at the next marker. A write to ``RELEASE`` moves the release slot and the slice grid at once, so aligned lanes find their marker away from the slot, flag misalignment once and rejoin at the new slot. A change of ``CORR_EN`` takes effect within four cycles.
+- Settings: a write to ``LEAD``, ``ADVANCE`` or ``SWAP_HOLD`` takes effect at the next marker. A write to ``RELEASE`` moves the release slot and the slice grid at once. An aligned lane that reads its marker at the new slot stays aligned, and any other aligned lane flags misalignment once and rejoins at the new slot. Samples are not defined from the write until the lanes are aligned at the new slot. A change of ``CORR_EN`` applies from the drive sample sampled at the edge after the one at which the write takes effect.
 
 Resets
 ------
@@ -327,7 +327,7 @@ Each domain has its own active-low reset, asserted asynchronously and released t
    * - reset
      - effect
    * - ``core_rst_n``
-     - Every core-domain register returns to its reset value: settings, status and flags, active and shadow taps, the slice delay line, the turn state (no valid turn) and the read side of every lane (searching). ``dac0_out`` and ``dac1_out`` are zero. Let R be the first ``core_clk`` edge after ``core_rst_n`` rises. The first drive sample after the reset is the one sampled at edge R + 2, so the DAC outputs stay zero up to edge R + 4 and carry that sample from edge R + 4. The write side of every lane holds its pointer at zero until the core reset has been released in that lane's clock. The tables keep their contents. A register access is not taken while the core is in reset. An access that the core had started when the reset came is carried out again once the reset ends. Such an access, and one requested during the reset, is taken within 32 core cycles after ``core_rst_n`` rises.
+     - Every core-domain register returns to its reset value: settings, status and flags, active and shadow taps, the slice delay line, the turn state (no valid turn) and the read side of every lane (searching). ``dac0_out`` and ``dac1_out`` are zero. Let R be the first ``core_clk`` edge after ``core_rst_n`` rises. The first drive sample after the reset is the one sampled at edge R + 2, so the DAC outputs stay zero up to edge R + 4 and carry that sample from edge R + 4. The write side of every lane holds its pointer at zero until the core reset has been released in that lane's clock. The tables keep their contents. A register access is not taken while the core is in reset. An access that the core had taken when the reset came, and that ``reg_ack`` had not yet acknowledged, is carried out again once the reset ends if it had not yet taken effect, and may be carried out again if it had. Such an access, and one requested during the reset, is taken within 32 core cycles after ``core_rst_n`` rises.
    * - ``rx_rstN_n``
      - Lane N restarts. Its write side and its read side in the core both return to their reset state, and its samples are zero until it rejoins at a release slot. No octet that the lane wrote before the restart is read after it. The other lanes and the core keep running. The lane's bit in ``STATUS`` is clear from the first ``core_clk`` edge after ``rx_rstN_n`` falls until the lane rejoins, and the restart sets none of the lane's flags, at its start or at its end.
    * - ``cfg_rst_n``
@@ -336,6 +336,6 @@ Each domain has its own active-low reset, asserted asynchronously and released t
 Test mode
 ---------
 
-With ``test_mode`` high and ``scan_en`` low, every clock input takes ``test_clk`` and the reset inputs have no effect, because every reset synchronizer is held inactive. The block then runs from ``test_clk`` as it does in functional operation, with every cycle counted in ``test_clk`` edges. A drive sample sampled at edge t reaches the DAC port at edge t + 2, and ``mon_out`` at edge t + 2 equals ``mon_in`` sampled at edge t. The register port keeps the phases of its handshake, except that it is ready for the next request from the sixth edge after the edge at which ``reg_ack`` rose, and the core copies the address and data of an access at the third edge after the edge at which the port accepts it. The lanes write at the core's rate but are read at half of it, so their samples and flags carry no meaning in test mode.
+With ``test_mode`` high and ``scan_en`` low, every clock input takes ``test_clk`` and the reset inputs have no effect, because every reset synchronizer is held inactive. The block then runs from ``test_clk`` as it does in functional operation, with every cycle counted in ``test_clk`` edges. A drive sample sampled at edge t reaches the DAC port at edge t + 2, and ``mon_out`` changes at edge t + 1 to ``mon_in`` sampled at edge t. The register port keeps the phases of its handshake, except that it is ready for the next request from the sixth edge after the edge at which ``reg_ack`` rose, and the core copies the address and data of an access at the third edge after the edge at which the port accepts it. The lanes write at the core's rate but are read at half of it, so their samples and flags carry no meaning in test mode.
 
 ``test_mode`` is changed only while ``test_clk`` and the functional clocks are low, and the functional clocks can be stopped while it is high.
