@@ -26,6 +26,7 @@ module lane_deskew (
   localparam logic [5:0] HOLD_CYCLES = 6'd14;
 
   logic        frame_seen_q;
+  logic        frame_known_q;
   logic [5:0]  count_q;
   logic [5:0]  offset_q;
   logic [13:0] sample_q;
@@ -46,20 +47,23 @@ module lane_deskew (
   always_comb begin
     count_now = frame_seen_q ? 6'd1 : count_q;
     count_next = count_now + 6'd1;
-    release_now = offset_q == 6'd0;
+    release_now = frame_known_q && offset_q == 6'd0;
     read_slot = !offset_q[0];
-    hold_open = (6'd0 - offset_q) < HOLD_CYCLES;
+    hold_open = frame_known_q && (6'd0 - offset_q) < HOLD_CYCLES;
   end
 
   // count_q is the index of the edge that ends the cycle, counted from edge F, and
-  // offset_q the same index counted from the release slot
+  // offset_q the same index counted from the release slot. Until the first strobe after a
+  // reset the count has no relation to the multiframe, so no lane is held or released.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_seen_q <= 1'b0;
+      frame_known_q <= 1'b0;
       count_q <= '0;
       offset_q <= '0;
     end else begin
       frame_seen_q <= tm_frame;
+      frame_known_q <= frame_known_q || tm_frame;
       count_q <= count_next;
       offset_q <= count_next - release_slot;
     end
