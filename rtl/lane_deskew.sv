@@ -88,6 +88,7 @@ module lane_deskew (
     logic [2:0] read_gray_q;
     logic       aligned_q;
     logic       misalign_q;
+    logic       head_marker_q;
 
     logic [3:0] write_binary_sync;
     logic [3:0] fill;
@@ -100,6 +101,7 @@ module lane_deskew (
     logic [3:0] read_binary_next;
     logic [3:0] read_gray;
     logic [2:0] read_gray_next;
+    logic [2:0] head_address;
 
     sync_bits #(
       .WIDTH (4)
@@ -116,8 +118,8 @@ module lane_deskew (
       overrun = fill > 4'd8;
       read_gray = {read_binary_q[3], read_gray_q};
       available = write_sync != read_gray;
-      holding = available && read_marker[lane] && hold_open;
-      check_fail = !available || (read_marker[lane] != release_now);
+      holding = available && head_marker_q && hold_open;
+      check_fail = !available || (head_marker_q != release_now);
       read_ok = aligned_q ? (read_slot && !check_fail) : (holding && release_now);
       discard = !aligned_q && available && !holding;
       read_binary_next = read_binary_q + {3'd0, read_ok || discard};
@@ -126,6 +128,7 @@ module lane_deskew (
         read_binary_next = write_binary_sync;
         read_gray_next = write_sync[2:0];
       end
+      head_address = lane_rst_n[lane] ? read_binary_next[2:0] : 3'd0;
     end
 
     // A failed check leaves the head in place, so that a marker that came early can
@@ -151,27 +154,49 @@ module lane_deskew (
       end
     end
 
+    // The entry at the head of the next cycle is copied one edge ahead of its use. An entry
+    // that is available at edge E was written before the first write pointer stage sampled it
+    // at E - 2, and at RELEASE up to 20 it is rewritten at E or later, so the copy at E - 1 is
+    // one core cycle clear of both writes.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_marker_q <= 1'b0;
+      end else begin
+        head_marker_q <= read_marker[lane];
+      end
+    end
+
     // lanes 1 and 3 carry the low octets, whose two least significant bits are dropped
     if (lane % 2 == 0) begin : g_high
+      logic [7:0] head_q;
       logic [7:0] octet_q;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+          head_q <= '0;
           octet_q <= '0;
-        end else if (read_ok) begin
-          octet_q <= read_high_octet[8*(lane/2) +: 8];
+        end else begin
+          head_q <= read_high_octet[8*(lane/2) +: 8];
+          if (read_ok) begin
+            octet_q <= head_q;
+          end
         end
       end
 
       assign high_octet[lane / 2] = octet_q;
     end else begin : g_low
+      logic [5:0] head_q;
       logic [5:0] octet_q;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+          head_q <= '0;
           octet_q <= '0;
-        end else if (read_ok) begin
-          octet_q <= read_low_octet[6*(lane/2) +: 6];
+        end else begin
+          head_q <= read_low_octet[6*(lane/2) +: 6];
+          if (read_ok) begin
+            octet_q <= head_q;
+          end
         end
       end
 
@@ -180,7 +205,7 @@ module lane_deskew (
 
     // the Gray and binary pointers share their top bit
     assign read_pointer[4*lane +: 4] = read_gray;
-    assign read_address[3*lane +: 3] = read_binary_q[2:0];
+    assign read_address[3*lane +: 3] = head_address;
     assign aligned[lane] = aligned_q;
     assign lane_misalign[lane] = misalign_q;
   end

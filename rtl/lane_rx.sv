@@ -99,8 +99,8 @@ module lane_rx #(
   assign write_pointer = {write_binary_q[3], write_gray_q};
   assign overflow = overflow_q;
 
-  // The core clock domain reads an entry only after the synchronized write pointer has
-  // passed it, so the entry has been stable for at least two core cycles.
+  // The core copies the entry at read_address at least one core cycle after the write that
+  // made it readable and, at RELEASE up to 20, at least one cycle before its next write.
   assign {read_marker, read_data} = entry_q[read_address];
 
 endmodule

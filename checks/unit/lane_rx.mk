@@ -2,7 +2,7 @@
 
 LANE_RX_UNIT_DIR = $(BUILD)/unit/lane_rx
 LANE_RX_UNIT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-LANE_RX_UNIT_BENCHES = lane_rx_gates_tb lane_deskew_tb lane_first_frame_tb
+LANE_RX_UNIT_BENCHES = lane_rx_gates_tb lane_deskew_tb lane_first_frame_tb lane_crossing_tb
 LANE_RX_UNIT_RTL ?= $(addprefix rtl/,clock_gate.sv sync_bits.sv reset_sync.sv lane_rx.sv lane_deskew.sv slice_sum.sv)
 LANE_RX_UNIT_FILES = +define+FUNCTIONAL \
 	$(LANE_RX_UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \

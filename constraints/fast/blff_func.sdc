@@ -78,9 +78,12 @@ set_false_path -hold -from $reset_inputs
 
 # lane crossings
 foreach lane {0 1 2 3} {
-    # The Gray write pointer and the overflow level reach the core through synchronizers, and the
-    # buffer words are read as held data qualified by the pointer. The bound keeps the pointer bits
-    # within one read window, and hold has no meaning across the crossing.
+    # The Gray write pointer and the overflow level reach the core through synchronizers. The core
+    # copies a buffer entry into its own register one cycle before it uses it. The entry was written
+    # before the first synchronizer stage saw the pointer, a cycle or more before the copy, and at
+    # RELEASE up to 20 it is written again no earlier than one cycle after the copy. Each side thus
+    # keeps one core cycle less the clock trees' insertion difference of up to 0.9 ns, which is
+    # 5.75 ns, and needs no hold check. The bound keeps the pointer bits within one read window.
     set_max_delay 6.0 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
     # The Gray read pointer returns to the lane through a synchronizer, bounded for the same reason.
