@@ -239,6 +239,7 @@ module blff #(
   logic [15:0] slice_data;
   logic        slice_load;
   logic        slice_first;
+  logic [1:0]  grid_phase;
 
   lane_deskew u_lane_deskew (
     .clk             (core_clock),
@@ -259,7 +260,8 @@ module blff #(
     .lane_overflow   (lane_overflow),
     .sample_data     (sample_data),
     .sample_start    (sample_start),
-    .sample_first    (sample_first)
+    .sample_first    (sample_first),
+    .grid_phase      (grid_phase)
   );
 
   slice_sum u_slice_sum (
@@ -301,6 +303,7 @@ module blff #(
     .tm_rev       (tm_rev),
     .tm_ramp      (tm_ramp),
     .slice_load   (slice_load),
+    .grid_phase   (grid_phase),
     .frame_seen   (frame_seen),
     .lead         (lead),
     .swap_hold    (swap_hold),
@@ -393,6 +396,7 @@ module blff #(
     .rev_accept   (rev_accept),
     .lead_used    (lead_used),
     .turn_offset  (turn_offset),
+    .turn_start   (turn_start),
     .corr_en      (corr_en),
     .advance      (advance),
     .delay_req    (delay_req),
@@ -460,6 +464,7 @@ module blff #(
     .rev_accept    (rev_accept),
     .turn_offset   (turn_offset),
     .swap_done     (swap_done),
+    .turn_start    (turn_start),
     .turn_length   (turn_length),
     .turn_valid    (turn_valid),
     .turn_overrun  (turn_overrun),

@@ -17,7 +17,8 @@ module lane_deskew (
   output logic [3:0]  lane_overflow,
   output logic [13:0] sample_data,
   output logic        sample_start,
-  output logic        sample_first
+  output logic        sample_first,
+  output logic [1:0]  grid_phase
 );
 
   // A marker is held at most 13 cycles ahead of its release slot. The earliest marker is
@@ -66,6 +67,9 @@ module lane_deskew (
   end
 
   assign frame_seen = frame_seen_q;
+
+  // slice_load follows a grid phase of 1 four cycles later
+  assign grid_phase = count_next[1:0] - release_slot[1:0];
 
   // overflow levels
   sync_bits #(

@@ -30,6 +30,7 @@ module reg_core #(
   input  logic        rev_accept,
   input  logic [1:0]  turn_offset,
   input  logic        swap_done,
+  input  logic        turn_start,
   input  logic [8:0]  turn_length,
   input  logic        turn_valid,
   input  logic        turn_overrun,
@@ -247,7 +248,7 @@ module reg_core #(
       if (swap_done) begin
         swap_latency_q <= swap_age_q;
       end
-      if (rev_accept) begin
+      if (rev_accept || turn_start) begin
         turn_offset_q <= turn_offset;
       end
     end

@@ -7,6 +7,7 @@ module tap_interp #(
   input  logic                    tm_rev,
   input  logic [11:0]             tm_ramp,
   input  logic                    slice_load,
+  input  logic [1:0]              grid_phase,
   input  logic                    frame_seen,
   input  logic [6:0]              lead,
   input  logic                    swap_hold,
@@ -44,16 +45,30 @@ module tap_interp #(
     end
   end
 
-  // slice phase
-  logic [1:0] phase_q;
+  // FIR input edges ahead
+  // slice_load follows a grid phase of 1 four cycles later. The grid beyond the next four
+  // cycles is the one that the grid phase shows now, since only a RELEASE write moves it.
+  logic [2:0] slice_ahead_q;
+  logic [2:0] slice_gap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_q <= '0;
-    end else if (slice_load) begin
-      phase_q <= '0;
+      slice_ahead_q <= '0;
     end else begin
-      phase_q <= phase_q + 2'd1;
+      slice_ahead_q <= {slice_ahead_q[1:0], grid_phase == 2'd1};
+    end
+  end
+
+  // cycles from this edge to the next FIR input edge
+  always_comb begin
+    if (slice_ahead_q[2]) begin
+      slice_gap = 3'd1;
+    end else if (slice_ahead_q[1]) begin
+      slice_gap = 3'd2;
+    end else if (slice_ahead_q[0]) begin
+      slice_gap = 3'd3;
+    end else begin
+      slice_gap = 3'd4 + {1'b0, 2'd1 - grid_phase};
     end
   end
 
@@ -82,6 +97,8 @@ module tap_interp #(
   logic       hold_q;
   logic [6:0] point_q;
   logic [4:0] fraction_q;
+  logic [1:0] offset_ahead;
+  logic       retime_again;
 
   assign rev_accept = rev_q & ~pending_q & grid_ready_q;
 
@@ -95,7 +112,15 @@ module tap_interp #(
     end
   end
 
-  assign turn_offset = phase_q + lead_used[1:0];
+  // offset of the boundary on the grid ahead, at the marker and in every cycle while it is pending
+  assign offset_ahead = (pending_q ? count_q[1:0] + 2'd1 : lead_used[1:0]) + grid_phase + 2'd2;
+
+  // The shadow set is blended again with the new offset when a RELEASE write moves the grid
+  // after the marker and the pass still ends before the swap. A later move keeps the set.
+  assign retime_again = pending_q && (offset_ahead != offset_q) && (count_q >= {5'd0, offset_ahead} + 7'd16);
+
+  // turn_offset gives the predicted offset at the marker and the actual one at the turn start
+  assign turn_offset = pending_q ? count_q[1:0] : offset_ahead;
 
   // count_q runs down to 0 in the cycle that ends with the boundary edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -109,19 +134,23 @@ module tap_interp #(
     end else if (rev_accept) begin
       pending_q <= 1'b1;
       count_q <= lead_used - 7'd2;
-      offset_q <= turn_offset;
+      offset_q <= offset_ahead;
       hold_q <= hold_sample_q;
       point_q <= ramp_q[11:5];
       fraction_q <= ramp_q[4:0];
     end else if (pending_q) begin
       count_q <= count_q - 7'd1;
+      if (retime_again) begin
+        offset_q <= offset_ahead;
+      end
       if (count_q == 7'd0) begin
         pending_q <= 1'b0;
       end
     end
   end
 
-  assign turn_start = pending_q & (count_q == {5'd0, offset_q});
+  // the turn starts at the last FIR input edge at or before the boundary
+  assign turn_start = pending_q & slice_load & (count_q < {4'd0, slice_gap});
   assign swap_done = turn_start & ~hold_q;
 
   // sequence
@@ -132,7 +161,7 @@ module tap_interp #(
   logic [3:0] step_q;
   logic [3:0] step_next;
 
-  assign step_next = rev_accept ? 4'd1 : (step_q != 4'd0) ? step_q + 4'd1 : 4'd0;
+  assign step_next = (rev_accept || retime_again) ? 4'd1 : (step_q != 4'd0) ? step_q + 4'd1 : 4'd0;
 
   logic       reading;
   logic       read_channel;

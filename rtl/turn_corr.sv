@@ -17,6 +17,7 @@ module turn_corr (
   input  logic        rev_accept,
   input  logic [6:0]  lead_used,
   input  logic [1:0]  turn_offset,
+  input  logic        turn_start,
 
   input  logic        corr_en,
   input  logic [6:0]  advance,
@@ -51,6 +52,8 @@ module turn_corr (
 
   logic signed [8:0] start_margin;
   logic [11:0]       span;
+  logic [6:0]        start_offset;
+  logic [11:0]       start_span;
 
   // the age counter rests at its ceiling after reset, so that neither compare fires
   // before the first marker and the turn before it counts as longer than 256 slices
@@ -84,6 +87,11 @@ module turn_corr (
   // span = e(n+1) - e(n), with e = M + lead - p
   assign span = {1'b0, gap_q} + {5'b0, offset_q} - {5'b0, offset_prev_q};
 
+  // At the turn start e - M is known, and it replaces the offset predicted at the marker,
+  // which a RELEASE write after the marker leaves on the old slice grid.
+  assign start_offset = marker_age_q[6:0] + 7'd1;
+  assign start_span = {1'b0, gap_q} + {5'b0, start_offset} - {5'b0, offset_prev_q};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accept1_q     <= 1'b0;
@@ -100,10 +108,15 @@ module turn_corr (
         offset_q      <= lead_q - {5'b0, turn_offset_q};
         offset_prev_q <= offset_q;
         start_at_q    <= (start_margin < 9'sd5) ? 6'd5 : start_margin[5:0];
+      end else if (turn_start) begin
+        offset_q <= start_offset;
       end
       if (accept2_q) begin
         length_next_q <= span[10:2];
         valid_next_q  <= span < 12'd1028;
+      end else if (turn_start) begin
+        length_next_q <= start_span[10:2];
+        valid_next_q  <= start_span < 12'd1028;
       end
     end
   end

@@ -66,6 +66,7 @@ module flags_overrun_tb;
     .rev_accept     (1'b0),
     .turn_offset    (2'd0),
     .swap_done      (1'b0),
+    .turn_start     (1'b0),
     .turn_length    (9'd0),
     .turn_valid     (1'b0),
     .turn_overrun   (turn_overrun),

@@ -148,6 +148,7 @@ module reg_core_tb;
     .rev_accept    (rev_accept),
     .turn_offset   (turn_offset),
     .swap_done     (swap_done),
+    .turn_start    (1'b0),
     .turn_length   (turn_length),
     .turn_valid    (turn_valid),
     .tap_req       (tap_req),

@@ -19,6 +19,7 @@ module tap_gates_tb;
   logic        tm_rev = 1'b0;
   logic [11:0] tm_ramp = '0;
   logic        slice_load = 1'b0;
+  logic [1:0]  grid_phase = '0;
   logic        frame_seen = 1'b0;
   logic [6:0]  lead = 7'd64;
   logic        swap_hold = 1'b0;
@@ -46,6 +47,7 @@ module tap_gates_tb;
     .tm_rev       (tm_rev),
     .tm_ramp      (tm_ramp),
     .slice_load   (slice_load),
+    .grid_phase   (grid_phase),
     .frame_seen   (frame_seen),
     .lead         (lead),
     .swap_hold    (swap_hold),
@@ -139,6 +141,7 @@ module tap_gates_tb;
   // slice grid
   always @(negedge clk) begin
     slice_load <= rst_n && ((edge_now() + 1) % 4 == 2);
+    grid_phase <= 2'(edge_now());
   end
 
   // table port, held from the request to the acknowledge as the register file holds it

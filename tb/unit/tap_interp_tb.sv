@@ -17,6 +17,7 @@ module tap_interp_tb;
   logic        tm_rev = 1'b0;
   logic [11:0] tm_ramp = '0;
   logic        slice_load = 1'b0;
+  logic [1:0]  grid_phase = '0;
   logic        frame_seen = 1'b0;
   logic [15:0] slice_data = '0;
   logic [6:0]  lead = 7'd64;
@@ -55,6 +56,7 @@ module tap_interp_tb;
     .tm_rev       (tm_rev),
     .tm_ramp      (tm_ramp),
     .slice_load   (slice_load),
+    .grid_phase   (grid_phase),
     .frame_seen   (frame_seen),
     .lead         (lead),
     .swap_hold    (swap_hold),
@@ -336,6 +338,7 @@ module tap_interp_tb;
     int kind;
     kind = $urandom_range(0, 9);
     slice_load <= rst_n && ((edge_number + 1) % 4 == SLICE_PHASE);
+    grid_phase <= 2'(edge_number + 2 - SLICE_PHASE);
     if (kind == 0) begin
       slice_data <= ($urandom_range(0, 1) == 1) ? 16'h7fff : 16'h8000;
     end else if (kind < 6) begin

@@ -24,6 +24,7 @@ module turn_corr_reset_tb;
   logic        rev_accept;
   logic [6:0]  lead_used;
   logic [1:0]  turn_offset;
+  logic        turn_start = 1'b0;
   logic        corr_en;
   logic [6:0]  advance;
   logic        delay_req;
