@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_bits.sv",
     "rtl/reset_sync.sv",
+    "rtl/core_reset_sync.sv",
     "rtl/tap_mem.sv",
     "rtl/turn_mem.sv",
     "rtl/lane_rx.sv",

@@ -5,6 +5,7 @@
     "build/eco/src/rtl/clock_gate.sv",
     "build/eco/src/rtl/sync_bits.sv",
     "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/core_reset_sync.sv",
     "build/eco/src/rtl/tap_mem.sv",
     "build/eco/src/rtl/turn_mem.sv",
     "build/eco/src/rtl/lane_rx.sv",

@@ -103,6 +103,7 @@ module blff #(
 
   // reset synchronizers
   logic core_reset_n;
+  logic memory_reset_n;
   logic cfg_reset_n;
   logic core_ready;
   logic [3:0] rx_reset_n;
@@ -111,11 +112,15 @@ module blff #(
 
   assign rx_rst_n = {rx_rst3_n, rx_rst2_n, rx_rst1_n, rx_rst0_n};
 
-  reset_sync u_core_reset_sync (
-    .clk       (core_clock),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_reset_n)
+  // Every flop that drives a memory input or decides what such a flop loads takes memory_reset_n,
+  // which is asserted from a flop just after a core_clk edge. The asynchronous assertion of
+  // core_reset_n would otherwise change a memory's inputs inside its setup window.
+  core_reset_sync u_core_reset_sync (
+    .clk              (core_clock),
+    .rst_in_n         (core_rst_n),
+    .test_mode        (test_mode),
+    .rst_out_n        (core_reset_n),
+    .memory_rst_out_n (memory_reset_n)
   );
 
   reset_sync u_cfg_reset_sync (
@@ -296,7 +301,7 @@ module blff #(
     .TAPS (TAPS)
   ) u_tap_interp (
     .clk          (core_clock),
-    .rst_n        (core_reset_n),
+    .rst_n        (memory_reset_n),
     .scan_en      (scan_en),
     .tm_rev       (tm_rev),
     .tm_ramp      (tm_ramp),
@@ -352,7 +357,7 @@ module blff #(
     .TAPS (TAPS)
   ) u_fir_sum (
     .clk          (core_clock),
-    .rst_n        (core_reset_n),
+    .rst_n        (memory_reset_n),
     .scan_en      (scan_en),
     .slice_load   (slice_load),
     .turn_start   (turn_start),
@@ -379,7 +384,8 @@ module blff #(
 
   turn_corr u_turn_corr (
     .clk          (core_clock),
-    .rst_n        (core_reset_n),
+    .rst_n        (memory_reset_n),
+    .dac_rst_n    (core_reset_n),
     .scan_en      (scan_en),
     .drive0_in    (drive0_in),
     .drive1_in    (drive1_in),
@@ -436,7 +442,7 @@ module blff #(
     .TAPS (TAPS)
   ) u_reg_core (
     .clk           (core_clock),
-    .rst_n         (core_reset_n),
+    .rst_n         (memory_reset_n),
     .scan_en       (scan_en),
     .access_req    (access_req),
     .access_we     (access_we),

@@ -1,6 +1,7 @@
 module turn_corr (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        dac_rst_n,
   input  logic        scan_en,
 
   input  logic [15:0] drive0_in,
@@ -415,8 +416,9 @@ module turn_corr (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    // the output stage takes the core reset at once, so that the DAC ports are zero from its assertion
+    always_ff @(posedge clk or negedge dac_rst_n) begin
+      if (!dac_rst_n) begin
         drive_q  <= '0;
         result_q <= '0;
         clip_q   <= 1'b0;

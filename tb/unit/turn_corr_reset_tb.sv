@@ -11,6 +11,7 @@ module turn_corr_reset_tb;
 
   logic        clk;
   logic        rst_n;
+  logic        dac_rst_n;
   logic        scan_en = 1'b0;
   logic [15:0] drive0_in;
   logic [15:0] drive1_in;
@@ -35,6 +36,8 @@ module turn_corr_reset_tb;
   logic [8:0]  turn_length;
   logic        turn_valid;
   logic        turn_overrun;
+
+  assign dac_rst_n = rst_n;
 
   turn_corr dut (.*);
 

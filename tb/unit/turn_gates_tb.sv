@@ -10,6 +10,7 @@ module turn_gates_tb;
 
   logic        clk;
   logic        rst_n;
+  logic        dac_rst_n;
   logic        scan_en;
   logic [15:0] drive0_in;
   logic [15:0] drive1_in;
@@ -34,6 +35,8 @@ module turn_gates_tb;
   logic [8:0]  turn_length;
   logic        turn_valid;
   logic        turn_overrun;
+
+  assign dac_rst_n = rst_n;
 
   turn_corr dut (.*);
 
