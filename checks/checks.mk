@@ -106,6 +106,21 @@ check-reset-x: $(call check_input,CHECK_NETLIST)
 	cat $(CHECKS_DIR)/reset_x.rpt; \
 	exit $$status
 
+# memory inputs against flops reset between core_clk edges, on the head's synthesized netlist
+MEMORY_RESETS_NETLIST ?= $(BUILD)/compact/synth/$(DESIGN).v
+MEMORY_RESETS_LIBERTY = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(patsubst %,$(CHECK_KIT)/sg13g2_sram/lib/%_slow_1p08V_125C.lib,$(CHECK_MEMORIES))
+
+.PHONY: check-memory-resets
+check-memory-resets: $(call check_input,MEMORY_RESETS_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(MEMORY_RESETS_NETLIST) || { echo "$@: no netlist $(MEMORY_RESETS_NETLIST)" >&2; exit 1; }
+	@python3 checks/memory_resets.py $(MEMORY_RESETS_NETLIST) $(CHECKS_DIR)/memory_resets.rpt $(MEMORY_RESETS_LIBERTY) \
+		| grep -E '^MEMORY RESETS'; \
+	status=$${PIPESTATUS[0]}; \
+	echo "report in $(CHECKS_DIR)/memory_resets.rpt"; \
+	exit $$status
+
 check-scan-shift: $(call check_input,CHECK_NETLIST) $(call check_input,CHECK_CHAINS)
 	$(require_simulator)
 	@mkdir -p $(CHECKS_DIR)
