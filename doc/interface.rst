@@ -131,7 +131,7 @@ Each lane writes its octets into an 8-entry elastic buffer. The core side of eac
 
 The first slice of the multiframe (samples 0 to 3) is registered at the FIR input at edge F + ``RELEASE`` + 8, and each further slice four edges later. The lane latency is counted from edge F, the earliest instant at which a marker can be valid at the lane inputs, to that edge, so it is ``RELEASE`` + 8 cycles. With the reset value of 13 it is 21 cycles. ``RELEASE`` must be at least 13 for markers launched anywhere in the window above, and at most 15, because a later slot keeps the earliest lane's marker in the buffer for longer than its writer, which sees the read pointer two to three entries late, can count as free. Values up to 20 keep the lane latency within 28 cycles and deliver correct samples, but set the overflow flag of early lanes. The latency is the same after every link restart, because a lane only ever joins at a release slot.
 
-An aligned lane is checked at every read. If the octet read at a release slot is not a marker, if an octet read at any other slot is a marker, or if its buffer is empty at a read, the lane's misalignment flag is set and the lane returns to searching. A lane that is not aligned gives zero octets, and a sample that needs such a lane is zero. A restarted lane rejoins at the first release slot at which it holds a marker, while the other lanes keep running. A searching lane keeps a marker at the head of its buffer only from 13 cycles before its release slot up to the slot, and discards a marker that reaches the head earlier or later, because a marker kept longer would fill the buffer before the slot. A lane whose marker reaches the core side after the release slot therefore does not join in that multiframe. The overflow flag of a lane is set when its writer finds all eight entries occupied. The writer never stalls, so it then overwrites unread entries. The read side, finding more than eight entries between the pointers, skips to the write pointer, flags misalignment if the lane was aligned, and searches again.
+An aligned lane is checked at every read. If the octet read at a release slot is not a marker, if an octet read at any other slot is a marker, or if its buffer is empty at a read, the lane's misalignment flag is set and the lane returns to searching. A lane that is not aligned gives zero octets, and a sample that needs such a lane is zero. A restarted lane rejoins at the first release slot at which it holds a marker, while the other lanes keep running. A searching lane keeps a marker at the head of its buffer only from 14 cycles before its release slot up to the slot, and discards a marker that reaches the head earlier or later, because a marker kept longer would fill the buffer before the slot. A lane whose marker reaches the core side after the release slot therefore does not join in that multiframe. The overflow flag of a lane is set when its writer finds all eight entries occupied. The writer never stalls, so it then overwrites unread entries. The read side, finding more than eight entries between the pointers, skips to the write pointer, flags misalignment if the lane was aligned, and searches again.
 
 Samples and slices
 ~~~~~~~~~~~~~~~~~~

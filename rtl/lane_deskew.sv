@@ -21,10 +21,12 @@ module lane_deskew (
   output logic [1:0]  grid_phase
 );
 
-  // A marker is held at most 13 cycles ahead of its release slot. The earliest marker is
-  // seen at edge F + 7, which is 13 cycles ahead at RELEASE = 20, and holding it longer
-  // would fill the eight entries.
-  localparam logic [5:0] HOLD_CYCLES = 6'd14;
+  // A marker is held at most 14 cycles ahead of its release slot. The earliest marker is
+  // written at edge F + 4 and seen at F + 7, or at F + 6 where the core clock tree lags the
+  // lane trees by more than the pointer crossing takes, which is 14 cycles ahead at
+  // RELEASE = 20. A marker seen earlier has come before the window and would be rewritten
+  // before the slot.
+  localparam logic [5:0] HOLD_CYCLES = 6'd15;
 
   logic        frame_seen_q;
   logic        frame_known_q;

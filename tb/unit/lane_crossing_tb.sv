@@ -328,7 +328,7 @@ module lane_crossing_tb;
     for (int lane = 0; lane < 4; lane++) begin
       lane_delay[lane] = phases[lane];
       lane_phase[lane] = (first_frame_time + lane_delay[lane]) % (2 * core_period);
-      crossing_delay[lane] = (lane + first_frame) % 2 == 0 ? 1000 : 6000;
+      crossing_delay[lane] = (lane + first_frame) % 2 == 0 ? 1 : 6000;
       write_count[lane] = 0;
       read_count[lane] = 0;
       capture_valid[lane] = 1'b0;
@@ -369,9 +369,8 @@ module lane_crossing_tb;
     end
     void'($urandom(11));
 
-    // The pointer crossings take 1 ns or 6 ns. A crossing shorter than the core tree's lead
-    // over the lane trees would show a marker launched just after F to the core at edge F + 6,
-    // before the hold window opens at RELEASE 20.
+    // The pointer crossings take 1 ps or 6 ns. With the core tree later than the lane trees, a
+    // short crossing shows a marker launched at F to the core at edge F + 6.
     //
     // Launch phases cover the window from F to four core cycles after it in steps of
     // PHASE_STEP, with its last picosecond, spread over the four lanes of each run.
