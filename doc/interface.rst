@@ -288,7 +288,7 @@ Settings and status are 16 bits wide. Unused bits read as zero. The bits of ``FL
      - ``TURN_OFFSET``
      - RO
      - 0
-     - bits 1 to 0, p of the boundary of the latest accepted marker, updated at edge M + 1
+     - bits 1 to 0, p of the boundary of the latest accepted marker, updated at edge M + 1, and again at the FIR input edge e of slice k_B if a ``RELEASE`` write has moved the grid since
    * - 0x000B
      - ``TAP_COUNT``
      - RO
@@ -327,7 +327,7 @@ Each domain has its own active-low reset, asserted asynchronously and released t
    * - reset
      - effect
    * - ``core_rst_n``
-     - Every core-domain register returns to its reset value: settings, status and flags, active and shadow taps, the slice delay line, the turn state (no valid turn) and the read side of every lane (searching). ``dac0_out`` and ``dac1_out`` are zero. Let R be the first ``core_clk`` edge after ``core_rst_n`` rises. The first drive sample after the reset is the one sampled at edge R + 2, so the DAC outputs stay zero up to edge R + 4 and carry that sample from edge R + 4. The write side of every lane holds its pointer at zero until the core reset has been released in that lane's clock. The tables keep their contents. A register access is not taken while the core is in reset. An access that the core had taken when the reset came, and that ``reg_ack`` had not yet acknowledged, is carried out again once the reset ends if it had not yet taken effect, and may be carried out again if it had. Such an access, and one requested during the reset, is taken within 32 core cycles after ``core_rst_n`` rises.
+     - Every core-domain register returns to its reset value: settings, status and flags, active and shadow taps, the slice delay line, the turn state (no valid turn) and the read side of every lane (searching). ``dac0_out`` and ``dac1_out`` are zero from the assertion on. The registers that drive the memories' inputs or decide what those load (the core side of the register port, the interpolator, the filter sum and the delay memory's control) take the reset at the second or third ``core_clk`` edge after ``core_rst_n`` falls, so that a memory's inputs change only just after a clock edge and every table word survives the reset. ``core_rst_n`` is held low for at least three ``core_clk`` cycles. Let R be the first ``core_clk`` edge after ``core_rst_n`` rises. The first drive sample after the reset is the one sampled at edge R + 2, so the DAC outputs stay zero up to edge R + 4 and carry that sample from edge R + 4. A shorter pulse still resets the whole core, which is then released at the fourth ``core_clk`` edge after ``core_rst_n`` falls or later. The write side of every lane holds its pointer at zero until the core reset has been released in that lane's clock. The tables keep their contents. A register access is not taken from the edge at which the register port's core side takes the reset until the reset ends. An access that the core had taken when that side took the reset, and that ``reg_ack`` had not yet acknowledged, is carried out again once the reset ends if it had not yet taken effect, and may be carried out again if it had. Such an access, and one requested during the reset, is taken within 32 core cycles after ``core_rst_n`` rises.
    * - ``rx_rstN_n``
      - Lane N restarts. Its write side and its read side in the core both return to their reset state, and its samples are zero until it rejoins at a release slot. No octet that the lane wrote before the restart is read after it. The other lanes and the core keep running. The lane's bit in ``STATUS`` is clear from the first ``core_clk`` edge after ``rx_rstN_n`` falls until the lane rejoins, and the restart sets none of the lane's flags, at its start or at its end.
    * - ``cfg_rst_n``
