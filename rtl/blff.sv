@@ -295,6 +295,8 @@ module blff #(
   logic [6:0]  lead_used;
   logic [1:0]  turn_offset;
   logic        swap_done;
+  logic [3:0]  swap_tap;
+  logic [1:0]  swap_offset;
   logic        turn_start;
   logic        shadow_write;
   logic [GROUPS-1:0][11:0] shadow_data;
@@ -322,31 +324,38 @@ module blff #(
     .lead_used    (lead_used),
     .turn_offset  (turn_offset),
     .swap_done    (swap_done),
+    .swap_tap     (swap_tap),
+    .swap_offset  (swap_offset),
     .turn_start   (turn_start),
     .shadow_write (shadow_write),
     .shadow_data  (shadow_data)
   );
 
-  // filter array, the delay line running through the groups in order
-  logic [GROUPS:0][15:0]   slice_chain;
-  logic [GROUPS-1:0][29:0] partial0;
-  logic [GROUPS-1:0][29:0] partial1;
+  // filter array, the delay line and the shadow tap 3 running through the groups in order
+  logic [GROUPS:0][15:0]       slice_chain;
+  logic [GROUPS:0][1:0][11:0]  shadow_chain;
+  logic [GROUPS-1:0][29:0]     partial0;
+  logic [GROUPS-1:0][29:0]     partial1;
 
   assign slice_chain[0] = slice_data;
+  assign shadow_chain[0] = '0;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_fir
     fir_group u_fir_group (
-      .clk          (core_clock),
-      .rst_n        (core_reset_n),
-      .scan_en      (scan_en),
-      .slice_load   (slice_load),
-      .slice_in     (slice_chain[group]),
-      .slice_out    (slice_chain[group+1]),
-      .shadow_write (shadow_write),
-      .shadow_data  (shadow_data[group]),
-      .swap         (swap_done),
-      .partial0     (partial0[group]),
-      .partial1     (partial1[group])
+      .clk           (core_clock),
+      .rst_n         (core_reset_n),
+      .scan_en       (scan_en),
+      .slice_load    (slice_load),
+      .slice_in      (slice_chain[group]),
+      .slice_out     (slice_chain[group+1]),
+      .shadow_write  (shadow_write),
+      .shadow_data   (shadow_data[group]),
+      .shadow_before (shadow_chain[group]),
+      .shadow_last   (shadow_chain[group+1]),
+      .swap          (swap_tap),
+      .swap_offset   (swap_offset),
+      .partial0      (partial0[group]),
+      .partial1      (partial1[group])
     );
   end
 

@@ -1,20 +1,22 @@
 module fir_group (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        slice_load,
-  input  logic [15:0] slice_in,
-  output logic [15:0] slice_out,
-  input  logic        shadow_write,
-  input  logic [11:0] shadow_data,
-  input  logic        swap,
-  output logic [29:0] partial0,
-  output logic [29:0] partial1
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             slice_load,
+  input  logic [15:0]      slice_in,
+  output logic [15:0]      slice_out,
+  input  logic             shadow_write,
+  input  logic [11:0]      shadow_data,
+  input  logic [1:0][11:0] shadow_before,
+  output logic [1:0][11:0] shadow_last,
+  input  logic [3:0]       swap,
+  input  logic [1:0]       swap_offset,
+  output logic [29:0]      partial0,
+  output logic [29:0]      partial1
 );
 
   logic delay_clk;
   logic shadow_clk;
-  logic active_clk;
 
   // the gates also open in reset, because a two-state simulator sees no reset edge
   clock_gate u_delay_gate (
@@ -31,13 +33,6 @@ module fir_group (
     .clk_gated   (shadow_clk)
   );
 
-  clock_gate u_active_gate (
-    .clk         (clk),
-    .enable      (swap || !rst_n),
-    .test_enable (scan_en),
-    .clk_gated   (active_clk)
-  );
-
   // slice delay line
   logic [3:0][15:0] delay_q;
 
@@ -51,12 +46,11 @@ module fir_group (
 
   assign slice_out = delay_q[3];
 
-  // taps
+  // shadow taps
   // the shadow taps are a shift register written eight times a marker, tap 3
   // down to tap 0 of channel 1 and then of channel 0, so that element 4c + t
-  // holds tap t of channel c after the last write.
+  // holds blended tap t of channel c after the last write.
   logic [7:0][11:0] shadow_q;
-  logic [7:0][11:0] active_q;
 
   always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -66,12 +60,68 @@ module fir_group (
     end
   end
 
-  always_ff @(posedge active_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      active_q <= '0;
-    end else begin
-      active_q <= shadow_q;
+  assign shadow_last[0] = shadow_q[3];
+  assign shadow_last[1] = shadow_q[7];
+
+  // re-time operands
+  // swap bit j loads tap j of both channels at the edge that starts cycle j of
+  // the first slice of the new set, which is the first cycle that reads it.
+  // one re-timer a channel therefore serves the four taps in turn.
+  logic [1:0][11:0] current;
+  logic [1:0][11:0] neighbour;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      current[c] = '0;
+      neighbour[c] = shadow_before[c] & {12{swap[0]}};
+      for (int j = 0; j < 4; j++) begin
+        current[c] = current[c] | (shadow_q[4*c+j] & {12{swap[j]}});
+      end
+      for (int j = 1; j < 4; j++) begin
+        neighbour[c] = neighbour[c] | (shadow_q[4*c+j-1] & {12{swap[j]}});
+      end
     end
+  end
+
+  // re-time, h = floor((p * b[i] + (4 - p) * b[i - 1]) / 4)
+  logic [1:0][11:0] retimed;
+
+  for (genvar c = 0; c < 2; c++) begin : g_retime
+    logic signed [11:0] later;
+    logic signed [11:0] earlier;
+    logic signed [13:0] weighted;
+
+    assign later = current[c];
+    assign earlier = neighbour[c];
+    assign weighted = 14'(swap_offset[1] ? later : earlier) * 14'sd2
+                    + 14'(swap_offset[0] ? later : earlier)
+                    + 14'(earlier);
+    assign retimed[c] = 12'(weighted >>> 2);
+  end
+
+  // active taps, one gate for each tap position
+  logic [3:0][1:0][11:0] active;
+
+  for (genvar j = 0; j < 4; j++) begin : g_active
+    logic             active_clk;
+    logic [1:0][11:0] active_q;
+
+    clock_gate u_active_gate (
+      .clk         (clk),
+      .enable      (swap[j] || !rst_n),
+      .test_enable (scan_en),
+      .clk_gated   (active_clk)
+    );
+
+    always_ff @(posedge active_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        active_q <= '0;
+      end else begin
+        active_q <= retimed;
+      end
+    end
+
+    assign active[j] = active_q;
   end
 
   // cycle within the slice
@@ -95,7 +145,7 @@ module fir_group (
     for (int j = 0; j < 4; j++) begin
       sample = sample | (delay_q[j] & {16{cycle_q[j]}});
       for (int c = 0; c < 2; c++) begin
-        tap[c] = tap[c] | (active_q[4*c+j] & {12{cycle_q[j]}});
+        tap[c] = tap[c] | (active[j][c] & {12{cycle_q[j]}});
       end
     end
   end

@@ -21,6 +21,8 @@ module tap_interp #(
   output logic [6:0]              lead_used,
   output logic [1:0]              turn_offset,
   output logic                    swap_done,
+  output logic [3:0]              swap_tap,
+  output logic [1:0]              swap_offset,
   output logic                    turn_start,
   output logic                    shadow_write,
   output logic [TAPS/4-1:0][11:0] shadow_data
@@ -93,12 +95,10 @@ module tap_interp #(
   // marker
   logic       pending_q;
   logic [6:0] count_q;
-  logic [1:0] offset_q;
   logic       hold_q;
   logic [6:0] point_q;
   logic [4:0] fraction_q;
   logic [1:0] offset_ahead;
-  logic       retime_again;
 
   assign rev_accept = rev_q & ~pending_q & grid_ready_q;
 
@@ -115,10 +115,6 @@ module tap_interp #(
   // offset of the boundary on the grid ahead, at the marker and in every cycle while it is pending
   assign offset_ahead = (pending_q ? count_q[1:0] + 2'd1 : lead_used[1:0]) + grid_phase + 2'd2;
 
-  // The shadow set is blended again with the new offset when a RELEASE write moves the grid
-  // after the marker and the pass still ends before the swap. A later move keeps the set.
-  assign retime_again = pending_q && (offset_ahead != offset_q) && (count_q >= {5'd0, offset_ahead} + 7'd16);
-
   // turn_offset gives the predicted offset at the marker and the actual one at the turn start
   assign turn_offset = pending_q ? count_q[1:0] : offset_ahead;
 
@@ -127,22 +123,17 @@ module tap_interp #(
     if (!rst_n) begin
       pending_q <= 1'b0;
       count_q <= '0;
-      offset_q <= '0;
       hold_q <= 1'b0;
       point_q <= '0;
       fraction_q <= '0;
     end else if (rev_accept) begin
       pending_q <= 1'b1;
       count_q <= lead_used - 7'd2;
-      offset_q <= offset_ahead;
       hold_q <= hold_sample_q;
       point_q <= ramp_q[11:5];
       fraction_q <= ramp_q[4:0];
     end else if (pending_q) begin
       count_q <= count_q - 7'd1;
-      if (retime_again) begin
-        offset_q <= offset_ahead;
-      end
       if (count_q == 7'd0) begin
         pending_q <= 1'b0;
       end
@@ -153,23 +144,43 @@ module tap_interp #(
   assign turn_start = pending_q & slice_load & (count_q < {4'd0, slice_gap});
   assign swap_done = turn_start & ~hold_q;
 
+  // swap steps
+  // the offset is taken at the edge before every FIR input edge up to the
+  // boundary, so that it holds the turn start's offset through the four tap
+  // loads of the swap, whatever grid a RELEASE write set before.
+  logic [1:0] swap_offset_q;
+  logic [2:0] swap_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_offset_q <= '0;
+      swap_q <= '0;
+    end else begin
+      if (pending_q && slice_ahead_q[2] && count_q != 7'd0) begin
+        swap_offset_q <= count_q[1:0] - 2'd1;
+      end
+      swap_q <= {swap_q[1:0], swap_done};
+    end
+  end
+
+  assign swap_tap = {swap_q, swap_done};
+  assign swap_offset = swap_offset_q;
+
   // sequence
-  // channel 1 is handled in steps 1 to 10 and channel 0 in steps 6 to 15.
-  // each pass reads point r once and r1 four times, and blends and re-times
-  // one field a cycle, from tap 3 of each group down to tap 0. the controls
-  // are decoded a step ahead, so that every lane control leaves a flop.
+  // channel 1 is handled in steps 1 to 9 and channel 0 in steps 6 to 14.
+  // each pass reads point r once and r1 four times, and blends one field a
+  // cycle, from tap 3 of each group down to tap 0. the controls are decoded
+  // a step ahead, so that every lane control leaves a flop.
   logic [3:0] step_q;
   logic [3:0] step_next;
 
-  assign step_next = (rev_accept || retime_again) ? 4'd1 : (step_q != 4'd0) ? step_q + 4'd1 : 4'd0;
+  assign step_next = rev_accept ? 4'd1 : (step_q != 4'd0) ? step_q + 4'd1 : 4'd0;
 
   logic       reading;
   logic       read_channel;
   logic       read_next;
   logic       load_previous;
   logic [3:0] blend_field;
-  logic       load_first;
-  logic       use_neighbour;
   logic       write_shadow;
   logic       blend_window;
 
@@ -178,10 +189,8 @@ module tap_interp #(
     read_channel = step_next inside {[4'd1:4'd5]};
     read_next = reading && !(step_next inside {4'd1, 4'd6});
     load_previous = step_next inside {4'd3, 4'd8};
-    load_first = step_next inside {4'd6, 4'd11};
-    use_neighbour = step_next inside {4'd10, 4'd15};
-    write_shadow = step_next inside {[4'd7:4'd10], [4'd12:4'd15]};
-    blend_window = step_next inside {[4'd3:4'd14]};
+    write_shadow = step_next inside {[4'd6:4'd9], [4'd11:4'd14]};
+    blend_window = step_next inside {[4'd3:4'd13]};
     case (step_next)
       4'd4, 4'd9: blend_field = 4'b1000;
       4'd5, 4'd10: blend_field = 4'b0100;
@@ -196,8 +205,6 @@ module tap_interp #(
   logic       read_next_q;
   logic       load_previous_q;
   logic [3:0] field_select_q;
-  logic       load_first_q;
-  logic       use_neighbour_q;
   logic       shadow_write_q;
   logic       blend_window_north_q;
   logic       blend_window_south_q;
@@ -210,8 +217,6 @@ module tap_interp #(
       read_next_q <= 1'b0;
       load_previous_q <= 1'b0;
       field_select_q <= '0;
-      load_first_q <= 1'b0;
-      use_neighbour_q <= 1'b0;
       shadow_write_q <= 1'b0;
       blend_window_north_q <= 1'b0;
       blend_window_south_q <= 1'b0;
@@ -224,8 +229,6 @@ module tap_interp #(
       // table reads share the field select. their data reaches memory_q two
       // cycles after the issue, which never falls in a blend step.
       field_select_q <= (blend_field != 4'd0) ? blend_field : 4'b0001 << tap_addr[1:0];
-      load_first_q <= load_first;
-      use_neighbour_q <= use_neighbour;
       shadow_write_q <= write_shadow;
       blend_window_north_q <= blend_window;
       blend_window_south_q <= blend_window;
@@ -312,7 +315,7 @@ module tap_interp #(
   end
 
   // blend, b = floor((a_r * (32 - f) + a_r1 * f) / 32)
-  // the pipeline is clocked in steps 3 to 14 only. memories 0 to GROUPS/2 - 1
+  // the pipeline is clocked in steps 3 to 13 only. memories 0 to GROUPS/2 - 1
   // stand in the north row and the others in the south row. each row's gates
   // take the window flop of their own row, because a flop placed in one row
   // launches too late for the early clock of a gate in the other.
@@ -358,46 +361,6 @@ module tap_interp #(
     end
   end
 
-  // re-time, h = floor((p * b[i] + (4 - p) * b[i - 1]) / 4)
-  // the neighbour of tap 0 is tap 3 of the group before, kept in first_q
-  // from the start of the pass. group 0 takes zero.
-  logic [GROUPS-1:0][11:0] last_q;
-  logic [GROUPS-2:0][11:0] first_q;
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_retime
-    logic signed [11:0] current;
-    logic signed [11:0] neighbour;
-    logic signed [13:0] weighted;
-
-    always_ff @(posedge blend_clk[g] or negedge rst_n) begin
-      if (!rst_n) begin
-        last_q[g] <= '0;
-      end else begin
-        last_q[g] <= blend_q[g];
-      end
-    end
-
-    assign current = last_q[g];
-    if (g > 0) begin : g_inner
-      assign neighbour = use_neighbour_q ? first_q[g-1] : blend_q[g];
-    end else begin : g_first
-      assign neighbour = use_neighbour_q ? 12'd0 : blend_q[g];
-    end
-
-    if (g < GROUPS - 1) begin : g_keep
-      always_ff @(posedge blend_clk[g] or negedge rst_n) begin
-        if (!rst_n) begin
-          first_q[g] <= '0;
-        end else if (load_first_q) begin
-          first_q[g] <= blend_q[g];
-        end
-      end
-    end
-
-    assign weighted = 14'(offset_q[1] ? current : neighbour) * 14'sd2
-                    + 14'(offset_q[0] ? current : neighbour)
-                    + 14'(neighbour);
-    assign shadow_data[g] = 12'(weighted >>> 2);
-  end
+  assign shadow_data = blend_q;
 
 endmodule

@@ -13,7 +13,10 @@ module fir_group_gates_tb;
   logic [15:0] slice_out;
   logic        shadow_write = 1'b0;
   logic [11:0] shadow_data = '0;
-  logic        swap = 1'b0;
+  logic [1:0][11:0] shadow_before = '0;
+  logic [1:0][11:0] shadow_last;
+  logic [3:0]  swap = '0;
+  logic [1:0]  swap_offset = '0;
   logic [29:0] partial0;
   logic [29:0] partial1;
 
@@ -35,24 +38,28 @@ module fir_group_gates_tb;
   endfunction
 
   // gated clock edges in each core_clk cycle
-  logic [2:0] gated_edge = '0;
+  // gates 2 to 5 load active taps 0 to 3
+  logic [5:0] gated_edge = '0;
 
   always @(posedge dut.delay_clk)  gated_edge[0] = 1'b1;
   always @(posedge dut.shadow_clk) gated_edge[1] = 1'b1;
-  always @(posedge dut.active_clk) gated_edge[2] = 1'b1;
+  always @(posedge dut.g_active[0].active_clk) gated_edge[2] = 1'b1;
+  always @(posedge dut.g_active[1].active_clk) gated_edge[3] = 1'b1;
+  always @(posedge dut.g_active[2].active_clk) gated_edge[4] = 1'b1;
+  always @(posedge dut.g_active[3].active_clk) gated_edge[5] = 1'b1;
 
   // planned windows
-  logic [2:0] window;
-  int         seen_edges [3];
-  int         planned_edges [3];
+  logic [5:0] window;
+  int         seen_edges [6];
+  int         planned_edges [6];
 
   always @(posedge clk) begin
     edge_count++;
-    window = {swap, shadow_write, slice_load} | {3{!rst_n || scan_en}};
+    window = {swap, shadow_write, slice_load} | {6{!rst_n || scan_en}};
   end
 
   always @(negedge clk) begin
-    for (int gate = 0; gate < 3; gate++) begin
+    for (int gate = 0; gate < 6; gate++) begin
       seen_edges[gate] += gated_edge[gate];
       planned_edges[gate] += window[gate];
       check(gated_edge[gate] == window[gate],
@@ -66,12 +73,14 @@ module fir_group_gates_tb;
     @(negedge clk);
     slice_load = 1'b0;
     shadow_write = 1'b0;
-    swap = 1'b0;
+    swap = '0;
     slice_in = 16'($urandom);
     shadow_data = 12'($urandom);
+    shadow_before = {12'($urandom), 12'($urandom)};
+    swap_offset = 2'($urandom);
   endtask
 
-  // turns of slices with eight shadow writes and a swap each
+  // turns of slices with eight shadow writes and a swap each, tap j loaded in cycle j of a slice
   task automatic run_turns(input int count);
     for (int turn = 0; turn < count; turn++) begin
       int length = $urandom_range(20, 40);
@@ -80,12 +89,12 @@ module fir_group_gates_tb;
       int writes_left = 0;
       for (int k = 0; k < length; k++) begin
         int gap = 4;
-        if ($urandom_range(15) == 0) gap = $urandom_range(1, 7);
+        if ($urandom_range(15) == 0 && k != swap_at) gap = $urandom_range(1, 7);
         if (k == writes_at) writes_left = 8;
         for (int step = 0; step < gap; step++) begin
           cycle();
           slice_load = step == 0;
-          swap = step == 0 && k == swap_at;
+          swap = (k == swap_at && step < 4) ? 4'b0001 << step : 4'b0000;
           if (writes_left > 0) begin
             shadow_write = 1'b1;
             writes_left--;
@@ -98,7 +107,9 @@ module fir_group_gates_tb;
   function automatic void check_cleared(input string when);
     check(dut.delay_q === '0, $sformatf("delay line %h %s", dut.delay_q, when));
     check(dut.shadow_q === '0, $sformatf("shadow taps %h %s", dut.shadow_q, when));
-    check(dut.active_q === '0, $sformatf("active taps %h %s", dut.active_q, when));
+    for (int j = 0; j < 4; j++) begin
+      check(dut.active[j] === '0, $sformatf("active taps %0d %h %s", j, dut.active[j], when));
+    end
   endfunction
 
   initial begin
@@ -119,7 +130,7 @@ module fir_group_gates_tb;
     run_turns(TURNS / 2);
     repeat (8) cycle();
 
-    for (int gate = 0; gate < 3; gate++) begin
+    for (int gate = 0; gate < 6; gate++) begin
       $display("gate %0d: %0d edges of %0d, planned %0d", gate, seen_edges[gate], edge_count,
                planned_edges[gate]);
     end

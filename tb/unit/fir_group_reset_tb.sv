@@ -12,7 +12,10 @@ module fir_group_reset_tb;
   logic [15:0] slice_out;
   logic        shadow_write = 1'b0;
   logic [11:0] shadow_data = '0;
-  logic        swap = 1'b0;
+  logic [1:0][11:0] shadow_before = '0;
+  logic [1:0][11:0] shadow_last;
+  logic [3:0]  swap = '0;
+  logic [1:0]  swap_offset = '0;
   logic [29:0] partial0;
   logic [29:0] partial1;
 
@@ -53,7 +56,7 @@ module fir_group_reset_tb;
       taps_zero = 1'b1;
     end else begin
       if (slice_load) line = {line[2:0], slice_in};
-      if (swap) taps_zero = 1'b0;
+      if (swap[0]) taps_zero = 1'b0;
     end
   end
 
@@ -75,18 +78,20 @@ module fir_group_reset_tb;
     end
   end
 
-  // slices every four cycles and a tap set swapped in at a slice, as the interpolator gives them
+  // slices every four cycles and a tap set swapped in at a slice, tap j in its cycle j, as the
+  // interpolator gives them
   task automatic run_slices(input int count);
     for (int n = 0; n < count; n++) begin
-      @(negedge clk);
-      slice_load = 1'b1;
-      slice_in = 16'(random_word() | 1);
-      swap = n == count - 3;
-      @(negedge clk);
-      slice_load = 1'b0;
-      swap = 1'b0;
-      repeat (2) @(negedge clk);
+      for (int step = 0; step < 4; step++) begin
+        @(negedge clk);
+        slice_load = step == 0;
+        if (step == 0) slice_in = 16'(random_word() | 1);
+        swap = (n == count - 3) ? 4'b0001 << step : 4'b0000;
+      end
     end
+    @(negedge clk);
+    slice_load = 1'b0;
+    swap = '0;
     slice_in = '0;
   endtask
 
@@ -95,6 +100,8 @@ module fir_group_reset_tb;
       @(negedge clk);
       shadow_write = 1'b1;
       shadow_data = 12'(random_word() | 1);
+      shadow_before = {12'(random_word() | 1), 12'(random_word() | 1)};
+      swap_offset = 2'(random_word());
     end
     @(negedge clk);
     shadow_write = 1'b0;

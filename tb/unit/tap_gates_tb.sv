@@ -8,7 +8,7 @@ module tap_gates_tb;
   localparam int GROUPS = TAPS / 4;
   localparam int TURNS = 40;
   localparam int WINDOW_FIRST = 4;
-  localparam int WINDOW_LAST = 15;
+  localparam int WINDOW_LAST = 14;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -214,7 +214,7 @@ module tap_gates_tb;
             $sformatf("read gate %0d passed %0d of %0d edges in reset", g, reset_read_edges[g], reset_edges));
     end
 
-    // blend gates: edges M + 4 to M + 15 of every accepted marker M, and no other
+    // blend gates: edges M + 4 to M + 14 of every accepted marker M, and no other
     begin
       bit window [int];
       int count;

@@ -33,10 +33,13 @@ module tap_interp_tb;
   logic [6:0]                    lead_used;
   logic [1:0]                    turn_offset;
   logic                          swap_done;
+  logic [3:0]                    swap_tap;
+  logic [1:0]                    swap_offset;
   logic                          turn_start;
   logic                          shadow_write;
   logic [GROUPS-1:0][11:0]       shadow_data;
   logic [GROUPS:0][15:0]         chain;
+  logic [GROUPS:0][1:0][11:0]    shadow_chain;
   logic [GROUPS-1:0][29:0]       partial0;
   logic [GROUPS-1:0][29:0]       partial1;
   logic [15:0]                   y0;
@@ -70,30 +73,40 @@ module tap_interp_tb;
     .lead_used    (lead_used),
     .turn_offset  (turn_offset),
     .swap_done    (swap_done),
+    .swap_tap     (swap_tap),
+    .swap_offset  (swap_offset),
     .turn_start   (turn_start),
     .shadow_write (shadow_write),
     .shadow_data  (shadow_data)
   );
 
   assign chain[0] = slice_data;
+  assign shadow_chain[0] = '0;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     fir_group u_group (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_en      (1'b0),
-      .slice_load   (slice_load),
-      .slice_in     (chain[g]),
-      .slice_out    (chain[g+1]),
-      .shadow_write (shadow_write),
-      .shadow_data  (shadow_data[g]),
-      .swap         (swap_done),
-      .partial0     (partial0[g]),
-      .partial1     (partial1[g])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (1'b0),
+      .slice_load    (slice_load),
+      .slice_in      (chain[g]),
+      .slice_out     (chain[g+1]),
+      .shadow_write  (shadow_write),
+      .shadow_data   (shadow_data[g]),
+      .shadow_before (shadow_chain[g]),
+      .shadow_last   (shadow_chain[g+1]),
+      .swap          (swap_tap),
+      .swap_offset   (swap_offset),
+      .partial0      (partial0[g]),
+      .partial1      (partial1[g])
     );
 
     assign shadow_view[g] = u_group.shadow_q;
-    assign active_view[g] = u_group.active_q;
+
+    for (genvar t = 0; t < 4; t++) begin : g_tap
+      assign active_view[g][t] = u_group.g_active[t].active_q[0];
+      assign active_view[g][4+t] = u_group.g_active[t].active_q[1];
+    end
   end
 
   fir_sum #(
@@ -136,6 +149,7 @@ module tap_interp_tb;
     int y0;
     int y1;
     bit turn;
+    bit skip;
   } result_t;
 
   result_t results [$];
@@ -144,10 +158,17 @@ module tap_interp_tb;
     bit live;
     int marker;
     int lead_used;
-    int offset;
-    int swap_edge;
+    int predicted;
     int boundary;
     bit hold;
+    bit moved;
+    int move_distance;
+    bit started;
+    int start_edge;
+    int previous_slice;
+    int offset;
+    int blend [2][TAPS];
+    int old_taps [2][TAPS];
     int taps [2][TAPS];
   } turn_t;
 
@@ -162,6 +183,17 @@ module tap_interp_tb;
   int markers_ignored = 0;
   int swaps = 0;
   int held = 0;
+  int moved_swaps = 0;
+  int long_slices = 0;
+  int offsets_seen [4];
+  logic [GROUPS-1:0][7:0][11:0] active_history [int];
+
+  // slice grid, moved by grid_step at edge move_edge as a RELEASE write moves it
+  int grid_shift = 0;
+  int move_edge = -1;
+  int move_step = 0;
+  bit move_planned = 1'b0;
+  logic [3:0][1:0] phase_line = '0;
 
   function automatic int limit_lead(input int value);
     if (value < 32) begin
@@ -187,18 +219,22 @@ module tap_interp_tb;
     return int'(value);
   endfunction
 
-  function automatic void expected_taps(input int point, input int fraction, input int offset, output int taps [2][TAPS]);
-    int blend [TAPS];
+  function automatic void blend_taps(input int point, input int fraction, output int blend [2][TAPS]);
     int next_point;
-    int earlier;
     next_point = (point == 127) ? 127 : point + 1;
     for (int c = 0; c < 2; c++) begin
       for (int i = 0; i < TAPS; i++) begin
-        blend[i] = (table_model[c][point][i] * (32 - fraction) + table_model[c][next_point][i] * fraction) >>> 5;
+        blend[c][i] = (table_model[c][point][i] * (32 - fraction) + table_model[c][next_point][i] * fraction) >>> 5;
       end
+    end
+  endfunction
+
+  function automatic void retime_taps(input int blend [2][TAPS], input int offset, output int taps [2][TAPS]);
+    int earlier;
+    for (int c = 0; c < 2; c++) begin
       for (int i = 0; i < TAPS; i++) begin
-        earlier = (i == 0) ? 0 : blend[i-1];
-        taps[c][i] = (offset * blend[i] + (4 - offset) * earlier) >>> 2;
+        earlier = (i == 0) ? 0 : blend[c][i-1];
+        taps[c][i] = (offset * blend[c][i] + (4 - offset) * earlier) >>> 2;
       end
     end
   endfunction
@@ -218,13 +254,47 @@ module tap_interp_tb;
     end
   endfunction
 
+  // Tap j is read in cycle j of a slice, which ends at edge e + j + 1 for the slice loaded at e.
+  // The taps seen there must be the old set in the slice before the turn start and the new set
+  // in the slice of the turn start.
+  function automatic void check_swap();
+    logic [GROUPS-1:0][7:0][11:0] seen;
+    string name;
+    name = $sformatf("turn of the marker at %0d, boundary at %0d, swap at %0d, offset %0d%s", turn.marker,
+                     turn.boundary, turn.start_edge, turn.offset, turn.moved ? $sformatf(", grid moved at M + %0d", turn.move_distance) : "");
+    for (int j = 0; j < 4; j++) begin
+      if (turn.previous_slice + j + 1 <= turn.start_edge && active_history.exists(turn.previous_slice + j + 1)) begin
+        seen = active_history[turn.previous_slice + j + 1];
+        for (int g = 0; g < GROUPS; g++) begin
+          for (int c = 0; c < 2; c++) begin
+            check(to_signed12(int'(seen[g][4*c+j])) == turn.old_taps[c][4*g+j],
+                  $sformatf("%s: tap %0d of channel %0d in the slice before is %0d, expected the old %0d", name,
+                            4 * g + j, c, to_signed12(int'(seen[g][4*c+j])), turn.old_taps[c][4*g+j]));
+          end
+        end
+      end
+      seen = active_history[turn.start_edge + j + 1];
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int c = 0; c < 2; c++) begin
+          check(to_signed12(int'(seen[g][4*c+j])) == active_model[c][4*g+j],
+                $sformatf("%s: active tap %0d of channel %0d is %0d, expected %0d", name, 4 * g + j, c,
+                          to_signed12(int'(seen[g][4*c+j])), active_model[c][4*g+j]));
+        end
+      end
+    end
+  endfunction
+
   // monitor
   always @(posedge clk) begin
     int y [2];
     result_t result;
     int point;
     int fraction;
+    int offset;
+    bit short_slice;
     edge_number++;
+    active_history[edge_number] = active_view;
+    active_history.delete(edge_number - 40);
     if (rst_n) begin
 
       // marker of the edge before
@@ -232,15 +302,18 @@ module tap_interp_tb;
         check(rev_accept == marker_accepted, $sformatf("rev_accept %0d for the marker at %0d", rev_accept, marker_edge));
         if (marker_accepted) begin
           check(lead_used == 7'(turn.lead_used), $sformatf("lead_used %0d, expected %0d", lead_used, turn.lead_used));
-          check(turn_offset == 2'(turn.offset), $sformatf("turn_offset %0d, expected %0d", turn_offset, turn.offset));
+          if (!turn.moved) begin
+            check(turn_offset == 2'(turn.predicted), $sformatf("turn_offset %0d, expected %0d", turn_offset, turn.predicted));
+          end
         end
       end else begin
         check(!rev_accept, "rev_accept without a marker");
       end
 
-      // slice grid
-      if (slice_load) begin
-        last_slice_edge = edge_number;
+      // slice grid, with the results of the two slices around a short one left unchecked
+      short_slice = slice_load && edge_number - last_slice_edge < 4;
+      if (short_slice && results.size() > 0) begin
+        results[results.size()-1].skip = 1'b1;
       end
 
       // shadow set
@@ -253,35 +326,54 @@ module tap_interp_tb;
         check(last_shadow_write <= turn.marker + 28, $sformatf("last shadow write at M + %0d", last_shadow_write - turn.marker));
         for (int i = 0; i < TAPS; i++) begin
           for (int c = 0; c < 2; c++) begin
-            check(to_signed12(int'(shadow_view[i/4][4*c+i%4])) == turn.taps[c][i],
-                  $sformatf("shadow tap %0d of channel %0d is %0d, expected %0d", i, c,
-                            to_signed12(int'(shadow_view[i/4][4*c+i%4])), turn.taps[c][i]));
+            check(to_signed12(int'(shadow_view[i/4][4*c+i%4])) == turn.blend[c][i],
+                  $sformatf("shadow tap %0d of channel %0d is %0d, expected the blended %0d", i, c,
+                            to_signed12(int'(shadow_view[i/4][4*c+i%4])), turn.blend[c][i]));
           end
         end
       end
 
-      // swap
-      if (turn.live && edge_number == turn.swap_edge) begin
-        check(slice_load, "swap edge is a FIR input edge");
-        check(turn_start, "turn_start at the swap edge");
-        check(swap_done == !turn.hold, $sformatf("swap_done %0d with hold %0d", swap_done, turn.hold));
-        if (!turn.hold) begin
-          active_model = turn.taps;
-          swaps++;
+      // turn start, at the last FIR input edge at or before the boundary on the grid in force
+      if (turn_start) begin
+        if (!turn.live || turn.started || edge_number > turn.boundary || !slice_load) begin
+          check(1'b0, "turn_start off a FIR input edge of a pending turn");
         end else begin
-          held++;
-        end
-      end else begin
-        check(!turn_start, "turn_start off the swap edge");
-        check(!swap_done, "swap_done off the swap edge");
-      end
-      if (turn.live && edge_number == turn.swap_edge + 1) begin
-        for (int i = 0; i < TAPS; i++) begin
-          for (int c = 0; c < 2; c++) begin
-            check(to_signed12(int'(active_view[i/4][4*c+i%4])) == active_model[c][i],
-                  $sformatf("active tap %0d of channel %0d", i, c));
+          turn.started = 1'b1;
+          turn.start_edge = edge_number;
+          turn.previous_slice = last_slice_edge;
+          offset = (turn.boundary - edge_number) % 4;
+          turn.offset = offset;
+          offsets_seen[offset]++;
+          if (turn.boundary - edge_number >= 4) begin
+            long_slices++;
+          end
+          check(turn_offset == 2'(offset), $sformatf("turn_offset %0d at the turn start, expected %0d", turn_offset, offset));
+          check(swap_done == !turn.hold, $sformatf("swap_done %0d with hold %0d", swap_done, turn.hold));
+          turn.old_taps = active_model;
+          if (!turn.hold) begin
+            retime_taps(turn.blend, offset, turn.taps);
+            active_model = turn.taps;
+            swaps++;
+            if (turn.moved) begin
+              moved_swaps++;
+            end
+          end else begin
+            held++;
           end
         end
+      end else begin
+        check(!swap_done, "swap_done without turn_start");
+      end
+      if (slice_load) begin
+        last_slice_edge = edge_number;
+      end
+      if (turn.live && edge_number == turn.boundary) begin
+        check(turn.started && turn.start_edge == last_slice_edge,
+              $sformatf("turn start at %0d for the boundary at %0d, last FIR input edge %0d", turn.start_edge,
+                        turn.boundary, last_slice_edge));
+      end
+      if (turn.live && turn.started && edge_number == turn.boundary + 5) begin
+        check_swap();
       end
 
       // filter results
@@ -291,7 +383,8 @@ module tap_interp_tb;
         result.edge_number = edge_number;
         result.y0 = y[0];
         result.y1 = y[1];
-        result.turn = turn.live && edge_number == turn.swap_edge;
+        result.turn = turn_start;
+        result.skip = short_slice;
         results.push_back(result);
       end
       if (y_valid) begin
@@ -300,8 +393,10 @@ module tap_interp_tb;
         end else begin
           result = results.pop_front();
           check(edge_number - result.edge_number == Y_DELAY, $sformatf("y of the slice at %0d came at %0d", result.edge_number, edge_number));
-          check(int'($signed(y0)) == result.y0, $sformatf("y0 %0d, expected %0d", $signed(y0), result.y0));
-          check(int'($signed(y1)) == result.y1, $sformatf("y1 %0d, expected %0d", $signed(y1), result.y1));
+          if (!result.skip) begin
+            check(int'($signed(y0)) == result.y0, $sformatf("y0 %0d, expected %0d", $signed(y0), result.y0));
+            check(int'($signed(y1)) == result.y1, $sformatf("y1 %0d, expected %0d", $signed(y1), result.y1));
+          end
           check(y_turn_start == result.turn, $sformatf("y_turn_start %0d, expected %0d", y_turn_start, result.turn));
         end
       end else begin
@@ -317,13 +412,15 @@ module tap_interp_tb;
           point = int'(tm_ramp[11:5]);
           fraction = int'(tm_ramp[4:0]);
           turn.live = 1'b1;
+          turn.started = 1'b0;
+          turn.moved = move_planned;
+          turn.move_distance = move_edge - 2 - edge_number;
           turn.marker = edge_number;
           turn.lead_used = limit_lead(int'(lead));
           turn.boundary = edge_number + turn.lead_used;
-          turn.swap_edge = last_slice_edge + (turn.boundary - last_slice_edge) / 4 * 4;
-          turn.offset = turn.boundary - turn.swap_edge;
+          turn.predicted = ((turn.boundary - SLICE_PHASE - grid_shift) % 4 + 4) % 4;
           turn.hold = swap_hold;
-          expected_taps(point, fraction, turn.offset, turn.taps);
+          blend_taps(point, fraction, turn.blend);
           boundary = turn.boundary;
           shadow_writes = 0;
         end else begin
@@ -333,12 +430,19 @@ module tap_interp_tb;
     end
   end
 
-  // slice source, with full-scale slices to reach saturation and noise between loads
+  // slice source, with full-scale slices to reach saturation and noise between loads. slice_load
+  // follows a grid phase of 1 four cycles later.
   always @(negedge clk) begin
     int kind;
+    logic [1:0] phase;
+    if (edge_number + 1 == move_edge) begin
+      grid_shift = (grid_shift + move_step) % 4;
+    end
+    phase = 2'(edge_number + 2 - SLICE_PHASE - grid_shift);
     kind = $urandom_range(0, 9);
-    slice_load <= rst_n && ((edge_number + 1) % 4 == SLICE_PHASE);
-    grid_phase <= 2'(edge_number + 2 - SLICE_PHASE);
+    slice_load <= rst_n && phase_line[3] == 2'd1;
+    phase_line <= {phase_line[2:0], phase};
+    grid_phase <= phase;
     if (kind == 0) begin
       slice_data <= ($urandom_range(0, 1) == 1) ? 16'h7fff : 16'h8000;
     end else if (kind < 6) begin
@@ -390,7 +494,7 @@ module tap_interp_tb;
   task automatic wait_phase(input int phase, input int earliest);
     do begin
       @(negedge clk);
-    end while (edge_number + 1 < earliest || (edge_number + 1 - SLICE_PHASE + 4) % 4 != phase);
+    end while (edge_number + 1 < earliest || (edge_number + 1 - SLICE_PHASE - grid_shift + 8) % 4 != phase);
   endtask
 
   task automatic marker(input int phase, input int lead_value, input bit hold, input int point, input int fraction);
@@ -404,6 +508,24 @@ module tap_interp_tb;
     tm_rev = 1'b0;
     tm_ramp = 12'($urandom);
     swap_hold = 1'b0;
+  endtask
+
+  // a marker whose turn sees the slice grid moved by step cycles, as by a RELEASE write that
+  // takes effect at edge M + distance, so that the grid phase changes from edge M + distance + 1
+  task automatic moved_marker(input int phase, input int lead_value, input int point, input int fraction,
+                              input int distance, input int step);
+    @(negedge clk);
+    lead = 7'(lead_value);
+    wait_phase(phase, boundary + 4 * $urandom_range(1, 4));
+    move_edge = edge_number + 1 + distance + 1;
+    move_step = step;
+    move_planned = 1'b1;
+    tm_rev = 1'b1;
+    tm_ramp = {7'(point), 5'(fraction)};
+    @(negedge clk);
+    tm_rev = 1'b0;
+    tm_ramp = 12'($urandom);
+    move_planned = 1'b0;
   endtask
 
   // called at a negedge, so that a pulse can follow a marker in the next cycle
@@ -425,6 +547,7 @@ module tap_interp_tb;
   int points [6] = '{0, 1, 10, 11, 126, 127};
   int bases [4] = '{0, 10, 126, 127};
   int leads [5] = '{32, 33, 34, 35, 64};
+  int move_leads [2] = '{64, 32};
 
   initial begin
     void'($urandom(SEED));
@@ -514,11 +637,27 @@ module tap_interp_tb;
     end
     settle();
 
+    // the grid moved at every edge from the marker to the boundary, at the longest and the
+    // shortest lead, by one to three cycles and from every phase
+    foreach (move_leads[n]) begin
+      for (int distance = 0; distance <= move_leads[n]; distance++) begin
+        moved_marker(distance % 4, move_leads[n], bases[distance % 4], $urandom_range(0, 31), distance,
+                     1 + distance % 3);
+      end
+    end
+    settle();
+
     check(markers_accepted >= 50, $sformatf("%0d markers accepted", markers_accepted));
     check(markers_ignored == 2, $sformatf("%0d markers ignored", markers_ignored));
     check(held >= 1, $sformatf("%0d held markers", held));
+    check(moved_swaps >= 90, $sformatf("%0d swaps after a grid move", moved_swaps));
+    for (int offset = 0; offset < 4; offset++) begin
+      check(offsets_seen[offset] >= 10, $sformatf("%0d turns at offset %0d", offsets_seen[offset], offset));
+    end
     check(results.size() <= Y_DELAY / 4 + 1, "results left over");
-    $display("%0d slices, %0d markers, %0d swaps, %0d held", slices.size(), markers_accepted, swaps, held);
+    $display("%0d slices, %0d markers, %0d swaps, %0d held, %0d swaps after a grid move, %0d boundaries four or more cycles into a long slice",
+             slices.size(), markers_accepted, swaps, held, moved_swaps, long_slices);
+    $display("turns at offsets 0 to 3: %0d %0d %0d %0d", offsets_seen[0], offsets_seen[1], offsets_seen[2], offsets_seen[3]);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "tap_interp_tb failed");
