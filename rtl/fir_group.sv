@@ -28,7 +28,7 @@ module fir_group (
 
   clock_gate u_shadow_gate (
     .clk         (clk),
-    .enable      (shadow_write || !rst_n),
+    .enable      (shadow_write || swap[0] || swap[1] || swap[2] || !rst_n),
     .test_enable (scan_en),
     .clk_gated   (shadow_clk)
   );
@@ -47,40 +47,35 @@ module fir_group (
   assign slice_out = delay_q[3];
 
   // shadow taps
-  // the shadow taps are a shift register written eight times a marker, tap 3
-  // down to tap 0 of channel 1 and then of channel 0, so that element 4c + t
-  // holds blended tap t of channel c after the last write.
-  logic [7:0][11:0] shadow_q;
+  // the shadow taps are a shift register written eight times a marker, tap 0
+  // up to tap 3 of channel 1 and then of channel 0, so that element 4c + 3 - t
+  // holds blended tap t of channel c after the last write. the swap shifts it
+  // once a cycle, which brings tap j of channel c to element 4c + 3 in cycle j
+  // of the swap and tap j - 1 to element 4c + 4.
+  logic [8:0][11:0] shadow_q;
 
   always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_q <= '0;
     end else begin
-      shadow_q <= {shadow_q[6:0], shadow_data};
+      shadow_q <= {shadow_q[7:0], shadow_data};
     end
   end
 
-  assign shadow_last[0] = shadow_q[3];
-  assign shadow_last[1] = shadow_q[7];
+  assign shadow_last[0] = shadow_q[0];
+  assign shadow_last[1] = shadow_q[4];
 
   // re-time operands
   // swap bit j loads tap j of both channels at the edge that starts cycle j of
   // the first slice of the new set, which is the first cycle that reads it.
-  // one re-timer a channel therefore serves the four taps in turn.
+  // one re-timer a channel therefore serves the four taps in turn. tap 0 takes
+  // tap 3 of the group before.
   logic [1:0][11:0] current;
   logic [1:0][11:0] neighbour;
 
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      current[c] = '0;
-      neighbour[c] = shadow_before[c] & {12{swap[0]}};
-      for (int j = 0; j < 4; j++) begin
-        current[c] = current[c] | (shadow_q[4*c+j] & {12{swap[j]}});
-      end
-      for (int j = 1; j < 4; j++) begin
-        neighbour[c] = neighbour[c] | (shadow_q[4*c+j-1] & {12{swap[j]}});
-      end
-    end
+  for (genvar c = 0; c < 2; c++) begin : g_operand
+    assign current[c] = shadow_q[4*c+3];
+    assign neighbour[c] = swap[0] ? shadow_before[c] : shadow_q[4*c+4];
   end
 
   // re-time, h = floor((p * b[i] + (4 - p) * b[i - 1]) / 4)

@@ -169,7 +169,7 @@ module tap_interp #(
   // sequence
   // channel 1 is handled in steps 1 to 9 and channel 0 in steps 6 to 14.
   // each pass reads point r once and r1 four times, and blends one field a
-  // cycle, from tap 3 of each group down to tap 0. the controls are decoded
+  // cycle, from tap 0 of each group up to tap 3. the controls are decoded
   // a step ahead, so that every lane control leaves a flop.
   logic [3:0] step_q;
   logic [3:0] step_next;
@@ -192,10 +192,10 @@ module tap_interp #(
     write_shadow = step_next inside {[4'd6:4'd9], [4'd11:4'd14]};
     blend_window = step_next inside {[4'd3:4'd13]};
     case (step_next)
-      4'd4, 4'd9: blend_field = 4'b1000;
-      4'd5, 4'd10: blend_field = 4'b0100;
-      4'd6, 4'd11: blend_field = 4'b0010;
-      4'd7, 4'd12: blend_field = 4'b0001;
+      4'd4, 4'd9: blend_field = 4'b0001;
+      4'd5, 4'd10: blend_field = 4'b0010;
+      4'd6, 4'd11: blend_field = 4'b0100;
+      4'd7, 4'd12: blend_field = 4'b1000;
       default: blend_field = 4'b0000;
     endcase
   end
@@ -352,10 +352,10 @@ module tap_interp #(
         if (load_previous_q) begin
           previous_q[g] <= memory_q[g];
         end else begin
-          previous_q[g] <= {previous_q[g][35:0], 12'd0};
+          previous_q[g] <= {12'd0, previous_q[g][47:12]};
         end
-        low_q[g] <= previous_q[g][47:36];
-        difference_q[g] <= 13'($signed(field[g])) - 13'($signed(previous_q[g][47:36]));
+        low_q[g] <= previous_q[g][11:0];
+        difference_q[g] <= 13'($signed(field[g])) - 13'($signed(previous_q[g][11:0]));
         blend_q[g] <= blend[g];
       end
     end

@@ -38,7 +38,7 @@ module fir_group_gates_tb;
   endfunction
 
   // gated clock edges in each core_clk cycle
-  // gates 2 to 5 load active taps 0 to 3
+  // gates 2 to 5 load active taps 0 to 3, and the swap also shifts the shadow taps
   logic [5:0] gated_edge = '0;
 
   always @(posedge dut.delay_clk)  gated_edge[0] = 1'b1;
@@ -55,7 +55,7 @@ module fir_group_gates_tb;
 
   always @(posedge clk) begin
     edge_count++;
-    window = {swap, shadow_write, slice_load} | {6{!rst_n || scan_en}};
+    window = {swap, shadow_write || swap[2:0] != 3'd0, slice_load} | {6{!rst_n || scan_en}};
   end
 
   always @(negedge clk) begin

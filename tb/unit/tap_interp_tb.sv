@@ -101,7 +101,7 @@ module tap_interp_tb;
       .partial1      (partial1[g])
     );
 
-    assign shadow_view[g] = u_group.shadow_q;
+    assign shadow_view[g] = u_group.shadow_q[7:0];
 
     for (genvar t = 0; t < 4; t++) begin : g_tap
       assign active_view[g][t] = u_group.g_active[t].active_q[0];
@@ -321,14 +321,15 @@ module tap_interp_tb;
         shadow_writes++;
         last_shadow_write = edge_number;
       end
-      if (turn.live && edge_number == turn.marker + 29) begin
+      // checked before the swap shifts the shadow taps, which a grid move can bring before M + 29
+      if (turn.live && !turn.started && (edge_number == turn.marker + 29 || (turn_start && edge_number < turn.marker + 29))) begin
         check(shadow_writes == 8, $sformatf("%0d shadow writes", shadow_writes));
         check(last_shadow_write <= turn.marker + 28, $sformatf("last shadow write at M + %0d", last_shadow_write - turn.marker));
         for (int i = 0; i < TAPS; i++) begin
           for (int c = 0; c < 2; c++) begin
-            check(to_signed12(int'(shadow_view[i/4][4*c+i%4])) == turn.blend[c][i],
+            check(to_signed12(int'(shadow_view[i/4][4*c+3-i%4])) == turn.blend[c][i],
                   $sformatf("shadow tap %0d of channel %0d is %0d, expected the blended %0d", i, c,
-                            to_signed12(int'(shadow_view[i/4][4*c+i%4])), turn.blend[c][i]));
+                            to_signed12(int'(shadow_view[i/4][4*c+3-i%4])), turn.blend[c][i]));
           end
         end
       end
