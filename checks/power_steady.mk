@@ -6,7 +6,7 @@ STEADY_RUN ?= $(BUILD)/signoff/full
 STEADY_LAYOUT ?= $(BUILD)/final
 STEADY_DIR ?= $(BUILD)/checks/power_steady
 # the gate of the active taps of one filter group, which pulses once a swap
-STEADY_SWAP_GATE ?= g_fir[0].u_fir_group.u_active_gate.u_gate
+STEADY_SWAP_GATE ?= g_fir[0].u_fir_group.g_active[0].u_active_gate.u_gate
 # the bench of the layout's release, release 1.3's by default
 STEADY_DESIGN ?= eco/release_1_3_design.json
 STEADY_BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(STEADY_DESIGN)"))["bench"]["top"])')
