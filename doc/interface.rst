@@ -156,13 +156,13 @@ The tap table holds, for each channel and each of 128 ramp points r, TAPS taps a
 
     b_c[i] = floor((a_c,r[i] * (32 - f) + a_c,r1[i] * f) / 32),  with r1 = min(r + 1, 127)
 
-The turn boundary is B = M + lead, where lead is the ``LEAD`` setting limited to the range 32 to 64. The slice that holds the boundary is the slice k_B whose FIR input edge e satisfies e <= B < e + 4, and the turn's offset is p = B - e (0 to 3). The blended set is re-timed by that offset:
+The turn boundary is B = M + lead, where lead is the ``LEAD`` setting limited to the range 32 to 64. The slice that holds the boundary is the slice k_B whose FIR input edge e satisfies e <= B < e + 4, and the turn's offset is p = B - e (0 to 3). FIR input edges lie on the grid in force at them, so after a ``RELEASE`` write two of them can stand more than four edges apart. A boundary in such a gap belongs to the slice of the last FIR input edge e before it, with p = (B - e) modulo 4. The blended set is re-timed by that offset:
 
     h_c[i] = floor((p * b_c[i] + (4 - p) * b_c[i - 1]) / 4),  with b_c[-1] = 0
 
 The slice that holds the boundary starts p cycles before it, so the filter results of a turn would otherwise stand p cycles early against the boundary. The re-timing delays the set by 1 - p/4 slice, which puts the results of every turn exactly one slice after its boundary, whatever the offset. That slice is part of the block's own latency, which ``ADVANCE`` includes. The last tap of a blended set enters the filter with weight p/4 only (not at all at p = 0), so a table must let the response die out within TAPS - 1 slices (23 slices at 24 taps, 31 at 32 taps).
 
-Slice k_B is the first slice filtered with the new set, and the active taps are loaded at its FIR input edge e (the swap). The swap therefore comes lead - p cycles after the marker, never later than the lead. The shadow set is complete at edge M + 28 at the latest, and the earliest swap at the minimum lead is edge M + 29, for a boundary in the last cycle of a slice.
+Slice k_B is the first slice filtered with the new set, and the swap takes place at its FIR input edge e, so the set is re-timed by the offset of the edge that holds the boundary on the grid in force there. The swap therefore comes lead - p cycles after the marker, never later than the lead. The shadow set is complete at edge M + 28 at the latest, and the earliest swap at the minimum lead is edge M + 29, for a boundary in the last cycle of a slice.
 
 The ``SWAP_HOLD`` setting is sampled at edge M, and ``LEAD`` and ``ADVANCE`` at edge M + 1. If the hold is set, that marker's swap is suppressed and the active set is kept for the next turn, even if the setting is cleared before the boundary. The turn boundary itself still takes place for the correction. A marker sampled before the boundary of the previous marker is ignored. Supported turns are 20 to 256 slices, so this only happens with a faulty timing block. After a core reset, a marker sampled before edge F + 7 of the first frame strobe is ignored too, because the slice grid that places its boundary is set by that strobe.
 
