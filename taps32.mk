@@ -53,7 +53,7 @@ TAPS32_STAGES = \
 	floorplan:synth:flow/taps32/floorplan.tcl \
 	scan_swap:floorplan:flow/scan_swap.tcl \
 	pdn:scan_swap:flow/pdn.tcl \
-	place_global:pdn:flow/place_global.tcl \
+	place_global:pdn:flow/taps32/place_global.tcl \
 	scan_stitch:place_global:flow/scan_stitch.tcl \
 	place:scan_stitch:flow/taps32/place.tcl \
 	spares:place:flow/taps32/spares.tcl \
@@ -62,6 +62,7 @@ TAPS32_STAGES = \
 	route:route_global:flow/route.tcl \
 	final:route:flow/finish.tcl
 # the scripts that a stage's script reads besides the settings
+TAPS32_READS_place_global = flow/place_global.tcl
 TAPS32_READS_place = flow/place.tcl
 TAPS32_READS_spares = flow/spares.tcl flow/taps32/corridor_ends.tcl flow/fast/corridor_ends.tcl
 TAPS32_READS_route_global = flow/route_global.tcl

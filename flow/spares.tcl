@@ -138,20 +138,31 @@ foreach {domain clock_mux reset_sync} $SPARE_DOMAINS {
         error "no clock mux $clock_mux for spare domain $domain"
     }
     set clock_net [[$mux findITerm $SPARE_CLOCK_MUX_OUTPUT] getNet]
+    set stage [$block findInst "$reset_sync.stage2_q\$_DFF_PN0_"]
+    if {$stage eq "NULL"} {
+        error "no second stage in $reset_sync for spare domain $domain"
+    }
+    set reached [reached_from [[$stage findITerm $FLOP_OUTPUT_PIN] getNet] $SPARE_RESET_DEPTH]
     set reset_name ""
     set most 0
+    set others 0
     dict for {key count} $votes {
-        if {[lindex $key 0] eq $clock_mux && $count > $most} {
+        if {[lindex $key 0] ne $clock_mux} {
+            continue
+        }
+        if {[lindex $key 1] ni $reached} {
+            incr others $count
+        } elseif {$count > $most} {
             set reset_name [lindex $key 1]
             set most $count
         }
     }
-    set stage [$block findInst "$reset_sync.stage2_q\$_DFF_PN0_"]
-    if {$reset_name eq "" || $stage eq "NULL"} {
-        error "no reset found for spare domain $domain"
+    if {$reset_name eq ""} {
+        error "no reset from $reset_sync found for spare domain $domain"
     }
-    if {$reset_name ni [reached_from [[$stage findITerm $FLOP_OUTPUT_PIN] getNet] $SPARE_RESET_DEPTH]} {
-        error "reset $reset_name of spare domain $domain does not come from $reset_sync"
+    # the core's memory side takes a reset of its own, which spare flops do not take
+    if {$others} {
+        puts "spares domain $domain: $others registers take a reset that does not come from $reset_sync.stage2_q"
     }
     set reset_net [$block findNet $reset_name]
     dict set domains $domain [list $clock_net [buffered_tree $reset_net] $clock_mux]

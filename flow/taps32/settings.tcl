@@ -14,6 +14,17 @@ set MIDDLE_MEMORY_X 320.16
 set MIDDLE_BAND 200.0
 set LANE_STRIP_WIDTH 100.0
 
+# global placement
+# The registers of the east edge's ports, each set in front of its pin. The pins of dac0_out face
+# the delay memory, so their registers are left where the placer puts them. Set in front of their
+# pins, they were pushed out to the ends of the gap beside the memory, which overflowed there.
+set EAST_PIN_REGISTERS {dac1_out drive1_in drive0_in}
+
+# global route
+# Release 2.1's adjustments. The drive and DAC pin column passes the delay memory in the 20 um gap
+# to the die's edge, where Metal2 at 0.4 overflowed while Metal4 had room.
+set GRT_LAYER_ADJUSTMENTS {Metal2 0.2 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+
 # placement
 # A port whose net reaches a cell farther than this from its pin gets a buffer at the pin. The
 # register port's pins stand over the north row, about 160 um from the nearest rows.
