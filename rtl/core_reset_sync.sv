@@ -12,27 +12,26 @@ module core_reset_sync (
   logic memory_stage2_q;
 
   // The core side is released only once the memory side has taken the reset, so that a
-  // pulse shorter than a cycle still reaches both.
+  // pulse shorter than a cycle still reaches both, and then stays released.
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       stage1_q <= 1'b0;
       stage2_q <= 1'b0;
     end else begin
-      stage1_q <= stage1_q | ~memory_stage2_q;
-      stage2_q <= stage1_q;
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q & (stage2_q | ~memory_stage2_q);
     end
   end
 
-  // The memory side has no asynchronous clear. It takes the reset two edges after the core
-  // side, through memory_stage1_q, and is released at the same edge as the core side, since
-  // both then sample stage1_q.
+  // The memory side synchronizes the core side's assertion in two flops without an
+  // asynchronous clear, and is released together with the core side through the OR.
   always_ff @(posedge clk) begin
-    memory_stage1_q <= stage1_q;
-    memory_stage2_q <= memory_stage2_q ? memory_stage1_q : stage1_q;
+    memory_stage1_q <= stage2_q;
+    memory_stage2_q <= memory_stage1_q;
   end
 
   // held inactive in test mode, so that shifting through these flops resets nothing
   assign rst_out_n        = stage2_q | test_mode;
-  assign memory_rst_out_n = memory_stage2_q | test_mode;
+  assign memory_rst_out_n = stage2_q | memory_stage2_q | test_mode;
 
 endmodule
