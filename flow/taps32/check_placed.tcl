@@ -197,8 +197,10 @@ check row.corridor [expr {$corridor_north >= $TARGET_CORRIDOR_MIN && $corridor_s
 check floorplan.corridor [expr {abs([dict get $figures corridor_um] - $corridor_north) < 0.01}] \
     "[dict get $figures corridor_um] um reported"
 set delay [lindex $delays 0]
-check delay.place [expr {[edge $delay xMax] == $core_x1 && [edge $delay yMin] > [edge $memory5 yMax]
-    && [edge $delay yMax] < [edge $memory2 yMin]}] "east edge between the rows"
+set setback [expr {$core_x1 - [edge $delay xMax]}]
+check delay.place [expr {abs($setback - round($DELAY_MEMORY_EDGE_SETBACK * $dbu)) <= $grid
+    && [edge $delay yMin] > [edge $memory5 yMax] && [edge $delay yMax] < [edge $memory2 yMin]}] \
+    "[um $setback] um from the east edge, between the rows"
 
 # middle memories
 # The interpolator clocks the blend of memories 0 to 3 from a window flop of the north half and

@@ -130,7 +130,9 @@ place_memory $memory5 $east_x $core_y0 MX
 place_memory $memory6 $inner_x $core_y0 MX
 place_memory $memory7 $core_x0 $core_y0 MX
 
-set delay_x [snap [expr {$core_x1 - $delay_width}] $grid]
+# The delay memory stands its halo back from the core's east edge, so that no row is left beside
+# it and the 30 um to the die's edge carry the wires that pass it.
+set delay_x [snap [expr {$core_x1 - $DELAY_MEMORY_EDGE_SETBACK - $delay_width}] $grid]
 set delay_y [snap [expr {($core_y0 + $core_y1 - $delay_height) / 2.0}] $grid]
 place_memory $delay_memory $delay_x $delay_y R0
 

@@ -14,6 +14,13 @@ set MIDDLE_MEMORY_X 320.16
 set MIDDLE_BAND 200.0
 set LANE_STRIP_WIDTH 100.0
 
+# floorplan
+# The drive and DAC pin column, 322 to 1,063 um up the east edge, passes the delay memory, and
+# every wire between its ends passes the memory beside it. Flush with the core's edge the memory
+# left the 20 um to the die's edge for them, which global routing overflowed. Set back by its halo,
+# it leaves 30 um and no row.
+set DELAY_MEMORY_EDGE_SETBACK $MACRO_PLACE_HALO
+
 # global placement
 # The registers of the east edge's ports, each set in front of its pin. The pins of dac0_out face
 # the delay memory, so their registers are left where the placer puts them. Set in front of their
