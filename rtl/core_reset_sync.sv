@@ -11,15 +11,15 @@ module core_reset_sync (
   logic memory_stage1_q;
   logic memory_stage2_q;
 
-  // The core side is released only once the memory side has taken the reset, so that a
-  // pulse shorter than a cycle still reaches both, and then stays released.
+  // The first stage takes a one only once the memory side has taken the reset, so that a
+  // pulse shorter than a cycle still reaches both sides, and keeps it once released.
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       stage1_q <= 1'b0;
       stage2_q <= 1'b0;
     end else begin
-      stage1_q <= 1'b1;
-      stage2_q <= stage1_q & (stage2_q | ~memory_stage2_q);
+      stage1_q <= stage2_q | ~memory_stage2_q;
+      stage2_q <= stage1_q;
     end
   end
 
