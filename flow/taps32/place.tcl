@@ -5,7 +5,63 @@
 # lumped pin capacitance, and its setup and hold on that pin came out 11 to 15 ps off flat timing.
 source_released flow/place.tcl
 
+# scan enable of the clock gates
+# Scan stitching hung each clock gate's test pin on the leaf of the scan enable tree nearest the
+# gate's place after global placement. Placement then sets each gate at the median of its registers
+# and gives a copy to each cluster of them, on the same leaf, so that the leaf of fir_sum's first
+# sum gate reached six gates across the die and its slew missed the limit. A gate farther than
+# SCAN_ENABLE_GATE_REACH from the buffer of its leaf takes the leaf whose buffer stands nearest it.
 set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match scan_enable_buffer_* [$inst getName]]} {
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend leaves [list [$iterm getNet] [expr {([$box xMin] + [$box xMax]) / 2}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+    }
+}
+if {![llength $leaves]} {
+    error "no scan enable buffer found"
+}
+set reach [expr {round($SCAN_ENABLE_GATE_REACH * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $CLOCK_GATE_MASTERS} {
+        continue
+    }
+    set pin [$inst findITerm $CLOCK_GATE_TEST_PIN]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set distance 0
+    set current -1
+    foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$net eq [$pin getNet]} {
+            set current $d
+        }
+        if {$best eq "" || $d < $distance} {
+            set best $net
+            set distance $d
+        }
+    }
+    if {$current >= 0 && $current <= $reach} {
+        continue
+    }
+    if {[$pin getNet] ne $best} {
+        $pin disconnect
+        $pin connect $best
+        incr moved
+    }
+}
+puts "place clock gate test pins: $moved moved to the scan enable leaf nearest them"
+
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set limit [expr {round($PORT_WIRE_LIMIT * $dbu)}]

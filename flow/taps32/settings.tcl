@@ -33,6 +33,9 @@ set EAST_PIN_REGISTERS {dac1_out drive1_in drive0_in}
 set GRT_LAYER_ADJUSTMENTS {Metal2 0.2 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 
 # placement
+# the farthest a clock gate may stand from the buffer of its scan enable leaf
+set SCAN_ENABLE_GATE_REACH 150.0
+
 # A port whose net reaches a cell farther than this from its pin gets a buffer at the pin. The
 # register port's pins stand over the north row, about 160 um from the nearest rows.
 set PORT_WIRE_LIMIT 400.0
