@@ -1505,4 +1505,90 @@ Sign-off writes each supply segment's current for its power corner and does not 
 Flow and targets
 ~~~~~~~~~~~~~~~~
 
-``make release`` builds release 3.0's layout, the fill, the release run on ``blff-taps32`` with the filled GDS, the density run on ``blff-taps32-density`` with the kit's extra and density rules, the fast-corner run with the electromigration check and the clock screen, the fill check, the density report, the timing with the fill, the own checks, the power breakdown and the views with the filled GDS, and checks release 3.0's DEF checksum. The density run ends in SIGNOFF OPEN, accepted only with TopMetal2's minimum density (TM2.c) as its one open item. ``make release-3.0`` rebuilds release 3.0 with its unfilled GDS.
+At release 3.1 (commit 44c9f4c), ``make release`` builds release 3.0's layout, the fill, the release run on ``blff-taps32`` with the filled GDS, the density run on ``blff-taps32-density`` with the kit's extra and density rules, the fast-corner run with the electromigration check and the clock screen, the fill check, the density report, the timing with the fill, the own checks, the power breakdown and the views with the filled GDS, and checks release 3.0's DEF checksum. The density run ends in SIGNOFF OPEN, accepted only with TopMetal2's minimum density (TM2.c) as its one open item. ``make release-3.0`` at that commit rebuilds release 3.0 with its unfilled GDS.
+
+Release 3.2
+-----------
+
+Release 3.2 is the 32-tap derivative laid out again from RTL that mends four faults of releases 1.4 to 3.1, with release 3.1's fill. Die, pins, pin order, supply grid and feed points are release 1.4's, as in release 3.0, and so are the places of the tap memories. The delay memory stands 10 um further west. The 24-tap releases keep their layouts and their faults, and are built at commit 44c9f4c.
+
+RTL changes
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - fault
+     - failing case
+     - change
+   * - lanes align before the first strobe
+     - After a core reset the multiframe count ran from the reset, so lanes joined at slots of the block's own count before any ``tm_frame``, and flagged misalignment at the first strobe.
+     - ``lane_deskew`` holds and releases no lane until it has sampled a strobe (``frame_known_q``). ``LANE_LATENCY`` stays 0 until then.
+   * - a lane entry read at its rewrite
+     - At ``RELEASE`` 20, the earliest lane's reader is eight entries behind its writer, so the core read an entry at the very edge at which ``rx_clk`` rewrote it, with the rewrite launched on a tree about 0.9 ns earlier than the read.
+     - Each lane's next head entry is copied one core cycle before it is used (``head_marker_q``, ``head_q``). The copy is at least one core cycle, less the trees' insertion difference, from the write that made the entry readable and from its rewrite.
+   * - a marker seen at F + 6 is discarded
+     - With the core tree later than the lane trees and a short pointer crossing, a marker launched at F is seen at F + 6, before a 13-cycle hold window opened at ``RELEASE`` 20, and the lane never joined.
+     - The hold window opens 14 cycles before the slot. The marker's entry is rewritten 16 cycles after its write, so holding it a cycle longer fills nothing.
+   * - the turn after a ``RELEASE`` write
+     - The turn start and swap fired at an offset taken from the slice phase five to six edges late, so after a grid move they fell between FIR input edges: the new turn never started (its words were not written, and ``TURN_OVERRUN`` was set), the swap loaded the taps in mid-slice, and the set was re-timed by the old offset.
+     - The turn start and swap fire with ``slice_load`` at the FIR input edge that holds the boundary on the grid in force, which ``lane_deskew`` gives four edges ahead (``grid_phase``). The re-timing moves to the swap, so it takes the offset of that edge for a write at any time.
+   * - a core reset changes a memory's inputs
+     - The flops that drive the memories' pins took the asynchronously asserted core reset, so a reset a few hundred picoseconds before an edge changed enable, address, data and mask inside the macro's setup window, and could write a mixed word into a tap table.
+     - ``core_reset_sync`` gives a second core reset, ``memory_reset_n``, from a flop, asserted at the second or third edge after ``core_rst_n`` falls and released at the same edge as the core reset. The register core, the interpolator with its memories, the filter sum and the correction unit take it, the correction unit's output stage excepted.
+
+Re-timing at the swap
+~~~~~~~~~~~~~~~~~~~~~
+
+The interpolator blends the set and writes it into the filter groups' shadow registers, tap 0 first, in one pass a marker. At the swap each group re-times its taps as it loads them into the active registers. Tap j is read by the multiplier only in cycle j of a slice, so tap j of both channels is re-timed and loaded at edge e + j, by one re-timer a channel in each group. The shadow register shifts once a cycle through the swap, which brings tap j to a fixed element in cycle j with tap j - 1 beside it. Tap 0 takes tap 3 of the group before, and group 0 takes zero. Slice k_B - 1 is filtered with the old taps in all four cycles, and slice k_B with the new ones.
+
+The offset is held in ``swap_offset_q``, loaded at the edge before every FIR input edge up to the boundary, and from edge e - 1 no ``RELEASE`` write can move edge e. At 32 taps this adds 1,094 cells and 9,844 um2 after synthesis against the re-timing in the interpolator, and 83 fewer flops. The re-timing in the interpolator with a second pass after a late grid move could not finish the pass in the last 19 edges before the swap.
+
+Memory side of the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``memory_reset_n`` comes from a flop without asynchronous clear, so it changes only just after a ``core_clk`` edge and its arrival at every clear pin is timed as a recovery and removal check. The flops on the memory side run on for two or three edges after the assertion, while the rest of the core is already in reset. An access that the register core takes in those edges is completed or carried out again after the reset. The core side is released only after the memory side has taken the reset, so a pulse shorter than a cycle reaches both, and for pulses of three cycles or more the release edge R is unchanged. The DAC registers keep the asynchronous reset, so ``dac0_out`` and ``dac1_out`` are zero from the assertion on.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - after synthesis
+     - release 3.2
+     - release 3.0
+   * - standard cells
+     - 35,242
+     - 34,040
+   * - flops
+     - 6,286
+     - 6,333
+   * - clock gates
+     - 105
+     - 81
+   * - standard-cell area (um2)
+     - 586,542
+     - 575,591
+   * - utilization at the floorplan
+     - 58.55%
+     - 58.08%
+
+Layout
+~~~~~~
+
+The drive and DAC pins stand in one column at the east edge from 322 to 1,063 um, and the delay memory stands across it from 551 to 670 um, so every wire from one end of the column to the other passes the memory between it and the die's edge. Flush with the core's edge, the memory left 20 um for them. Release 3.0 routed that gap with no overflow, but with the new RTL global routing overflowed there by 2 to 18 tracks at every small change, so the gap was at its capacity. Release 3.2 changes the floorplan and the flow there:
+
+- the delay memory stands its halo (10 um) back from the core's east edge, which cuts every row beside it and leaves a routing channel of 30 um (``flow/taps32/floorplan.tcl``, checked by the floorplan check's item ``delay.place``);
+- the registers of ``drive0_in``, ``drive1_in`` and ``dac1_out`` are set in front of their pins after global placement (``flow/taps32/place_global.tcl``), since the placer had put channel 1's drive registers beside the pins of ``dac0_out`` and channel 0's DAC registers beside those of ``drive1_in``. The pins of ``dac0_out`` face the memory, so their registers are left to the placer;
+- global routing takes release 2.1's layer adjustments, with Metal2 at 0.2 in place of 0.4, because Metal2 overflowed in the gap while Metal4 had room;
+- the spare flops take the reset, among those behind the core's synchronizer, that most registers take, since the memory side's reset now reaches more registers than the core reset.
+
+The flow's further stages are release 3.0's.
+
+Flow and targets
+~~~~~~~~~~~~~~~~
+
+``make release`` builds release 3.2's layout, the fill, the release run on ``blff-taps32`` with the filled GDS, the density run, the fast-corner supply check, the fill check and report, the timing with the fill, the own checks, the power breakdown and the views, and checks the DEF checksum of ``eco/release_3_2.md5``. The targets of release 3.2 are release 3.1's.
