@@ -22,19 +22,19 @@ Data flows from west to east. The lane receivers stand at the west edge, the fil
      - Input register, marker detection and octet restoration, 8-entry elastic buffer with a Gray write pointer, synchronized Gray read pointer and overflow level.
    * - ``lane_deskew``
      - ``core_clk``
-     - Frame strobe register and multiframe count. Per lane a read side that searches for the marker, holds it and releases at the release slot, then checks every read. Assembles one sample per cycle.
+     - Frame strobe register, multiframe count and the phase of the slice grid four edges ahead. Per lane a read side that searches for the marker, holds it and releases at the release slot, then checks every read, from the first frame strobe after a core reset on. Copies each lane's buffer head one cycle ahead of its use and assembles one sample per cycle.
    * - ``slice_sum``
      - ``core_clk``
      - Sums four samples into a 16-bit slice on the grid of the frame strobe.
    * - ``fir_group`` (x TAPS/4)
      - ``core_clk``
-     - Taps 4g to 4g + 3 of both channels, active and shadow, one 16 x 12 multiplier per channel serving four taps in the four cycles of a slice, and four stages of the slice delay line.
+     - Taps 4g to 4g + 3 of both channels, active and shadow, one re-timer per channel that re-times each tap by the turn's offset as the swap loads it, one 16 x 12 multiplier per channel serving four taps in the four cycles of a slice, and four stages of the slice delay line.
    * - ``fir_sum``
      - ``core_clk``
      - Adds the group partial sums of each channel, scales and saturates to 16 bits. Registers a saturation event for each finished slice.
    * - ``tap_interp``
      - ``core_clk``
-     - Marker and ramp input registers, tap memory reads, blend, re-timing by the turn's offset, shadow write and swap. Arbitrates the tap memories.
+     - Marker and ramp input registers, tap memory reads, blend and shadow write, turn start, and the swap's four load steps and offset. Arbitrates the tap memories.
    * - ``turn_corr``
      - ``core_clk``
      - Writes each turn into the delay memory and reads the turn before, interpolates to the sample rate, subtracts from the drive and saturates. Registers a clip event for each sample.
@@ -48,7 +48,7 @@ Data flows from west to east. The lane receivers stand at the west edge, the fil
      - ``core_clk``
      - Two register stages on the monitor bus.
 
-The SRAMs, clock gates, clock muxes, synchronizers and reset synchronizers stand behind the wrappers ``tap_mem``, ``turn_mem``, ``clock_gate``, ``clock_mux``, ``sync_bits`` and ``reset_sync``.
+The SRAMs, clock gates, clock muxes, synchronizers and reset synchronizers stand behind the wrappers ``tap_mem``, ``turn_mem``, ``clock_gate``, ``clock_mux``, ``sync_bits``, ``reset_sync`` and ``core_reset_sync``.
 
 Memories
 --------
@@ -109,7 +109,7 @@ The tree limits are 0.6 ns of skew and 2.7 ns of insertion delay for ``core_clk`
 Resets and crossings
 --------------------
 
-Each domain has its own active-low reset, asserted asynchronously and released by a ``reset_sync`` in each domain that uses it.
+Each domain has its own active-low reset, asserted asynchronously and released by a reset synchronizer in each domain that uses it, ``core_reset_sync`` for the core and ``reset_sync`` for every other.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +121,9 @@ Each domain has its own active-low reset, asserted asynchronously and released b
    * - core
      - ``core_clk``
      - ``core_rst_n``
+   * - core, memory side
+     - ``core_clk``
+     - ``core_rst_n``, asserted from a flop at the second or third edge after it falls and released at the same edge as the core
    * - lane N read side
      - ``core_clk``
      - ``rx_rstN_n``, applied as a synchronous clear
@@ -133,6 +136,8 @@ Each domain has its own active-low reset, asserted asynchronously and released b
    * - core ready
      - ``cfg_clk``
      - ``core_rst_n``, read as a level by the register port
+
+The memory side resets the units whose registers drive a memory's inputs or decide what those load: the register core, the interpolator with its tap memories, the filter sum and the correction unit. The correction unit's output stage (the drive, result, clip and DAC registers) keeps the core reset on ``dac_rst_n``, so the DAC ports are zero from the assertion. Since the memory side is asserted just after a clock edge, a memory's inputs change only then and never inside its setup window, so every table word survives the reset. The core side is released only after the memory side has taken the reset, so that a pulse shorter than a cycle still reaches both.
 
 In ``test_mode`` every reset synchronizer output is held inactive, so that shifting through its flops resets nothing.
 
@@ -150,8 +155,8 @@ In ``test_mode`` every reset synchronizer output is held inactive, so that shift
      - two-flop synchronizer
      - 6.0 ns, 1.5 ns bit-to-bit spread
    * - lane buffer entries
-     - held data qualified by the synchronized write pointer
-     - 6.0 ns
+     - held data qualified by the synchronized write pointer, copied one core cycle ahead of use
+     - 6.0 ns, and the copy keeps at least one core cycle less the clock trees' insertion difference (6.6 ns at 7.518 ns) against the write that made the entry readable and against its rewrite, at every ``RELEASE`` up to 20
    * - lane overflow level (x4)
      - two-flop synchronizer
      - 6.0 ns
@@ -195,7 +200,9 @@ Fixed latencies
 
 The lane latency budget is 16 cycles of fixed pipeline (input register 2, buffer write 2, pointer synchronizer 3, read 1, assembly 2, slice sum 5, FIR input register 1) and a release window of 5 cycles (recovered-clock phase 2, lane-to-lane skew up to one ``rx_clk`` period 2, synchronizer 1), so 21 cycles with 7 to spare. The release slot is set by ``RELEASE``. A slot later than 15 cycles after the strobe keeps the earliest lane's marker in the buffer for longer than its writer, which sees the read pointer two to three entries late, can count as free, so the margin cannot be spent on a later slot without overflow flags.
 
-The turn boundary lies a programmed lead after the marker. The swap comes at the FIR input edge of the slice that holds the boundary, so it is never later than the lead, and the remainder p is the re-timing offset. The interface allows the interpolator until 28 cycles after the marker to finish the shadow set (it takes 16), so a lead of 32 covers the latest case, a boundary in the last cycle of its slice. The set is re-timed by 1 - p/4 slice, which puts the filter results of every turn one slice after its boundary whatever its offset. The requirements place the marker about 500 ns (66.5 cycles) ahead of the beam's turn boundary, so the lead of at most 64 cycles is set by the integrator to place the block's boundary on the beam's. The read pass of the delay memory starts ``ADVANCE`` cycles before the boundary, limited to the lead less 12 cycles, so that the first two words of the pass can be read after the marker is known.
+The turn boundary lies a programmed lead after the marker. The turn starts and the swap begins with ``slice_load`` at the FIR input edge e that holds the boundary on the grid in force, so the swap is never later than the lead, and the remainder p is the re-timing offset. ``lane_deskew`` gives the interpolator the grid four edges ahead (``grid_phase``), so that it finds that edge also after a ``RELEASE`` write. The interface allows the interpolator until 28 cycles after the marker to finish the shadow set (it takes 15), so a lead of 32 covers the latest case, a boundary in the last cycle of its slice. The requirements place the marker about 500 ns (66.5 cycles) ahead of the beam's turn boundary, so the lead of at most 64 cycles is set by the integrator to place the block's boundary on the beam's. The read pass of the delay memory starts ``ADVANCE`` cycles before the boundary, limited to the lead less 12 cycles, so that the first two words of the pass can be read after the marker is known.
+
+The interpolator only blends, and writes the blended set into the filter groups' shadow taps, tap 0 first. The swap re-times the set by p as it loads it, which delays it by 1 - p/4 slice and puts the filter results of every turn one slice after its boundary whatever its offset. Each filter group loads tap j of both channels at edge e + j, the edge that starts the first cycle that reads it, through one re-timer a channel, and the neighbour of its tap 0 is tap 3 of the group before (zero for group 0). The correction unit and the register core take the offset at the marker (``TURN_OFFSET`` at edge M + 1) and again at the turn start, which corrects the offset predicted at the marker after a ``RELEASE`` write has moved the grid.
 
 Supported turns are 20 to 256 slices (0.6 to 7.68 us). The next marker therefore never arrives before the current swap, and the delay memory's 256 words hold the longest turn.
 
@@ -288,7 +295,7 @@ Size
 
 ``TAPS`` sets the number of filter groups and of tap memories (TAPS/4). It is a multiple of 4 from 16 to 32, and is 24. The plan's estimate was 32,000 cells: twelve 12 x 16 multipliers near 12,000, accumulators and sum tree near 4,000, the interpolator near 5,000, about 4,500 flops, and lanes, deskew, correction and registers near 6,000.
 
-The first synthesis gave 27,507 cells with 5,181 flops, 14% below the estimate. The filter array, its sum and the interpolator take about 21,900 cells, the lanes and deskew 1,840, the correction unit 2,040, and the register port, register file and monitor pipe about 920. The interpolator stays near 5,000 cells because it blends one field per cycle, one unit per memory, and still completes the shadow set 16 cycles after the marker. More than 24 taps would need more than three tap memories to a row, which the outline cannot take, so the tap count stays at 24 and the size is taken as about 27,500 cells before scan and repair (33,700 placed, with the clock trees, repair buffers and scan).
+The first synthesis gave 27,507 cells with 5,181 flops, 14% below the estimate. The filter array, its sum and the interpolator take about 21,900 cells, the lanes and deskew 1,840, the correction unit 2,040, and the register port, register file and monitor pipe about 920. The interpolator stays near 5,000 cells because it blends one field per cycle, one unit per memory, and still completes the shadow set 15 cycles after the marker. More than 24 taps would need more than three tap memories to a row, which the outline cannot take, so the tap count stays at 24 and the size is taken as about 27,500 cells before scan and repair (33,700 placed, with the clock trees, repair buffers and scan).
 
 Release 1.1
 -----------
@@ -348,14 +355,14 @@ Each memory's clock pin joins a leaf of its output registers after the tree is b
 Interpolator and tap memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.2 the blend pipeline of ``tap_interp`` and the output register of each tap memory run on gated clocks, and each tap memory's enables are held low outside its accesses. The interpolator's outputs keep their release 1.1 values in every cycle in which their readers take them.
+In release 1.2 the blend pipeline of ``tap_interp`` and the output register of each tap memory run on gated clocks, and each tap memory's enables are held low outside its accesses. The gates change none of the interpolator's outputs in a cycle in which their readers take them.
 
 Edges are counted as in the interface document. M is the edge at which an accepted marker is sampled on ``tm_rev``. ``rev_accept`` is high in the cycle after M, and ``step_q`` holds k from edge M + k to edge M + k + 1 (k = 1 to 15). A gate passes an edge when its enable flop is high in the cycle that the edge ends.
 
 Step sequence
 ^^^^^^^^^^^^^
 
-Each tap memory is read at edges M + 2 to M + 11, and its output register takes the word one edge later. The pipeline handles channel 1 first and channel 0 five steps later, from tap 3 of each group down to tap 0.
+Each tap memory is read at edges M + 2 to M + 11, and its output register takes the word one edge later. The pipeline handles channel 1 first and channel 0 five steps later, from tap 0 of each group up to tap 3, and writes each blended tap into the shadow taps unchanged. The filter groups re-time the set as the swap loads it.
 
 .. list-table::
    :header-rows: 1
@@ -374,37 +381,34 @@ Each tap memory is read at edges M + 2 to M + 11, and its output register takes 
      - ``previous_q`` loads point r
      -
    * - M + 5 to M + 8
-     - ``low_q`` and ``difference_q`` take taps 3 to 0
+     - ``low_q`` and ``difference_q`` take taps 0 to 3
      -
    * - M + 6 to M + 9
-     - ``blend_q`` takes taps 3 to 0, ``first_q`` tap 3 at M + 7
+     - ``blend_q`` takes taps 0 to 3
      -
    * - M + 7
      -
      - read of point r
    * - M + 7 to M + 10
-     - ``last_q`` takes taps 3 to 0
+     - shadow writes of taps 0 to 3
      -
    * - M + 8 to M + 11
-     - shadow writes of taps 3 to 0
+     -
      - reads of point r + 1
    * - M + 9
      -
      - ``previous_q`` loads point r
    * - M + 10 to M + 13
      -
-     - ``low_q`` and ``difference_q`` take taps 3 to 0
+     - ``low_q`` and ``difference_q`` take taps 0 to 3
    * - M + 11 to M + 14
      -
-     - ``blend_q`` takes taps 3 to 0, ``first_q`` tap 3 at M + 12
+     - ``blend_q`` takes taps 0 to 3
    * - M + 12 to M + 15
      -
-     - ``last_q`` takes taps 3 to 0
-   * - M + 13 to M + 16
-     -
-     - shadow writes of taps 3 to 0
+     - shadow writes of taps 0 to 3
 
-The first edge whose data a shadow write uses is the load of ``previous_q`` at M + 4, and the last is the load of ``last_q`` at M + 15. The blend gates therefore pass the 12 edges M + 4 to M + 15 of each turn. The span from the accepted marker to the last shadow write is 16 cycles, of which the pipeline needs these 12. A window one edge shorter at either end changes a shadow write, and a wider one costs only power.
+The first edge whose data a shadow write uses is the load of ``previous_q`` at M + 4, and the last is the load of ``blend_q`` at M + 14. The blend gates therefore pass the 11 edges M + 4 to M + 14 of each turn. The span from the accepted marker to the last shadow write is 15 cycles, of which the pipeline needs these 11. A window one edge shorter at either end changes a shadow write, and a wider one costs only power.
 
 Gated groups
 ^^^^^^^^^^^^
@@ -419,22 +423,22 @@ Gated groups
      - enable
      - open
    * - blend pipeline, groups 0 to 2
-     - ``previous_q[g]`` 48, ``low_q[g]`` 12, ``difference_q[g]`` 13, ``blend_q[g]`` 12, ``last_q[g]`` 12, ``first_q[g]`` 12, so 109 a group and 327 in all
+     - ``previous_q[g]`` 48, ``low_q[g]`` 12, ``difference_q[g]`` 13, ``blend_q[g]`` 12, so 85 a group and 255 in all
      - 3
      - ``blend_window_north_q``
-     - edges M + 4 to M + 15
+     - edges M + 4 to M + 14
    * - blend pipeline, groups 3 to 5
-     - the same, without ``first_q[5]``, which does not exist, so 109, 109 and 97, 315 in all
+     - the same, 255 in all
      - 3
      - ``blend_window_south_q``
-     - edges M + 4 to M + 15
+     - edges M + 4 to M + 14
    * - tap memory output register, each of 6
      - ``rdata_q`` 48, 288 in all
      - 1 each, 6
      - ``read_q`` of the same ``tap_mem``
      - the edge after each read, so M + 3 to M + 12 and one edge for each table read of that memory
 
-The blend pipeline holds 642 flops and the output registers 288, so 930 flops move behind 12 new gates. ``first_q[g]`` is the copy of tap 3 of group g for group g + 1 and stands with group g.
+The blend pipeline holds 510 flops and the output registers 288, so 798 flops stand behind these 12 gates.
 
 Each gate is a ``clock_gate`` with ``test_enable`` on ``scan_en``, so that shift mode clocks every flop. Its enable is its enable flop ORed with the inverted core reset, so that it is open while the core reset is asserted.
 
@@ -455,7 +459,7 @@ Each gate is a ``clock_gate`` with ``test_enable`` on ``scan_en``, so that shift
      - ``rdata_q`` of memory g
      - ``read_q || !rst_n``
 
-Both window flops are loaded alike, with ``step_next`` in 3 to 14, and reset to zero. The tap memories stand in two rows, memories 0 to 2 in the north row and 3 to 5 in the south row, and each row's blend gates take the copy placed in that row, because one flop driving gates in both rows loses the setup margin of the gate's early clock. ``read_q`` is loaded with ``A_MEN && A_REN`` of its memory and stands beside the macro's pins with ``rdata_q``. The 8 enable flops are new. Every enable reaches its gate through one OR gate.
+Both window flops are loaded alike, with ``step_next`` in 3 to 13, and reset to zero. The tap memories stand in two rows, memories 0 to 2 in the north row and 3 to 5 in the south row, and each row's blend gates take the copy placed in that row, because one flop driving gates in both rows loses the setup margin of the gate's early clock. ``read_q`` is loaded with ``A_MEN && A_REN`` of its memory and stands beside the macro's pins with ``rdata_q``. The 8 enable flops are new. Every enable reaches its gate through one OR gate.
 
 Memory enables
 ^^^^^^^^^^^^^^
@@ -484,7 +488,7 @@ Memory enables
 Stale registers
 ^^^^^^^^^^^^^^^
 
-The following registers may hold values other than release 1.1's outside the cycles in which they are read. In the cycles listed they hold release 1.1's values.
+The following registers may hold other values than with every gate open outside the cycles in which they are read. In the cycles listed they hold the same values.
 
 .. list-table::
    :header-rows: 1
@@ -493,12 +497,12 @@ The following registers may hold values other than release 1.1's outside the cyc
    * - register or output
      - holds
      - read
-   * - ``previous_q``, ``low_q``, ``difference_q``, ``blend_q``, ``last_q``, ``first_q``
-     - outside edges M + 4 to M + 15
-     - by ``shadow_data`` in the ``shadow_write`` cycles, edges M + 8 to M + 11 and M + 13 to M + 16, and within the pipeline inside the window
+   * - ``previous_q``, ``low_q``, ``difference_q``, ``blend_q``
+     - outside edges M + 4 to M + 14
+     - by ``shadow_data`` in the ``shadow_write`` cycles, edges M + 7 to M + 10 and M + 12 to M + 15, and within the pipeline inside the window
    * - ``shadow_data`` (output)
      - outside the ``shadow_write`` cycles
-     - by the shadow taps of each ``fir_group``, only when ``shadow_write`` is high
+     - by the shadow taps of each ``fir_group`` when ``shadow_write`` is high. The swap's shifts also take it into the first shadow element, and the next eight writes push that value out unread
    * - ``rdata_q`` of each tap memory (``memory_q[g]``)
      - between reads, and zero from reset until the first read, where release 1.1 had the macro's start output
      - by ``previous_q`` when ``load_previous_q`` is high (edges M + 4 and M + 9), by ``difference_q`` through the blend field selects (edges M + 5 to M + 8 and M + 10 to M + 13), and by ``tap_rdata_q`` when ``table_read_q[1]`` is high, two cycles after a table read is issued. In each of these cycles it holds the word read two edges earlier
@@ -523,12 +527,12 @@ Each changed part is compared with its release 1.1 version from reset, with free
 
 The table port is driven as the register file drives it: the request is low in reset and is held with its address, direction and data up to its acknowledge. A request whose address changes before its acknowledge reads another memory's output register, which in release 1.2 holds the word of that memory's last read, or zero before its first.
 
-A gate held open or an enable one cycle wider changes no output and shows only in power. The unit testbench ``tap_gates_tb`` therefore counts the edges that each gate passes over 40 turns with table traffic, and checks them against the windows above: M + 4 to M + 15 for every blend gate, the edge after each read for every read gate, and every edge while the core reset is asserted.
+A gate held open or an enable one cycle wider changes no output and shows only in power. The unit testbench ``tap_gates_tb`` therefore counts the edges that each gate passes over 40 turns with table traffic, and checks them against the windows above: M + 4 to M + 14 for every blend gate, the edge after each read for every read gate, and every edge while the core reset is asserted.
 
 Filter sum and filter groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The adder tree of ``fir_sum`` and its output register ``y_q`` recompute in every core cycle in release 1.1, although only one cycle in four carries a finished slice. In release 1.2 each level of the tree and ``y_q`` stand behind a clock gate of their own, which opens only at the edge at which that level takes the partial sums of a finished slice. The filter groups keep their three gates, which now also open while the core reset is asserted.
+The adder tree of ``fir_sum`` and its output register ``y_q`` recompute in every core cycle in release 1.1, although only one cycle in four carries a finished slice. In release 1.2 each level of the tree and ``y_q`` stand behind a clock gate of their own, which opens only at the edge at which that level takes the partial sums of a finished slice. The filter groups' gates also open while the core reset is asserted.
 
 Slice timing
 ^^^^^^^^^^^^
@@ -643,14 +647,14 @@ Filter groups in reset
      - ``slice_load || !rst_n``
    * - ``u_shadow_gate``
      - ``shadow_q``
-     - 96
-     - ``shadow_write || !rst_n``
-   * - ``u_active_gate``
-     - ``active_q``
-     - 96
-     - ``swap || !rst_n``
+     - 108
+     - ``shadow_write || swap[0] || swap[1] || swap[2] || !rst_n``
+   * - ``g_active[j].u_active_gate``, j = 0 to 3
+     - ``active_q`` of tap j, both channels
+     - 24 each
+     - ``swap[j] || !rst_n``
 
-Six groups give 18 gates over 1,536 flops, as in release 1.1. The gates open while the core reset is asserted, as the register file's settings gate does. The hardware clears these flops by the level of the reset either way. A two-state start in which the core's internal reset begins low has no reset edge, so the flops are cleared only by a clock edge that reaches them with the reset low. Behind a closed gate the active taps kept their start values through such a reset, and the ``registers`` run of the testbench read ``0c00`` from ``FLAGS`` from the start ``+verilator+rand+reset+2`` with seed 1. Outside the reset the gates open exactly as in release 1.1, so the filter groups add no register with a stale value.
+Six groups give 36 gates over 1,608 flops. ``swap[j]`` is high in the cycle that ends with edge e + j of a swap, where e is the FIR input edge at which the turn starts. The shadow gate also opens for the swap's first three loads, which shift the shadow taps so that tap j of each channel stands at the re-timer's input in cycle j. The gates open while the core reset is asserted, as the register file's settings gate does. The hardware clears these flops by the level of the reset either way. A two-state start in which the core's internal reset begins low has no reset edge, so the flops are cleared only by a clock edge that reaches them with the reset low. Behind a closed gate the active taps kept their start values through such a reset, and the ``registers`` run of the testbench read ``0c00`` from ``FLAGS`` from the start ``+verilator+rand+reset+2`` with seed 1. Outside the reset each active gate opens at the edge that starts the first cycle in which its tap of the new set is read, so the filter groups hold no register with a stale value in a cycle in which it is read.
 
 Checks
 ^^^^^^
@@ -751,7 +755,7 @@ No gated register holds another value than in release 1.1 in a cycle in which it
      - the correction datapath, the memory write port and ``delay_rdata`` with ``delay_ack``
    * - ``entry_q``
      - All eight entries load the restored octet while the lane's reset is asserted, where release 1.1 loads entry 0 only. An entry not yet written after the reset holds that value (zero) and not its earlier contents.
-     - ``lane_deskew`` takes an entry only after the synchronized write pointer has passed it, so after it was written, and no octet written before a lane restart is read after it.
+     - ``lane_deskew`` uses an entry only after the synchronized write pointer has passed it, from a copy made at least one core cycle after the write, and no octet written before a lane restart is read after it.
 
 Release 1.3
 -----------
@@ -841,7 +845,7 @@ The standard-cell area between the memory rows is 1,880.64 x 918.02 um. Groups s
 
 Groups are placed after detailed placement and before the clock tree. Each group's cells start at its grid point and are legalized with every other instance locked, so they take the free sites nearest the point, move no functional cell and lengthen no functional wire. They are fixed from then on, and their gates and tie cells are kept from repair.
 
-Spare flops are clocked from the clock net between the test mux and the first clock gate, so the tree puts them on ungated leaves beside their group. Most registers around a group stand behind gates that open one cycle in four, eight cycles a marker or once a turn, and a sticky bit on such a clock would lose every event outside its window. The tree is built after the groups are placed, so they count in its skew and in the leaves' fanout limit of 8. Each flop takes the reset net of its domain's synchronizer nearest to it, and the scan enable net of the nearest scan flop, both below the fanout limit. It joins a chain after the nearest flop of its domain whose successor in the chain is a flop of the same domain, so no lockup latch is needed and no synchronizer stage gains a load. The chains are walked again afterwards and their list replaces the one from scan stitching.
+Spare flops are clocked from the clock net between the test mux and the first clock gate, so the tree puts them on ungated leaves beside their group. Most registers around a group stand behind gates that open one cycle in four, a few cycles a marker or once a turn, and a sticky bit on such a clock would lose every event outside its window. The tree is built after the groups are placed, so they count in its skew and in the leaves' fanout limit of 8. Each flop takes the reset net of its domain's synchronizer nearest to it, and the scan enable net of the nearest scan flop, both below the fanout limit. It joins a chain after the nearest flop of its domain whose successor in the chain is a flop of the same domain, so no lockup latch is needed and no synchronizer stage gains a load. The chains are walked again afterwards and their list replaces the one from scan stitching.
 
 A later change in metal alone finds its cells by name, takes the inputs it needs off the tie cells, connects them and the open outputs, and routes only the changed nets. A flop taken into use keeps its clock, reset and scan path, so it is balanced in the tree and scanned. Its data input comes off the ``tielo`` cell and its output is already in a chain, so it can drive logic directly.
 
@@ -1197,7 +1201,7 @@ Sources and cases
 
 The derivative's RTL is a copy of ``rtl/`` that make writes into ``build/taps32_src``, with the default of ``TAPS`` in ``blff`` set to 32, because the locked testbench instantiates ``blff`` without a parameter. Patches in ``flow/taps32/rtl`` are applied to the copy after that edit; there are none, since no path needed one. The design description ``design_taps32.json`` lists the copy and runs the locked testbench on the derivative's cases at 7.518 ns.
 
-Memory g holds taps 4g to 4g + 3 of both channels for the 128 ramp points, as at 24 taps, so the tap table's address map and the interpolator's read schedule are unchanged, and the shadow set is complete at the same edge after the marker because the eight memories are read side by side. ``TAP_COUNT`` reads 32, the swap loads 768 active tap bits in one cycle, and ``fir_sum`` adds eight partial sums per channel. A table must let the response die out within 31 slices.
+Memory g holds taps 4g to 4g + 3 of both channels for the 128 ramp points, as at 24 taps, so the tap table's address map and the interpolator's read schedule are unchanged, and the shadow set is complete at the same edge after the marker because the eight memories are read side by side. ``TAP_COUNT`` reads 32, the swap loads 192 active tap bits a cycle over four cycles, and ``fir_sum`` adds eight partial sums per channel. A table must let the response die out within 31 slices.
 
 The locked case generator takes most of its tap figures from the model's ``TAPS``, but not all. ``tests/taps32_cases.py`` runs it on the model with ``TAPS`` set to 32 and restates seven constants by pattern, each found exactly once, with the reason in the script. Run at 24 taps it restates nothing and writes ``tests/cases`` byte for byte, which CI checks together with a fault of each kind.
 
