@@ -650,3 +650,45 @@ The section of the plan on fill, density and electromigration was read against t
 No requirement was eased. The review was one round of reading and ran no flow.
 
 Two findings came from the first runs. The kit's metal step alone cannot lift Metal2 to Metal5 to 35%, since its fixed raster fits few squares between the evenly spread wires of the standard-cell area, so a second fill step of the project's own follows it with the kit's fill rules (run 53). The clock screen puts the root of the ``core_clk`` tree at 3.1 times the DC average limit, as an estimate that holds the whole RMS current of a 16-drive buffer to a single 0.2 um wire and a single cut (run 55). It stays open.
+
+Review of the release 3.2 changes
+---------------------------------
+
+The plan's section Release 3.2 and the specification's sections on lanes, tap sets, the correction, the registers and the resets were read against the requirements and worked through by hand, cycle by cycle, on the RTL of the five changes. No flow or simulation was run. All findings are minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - minor
+     - A ``FLAGS`` read that reaches the core in the edge of a ``core_rst_n`` fall is completed on the memory side one or two edges later, and its acknowledge is cleared as the memory side takes the reset. If the port's synchronizer catches that short pulse, it copies the read data at a ``cfg_clk`` edge at which the released core may be reloading them for the access taken again, after a reset pulse of 7 to 14 core cycles, so ``reg_rdata`` can hold a mix of the old and reset bits with ``reg_ack`` high. Release 3.1 had the same race within one cycle.
+     - Open: the core could take no access for about 20 cycles after the release, within the specification's 32. Not mended in release 3.2.
+     - none; listed open in the README
+   * - L2
+     - minor
+     - At a lead of 32, a ``RELEASE`` write from 14 to 13 at M + 25 puts the boundary six edges after the last FIR input edge, so the swap comes at M + 26, not lead - p, and before the M + 28 by which the specification gave the shadow set.
+     - The specification gives the swap as e - M, the shadow set complete at M + 15 (the RTL's) and the earliest swap after a write as M + 26.
+     - ``tb/unit/turn_release_tb.sv`` and ``tb/unit/tap_interp_tb.sv`` (moves at every edge from M to B)
+   * - L3
+     - minor
+     - A ``RELEASE`` write by one at an edge that carries a slice start leaves two FIR input edges one edge apart, so two slices satisfy e <= B < e + 4.
+     - The boundary belongs to the last FIR input edge at or before it, whatever the spacing, and a slice shorter than four edges has no defined results.
+     - ``tb/unit/tap_interp_tb.sv``
+   * - L4
+     - minor
+     - The plan gave ``memory_reset_n`` as coming from a flop without asynchronous clear, but it is released by the synchronizer's second stage, so a fall within three edges of a release reaches it at once.
+     - The plan and the specification say so, and that the memories are idle then.
+     - reasoning only
+   * - L5
+     - minor
+     - The plan's section counted four faults where its table lists five.
+     - Corrected.
+     - none
+
+No requirement was eased.

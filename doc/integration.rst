@@ -291,6 +291,17 @@ The last step of ``make views`` compares the views with the netlist's ports and 
    * - pin order
      - every port bit once, on the LEF's layer
 
+Changes in release 3.2
+----------------------
+
+Release 3.2 is the 32-tap derivative laid out again from RTL that mends faults of releases 1.4 to 3.1. Its die, pins, pin order, supply straps and feed points are release 3.0's, so it takes release 3.1's place in the chip without moving a wire, and its GDS is filled as release 3.1's is. ``make taps32-views`` checks that its LEF's outline and pins and its pin order equal release 1.4's. What changes for the chip and its software:
+
+- No lane aligns before the first ``tm_frame`` after a core reset, and ``LANE_LATENCY`` reads 0 until then. Software that waits for all four lanes to show aligned before it sets ``CORR_EN`` therefore waits for the timing block as well.
+- A ``RELEASE`` write moves the release slot and the slice grid at once, and the turn boundary, the swap, the re-timing offset, ``TURN_OFFSET`` and ``SWAP_LATENCY`` follow the grid in force at the boundary. Samples are not defined from the write until the lanes are aligned at the new slot.
+- Every ``RELEASE`` up to 20 reads each lane entry at least one core cycle, less the clock trees' insertion difference, from the writes of that entry.
+- ``core_rst_n`` is held low for at least three ``core_clk`` cycles with the clock running. The memories' controls take the reset two or three edges after it falls, so a reset never changes a memory's inputs between clock edges and the tables survive every reset. ``dac0_out`` and ``dac1_out`` are zero from the assertion on, as before.
+- The netlist, SPEF, timing models and GDS are the new layout's.
+
 Changes in release 3.1
 ----------------------
 

@@ -156,13 +156,13 @@ The tap table holds, for each channel and each of 128 ramp points r, TAPS taps a
 
     b_c[i] = floor((a_c,r[i] * (32 - f) + a_c,r1[i] * f) / 32),  with r1 = min(r + 1, 127)
 
-The turn boundary is B = M + lead, where lead is the ``LEAD`` setting limited to the range 32 to 64. The slice that holds the boundary is the slice k_B whose FIR input edge e satisfies e <= B < e + 4, and the turn's offset is p = B - e (0 to 3). FIR input edges lie on the grid in force at them, so after a ``RELEASE`` write two of them can stand more than four edges apart. A boundary in such a gap belongs to the slice of the last FIR input edge e before it, with p = (B - e) modulo 4. The blended set is re-timed by that offset:
+The turn boundary is B = M + lead, where lead is the ``LEAD`` setting limited to the range 32 to 64. The slice that holds the boundary is the slice k_B whose FIR input edge e satisfies e <= B < e + 4, and the turn's offset is p = B - e (0 to 3). FIR input edges lie on the grid in force at them, so after a ``RELEASE`` write two of them can stand more or fewer than four edges apart. The boundary then belongs to the slice of the last FIR input edge e at or before it, with p = (B - e) modulo 4, and the filter results of a slice shorter than four edges are not defined. The blended set is re-timed by that offset:
 
     h_c[i] = floor((p * b_c[i] + (4 - p) * b_c[i - 1]) / 4),  with b_c[-1] = 0
 
 The slice that holds the boundary starts p cycles before it, so the filter results of a turn would otherwise stand p cycles early against the boundary. The re-timing delays the set by 1 - p/4 slice, which puts the results of every turn exactly one slice after its boundary, whatever the offset. That slice is part of the block's own latency, which ``ADVANCE`` includes. The last tap of a blended set enters the filter with weight p/4 only (not at all at p = 0), so a table must let the response die out within TAPS - 1 slices (23 slices at 24 taps, 31 at 32 taps).
 
-Slice k_B is the first slice filtered with the new set, and the swap takes place at its FIR input edge e, so the set is re-timed by the offset of the edge that holds the boundary on the grid in force there. The swap therefore comes lead - p cycles after the marker, never later than the lead. The shadow set is complete at edge M + 28 at the latest, and the earliest swap at the minimum lead is edge M + 29, for a boundary in the last cycle of a slice.
+Slice k_B is the first slice filtered with the new set, and the swap takes place at its FIR input edge e, so the set is re-timed by the offset of the edge that holds the boundary on the grid in force there. The swap therefore comes e - M cycles after the marker, which is lead - p unless a ``RELEASE`` write has moved the grid, and never later than the lead. The shadow set is complete at edge M + 15. The earliest swap at the minimum lead is edge M + 29 for a boundary in the last cycle of a slice, and edge M + 26 after a ``RELEASE`` write.
 
 The ``SWAP_HOLD`` setting is sampled at edge M, and ``LEAD`` and ``ADVANCE`` at edge M + 1. If the hold is set, that marker's swap is suppressed and the active set is kept for the next turn, even if the setting is cleared before the boundary. The turn boundary itself still takes place for the correction. A marker sampled before the boundary of the previous marker is ignored. Supported turns are 20 to 256 slices, so this only happens with a faulty timing block. After a core reset, a marker sampled before edge F + 7 of the first frame strobe is ignored too, because the slice grid that places its boundary is set by that strobe.
 
@@ -278,7 +278,7 @@ Settings and status are 16 bits wide. Unused bits read as zero. The bits of ``FL
      - ``SWAP_LATENCY``
      - RO
      - 0
-     - bits 7 to 0, edges from M to the swap (lead - p) for the latest swap, updated at the swap
+     - bits 7 to 0, edges from M to the swap (e - M) for the latest swap, updated at the swap
    * - 0x0009
      - ``TURN_LENGTH``
      - RO
@@ -327,7 +327,7 @@ Each domain has its own active-low reset, asserted asynchronously and released t
    * - reset
      - effect
    * - ``core_rst_n``
-     - Every core-domain register returns to its reset value: settings, status and flags, active and shadow taps, the slice delay line, the turn state (no valid turn) and the read side of every lane (searching). ``dac0_out`` and ``dac1_out`` are zero from the assertion on. The registers that drive the memories' inputs or decide what those load (the core side of the register port, the interpolator, the filter sum and the delay memory's control) take the reset at the second or third ``core_clk`` edge after ``core_rst_n`` falls, so that a memory's inputs change only just after a clock edge and every table word survives the reset. ``core_rst_n`` is held low for at least three ``core_clk`` cycles. Let R be the first ``core_clk`` edge after ``core_rst_n`` rises. The first drive sample after the reset is the one sampled at edge R + 2, so the DAC outputs stay zero up to edge R + 4 and carry that sample from edge R + 4. A shorter pulse still resets the whole core, which is then released at the fourth ``core_clk`` edge after ``core_rst_n`` falls or later. The write side of every lane holds its pointer at zero until the core reset has been released in that lane's clock. The tables keep their contents. A register access is not taken from the edge at which the register port's core side takes the reset until the reset ends. An access that the core had taken when that side took the reset, and that ``reg_ack`` had not yet acknowledged, is carried out again once the reset ends if it had not yet taken effect, and may be carried out again if it had. Such an access, and one requested during the reset, is taken within 32 core cycles after ``core_rst_n`` rises.
+     - Every core-domain register returns to its reset value: settings, status and flags, active and shadow taps, the slice delay line, the turn state (no valid turn) and the read side of every lane (searching). ``dac0_out`` and ``dac1_out`` are zero from the assertion on. The registers that drive the memories' inputs or decide what those load (the core side of the register port, the interpolator, the filter sum and the delay memory's control) take the reset at the second or third ``core_clk`` edge after ``core_rst_n`` falls, so that a memory's inputs change only just after a clock edge and every table word survives the reset. A fall within three edges after a release reaches them at once, while the memories are still idle. ``core_rst_n`` is held low for at least three ``core_clk`` cycles. Let R be the first ``core_clk`` edge after ``core_rst_n`` rises. The first drive sample after the reset is the one sampled at edge R + 2, so the DAC outputs stay zero up to edge R + 4 and carry that sample from edge R + 4. A shorter pulse still resets the whole core, which is then released at the fourth ``core_clk`` edge after ``core_rst_n`` falls or later. The write side of every lane holds its pointer at zero until the core reset has been released in that lane's clock. The tables keep their contents. A register access is not taken from the edge at which the register port's core side takes the reset until the reset ends. An access that the core had taken when that side took the reset, and that ``reg_ack`` had not yet acknowledged, is carried out again once the reset ends if it had not yet taken effect, and may be carried out again if it had. Such an access, and one requested during the reset, is taken within 32 core cycles after ``core_rst_n`` rises.
    * - ``rx_rstN_n``
      - Lane N restarts. Its write side and its read side in the core both return to their reset state, and its samples are zero until it rejoins at a release slot. No octet that the lane wrote before the restart is read after it. The other lanes and the core keep running. The lane's bit in ``STATUS`` is clear from the first ``core_clk`` edge after ``rx_rstN_n`` falls until the lane rejoins, and the restart sets none of the lane's flags, at its start or at its end.
    * - ``cfg_rst_n``

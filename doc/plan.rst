@@ -1514,7 +1514,7 @@ At release 3.1 (commit 44c9f4c), ``make release`` builds release 3.0's layout, t
 Release 3.2
 -----------
 
-Release 3.2 is the 32-tap derivative laid out again from RTL that mends four faults of releases 1.4 to 3.1, with release 3.1's fill. Die, pins, pin order, supply grid and feed points are release 1.4's, as in release 3.0, and so are the places of the tap memories. The delay memory stands 10 um further west. The 24-tap releases keep their layouts and their faults, and are built at commit 44c9f4c.
+Release 3.2 is the 32-tap derivative laid out again from RTL that mends five faults of releases 1.4 to 3.1, with release 3.1's fill. Die, pins, pin order, supply grid and feed points are release 1.4's, as in release 3.0, and so are the places of the tap memories. The delay memory stands 10 um further west. The 24-tap releases keep their layouts and their faults, and are built at commit 44c9f4c.
 
 RTL changes
 ~~~~~~~~~~~
@@ -1552,7 +1552,7 @@ The offset is held in ``swap_offset_q``, loaded at the edge before every FIR inp
 Memory side of the core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``memory_reset_n`` comes from a flop without asynchronous clear, so it changes only just after a ``core_clk`` edge and its arrival at every clear pin is timed as a recovery and removal check. The flops on the memory side run on for two or three edges after the assertion, while the rest of the core is already in reset. An access that the register core takes in those edges is completed or carried out again after the reset. The core side is released only after the memory side has taken the reset, so a pulse shorter than a cycle reaches both, and for pulses of three cycles or more the release edge R is unchanged. The DAC registers keep the asynchronous reset, so ``dac0_out`` and ``dac1_out`` are zero from the assertion on.
+``memory_reset_n`` is asserted by ``memory_stage2_q``, a flop without asynchronous clear, and released by the synchronizer's second stage, so it changes only just after a ``core_clk`` edge and its arrival at every clear pin is timed as a recovery and removal check. A fall of ``core_rst_n`` within three edges after a release reaches it at once through the second stage, while no access or marker can yet have been taken and every memory input holds its reset value. The flops on the memory side run on for two or three edges after the assertion, while the rest of the core is already in reset. An access that the register core takes in those edges is completed or carried out again after the reset. The core side is released only after the memory side has taken the reset, so a pulse shorter than a cycle reaches both, and for pulses of three cycles or more the release edge R is unchanged. The DAC registers keep the asynchronous reset, so ``dac0_out`` and ``dac1_out`` are zero from the assertion on.
 
 Size
 ~~~~
