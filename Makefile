@@ -272,7 +272,7 @@ check_placed: $(if $(filter command line,$(origin CHECK_DB)),,$(CHECK_DB))
 
 # The flows of the 32-tap derivative, and of releases 2.1 and 2.0's floorplans at 24 taps, through
 # global placement and scan stitching with their floorplan checks, each also shown failing on a bad
-# design.
+# design, and the memory reset check on the synthesized netlists at 24 and 32 taps.
 ci-flow: compact-scan_stitch fast-scan_stitch taps32-scan_stitch
 	$(MAKE) --no-print-directory compact-check-placed
 	$(MAKE) --no-print-directory compact-check-placed-fault
@@ -280,6 +280,8 @@ ci-flow: compact-scan_stitch fast-scan_stitch taps32-scan_stitch
 	$(MAKE) --no-print-directory fast-check-placed-fault
 	$(MAKE) --no-print-directory taps32-check-placed
 	$(MAKE) --no-print-directory taps32-check-placed-fault
+	$(MAKE) --no-print-directory check-memory-resets
+	$(MAKE) --no-print-directory check-memory-resets MEMORY_RESETS_NETLIST=$(TAPS32)/synth/$(DESIGN).v
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn $(BUILD)/place_global \

@@ -10,6 +10,12 @@ MEMORY_PINS = ["A_MEN", "A_WEN", "A_REN", "A_ADDR", "A_DIN", "A_BM", "A_CLK"]
 STATIC_PORTS = {"test_mode", "scan_en"}
 CLOCK_PORT = "core_clk"
 
+# The memory side's reset is the OR of the core synchronizer's second stage, which is cleared at
+# once, and of a clean flop that follows it two edges later. The synchronizer releases the core
+# only after that flop has fallen, so at an assertion the clean flop holds the OR inactive until a
+# clock edge. A cleared flop is taken as clean only where its masking flop reaches the same clear.
+MASKED_RESETS = {"u_core_reset_sync.stage2_q": "u_core_reset_sync.memory_stage2_q"}
+
 
 class CheckError(Exception):
     pass
@@ -272,14 +278,30 @@ def main():
 
         verdicts = {}
 
+        def base_name(instance):
+            return re.sub(r"\$.*$", "", instance).replace("\\", "")
+
+        def masking_instance(sources, name):
+            return next(source for kind, source in sources if kind == "flop" and base_name(source) == name)
+
+        # a flop without an asynchronous reset of its own, clocked by core_clk
+        def clean_flop(name):
+            own = [item for net in design.async_nets(name) for item in design.sources(net)]
+            return all(item[0] == "tie" for item in own) and CLOCK_PORT in design.clock_ports(name)
+
         # a flop's reset is clean if it changes only just after a core_clk edge
         def reset_verdict(flop):
             if flop in verdicts:
                 return verdicts[flop]
             reasons = set()
             for net in design.async_nets(flop):
-                for kind, source in design.sources(net):
+                sources = design.sources(net)
+                names = {base_name(source) for kind, source in sources if kind == "flop"}
+                for kind, source in sources:
                     if kind == "tie":
+                        continue
+                    masking = MASKED_RESETS.get(base_name(source))
+                    if kind == "flop" and masking in names and clean_flop(masking_instance(sources, masking)):
                         continue
                     if kind == "port":
                         if source not in STATIC_PORTS:
