@@ -1,56 +1,73 @@
 # blff
 
-`blff` is the bunch-by-bunch beam-loading feedforward block of an LLRF controller for a rapid-cycling proton synchrotron. It closes four recovered lane clocks, their elastic buffers and deskew into one core clock, 133 MHz or 150 MHz by speed grade, sums the beam current into 30 ns slices, filters them with the inverse cavity impulse response of two cavity channels, and subtracts the result of one turn earlier from each channel's drive. The block is placed flat on IHP SG13G2. The 24-tap releases have about 27,000 cells after synthesis, over 1,000 spare cells and seven SRAMs; the 32-tap derivative, release 3.0, has 34,040 cells, 992 spare cells and nine SRAMs.
+`blff` is the bunch-by-bunch beam-loading feedforward block of an LLRF controller for a rapid-cycling proton synchrotron. It closes four recovered lane clocks, their elastic buffers and deskew into one core clock, 133 MHz or 150 MHz by speed grade, sums the beam current into 30 ns slices, filters them with the inverse cavity impulse response of two cavity channels, and subtracts the result of one turn earlier from each channel's drive. The block is placed flat on IHP SG13G2. The 24-tap releases have about 27,000 cells after synthesis, over 1,000 spare cells and seven SRAMs; the 32-tap derivative, release 3.2, has 35,474 cells and nine SRAMs.
 
-![routed layout of release 3.0](doc/images/blff_routed_3_0.png)
+![routed layout of release 3.2](doc/images/blff_routed_3_2.png)
 
-The routed layout of release 3.0, which release 3.1 keeps (run 50, commit cca7a30, DEF MD5 eb181f31), in release 1.4's die of 1,920.96 x 1,220.94 um. Tap memories 0, 1 and 2 stand in the north row from west to east and 5, 6 and 7 in the south row from east to west, pins facing the array. Memories 3 and 4 stand back to back between the rows, west of the corridor, 3 facing north and 4 facing south, and the delay memory is at the east edge. The lanes are at the west edge, the drive and DAC pins at the east edge, and the monitor corridor runs from north to south between memories 1 and 2 and between 6 and 5. Supply straps are left out of the picture.
+The routed layout of release 3.2 (run 58, commit 9087c3a, DEF MD5 e60500f0), in release 1.4's die of 1,920.96 x 1,220.94 um. Tap memories 0, 1 and 2 stand in the north row from west to east and 5, 6 and 7 in the south row from east to west, pins facing the array. Memories 3 and 4 stand back to back between the rows, west of the corridor, and the delay memory stands 10 um in from the east edge, across the drive and DAC pin column. The lanes are at the west edge, and the monitor corridor runs from north to south between memories 1 and 2 and between 6 and 5. Supply straps are left out of the picture.
 
 ![filled region of release 3.1](doc/images/blff_fill_3_1.png)
 
-A region of 45 x 30 um of release 3.1's GDS at (1,300, 400) um, east of the middle of the array (``flow/fill/picture.py`` on the GDS of run 56, commit 79bccba). Wires are solid and fill is hatched: Metal2 blue, Metal3 green, Metal4 yellow, Metal5 red, TopMetal1 violet. The kit's metal step placed the regular squares; the pieces between the wires are the project's own fill.
+A region of 45 x 30 um of release 3.1's GDS at (1,300, 400) um (``flow/fill/picture.py`` on the GDS of run 56, commit 79bccba). Wires are solid and fill is hatched: Metal2 blue, Metal3 green, Metal4 yellow, Metal5 red, TopMetal1 violet. Release 3.2's fill is made by the same stage.
 
 ## Status
 
-Release 3.1 is commit 79bccba: release 3.0's layout (DEF MD5 eb181f31) with the kit's fill in its GDS, signed off with the kit's density and fill rules and with the supply grid held to the technology LEF's current densities at the fast corner. The database, netlist, LEF, timing models, pins and pin order are release 3.0's. The fill is a stage of its own on the streamed GDS (`fill.mk`): the kit's three fill steps run on a scratch copy with a temporary seal ring 5 um inside the die and no-fill shapes over the memories and cells, their fill alone is merged with TopMetal2 dropped, and a fill step of the project's own then fills Metal2 to Metal5, where the kit's raster reached only 21.6 to 24.7% against the kit's 35% (run 53).
+Release 3.2 is the 32-tap derivative laid out again from RTL that mends five faults of releases 1.4 to 3.1: lanes that aligned before the first frame strobe after a core reset, a lane entry read at the edge that rewrites it at ``RELEASE`` 20, a marker discarded at ``RELEASE`` 20 where the core clock tree lags the lane trees, a turn misplaced by a ``RELEASE`` write near a marker, and a core reset that changed the memories' inputs between clock edges (plan, section Release 3.2, and runs 57 and 58). Its die, pins, pin order, supply straps and feed points are release 1.4's, the delay memory stands 10 um further in from the east edge, and its GDS is filled as release 3.1's.
 
-What is closed, from `make release` in a fresh clone of 79bccba with an empty build folder (run 56):
+What is closed:
 
-- SIGNOFF PASS on `blff-taps32` with the filled GDS and the release bars, 30 passed, the lock and the record among them, DRC with the main deck and LVS.
-- The density run on `blff-taps32-density` with the kit's extra and density rules: every DRC rule passed but TM2.c, TopMetal2's minimum density, its one open item, as the specification gives TopMetal2 to the chip. Its record run ended in SIGNOFF OPEN with TM2.c alone, which the release's open-item rule takes (OPEN ITEMS PASS).
-- Density of every layer over the die and in every 800 um window at a 50 um step within the kit's rules, TopMetal2 aside: Metal2 to Metal5 37.7 to 40.5% over the die and at least 29.3% in every window.
-- The fill check (no TopMetal2, no fill in a memory on a layer it obstructs, no ring or no-fill shape left, no device fill over a cell, fill on all eight layers), and its faults.
-- Every class of path within a fifth of its slack with the fill in the flow's extraction, the largest loss 0.203 of 0.253 ns (run 54).
-- The supply grid within the LEF's DC average current densities at the fast corner on releases 3.1, 2.1, 2.0 and 1.4, worst ratio 0.302, 0.361, 0.407 and 0.286, all on Metal1 (run 55).
-- Own checks, power breakdown (36.908 mW, the eight filter groups counted together), feed points, views with the filled GDS, LEF and pin order against release 1.4's, the faults of every new check, and release 3.0's DEF checksum.
-- `make release-3.0` (eb181f31), `make release-2.1` (53a12f5a), `make release-2.0` (06dd944a) and `make release-1.4` (5e0d7061, 5c7bb206) from fresh clones, each exit 0.
-- CI from a fresh clone with an empty home folder: 11 steps passed, 0 failed, in 563 s at 9153b9d.
+- SIGNOFF PASS on ``blff-taps32`` with the record added, 29 passed, DRC with the kit's main deck and LVS, from a full run with ``--record`` on the unfilled GDS (run 59, commit 9087c3a's layout).
+- Each of the five faults has a test of the project's own that failed on the RTL before its mend and passes after it, in ``make ci-units``: ``lane_first_frame_tb``, ``lane_crossing_tb``, ``turn_release_tb``, ``tap_interp_tb`` and ``memory_reset_tb``, with ``make check-memory-resets`` on the synthesized netlists (run 57).
+- The locked testbench on the head's RTL at 24 and at 32 taps, and on the synthesized and final netlists at 32 taps (gate-level 24 of 24); coverage 99.721% of lines and 99.66% of branches; mutants 30 of 30 and 19 of 20, the survivor ``sample_start_q`` without reset proved equivalent by ``make taps32-mutant-proofs`` (6 of 6).
+RELEASE_RUN_CLOSED
 
 What stays open:
 
-- `make release` ended with exit 2, because the density run, the first of its configuration, had no row in `runs/signoff.csv`, so its record check failed. The row was then written by a run with `--record` (run 56), and `make release` has not been run again since.
-- The clock screen, an estimate, puts 33 `core_clk` root and trunk nets over the DC average limit, worst 3.1 times on the root net of a 16-drive buffer, against a single 0.2 um wire and cut (run 55). The tree was not changed.
+RELEASE_RUN_OPEN
+- Review row L1: a register read that the core takes in the edge of a ``core_rst_n`` fall is completed on the memory side and its acknowledge then cleared, and if the port's synchronizer catches that pulse, ``reg_rdata`` can hold a mix of the old and reset bits with ``reg_ack`` high. Release 3.1 had the same race within one cycle. Not mended.
+- The clock screen, an estimate, puts the root of the ``core_clk`` tree over the DC average limit (release 3.1, run 55). The tree was not changed.
 - The fill's coupling is in no view: sign-off's extraction, the SPEF and the models read the database without fill.
-- `make signoff` has not been run at release 3.1 from a fresh clone; its parts ran in `make release` and in the four earlier releases' runs.
+- The 24-tap releases (2.1, 2.0, 1.4) keep their layouts and the faults that release 3.2 mends. The head's RTL at 24 taps passes the locked bench, the unit benches and the equivalence check of release 2.0's flow through scan stitching, but is not laid out to GDS.
 - The filter groups are not beside their tap memories (review row F1), the derivative's LEF and models have not been used in a chip, and its floorplan script and check repeat most of release 1.3's.
-- Carried over from release 1.4: the one argued step in the correction unit's comparison with release 1.1, the overrun event in the cycle of a clear shown only by its unit test, `STATUS` bit 4 unknown in the model through an outage, the change stage's hold repair only by stopping, the interpolator proof's latch model, the enables' asynchronous reset timing unchecked at unit level, `accept2_q` undecided, the macro saving resting on the macro model, steady power an estimate without glitch, and the decap capacitance an estimate.
-
-The head builds every release from its own make target:
+- Carried over from release 1.4: the one argued step in the correction unit's comparison with release 1.1, the overrun event in the cycle of a clear shown only by its unit test, ``STATUS`` bit 4 unknown in the model through an outage, the interpolator proof's latch model, ``accept2_q`` undecided, the macro saving resting on the macro model, steady power an estimate without glitch, and the decap capacitance an estimate. The comparisons with release 1.1 belong to release 1.4 and run at commit 44c9f4c.
 
 | release | commit | built by | layout |
 |---|---|---|---|
-| 3.1, filled | 79bccba | `make release` (`make taps32-fill` for the GDS alone) | `build/taps32`, GDS in `build/taps32/fill` |
-| 3.0, 32 taps | 57c938d | `make release-3.0`, which checks DEF MD5 eb181f31 | `build/taps32` |
-| 2.1, 150 MHz grade | 9efea66 | `make release-2.1`, which checks DEF MD5 53a12f5a | `build/fast` |
-| 2.0 | 8da1f01 | `make release-2.0`, which checks DEF MD5 06dd944a | `build/compact` |
-| 1.4 | 2e21490 | `make release-1.4`, which checks DEF MD5 5e0d7061 (release 1.3) and 5c7bb206 | `build/eco` |
-| 1.3 | 313deb7 | `make release-1.3` | `build` |
+| 3.2, mended RTL, filled | RELEASE_COMMIT | `make release` (`make taps32-fill` for the GDS alone), which checks DEF MD5 e60500f0 | `build/taps32`, GDS in `build/taps32/fill` |
+| 3.1, 3.0, 2.1, 2.0, 1.4, 1.3 | 79bccba, 57c938d, 9efea66, 8da1f01, 2e21490, 313deb7 | `make release`, `make release-3.0`, `make release-2.1`, `make release-2.0`, `make release-1.4`, `make release-1.3` in a clone of commit 44c9f4c | as that commit's README gives |
 
-`make signoff` signs off release 3.1 with its density run and fast-corner supply check, then releases 2.1, 2.0 and 1.4, each with its supply grid at the fast corner.
+No locked limit misstates the requirements. The one pending row is `blff-taps32-density:drc:rule/TM2.c`: TopMetal2 belongs to the chip, so the block draws nothing on it, and its density of 0% stands against the kit's minimum of 25% until the chip fills it.
 
-No locked limit misstates the requirements. The one pending row is `blff-taps32-density:drc:rule/TM2.c`, for the reason above.
+### Release 3.2
+
+| target | limit | release 3.2 | release 3.1 | commit | run |
+|---|---|---|---|---|---|
+| sign-off on `blff-taps32`, record added | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 28 passed (release 3.0's record run) | e9cf583's layout | 59 |
+RELEASE_ROWS
+| setup slack, function mode, slow / typical / fast | at least 0 | +0.683 / +2.432 / +2.710 ns | +0.661 / +2.118 / +2.535 ns | 9087c3a | 59 |
+| setup slack, shift mode, slow / typical / fast | at least 0 | +17.211 / +17.808 / +18.135 ns | +17.097 / +17.751 / +18.096 ns | 9087c3a | 59 |
+| hold slack, function mode, slow / typical / fast | at least 0 | +0.338 / +0.189 / +0.099 ns | +0.270 / +0.146 / +0.070 ns (both modes) | 9087c3a | 59 |
+| hold slack, shift mode, fast | at least 0 | +0.092 ns | | 9087c3a | 59 |
+| recovery of the memory side's reset and removal of the core reset, slow | at least 0 | +0.715 and +0.681 ns | | 9087c3a | 59 |
+| power, workload at 7.518 ns (typical corner) | at most 40.0 mW (goal) | 37.385 mW | 36.908 mW | 9087c3a | 59 |
+| static drop, worst rail | 3% | 0.19% (2.29 mV) | 0.17% (2.04 mV) | 9087c3a | 59 |
+| cells after synthesis (sign-off's count); flops | at most 64,000 | 35,474; 6,286 | 34,040; 6,333 | 9087c3a | 58, 59 |
+| utilization at the floorplan | reported | 58.55% | 58.08% | 9087c3a | 58 |
+| wire | reported | 2.479 m | 2.331 m | 9087c3a | 59 |
+| global route overflow at the start of detailed routing; router markers | 0; none | 0; 0 | 0; 0 | 9087c3a | 58 |
+| DRC, LVS, antennas, routing | clean | clean | clean | 9087c3a | 59 |
+| lane latency; swap latency at the shortest turn; throughput | 28 cycles, spread 0; 64 cycles; 1 a cycle | 21, spread 0; 64; 1 | the same | 9087c3a | 59 |
+| read of a lane entry to its writes, ``RELEASE`` 13 to 20, every launch phase | at least one core cycle less the trees' insertion difference | at least 6,618 ps at 7.518 ns (0 ps before the mend) | 0 ps at ``RELEASE`` 20 | 16c9e21 | 57 |
+| memory inputs changing between clock edges at a core reset, 362 instants | none | 0 (5,068 before the mend) | 5,068 | 09fca7f | 57 |
+| coverage, lines and branches | 90% | 99.721% and 99.66% | 99.710% and 99.645% | 9087c3a | 59 |
+| mutants, all and control | 85% and 70% | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 9087c3a | 59 |
+| locked testbench at 24 and 32 taps, and gate-level at 32 taps | passes | 21 of 21 items each; 24 of 24 | the same | 9087c3a | 57, 59 |
+| CI from a clean clone, empty home folder | passes | CI_RESULT | 11 passed, 563 s | CI_COMMIT | 59 |
 
 ### Release 3.1
+
+Releases 3.1 and earlier are built at commit 44c9f4c. Their tables give the figures of their own runs.
+
 
 | target | limit | release 3.1 | release 3.0 | commit | run |
 |---|---|---|---|---|---|
@@ -401,50 +418,29 @@ Release 1.1 is built by `make signoff` or `make release` at commit bc5cac7, whic
 
 The project needs the installed `signoff` command, which is the project's sign-off, and the tools named in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit under `$PDK_ROOT`.
 
-The head builds release 3.1, release 3.0, release 2.1, release 2.0, release 1.4 and release 1.3. Release 3.1 is release 3.0's layout with the fill stage of `fill.mk` on its GDS, whose scripts are in `flow/fill` and checks in `checks/fill` and `checks/em`. Release 3.0 is the 32-tap derivative on its copy of the sources in `build/taps32_src`, which make writes from `rtl/` with the default of `TAPS` set to 32, from `build/taps32/synth` to `build/taps32/final`: its design description is `design_taps32.json`, its cases are `tests/cases_taps32` from `tests/taps32_cases.py`, its settings, scripts and checks are in `flow/taps32` and `checks/taps32`, and `taps32.mk` names the script of each stage, which the plan lists (section Release 3.0). Release 2.1 is release 2.0's flow at 6.65 ns on the grade's copy of the sources in `build/fast_src`, from `build/fast/synth` to `build/fast/final`: its constraints are in `constraints/fast`, its settings, scripts and checks in `flow/fast` and `checks/fast`, and its stages are listed with the script that each runs in the plan (section Release 2.1). Release 2.0 is the full flow's layout of the head's RTL on its own floorplan, from `build/compact/synth` to `build/compact/final`: its floorplan, settings and checks are in `flow/compact` and `checks/compact`, and its other stages run release 1.3's scripts with its settings (`compact.mk`). Release 1.3 is the full flow's layout of its own copy of the sources, which make writes to `build/release_1_3_src` by taking the patches of `eco/` back out of the head's files, from `build/synth` to `build/final`, and its DEF keeps release 1.3's checksum. Release 1.4 is that layout changed in metal alone: make applies the patches again to a copy in `build/eco/src`, checks that the copy equals the head's files, and runs the change's stage into `build/eco/final`. Release 1.2 is built at commit 8d7840c, release 1.1 at commit bc5cac7 and release 1.0 at commit 77cb95e, each by its own `make signoff` or `make release`. The references of releases 2.0, 1.4, 1.3 and 1.2 in `reference/` are written from their commits by `make release-reference`; release 1.4's outline, pins and pin order equal release 1.3's.
+The head builds release 3.2: the 32-tap derivative on its copy of the sources in `build/taps32_src`, which make writes from `rtl/` with the default of `TAPS` set to 32, from `build/taps32/synth` to `build/taps32/final`, and the fill stage of `fill.mk` on its GDS into `build/taps32/fill`. Its design description is `design_taps32.json`, its cases are `tests/cases_taps32` from `tests/taps32_cases.py`, its settings, scripts and checks are in `flow/taps32`, `flow/fill`, `checks/taps32`, `checks/fill` and `checks/em`, and `taps32.mk` names the script of each stage (plan, sections Release 3.0 and Release 3.2). The flows of releases 2.1 and 2.0 run on the head's 24-tap RTL through scan stitching in CI, as a check of that RTL, but their layouts are not released from the head.
+
+Releases 3.1, 3.0, 2.1, 2.0, 1.4 and 1.3 carry the RTL that release 3.2 mends, and are built at commit 44c9f4c, in a clone of it, by `make release` (release 3.1), `make release-3.0`, `make release-2.1`, `make release-2.0`, `make release-1.4` and `make release-1.3`, and signed off together by its `make signoff`. At the head those targets only name that commit. Their flows, the change in metal of release 1.4 with its patches in `eco/`, and the comparisons with release 1.1 stay in the tree for that commit. Release 1.2 is built at commit 8d7840c, release 1.1 at commit bc5cac7 and release 1.0 at commit 77cb95e. The references of releases 2.0, 1.4, 1.3 and 1.2 in `reference/` are written from their commits by `make release-reference`.
 
 | command | does |
 |---|---|
-| `make ci` | the checks of every landing: the generated cases against a fresh generation; the 150 MHz grade's cases against its generator at both periods, and the 32-tap derivative's at both tap counts, with the comparisons' faults; release 1.3's model tests, cases and bench on its copy and the check that the patched copy equals the head; sign-off's lock, design, bench, coverage and mutants on the head's RTL, the bench at 6.65 ns on the grade's cases and the bench at 32 taps on the derivative's; the mutant proofs at 24 and 32 taps; the unit tests; the flows of releases 3.0, 2.1, 2.0 and 1.3 through scan stitching with their floorplan and scan checks, and the checks of releases 3.0, 2.1 and 2.0 on a bad design, which each must fail; equivalence of release 2.0's and release 1.3's netlists with their RTL; the early sign-off runs on the DEFs of releases 3.0, 2.1 and 2.0 |
-| `make signoff` | release 3.1 from a clean checkout to the filled GDS: the full sign-off run on `signoff/blff_taps32.toml`, own checks, power breakdown, the density run on `signoff/blff_taps32_density.toml`, the fast-corner supply check and clock screen, the fill check and density report and the timing with the fill; then `make signoff-2.1`, `make signoff-2.0` and `make signoff-1.4`, each with its fast-corner supply check |
-| `make release` | release 3.1's sign-off with the release bars and the rest of `make signoff-3.1`, its feed points, its views with the filled GDS and their checks against release 1.4's, `make taps32-faults`, `make fill-check-faults`, `make em-check-fault` and release 3.0's DEF checksum |
-| `make release-3.0` | release 3.0 as released: the sign-off with the release bars on the unfilled GDS, own checks, power breakdown, feed points, views, faults and DEF checksum |
-| `make taps32-fill`, `make taps32-fill-report`, `make taps32-fill-timing` | the fill stage on release 3.0's GDS into `build/taps32/fill`; the fill check and the density report before and after fill; the worst paths by class with the fill in the flow's extraction against those without it |
-| `make taps32-density-signoff`, `make em-taps32`, `make em-fast`, `make em-compact`, `make em-eco`, `make clock-screen` | the density run with its open-item rule; each release's supply currents at the fast corner and their check; the clock nets' RMS screen |
+| `make ci` | the checks of every landing: the generated cases against a fresh generation; the 150 MHz grade's cases against its generator at both periods, and the 32-tap derivative's at both tap counts, with the comparisons' faults; the fill check's and fill report's faults; sign-off's lock, design, bench, coverage and mutants on the head's RTL at 24 taps, the bench at 6.65 ns on the grade's cases and the bench at 32 taps on the derivative's; the mutant proofs at 24 and 32 taps; the unit tests; the flows of the derivative and of releases 2.1's and 2.0's floorplans through scan stitching with their floorplan and scan checks, and the checks on a bad design, which each must fail; equivalence of release 2.0's floorplan's and the derivative's scan-stitched netlists with their RTL; the early sign-off runs on those three DEFs |
+| `make signoff` | release 3.2 from a clean checkout to the filled GDS: the full sign-off run on `signoff/blff_taps32.toml`, own checks, power breakdown, the density run on `signoff/blff_taps32_density.toml`, the fast-corner supply check and clock screen, the fill check and density report and the timing with the fill |
+| `make release` | release 3.2's sign-off with the release bars and the rest of `make signoff`, its feed points, its views with the filled GDS and their checks against release 1.4's, `make taps32-faults`, `make fill-check-faults`, `make em-check-fault` and the DEF checksum of `eco/release_3_2.md5` |
+| `make taps32-fill`, `make taps32-fill-report`, `make taps32-fill-timing` | the fill stage into `build/taps32/fill`; the fill check and the density report before and after fill; the worst paths by class with the fill in the flow's extraction against those without it |
+| `make taps32-density-signoff`, `make em-taps32`, `make clock-screen` | the density run with its open-item rule; the supply currents at the fast corner and their check; the clock nets' RMS screen |
 | `make fill-check-faults`, `make fill-report-faults`, `make em-check-fault` | the fill check, the open-item rule, the fill-loss rule and the supply current check on generated inputs, each bad one of which must fail |
-| `make taps32-final`, `make taps32-gds`, `make taps32-picture-routed` | release 3.0's flow through its final routed database, its GDS and the picture of the routed layout; `make taps32-STAGE` stops at any stage |
-| `make taps32-checks`, `make taps32-views`, `make taps32-faults` | release 3.0's own checks, with the outline at release 1.4's die and the spare check over every row; its views with their checks; its floorplan check on memories 3 and 4 changed places, the feed points against release 2.0's, the pin order check on two swapped pins and the case comparison on changed constants, which each must fail |
-| `make taps32-check-placed`, `make taps32-early` | release 3.0's floorplan and scan check and its early sign-off run on its scan-stitched design |
+| `make taps32-final`, `make taps32-gds`, `make taps32-picture-routed` | the derivative's flow through its final routed database, its GDS and the picture of the routed layout; `make taps32-STAGE` stops at any stage |
+| `make taps32-checks`, `make taps32-views`, `make taps32-faults` | the own checks, with the outline at release 1.4's die and the spare check over every row; the views with their checks; the floorplan check on memories 3 and 4 changed places, the feed points against release 2.0's, the pin order check on two swapped pins and the case comparison on changed constants, which each must fail |
+| `make taps32-check-placed`, `make taps32-early`, `make taps32-equivalence` | the floorplan and scan check, the early sign-off run and the equivalence check on the scan-stitched design |
 | `make taps32-unit-counts`, `make taps32-path-classes`, `make taps32-density`, `make taps32-power-breakdown` | cells, flops and area by unit at 24 and 32 taps; the worst setup and hold by class of path; the cell density by region; the power by unit with all eight filter groups |
 | `make check-taps32-cases`, `make check-taps32-cases-fault`, `make taps32-mutant-proofs` | the derivative's generator against `tests/cases` at 24 taps and `tests/cases_taps32` at 32 taps; the mutant proofs on the 32-tap units |
-| `make signoff-2.1`, `make release-2.1` | release 2.1 on `signoff/blff_fast.toml` with its own checks and power breakdown; the release adds the release bars, its feed points, views, `make fast-faults` and its DEF checksum |
-| `make signoff-2.0`, `make release-2.0` | release 2.0 on `signoff/blff_compact.toml` with its own checks and power breakdown; the release adds the release bars, its views, `make compact-faults` and its DEF checksum |
-| `make fast-final`, `make fast-gds`, `make fast-picture-routed` | release 2.1's flow through its final routed database, its GDS and the picture of the routed layout; `make fast-STAGE` stops at any stage |
-| `make fast-checks`, `make fast-views`, `make fast-faults` | release 2.1's own checks, with the spare check over every row; its views with their checks; the read region check and the spare check on release 2.0's design, the feed points against release 1.4's, the pin order check on two swapped pins and the case comparison on changed constants, which each must fail |
-| `make fast-check-placed`, `make fast-early`, `make fast-equivalence` | release 2.1's floorplan, scan and read region check, early sign-off run and equivalence check on its scan-stitched design |
 | `make check-grade-cases`, `make check-grade-cases-fault` | the grade's generator against `tests/cases` at 7.518 ns and `tests/cases_fast` at 6.65 ns |
-| `make signoff-1.4`, `make release-1.4` | release 1.4 on `signoff/blff_eco.toml`: release 1.3's flow to GDS, the change in metal alone, the own checks with the mask comparison and the power breakdown; the release adds the release bars, the views against release 1.3's, `make eco-faults`, `make compares` and both DEF checksums (`make release-checksums`) |
-| `make signoff-1.3`, `make release-1.3` | the same for release 1.3 on `signoff/blff.toml`, with its views in `build/views` against release 1.2's |
-| `make compact-final`, `make compact-gds`, `make compact-picture-routed` | release 2.0's flow through its final routed database, its GDS and the picture of the routed layout; `make compact-STAGE` stops at any stage |
-| `make compact-checks`, `make compact-views`, `make compact-faults` | release 2.0's own checks; its views with their checks; its floorplan check on release 1.3's design and the pin order check on two swapped pins, which each must fail |
-| `make compact-check-placed`, `make compact-early`, `make compact-equivalence` | release 2.0's floorplan and scan check, early sign-off run and equivalence check on its scan-stitched design |
-| `make check-pin-order`, `make check-pin-order-fault` | the pin sides and order of `PIN_ORDER_NEW` (a pin table or a DEF) against release 1.4's |
-| `make check-fold`, `make release-checksums` | the patched copy against the head's files; release 1.3's and release 1.4's DEF checksums |
-| `make eco-sources`, `make eco-synth`, `make eco`, `make eco-gds` | the patched copy, its synthesis, the change's stage on release 1.3's final database and its GDS |
-| `make eco-checks`, `make eco-faults` | the own checks and the mask comparison on the changed layout; the spare check, the mask comparison and the flag unit test on the bad inputs that each must fail |
-| `make eco-pictures` | the routed picture of the changed layout and the picture of the change |
-| `make own-checks` | the own checks alone on release 1.3's final layout: clock trees and their leaves, Gray buses, outline, four-state reset, scan shift, spare groups (with `CHECK_SPARES_USED`, the list of spares in use) |
-| `make check-masks`, `make check-masks-fault` | the mask layers that differ between two GDS, failing on any at `Cont` or below; the same on release 1.3 with one cell moved, which it must fail |
-| `make check-spares-faults` | the spare check on faulty copies of the release 1.3 and release 1.4 layouts and on wrong lists of the spares in use, each of which it must fail in the given items, and on release 1.4 with its own list, which it must pass |
-| `make excepted-endpoints` | the endpoints of each timing exception on the final layout |
-| `make power-breakdown` | the power of a sign-off run (`POWER_RUN`) by kind, class and unit |
-| `make power-steady` | the power of steady operation, as an estimate, from a sign-off run (`STEADY_RUN`) and its layout (`STEADY_LAYOUT`) |
+| `make fast-scan_stitch`, `make fast-check-placed`, `make fast-early`, `make fast-equivalence`, and the same with `compact-` | release 2.1's and release 2.0's flows on the head's 24-tap RTL through scan stitching, with their floorplan checks, early sign-off runs and equivalence checks |
+| `make unit-NAME`, `make ci-units` | the unit tests of `checks/unit/NAME.mk`, or all of them |
+| `make check-memory-resets` | the flops that reach a memory's pins on a synthesized netlist (`MEMORY_RESETS_NETLIST`), none of which may take a clear that changes between clock edges |
 | `make mutant-proofs` | equivalence proofs, by unit, of the changes in `checks/mutant_proofs/changes` that no bench run shows |
-| `make unit-NAME`, `make compares` | the unit tests of `checks/unit/NAME.mk`, or every comparison of a changed unit with release 1.1 (about 20 minutes) |
-| `make compare-turn_corr-whole` | the one proof of release 1.1's correction unit against release 1.2's, outside `make compares`, which has no answer on the machine of run 36 |
-| `make views` | the hand-off views of `VIEW_RESULTS` (by default release 1.3's in `build/views`): GDS, LEF, Liberty at the slow and fast corners, SPEF, netlist, SDC for both modes and the pin order, with their checks, the comparison of the models with flat timing, and the LEF's outline and pins, the pin order and the models against the reference release's |
-| `make place`, `make final` | release 1.3's flow through placement, or through the final routed database with its spare groups and decaps |
-| `make picture_cover` | the picture of the spare groups and the decap cover |
+| `make power-breakdown`, `make excepted-endpoints` | the power of a sign-off run (`POWER_RUN`) by kind, class and unit; the endpoints of each timing exception |
 | `make cases` | the reference model's own tests and the generated test cases |
 
 The test command is `bash .ci/run`, which runs `make ci` and ends with a line that counts the passed and failed steps.
