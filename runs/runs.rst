@@ -472,3 +472,30 @@ Runs
      - 0
      - 0
      - DEF eb181f31; 36.908 mW
+   * - 57 release 3.2, RTL mends
+     - 16c9e21; 9e9f2fc; 9087c3a
+     - unit benches and the memory reset check, each failing before its mend and passing after it; locked bench at 24 and 32 taps
+     -
+     -
+     -
+     -
+     -
+     - 35,242 cells after synthesis
+   * - 58 release 3.2, layout
+     - 3aab006; 9e9f2fc; f0e8674
+     - final layout: global route 18 tracks in the gap beside the delay memory, then 0 with the memory set 10 um in; sign-off's crossings and slew failed and were mended
+     - +0.683 (slow)
+     - 0
+     - +0.092 (fast)
+     - 0
+     - 0
+     - DEF e60500f0; 58.55% at the floorplan
+   * - 59 release 3.2, record and release
+     - e9cf583; RELEASE_COMMIT
+     - SIGNOFF PASS on blff-taps32 with --record, 29 passed; density run RELEASE_DENSITY; make release RELEASE_RESULT; CI 10 passed in 468 s
+     - +0.683 (slow)
+     - 0
+     - +0.092 (fast)
+     - 0
+     - 0
+     - DEF e60500f0; 37.385 mW
