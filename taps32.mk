@@ -228,7 +228,20 @@ taps32-faults: $(TAPS32)/views/$(DESIGN)_pins.txt
 	$(MAKE) --no-print-directory taps32-feed-points-fault || status=1; \
 	$(MAKE) --no-print-directory check-pin-order-fault PIN_ORDER_REFERENCE=reference/release_1_4/pins.txt PIN_ORDER_NEW=$< || status=1; \
 	$(MAKE) --no-print-directory check-taps32-cases-fault || status=1; \
+	$(MAKE) --no-print-directory taps32-check-spares-fault || status=1; \
 	exit $$status
+
+# The spare check must fail in item 4 on a spare flop whose reset is taken from above an inverter.
+.PHONY: taps32-check-spares-fault
+taps32-check-spares-fault: $(TAPS32)/final/$(DESIGN).odb
+	@mkdir -p $(TAPS32)/checks/spare_fault
+	@CHECK_DB=$< FAULT_DEF=$(TAPS32)/checks/spare_fault/$(DESIGN).def $(TAPS32_PNR_CMD) checks/taps32/spare_polarity.tcl \
+		> $(TAPS32)/checks/spare_fault/fault.log 2>&1 || { tail -n 20 $(TAPS32)/checks/spare_fault/fault.log; exit 1; }
+	@$(MAKE) --no-print-directory taps32-check-spares $(TAPS32_CHECK_VARS) CHECK_DEF=$(TAPS32)/checks/spare_fault/$(DESIGN).def \
+		CHECKS_DIR=$(TAPS32)/checks/spare_fault > /dev/null 2>&1; \
+	if grep -q "is reset by net .*which no register of array takes with the same polarity" $(TAPS32)/checks/spare_fault/spares.rpt; then \
+		echo "SPARE FAULT PASS: the spare check failed on a reset of the wrong polarity"; \
+	else echo "SPARE FAULT FAIL: the spare check passed a reset of the wrong polarity"; exit 1; fi
 
 # The comparison must fail against release 2.0's feed points, whose die is another.
 .PHONY: taps32-feed-points-fault

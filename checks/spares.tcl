@@ -604,10 +604,30 @@ foreach {name domain pattern} $SPARE_STRIPS {
 verdict $item "strip groups" [format "%d strips, limit %.0f um from the median" [expr {[llength $SPARE_STRIPS] / 3}] $strip_limit]
 
 # reset of each domain's registers
-# The reset net that most registers of a domain take, above its buffers, is the one a spare flop
-# of that domain must take too. Registers without a reset, whose pin climbs to a tie cell, have
-# no vote. Tracing only to the synchronizer would pass a net of the wrong
-# polarity, which holds the flop in reset.
+# A spare flop must take a reset that registers of its domain take: the net above the buffers and
+# inverter pairs of the repair, with the same count of inverters. The core has two resets behind its
+# synchronizer, and the repair splits each tree with inverters, so the net that most registers take
+# is not the only right one. Registers without a reset, whose pin climbs to a tie cell, count for
+# nothing. Tracing only to the synchronizer would pass a net of the wrong polarity, which holds the
+# flop in reset.
+proc reset_key {net} {
+    set inverted 0
+    for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [list [$net getName] $inverted]
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[is_inverter $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![is_buffer $master]} {
+            return [list [$net getName] $inverted]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return {}
+}
+set domain_keys {}
 set domain_reset {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -624,6 +644,7 @@ foreach inst [$block getInsts] {
     }
     if {$net ne "NULL"} {
         dict incr reset_votes [list $root [$net getName]]
+        dict set domain_keys [list $root {*}[reset_key $net]] 1
     }
 }
 dict for {domain mux} $domain_mux {
@@ -740,7 +761,7 @@ foreach flop [lsort -dictionary [dict keys $flops]] {
     if {$net ne "NULL"} {
         set reset_net [$net getName]
         set front [list $net]
-        for {set level 0} {$level < 8 && $reset_sync eq "-" && [llength $front]} {incr level} {
+        for {set level 0} {$level < 64 && $reset_sync eq "-" && [llength $front]} {incr level} {
             set next {}
             foreach above $front {
                 set driver [$above getFirstOutput]
@@ -767,8 +788,9 @@ foreach flop [lsort -dictionary [dict keys $flops]] {
     if {$reset_sync ne $sync} {
         problem $item "$flop is reset by net $reset_net from [expr {$reset_sync eq {-} ? {no synchronizer} : $reset_sync}], not $sync"
     }
-    if {$domain ne "-" && $reset_net ne [dict get $domain_reset $domain]} {
-        problem $item "$flop is reset by net $reset_net, and the registers of $domain by [dict get $domain_reset $domain]"
+    if {$domain ne "-" && $reset_net ne "-"
+            && ![dict exists $domain_keys [list [dict get $domain_mux $domain] {*}[reset_key $net]]]} {
+        problem $item "$flop is reset by net $reset_net, which no register of $domain takes with the same polarity; most take [dict get $domain_reset $domain]"
     }
 
     # A flop in use keeps its clock, reset and chain, and only its D leaves the tielo.
