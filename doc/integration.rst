@@ -300,7 +300,7 @@ Release 3.2 is the 32-tap derivative laid out again from RTL that mends faults o
 - A ``RELEASE`` write moves the release slot and the slice grid at once, and the turn boundary, the swap, the re-timing offset, ``TURN_OFFSET`` and ``SWAP_LATENCY`` follow the grid in force at the boundary. Samples are not defined from the write until the lanes are aligned at the new slot.
 - Every ``RELEASE`` up to 20 reads each lane entry at least one core cycle, less the clock trees' insertion difference, from the writes of that entry.
 - ``core_rst_n`` is held low for at least three ``core_clk`` cycles with the clock running. The memories' controls take the reset two or three edges after it falls, so a reset never changes a memory's inputs between clock edges and the tables survive every reset. ``dac0_out`` and ``dac1_out`` are zero from the assertion on, as before.
-- The netlist, SPEF, timing models and GDS are the new layout's.
+- The netlist, SPEF, timing models and GDS are the new layout's. Against release 1.4's models, 1,676 of 1,690 arcs at the slow corner and 1,645 at the fast one moved by more than 1 ps (run 59), and each port keeps its budget.
 
 Changes in release 3.1
 ----------------------

@@ -491,8 +491,8 @@ Runs
      - 0
      - DEF e60500f0; 58.55% at the floorplan
    * - 59 release 3.2, record and release
-     - e9cf583; RELEASE_COMMIT
-     - SIGNOFF PASS on blff-taps32 with --record, 29 passed; density run RELEASE_DENSITY; make release RELEASE_RESULT; CI 10 passed in 468 s
+     - e9cf583; 52aec84; 49e6039
+     - SIGNOFF PASS on blff-taps32 with --record, 29 passed; density run SIGNOFF OPEN with TM2.c alone; make release exit 2 on the spare check (corrected, then passed) and the fill-timing rule (filter groups' hold, 22 of 101 ps); CI 10 passed in 468 s
      - +0.683 (slow)
      - 0
      - +0.092 (fast)

@@ -19,13 +19,15 @@ What is closed:
 - SIGNOFF PASS on ``blff-taps32`` with the record added, 29 passed, DRC with the kit's main deck and LVS, from a full run with ``--record`` on the unfilled GDS (run 59, commit 9087c3a's layout).
 - Each of the five faults has a test of the project's own that failed on the RTL before its mend and passes after it, in ``make ci-units``: ``lane_first_frame_tb``, ``lane_crossing_tb``, ``turn_release_tb``, ``tap_interp_tb`` and ``memory_reset_tb``, with ``make check-memory-resets`` on the synthesized netlists (run 57).
 - The locked testbench on the head's RTL at 24 and at 32 taps, and on the synthesized and final netlists at 32 taps (gate-level 24 of 24); coverage 99.721% of lines and 99.66% of branches; mutants 30 of 30 and 19 of 20, the survivor ``sample_start_q`` without reset proved equivalent by ``make taps32-mutant-proofs`` (6 of 6).
-RELEASE_RUN_CLOSED
+- `make release` in a fresh clone of 52aec84 (run 59, THREADS=4): the same layout (CHECKSUMS PASS, DEF MD5 e60500f0), SIGNOFF PASS on `blff-taps32` with the filled GDS and the release bars, 30 passed with the lock and the record, in 1,548 s; the density run with the kit's extra and density rules SIGNOFF OPEN with TM2.c alone, 29 passed with its record, OPEN ITEMS PASS; the supply grid at the fast corner within the LEF's DC limits, worst ratio 0.253; the fill check; the feed points; views, SPEF, models, and the LEF and pin order against release 1.4's; clock trees, Gray buses, four-state reset, scan shift over 8 chains and the power breakdown; and the faults of every check.
+- Density with the fill, Metal2 to Metal5: 37.78, 36.89, 39.32 and 40.17% over the die, and at least 35.97, 29.44, 28.26 and 30.37% in every 800 um window at a 50 um step.
+- CI from a fresh clone of e9cf583 with an empty home folder: 10 steps passed, 0 failed, in 468 s.
 
 What stays open:
 
-RELEASE_RUN_OPEN
+- That `make release` ended with exit 2 after 5,999 s, on two of its own checks. The spare check failed item 4 on 124 spare flops: they take the core reset, while most registers now take the memory side's reset. The check was corrected at 49e6039 to accept any reset that registers of the domain take with the same polarity (and its fault, a spare flop above an inverter, fails it), and the own checks then passed on that run's build (OWN CHECKS PASS). The fill-timing rule failed on one class: the hold of the filter groups loses 22 ps of its 101 ps in the flow's extraction with the fill, over the fifth (20 ps) that the rule allows, and holds +0.079 ns with the fill. The fill was not changed. A second `make release` at 49e6039 was started and its result is not recorded here.
 - Review row L1: a register read that the core takes in the edge of a ``core_rst_n`` fall is completed on the memory side and its acknowledge then cleared, and if the port's synchronizer catches that pulse, ``reg_rdata`` can hold a mix of the old and reset bits with ``reg_ack`` high. Release 3.1 had the same race within one cycle. Not mended.
-- The clock screen, an estimate, puts the root of the ``core_clk`` tree over the DC average limit (release 3.1, run 55). The tree was not changed.
+- The clock screen, an estimate, puts 34 of 1,744 clock nets over the DC average limit, worst 2.39 times on the root net of `core_clk` (run 59). The tree was not changed.
 - The fill's coupling is in no view: sign-off's extraction, the SPEF and the models read the database without fill.
 - The 24-tap releases (2.1, 2.0, 1.4) keep their layouts and the faults that release 3.2 mends. The head's RTL at 24 taps passes the locked bench, the unit benches and the equivalence check of release 2.0's flow through scan stitching, but is not laid out to GDS.
 - The filter groups are not beside their tap memories (review row F1), the derivative's LEF and models have not been used in a chip, and its floorplan script and check repeat most of release 1.3's.
@@ -33,7 +35,7 @@ RELEASE_RUN_OPEN
 
 | release | commit | built by | layout |
 |---|---|---|---|
-| 3.2, mended RTL, filled | RELEASE_COMMIT | `make release` (`make taps32-fill` for the GDS alone), which checks DEF MD5 e60500f0 | `build/taps32`, GDS in `build/taps32/fill` |
+| 3.2, mended RTL, filled | 49e6039 | `make release` (`make taps32-fill` for the GDS alone), which checks DEF MD5 e60500f0 | `build/taps32`, GDS in `build/taps32/fill` |
 | 3.1, 3.0, 2.1, 2.0, 1.4, 1.3 | 79bccba, 57c938d, 9efea66, 8da1f01, 2e21490, 313deb7 | `make release`, `make release-3.0`, `make release-2.1`, `make release-2.0`, `make release-1.4`, `make release-1.3` in a clone of commit 44c9f4c | as that commit's README gives |
 
 No locked limit misstates the requirements. The one pending row is `blff-taps32-density:drc:rule/TM2.c`: TopMetal2 belongs to the chip, so the block draws nothing on it, and its density of 0% stands against the kit's minimum of 25% until the chip fills it.
@@ -42,8 +44,17 @@ No locked limit misstates the requirements. The one pending row is `blff-taps32-
 
 | target | limit | release 3.2 | release 3.1 | commit | run |
 |---|---|---|---|---|---|
-| sign-off on `blff-taps32`, record added | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 28 passed (release 3.0's record run) | e9cf583's layout | 59 |
-RELEASE_ROWS
+| sign-off on `blff-taps32`, record added | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 28 passed (release 3.0's record run) | 9087c3a | 59 |
+| `make release` from a fresh clone | exit 0, every step | exit 2 after 5,999 s at 52aec84: every step passed but the spare check (corrected at 49e6039, then passed) and the fill-timing rule on the filter groups' hold | exit 2 on a missing record row | 52aec84 | 59 |
+| sign-off on `blff-taps32` with the filled GDS and the release bars | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 1,548 s | SIGNOFF PASS, 30 passed | 52aec84 | 59 |
+| sign-off on `blff-taps32-density` | every rule of the kit passing but TM2.c | SIGNOFF OPEN with TM2.c alone, 29 passed; OPEN ITEMS PASS | the same, 28 passed | 52aec84 | 59 |
+| density over the die / least in an 800 um window, Metal2 to Metal5 | 35 to 60% / 25 to 75% | 37.78, 36.89, 39.32, 40.17% / 35.97, 29.44, 28.26, 30.37% | 37.72, 37.66, 39.77, 40.47% / 36.29, 32.79, 30.11, 29.27% | 52aec84 | 59 |
+| supply grid at the fast corner, worst ratio to the LEF's DC limit | at most 1 | 0.253 (Metal1) | 0.302 | 52aec84 | 59 |
+| timing with the fill, by class | every slack at least 0, each loss within a fifth of its slack | every slack at least 0; the filter groups' hold loses 0.022 of 0.101 ns (fifth 0.020), every other class within its fifth | within, largest loss 0.203 of 0.253 ns | 52aec84 | 59 |
+| `core_clk` skew and insertion, slow / fast | 0.6 and 2.7 ns | 0.227 and 1.911 / 0.095 and 0.803 ns | 0.212 and 2.013 / 0.127 and 0.903 ns | 52aec84 | 59 |
+| `rx_clk` skew and insertion, slow, worst | 0.5 and 2.7 ns | 0.050 and 1.127 ns | 0.038 and 1.111 ns | 52aec84 | 59 |
+| Gray buses, latest and spread, slow / fast | 6.0 and 1.5 ns | 2.878 and 0.681 / 1.201 and 0.259 ns | 2.345 and 0.572 / 0.980 and 0.224 ns | 52aec84 | 59 |
+| hand-off views | pass | VIEWS, SPEF and models PASS; LEF and pin order equal release 1.4's; 1,676 and 1,645 of 1,690 arcs moved against release 1.4's | VIEWS PASS | 52aec84 | 59 |
 | setup slack, function mode, slow / typical / fast | at least 0 | +0.683 / +2.432 / +2.710 ns | +0.661 / +2.118 / +2.535 ns | 9087c3a | 59 |
 | setup slack, shift mode, slow / typical / fast | at least 0 | +17.211 / +17.808 / +18.135 ns | +17.097 / +17.751 / +18.096 ns | 9087c3a | 59 |
 | hold slack, function mode, slow / typical / fast | at least 0 | +0.338 / +0.189 / +0.099 ns | +0.270 / +0.146 / +0.070 ns (both modes) | 9087c3a | 59 |
@@ -62,7 +73,7 @@ RELEASE_ROWS
 | coverage, lines and branches | 90% | 99.721% and 99.66% | 99.710% and 99.645% | 9087c3a | 59 |
 | mutants, all and control | 85% and 70% | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 9087c3a | 59 |
 | locked testbench at 24 and 32 taps, and gate-level at 32 taps | passes | 21 of 21 items each; 24 of 24 | the same | 9087c3a | 57, 59 |
-| CI from a clean clone, empty home folder | passes | CI_RESULT | 11 passed, 563 s | CI_COMMIT | 59 |
+| CI from a clean clone, empty home folder | passes | 10 passed, 0 failed, 468 s | 11 passed, 563 s | e9cf583 | 59 |
 
 ### Release 3.1
 
