@@ -1589,6 +1589,7 @@ The drive and DAC pins stand in one column at the east edge from 322 to 1,063 um
 - the registers of ``drive0_in``, ``drive1_in`` and ``dac1_out`` are set in front of their pins after global placement (``flow/taps32/place_global.tcl``), since the placer had put channel 1's drive registers beside the pins of ``dac0_out`` and channel 0's DAC registers beside those of ``drive1_in``. The pins of ``dac0_out`` face the memory, so their registers are left to the placer;
 - global routing takes release 2.1's layer adjustments, with Metal2 at 0.2 in place of 0.4, because Metal2 overflowed in the gap while Metal4 had room;
 - the spare flops take the reset, among those behind the core's synchronizer, that most registers take, since the memory side's reset now reaches more registers than the core reset.
+- a clock gate farther than 150 um from the buffer of its scan enable leaf takes the nearest leaf, because placement copies a gate for each cluster of its registers on the original's leaf, which left one leaf reaching six gates across the die over the slew limit.
 
 The flow's further stages are release 3.0's.
 

@@ -442,7 +442,7 @@ Releases 3.1, 3.0, 2.1, 2.0, 1.4 and 1.3 carry the RTL that release 3.2 mends, a
 | `make taps32-density-signoff`, `make em-taps32`, `make clock-screen` | the density run with its open-item rule; the supply currents at the fast corner and their check; the clock nets' RMS screen |
 | `make fill-check-faults`, `make fill-report-faults`, `make em-check-fault` | the fill check, the open-item rule, the fill-loss rule and the supply current check on generated inputs, each bad one of which must fail |
 | `make taps32-final`, `make taps32-gds`, `make taps32-picture-routed` | the derivative's flow through its final routed database, its GDS and the picture of the routed layout; `make taps32-STAGE` stops at any stage |
-| `make taps32-checks`, `make taps32-views`, `make taps32-faults` | the own checks, with the outline at release 1.4's die and the spare check over every row; the views with their checks; the floorplan check on memories 3 and 4 changed places, the feed points against release 2.0's, the pin order check on two swapped pins and the case comparison on changed constants, which each must fail |
+| `make taps32-checks`, `make taps32-views`, `make taps32-faults` | the own checks, with the outline at release 1.4's die and the spare check over every row; the views with their checks; the floorplan check on memories 3 and 4 changed places, the feed points against release 2.0's, the pin order check on two swapped pins, the case comparison on changed constants and the spare check on a spare flop above an inverter of its reset, which each must fail |
 | `make taps32-check-placed`, `make taps32-early`, `make taps32-equivalence` | the floorplan and scan check, the early sign-off run and the equivalence check on the scan-stitched design |
 | `make taps32-unit-counts`, `make taps32-path-classes`, `make taps32-density`, `make taps32-power-breakdown` | cells, flops and area by unit at 24 and 32 taps; the worst setup and hold by class of path; the cell density by region; the power by unit with all eight filter groups |
 | `make check-taps32-cases`, `make check-taps32-cases-fault`, `make taps32-mutant-proofs` | the derivative's generator against `tests/cases` at 24 taps and `tests/cases_taps32` at 32 taps; the mutant proofs on the 32-tap units |
