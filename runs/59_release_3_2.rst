@@ -30,7 +30,7 @@ The worst setup path now ends at the lanes' new head copy, from the release slot
 CI
 --
 
-``bash .ci/run`` in a fresh clone of e9cf583 with an empty home folder: 10 passed, 0 failed, in 468 s, with the memory reset check on the netlists at 24 and 32 taps in ``ci-flow`` and the five new benches in ``ci-units``.
+``bash .ci/run`` in a fresh clone of e9cf583 with an empty home folder: 10 passed, 0 failed, in 468 s, and again at 611e9c3 in 511 s, with the memory reset check on the netlists at 24 and 32 taps in ``ci-flow`` and the five new benches in ``ci-units``.
 
 Release run
 -----------

@@ -21,7 +21,7 @@ What is closed:
 - The locked testbench on the head's RTL at 24 and at 32 taps, and on the synthesized and final netlists at 32 taps (gate-level 24 of 24); coverage 99.721% of lines and 99.66% of branches; mutants 30 of 30 and 19 of 20, the survivor ``sample_start_q`` without reset proved equivalent by ``make taps32-mutant-proofs`` (6 of 6).
 - `make release` in a fresh clone of 52aec84 (run 59, THREADS=4): the same layout (CHECKSUMS PASS, DEF MD5 e60500f0), SIGNOFF PASS on `blff-taps32` with the filled GDS and the release bars, 30 passed with the lock and the record, in 1,548 s; the density run with the kit's extra and density rules SIGNOFF OPEN with TM2.c alone, 29 passed with its record, OPEN ITEMS PASS; the supply grid at the fast corner within the LEF's DC limits, worst ratio 0.253; the fill check; the feed points; views, SPEF, models, and the LEF and pin order against release 1.4's; clock trees, Gray buses, four-state reset, scan shift over 8 chains and the power breakdown; and the faults of every check.
 - Density with the fill, Metal2 to Metal5: 37.78, 36.89, 39.32 and 40.17% over the die, and at least 35.97, 29.44, 28.26 and 30.37% in every 800 um window at a 50 um step.
-- CI from a fresh clone of e9cf583 with an empty home folder: 10 steps passed, 0 failed, in 468 s.
+- CI from a fresh clone with an empty home folder: 10 steps passed, 0 failed, in 468 s at e9cf583 and in 511 s at 611e9c3.
 
 What stays open:
 
@@ -73,7 +73,7 @@ No locked limit misstates the requirements. The one pending row is `blff-taps32-
 | coverage, lines and branches | 90% | 99.721% and 99.66% | 99.710% and 99.645% | 9087c3a | 59 |
 | mutants, all and control | 85% and 70% | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 9087c3a | 59 |
 | locked testbench at 24 and 32 taps, and gate-level at 32 taps | passes | 21 of 21 items each; 24 of 24 | the same | 9087c3a | 57, 59 |
-| CI from a clean clone, empty home folder | passes | 10 passed, 0 failed, 468 s | 11 passed, 563 s | e9cf583 | 59 |
+| CI from a clean clone, empty home folder | passes | 10 passed, 0 failed, 468 s; again 511 s | 11 passed, 563 s | e9cf583; 611e9c3 | 59 |
 
 ### Release 3.1
 
