@@ -411,6 +411,7 @@ module blff #(
     .rev_accept   (rev_accept),
     .lead_used    (lead_used),
     .turn_offset  (turn_offset),
+    .slice_load   (slice_load),
     .turn_start   (turn_start),
     .corr_en      (corr_en),
     .advance      (advance),

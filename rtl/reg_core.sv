@@ -73,14 +73,18 @@ module reg_core #(
   logic        complete;
   logic [15:0] complete_data;
 
-  sync_bits #(
-    .WIDTH (1)
-  ) u_request_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (access_req),
-    .q     (request)
-  );
+  // The request synchronizer and the acknowledge take no core reset. An acknowledge that the port
+  // may have seen then stays high across a core reset, and no new access reloads the read data,
+  // until the port has copied it and dropped its request.
+  logic request_stage1_q;
+  logic request_stage2_q;
+
+  always_ff @(posedge clk) begin
+    request_stage1_q <= access_req;
+    request_stage2_q <= request_stage1_q;
+  end
+
+  assign request = request_stage2_q;
 
   assign take = request && !ack_q && (state_q == IDLE);
 
@@ -111,10 +115,17 @@ module reg_core #(
 
   // an access that loses its request in a cfg reset is still carried out, but its
   // acknowledge is dropped, so that a new request cannot take it for its own
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      ack_q <= request && !aborted_q;
+    end else if (!request) begin
+      ack_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q     <= IDLE;
-      ack_q       <= 1'b0;
       aborted_q   <= 1'b0;
       tap_req_q   <= 1'b0;
       delay_req_q <= 1'b0;
@@ -123,12 +134,6 @@ module reg_core #(
         aborted_q <= 1'b0;
       end else if ((state_q != IDLE) && !request) begin
         aborted_q <= 1'b1;
-      end
-
-      if (complete) begin
-        ack_q <= request && !aborted_q;
-      end else if (!request) begin
-        ack_q <= 1'b0;
       end
 
       case (state_q)

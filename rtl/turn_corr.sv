@@ -18,6 +18,7 @@ module turn_corr (
   input  logic        rev_accept,
   input  logic [6:0]  lead_used,
   input  logic [1:0]  turn_offset,
+  input  logic        slice_load,
   input  logic        turn_start,
 
   input  logic        corr_en,
@@ -37,27 +38,24 @@ module turn_corr (
 
   // marker timing
   logic [10:0] marker_age_q;
-  logic [10:0] gap_q;
   logic [6:0]  lead_q;
   logic [6:0]  advance_q;
   logic [1:0]  turn_offset_q;
-  logic [6:0]  offset_q;
-  logic [6:0]  offset_prev_q;
   logic [5:0]  start_at_q;
   logic        accept1_q;
-  logic        accept2_q;
+  logic [8:0]  slice_count_q;
   logic [8:0]  length_next_q;
   logic        valid_next_q;
   logic [8:0]  turn_length_q;
   logic        turn_valid_q;
 
   logic signed [8:0] start_margin;
-  logic [11:0]       span;
-  logic [6:0]        start_offset;
-  logic [11:0]       start_span;
+  logic [6:0]        edges_ahead;
+  logic [9:0]        slices_at_marker;
+  logic              count_valid;
 
   // the age counter rests at its ceiling after reset, so that neither compare fires
-  // before the first marker and the turn before it counts as longer than 256 slices
+  // before the first marker
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_age_q <= '1;
@@ -70,12 +68,10 @@ module turn_corr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gap_q         <= '0;
       lead_q        <= '0;
       advance_q     <= '0;
       turn_offset_q <= '0;
     end else if (rev_accept) begin
-      gap_q         <= marker_age_q;
       lead_q        <= lead_used;
       advance_q     <= advance;
       turn_offset_q <= turn_offset;
@@ -85,39 +81,42 @@ module turn_corr (
   // the age reaches max(lead - ADVANCE, 12) - 7 in the cycle that ends with edge R - 6
   assign start_margin = $signed({2'b00, lead_q}) - $signed({2'b00, advance_q}) - 9'sd7;
 
-  // span = e(n+1) - e(n), with e = M + lead - p
-  assign span = {1'b0, gap_q} + {5'b0, offset_q} - {5'b0, offset_prev_q};
+  // Slices of the open turn, counted at their FIR input edges, because after a RELEASE write a
+  // slice can be shorter or longer than four edges. The count rests at its ceiling after reset,
+  // so that the turn before the first boundary is longer than 256 slices.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_count_q <= '1;
+    end else if (turn_start) begin
+      slice_count_q <= 9'd1;
+    end else if (slice_load && (slice_count_q != '1)) begin
+      slice_count_q <= slice_count_q + 9'd1;
+    end
+  end
 
-  // At the turn start e - M is known, and it replaces the offset predicted at the marker,
-  // which a RELEASE write after the marker leaves on the old slice grid.
-  assign start_offset = marker_age_q[6:0] + 7'd1;
-  assign start_span = {1'b0, gap_q} + {5'b0, start_offset} - {5'b0, offset_prev_q};
+  // In the cycle after the accept, which ends with edge M + 2, the FIR input edges still to come
+  // before e = M + lead - p lie on the grid of e, and there are (e - M - 2) / 4 of them.
+  assign edges_ahead      = lead_q - {5'b0, turn_offset_q} - 7'd2;
+  assign slices_at_marker = {1'b0, slice_count_q} + {5'b0, edges_ahead[6:2]};
+
+  // at the turn start the count is the length, whatever the grid did since the marker
+  assign count_valid = slice_count_q <= 9'd256;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accept1_q     <= 1'b0;
-      accept2_q     <= 1'b0;
-      offset_q      <= '0;
-      offset_prev_q <= '0;
       start_at_q    <= '0;
       length_next_q <= '0;
       valid_next_q  <= 1'b0;
     end else begin
       accept1_q <= rev_accept;
-      accept2_q <= accept1_q;
       if (accept1_q) begin
-        offset_q      <= lead_q - {5'b0, turn_offset_q};
-        offset_prev_q <= offset_q;
         start_at_q    <= (start_margin < 9'sd5) ? 6'd5 : start_margin[5:0];
+        length_next_q <= slices_at_marker[8:0];
+        valid_next_q  <= slices_at_marker <= 10'd256;
       end else if (turn_start) begin
-        offset_q <= start_offset;
-      end
-      if (accept2_q) begin
-        length_next_q <= span[10:2];
-        valid_next_q  <= span < 12'd1028;
-      end else if (turn_start) begin
-        length_next_q <= start_span[10:2];
-        valid_next_q  <= start_span < 12'd1028;
+        length_next_q <= slice_count_q;
+        valid_next_q  <= count_valid;
       end
     end
   end
@@ -142,6 +141,7 @@ module turn_corr (
   logic        prefetch0_q;
   logic        prefetch1_q;
   logic        start_q;
+  logic        pass_open_q;
   logic [8:0]  pass_length_q;
   logic        pass_valid_q;
   logic [8:0]  word_q;
@@ -203,6 +203,18 @@ module turn_corr (
     end
   end
 
+  // A pass that starts ahead of the turn start takes the length predicted at the marker, and the
+  // count replaces it at the turn start, in case a RELEASE write has moved the grid since.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_open_q <= 1'b0;
+    end else if (accept1_q) begin
+      pass_open_q <= 1'b0;
+    end else if (start_q) begin
+      pass_open_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_length_q <= '0;
@@ -210,11 +222,15 @@ module turn_corr (
       word_q        <= '0;
       phase_q       <= '0;
     end else if (start_q) begin
-      pass_length_q <= length_next_q;
-      pass_valid_q  <= valid_next_q;
+      pass_length_q <= turn_start ? slice_count_q : length_next_q;
+      pass_valid_q  <= turn_start ? count_valid : valid_next_q;
       word_q        <= 9'd2;
       phase_q       <= '0;
     end else begin
+      if (turn_start && pass_open_q) begin
+        pass_length_q <= slice_count_q;
+        pass_valid_q  <= count_valid;
+      end
       phase_q <= phase_q + 2'd1;
       if (pass_read) begin
         word_q <= word_q + 9'd1;

@@ -25,7 +25,8 @@ module turn_corr_reset_tb;
   logic        rev_accept;
   logic [6:0]  lead_used;
   logic [1:0]  turn_offset;
-  logic        turn_start = 1'b0;
+  logic        slice_load;
+  logic        turn_start;
   logic        corr_en;
   logic [6:0]  advance;
   logic        delay_req;
@@ -71,6 +72,9 @@ module turn_corr_reset_tb;
     k = (e - DELAY - GRID) / 4;
     y_valid      = rst_n && first_slice >= 0 && e >= DELAY + GRID && (e - DELAY - GRID) % 4 == 0;
     y_turn_start = y_valid && k >= first_slice && (k - first_slice) % TURN == 0;
+    slice_load   = rst_n && e >= GRID && (e - GRID) % 4 == 0;
+    turn_start   = slice_load && first_slice >= 0 && (e - GRID) / 4 >= first_slice
+                   && ((e - GRID) / 4 - first_slice) % TURN == 0;
     rev_accept   = rst_n && first_slice >= 0 && e > GRID + 4 * first_slice - LEAD
                    && (e - 1 + LEAD - GRID - 4 * first_slice) % (4 * TURN) == 0;
   end

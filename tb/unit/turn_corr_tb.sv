@@ -24,7 +24,8 @@ module turn_corr_tb;
   logic        rev_accept;
   logic [6:0]  lead_used;
   logic [1:0]  turn_offset;
-  logic        turn_start = 1'b0;
+  logic        slice_load;
+  logic        turn_start;
   logic        corr_en;
   logic [6:0]  advance;
   logic        delay_req;
@@ -87,6 +88,7 @@ module turn_corr_tb;
   int slice_at[EDGES];
   int advance_at[EDGES];
   int epoch_at[EDGES];
+  bit turn_at[EDGES];
   int y_slice[2][SLICES];
   bit start_slice[SLICES];
 
@@ -186,6 +188,7 @@ module turn_corr_tb;
       slice_at[e]     = -1;
       advance_at[e]   = 0;
       epoch_at[e]     = -1;
+      turn_at[e]      = 1'b0;
     end
     for (int k = 0; k < SLICES; k++) begin
       y_slice[0][k]  = random_sample();
@@ -207,6 +210,7 @@ module turn_corr_tb;
       end
       for (int b = epoch_first[epoch]; b <= epoch_last[epoch]; b++) begin
         rev_at[bound_m[b] + 1] = b;
+        turn_at[slice_edge(bound_k[b])] = 1'b1;
         for (int e = bound_m[b] - 10; e < stop; e++) advance_at[e] = bound_advance[b];
       end
       start = stop + 10;
@@ -239,6 +243,8 @@ module turn_corr_tb;
     rev_accept   = 1'b0;
     lead_used    = 7'd64;
     turn_offset  = '0;
+    slice_load   = 1'b0;
+    turn_start   = 1'b0;
     corr_en      = 1'b0;
     advance      = '0;
   end
@@ -263,6 +269,8 @@ module turn_corr_tb;
       rev_accept  = b >= 0;
       lead_used   = (b >= 0) ? 7'(bound_lead[b]) : 7'd64;
       turn_offset = (b >= 0) ? 2'(bound_p[b]) : 2'd0;
+      slice_load  = (e >= GRID) && ((e - GRID) % 4 == 0);
+      turn_start  = turn_at[e];
     end
   end
 
