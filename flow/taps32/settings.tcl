@@ -50,3 +50,8 @@ lappend SPARE_STRIPS northcorridor array @corridor_north southcorridor array @co
 # supply feed points
 # The grid is release 1.4's, and sign-off reads release 1.4's points, which the layout's must equal.
 set FEED_FILE build/taps32/final/feed_points.toml
+
+# clock tree and global route
+# The fill adds coupling that took 22 ps of the filter groups' hold at a margin of 0.1 ns, over
+# the fifth of their slack that the fill-timing rule allows, so repair keeps 0.13 ns.
+set HOLD_SLACK_MARGIN 0.13
