@@ -42,7 +42,7 @@ include fill.mk
 
 .PHONY: all signoff-full synth floorplan scan_swap pdn place_global scan_stitch place picture check_placed ci-flow clean FORCE \
 	spares cts route_global route final gds picture_routed picture_cover feed_points signoff signoff-quick release \
-	signoff-3.2 release-checksums
+	signoff-3.3 release-checksums
 .DELETE_ON_ERROR:
 
 all: taps32-final taps32-gds taps32-fill taps32-picture taps32-picture-routed
@@ -208,13 +208,13 @@ endef
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check compares with.
 SIGNOFF_ARGS ?=
 
-# Release 3.2 is the 32-tap derivative laid out from the head's RTL in release 1.4's die (taps32.mk),
+# Release 3.3 is the 32-tap derivative laid out from the head's RTL in release 1.4's die (taps32.mk),
 # with the kit's fill in its GDS (fill.mk), signed off on signoff/blff_taps32.toml with the filled
 # GDS, with the density run, the supply grid's currents at the fast corner, its own checks and power
 # breakdown. Every part runs, also after one has failed.
-signoff: signoff-3.2
+signoff: signoff-3.3
 
-signoff-3.2: taps32-synth taps32-final taps32-gds taps32-fill
+signoff-3.3: taps32-synth taps32-final taps32-gds taps32-fill
 	@$(MAKE) --no-print-directory taps32-signoff-full; status=$$?; \
 	$(MAKE) --no-print-directory taps32-checks || status=1; \
 	$(MAKE) --no-print-directory taps32-power-breakdown || status=1; \
@@ -238,18 +238,23 @@ release:
 	$(MAKE) --no-print-directory release-checksums || status=1; \
 	exit $$status
 
-# Releases 3.1 to 1.3 carry RTL that the head has since mended, so the head no longer rebuilds
-# their layouts. Each is built by its own target in a clone of commit 44c9f4c: make release (3.1),
-# make release-3.0, release-2.1, release-2.0, release-1.4 and release-1.3, and make signoff for all
-# four lines together. Their flows, ECO scripts and patches stay in the tree.
+# Releases 3.2 to 1.3 carry RTL that the head has since mended, so the head no longer rebuilds
+# their layouts. Release 3.2 is built by make release and make signoff in a clone of commit
+# 539c8b3. The others are built in a clone of commit 44c9f4c: make release (3.1), make release-3.0,
+# release-2.1, release-2.0, release-1.4 and release-1.3, and make signoff for all four lines
+# together. Their flows, ECO scripts and patches stay in the tree.
+RELEASE_3_2_TARGETS = signoff-3.2 release-3.2
 EARLIER_RELEASE_TARGETS = signoff-3.1 signoff-3.0 release-3.0 signoff-2.1 release-2.1 signoff-2.0 release-2.0 \
 	signoff-1.4 release-1.4 signoff-1.3 release-1.3
 
-.PHONY: $(EARLIER_RELEASE_TARGETS)
+.PHONY: $(RELEASE_3_2_TARGETS) $(EARLIER_RELEASE_TARGETS)
+$(RELEASE_3_2_TARGETS):
+	@echo "$@: built at commit 539c8b3 by make release or make signoff, in a clone of it, since the head's RTL differs from that release's"; exit 1
+
 $(EARLIER_RELEASE_TARGETS):
 	@echo "$@: built at commit 44c9f4c, in a clone of it, since the head's RTL differs from that release's"; exit 1
 
-RELEASE_CHECKSUMS ?= eco/release_3_2.md5
+RELEASE_CHECKSUMS ?= eco/release_3_3.md5
 
 release-checksums:
 	@cat $(RELEASE_CHECKSUMS) | sed 's| build/| $(BUILD)/|' | md5sum -c - \

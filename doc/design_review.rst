@@ -668,8 +668,8 @@ The plan's section Release 3.2 and the specification's sections on lanes, tap se
    * - L1
      - minor
      - A ``FLAGS`` read that reaches the core in the edge of a ``core_rst_n`` fall is completed on the memory side one or two edges later, and its acknowledge is cleared as the memory side takes the reset. If the port's synchronizer catches that short pulse, it copies the read data at a ``cfg_clk`` edge at which the released core may be reloading them for the access taken again, after a reset pulse of 7 to 14 core cycles, so ``reg_rdata`` can hold a mix of the old and reset bits with ``reg_ack`` high. Release 3.1 had the same race within one cycle.
-     - Open: the core could take no access for about 20 cycles after the release, within the specification's 32. Not mended in release 3.2.
-     - none; listed open in the README
+     - Mended in release 3.3: the register core's request synchronizer and acknowledge take no core reset, so an acknowledge that the port may have seen stays high across the reset, and no access reloads the read data until the port has dropped its request. The specification says that an access completed before the reset is acknowledged with its result and not carried out again.
+     - ``tb/unit/reg_reset_race_tb.sv`` (21,120 reads with a reset over 30 ``cfg_clk`` phases)
    * - L2
      - minor
      - At a lead of 32, a ``RELEASE`` write from 14 to 13 at M + 25 puts the boundary six edges after the last FIR input edge, so the swap comes at M + 26, not lead - p, and before the M + 28 by which the specification gave the shadow set.

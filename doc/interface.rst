@@ -178,7 +178,7 @@ The read pass of turn n + 1 starts at edge R = B_(n+1) - advance, where advance 
     tau = t - R,  j = floor(tau / 4),  u = tau mod 4
     corr_c(t) = floor(((4 - u) * v_c(j) + u * v_c(j + 1)) / 4)
 
-where v_c(j) = y_c[k_n + j] if turn n is valid and j <= L_n, and zero otherwise. Note that v_c(L_n) is the first word of turn n + 1, which by then is written, so a turn one slice longer than the one before is corrected in full. Before the first read pass after a core reset, corr_c(t) is zero.
+where v_c(j) = y_c[k_n + j] if turn n is valid and j <= L_n, and zero otherwise. Note that v_c(L_n) is the first word of turn n + 1, which by then is written, so a turn one slice longer than the one before is corrected in full. L_n counts slices whatever their lengths, so after a ``RELEASE`` write it need not be a quarter of the turn's span in edges. A read pass that starts before the FIR input edge of slice k_(n+1) takes L_n and the turn's validity on the grid in force at the marker, and takes them again at that edge, so a ``RELEASE`` write between the marker and that edge changes only the words that the pass reads from then on. Before the first read pass after a core reset, corr_c(t) is zero.
 
 The output is
 
@@ -327,7 +327,7 @@ Each domain has its own active-low reset, asserted asynchronously and released t
    * - reset
      - effect
    * - ``core_rst_n``
-     - Every core-domain register returns to its reset value: settings, status and flags, active and shadow taps, the slice delay line, the turn state (no valid turn) and the read side of every lane (searching). ``dac0_out`` and ``dac1_out`` are zero from the assertion on. The registers that drive the memories' inputs or decide what those load (the core side of the register port, the interpolator, the filter sum and the delay memory's control) take the reset at the second or third ``core_clk`` edge after ``core_rst_n`` falls, so that a memory's inputs change only just after a clock edge and every table word survives the reset. A fall within three edges after a release reaches them at once, while the memories are still idle. ``core_rst_n`` is held low for at least three ``core_clk`` cycles. Let R be the first ``core_clk`` edge after ``core_rst_n`` rises. The first drive sample after the reset is the one sampled at edge R + 2, so the DAC outputs stay zero up to edge R + 4 and carry that sample from edge R + 4. A shorter pulse still resets the whole core, which is then released at the fourth ``core_clk`` edge after ``core_rst_n`` falls or later. The write side of every lane holds its pointer at zero until the core reset has been released in that lane's clock. The tables keep their contents. A register access is not taken from the edge at which the register port's core side takes the reset until the reset ends. An access that the core had taken when that side took the reset, and that ``reg_ack`` had not yet acknowledged, is carried out again once the reset ends if it had not yet taken effect, and may be carried out again if it had. Such an access, and one requested during the reset, is taken within 32 core cycles after ``core_rst_n`` rises.
+     - Every core-domain register returns to its reset value: settings, status and flags, active and shadow taps, the slice delay line, the turn state (no valid turn) and the read side of every lane (searching). ``dac0_out`` and ``dac1_out`` are zero from the assertion on. The registers that drive the memories' inputs or decide what those load (the core side of the register port, the interpolator, the filter sum and the delay memory's control) take the reset at the second or third ``core_clk`` edge after ``core_rst_n`` falls, so that a memory's inputs change only just after a clock edge and every table word survives the reset. A fall within three edges after a release reaches them at once, while the memories are still idle. ``core_rst_n`` is held low for at least three ``core_clk`` cycles. Let R be the first ``core_clk`` edge after ``core_rst_n`` rises. The first drive sample after the reset is the one sampled at edge R + 2, so the DAC outputs stay zero up to edge R + 4 and carry that sample from edge R + 4. A shorter pulse still resets the whole core, which is then released at the fourth ``core_clk`` edge after ``core_rst_n`` falls or later. The write side of every lane holds its pointer at zero until the core reset has been released in that lane's clock. The tables keep their contents. A register access is not taken from the edge at which the register port's core side takes the reset until the reset ends. An access that the core had completed when that side took the reset is acknowledged with its result, during the reset or after it, and is not carried out again. Its read data do not change until the port has copied them. An access that the core had taken but not completed is carried out again once the reset ends, which repeats a table write that had already reached the memory. Such an access, and one requested during the reset, is taken within 32 core cycles after ``core_rst_n`` rises.
    * - ``rx_rstN_n``
      - Lane N restarts. Its write side and its read side in the core both return to their reset state, and its samples are zero until it rejoins at a release slot. No octet that the lane wrote before the restart is read after it. The other lanes and the core keep running. The lane's bit in ``STATUS`` is clear from the first ``core_clk`` edge after ``rx_rstN_n`` falls until the lane rejoins, and the restart sets none of the lane's flags, at its start or at its end.
    * - ``cfg_rst_n``

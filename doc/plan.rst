@@ -1552,7 +1552,7 @@ The offset is held in ``swap_offset_q``, loaded at the edge before every FIR inp
 Memory side of the core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``memory_reset_n`` is asserted by ``memory_stage2_q``, a flop without asynchronous clear, and released by the synchronizer's second stage, so it changes only just after a ``core_clk`` edge and its arrival at every clear pin is timed as a recovery and removal check. A fall of ``core_rst_n`` within three edges after a release reaches it at once through the second stage, while no access or marker can yet have been taken and every memory input holds its reset value. The flops on the memory side run on for two or three edges after the assertion, while the rest of the core is already in reset. An access that the register core takes in those edges is completed or carried out again after the reset. The core side is released only after the memory side has taken the reset, so a pulse shorter than a cycle reaches both, and for pulses of three cycles or more the release edge R is unchanged. The DAC registers keep the asynchronous reset, so ``dac0_out`` and ``dac1_out`` are zero from the assertion on.
+``memory_reset_n`` is asserted by ``memory_stage2_q``, a flop without asynchronous clear, and released by the synchronizer's second stage, so it changes only just after a ``core_clk`` edge and its arrival at every clear pin is timed as a recovery and removal check. A fall of ``core_rst_n`` within three edges after a release reaches it at once through the second stage, while no access or marker can yet have been taken and every memory input holds its reset value. The flops on the memory side run on for two or three edges after the assertion, while the rest of the core is already in reset. An access that the register core completes in those edges keeps its acknowledge through the reset, and one that it has taken but not completed is carried out again after the reset (section Release 3.3). The core side is released only after the memory side has taken the reset, so a pulse shorter than a cycle reaches both, and for pulses of three cycles or more the release edge R is unchanged. The DAC registers keep the asynchronous reset, so ``dac0_out`` and ``dac1_out`` are zero from the assertion on.
 
 Size
 ~~~~
@@ -1596,4 +1596,58 @@ The flow's further stages are release 3.0's.
 Flow and targets
 ~~~~~~~~~~~~~~~~
 
-``make release`` builds release 3.2's layout, the fill, the release run on ``blff-taps32`` with the filled GDS, the density run, the fast-corner supply check, the fill check and report, the timing with the fill, the own checks, the power breakdown and the views, and checks the DEF checksum of ``eco/release_3_2.md5``. The targets of release 3.2 are release 3.1's.
+At commit 539c8b3, ``make release`` builds release 3.2's layout, the fill, the release run on ``blff-taps32`` with the filled GDS, the density run, the fast-corner supply check, the fill check and report, the timing with the fill, the own checks, the power breakdown and the views, and checks the DEF checksum of ``eco/release_3_2.md5``. The targets of release 3.2 are release 3.1's.
+
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2 with two RTL mends, laid out again by release 3.2's flow with a larger hold margin. Die, pins, pin order, supply grid, feed points, memory places and fill are release 3.2's.
+
+RTL changes
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - fault
+     - failing case
+     - change
+   * - a turn with a short slice counted one slice short
+     - ``turn_corr`` took a turn's length as the span between the FIR input edges of its two boundary slices divided by four. After a ``RELEASE`` write that left a slice of one to three edges in the turn, ``TURN_LENGTH``, the read pass and ``STATUS`` bit 4 were one slice short, and a turn of 257 slices read as valid.
+     - ``turn_corr`` counts the slices of the open turn at ``slice_load`` (``slice_count_q``). At the marker the length is the count so far plus the FIR input edges still to come on the grid in force, and at the turn start it is the count itself, which also replaces the length of a read pass that has already started.
+   * - a register read mixed by a core reset
+     - A read completed in the edges before the memory side took the reset lost its acknowledge two cycles later. After a short reset the core took the port's request again and reloaded its read data at about the ``cfg_clk`` edge at which the port copied them.
+     - The request synchronizer and the acknowledge of ``reg_core`` take no core reset. The acknowledge stays high, and no access is taken, until the request falls, so the read data stay still from the acknowledge to the port's copy.
+
+The count has nine bits and rests at 511 from the reset, so the turn before the first boundary is longer than 256 slices. The length at the marker is formed in the cycle after the accept, which ends with edge M + 2, from the FIR input edges at or after that edge and before e = M + lead - p, (lead - p - 2) / 4 of them. A read pass starts at most 52 edges before the boundary and advances one word every four edges from word 2, so at the turn start it has reached word 16 at most, short of word L of the shortest supported turn of 20 slices, and the count always comes in time. The request synchronizer's flops and the acknowledge are known three ``core_clk`` edges after power-up once ``cfg_rst_n`` holds the request low, which the shortest core reset covers.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - after synthesis (``make taps32-unit-counts``)
+     - release 3.3
+     - release 3.2
+   * - standard cells
+     - 35,473
+     - 35,242
+   * - flops
+     - 6,270
+     - 6,286
+   * - standard-cell area (um2)
+     - 593,079
+     - 586,542
+   * - utilization at the floorplan
+     - 58.83%
+     - 58.55%
+
+Layout
+~~~~~~
+
+The flow is release 3.2's with a hold margin of 0.13 ns in place of 0.1 ns in repair after the clock tree and at global route. With the mended RTL and a margin of 0.1 ns the fill took 26 ps of the monitor stages' 130 ps of hold, over the fifth that the project's fill-timing rule allows, as it had taken 22 ps of the filter groups' 101 ps at release 3.2. At 0.13 ns the repair adds 812 hold buffers against 598, and every class of path keeps its loss within a fifth of its slack (run 61).
+
+At the head, ``make release`` builds release 3.3 and checks the DEF checksum of ``eco/release_3_3.md5``. Its parts are release 3.2's.
