@@ -1,1 +1,1 @@
-a512df9458f283c1019019ecc5e323ef  build/taps32/final/blff.def
+77779c83f4b92e6be3e48fbe8a178294  build/taps32/final/blff.def

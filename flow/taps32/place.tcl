@@ -11,13 +11,55 @@ source_released flow/place.tcl
 # and gives a copy to each cluster of them, on the same leaf, so that the leaf of fir_sum's first
 # sum gate reached six gates across the die and its slew missed the limit. A gate farther than
 # SCAN_ENABLE_GATE_REACH from the buffer of its leaf takes the leaf whose buffer stands nearest it.
+# Setup repair rebuffers the tree with inverter pairs, so a leaf buffer can stand behind one
+# inverter of a pair and carry the enable inverted. Only a leaf that reaches the scan_en port
+# through buffers and an even count of inverters is taken.
+proc scan_enable_true {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq "scan_en"} {
+                    return [expr {!$inverted}]
+                }
+            }
+            return 0
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return 0
+        }
+        if {[string match *_inv_* [[$driver getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [lindex $inputs 0]
+    }
+    return 0
+}
+
 set block [ord::get_db_block]
 set leaves {}
+set skipped 0
 foreach inst [$block getInsts] {
     if {[string match scan_enable_buffer_* [$inst getName]]} {
         set box [$inst getBBox]
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                if {![scan_enable_true [$iterm getNet]]} {
+                    incr skipped
+                    continue
+                }
                 lappend leaves [list [$iterm getNet] [expr {([$box xMin] + [$box xMax]) / 2}] \
                     [expr {([$box yMin] + [$box yMax]) / 2}]]
             }
@@ -27,6 +69,7 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
     error "no scan enable buffer found"
 }
+puts "place clock gate test pins: [llength $leaves] scan enable leaves, $skipped inverted ones left out"
 set reach [expr {round($SCAN_ENABLE_GATE_REACH * [$block getDbUnitsPerMicron])}]
 set moved 0
 foreach inst [$block getInsts] {
