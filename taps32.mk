@@ -194,7 +194,8 @@ taps32-checks: $(TAPS32)/final/$(DESIGN).odb $(TAPS32)/floorplan/$(DESIGN).odb $
 
 # The own checks of release 3.0 are release 2.0's outline check at release 1.4's die and release
 # 2.1's spare check over every row, in place of release 1.3's, and the rest as released.
-TAPS32_OWN_CHECKS = taps32-check-outline check-clock-tree check-gray check-reset-x check-scan-shift taps32-check-spares
+TAPS32_OWN_CHECKS = taps32-check-outline check-clock-tree check-gray check-reset-x check-scan-shift taps32-check-spares \
+	check-scan-enable
 
 .PHONY: taps32-check-outline taps32-check-spares
 
@@ -229,7 +230,21 @@ taps32-faults: $(TAPS32)/views/$(DESIGN)_pins.txt
 	$(MAKE) --no-print-directory check-pin-order-fault PIN_ORDER_REFERENCE=reference/release_1_4/pins.txt PIN_ORDER_NEW=$< || status=1; \
 	$(MAKE) --no-print-directory check-taps32-cases-fault || status=1; \
 	$(MAKE) --no-print-directory taps32-check-spares-fault || status=1; \
+	$(MAKE) --no-print-directory taps32-check-scan-enable-fault || status=1; \
 	exit $$status
+
+# The scan enable check must fail on a copy of the final netlist whose first clock gate takes the
+# enable through one more inverter.
+.PHONY: taps32-check-scan-enable-fault
+taps32-check-scan-enable-fault: $(TAPS32)/final/$(DESIGN).v
+	@mkdir -p $(TAPS32)/checks/scan_enable_fault
+	@python3 checks/scan_enable.py fault $< $(TAPS32)/checks/scan_enable_fault/$(DESIGN).v
+	@if python3 checks/scan_enable.py check $(TAPS32)/checks/scan_enable_fault/$(DESIGN).v \
+		> $(TAPS32)/checks/scan_enable_fault/scan_enable.rpt; then \
+		echo "SCAN ENABLE FAULT FAIL: the check passed an inverted clock gate test pin"; exit 1; \
+	elif grep -q "u_gate/SCE takes scan_en inverted" $(TAPS32)/checks/scan_enable_fault/scan_enable.rpt; then \
+		echo "SCAN ENABLE FAULT PASS: the check failed on an inverted clock gate test pin"; \
+	else echo "SCAN ENABLE FAULT FAIL: the check did not run, report in $(TAPS32)/checks/scan_enable_fault"; exit 1; fi
 
 # The spare check must fail in item 4 on a spare flop whose reset is taken from above an inverter.
 .PHONY: taps32-check-spares-fault

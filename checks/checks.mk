@@ -259,6 +259,12 @@ own-checks:
 		exit 1; \
 	fi
 
+# every scan enable pin of the final netlist on scan_en through buffers and an even count of inverters
+check-scan-enable: $(call check_input,CHECK_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@python3 checks/scan_enable.py check $(CHECK_NETLIST) > $(CHECKS_DIR)/scan_enable.rpt; \
+	status=$$?; cat $(CHECKS_DIR)/scan_enable.rpt; exit $$status
+
 # power of a sign-off run by kind, class and unit, from its power check's table and netlist
 POWER_RUN ?= $(BUILD)/signoff/full
 
