@@ -75,35 +75,35 @@ blff-taps32,bench_lane_latency_cycles,21
 blff-taps32,bench_lane_latency_spread_cycles,0
 blff-taps32,bench_samples_per_cycle,1
 blff-taps32,bench_swap_latency_cycles,64
-blff-taps32,cell_area_um2,782565
+blff-taps32,cell_area_um2,779566
 blff-taps32,core_area_um2,2.21084e+06
 blff-taps32,die_area_um2,2.34538e+06
 blff-taps32,excepted_endpoints,312
 blff-taps32,exceptions,18
-blff-taps32,hold_slack_ns,0.092046
+blff-taps32,hold_slack_ns,0.092181
 blff-taps32,lane_latency_range_cycles,0
 blff-taps32,max_delays_ns,6
 blff-taps32,period_ns,7.518
-blff-taps32,power_mw,37.3848
-blff-taps32,setup_slack_ns,0.682896
-blff-taps32,synth_cells,35474
-blff-taps32,timed_endpoints,33722
-blff-taps32,wire_length_um,2.47875e+06
+blff-taps32,power_mw,37.4708
+blff-taps32,setup_slack_ns,0.543693
+blff-taps32,synth_cells,35473
+blff-taps32,timed_endpoints,33606
+blff-taps32,wire_length_um,2.44455e+06
 blff-taps32-density,bench_lane_latency_cycles,21
 blff-taps32-density,bench_lane_latency_spread_cycles,0
 blff-taps32-density,bench_samples_per_cycle,1
 blff-taps32-density,bench_swap_latency_cycles,64
-blff-taps32-density,cell_area_um2,782565
+blff-taps32-density,cell_area_um2,779566
 blff-taps32-density,core_area_um2,2.21084e+06
 blff-taps32-density,die_area_um2,2.34538e+06
 blff-taps32-density,excepted_endpoints,312
 blff-taps32-density,exceptions,18
-blff-taps32-density,hold_slack_ns,0.092046
+blff-taps32-density,hold_slack_ns,0.092181
 blff-taps32-density,lane_latency_range_cycles,0
 blff-taps32-density,max_delays_ns,6
 blff-taps32-density,period_ns,7.518
-blff-taps32-density,power_mw,37.3848
-blff-taps32-density,setup_slack_ns,0.682896
-blff-taps32-density,synth_cells,35474
-blff-taps32-density,timed_endpoints,33722
-blff-taps32-density,wire_length_um,2.47875e+06
+blff-taps32-density,power_mw,37.4708
+blff-taps32-density,setup_slack_ns,0.543693
+blff-taps32-density,synth_cells,35473
+blff-taps32-density,timed_endpoints,33606
+blff-taps32-density,wire_length_um,2.44455e+06
