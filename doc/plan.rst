@@ -1648,6 +1648,8 @@ Size
 Layout
 ~~~~~~
 
-The flow is release 3.2's with a hold margin of 0.13 ns in place of 0.1 ns in repair after the clock tree and at global route. With the mended RTL and a margin of 0.1 ns the fill took 26 ps of the monitor stages' 130 ps of hold, over the fifth that the project's fill-timing rule allows, as it had taken 22 ps of the filter groups' 101 ps at release 3.2. At 0.13 ns the repair adds 812 hold buffers against 598, and every class of path keeps its loss within a fifth of its slack (run 61).
+The flow is release 3.2's with a hold margin of 0.13 ns in place of 0.1 ns in repair after the clock tree and at global route. With the mended RTL and a margin of 0.1 ns the fill took 26 ps of the monitor stages' 130 ps of hold, over the fifth that the project's fill-timing rule allows, as it had taken 22 ps of the filter groups' 101 ps at release 3.2. At 0.13 ns the repair adds 862 hold buffers against 598, and every class of path keeps its loss within a fifth of its slack (run 61).
+
+Setup repair in placement rebuffers the scan enable tree with inverter pairs, so the buffer of a leaf can stand behind one inverter of a pair and carry the enable inverted. The step that hangs a far clock gate on its nearest leaf now takes only leaves that reach ``scan_en`` through an even count of inverters. With the larger hold margin it had put the blend gate of tap memory 2 on an inverted leaf, which opened the gate in every functional cycle, and sign-off's equivalence checks failed the 42 registers behind it. The derivative's own checks include the scan enable check (``checks/scan_enable.py``), which traces every ``SCE`` pin of the final netlist to the port.
 
 At the head, ``make release`` builds release 3.3 and checks the DEF checksum of ``eco/release_3_3.md5``. Its parts are release 3.2's.

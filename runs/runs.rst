@@ -499,3 +499,21 @@ Runs
      - 0
      - 0
      - DEF e60500f0; 37.385 mW
+   * - 60 release 3.3, RTL mends
+     - 539c8b3; acf1af6; 9c6ad25
+     - turn length and register read benches, each failing before the mend and passing after it; unit benches, locked bench at 24 taps, the grade and 32 taps, mutant proofs
+     -
+     -
+     -
+     -
+     -
+     - 35,473 cells after synthesis
+   * - 61 release 3.3, layout and record
+     - 299ef2f; 08e0137
+     - hold margin 0.13 ns for the fill-timing rule; clock gate on an inverted scan enable leaf found by sign-off's equiv and rtl checks and mended; SIGNOFF PASS on blff-taps32 with --record, 29 passed; density run SIGNOFF OPEN with TM2.c alone
+     - +0.544 (slow)
+     - 0
+     - +0.092 (fast)
+     - 0
+     - 0
+     - DEF 77779c83; 37.471 mW
