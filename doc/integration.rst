@@ -298,7 +298,7 @@ Release 3.3 is release 3.2 with two RTL mends, laid out again in the same die wi
 
 - ``TURN_LENGTH``, ``STATUS`` bit 4 and the read pass count the slices of a turn, also when a ``RELEASE`` write has left a slice shorter or longer than four edges in it. Software that derives the turn's duration from ``TURN_LENGTH`` after such a write reads one slice more than release 3.2 gave where a short slice lay in the turn.
 - A register access that the core completed before a core reset is acknowledged with its result, during the reset or after it, and is not carried out again. ``reg_rdata`` does not change while ``reg_ack`` may be copying it. Software that reads a register across a core reset gets either the value before the reset or, for an access not yet completed, the value after it.
-- The netlist, SPEF, timing models and GDS are the new layout's (run 61).
+- The netlist, SPEF, timing models and GDS are the new layout's. Against release 1.4's models, 1,675 of 1,690 arcs at the slow corner and 1,646 at the fast one moved by more than 1 ps (run 62), and each port keeps its budget.
 
 Changes in release 3.2
 ----------------------

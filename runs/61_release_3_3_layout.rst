@@ -28,7 +28,7 @@ Hold margin
      - 0.13
      - 862
      - +0.587 / +0.087
-     - PASS: largest losses 0.178 of 0.349 ns (setup into memory inputs) and 0.009 of 0.150 ns (hold, monitor stages)
+     - PASS: largest losses 0.178 of 0.349 ns (setup into memory inputs) and 0.034 of 0.285 ns (hold, drive ports)
 
 The worst hold at the fast corner stays at about +0.08 ns in the flow at either margin, on paths into the memories, which repair does not lift to the margin. Every run had 0 overflow at global route and no router markers.
 

@@ -517,3 +517,12 @@ Runs
      - 0
      - 0
      - DEF 77779c83; 37.471 mW
+   * - 62 release 3.3, release
+     - 08e0137; 2f7b813
+     - make release from a fresh clone exit 0 in 5,266 s: SIGNOFF PASS with the release bars, 30 passed; density run OPEN with TM2.c alone; every own check, fault and the checksum passed; CI 10 passed in 559 s
+     - +0.544 (slow)
+     - 0
+     - +0.092 (fast)
+     - 0
+     - 0
+     - DEF 77779c83; 37.471 mW

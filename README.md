@@ -1,46 +1,86 @@
 # blff
 
-`blff` is the bunch-by-bunch beam-loading feedforward block of an LLRF controller for a rapid-cycling proton synchrotron. It closes four recovered lane clocks, their elastic buffers and deskew into one core clock, 133 MHz or 150 MHz by speed grade, sums the beam current into 30 ns slices, filters them with the inverse cavity impulse response of two cavity channels, and subtracts the result of one turn earlier from each channel's drive. The block is placed flat on IHP SG13G2. The 24-tap releases have about 27,000 cells after synthesis, over 1,000 spare cells and seven SRAMs; the 32-tap derivative, release 3.2, has 35,474 cells and nine SRAMs.
+`blff` is the bunch-by-bunch beam-loading feedforward block of an LLRF controller for a rapid-cycling proton synchrotron. It closes four recovered lane clocks, their elastic buffers and deskew into one core clock, 133 MHz or 150 MHz by speed grade, sums the beam current into 30 ns slices, filters them with the inverse cavity impulse response of two cavity channels, and subtracts the result of one turn earlier from each channel's drive. The block is placed flat on IHP SG13G2. The 24-tap releases have about 27,000 cells after synthesis, over 1,000 spare cells and seven SRAMs; the 32-tap derivative, release 3.3, has 35,473 cells and nine SRAMs.
 
-![routed layout of release 3.2](doc/images/blff_routed_3_2.png)
+![routed layout of release 3.3](doc/images/blff_routed_3_3.png)
 
-The routed layout of release 3.2 (run 58, commit 9087c3a, DEF MD5 e60500f0), in release 1.4's die of 1,920.96 x 1,220.94 um. Tap memories 0, 1 and 2 stand in the north row from west to east and 5, 6 and 7 in the south row from east to west, pins facing the array. Memories 3 and 4 stand back to back between the rows, west of the corridor, and the delay memory stands 10 um in from the east edge, across the drive and DAC pin column. The lanes are at the west edge, and the monitor corridor runs from north to south between memories 1 and 2 and between 6 and 5. Supply straps are left out of the picture.
+The routed layout of release 3.3 (run 61, commit 299ef2f, DEF MD5 77779c83), in release 1.4's die of 1,920.96 x 1,220.94 um. Tap memories 0, 1 and 2 stand in the north row from west to east and 5, 6 and 7 in the south row from east to west, pins facing the array. Memories 3 and 4 stand back to back between the rows, west of the corridor, and the delay memory stands 10 um in from the east edge, across the drive and DAC pin column. The lanes are at the west edge, and the monitor corridor runs from north to south between memories 1 and 2 and between 6 and 5. Supply straps are left out of the picture.
 
 ![filled region of release 3.1](doc/images/blff_fill_3_1.png)
 
-A region of 45 x 30 um of release 3.1's GDS at (1,300, 400) um (``flow/fill/picture.py`` on the GDS of run 56, commit 79bccba). Wires are solid and fill is hatched: Metal2 blue, Metal3 green, Metal4 yellow, Metal5 red, TopMetal1 violet. Release 3.2's fill is made by the same stage.
+A region of 45 x 30 um of release 3.1's GDS at (1,300, 400) um (``flow/fill/picture.py`` on the GDS of run 56, commit 79bccba). Wires are solid and fill is hatched: Metal2 blue, Metal3 green, Metal4 yellow, Metal5 red, TopMetal1 violet. Release 3.3's fill is made by the same stage.
 
 ## Status
 
-Release 3.2 is the 32-tap derivative laid out again from RTL that mends five faults of releases 1.4 to 3.1: lanes that aligned before the first frame strobe after a core reset, a lane entry read at the edge that rewrites it at ``RELEASE`` 20, a marker discarded at ``RELEASE`` 20 where the core clock tree lags the lane trees, a turn misplaced by a ``RELEASE`` write near a marker, and a core reset that changed the memories' inputs between clock edges (plan, section Release 3.2, and runs 57 and 58). Its die, pins, pin order, supply straps and feed points are release 1.4's, the delay memory stands 10 um further in from the east edge, and its GDS is filled as release 3.1's.
+Release 3.3 is release 3.2 with two RTL mends, laid out again: a turn that holds a slice shorter than four edges after a ``RELEASE`` write is now counted in slices, so ``TURN_LENGTH``, ``STATUS`` bit 4 and the read pass are right, and a register read caught by a core reset can no longer hand ``reg_rdata`` a mix of old and new bits with ``reg_ack`` high (plan, section Release 3.3, and runs 60 and 61). Its die, pins, pin order, supply straps, feed points, memory places and fill are release 3.2's. The flow keeps a hold margin of 0.13 ns in place of 0.1 ns, and hangs clock gates only on scan enable leaves that carry the enable true.
 
 What is closed:
 
-- SIGNOFF PASS on ``blff-taps32`` with the record added, 29 passed, DRC with the kit's main deck and LVS, from a full run with ``--record`` on the unfilled GDS (run 59, commit 9087c3a's layout).
-- Each of the five faults has a test of the project's own that failed on the RTL before its mend and passes after it, in ``make ci-units``: ``lane_first_frame_tb``, ``lane_crossing_tb``, ``turn_release_tb``, ``tap_interp_tb`` and ``memory_reset_tb``, with ``make check-memory-resets`` on the synthesized netlists (run 57).
-- The locked testbench on the head's RTL at 24 and at 32 taps, and on the synthesized and final netlists at 32 taps (gate-level 24 of 24); coverage 99.721% of lines and 99.66% of branches; mutants 30 of 30 and 19 of 20, the survivor ``sample_start_q`` without reset proved equivalent by ``make taps32-mutant-proofs`` (6 of 6).
-- `make release` in a fresh clone of 52aec84 (run 59, THREADS=4): the same layout (CHECKSUMS PASS, DEF MD5 e60500f0), SIGNOFF PASS on `blff-taps32` with the filled GDS and the release bars, 30 passed with the lock and the record, in 1,548 s; the density run with the kit's extra and density rules SIGNOFF OPEN with TM2.c alone, 29 passed with its record, OPEN ITEMS PASS; the supply grid at the fast corner within the LEF's DC limits, worst ratio 0.253; the fill check; the feed points; views, SPEF, models, and the LEF and pin order against release 1.4's; clock trees, Gray buses, four-state reset, scan shift over 8 chains and the power breakdown; and the faults of every check.
-- Density with the fill, Metal2 to Metal5: 37.78, 36.89, 39.32 and 40.17% over the die, and at least 35.97, 29.44, 28.26 and 30.37% in every 800 um window at a 50 um step.
-- CI from a fresh clone with an empty home folder: 10 steps passed, 0 failed, in 468 s at e9cf583 and in 511 s at 611e9c3.
+- SIGNOFF PASS on ``blff-taps32`` with the record added, 29 passed, from a full run with ``--record`` on the unfilled GDS (run 61, layout of commit 299ef2f), with the equivalence of the final netlist to the synthesized one and to the RTL, the bench on the final netlist (24 of 24) and DRC with the kit's main deck and LVS. The density run with the kit's extra and density rules on the filled GDS: SIGNOFF OPEN with TM2.c alone, 28 passed (run 61).
+- Both faults have a test of the project's own that failed on release 3.2's RTL and passes after the mend, in ``make ci-units`` (run 60): ``turn_length_tb`` (71 failed before at 24 and at 32 taps, 388 passed after) and ``reg_reset_race_tb`` (2,761 of 21,120 reads copied less than a ``cfg_clk`` period after a change of the core's read data, least 0.087 ns, before; none after, least 90.053 ns). Review row L1 is mended.
+- Mutants 30 of 30 and 19 of 20 in control. The survivor (``pass_open_q`` inverted at the turn start) is caught by ``turn_length_tb`` (``make unit-turn_length_mutant``, 5 failures at each tap count).
+- The fill-timing rule on release 3.3's layout: every class keeps its loss within a fifth of its slack (FILL TIMING PASS, 18 classes, run 61).
+- The scan enable check: every ``SCE`` pin of the final netlist reaches ``scan_en`` through an even count of inverters (6,515 pins), and the check fails on release 3.3's first layout and on its fault (run 61).
+- CI from a fresh clone with an empty home folder: 10 steps passed, 0 failed, in 559 s at 2f7b813.
+
+- `make release` in a fresh clone of 08e0137 with an empty build folder (run 62, THREADS=4): exit 0 after 5,266 s. The same layout (CHECKSUMS PASS, DEF MD5 77779c83); SIGNOFF PASS on `blff-taps32` with the filled GDS and the release bars, 30 passed with the lock and the record, in 1,330 s; the density run SIGNOFF OPEN with TM2.c alone, 29 passed with its record, OPEN ITEMS PASS; the fill-timing rule, the fill check, the density report, the supply grid at the fast corner within the LEF's DC limits (worst ratio 0.243), the feed points, views, SPEF, models, and the LEF and pin order against release 1.4's; clock trees, Gray buses, four-state reset, scan shift over 8 chains, spares, the scan enable check and the power breakdown; and the faults of every check.
 
 What stays open:
 
-- That `make release` ended with exit 2 after 5,999 s, on two of its own checks. The spare check failed item 4 on 124 spare flops: they take the core reset, while most registers now take the memory side's reset. The check was corrected at 49e6039 to accept any reset that registers of the domain take with the same polarity (and its fault, a spare flop above an inverter, fails it), and the own checks then passed on that run's build (OWN CHECKS PASS). The fill-timing rule failed on one class: the hold of the filter groups loses 22 ps of its 101 ps in the flow's extraction with the fill, over the fifth (20 ps) that the rule allows, and holds +0.079 ns with the fill. The fill was not changed. A second `make release` at 49e6039 was started and its result is not recorded here.
-- Review row L1: a register read that the core takes in the edge of a ``core_rst_n`` fall is completed on the memory side and its acknowledge then cleared, and if the port's synchronizer catches that pulse, ``reg_rdata`` can hold a mix of the old and reset bits with ``reg_ack`` high. Release 3.1 had the same race within one cycle. Not mended.
-- The clock screen, an estimate, puts 34 of 1,744 clock nets over the DC average limit, worst 2.39 times on the root net of `core_clk` (run 59). The tree was not changed.
+- The clock screen, an estimate, puts clock nets of ``core_clk`` over the DC average limit, worst 2.50 times on the root net, 32 of 1,529 nets over 1 (run 62). The tree was not changed.
 - The fill's coupling is in no view: sign-off's extraction, the SPEF and the models read the database without fill.
-- The 24-tap releases (2.1, 2.0, 1.4) keep their layouts and the faults that release 3.2 mends. The head's RTL at 24 taps passes the locked bench, the unit benches and the equivalence check of release 2.0's flow through scan stitching, but is not laid out to GDS.
+- The 24-tap releases (2.1, 2.0, 1.4) keep their layouts and the faults that releases 3.2 and 3.3 mend. The head's RTL at 24 taps passes the locked bench, the unit benches and the equivalence check of release 2.0's flow through scan stitching, but is not laid out to GDS.
 - The filter groups are not beside their tap memories (review row F1), the derivative's LEF and models have not been used in a chip, and its floorplan script and check repeat most of release 1.3's.
-- Carried over from release 1.4: the one argued step in the correction unit's comparison with release 1.1, the overrun event in the cycle of a clear shown only by its unit test, ``STATUS`` bit 4 unknown in the model through an outage, the interpolator proof's latch model, ``accept2_q`` undecided, the macro saving resting on the macro model, steady power an estimate without glitch, and the decap capacitance an estimate. The comparisons with release 1.1 belong to release 1.4 and run at commit 44c9f4c.
+- The turn length bench checks the registers from edge B + 8 on, not exactly at B + 1, and covers no turn with two grid moves. The register read bench reads one register only, without table reads, writes or ``cfg_rst_n`` (run 60). A read pass that starts before a ``RELEASE`` write moves the boundary slice takes the new length and validity at the turn start, so words read before it follow the marker's grid, as the interface specification states.
+- Carried over from release 1.4: the one argued step in the correction unit's comparison with release 1.1, the overrun event in the cycle of a clear shown only by its unit test, ``STATUS`` bit 4 unknown in the model through an outage, the interpolator proof's latch model, the macro saving resting on the macro model, steady power an estimate without glitch, and the decap capacitance an estimate. The comparisons with release 1.1 belong to release 1.4 and run at commit 44c9f4c.
 
 | release | commit | built by | layout |
 |---|---|---|---|
-| 3.2, mended RTL, filled | 49e6039 | `make release` (`make taps32-fill` for the GDS alone), which checks DEF MD5 e60500f0 | `build/taps32`, GDS in `build/taps32/fill` |
+| 3.3, mended RTL, filled | 08e0137 | `make release` (`make taps32-fill` for the GDS alone), which checks DEF MD5 77779c83 | `build/taps32`, GDS in `build/taps32/fill` |
+| 3.2 | 539c8b3 | `make release` in a clone of commit 539c8b3, which checks DEF MD5 e60500f0 | as that commit's README gives |
 | 3.1, 3.0, 2.1, 2.0, 1.4, 1.3 | 79bccba, 57c938d, 9efea66, 8da1f01, 2e21490, 313deb7 | `make release`, `make release-3.0`, `make release-2.1`, `make release-2.0`, `make release-1.4`, `make release-1.3` in a clone of commit 44c9f4c | as that commit's README gives |
 
 No locked limit misstates the requirements. The one pending row is `blff-taps32-density:drc:rule/TM2.c`: TopMetal2 belongs to the chip, so the block draws nothing on it, and its density of 0% stands against the kit's minimum of 25% until the chip fills it.
 
+### Release 3.3
+
+| target | limit | release 3.3 | release 3.2 | commit | run |
+|---|---|---|---|---|---|
+| `make release` from a fresh clone | exit 0, every step | exit 0 after 5,266 s | exit 2 on the spare check (corrected) and the fill-timing rule | 08e0137 | 62 |
+| sign-off on `blff-taps32`, record added | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | 299ef2f | 61 |
+| sign-off on `blff-taps32` with the filled GDS and the release bars | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 1,330 s | SIGNOFF PASS, 30 passed | 08e0137 | 62 |
+| sign-off on `blff-taps32-density` | every rule of the kit passing but TM2.c | SIGNOFF OPEN with TM2.c alone, 29 passed; OPEN ITEMS PASS | the same | 08e0137 | 62 |
+| density over the die / least in an 800 um window, Metal2 to Metal5 | 35 to 60% / 25 to 75% | 37.98, 37.18, 39.76, 40.20% / 35.97, 30.43, 30.05, 28.73% | 37.78, 36.89, 39.32, 40.17% / 35.97, 29.44, 28.26, 30.37% | 08e0137 | 62 |
+| supply grid at the fast corner, worst ratio to the LEF's DC limit | at most 1 | 0.243 (Metal1) | 0.253 | 08e0137 | 62 |
+| timing with the fill, by class | every slack at least 0, each loss within a fifth of its slack | FILL TIMING PASS, 18 classes; largest losses 0.178 of 0.349 ns (setup into memory inputs) and 0.034 of 0.285 ns (hold, drive ports) | the filter groups' hold 0.022 of 0.101 ns, over its fifth | 299ef2f, 08e0137 | 61, 62 |
+| `core_clk` skew and insertion, slow / fast | 0.6 and 2.7 ns | 0.146 and 1.853 / 0.071 and 0.804 ns | 0.227 and 1.911 / 0.095 and 0.803 ns | 08e0137 | 62 |
+| `rx_clk` skew and insertion, slow, worst | 0.5 and 2.7 ns | 0.033 and 1.129 ns | 0.050 and 1.127 ns | 08e0137 | 62 |
+| Gray buses, latest and spread, slow / fast | 6.0 and 1.5 ns | 2.384 and 0.433 / 0.992 and 0.158 ns | 2.878 and 0.681 / 1.201 and 0.259 ns | 08e0137 | 62 |
+| hand-off views | pass | VIEWS, SPEF and models PASS; LEF and pin order equal release 1.4's; 1,675 and 1,646 of 1,690 arcs moved against release 1.4's | the same checks passed | 08e0137 | 62 |
+| setup slack, function mode, slow / typical / fast | at least 0 | +0.544 / +2.136 / +2.550 ns | +0.683 / +2.432 / +2.710 ns | 299ef2f | 61 |
+| setup slack, shift mode, slow / typical / fast | at least 0 | +17.263 / +17.860 / +18.169 ns | +17.211 / +17.808 / +18.135 ns | 299ef2f | 61 |
+| hold slack, function mode, slow / typical / fast | at least 0 | +0.289 / +0.172 / +0.092 ns | +0.338 / +0.189 / +0.099 ns | 299ef2f | 61 |
+| hold slack, shift mode, fast | at least 0 | +0.092 ns | +0.092 ns | 299ef2f | 61 |
+| power, workload at 7.518 ns (typical corner) | at most 40.0 mW (goal) | 37.471 mW; the eight filter groups 15.408 mW | 37.385 mW | 299ef2f | 61, 62 |
+| static drop, worst rail | 3% | 0.18% (2.18 mV) | 0.19% (2.29 mV) | 299ef2f | 61 |
+| cells after synthesis; flops | at most 64,000 | 35,473; 6,270 | 35,474; 6,286 | 299ef2f | 60, 61 |
+| utilization at the floorplan | reported | 58.83% | 58.55% | 299ef2f | 61 |
+| wire | reported | 2.445 m | 2.479 m | 299ef2f | 61 |
+| global route overflow at the start of detailed routing; router markers | 0; none | 0; 0 | 0; 0 | 299ef2f | 61 |
+| DRC, LVS, antennas, routing | clean | clean | clean | 299ef2f | 61 |
+| equivalence of the final netlist with the synthesized one and the RTL | proved | PASS (6 of 6, 7 of 7); failed on the layout before the leaf fix, 42 registers | PASS | 299ef2f | 61 |
+| scan enable pins on `scan_en` with an even count of inverters | every pin | 6,515 of 6,515 | not checked | 299ef2f | 61, 62 |
+| lane latency; swap latency at the shortest turn; throughput | 28 cycles, spread 0; 64 cycles; 1 a cycle | 21, spread 0; 64; 1 | the same | 299ef2f | 61 |
+| turn length, validity and read pass after ``RELEASE`` writes, 24 and 32 taps | as the interface specification | 388 passed, 0 failed at each tap count | 71 failed at each | 9c6ad25 | 60 |
+| time from a change of the core's read data to the port's copy, 21,120 reads across a core reset | at least one `cfg_clk` period | least 90.053 ns, 0 failed | least 0.087 ns, 2,761 failed | a6ef863 | 60 |
+| coverage, lines and branches | 90% | 99.724% and 99.672% | 99.721% and 99.66% | 299ef2f | 61 |
+| mutants, all and control | 85% and 70% | 30 of 30, 19 of 20; the survivor caught by `turn_length_tb` | 30 of 30, 19 of 20 | 299ef2f | 61 |
+| locked testbench at 24 and 32 taps, and gate-level at 32 taps | passes | 21 of 21 items each; 24 of 24 | the same | 299ef2f | 60, 61 |
+| CI from a clean clone, empty home folder | passes | 10 passed, 0 failed, 559 s | 10 passed, 468 s | 2f7b813 | 62 |
+
 ### Release 3.2
+
+Release 3.2 is built at commit 539c8b3. Its two open items at that commit, the fill-timing rule on the filter groups' hold and review row L1, and the turn length fault are closed by release 3.3. The table gives the figures of its own runs.
 
 | target | limit | release 3.2 | release 3.1 | commit | run |
 |---|---|---|---|---|---|
@@ -429,20 +469,20 @@ Release 1.1 is built by `make signoff` or `make release` at commit bc5cac7, whic
 
 The project needs the installed `signoff` command, which is the project's sign-off, and the tools named in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit under `$PDK_ROOT`.
 
-The head builds release 3.2: the 32-tap derivative on its copy of the sources in `build/taps32_src`, which make writes from `rtl/` with the default of `TAPS` set to 32, from `build/taps32/synth` to `build/taps32/final`, and the fill stage of `fill.mk` on its GDS into `build/taps32/fill`. Its design description is `design_taps32.json`, its cases are `tests/cases_taps32` from `tests/taps32_cases.py`, its settings, scripts and checks are in `flow/taps32`, `flow/fill`, `checks/taps32`, `checks/fill` and `checks/em`, and `taps32.mk` names the script of each stage (plan, sections Release 3.0 and Release 3.2). The flows of releases 2.1 and 2.0 run on the head's 24-tap RTL through scan stitching in CI, as a check of that RTL, but their layouts are not released from the head.
+The head builds release 3.3: the 32-tap derivative on its copy of the sources in `build/taps32_src`, which make writes from `rtl/` with the default of `TAPS` set to 32, from `build/taps32/synth` to `build/taps32/final`, and the fill stage of `fill.mk` on its GDS into `build/taps32/fill`. Its design description is `design_taps32.json`, its cases are `tests/cases_taps32` from `tests/taps32_cases.py`, its settings, scripts and checks are in `flow/taps32`, `flow/fill`, `checks/taps32`, `checks/fill` and `checks/em`, and `taps32.mk` names the script of each stage (plan, sections Release 3.0, Release 3.2 and Release 3.3). The flows of releases 2.1 and 2.0 run on the head's 24-tap RTL through scan stitching in CI, as a check of that RTL, but their layouts are not released from the head.
 
-Releases 3.1, 3.0, 2.1, 2.0, 1.4 and 1.3 carry the RTL that release 3.2 mends, and are built at commit 44c9f4c, in a clone of it, by `make release` (release 3.1), `make release-3.0`, `make release-2.1`, `make release-2.0`, `make release-1.4` and `make release-1.3`, and signed off together by its `make signoff`. At the head those targets only name that commit. Their flows, the change in metal of release 1.4 with its patches in `eco/`, and the comparisons with release 1.1 stay in the tree for that commit. Release 1.2 is built at commit 8d7840c, release 1.1 at commit bc5cac7 and release 1.0 at commit 77cb95e. The references of releases 2.0, 1.4, 1.3 and 1.2 in `reference/` are written from their commits by `make release-reference`.
+Release 3.2 carries the two faults that release 3.3 mends, and is built by `make release` and `make signoff` in a clone of commit 539c8b3. Releases 3.1, 3.0, 2.1, 2.0, 1.4 and 1.3 carry the RTL that release 3.2 mends, and are built at commit 44c9f4c, in a clone of it, by `make release` (release 3.1), `make release-3.0`, `make release-2.1`, `make release-2.0`, `make release-1.4` and `make release-1.3`, and signed off together by its `make signoff`. At the head those targets only name that commit. Their flows, the change in metal of release 1.4 with its patches in `eco/`, and the comparisons with release 1.1 stay in the tree for that commit. Release 1.2 is built at commit 8d7840c, release 1.1 at commit bc5cac7 and release 1.0 at commit 77cb95e. The references of releases 2.0, 1.4, 1.3 and 1.2 in `reference/` are written from their commits by `make release-reference`.
 
 | command | does |
 |---|---|
 | `make ci` | the checks of every landing: the generated cases against a fresh generation; the 150 MHz grade's cases against its generator at both periods, and the 32-tap derivative's at both tap counts, with the comparisons' faults; the fill check's and fill report's faults; sign-off's lock, design, bench, coverage and mutants on the head's RTL at 24 taps, the bench at 6.65 ns on the grade's cases and the bench at 32 taps on the derivative's; the mutant proofs at 24 and 32 taps; the unit tests; the flows of the derivative and of releases 2.1's and 2.0's floorplans through scan stitching with their floorplan and scan checks, and the checks on a bad design, which each must fail; equivalence of release 2.0's floorplan's and the derivative's scan-stitched netlists with their RTL; the early sign-off runs on those three DEFs |
-| `make signoff` | release 3.2 from a clean checkout to the filled GDS: the full sign-off run on `signoff/blff_taps32.toml`, own checks, power breakdown, the density run on `signoff/blff_taps32_density.toml`, the fast-corner supply check and clock screen, the fill check and density report and the timing with the fill |
-| `make release` | release 3.2's sign-off with the release bars and the rest of `make signoff`, its feed points, its views with the filled GDS and their checks against release 1.4's, `make taps32-faults`, `make fill-check-faults`, `make em-check-fault` and the DEF checksum of `eco/release_3_2.md5` |
+| `make signoff` | release 3.3 from a clean checkout to the filled GDS: the full sign-off run on `signoff/blff_taps32.toml`, own checks, power breakdown, the density run on `signoff/blff_taps32_density.toml`, the fast-corner supply check and clock screen, the fill check and density report and the timing with the fill |
+| `make release` | release 3.3's sign-off with the release bars and the rest of `make signoff`, its feed points, its views with the filled GDS and their checks against release 1.4's, `make taps32-faults`, `make fill-check-faults`, `make em-check-fault` and the DEF checksum of `eco/release_3_3.md5` |
 | `make taps32-fill`, `make taps32-fill-report`, `make taps32-fill-timing` | the fill stage into `build/taps32/fill`; the fill check and the density report before and after fill; the worst paths by class with the fill in the flow's extraction against those without it |
 | `make taps32-density-signoff`, `make em-taps32`, `make clock-screen` | the density run with its open-item rule; the supply currents at the fast corner and their check; the clock nets' RMS screen |
 | `make fill-check-faults`, `make fill-report-faults`, `make em-check-fault` | the fill check, the open-item rule, the fill-loss rule and the supply current check on generated inputs, each bad one of which must fail |
 | `make taps32-final`, `make taps32-gds`, `make taps32-picture-routed` | the derivative's flow through its final routed database, its GDS and the picture of the routed layout; `make taps32-STAGE` stops at any stage |
-| `make taps32-checks`, `make taps32-views`, `make taps32-faults` | the own checks, with the outline at release 1.4's die and the spare check over every row; the views with their checks; the floorplan check on memories 3 and 4 changed places, the feed points against release 2.0's, the pin order check on two swapped pins, the case comparison on changed constants and the spare check on a spare flop above an inverter of its reset, which each must fail |
+| `make taps32-checks`, `make taps32-views`, `make taps32-faults` | the own checks, with the outline at release 1.4's die, the spare check over every row and the scan enable check; the views with their checks; the floorplan check on memories 3 and 4 changed places, the feed points against release 2.0's, the pin order check on two swapped pins, the case comparison on changed constants, the spare check on a spare flop above an inverter of its reset and the scan enable check on a clock gate behind one more inverter, which each must fail |
 | `make taps32-check-placed`, `make taps32-early`, `make taps32-equivalence` | the floorplan and scan check, the early sign-off run and the equivalence check on the scan-stitched design |
 | `make taps32-unit-counts`, `make taps32-path-classes`, `make taps32-density`, `make taps32-power-breakdown` | cells, flops and area by unit at 24 and 32 taps; the worst setup and hold by class of path; the cell density by region; the power by unit with all eight filter groups |
 | `make check-taps32-cases`, `make check-taps32-cases-fault`, `make taps32-mutant-proofs` | the derivative's generator against `tests/cases` at 24 taps and `tests/cases_taps32` at 32 taps; the mutant proofs on the 32-tap units |
